@@ -1,0 +1,164 @@
+Hawea-DBG design review
+=======================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it (R1 to
+R13). A second review of the revised architecture found six more cases (S1 to
+S6). Every fault below is fixed in the specification. The runs named in the
+last column are runs of the top-level testbench, except where a script or the
+scan shift simulation is named. The scan shift simulation needs the
+scan-inserted netlist and is not built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - With one request and acknowledge per port, the round trip of 7.8 to
+       11.6 ns makes a second match on a cluster port one cycle after the first
+       wait 8 to 12 cclk cycles, past the stop bound, or be dropped, so a count
+       of 100 fires near handshake 1,000.
+     - high
+     - A four-entry event FIFO with Gray pointers, one entry read per mclk
+       cycle. Since S4 the FIFO is shared by the ports of a domain.
+     - ``latency``, ``sequence``
+   * - R2
+     - A registered stall with a registered tap opens a release window every
+       other cycle, and a target that raises ready the cycle after it sees valid
+       never meets it, so the step never completes.
+     - high
+     - The release holds the stall low until a handshake, and the stall flop
+       takes valid and ready from the pins through one gate.
+     - ``replay``, ``stop_step``, protocol model ``stall_pipeline``
+   * - R3
+     - With a post-stop count of 1,024 the stopped ports make no more matches
+       and the trace never freezes, and with 0 the trigger's own record is lost.
+     - high
+     - Stop markers, the count starts after the last marker, early freeze on
+       the drained markers, records after the stop are readable.
+     - ``post_count``, ``wrap_freeze``
+   * - R4
+     - ``crst_n`` alone drops a FIFO's Gray write pointer to zero while the
+       reader still holds 40, so the reader sees 88 entries and writes stale
+       records, and an ``frst_n`` during a bridged write lets mclk take reset
+       address and data.
+     - high
+     - Crossings are isolated as a unit by the guard handshake, holding
+       registers have no reset, the near side ignores a crossing whose far side
+       is in reset.
+     - ``reset_m``, ``reset_c``, ``reset_f``
+   * - R5
+     - A NONSEQ in the first fclk cycle after ``frst_n`` rises meets
+       ``ahb_hreadyout`` at its reset value and is lost, and a trace read while
+       ``mrst_n`` is held never completes and hangs the bus.
+     - high
+     - Address phase in flops without reset, the first transfer held in wait
+       states until the slave leaves reset, ERROR for an access to a domain in
+       reset.
+     - ``reset_f``, ``reset_m``, ``ahb_errors``
+   * - R6
+     - In shift the merge's enable and address flops carry chain data with the
+       bank clocks running, so one unload overwrites 40 to 60% of the trace,
+       and the FIFO write enables likewise.
+     - medium
+     - The macro wrappers hold every enable low while ``scan_en`` is high.
+     - scan shift simulation (not built yet)
+   * - R7
+     - A workload that offers at least one match per compressor cycle gives one
+       record and three drops per cycle yet printed 4.0, and the rate at the
+       banks (3.63 per mclk cycle) was not stated.
+     - medium
+     - Exactly one match per compressor per cycle, every lost counter checked,
+       records counted per source at the bank write port, both figures printed.
+     - ``workload``
+   * - R8
+     - A memory event reached the sequencer 1.9 ns after its tap and a cluster
+       event 2.9 to 4.8 ns after, so a cluster event followed 2 ns later by a
+       memory event arrived in the wrong order and the trigger missed.
+     - medium
+     - An equal two-flop delay on memory events, and order windows per pair of
+       domains in the interface document.
+     - ``order``
+   * - R9
+     - The kit's bank model ORs each write into the old word and starts at X,
+       so read-back after the trace wraps fails on the RTL and on netlists.
+     - medium
+     - Own models of both macros, written from their Liberty and LEF pins.
+     - ``wrap_freeze`` on the RTL and on the netlist
+   * - R10
+     - An outline sized from synthesized area reaches 58 to 62% once tree,
+       repair, port and hold cells are added.
+     - medium
+     - Core sized for the routed area (about 230 x 115 um), 54% judged on the
+       routed database, outline fixed at RTL freeze.
+     - floorplan check script on the routed database
+   * - R11
+     - A 40 ps SRAM clock lead at the slow corner is about 21 ps at the fast
+       one and still fails the macro's 50 ps hold by 11 ps, and leading the
+       mean by 70 ps breaks the 80 ps skew.
+     - medium
+     - A lead of at least 25 ps at the fast corner against the macro's own
+       launch registers in one leaf group, skew counted over SRAM clock pins.
+     - hold summary (macro-pin class) and skew script over all sinks
+   * - R12
+     - One command synchronizer per stall controller lets ports of one domain
+       stop a cycle apart.
+     - low
+     - One command synchronizer per domain, fanned out.
+     - ``latency`` (all ports of a domain stall at the same edge)
+   * - R13
+     - The latency table overcounted stages, and ASAP7 port registers must sit
+       within 30 ps of the mean clock arrival.
+     - low
+     - Table recounted, port registers within 30 ps.
+     - ``latency`` (stop-latency assertion), sign-off clock check
+   * - S1
+     - Records do not say which compressor they came from, so records of
+       clusters 0 to 3 and 4 to 7 cannot be told apart.
+     - high
+     - Record bits [61:60] carry the compressor number.
+     - ``sequence``, ``wrap_freeze``
+   * - S2
+     - The early freeze drops the last handshakes before the stop that are
+       still in queues and FIFOs.
+     - high
+     - A drained marker per compressor after its queues are empty and its
+       stop-enabled ports are stopped, and the early freeze waits for all four.
+     - ``post_count``, ``stop_step``
+   * - S3
+     - A reset of one domain asserts asynchronously into running logic of
+       another.
+     - high
+     - No domain uses another's reset. A four-phase isolation handshake per pair
+       of domains, with a pending reset and an acknowledge without reset as the
+       protocol model required.
+     - ``reset_m``, ``reset_c``, ``reset_f``, protocol model ``stop_step``
+   * - S4
+     - Separate synchronizers per port let events of one clock domain reach the
+       sequencer out of order.
+     - medium
+     - One event FIFO per domain, each entry holding every port's match vector
+       for one source cycle.
+     - ``order``, ``sequence``
+   * - S5
+     - Scanning out the chip destroys the stop state and the trace control
+       state held in the chain flops.
+     - high
+     - The scan controller loads every chain back with its unloaded bits before
+       ``scan_en`` falls, with the clocks stopped while ``scan_en`` changes.
+     - scan shift simulation (not built yet)
+   * - S6
+     - The trace never freezes if a domain is in reset during a stop, because
+       its markers never come.
+     - medium
+     - A domain in reset during the stop counts as having delivered its stop
+       and drained markers, latched for that stop.
+     - ``reset_c``, ``reset_f``
+
+The protocol models later found two faults in the isolation handshake as first
+written. Their fix is part of S3, and they are described in the specification.

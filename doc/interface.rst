@@ -1,0 +1,806 @@
+Hawea-DBG interface
+===================
+
+Hawea-DBG watches sixteen valid/ready ports of the processor, matches their
+handshakes against programmed patterns, stops every port at a handshake
+boundary when a trigger sequence completes, and keeps a trace of the matched
+handshakes. After a stop it releases single handshakes in a programmed order.
+Software programs the hub and reads the trace over a 32-bit AHB-Lite slave.
+This document defines what is seen at the ports and registers. Internal
+structure is described in the Hawea-DBG specification.
+
+Ports
+-----
+
+The top module is ``hawea_dbg``. Its parameter ``COMPARATORS`` (1 to 4) sets
+the comparators per watched port and defaults to the package value
+``hawea_dbg_pkg::COMPARATORS``. The number of scan chains is the package value
+``SCAN_CHAINS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 10 12 40
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``mclk``, ``cclk``, ``fclk``
+     - in
+     - 1
+     -
+     - memory (1066 MHz), cluster (1000 MHz) and fabric (800 MHz) clocks,
+       mutually asynchronous
+   * - ``mrst_n``, ``crst_n``, ``frst_n``
+     - in
+     - 1
+     - async
+     - active-low reset of the mclk, cclk and fclk domains
+   * - ``memN_valid``, ``memN_ready`` (N = 0 to 3)
+     - in
+     - 1
+     - mclk
+     - tapped handshake of memory port N
+   * - ``memN_header``
+     - in
+     - 64
+     - mclk
+     - tapped header of memory port N
+   * - ``memN_stall``
+     - out
+     - 1
+     - mclk
+     - stall of memory port N
+   * - ``clusterN_valid``, ``clusterN_ready`` (N = 0 to 7)
+     - in
+     - 1
+     - cclk
+     - tapped handshake of cluster port N
+   * - ``clusterN_header``
+     - in
+     - 64
+     - cclk
+     - tapped header of cluster port N
+   * - ``clusterN_stall``
+     - out
+     - 1
+     - cclk
+     - stall of cluster port N
+   * - ``fabricN_valid``, ``fabricN_ready`` (N = 0 to 3)
+     - in
+     - 1
+     - fclk
+     - tapped handshake of fabric port N
+   * - ``fabricN_header``
+     - in
+     - 64
+     - fclk
+     - tapped header of fabric port N
+   * - ``fabricN_stall``
+     - out
+     - 1
+     - fclk
+     - stall of fabric port N
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - fclk
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 16
+     - fclk
+     - byte address in the 64 KB window
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - fclk
+     - transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - fclk
+     - write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - fclk
+     - transfer size, must be 2 (word)
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - fclk
+     - write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - fclk
+     - bus ready
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - fclk
+     - slave ready
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - fclk
+     - read data
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - fclk
+     - response, 1 is ERROR
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - ``SCAN_CHAINS``
+     - scan clock
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - ``SCAN_CHAINS``
+     - scan clock
+     - chain outputs (low in the RTL, connected when the chains are stitched)
+
+Watched ports
+-------------
+
+The sixteen watched ports are numbered as follows. The number p is used in
+register addresses, event masks, the step list and the trace records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - p
+     - port
+     - clock
+     - compressor
+   * - 0 to 7
+     - ``cluster0`` to ``cluster7``
+     - cclk
+     - 0 (p 0 to 3), 1 (p 4 to 7)
+   * - 8 to 11
+     - ``fabric0`` to ``fabric3``
+     - fclk
+     - 2
+   * - 12 to 15
+     - ``mem0`` to ``mem3``
+     - mclk
+     - 3
+
+The compressor number is p[3:2] and the port within its group is p[1:0].
+
+A handshake on a watched port is a cycle of the port clock in which the sampled
+``valid`` and ``ready`` are both 1 and the port's stall output was 0. The hub
+only samples ``valid``, ``ready`` and ``header``. It never drives them.
+The stall output ``<port>_stall`` is registered. While it is 1, the interface
+logic of the port must force both ``valid`` and ``ready`` low in the same
+cycle, outside the hub, so that a transfer happens for both sides or for
+neither. The hub does not rely on that gate for its own counting, because a
+cycle with the stall output at 1 is never a handshake.
+
+Register access
+---------------
+
+The AHB-Lite slave decodes a 64 KB window of 32-bit registers. Every transfer
+must be a word (``ahb_hsize`` = 2) at a word-aligned address. A NONSEQ or SEQ
+transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are
+high. IDLE and BUSY transfers get a zero-wait OKAY response and have no
+effect. The slave inserts wait states (``ahb_hreadyout`` low) until the
+register responds. The number of wait states is not fixed, and registers in
+the cclk and mclk domains take several cycles of both clocks.
+
+The slave gives the two-cycle ERROR response (first cycle ``ahb_hreadyout`` = 0
+and ``ahb_hresp`` = 1, second cycle both 1) in these cases, and the access has
+no effect:
+
+* ``ahb_hsize`` other than 2, or an address that is not word aligned,
+* an unmapped address, including comparator registers for k >= COMPARATORS,
+* a read of ``TRACE_READ_LO`` or ``TRACE_READ_HI`` while the trace is not frozen,
+* an access to a register of the cclk or mclk domain while that domain is in
+  reset as seen by the fclk side of its crossing (``DOMAIN_STATUS``), or when the
+  domain enters reset while the access is outstanding.
+
+Writes to read-only registers, the global registers included, are ignored and
+get OKAY, except ``LOST``, which a write clears. Write-only bits read as 0. Read data of an ERROR response is 0.
+All registers reset to 0 with their domain, except ``ID`` and ``CONFIG``.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - base
+     - block
+     - domain
+   * - 0x0000
+     - global
+     - fclk
+   * - 0x1000 + 0x100 * p
+     - watched port p (0 to 15)
+     - clock of port p
+   * - 0x2000 + 0x100 * c
+     - compressor c (0 to 3)
+     - cclk (c = 0, 1), fclk (c = 2), mclk (c = 3)
+   * - 0x3000
+     - event core
+     - mclk
+   * - 0x4000
+     - trace
+     - mclk
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 62
+
+   * - offset
+     - register
+     - access
+     - bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x48444247 ("HDBG")
+   * - 0x004
+     - ``CONFIG``
+     - RO
+     - [2:0] COMPARATORS, [15:8] SCAN_CHAINS
+   * - 0x008
+     - ``DOMAIN_STATUS``
+     - RO
+     - bit 0: crossing to mclk isolated, bit 1: crossing to cclk isolated, both as
+       seen from fclk
+
+Port registers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 62
+
+   * - offset
+     - register
+     - access
+     - bits
+   * - 0x00
+     - ``CONTROL``
+     - RW
+     - bit 0 monitor enable, bit 1 stop enable, bit 2 trace enable, bit 3 count
+       clear (write 1, reads 0)
+   * - 0x04
+     - ``COUNT``
+     - RO
+     - [31:0] handshake count
+   * - 0x08
+     - ``STATUS``
+     - RO
+     - bit 0 stall output, bit 1 stopped
+   * - 0x0C
+     - ``RECORD_SELECT``
+     - RW
+     - [2:0] field recorded in the trace
+   * - 0x10 + 0x10 * k
+     - ``SELECT`` of comparator k
+     - RW
+     - [2:0] field compared
+   * - 0x14 + 0x10 * k
+     - ``MASK`` of comparator k
+     - RW
+     - [31:0] bits that take part in the compare
+   * - 0x18 + 0x10 * k
+     - ``VALUE`` of comparator k
+     - RW
+     - [31:0] compare value
+
+Comparators are numbered k = 0 to COMPARATORS - 1. The field encoding, used by
+``SELECT`` and ``RECORD_SELECT``, is given under Matching.
+
+Compressor registers
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 62
+
+   * - offset
+     - register
+     - access
+     - bits
+   * - 0x00
+     - ``LOST``
+     - RO, write clears
+     - [31:0] matches and records this compressor dropped
+   * - 0x04
+     - ``STATUS``
+     - RO
+     - bit 0 stop marker sent, bit 1 drained marker sent (both cleared when the
+       stop command and the trace stop are both low in the compressor's domain)
+
+Event core registers
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 62
+
+   * - offset
+     - register
+     - access
+     - bits
+   * - 0x000
+     - ``EVENT_CTRL``
+     - WO
+     - bit 0 ARM, bit 1 DISARM, bit 2 STOP, bit 3 RESUME
+   * - 0x004
+     - ``EVENT_STATUS``
+     - RO
+     - [1:0] state, bit 2 armed, bit 3 fired, bit 4 stop command, bit 5 all
+       stop-enabled ports stopped, [23:8] occurrence count
+   * - 0x010 + 0x10 * s
+     - ``MASK_LO`` of state s
+     - RW
+     - bit 4 * p + k for ports 0 to 7
+   * - 0x014 + 0x10 * s
+     - ``MASK_HI`` of state s
+     - RW
+     - bit 4 * (p - 8) + k for ports 8 to 15
+   * - 0x018 + 0x10 * s
+     - ``TARGET`` of state s
+     - RW
+     - [15:0] occurrences needed, 0 acts as 1
+   * - 0x01C + 0x10 * s
+     - ``ACTION`` of state s
+     - RW
+     - [1:0] 0 advance, 1 stop, 2 trace stop, 3 advance
+   * - 0x050
+     - ``STEP_LIST0``
+     - RW
+     - [4i+3:4i] port of step entry i, i = 0 to 7
+   * - 0x054
+     - ``STEP_LIST1``
+     - RW
+     - [4i+3:4i] port of step entry 8 + i
+   * - 0x058
+     - ``STEP_LENGTH``
+     - RW
+     - [4:0] entries in the list, values above 16 act as 16
+   * - 0x05C
+     - ``STEP_CMD``
+     - WO
+     - bit 0 take the next entry
+   * - 0x060
+     - ``STEP_STATUS``
+     - RO
+     - [4:0] index of the next entry, bit 8 busy, bit 9 last step skipped, bit 10
+       list done
+   * - 0x064
+     - ``STOPPED``
+     - RO
+     - bit p: stopped report of port p
+
+States are s = 0 to 3. Mask bits for k >= COMPARATORS read as 0 and ignore
+writes.
+
+Trace registers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 62
+
+   * - offset
+     - register
+     - access
+     - bits
+   * - 0x000
+     - ``TRACE_CTRL``
+     - RW
+     - bit 0 enable, bit 1 restart (write 1, reads 0)
+   * - 0x004
+     - ``POST_COUNT``
+     - RW
+     - [11:0] records kept after the stop, values above 2048 act as 2048
+   * - 0x008
+     - ``TRACE_STATUS``
+     - RO
+     - bit 0 frozen, bit 1 stop seen, [7:4] stop markers seen per source, [11:8]
+       drained markers seen per source, bit 12 early freeze
+   * - 0x00C
+     - ``WRITE_ADDR``
+     - RO
+     - [10:0] next trace address, bit 16 wrapped
+   * - 0x010
+     - ``POST_RECORDS``
+     - RO
+     - [11:0] records written after the stop
+   * - 0x020 + 4 * s
+     - ``WRITTEN`` of source s (0 to 3)
+     - RO
+     - [31:0] records of source s written into the banks
+   * - 0x030 + 4 * s
+     - ``RESET_LOST`` of source s (0 to 2)
+     - RO
+     - [31:0] records of source s dropped at the mclk side while the source's
+       domain was in reset
+   * - 0x040
+     - ``TRACE_READ_ADDR``
+     - RW
+     - [10:0] trace address to read
+   * - 0x044
+     - ``TRACE_READ_LO``
+     - RO
+     - record bits [31:0]
+   * - 0x048
+     - ``TRACE_READ_HI``
+     - RO
+     - record bits [63:32]
+
+Source s of the trace is compressor s.
+
+Matching
+--------
+
+Each port counts its handshakes in ``COUNT``, a 32-bit counter that wraps. It
+counts whether or not the monitor is enabled. A comparator that selects the
+count sees the value before the current handshake is counted, so the first
+handshake after reset or after a count clear sees 0. A count clear in the same
+cycle as a handshake leaves the count at 0, and that handshake is compared with
+the old count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field select
+     - field
+   * - 0 to 4
+     - ``header[8*sel+31 : 8*sel]``
+   * - 5
+     - handshake count
+   * - 6, 7
+     - as 0 (``header[31:0]``)
+
+Comparator k of a port matches a handshake when the monitor is enabled and
+``((field ^ VALUE) & MASK) == 0``. The handshake's match vector has bit k set
+for every matching comparator. A handshake with a non-zero match vector is an
+event for the trigger sequencer. If trace enable is also set, it produces a
+match record whose field is the one selected by ``RECORD_SELECT``.
+Configuration writes take effect for handshakes sampled after the write has
+reached the port's domain.
+
+Trigger sequencer
+-----------------
+
+The sequencer runs in mclk and has four states, each with a mask, a target and
+an action. ARM puts it in state 0 with occurrence count 0 and fired cleared,
+and sets armed. DISARM clears armed and leaves the state and count as they
+are. While armed and not fired, in every mclk cycle the sequencer counts the
+number n of ports whose match vector, among the events that reach it in that
+cycle, has a bit set in the current state's mask. A port contributes at most
+one occurrence per handshake. If count + n reaches the target, the state's
+action is taken and the count returns to 0. Occurrences beyond the target in
+that cycle are discarded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - action
+     - effect
+   * - advance (0, 3)
+     - go to the next state, state 3 goes to state 0
+   * - stop (1)
+     - assert the stop command, set fired
+   * - trace stop (2)
+     - start the trace freeze without stopping ports, set fired
+
+Writing STOP to ``EVENT_CTRL`` asserts the stop command, like the stop action.
+Writing RESUME drops it and returns the step list index to 0. If one write
+sets several bits, DISARM overrides ARM and RESUME overrides STOP. An ARM write
+takes effect at the end of its cycle, and events of that cycle are not
+counted. ARM does not drop the stop command. The trace stop condition is
+cleared by ARM and by RESUME.
+
+Events of one domain reach the sequencer in the order of their handshakes, and
+events of one port cycle of a domain are counted together. Events of different
+domains keep the order of their handshakes when the handshakes are sampled at
+least the time in the table apart. Closer events can be counted in either
+order or in the same mclk cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - first event
+     - second event
+     - ordered when at least
+   * - cluster
+     - memory
+     - 1.1 ns
+   * - memory
+     - cluster
+     - 0.9 ns
+   * - fabric
+     - memory
+     - 1.6 ns
+   * - memory
+     - fabric
+     - 0.4 ns
+   * - cluster
+     - fabric
+     - 1.4 ns
+   * - fabric
+     - cluster
+     - 2.4 ns
+
+Events of a domain that is in reset, as seen by the mclk side of its crossing,
+are not counted.
+
+Stop
+----
+
+When the stop command is asserted, every port whose stop enable is set raises
+its stall output. All ports of one domain raise it at the same edge, unless a
+step is in progress on the port. The stall output stays high until the stop
+command is dropped (RESUME), the port's stop enable is cleared, or a step
+releases the port. A port is stopped when the stop command has reached its
+domain and either its stall output is high or its stop enable is clear.
+``STATUS`` bit 1 of the port and bit p of ``STOPPED`` show this. ``EVENT_STATUS``
+bit 5 is set when every port is stopped, counting the ports of a domain that is
+in reset as stopped.
+
+The stop latency is measured from the port-clock edge at which a triggering
+handshake is sampled to the edge at which a stall output rises. It is at most
+3 cycles of the source port clock plus 5 mclk cycles plus 4 cycles of the
+stalled port's clock.
+
+Step protocol
+-------------
+
+After a stop, software replays handshakes one at a time from a step list of up
+to 16 port numbers (``STEP_LIST0``, ``STEP_LIST1``, ``STEP_LENGTH``). Each
+write of 1 to ``STEP_CMD`` takes the entry at ``STEP_STATUS`` index and sets
+busy. The event core waits until that port reports stopped, then releases it.
+The released port's stall output falls and stays low until exactly one
+handshake has happened, and rises at the clock edge that ends that handshake.
+The step is then done, the index advances, and busy falls. Software polls busy
+before the next ``STEP_CMD``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``STEP_CMD`` while busy, while the list is done, or while the stop command
+       is low
+     - ignored
+   * - entry for a port whose stop enable is clear
+     - no release, the step is done at once with last step skipped set
+   * - entry for a port whose domain is in reset, or whose domain enters reset
+       during the step
+     - the step ends with last step skipped set, and the index advances, also
+       when the released handshake happened just before the reset
+   * - RESUME while a step waits for the port's stopped report
+     - the step is cancelled, busy falls
+   * - RESUME while a port is released
+     - the index returns to 0, the release stays open until its handshake, the
+       stall output stays low after it, and busy falls once it is done
+   * - RESUME and then STOP while a port is released
+     - the release still closes on its one handshake, and the stall output rises
+       at that edge because the stop command is high again
+   * - reset of mclk during a step
+     - the step is abandoned and the released port's stall output stays low
+
+Trace records
+-------------
+
+Every record is 64 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [63:62]
+     - type: 0 match, 1 timestamp, 2 stop marker, 3 drained marker
+   * - [61:60]
+     - compressor number
+   * - [59:58]
+     - port within the group (0 for markers)
+   * - [57:54]
+     - match vector, bit k for comparator k, bits for k >= COMPARATORS are 0
+       (0 for timestamp records and markers)
+   * - [53:32]
+     - delta: this record's time minus the time of the compressor's previous
+       record, in cycles of the compressor's clock, two's complement
+   * - [31:0]
+     - selected field (match), full 32-bit time (timestamp), 0 (markers)
+
+Each compressor has a free-running 32-bit cycle counter, cleared by its
+domain's reset. A match takes the counter value of the cycle in which its
+handshake's event stage is loaded, that is two port cycles after the sampling
+edge. A marker takes the counter value of the cycle in which it is emitted.
+The first record after reset is measured from time 0. The delta is signed,
+because round robin over waiting queues and markers that go ahead of queued
+matches can emit a record stamped earlier than the one before it. When the
+difference lies outside -2^21 to 2^21 - 1, the compressor first emits a
+timestamp record (port of the pending record, delta 0, full time) and then the
+record with delta 0. The record held behind a timestamp record takes the next
+output slot, ahead of a marker that has become due.
+
+Each port has a queue of four matches. A match that finds four entries in its
+queue at the start of the cycle is dropped and counted in ``LOST``, even if an
+entry leaves in that cycle. A match leaves its queue at the earliest in the
+cycle after it was queued. A compressor emits at most one record per cycle of
+its clock, chosen round robin over its four ports: after serving port i, the
+search starts at port i + 1, and after reset it starts at port 0. Matches of
+several ports in one cycle are therefore emitted in round-robin order, all with
+the same time, so the second and later have delta 0.
+
+A stop marker is emitted once when the stop command or the trace stop reaches
+the compressor's domain. It takes the next output slot, ahead of queued
+matches. After a stop command (not a trace stop), a drained marker is emitted
+once when every port of the group whose stop enable is set reports stopped and
+the compressor holds no match. A port with stop enable clear that keeps
+matching therefore delays the drained marker. Markers are emitted again only
+after the stop command and the trace stop have both fallen and one of them
+rises again.
+
+Compressors 0 to 2 pass their records to mclk through a 64-entry FIFO. A full
+FIFO drops the record and counts it in ``LOST``. Compressor 3 feeds the merge
+directly.
+
+Trace write and freeze
+----------------------
+
+In every mclk cycle the merge takes at most one record from each source and
+writes the records of that cycle in source order 0, 1, 2, 3 at consecutive
+addresses from ``WRITE_ADDR``. The trace is circular over 2048 addresses, and
+``WRITE_ADDR`` bit 16 is set once it has wrapped. Records are written only
+while ``TRACE_CTRL`` enable is set, and are otherwise discarded. ``WRITTEN[s]``
+counts the records of source s written. While frozen, every record is discarded
+and is not counted. A frozen or disabled trace still reads its FIFOs at full
+rate, so it adds nothing to ``LOST``.
+
+The stop seen bit is set when the stop command or the trace stop rises while
+the trace is not frozen. After a stop command, the stop marker bit of a source
+is set when that source's stop marker is written, and the drained marker bit
+when its drained marker is written. A source whose domain is in reset at any
+time after the stop, as seen by the mclk side of its crossing, gets both bits
+set, and a later release of that reset does not clear them. The memory source
+(3) never gets them this way, because a reset of mclk clears the whole trace
+state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - freeze
+   * - stop command: all four stop marker bits set
+     - ``POST_RECORDS`` counts records written in later cycles. The trace freezes
+       when it reaches ``POST_COUNT``.
+   * - stop command: all four drained marker bits set
+     - the trace freezes at the end of that cycle, early freeze is set
+   * - trace stop
+     - ``POST_RECORDS`` counts records written in cycles after the trigger cycle.
+       The trace freezes when it reaches ``POST_COUNT``.
+
+Records in a cycle beyond the one that brings ``POST_RECORDS`` to ``POST_COUNT``
+are discarded (the later sources of that cycle). With ``POST_COUNT`` = 0 the
+trace freezes at the end of the cycle in which the last stop marker is written.
+Records in the same cycle as the last stop marker, from later sources, are
+written but not counted in ``POST_RECORDS``.
+
+A frozen trace holds ``WRITE_ADDR``, ``POST_RECORDS`` and the status bits.
+Writing restart clears frozen, the stop and marker bits, ``WRITE_ADDR``,
+``POST_RECORDS``, ``WRITTEN`` and ``RESET_LOST``. The records merged in the
+cycle in which the restart takes effect are the first of the new trace, written
+from address 0. A restart during a stop does not start a new freeze, because
+the stop seen bit is set only by a new rising stop.
+
+Trace read-back
+---------------
+
+The trace can be read only while it is frozen. A read of ``TRACE_READ_LO``
+returns bits [31:0] of the record at ``TRACE_READ_ADDR`` and latches bits
+[63:32]. A read of ``TRACE_READ_HI`` returns the latched bits and then
+increments ``TRACE_READ_ADDR``, which wraps from 2047 to 0. The oldest record
+is at ``WRITE_ADDR`` if the wrapped bit is set, and at 0 otherwise.
+
+Reset
+-----
+
+Each domain is in reset from the fall of its reset input until the second
+rising edge of its clock at which the input is high (the release edge). The
+reset must be held low for at least 10 ns (8 fclk cycles). A domain can be reset
+alone at any time, and the other two keep running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - domain in reset
+     - effect at the ports and registers
+   * - any
+     - The domain's stall outputs fall at the first edge of its clock after the
+       reset input falls and stay low. Handshakes of its ports in cycles ending at
+       or before the release edge are not counted, matched or traced. The handshake
+       in the first cycle after the release edge is. The domain's registers return
+       to their reset values.
+   * - cclk
+     - Registers of ports 0 to 7 and compressors 0 and 1 give ERROR. Steps for
+       ports 0 to 7 are skipped. Records of compressors 0 and 1 in their FIFOs are
+       dropped and counted in ``RESET_LOST``. During a stop, sources 0 and 1 count
+       as having delivered their markers. When the reset ends during a stop, ports
+       0 to 7 report stopped with stop enable clear, and software must set stop
+       enable again to stall them.
+   * - fclk
+     - The AHB slave drives ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 0 and
+       performs no transfer. A transfer whose address phase is sampled at the
+       release edge R or at the edge before it (the first edge at which
+       ``frst_n`` is high) is held in wait states and performed after R, so a
+       transfer in the first cycle after ``frst_n`` rises is neither lost nor
+       taken by logic in reset. One sampled at R - 2 or earlier ends with the
+       ERROR response without effect. A transfer in progress when ``frst_n``
+       falls ends with ERROR, or completes if it was in its last cycle.
+       Records of compressor 2 are dropped as for cclk. Ports 8 to 11 come out
+       of reset with stop enable clear.
+   * - mclk
+     - The stop command and any step are dropped, so every stall output falls
+       within 8 cycles of its port clock. The sequencer, trace control and
+       counters reset, the trace unfreezes, and the bank contents are kept but no
+       longer readable. Compressors 0 to 2 drop and count their records in
+       ``LOST`` while their FIFO reader is in reset.
+
+A crossing between two domains stays isolated for a short time after the reset
+ends. A register access to cclk or mclk that starts in the first cycle after
+that domain's reset ends gets ERROR. From 16 fclk cycles after the release edge
+the crossing is open, and ``DOMAIN_STATUS`` shows it.
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests that meet
+     - outcome
+   * - AHB trace read and the trace writer
+     - cannot meet: reads are taken only while frozen, and a frozen trace writes
+       nothing
+   * - restart and records arriving in the same cycle
+     - records of that cycle are written from address 0 as the first of the new
+       trace
+   * - stop during a step
+     - the step closes on its one handshake, see Step protocol
+   * - matches of several ports of one compressor in one cycle
+     - all queued with the same time, emitted round robin
+   * - stop marker and queued matches
+     - the marker goes first
+   * - records from four sources in one mclk cycle
+     - written in source order at consecutive addresses
+   * - records from four sources in the freezing cycle
+     - written in source order up to the count, the rest discarded
+   * - events of different domains closer than the order table
+     - order free
+   * - count clear and handshake in one cycle
+     - count becomes 0
+   * - ``LOST`` clear and drops in one cycle
+     - ``LOST`` becomes the number of drops in that cycle
+   * - software STOP and a stop action in one cycle
+     - one stop, fired set
+   * - RESUME and a stop action in one cycle
+     - the stop command stays asserted
+   * - ARM and an action in one cycle
+     - ARM wins, the action is not taken
+   * - configuration write and a handshake
+     - the handshake uses the old or the new value, order free within the
+       crossing time of the write

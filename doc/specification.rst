@@ -1,0 +1,575 @@
+Hawea-DBG specification
+=======================
+
+Hawea-DBG is the debug hub of a 64-core server processor. It watches the
+valid/ready interfaces of eight core clusters, four LPDDR5X channels and four
+I/O fabric ports, raises events when a handshake matches a programmed pattern,
+runs a four-state trigger sequence over those events, and stops every port at a
+handshake boundary so that chip state can be scanned out consistently. While it
+watches, it writes a trace of matched handshakes into eight SRAM banks, which
+software reads back over AHB-Lite after the stop. After a stop it releases
+single handshakes in a programmed order for guided replay. The ports, registers
+and their behaviour are defined in the Hawea-DBG interface document. This
+document describes how the block is built, in ASAP7, as one flat sign-off level
+``hawea_dbg``.
+
+The parameter ``COMPARATORS`` sets the comparators per watched port. It is 2
+until the first synthesis, which sets it to the value from 1 to 4 whose cell
+count comes nearest 50,000. The trace path sustains four records per cycle for
+any value.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - drives
+   * - ``mclk``
+     - 0.938 ns (1066 MHz)
+     - memory-port monitors and stall controllers, event core, memory
+       compressor, FIFO read sides, merge, trace banks
+   * - ``cclk``
+     - 1.000 ns
+     - cluster monitors and stall controllers, compressors 0 and 1, their FIFO
+       write sides, cluster port registers
+   * - ``fclk``
+     - 1.250 ns
+     - fabric monitors and stall controllers, compressor 2 and its FIFO write
+       side, AHB-Lite slave, global registers
+   * - scan clock
+     - 10 ns
+     - every scan flop in mode ``shift``, through ``mclk``, ``cclk`` and ``fclk``
+
+The three functional clocks are mutually asynchronous. Every path between them
+passes a listed crossing (a two-flop synchronizer, a Gray-coded FIFO pointer or
+a four-phase handshake with held data), and is bounded by a maximum delay
+without clock latency, with hold not timed. No clock groups remove them.
+
+Each domain has an active-low reset input, asserted asynchronously and released
+through a two-flop reset synchronizer (``reset_sync``) in that domain. Every
+other flop uses the synchronized reset synchronously, because no ASAP7 scan flop
+has an asynchronous reset. The synchronizer flops are not scan flops. A reset
+input must be held low for at least 8 fclk cycles (10 ns), so that each
+domain's synchronous reset sees several edges and each isolation request below
+is raised while the reset is still asserted.
+
+A domain can be reset alone while the others run. Each pair of domains that
+exchanges signals (cclk and mclk, fclk and mclk, fclk and cclk) has one
+``crossing_guard``, which runs a four-phase isolation handshake:
+
+* Side s raises its request when its own reset is asserted and the far side's
+  acknowledge of the previous request has fallen. A reset that arrives while
+  that acknowledge is still high is kept pending, and the request rises once
+  the acknowledge falls. The request falls when the reset has ended and the far
+  side's acknowledge has been seen.
+* Side t acknowledges by copying the synchronized request of side s. The
+  acknowledge flop and its synchronizer take no reset, so a reset of side t
+  cannot withdraw an acknowledge that side s is still using.
+* Side s is isolated while its reset, its pending reset, its request, its own
+  acknowledge or the far acknowledge is high. While isolated, a writer holds its
+  pointers and requests and a reader ignores the crossing.
+* Side s clears its crossing state while its request and the far acknowledge
+  are both high, or while its own acknowledge is high (far side in reset). A
+  reader also waits until the synchronized far pointer equals its own before it
+  resumes.
+
+While the far side is in reset, the mclk side of a record FIFO drops its
+contents and counts them, the event core ignores that domain's events and skips
+its steps, a compressor whose FIFO reader is in reset drops and counts its
+records, and a bridged register access gets the AHB ERROR response. The pending
+request and the acknowledge without reset come from the protocol model (see
+Protocol models below).
+
+The sign-off modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is held
+at 1 by case analysis, the functional data inputs are not timed, and the chip's
+clock controller drives one 100 MHz scan clock into all three clock ports, so
+the constraints of mode ``shift`` create a single clock on the three ports.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - count
+     - clock
+     - registers on the main path
+   * - port monitor
+     - ``port_monitor``
+     - 16
+     - port clock
+     - tap, compare, event
+   * - masked comparator
+     - ``field_comparator``
+     - COMPARATORS per monitor
+     - port clock
+     - inside the compare stage
+   * - stall controller
+     - ``stall_controller``
+     - 16
+     - port clock
+     - stall
+   * - command synchronizer
+     - ``command_sync``
+     - 2
+     - cclk, fclk
+     - 2 flops, one per domain
+   * - event FIFO
+     - ``event_fifo``
+     - 2
+     - write cclk or fclk, read mclk
+     - 4 entries, Gray pointers through 2 flops
+   * - event core with trigger sequencer
+     - ``event_core``, ``trigger_sequencer``
+     - 1
+     - mclk
+     - equal 2-flop delay for memory ports, sequencer, stop
+   * - crossing guard
+     - ``crossing_guard``
+     - 3
+     - both clocks of the pair
+     - request, acknowledge, isolated, clear
+   * - compressor
+     - ``trace_compressor``
+     - 4
+     - cclk, cclk, fclk, mclk
+     - input queue, encode, record
+   * - record FIFO
+     - ``record_fifo`` with ``fifo_ram``
+     - 3
+     - write cclk or fclk, read mclk
+     - Gray pointers through 2 flops
+   * - merge
+     - ``trace_merge`` with ``trace_bank``
+     - 1
+     - mclk
+     - gather, crossbar, bank write
+   * - AHB-Lite slave
+     - ``ahb_slave``
+     - 1
+     - fclk
+     - address phase, data phase
+   * - register bridge
+     - ``register_bridge``
+     - 2
+     - fclk to cclk, fclk to mclk
+     - four-phase request and acknowledge
+
+The port monitor registers ``valid``, ``ready`` and the 64 header bits in tap
+flops with no logic ahead of them. In the compare stage each comparator selects
+a byte-aligned 32-bit field (or the handshake count), masks it and compares it,
+all in one cycle. The event stage registers the match vector and the record
+field. The events of all ports of one clock domain share one event FIFO, whose
+entry holds the match vectors of every port of the domain for one source cycle,
+so events of one domain keep their order and the vector of one handshake
+arrives whole. Both cclk and fclk are slower than mclk and one entry is read per
+mclk cycle, so the FIFO never holds more than three entries. Memory-port events
+pass an equal two-flop delay in mclk. The sequencer counts, in one mclk cycle,
+the matching ports among up to three entries (cclk, fclk, mclk).
+
+The stop command is one mclk flop. It crosses into cclk and fclk through one
+command synchronizer per domain and fans out from there, so all ports of a
+domain stall at the same edge. The step request is a four-phase handshake per
+domain, with the port number held stable while the request is high. The stall
+controller's flop takes the pins' ``valid`` and ``ready`` through one gate while
+a port is released. This is the only logic between an input pin and a flop, and
+it fits the 300 ps that a memory port leaves inside the block.
+
+Compressor 0 takes clusters 0 to 3, compressor 1 clusters 4 to 7, compressor 2
+the fabric ports and compressor 3 the memory ports. Each emits at most one
+record per cycle of its own clock. Records of compressors 0 to 2 cross into mclk
+through a 64-entry FIFO on a ``fakeregfile_64x64`` macro. The merge writes up to
+four records per mclk cycle at consecutive trace addresses, and address a lies
+in bank a mod 8, so the four writes of a cycle always fall in four different
+banks.
+
+Stop latency
+------------
+
+The bound from a tapped handshake to every stall output is 3 source-port, 5
+mclk and 4 destination cycles, counted from the source edge at which the
+handshake is sampled. A synchronizer adds up to one cycle of phase, counted
+below in the cycles used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - clock
+     - registers after the sampling edge
+     - cycles used
+     - bound
+   * - compare, event stage and FIFO write
+     - source port
+     - 2
+     - 2
+     - 3
+   * - pointer synchronizer (2 flops), sequencer and stop register
+     - mclk
+     - 3 and phase
+     - 4
+     - 5
+   * - command synchronizer (2 flops) and stall register
+     - destination port
+     - 3 and phase
+     - 4
+     - 4
+
+Memory-port sources take the equal two-flop delay in place of the pointer
+synchronizer. Memory-port destinations take the stop register directly, so
+their stall rises one mclk cycle after the stop command. The last sequencer
+state decides from the FIFO entries of one cycle. The destination segment has
+no spare cycle, so no register may be added between the command synchronizer
+and the stall flop. For a fabric source and a cluster destination the bound is
+3.75 + 4.69 + 4.00 = 12.44 ns.
+
+The same pipeline fixes the order in which events of different domains reach
+the sequencer. An event from cclk or fclk reaches it after 2 source cycles plus
+between 1 and 3 mclk cycles (phase, metastable resolution and the second
+synchronizer flop), and a memory event after exactly 4 mclk cycles. Two events
+keep their order when the second is sampled later than the first by more than
+the first one's longest latency minus the second one's shortest. The worst pair
+is a fabric event followed by a cluster event, 2.5 + 2.81 - (2.0 + 0.94) = 2.38
+ns. The interface document gives the window of every pair.
+
+Throughput
+----------
+
+Every compressor emits one record per cycle of its own clock, so the trace path
+takes four records per cycle when each compressor is counted in its own clock.
+At the bank write port that is 1 + 2 x 1000/1066 + 800/1066 = 3.63 records per
+mclk cycle, below the four writes per cycle that the merge can make. The record
+FIFOs are read faster than they are written, so they stay near empty in steady
+state. The workload run offers every compressor exactly one matched handshake
+per cycle of its clock, rotating over its four ports, checks that every
+``LOST`` counter reads zero, and reads the ``WRITTEN`` counters to print
+``FIGURE records_per_cycle``, the sum over the sources of records written
+divided by that source's clock cycles in the window. It must be 4.0, and the
+run also prints the 3.63 per mclk cycle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - count
+     - clocks
+     - wrapper
+     - power for IR
+   * - trace banks
+     - ``fakeram_256x64`` (16.72 x 42.0 um)
+     - 8
+     - mclk
+     - ``trace_bank``
+     - 2.0 mW each
+   * - record FIFOs
+     - ``fakeregfile_64x64`` (8.36 x 28.0 um)
+     - 3
+     - write cclk or fclk, read mclk
+     - ``fifo_ram``
+     - 1.2 mW each
+
+Both macros have a single typical Liberty view. Sign-off derates them by 10%,
+and every figure that rests on them (macro pin timing, the SRAM clock lead, the
+macro share of IR drop and power) is an estimate. Their pins are all on one
+edge, on M4, with 50 ps setup and hold. The kit's model of
+``fakeregfile_64x64`` has the wrong ports and its model of ``fakeram_256x64``
+ORs each write into the old word, so the project has its own behavioural model
+of each, written from the Liberty and LEF pins (plain write, registered read
+data). The write mask of the FIFO macro is tied to all ones. While ``scan_en``
+is high, both wrappers hold every chip enable, write enable and read enable low,
+so that a scan shift never writes a bank or a FIFO.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle with its long edges north and south. The core is
+sized for 54% utilization of the routed design, counting standard cells with
+taps and with the tree, repair and hold buffers, plus macros, but not fill or
+decap. Utilization is judged on the routed database, and the outline is fixed
+from the measured routed area when the RTL is frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - synthesized standard cells
+     - 6,500
+   * - clock tree, repair and hold cells (20%)
+     - 1,300
+   * - taps
+     - 130
+   * - trace banks (8 x 16.72 x 42.0)
+     - 5,618
+   * - record FIFOs (3 x 8.36 x 28.0)
+     - 702
+   * - total
+     - 14,250
+   * - core at 54%
+     - 26,400 (about 230 x 115 um)
+
+The eight banks fill the east part of the core in two rows of four, flush with
+the north and south core edges, which leaves a horizontal channel of about 31 um
+between the rows. In each row the banks stand as two mirrored pairs (MY, then
+R0), so that the pins of a pair face one shared vertical channel of about 12 um.
+The merge sits in the horizontal channel and in the vertical channels. The
+three FIFO macros stand between the compressors and the merge, with their pin
+edge facing the logic. The cluster monitors and stall controllers form a strip
+along the north edge and the memory ones a strip along the south edge, holding
+only the tap flops, the stall flops and their buffers. The event core sits
+near the centre, between the port strips and the FIFOs. Soft placement
+blockages keep general logic out of the mouths of the bank channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+   * - north
+     - cluster ports 0 to 7 in port order, ``cclk`` at the centre, ``crst_n``
+     - M5
+   * - south
+     - memory ports 0 to 3 in port order, ``mclk``, ``mrst_n``
+     - M5
+   * - west
+     - fabric ports 0 to 3, AHB-Lite, ``fclk``, ``frst_n``
+     - M4
+   * - east
+     - ``scan_en``, ``scan_in``, ``scan_out``, in the mouth of the merge channel
+     - M4
+
+Pins are placed by a script that finds them by name pattern. Signals route on
+M1 to M7.
+
+Power grid
+----------
+
+The grid uses the M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh that
+carries the block's supply pins, with via cut pitches set for the ASAP7 rules.
+The M5 straps also cross the macros' M4 supply pins and connect them. Static IR
+drop must stay within 3% of the supply on each rail (21 mV at 0.7 V), computed
+with 2.0 mW per bank and 1.2 mW per FIFO macro (about 23 mA for the banks and 5
+mA for the FIFOs at 0.7 V) and the standard-cell power of the workload run's
+activity. The drop at this level is part of the chip's budget, since the drops
+of the levels of a hierarchy add.
+
+Clock trees
+-----------
+
+Each domain has its own tree, rooted at its clock pin, built with strong
+buffers on M5 and above with a double-width, double-spacing rule. The insertion
+delay is at most 350 ps and the skew at most 80 ps over every sink of the
+domain, SRAM clock pins included. Port registers are kept within 30 ps of the
+mean clock arrival, from which the port delays are counted.
+
+The SRAM clock pins are connected after the register tree is built, on a branch
+that leads the macro's own launch registers by at least 25 ps at the fast
+corner. That lead, with the launch register's clock-to-output delay, covers the
+macro's 50 ps hold and the 8 ps hold uncertainty, so macro-pin hold is met by
+the schedule and not by hold buffers. A lead specified at the slow corner
+shrinks to about half at the fast one, which is why the figure is set at the
+fast corner. The launch registers of a macro share one leaf group beside it, so
+that the lead and their spread stay inside the 80 ps skew.
+
+Scan
+----
+
+Every flop except the reset synchronizers becomes a scan flop. Chains stay
+within one clock domain, hold about 500 flops each and are balanced within a
+domain, never cross a macro, and never start or end on the first stage of a
+synchronizer. The number of chains is the package value ``SCAN_CHAINS`` (24
+now, split between the domains by their flop counts) and may change after the
+first synthesis. Chains are stitched after a first placement and reordered by
+clock-tree leaf after the tree is built, which keeps shift hold repairs short.
+Clock gates take ``scan_en`` as their test enable.
+
+A scan unload destroys the stop state and the trace control state that the
+flops hold. The chip's scan controller must therefore load every chain with the
+bits it unloaded before ``scan_en`` falls, and the clocks must be stopped while
+``scan_en`` changes. The trace banks and FIFO contents are not in the chains and
+are kept by the wrappers. The check is a shift simulation of the scan-inserted
+netlist: stop, unload, reload, trace read-back.
+
+Budgets that the project measures
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - limit
+     - measured by
+   * - hold cells, per corner (SS, TT, FF) and path class (within a domain,
+       macro pins, scan shift, I/O)
+     - under 8% of standard-cell area
+     - hold summary script on the routed database
+   * - SLVT cells
+     - at most 28% of all cells
+     - cell count script
+   * - utilization and aspect ratio
+     - 54%, 2:1
+     - floorplan check on the routed database
+   * - skew and insertion delay per domain
+     - 80 ps, 350 ps
+     - skew script over all sinks
+   * - stop latency
+     - 3 source + 5 mclk + 4 destination cycles
+     - testbench assertion
+
+Hazards
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - hazard
+     - rule
+     - covered by
+   * - a domain reset alone in mid-traffic
+     - crossings are isolated by the guard, the near side ignores and clears the
+       crossing, FIFO contents are dropped and counted, steps are skipped
+     - runs ``reset_m``, ``reset_c``, ``reset_f``
+   * - a handshake or an AHB access in the first cycle after a reset ends
+     - handshakes after the release edge are observed, the AHB slave holds a
+       transfer sampled at the release edge or the edge before it in wait
+       states, accesses into a still isolated crossing get ERROR
+     - runs ``reset_m``, ``reset_c``, ``reset_f``
+   * - a second reset while the last isolation is still closing
+     - the reset is kept pending and its request raised once the old
+       acknowledge falls, and the acknowledge takes no reset
+     - protocol model, runs ``reset_m``, ``reset_c``
+   * - a stop command during a replay step, a step for a port with stop enable
+       clear
+     - the release closes on its one handshake, a step without stop enable is
+       skipped
+     - run ``stop_step``, run ``replay``, protocol models
+   * - records from all four sources while the trace freezes
+     - source order, records beyond the count discarded
+     - runs ``wrap_freeze``, ``post_count``
+   * - events of different domains close together
+     - order guaranteed outside the windows of the interface document
+     - run ``order``
+   * - a scan shift between a stop and the trace read-back
+     - wrappers hold macro enables low, the scan controller reloads every chain
+       before ``scan_en`` falls
+     - scan shift simulation
+   * - the 65% memory-port interface
+     - tap flops straight from the pins, stall outputs straight from flops, the
+       one release gate, all in the south strip
+     - sign-off port budgets
+   * - hold cells on the tightest setup paths at the fast corner
+     - SRAM clock lead instead of hold buffers, port registers in strips,
+       chains ordered by leaf
+     - hold summary by path class
+
+Protocol models
+---------------
+
+The stop and step protocol was model-checked in Murphi before the stall
+controller and event core RTL was final (``make model``, with the models in
+``model/murphi``, compiled with ``-O2 -mcx16`` and run on four threads). Both
+models finish well under the five-minute limit, so neither was cut down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - contents
+     - states
+     - time
+     - result
+   * - ``stop_step``
+     - event core, one command synchronizer domain (cclk) with two stall
+       controllers, a step list of three entries, software stop, resume, step
+       command and stop enable writes, resets of both domains with the isolation
+       handshake
+     - 1,145,868
+     - about 60 s
+     - no error, liveness holds
+   * - ``stall_pipeline``
+     - one port cycle by cycle: pins, tap and compare stages, stall flop with
+       the one gate, release, step acknowledge, a target whose ready follows the
+       valid it saw in the previous cycle or a free target, taps before or after
+       the port's own gate
+     - 12,672
+     - under 1 s
+     - no error, liveness holds
+
+In the message model each wire of a crossing is a level and each change of a
+level is a message, and a message that a state does not expect is an error.
+Changes on the wires of one direction arrive in the order in which they were
+made, except that changes made in the same cycle can arrive in any order. A
+level that changes back before its first change has arrived is a pulse that the
+synchronizer missed. This is what a bounded-latency two-flop synchronizer
+guarantees. The model checks that every step releases the port of its list
+entry in list order, that the step index matches the released handshakes,
+that a stall is up only under a stop or a release, and that from every state
+the protocol can settle with every step done and every stall output and
+stopped report equal to the stop command. The cycle model checks that a
+transfer happens for both sides or neither, that the hub counts every
+handshake once, that a release passes exactly one handshake, that a stopped
+port passes none, and that every release can end.
+
+Each check was seen to fail on a faulty copy of a model (``make
+model-faults``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - caught by
+   * - guard as first written (request set by the reset alone, acknowledge reset
+       by its own domain)
+     - step request dropped before its acknowledge
+   * - event core raises the step request without waiting for the stopped
+       report
+     - released port is not the requested one
+   * - stall controller never drops its acknowledge
+     - liveness
+   * - release closed from the registered taps
+     - release closed without its handshake
+   * - release window every other cycle (design review R2)
+     - liveness, against the target whose ready follows valid
+
+What the models found and what had to be decided:
+
+* The isolation handshake as first written fails in two ways. A reset of the
+  acknowledging side dropped its acknowledge while the far side was still in
+  its handshake, and the acknowledge that followed the reset was taken as the
+  answer to a newer request. A second reset while the last acknowledge was
+  still high raised no request at all. The guard now keeps such a reset pending
+  and its acknowledge takes no reset.
+* The event core raises a step request only after it has seen the port's
+  stopped report. Besides ordering the request after the stop, this makes sure
+  that a request dropped by an isolation has been seen low before the next one
+  rises, because a short low pulse would be missed and the held port number
+  would change under a high request.
+* A release closes on its handshake whether or not the stop is still in force,
+  and the stall rises at that edge only while stop and stop enable are both
+  set.
+* A step request can fall before its acknowledge only when mclk is reset. The
+  stall controller then leaves the release open, and the isolation that follows
+  clears it.
+* A step whose domain is reset after its handshake but before the acknowledge
+  reached mclk is reported as skipped. The index advances exactly once.
+* RESUME during a released step leaves the release open until its handshake,
+  and the step index returns to 0 without counting that step.
+
+The models leave out the trace path, the trigger sequencer, the register
+bridge and the fclk domain, whose command synchronizer is the same as the
+cclk one. Memory ports take the stop command directly and have no crossing.
+The step list has three entries over two ports, which is the smallest size at
+which a step for one port meets a step for the other, a repeated step on one
+port, a stop and a reset. Each counterexample met is a case for the testbench
+(runs ``reset_m``, ``reset_c``, ``stop_step``, ``replay``).
