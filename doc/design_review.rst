@@ -4,14 +4,16 @@ Hawea-DBG design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it (R1 to
 R13). A second review of the revised architecture found six more cases (S1 to
-S6). Every fault below is fixed in the specification. The runs named in the
-last column are runs of the top-level testbench, except where a script or the
-scan shift simulation is named. The scan shift simulation needs the
-scan-inserted netlist and is not built yet.
+S6). Every fault below is fixed in the specification. The last column names
+runs of the top-level testbench (listed under Verification in the
+specification), the directed cases they load, the Murphi models, or a script.
+The scan shift simulation of the scan-inserted netlist is a project script
+that is being written and has not been run. The hold summary and the skew
+script need the clock tree, which is not built yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 32 20
+   :widths: 6 34 8 30 22
 
    * - id
      - failing case
@@ -25,8 +27,9 @@ scan-inserted netlist and is not built yet.
        of 100 fires near handshake 1,000.
      - high
      - A four-entry event FIFO with Gray pointers, one entry read per mclk
-       cycle. Since S4 the FIFO is shared by the ports of a domain.
-     - ``latency``, ``sequence``
+       cycle, shared by the ports of a domain (S4).
+     - ``sequence`` (back-to-back matches on cluster 5 and fabric 2, exact
+       count of 12), ``latency`` (stop-latency assertion)
    * - R2
      - A registered stall with a registered tap opens a release window every
        other cycle, and a target that raises ready the cycle after it sees valid
@@ -34,40 +37,47 @@ scan-inserted netlist and is not built yet.
      - high
      - The release holds the stall low until a handshake, and the stall flop
        takes valid and ready from the pins through one gate.
-     - ``replay``, ``stop_step``, protocol model ``stall_pipeline``
+     - ``replay`` (one handshake per step against such targets),
+       ``stop_step``, Murphi model ``stall_pipeline`` and its fault
+       ``alternate_window``
    * - R3
      - With a post-stop count of 1,024 the stopped ports make no more matches
        and the trace never freezes, and with 0 the trigger's own record is lost.
      - high
      - Stop markers, the count starts after the last marker, early freeze on
        the drained markers, records after the stop are readable.
-     - ``post_count``, ``wrap_freeze``
+     - ``post_count`` (counts 0 and 1,024, trigger record present),
+       ``wrap_freeze``, the reference model's merge tests
    * - R4
      - ``crst_n`` alone drops a FIFO's Gray write pointer to zero while the
        reader still holds 40, so the reader sees 88 entries and writes stale
        records, and an ``frst_n`` during a bridged write lets mclk take reset
        address and data.
      - high
-     - Crossings are isolated as a unit by the guard handshake, holding
-       registers have no reset, the near side ignores a crossing whose far side
-       is in reset.
-     - ``reset_m``, ``reset_c``, ``reset_f``
+     - Crossings are isolated as a unit by the guard handshake, FIFO pointers
+       are cleared only by the guard, holding registers have no reset, and the
+       near side ignores a crossing whose far side is in reset.
+     - ``reset_m``, ``reset_c``, ``reset_f`` (a reset in mid-traffic with a
+       bridged write in flight, trace checked for stale records)
    * - R5
      - A NONSEQ in the first fclk cycle after ``frst_n`` rises meets
        ``ahb_hreadyout`` at its reset value and is lost, and a trace read while
        ``mrst_n`` is held never completes and hangs the bus.
      - high
-     - Address phase in flops without reset, the first transfer held in wait
-       states until the slave leaves reset, ERROR for an access to a domain in
-       reset.
-     - ``reset_f``, ``reset_m``, ``ahb_errors``
+     - Address phase in flops without reset, a transfer sampled at the release
+       edge or the edge before it held in wait states, ERROR for an access to
+       a domain in reset.
+     - ``reset_f`` (transfers sampled at the release edge and after it),
+       ``reset_m`` (trace read while ``mrst_n`` is held gets ERROR),
+       ``ahb_errors``
    * - R6
      - In shift the merge's enable and address flops carry chain data with the
        bank clocks running, so one unload overwrites 40 to 60% of the trace,
        and the FIFO write enables likewise.
      - medium
      - The macro wrappers hold every enable low while ``scan_en`` is high.
-     - scan shift simulation (not built yet)
+     - scan shift simulation of the netlist (project script being written, not
+       yet run)
    * - R7
      - A workload that offers at least one match per compressor cycle gives one
        record and three drops per cycle yet printed 4.0, and the rate at the
@@ -75,28 +85,35 @@ scan-inserted netlist and is not built yet.
      - medium
      - Exactly one match per compressor per cycle, every lost counter checked,
        records counted per source at the bank write port, both figures printed.
-     - ``workload``
+     - ``workload`` (``FIGURE records_per_cycle`` and the bank rate, every
+       ``LOST`` and ``RESET_LOST`` zero)
    * - R8
      - A memory event reached the sequencer 1.9 ns after its tap and a cluster
        event 2.9 to 4.8 ns after, so a cluster event followed 2 ns later by a
        memory event arrived in the wrong order and the trigger missed.
      - medium
-     - An equal two-flop delay on memory events, and order windows per pair of
-       domains in the interface document.
-     - ``order``
+     - A four-register delay on memory events, as many registers as an event
+       FIFO entry passes, and order windows per pair of domains in the
+       interface document.
+     - ``order`` (cluster 3 then memory 0 at 2 ns and 5 ns, every pair of
+       domains beyond the widest window)
    * - R9
      - The kit's bank model ORs each write into the old word and starts at X,
        so read-back after the trace wraps fails on the RTL and on netlists.
      - medium
      - Own models of both macros, written from their Liberty and LEF pins.
-     - ``wrap_freeze`` on the RTL and on the netlist
+     - ``wrap_freeze`` with the ``wrap`` case on the RTL with the project's
+       macro models, and on the netlists in sign-off (not yet run)
    * - R10
      - An outline sized from synthesized area reaches 58 to 62% once tree,
        repair, port and hold cells are added.
      - medium
-     - Core sized for the routed area (about 230 x 115 um), 54% judged on the
-       routed database, outline fixed at RTL freeze.
-     - floorplan check script on the routed database
+     - The floorplan script derives the core from the netlist for the routed
+       area, scan flops included (241.92 x 120.96 um for the first netlist),
+       54% is judged on the routed database, and the outline is fixed at RTL
+       freeze.
+     - floorplan check script (outline and utilization) on the placed design
+       in CI, and on the routed database at sign-off
    * - R11
      - A 40 ps SRAM clock lead at the slow corner is about 21 ps at the fast
        one and still fails the macro's 50 ps hold by 11 ps, and leading the
@@ -104,32 +121,36 @@ scan-inserted netlist and is not built yet.
      - medium
      - A lead of at least 25 ps at the fast corner against the macro's own
        launch registers in one leaf group, skew counted over SRAM clock pins.
-     - hold summary (macro-pin class) and skew script over all sinks
+     - hold summary (macro-pin class) and skew script over all sinks, both
+       waiting for the clock tree
    * - R12
      - One command synchronizer per stall controller lets ports of one domain
        stop a cycle apart.
      - low
      - One command synchronizer per domain, fanned out.
-     - ``latency`` (all ports of a domain stall at the same edge)
+     - ``latency`` (all ports of a domain raise their stall at one edge)
    * - R13
      - The latency table overcounted stages, and ASAP7 port registers must sit
        within 30 ps of the mean clock arrival.
      - low
      - Table recounted, port registers within 30 ps.
-     - ``latency`` (stop-latency assertion), sign-off clock check
+     - ``latency`` (stop-latency assertion), sign-off clock check on the port
+       registers once the clock tree is built
    * - S1
      - Records do not say which compressor they came from, so records of
        clusters 0 to 3 and 4 to 7 cannot be told apart.
      - high
      - Record bits [61:60] carry the compressor number.
-     - ``sequence``, ``wrap_freeze``
+     - ``sequence``, ``wrap_freeze``, ``post_count`` (traces compared per
+       compressor with the directed cases)
    * - S2
      - The early freeze drops the last handshakes before the stop that are
        still in queues and FIFOs.
      - high
      - A drained marker per compressor after its queues are empty and its
        stop-enabled ports are stopped, and the early freeze waits for all four.
-     - ``post_count``, ``stop_step``
+     - ``post_count`` (count 1,024: early freeze with every record present),
+       ``sequence``, ``wrap_freeze``, the reference model's compressor tests
    * - S3
      - A reset of one domain asserts asynchronously into running logic of
        another.
@@ -137,28 +158,32 @@ scan-inserted netlist and is not built yet.
      - No domain uses another's reset. A four-phase isolation handshake per pair
        of domains, with a pending reset and an acknowledge without reset as the
        protocol model required.
-     - ``reset_m``, ``reset_c``, ``reset_f``, protocol model ``stop_step``
+     - ``reset_m``, ``reset_c``, ``reset_f``, Murphi model ``stop_step`` and
+       its fault ``contract_guard``
    * - S4
      - Separate synchronizers per port let events of one clock domain reach the
        sequencer out of order.
      - medium
      - One event FIFO per domain, each entry holding every port's match vector
        for one source cycle.
-     - ``order``, ``sequence``
+     - ``order`` (ports of one domain one cycle apart and in one cycle),
+       ``sequence``
    * - S5
      - Scanning out the chip destroys the stop state and the trace control
        state held in the chain flops.
      - high
      - The scan controller loads every chain back with its unloaded bits before
        ``scan_en`` falls, with the clocks stopped while ``scan_en`` changes.
-     - scan shift simulation (not built yet)
+     - scan shift simulation of the netlist (project script being written, not
+       yet run)
    * - S6
      - The trace never freezes if a domain is in reset during a stop, because
        its markers never come.
      - medium
      - A domain in reset during the stop counts as having delivered its stop
        and drained markers, latched for that stop.
-     - ``reset_c``, ``reset_f``
+     - ``reset_c`` (a stop while ``crst_n`` is held freezes after the post
+       count), the reference model's merge tests
 
 The protocol models later found two faults in the isolation handshake as first
 written. Their fix is part of S3, and they are described in the specification.

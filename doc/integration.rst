@@ -61,7 +61,9 @@ phase.
 
 Delays are counted from the mean clock arrival at the port registers, which
 are kept within 30 ps of it. Minimum input delays are 0 ps except on the memory
-ports.
+ports. The block is timed with every input, the clock inputs included, driven
+by a ``BUFx4_ASAP7_75t_R`` and with 4 fF on every output, so the chip must
+drive each input at least that strongly and load each output with no more.
 
 Clocks
 ------
@@ -80,10 +82,12 @@ Resets
 must be held low for at least 10 ns (8 fclk cycles) while the clocks of its own
 domain and of every domain it exchanges signals with are running. At power-up
 all three must be asserted together for that time, and they may be released in
-any order. During operation any one of them may be pulsed alone, at any time,
-and the other two domains keep running. What each reset does at the ports is
-given in the interface document. An AHB master should not start transfers while
-``frst_n`` is low.
+any order. The isolation handshake between two domains has no reset of its own
+and settles from its power-up state while the resets are held with the clocks
+running, which is one reason for the minimum length. During operation any one
+of them may be pulsed alone, at any time, and the other two domains keep
+running. What each reset does at the ports is given in the interface document.
+An AHB master should not start transfers while ``frst_n`` is low.
 
 Scan
 ----
@@ -104,11 +108,13 @@ Scan
      - ``SCAN_CHAINS``
      - chain outputs
 
-``SCAN_CHAINS`` is 24 in the present netlist and is read from the ``CONFIG``
-register. Each chain lies within one clock domain and holds about 500 flops.
-The reset synchronizers are not in the chains. The trace banks and the record
-FIFO macros are not in the chains either, and their wrappers hold every enable
-low while ``scan_en`` is high, so a shift leaves their contents intact.
+``SCAN_CHAINS`` is 24 and is read from the ``CONFIG`` register. Each chain lies
+within one clock domain, and the chains are split between the domains in
+proportion to their flops (in the first netlist 10 cclk, 9 mclk and 5 fclk
+chains of about 420 to 465 flops each). The reset synchronizers are not in the
+chains. The trace banks and the record FIFO macros are not in the chains
+either, and their wrappers hold every enable low while ``scan_en`` is high, so
+a shift leaves their contents intact.
 
 Scanning out the chip after a stop is the intended use, and the stop state and
 the trace control state are held in the chain flops. The scan controller must
@@ -129,7 +135,10 @@ In shift mode the chip's clock controller must:
 5. stop the scan clock and lower ``scan_en`` while the clocks are stopped,
 6. restart the functional clocks.
 
-The resets must stay high from step 1 to step 6. The block is timed in shift
-with one clock on the three clock ports, so the skew between the three ports
-at the scan clock counts against the block's shift hold margin and must be
-kept as small as for one tree.
+The resets must stay high from step 1 to step 6. ``scan_in`` and ``scan_out``
+are timed in shift with 4,000 ps of the 10 ns scan period outside the block on
+each side. In functional mode ``scan_en`` must be held at 0, as the constraints
+of mode ``func`` assume. The block is timed in shift with one clock on the
+three clock ports, so the skew between the three ports at the scan clock counts
+against the block's shift hold margin and must be kept as small as for one
+tree.

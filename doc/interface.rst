@@ -14,8 +14,8 @@ Ports
 
 The top module is ``hawea_dbg``. Its parameter ``COMPARATORS`` (1 to 4) sets
 the comparators per watched port and defaults to the package value
-``hawea_dbg_pkg::COMPARATORS``. The number of scan chains is the package value
-``SCAN_CHAINS``.
+``hawea_dbg_pkg::COMPARATORS``, which is 3. The number of scan chains is the
+package value ``SCAN_CHAINS``.
 
 .. list-table::
    :header-rows: 1
@@ -192,9 +192,7 @@ The AHB-Lite slave decodes a 64 KB window of 32-bit registers. Every transfer
 must be a word (``ahb_hsize`` = 2) at a word-aligned address. A NONSEQ or SEQ
 transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are
 high. IDLE and BUSY transfers get a zero-wait OKAY response and have no
-effect. The slave inserts wait states (``ahb_hreadyout`` low) until the
-register responds. The number of wait states is not fixed, and registers in
-the cclk and mclk domains take several cycles of both clocks.
+effect.
 
 The slave gives the two-cycle ERROR response (first cycle ``ahb_hreadyout`` = 0
 and ``ahb_hresp`` = 1, second cycle both 1) in these cases, and the access has
@@ -204,12 +202,43 @@ no effect:
 * an unmapped address, including comparator registers for k >= COMPARATORS,
 * a read of ``TRACE_READ_LO`` or ``TRACE_READ_HI`` while the trace is not frozen,
 * an access to a register of the cclk or mclk domain while that domain is in
-  reset as seen by the fclk side of its crossing (``DOMAIN_STATUS``), or when the
-  domain enters reset while the access is outstanding.
+  reset as seen by the fclk side of its crossing (``DOMAIN_STATUS``).
+
+A bridged access that is outstanding when its domain or fclk enters reset also
+ends with ERROR, but a write may already have taken effect in its domain.
+
+The slave inserts wait states (``ahb_hreadyout`` low) until the register
+responds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - wait states before the response
+   * - global registers
+     - 1
+   * - registers of ports 8 to 11
+     - 3
+   * - registers of compressor 2
+     - 4
+   * - ERROR for size, alignment or an address outside every block
+     - 1
+   * - ERROR for an access to a domain in reset
+     - 3
+   * - registers of the cclk and mclk domains
+     - not fixed, about 8 or 9
+
+An access to the cclk or mclk domain crosses into that clock and back, so its
+wait states depend on the phase of the clocks. An ERROR for an unmapped offset
+inside a block comes from the block, after the wait states of that block.
 
 Writes to read-only registers, the global registers included, are ignored and
-get OKAY, except ``LOST``, which a write clears. Write-only bits read as 0. Read data of an ERROR response is 0.
-All registers reset to 0 with their domain, except ``ID`` and ``CONFIG``.
+get OKAY, except ``LOST``, which a write clears. Write-only bits read as 0. Read
+data of an ERROR response is 0. All registers reset to 0 with their domain,
+except ``ID`` and ``CONFIG``. After reset every monitor, stop enable and trace
+enable is therefore off, the trace is disabled (``TRACE_CTRL`` enable 0),
+``POST_COUNT`` and ``TRACE_READ_ADDR`` are 0, and every comparator's mask,
+value and select are 0.
 
 Register map
 ------------
@@ -490,6 +519,13 @@ one occurrence per handshake. If count + n reaches the target, the state's
 action is taken and the count returns to 0. Occurrences beyond the target in
 that cycle are discarded.
 
+The sequencer loads the number of occurrences still needed from ``TARGET``
+when it enters a state (state 0 at ARM, any state on an advance). A ``TARGET``
+write therefore takes effect at the next entry to that state, and does not
+change the count needed in the current one. A ``MASK`` write takes effect one
+mclk cycle after it reaches the event core, because the current state's mask is
+registered a cycle ahead.
+
 .. list-table::
    :header-rows: 1
 
@@ -506,8 +542,8 @@ Writing STOP to ``EVENT_CTRL`` asserts the stop command, like the stop action.
 Writing RESUME drops it and returns the step list index to 0. If one write
 sets several bits, DISARM overrides ARM and RESUME overrides STOP. An ARM write
 takes effect at the end of its cycle, and events of that cycle are not
-counted. ARM does not drop the stop command. The trace stop condition is
-cleared by ARM and by RESUME.
+counted. ARM does not drop the stop command. The trace stop
+condition is cleared by ARM and by RESUME.
 
 Events of one domain reach the sequencer in the order of their handshakes, and
 events of one port cycle of a domain are counted together. Events of different
@@ -571,7 +607,9 @@ busy. The event core waits until that port reports stopped, then releases it.
 The released port's stall output falls and stays low until exactly one
 handshake has happened, and rises at the clock edge that ends that handshake.
 The step is then done, the index advances, and busy falls. Software polls busy
-before the next ``STEP_CMD``.
+before the next ``STEP_CMD``. A release never closes on a handshake sampled
+before the step request reached the port. A step is reported skipped only when
+the port's stop enable is clear or its domain is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -589,6 +627,11 @@ before the next ``STEP_CMD``.
        when the released handshake happened just before the reset
    * - RESUME while a step waits for the port's stopped report
      - the step is cancelled, busy falls
+   * - RESUME after the step request has left the event core, so that the
+       request reaches a port whose stop has gone but whose stop enable is set
+     - the release opens with the stall output already low and closes on the
+       first handshake after the request, the step is reported done and not
+       skipped, and the index returns to 0
    * - RESUME while a port is released
      - the index returns to 0, the release stays open until its handshake, the
        stall output stays low after it, and busy falls once it is done
@@ -626,14 +669,16 @@ Every record is 64 bits.
 Each compressor has a free-running 32-bit cycle counter, cleared by its
 domain's reset. A match takes the counter value of the cycle in which its
 handshake's event stage is loaded, that is two port cycles after the sampling
-edge. A marker takes the counter value of the cycle in which it is emitted.
-The first record after reset is measured from time 0. The delta is signed,
-because round robin over waiting queues and markers that go ahead of queued
-matches can emit a record stamped earlier than the one before it. When the
-difference lies outside -2^21 to 2^21 - 1, the compressor first emits a
-timestamp record (port of the pending record, delta 0, full time) and then the
-record with delta 0. The record held behind a timestamp record takes the next
-output slot, ahead of a marker that has become due.
+edge. A marker takes the counter value of the cycle in which it is emitted, and
+the next record's delta is measured from it, so the first queued match after a
+stop marker usually has a negative delta. The first record after reset is
+measured from time 0. The delta is signed, because round robin over waiting
+queues and markers that go ahead of queued matches can emit a record stamped
+earlier than the one before it. When the difference lies outside the range
+-2^21 to 2^21 - 1, the compressor first emits a timestamp record (port of the
+pending record, delta 0, full time) and then the record with delta 0. The record held behind a
+timestamp record takes the next output slot, ahead of a marker that has become
+due.
 
 Each port has a queue of four matches. A match that finds four entries in its
 queue at the start of the cycle is dropped and counted in ``LOST``, even if an
@@ -646,12 +691,18 @@ the same time, so the second and later have delta 0.
 
 A stop marker is emitted once when the stop command or the trace stop reaches
 the compressor's domain. It takes the next output slot, ahead of queued
-matches. After a stop command (not a trace stop), a drained marker is emitted
-once when every port of the group whose stop enable is set reports stopped and
-the compressor holds no match. A port with stop enable clear that keeps
-matching therefore delays the drained marker. Markers are emitted again only
-after the stop command and the trace stop have both fallen and one of them
-rises again.
+matches. After a stop command (not a trace stop) and once the stop marker has
+been emitted, a drained marker is emitted once when all of these hold in one
+cycle of the compressor's clock:
+
+* every port of the group has reported stopped for at least two cycles (a
+  port whose stop enable is clear reports stopped as soon as the stop arrives),
+* the compressor holds no match in its queues or its encode stage,
+* no match from the group's monitors arrives in that cycle.
+
+A port with stop enable clear that keeps matching therefore delays the drained
+marker. Markers are emitted again only after the stop command and the trace
+stop have both fallen and one of them rises again.
 
 Compressors 0 to 2 pass their records to mclk through a 64-entry FIFO. A full
 FIFO drops the record and counts it in ``LOST``. Compressor 3 feeds the merge
@@ -687,7 +738,9 @@ state.
      - ``POST_RECORDS`` counts records written in later cycles. The trace freezes
        when it reaches ``POST_COUNT``.
    * - stop command: all four drained marker bits set
-     - the trace freezes at the end of that cycle, early freeze is set
+     - the trace freezes at the end of that cycle, early freeze is set, except
+       when ``POST_RECORDS`` reaches ``POST_COUNT`` in the same cycle, which
+       freezes the trace with early freeze clear
    * - trace stop
      - ``POST_RECORDS`` counts records written in cycles after the trigger cycle.
        The trace freezes when it reaches ``POST_COUNT``.
@@ -697,6 +750,13 @@ are discarded (the later sources of that cycle). With ``POST_COUNT`` = 0 the
 trace freezes at the end of the cycle in which the last stop marker is written.
 Records in the same cycle as the last stop marker, from later sources, are
 written but not counted in ``POST_RECORDS``.
+
+``RESET_LOST[s]`` counts the entries that the mclk side of FIFO s held in the
+first cycle of the clear caused by a reset of the source's domain, that is the
+records that the FIFO had taken and the merge had not read. A reset of mclk
+adds nothing to it. The records then held in the record FIFOs (up to 65 per
+FIFO, 64 entries and one being read) and in compressor 3 are lost without being
+counted anywhere.
 
 A frozen trace holds ``WRITE_ADDR``, ``POST_RECORDS`` and the status bits.
 Writing restart clears frozen, the stop and marker bits, ``WRITE_ADDR``,
@@ -712,7 +772,15 @@ The trace can be read only while it is frozen. A read of ``TRACE_READ_LO``
 returns bits [31:0] of the record at ``TRACE_READ_ADDR`` and latches bits
 [63:32]. A read of ``TRACE_READ_HI`` returns the latched bits and then
 increments ``TRACE_READ_ADDR``, which wraps from 2047 to 0. The oldest record
-is at ``WRITE_ADDR`` if the wrapped bit is set, and at 0 otherwise.
+is at ``WRITE_ADDR`` if the wrapped bit is set, and at 0 otherwise. A read of
+either register while the trace is not frozen gets ERROR and leaves
+``TRACE_READ_ADDR`` as it is.
+
+The trace block answers a read of ``TRACE_READ_LO`` 3 mclk cycles after the
+request reaches it, because the bank read takes two, and a read of
+``TRACE_READ_HI`` after 2, in the cycle in which ``TRACE_READ_ADDR`` steps.
+Other trace registers answer after 1. The bridge's crossing time comes on top
+of these.
 
 Reset
 -----
@@ -738,9 +806,9 @@ alone at any time, and the other two keep running.
      - Registers of ports 0 to 7 and compressors 0 and 1 give ERROR. Steps for
        ports 0 to 7 are skipped. Records of compressors 0 and 1 in their FIFOs are
        dropped and counted in ``RESET_LOST``. During a stop, sources 0 and 1 count
-       as having delivered their markers. When the reset ends during a stop, ports
-       0 to 7 report stopped with stop enable clear, and software must set stop
-       enable again to stall them.
+       as having delivered their markers. Stop enable of ports 0 to 7 resets to
+       0, so when the reset ends during a stop these ports report stopped
+       without stalling until software sets stop enable again.
    * - fclk
      - The AHB slave drives ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 0 and
        performs no transfer. A transfer whose address phase is sampled at the
@@ -750,14 +818,16 @@ alone at any time, and the other two keep running.
        taken by logic in reset. One sampled at R - 2 or earlier ends with the
        ERROR response without effect. A transfer in progress when ``frst_n``
        falls ends with ERROR, or completes if it was in its last cycle.
-       Records of compressor 2 are dropped as for cclk. Ports 8 to 11 come out
-       of reset with stop enable clear.
+       Records of compressor 2 are dropped as for cclk. As for cclk, ports 8
+       to 11 come out of reset with stop enable clear and report stopped
+       without stalling during a stop.
    * - mclk
      - The stop command and any step are dropped, so every stall output falls
        within 8 cycles of its port clock. The sequencer, trace control and
        counters reset, the trace unfreezes, and the bank contents are kept but no
-       longer readable. Compressors 0 to 2 drop and count their records in
-       ``LOST`` while their FIFO reader is in reset.
+       longer readable. Records in the record FIFOs and in compressor 3 are
+       lost uncounted, see Trace write and freeze. Compressors 0 to 2 drop and
+       count their records in ``LOST`` while their FIFO reader is in reset.
 
 A crossing between two domains stays isolated for a short time after the reset
 ends. A register access to cclk or mclk that starts in the first cycle after
@@ -801,6 +871,11 @@ Concurrent requests
      - the stop command stays asserted
    * - ARM and an action in one cycle
      - ARM wins, the action is not taken
+   * - DISARM and an action in one cycle
+     - the action is taken, armed falls
+   * - ``POST_RECORDS`` reaching ``POST_COUNT`` and the fourth drained marker in
+       one cycle
+     - frozen, early freeze clear
    * - configuration write and a handshake
      - the handshake uses the old or the new value, order free within the
        crossing time of the write

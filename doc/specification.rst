@@ -13,10 +13,28 @@ and their behaviour are defined in the Hawea-DBG interface document. This
 document describes how the block is built, in ASAP7, as one flat sign-off level
 ``hawea_dbg``.
 
-The parameter ``COMPARATORS`` sets the comparators per watched port. It is 2
-until the first synthesis, which sets it to the value from 1 to 4 whose cell
-count comes nearest 50,000. The trace path sustains four records per cycle for
-any value.
+The parameter ``COMPARATORS`` sets the comparators per watched port and is the
+main size lever. It is 3, the value from 1 to 4 whose cell count comes nearest
+the 50,000 cells of the requirements. The trace path sustains four records per
+cycle for any value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``COMPARATORS``
+     - cells after synthesis
+   * - 1
+     - 36,405
+   * - 2
+     - 44,448
+   * - 3
+     - 52,109
+   * - 4
+     - 58,784
+
+The count for 2 is that of the first full synthesis. The counts for 1, 3 and 4
+come from trial syntheses of an earlier RTL snapshot. All four are recorded
+with the synthesis runs in ``runs/``.
 
 Clocks, resets and modes
 ------------------------
@@ -79,14 +97,26 @@ exchanges signals (cclk and mclk, fclk and mclk, fclk and cclk) has one
 While the far side is in reset, the mclk side of a record FIFO drops its
 contents and counts them, the event core ignores that domain's events and skips
 its steps, a compressor whose FIFO reader is in reset drops and counts its
-records, and a bridged register access gets the AHB ERROR response. The pending
-request and the acknowledge without reset come from the protocol model (see
-Protocol models below).
+records, and a bridged register access gets the AHB ERROR response.
 
-The sign-off modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is held
-at 1 by case analysis, the functional data inputs are not timed, and the chip's
-clock controller drives one 100 MHz scan clock into all three clock ports, so
-the constraints of mode ``shift`` create a single clock on the three ports.
+No flop of a guard takes a reset, and the domain's reset enters the guard only
+as data. The loop of request and acknowledge through the two synchronizers has
+no reset by design, because the protocol model (see Protocol models below)
+shows that an acknowledge reset by its own domain can be taken as the answer to
+a newer request, and that a reset arriving while the old acknowledge is high
+must be kept pending. At power-up the loop settles from any start value while
+the resets are held for the minimum 8 fclk cycles. The pointers of the event
+and record FIFOs are cleared only by the guard's clear, never by the reset of
+their own domain, so the far side never sees a pointer jump back. A reset that
+starts while the previous isolation handshake is closing leaves the far side
+open for a few cycles (at most about 7 ns) until the new request reaches it. No
+pointer is cleared in that gap, because only the clear clears them.
+
+The sign-off modes are ``func`` and ``shift``. In ``func``, ``scan_en`` is held
+at 0 by case analysis. In ``shift``, ``scan_en`` is held at 1 by case analysis,
+the functional data inputs are not timed, and the chip's clock controller
+drives one 100 MHz scan clock into all three clock ports, so the constraints of
+mode ``shift`` create a single clock on the three ports.
 
 Units and pipeline
 ------------------
@@ -128,7 +158,7 @@ Units and pipeline
      - ``event_core``, ``trigger_sequencer``
      - 1
      - mclk
-     - equal 2-flop delay for memory ports, sequencer, stop
+     - four-register delay for memory ports, sequencer, stop
    * - crossing guard
      - ``crossing_guard``
      - 3
@@ -169,8 +199,16 @@ entry holds the match vectors of every port of the domain for one source cycle,
 so events of one domain keep their order and the vector of one handshake
 arrives whole. Both cclk and fclk are slower than mclk and one entry is read per
 mclk cycle, so the FIFO never holds more than three entries. Memory-port events
-pass an equal two-flop delay in mclk. The sequencer counts, in one mclk cycle,
-the matching ports among up to three entries (cclk, fclk, mclk).
+pass four mclk registers in the event core, as many as an event FIFO entry
+passes (write register, two synchronizer flops and read register). The
+sequencer counts, in one mclk cycle, the matching ports among up to three
+entries (cclk, fclk, mclk).
+
+The sequencer keeps the number of occurrences still needed, loaded from the
+state's target when the state is entered, and registers the mask of the current
+state one cycle ahead, so the decision waits only on a 5-bit comparison. These
+two registers set when a ``TARGET`` or ``MASK`` write takes effect, which the
+interface document gives.
 
 The stop command is one mclk flop. It crosses into cclk and fclk through one
 command synchronizer per domain and fans out from there, so all ports of a
@@ -220,9 +258,10 @@ below in the cycles used.
      - 4
      - 4
 
-Memory-port sources take the equal two-flop delay in place of the pointer
-synchronizer. Memory-port destinations take the stop register directly, so
-their stall rises one mclk cycle after the stop command. The last sequencer
+A memory-port source passes its event stage, the four-register delay and the
+stop register, 6 mclk cycles against the 8 that the source and mclk segments
+allow. Memory-port destinations take the stop register directly, so their
+stall rises one mclk cycle after the stop command. The last sequencer
 state decides from the FIFO entries of one cycle. The destination segment has
 no spare cycle, so no register may be added between the command synchronizer
 and the stall flop. For a fabric source and a cluster destination the bound is
@@ -294,40 +333,81 @@ Floorplan
 The die is a 2:1 rectangle with its long edges north and south. The core is
 sized for 54% utilization of the routed design, counting standard cells with
 taps and with the tree, repair and hold buffers, plus macros, but not fill or
-decap. Utilization is judged on the routed database, and the outline is fixed
-from the measured routed area when the RTL is frozen.
+decap. The floorplan script derives the outline from the synthesized netlist.
+It adds to the cell area the extra width of the scan flop that will replace
+each flop, allows 20% for the tree, repair and hold cells, adds the macros and
+the taps, and divides by 0.54. The core height is then rounded up to the
+2.16 um grid on which the 0.27 um rows and the M4 and M5 tracks meet, and is at
+least 8/3 of a bank height (112 um), which keeps the channel between the bank
+rows at two thirds of a bank or more.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - area (um2)
-   * - synthesized standard cells
-     - 6,500
+   * - standard cells after synthesis
+     - 6,632.6
+   * - scan flops, extra width over the plain flops
+     - 771.8
    * - clock tree, repair and hold cells (20%)
-     - 1,300
-   * - taps
-     - 130
-   * - trace banks (8 x 16.72 x 42.0)
-     - 5,618
-   * - record FIFOs (3 x 8.36 x 28.0)
-     - 702
-   * - total
-     - 14,250
-   * - core at 54%
-     - 26,400 (about 230 x 115 um)
+     - 1,480.9
+   * - standard cells at routing
+     - 8,885.3
+   * - trace banks (8 x 16.72 x 42.0) and record FIFOs (3 x 8.36 x 28.0)
+     - 6,320.2
+   * - taps (about 2,640 cells)
+     - 77.1
+   * - core needed at 54%
+     - 28,301.1
+   * - core as built, 241.92 x 120.96 um
+     - 29,262.6
 
-The eight banks fill the east part of the core in two rows of four, flush with
-the north and south core edges, which leaves a horizontal channel of about 31 um
-between the rows. In each row the banks stand as two mirrored pairs (MY, then
-R0), so that the pins of a pair face one shared vertical channel of about 12 um.
-The merge sits in the horizontal channel and in the vertical channels. The
-three FIFO macros stand between the compressors and the merge, with their pin
-edge facing the logic. The cluster monitors and stall controllers form a strip
-along the north edge and the memory ones a strip along the south edge, holding
-only the tap flops, the stall flops and their buffers. The event core sits
-near the centre, between the port strips and the FIFOs. Soft placement
-blockages keep general logic out of the mouths of the bank channels.
+These are the figures of the first netlist (``COMPARATORS`` = 2). The core
+stands at (4.32, 2.16) in a die of 250.56 x 125.28 um, and both are 2:1. The
+rounding leaves the estimate at 52% for that netlist. The outline will be
+derived again for ``COMPARATORS`` = 3 and is fixed from the measured routed
+area when the RTL is frozen. Utilization is judged on the routed database.
+Leaving out the extra width of the scan flops would give about 230 x 115 um,
+too small for 54%.
+
+The eight banks fill the east end of the core in two rows of four. The north
+row is flush with the top edge of the core and the south row with its bottom
+edge, which leaves a horizontal channel of 36.96 um between them. In each row
+the banks stand as two mirrored pairs (MY, then R0), so that the pins of a pair
+face one shared vertical channel of 12 um, and the last bank ends at the east
+edge of the core. The merge sits in the horizontal channel and in the vertical
+channels. The three FIFO macros stand in one column west of the banks, in R0
+with their pins on the west edge facing the compressors, spread evenly over the
+core height with FIFO 0 at the top. Every macro has a 1.08 um halo, and soft
+placement blockages 4.32 um deep keep general logic out of the mouths of the
+bank channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - orientation
+     - x (um)
+     - y (um)
+   * - banks 0 to 3 (north row)
+     - MY, R0, MY, R0
+     - 155.36, 184.08, 200.80, 229.52
+     - 81.12
+   * - banks 4 to 7 (south row)
+     - MY, R0, MY, R0
+     - 155.36, 184.08, 200.80, 229.52
+     - 2.16
+   * - record FIFOs 0, 1, 2
+     - R0
+     - 133.76
+     - 85.872, 48.624, 11.376
+
+Positions are lower-left corners in die coordinates, for the first netlist.
+The cluster monitors and stall controllers form a strip along the north edge
+and the memory ones a strip along the south edge, holding only the tap flops,
+the stall flops and their buffers. The event core sits near the centre, between
+the port strips and the FIFOs.
 
 .. list-table::
    :header-rows: 1
@@ -336,41 +416,92 @@ blockages keep general logic out of the mouths of the bank channels.
      - pins
      - layer
    * - north
-     - cluster ports 0 to 7 in port order, ``cclk`` at the centre, ``crst_n``
+     - cluster ports 0 to 7, ``cclk``, ``crst_n``
      - M5
    * - south
-     - memory ports 0 to 3 in port order, ``mclk``, ``mrst_n``
+     - memory ports 0 to 3, ``mclk``, ``mrst_n``
      - M5
    * - west
      - fabric ports 0 to 3, AHB-Lite, ``fclk``, ``frst_n``
      - M4
    * - east
-     - ``scan_en``, ``scan_in``, ``scan_out``, in the mouth of the merge channel
+     - ``scan_en``, ``scan_in``, ``scan_out``
      - M4
 
-Pins are placed by a script that finds them by name pattern. Signals route on
-M1 to M7.
+A script places the pins by name pattern, in port order along each edge, with
+the clock and reset of the edge at its middle. The north and south pins lie
+between 6 um from the west end of the core and the bank block, so that none
+sits over a bank. The east pins lie in the mouth of the horizontal merge
+channel.
+
+Tap cells stand every 25 um along each row, so that every cell is within 25 um
+of a tap, inside the kit's 30 um rule. A row cut short beside a macro gets its
+own tap at its start. Signals route on M2 to M7 (M1 is used within the cells),
+which keeps them inside the M1 to M7 limit, and clock nets on M4 to M7.
 
 Power grid
 ----------
 
-The grid uses the M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh that
-carries the block's supply pins, with via cut pitches set for the ASAP7 rules.
-The M5 straps also cross the macros' M4 supply pins and connect them. Static IR
-drop must stay within 3% of the supply on each rail (21 mV at 0.7 V), computed
-with 2.0 mW per bank and 1.2 mW per FIFO macro (about 23 mA for the banks and 5
-mA for the FIFOs at 0.7 V) and the standard-cell power of the workload run's
-activity. The drop at this level is part of the chip's budget, since the drops
-of the levels of a hierarchy add.
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - horizontal
+     - rails along the rows
+     - 0.018
+     - row
+   * - M5
+     - vertical
+     - straps, crossing the macros' M4 supply pins
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal
+     - straps
+     - 0.288
+     - 10.8
+   * - M7
+     - vertical
+     - straps between M6 and M8
+     - 0.544
+     - 21.6
+   * - M8
+     - horizontal
+     - mesh
+     - 1.6
+     - 21.6
+   * - M9
+     - vertical
+     - mesh, the block's supply pins
+     - 1.6
+     - 21.6
+
+M6 and M8 both run horizontally in ASAP7, so the vertical M7 straps carry the
+mesh down to M6. The M5 straps repeat in less than the 8.36 um width of a FIFO
+macro, so that both nets cross the M4 supply pins of every macro and connect to
+them. M6 is the only horizontal signal layer over the macros, which is why its
+straps are twice as far apart as those of M5. The via cut pitches between M6
+and M7 and between M8 and M9 are set for the ASAP7 rules.
+
+Static IR drop must stay within 3% of the supply on each rail (21 mV at 0.7 V),
+computed with 2.0 mW per bank and 1.2 mW per FIFO macro (about 23 mA for the
+banks and 5 mA for the FIFOs at 0.7 V) and the standard-cell power of the
+workload run's activity. The drop at this level is part of the chip's budget,
+since the drops of the levels of a hierarchy add.
 
 Clock trees
 -----------
 
 Each domain has its own tree, rooted at its clock pin, built with strong
-buffers on M5 and above with a double-width, double-spacing rule. The insertion
-delay is at most 350 ps and the skew at most 80 ps over every sink of the
-domain, SRAM clock pins included. Port registers are kept within 30 ps of the
-mean clock arrival, from which the port delays are counted.
+buffers and routed on M4 to M7 with a double-width, double-spacing rule. The
+insertion delay is at most 350 ps and the skew at most 80 ps over every sink of
+the domain, SRAM clock pins included. Port registers are kept within 30 ps of
+the mean clock arrival, from which the port delays are counted.
 
 The SRAM clock pins are connected after the register tree is built, on a branch
 that leads the macro's own launch registers by at least 25 ps at the fast
@@ -384,21 +515,30 @@ that the lead and their spread stay inside the 80 ps skew.
 Scan
 ----
 
-Every flop except the reset synchronizers becomes a scan flop. Chains stay
-within one clock domain, hold about 500 flops each and are balanced within a
-domain, never cross a macro, and never start or end on the first stage of a
-synchronizer. The number of chains is the package value ``SCAN_CHAINS`` (24
-now, split between the domains by their flop counts) and may change after the
-first synthesis. Chains are stitched after a first placement and reordered by
-clock-tree leaf after the tree is built, which keeps shift hold repairs short.
-Clock gates take ``scan_en`` as their test enable.
+Every flop except the six reset synchronizer flops becomes a scan flop, and
+clock gates take ``scan_en`` as their test enable. The number of chains is the
+package value ``SCAN_CHAINS``, 24. The chains are split between the domains in
+proportion to their flops and balanced within a domain. For the first netlist
+that gave 10 cclk, 9 mclk and 5 fclk chains of about 420 to 465 flops each. A
+chain never crosses a macro and never starts or ends on the first stage of a
+synchronizer. Chains are stitched after a first placement, in placement order,
+and reordered by clock-tree leaf after the tree is built, which keeps shift
+hold repairs short. The flow writes the list of chains, each with its domain and
+its flops from ``scan_in`` to ``scan_out``, beside the placed design.
+
+In ``func``, ``scan_en`` is held at 0 by case analysis. The scan flops keep
+their scan-input setup and hold arcs under that case, so chain hold is timed and
+repaired in ``func`` as well as in ``shift``. In ``func``, ``scan_in`` and
+``scan_out`` carry nothing and are bounded by a maximum delay of one mclk
+period, with hold not timed. Their budgets in ``shift`` are given in the
+integration notes.
 
 A scan unload destroys the stop state and the trace control state that the
 flops hold. The chip's scan controller must therefore load every chain with the
 bits it unloaded before ``scan_en`` falls, and the clocks must be stopped while
 ``scan_en`` changes. The trace banks and FIFO contents are not in the chains and
 are kept by the wrappers. The check is a shift simulation of the scan-inserted
-netlist: stop, unload, reload, trace read-back.
+netlist through every chain: stop, unload, reload, trace read-back.
 
 Budgets that the project measures
 ---------------------------------
@@ -415,10 +555,11 @@ Budgets that the project measures
      - hold summary script on the routed database
    * - SLVT cells
      - at most 28% of all cells
-     - cell count script
+     - synthesis summary, then a cell count script on the routed database
    * - utilization and aspect ratio
      - 54%, 2:1
-     - floorplan check on the routed database
+     - floorplan check script, on the placed design in CI and on the routed
+       database at sign-off
    * - skew and insertion delay per domain
      - 80 ps, 350 ps
      - skew script over all sinks
@@ -463,7 +604,7 @@ Hazards
    * - a scan shift between a stop and the trace read-back
      - wrappers hold macro enables low, the scan controller reloads every chain
        before ``scan_en`` falls
-     - scan shift simulation
+     - scan shift simulation (being written)
    * - the 65% memory-port interface
      - tap flops straight from the pins, stall outputs straight from flops, the
        one release gate, all in the south strip
@@ -472,6 +613,76 @@ Hazards
      - SRAM clock lead instead of hold buffers, port registers in strips,
        chains ordered by leaf
      - hold summary by path class
+
+Verification
+------------
+
+The reference model (``model/hawea_model.py``) follows this document and the
+interface document in records, registers and cycles of each clock. Its own
+tests (``tests/test_model.py``) cover the comparator, compressor, sequencer and
+merge rules, and ``model/make_cases.py`` writes the directed cases in
+``tests/cases`` (``fields``, ``sequence``, ``wrap``, ``queue_full``) for the
+package value of ``COMPARATORS``. Each case ends in an early freeze, because
+after a STOP the drained markers that follow the last stop marker arrive in an
+order that depends on the crossings. A post-count cut after a STOP is therefore
+covered by the model's tests and by the ``post_count`` run, not by a directed
+case.
+
+The self-checking top-level testbench (``tb/hawea_dbg_tb.sv``) is written from
+the two documents and has the runs below. Sign-off runs it on the RTL and on
+the netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - what it checks
+   * - ``workload``
+     - one matched handshake per compressor cycle, every ``LOST`` and
+       ``RESET_LOST`` zero, ``FIGURE records_per_cycle`` (4.0) and the rate at
+       the banks (3.63 per mclk cycle)
+   * - ``latency``
+     - stop latency from sources in all three domains to every stall output,
+       all ports of a domain stalling at one edge
+   * - ``sequence``
+     - the ``sequence`` case, a four-state sequence across the domains with
+       back-to-back matches and exact occurrence counts, early freeze and the
+       trigger record
+   * - ``replay``
+     - guided replay against targets whose ready follows the valid of the
+       previous cycle, exactly one handshake per step
+   * - ``reset_m``, ``reset_c``, ``reset_f``
+     - one domain reset alone in mid-traffic with a bridged write in flight,
+       accesses while held and in the first cycle after, handshakes at and after
+       the release edge, register contents, a stop in force during the reset
+   * - ``wrap_freeze``
+     - the ``wrap`` case, read-back after the trace wraps, early freeze
+   * - ``post_count``
+     - the ``fields`` and ``queue_full`` cases, post counts of 0 and 1,024, cuts
+       inside a cycle with all four sources delivering
+   * - ``order``
+     - event order within a domain and across every pair of domains
+   * - ``ahb_errors``
+     - ERROR for size, alignment, unmapped addresses and trace reads before a
+       freeze, round trips in all three domains, IDLE and BUSY
+   * - ``stop_step``
+     - a stop during a step, a step for a port with stop enable clear, RESUME
+       during a release, step commands that are ignored
+
+The request and acknowledge loop of each crossing guard has no reset (see
+Clocks, resets and modes). Four-state simulation cannot resolve that loop,
+which stays unknown after a reset of any length. The project's four-state runs,
+the check that no control output is unknown after reset among them, therefore
+start the ``crossing_guard`` instances and their synchronizers from random
+two-state values, which models power-up. Every other flop starts unknown.
+
+A short script checks the placed design and the flow's settings against the
+floorplan and scan targets (outline, utilization, macro placement and
+orientation, keep-outs, pin sides and order, chains, routing layers). The
+scan shift simulation of the netlist through every chain is a project script
+that is being written and has not been run. The hold summary and the skew
+script need the clock tree, which is not built yet.
 
 Protocol models
 ---------------
@@ -548,8 +759,8 @@ What the models found and what had to be decided:
   acknowledging side dropped its acknowledge while the far side was still in
   its handshake, and the acknowledge that followed the reset was taken as the
   answer to a newer request. A second reset while the last acknowledge was
-  still high raised no request at all. The guard now keeps such a reset pending
-  and its acknowledge takes no reset.
+  still high raised no request at all. The guard therefore keeps such a reset
+  pending, and its acknowledge takes no reset.
 * The event core raises a step request only after it has seen the port's
   stopped report. Besides ordering the request after the stop, this makes sure
   that a request dropped by an isolation has been seen low before the next one
