@@ -159,7 +159,7 @@ script need the clock tree, which is not built yet.
        of domains, with a pending reset and an acknowledge without reset as the
        protocol model required.
      - ``reset_m``, ``reset_c``, ``reset_f``, Murphi model ``stop_step`` and
-       its fault ``contract_guard``
+       its fault ``first_guard``
    * - S4
      - Separate synchronizers per port let events of one clock domain reach the
        sequencer out of order.
