@@ -1,7 +1,7 @@
 package hawea_dbg_pkg;
 
   // size
-  localparam int COMPARATORS = 2;
+  localparam int COMPARATORS = 3;
   localparam int SCAN_CHAINS = 24;
   localparam int PORTS = 16;
 
