@@ -1,0 +1,18 @@
+import re
+import sys
+
+names = set(sys.argv[1:])
+text = sys.stdin.read()
+
+header = re.search(r"module\s+\S+\s*\((.*?)\);", text, re.S)
+ports = [port.strip() for port in header.group(1).split(",")]
+kept = ", ".join(port for port in ports if port not in names)
+text = text[:header.start(1)] + kept + text[header.end(1):]
+
+for name in names:
+    declaration = re.compile(r"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?)" + re.escape(name) + r"\s*;", re.M)
+    text, count = declaration.subn(r"\1wire\2" + name + ";", text, count=1)
+    if count != 1:
+        sys.exit(f"no output {name}")
+
+sys.stdout.write(text)

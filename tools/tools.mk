@@ -1,0 +1,70 @@
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQCHECK := eqcheck
+EQUIVALENCE_INPUTS := tools/eqcheck/job.yaml.in tools/eqcheck/remove_ports.py
+
+TOOL_VERSIONS := $(shell $(SYNTH) --version; $(PNR) --version; $(SIM) --version; $(EQCHECK) --version)
+
+# synthesis
+SYNTH_FLAGS := --run-record $(SYNTH_DIR)/run.json
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
+	$(SYNTH) $(SYNTH_FLAGS) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/reports/summary.txt
+
+# layout, for the scripts in flow/
+# --no-guess turns a constraint that matches nothing into an error
+PNR_RUN = $(PNR) --no-guess -threads $(THREADS) -no_splash -exit
+export PNR_HOOK_DIR := tools/hooks
+
+# simulation
+# The crossing guards' handshake loop has no reset, so four-state runs start
+# those instances from random two-state values, as a chip powers up.
+SIM_FLAGS := --threads $(THREADS) --seed 1 --cache $(SIM_DIR)/cache \
+  --two-state=random:1 --two-state-module crossing_guard
+
+$(SIM_DIR)/pass: $(SIM_DIR)/inputs.sha256
+	rm -f $@ $(SIM_DIR)/run*.log
+	python3 -c 'import json; [print(args) for args in json.load(open("design.json"))["bench"]["plusargs"]]' > $(SIM_DIR)/runs.txt
+	status=0; number=0; \
+	while read -r arguments; do \
+	  number=$$((number + 1)); \
+	  log=$(SIM_DIR)/run$$number.log; \
+	  if $(SIM) sim $(SIM_FLAGS) -f $(RTL_LIST) $(SIM_MODELS) $(BENCH) --top $(BENCH_TOP) $$arguments +period_ns=$(BENCH_PERIOD) > $$log 2>&1 \
+	    && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "pass  $$arguments"; \
+	  else echo "FAIL  $$arguments  ($$log)"; status=1; fi; \
+	done < $(SIM_DIR)/runs.txt; \
+	exit $$status
+	touch $@
+
+# equivalence
+# The checker refuses paths through a link and inputs in its own folder, so it
+# runs in the real build folder with every input one folder below. Scan outputs
+# are taken off both sides because the chains are stitched after synthesis.
+# Where the reference holds x (the findings say so), any value may match it.
+comma := ,
+EQCHECK_LIBERTY := $(subst ' ','$(comma) ',$(strip $(foreach file,$(SLOW_LIB_FILES) $(MACRO_LIB_FILES),'$(file)')))
+
+$(BUILD)/equivalence/%/pass: $(BUILD)/equivalence/%/inputs.sha256
+	rm -rf $(@D)/ref $(@D)/net $(@D)/stages $@
+	mkdir -p $(@D)/ref $(@D)/net
+	$(SYNTH) ref --top $(TOP) $(foreach file,$(SLOW_LIB_FILES) $(MACRO_LIB_FILES),--lib $(file)) \
+	  --remove-port scan_out --findings $(@D)/ref/findings.txt -o $(@D)/ref/$(TOP).v -f $(RTL_LIST)
+	python3 tools/eqcheck/remove_ports.py scan_out < $(EQUIVALENCE_NETLIST) > $(@D)/net/$(TOP).v
+	$(if $(EQUIVALENCE_HINTS),cp -r $(EQUIVALENCE_HINTS) $(@D)/stages)
+	golden_x=free; \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(@D)/ref/findings.txt; then golden_x=dont_care; fi; \
+	sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBERTY@|$(EQCHECK_LIBERTY)|" -e "s|@THREADS@|$(THREADS)|" \
+	  -e "s|@HINTS@|$(if $(EQUIVALENCE_HINTS),'stages')|" -e "s|@GOLDEN_X@|$$golden_x|" \
+	  tools/eqcheck/job.yaml.in > $(@D)/job.yaml
+	cd "$$(realpath $(@D))" && $(EQCHECK) --config job.yaml
+	touch $@
+
+# tools the flow needs on the machine
+.PHONY: tools-present
+tools-present:
+	@for tool in signoff $(SYNTH) $(PNR) $(SIM) $(EQCHECK) verilator openroad; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
