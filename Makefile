@@ -1,0 +1,106 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+TOP := hawea_dbg
+BUILD := build
+export THREADS := 4
+
+include flow/config.mk
+
+# sources
+export RTL_LIST := rtl/files.f
+RTL_FILES := $(filter-out +% -%,$(shell sed -e 's:\(//\|\#\).*::' $(RTL_LIST) 2>/dev/null))
+RTL_INPUTS := $(RTL_LIST) $(RTL_FILES) $(wildcard rtl/*.svh)
+
+BENCH := tb/hawea_dbg_tb.sv
+BENCH_TOP := hawea_dbg_tb
+BENCH_PERIOD := 0.938
+SIM_MODELS := $(wildcard rtl/macros/*.v tests/models/*.v)
+
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+export SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SIM_DIR := $(BUILD)/sim
+
+# content stamps
+# A stage reruns when the hash of its inputs changes, not when their dates do.
+# The stamp is rewritten only when its text differs, so its date marks the last change.
+stamp = mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new && \
+        if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+include tools/tools.mk
+
+.PHONY: FORCE synth equivalence equivalence-placed sim model floorplan place check early ci signoff clean
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: $(RTL_INPUTS) $(SDC_FILE) tools/synth.tcl flow/config.mk FORCE
+	@$(call stamp,$(TOOL_VERSIONS) $(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(SYNTH_DONT_USE))
+
+# equivalence with the rtl
+equivalence: $(BUILD)/equivalence/synth/pass
+
+$(BUILD)/equivalence/synth/inputs.sha256 $(BUILD)/equivalence/synth/pass: EQUIVALENCE_NETLIST = $(SYNTH_NETLIST)
+$(BUILD)/equivalence/synth/inputs.sha256 $(BUILD)/equivalence/synth/pass: EQUIVALENCE_HINTS = $(SYNTH_DIR)/stages
+$(BUILD)/equivalence/synth/inputs.sha256: $(SYNTH_NETLIST) $(RTL_INPUTS) $(EQUIVALENCE_INPUTS) FORCE
+	@$(call stamp,$(TOOL_VERSIONS))
+
+# testbench runs
+sim: $(SIM_DIR)/pass
+
+$(SIM_DIR)/inputs.sha256: $(RTL_INPUTS) $(wildcard tb/*.sv) $(SIM_MODELS) $(wildcard tests/cases/*) design.json FORCE
+	@$(call stamp,$(TOOL_VERSIONS))
+
+# model checks
+ifeq ($(wildcard model/murphi/model.mk),)
+model:
+	@echo "model/murphi/model.mk is missing"; exit 1
+else
+include model/murphi/model.mk
+endif
+
+# layout
+ifeq ($(wildcard flow/layout.mk),)
+floorplan place check early equivalence-placed signoff:
+	@echo "flow/layout.mk is missing, so there is no layout to build or check"; exit 1
+else
+include flow/layout.mk
+
+floorplan: $(FLOORPLAN_DEF)
+
+place: $(PLACED_DEF)
+
+check: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py $(PLACED_DEF)
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+equivalence-placed: $(BUILD)/equivalence/placed/pass
+
+$(BUILD)/equivalence/placed/inputs.sha256 $(BUILD)/equivalence/placed/pass: EQUIVALENCE_NETLIST = $(PLACED_NETLIST)
+$(BUILD)/equivalence/placed/inputs.sha256 $(BUILD)/equivalence/placed/pass: EQUIVALENCE_HINTS = $(SYNTH_DIR)/stages
+$(BUILD)/equivalence/placed/inputs.sha256: $(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL_INPUTS) $(EQUIVALENCE_INPUTS) FORCE
+	@$(call stamp,$(TOOL_VERSIONS))
+
+# the whole sign-off, from a clean checkout
+signoff: synth equivalence sim $(SIGNOFF_INPUTS)
+	signoff run $(SIGNOFF_CONFIG)
+endif
+
+# continuous integration
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	$(MAKE) synth
+	$(MAKE) equivalence
+	$(MAKE) place
+	$(MAKE) check
+	$(MAKE) early
+	$(MAKE) equivalence-placed
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/sim

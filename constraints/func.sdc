@@ -1,0 +1,86 @@
+# clocks
+create_clock -name mclk -period 938 [get_ports mclk]
+create_clock -name cclk -period 1000 [get_ports cclk]
+create_clock -name fclk -period 1250 [get_ports fclk]
+
+set_clock_uncertainty -setup 28.2 [get_clocks mclk]
+set_clock_uncertainty -setup 30.0 [get_clocks cclk]
+set_clock_uncertainty -setup 37.5 [get_clocks fclk]
+set_clock_uncertainty -hold 8.0 [get_clocks {mclk cclk fclk}]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the two macros have only a typical view, so they take twice the derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+
+# scan_en is raised only with the clocks stopped, so functional timing holds it low
+set_case_analysis 0 [get_ports scan_en]
+
+# every input is driven by a BUFx4 (RVT) and every output sees 4 fF
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# memory ports
+set memory_inputs [get_ports -filter "direction == input" mem*]
+set memory_outputs [get_ports -filter "direction == output" mem*]
+set outside [at_mean_arrival mclk]
+set_input_delay {*}$outside -max 610 $memory_inputs
+set_input_delay {*}$outside -min 30 $memory_inputs
+set_output_delay {*}$outside -max 610 $memory_outputs
+set_output_delay {*}$outside -min 0 $memory_outputs
+
+# cluster ports
+set cluster_inputs [get_ports -filter "direction == input" cluster*]
+set cluster_outputs [get_ports -filter "direction == output" cluster*]
+set outside [at_mean_arrival cclk]
+set_input_delay {*}$outside -max 450 $cluster_inputs
+set_input_delay {*}$outside -min 0 $cluster_inputs
+set_output_delay {*}$outside -max 450 $cluster_outputs
+set_output_delay {*}$outside -min 0 $cluster_outputs
+
+# fabric ports and ahb-lite
+set fabric_inputs [get_ports -filter "direction == input" {fabric* ahb_*}]
+set fabric_outputs [get_ports -filter "direction == output" {fabric* ahb_*}]
+set outside [at_mean_arrival fclk]
+set_input_delay {*}$outside -max 500 $fabric_inputs
+set_input_delay {*}$outside -min 0 $fabric_inputs
+set_output_delay {*}$outside -max 500 $fabric_outputs
+set_output_delay {*}$outside -min 0 $fabric_outputs
+
+# resets
+# Each reset is asserted asynchronously and released through a two-flop synchronizer of its own
+# domain, so it is bounded by the fastest period and has no hold check.
+set_max_delay 938 -ignore_clock_latency -from [get_ports {mrst_n crst_n frst_n}]
+set_false_path -hold -from [get_ports {mrst_n crst_n frst_n}]
+
+# crossings
+# The three clocks are asynchronous. Every path between them ends in a two-flop synchronizer or in
+# data that a Gray pointer or a handshake holds stable, so it is bounded by the faster period and has
+# no hold check.
+# cluster and fabric domains into mclk
+set_max_delay 938 -ignore_clock_latency -from [get_clocks {cclk fclk}] -to [get_clocks mclk]
+set_false_path -hold -from [get_clocks {cclk fclk}] -to [get_clocks mclk]
+# mclk into the cluster and fabric domains
+set_max_delay 938 -ignore_clock_latency -from [get_clocks mclk] -to [get_clocks {cclk fclk}]
+set_false_path -hold -from [get_clocks mclk] -to [get_clocks {cclk fclk}]
+# cluster and fabric domains, both ways
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks cclk] -to [get_clocks fclk]
+set_false_path -hold -from [get_clocks cclk] -to [get_clocks fclk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks fclk] -to [get_clocks cclk]
+set_false_path -hold -from [get_clocks fclk] -to [get_clocks cclk]
+
+# scan ports
+# scan_in and scan_out carry nothing while scan_en is low. A nominal mclk budget times the chain
+# ends, and a bound that holds for chains of every domain replaces it, with no hold check.
+set outside [at_mean_arrival mclk]
+set_input_delay {*}$outside 0 [get_ports scan_in*]
+set_output_delay {*}$outside 0 [get_ports scan_out*]
+set_max_delay 938 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 938 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
