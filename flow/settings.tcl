@@ -1,0 +1,99 @@
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    error "settings: $name is not set, so run the stages through make"
+  }
+  return $default
+}
+
+set design [setting DESIGN_NAME hawea_dbg]
+set netlist [setting SYNTH_NETLIST build/synth/hawea_dbg.v]
+set sdc_file [setting SDC_FILE constraints/func.sdc]
+set result_dir [setting PNR_DIR build/pnr]
+set_thread_count [setting THREADS 4]
+
+# kit views, as synthesis reads them
+set platform [setting PLATFORM_DIR]
+set view_lefs [concat [setting TECH_LEF] [setting SC_LEF] [setting ADDITIONAL_LEFS]]
+set view_libs [concat [setting SLOW_LIB_FILES] [setting MACRO_LIB_FILES]]
+set site asap7sc7p5t
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+
+# floorplan
+set target_utilization 0.54
+set growth_after_synthesis 1.20
+set bank_master fakeram_256x64
+set fifo_master fakeregfile_64x64
+set macro_halo 1.08
+set bank_channel 12.0
+# the fifo column stands 21.6 um (eight half pitches of the M5 straps) west of the banks, so the straps cross its supply pins as they cross the banks'
+set fifo_to_banks 13.24
+set channel_mouth_depth 4.32
+# core edges on a 2.16 um grid, the least common step of the 0.27 um rows and the 0.048 um M4 and M5 tracks
+set outline_step 2.16
+set core_margin_x 4.32
+set core_margin_y 2.16
+set tap_master TAPCELL_ASAP7_75t_R
+# the first tap stands one distance into a row and each well sees one every distance, so the 30 um rule leaves 25
+set tap_distance 25.0
+set pin_corner_keepout 6.0
+
+# scan
+set scan_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+set clock_ports {mclk cclk fclk}
+set sync_first_stage_names *first_stage*
+
+# placement
+set place_density 0.62
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# clock tree, times in ps
+set clock_root_cell BUFx16f_ASAP7_75t_L
+set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_trunk_layers M5-M7
+set clock_skew_target 40
+# options of the tree builder that the hooks add
+set tree_options {}
+# A lead of 25 ps at the fast corner with the launch registers' clock-to-output covers the macros'
+# 50 ps hold and 8 ps uncertainty. Two more cover the change from estimates to extraction.
+set sram_clock_lead 27
+set sram_branch_cells {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set setup_margin 10
+set hold_margin 3
+
+# the tool set's own commands for a stage, where it has any
+proc stage_hook {stage} {
+  if {[info exists ::env(PNR_HOOK_DIR)] && [file exists $::env(PNR_HOOK_DIR)/$stage.tcl]} {
+    source $::env(PNR_HOOK_DIR)/$stage.tcl
+  }
+}
+
+proc load_views {} {
+  foreach lef $::view_lefs {
+    read_lef $lef
+  }
+  foreach lib $::view_libs {
+    read_liberty $lib
+  }
+}
+
+proc load_timing {} {
+  read_sdc $::sdc_file
+  source $::platform/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
+
+proc save_stage {name {with_def 1}} {
+  file mkdir $::result_dir
+  write_db $::result_dir/$name.odb
+  if {$with_def} {
+    write_def $::result_dir/$name.def
+  }
+}
