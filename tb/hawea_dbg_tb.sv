@@ -1,0 +1,2802 @@
+`timescale 1ns/1ps
+
+module hawea_dbg_tb;
+
+  localparam int COMPARATORS = hawea_dbg_pkg::COMPARATORS;
+  localparam int SCAN_CHAINS = hawea_dbg_pkg::SCAN_CHAINS;
+  localparam int PORTS = 16;
+
+  localparam real MCLK_PERIOD = 0.938;
+  localparam real CCLK_PERIOD = 1.000;
+  localparam real FCLK_PERIOD = 1.250;
+
+  localparam int DOMAIN_C = 0;
+  localparam int DOMAIN_F = 1;
+  localparam int DOMAIN_M = 2;
+
+  localparam int MODE_IDLE = 0;
+  localparam int MODE_PATTERN = 1;
+  localparam int MODE_REPLAY = 2;
+  localparam int MODE_SCHEDULE = 3;
+
+  localparam int LOG_DEPTH = 8192;
+  localparam int TRACE_DEPTH = 2048;
+  localparam int RESET_WINDOWS = 8;
+  localparam int AHB_WAIT_LIMIT = 400;
+  localparam real WATCHDOG_NS = 400000.0;
+
+  // header tags
+  localparam logic [15:0] TRAFFIC_TAG = 16'hC0DE;
+  localparam logic [15:0] MARK_TAG = 16'h5EC0;
+  localparam int MARK_COMPARATOR = 1;
+
+  // register map
+  localparam logic [15:0] GLOBAL_ID = 16'h0000;
+  localparam logic [15:0] GLOBAL_CONFIG = 16'h0004;
+  localparam logic [15:0] DOMAIN_STATUS = 16'h0008;
+  localparam int PORT_CONTROL = 'h00;
+  localparam int PORT_COUNT = 'h04;
+  localparam int PORT_STATUS = 'h08;
+  localparam int PORT_RECORD_SELECT = 'h0C;
+  localparam int COMPARATOR_SELECT = 'h0;
+  localparam int COMPARATOR_MASK = 'h4;
+  localparam int COMPARATOR_VALUE = 'h8;
+  localparam logic [15:0] EVENT_CTRL = 16'h3000;
+  localparam logic [15:0] EVENT_STATUS = 16'h3004;
+  localparam logic [15:0] STEP_LIST0 = 16'h3050;
+  localparam logic [15:0] STEP_LIST1 = 16'h3054;
+  localparam logic [15:0] STEP_LENGTH = 16'h3058;
+  localparam logic [15:0] STEP_CMD = 16'h305C;
+  localparam logic [15:0] STEP_STATUS = 16'h3060;
+  localparam logic [15:0] STOPPED = 16'h3064;
+  localparam logic [15:0] TRACE_CTRL = 16'h4000;
+  localparam logic [15:0] POST_COUNT = 16'h4004;
+  localparam logic [15:0] TRACE_STATUS = 16'h4008;
+  localparam logic [15:0] WRITE_ADDR = 16'h400C;
+  localparam logic [15:0] POST_RECORDS = 16'h4010;
+  localparam logic [15:0] WRITTEN = 16'h4020;
+  localparam logic [15:0] RESET_LOST = 16'h4030;
+  localparam logic [15:0] TRACE_READ_ADDR = 16'h4040;
+  localparam logic [15:0] TRACE_READ_LO = 16'h4044;
+  localparam logic [15:0] TRACE_READ_HI = 16'h4048;
+
+  // register bits
+  localparam logic [31:0] CONTROL_MONITOR = 32'h1;
+  localparam logic [31:0] CONTROL_STOP = 32'h2;
+  localparam logic [31:0] CONTROL_TRACE = 32'h4;
+  localparam logic [31:0] CONTROL_CLEAR = 32'h8;
+  localparam logic [31:0] EVENT_ARM = 32'h1;
+  localparam logic [31:0] EVENT_DISARM = 32'h2;
+  localparam logic [31:0] EVENT_STOP = 32'h4;
+  localparam logic [31:0] EVENT_RESUME = 32'h8;
+  localparam int ACTION_ADVANCE = 0;
+  localparam int ACTION_STOP = 1;
+  localparam int ACTION_TRACE_STOP = 2;
+  localparam logic [31:0] TRACE_ENABLE = 32'h1;
+  localparam logic [31:0] TRACE_RESTART = 32'h2;
+
+  // record types
+  localparam logic [1:0] RECORD_MATCH = 2'd0;
+  localparam logic [1:0] RECORD_TIMESTAMP = 2'd1;
+  localparam logic [1:0] RECORD_STOP = 2'd2;
+  localparam logic [1:0] RECORD_DRAINED = 2'd3;
+
+  // clocks, resets and the design
+  logic mclk = 1'b0;
+  logic cclk = 1'b0;
+  logic fclk = 1'b0;
+  logic mrst_n = 1'b1;
+  logic crst_n = 1'b1;
+  logic frst_n = 1'b1;
+
+  logic [15:0] raw_valid = '0;
+  logic [15:0] raw_ready = '0;
+  logic [63:0] raw_header [PORTS];
+  wire [15:0] stall;
+  wire [15:0] pin_valid = raw_valid & ~stall;
+  wire [15:0] pin_ready = raw_ready & ~stall;
+
+  logic ahb_hsel = 1'b0;
+  logic [15:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  wire ahb_hreadyout;
+  wire [31:0] ahb_hrdata;
+  wire ahb_hresp;
+  wire ahb_hready = ahb_hreadyout;
+  wire [SCAN_CHAINS-1:0] scan_out;
+
+  hawea_dbg dut (
+    .mclk(mclk),
+    .cclk(cclk),
+    .fclk(fclk),
+    .mrst_n(mrst_n),
+    .crst_n(crst_n),
+    .frst_n(frst_n),
+    .mem0_valid(pin_valid[12]),
+    .mem0_ready(pin_ready[12]),
+    .mem0_header(raw_header[12]),
+    .mem0_stall(stall[12]),
+    .mem1_valid(pin_valid[13]),
+    .mem1_ready(pin_ready[13]),
+    .mem1_header(raw_header[13]),
+    .mem1_stall(stall[13]),
+    .mem2_valid(pin_valid[14]),
+    .mem2_ready(pin_ready[14]),
+    .mem2_header(raw_header[14]),
+    .mem2_stall(stall[14]),
+    .mem3_valid(pin_valid[15]),
+    .mem3_ready(pin_ready[15]),
+    .mem3_header(raw_header[15]),
+    .mem3_stall(stall[15]),
+    .cluster0_valid(pin_valid[0]),
+    .cluster0_ready(pin_ready[0]),
+    .cluster0_header(raw_header[0]),
+    .cluster0_stall(stall[0]),
+    .cluster1_valid(pin_valid[1]),
+    .cluster1_ready(pin_ready[1]),
+    .cluster1_header(raw_header[1]),
+    .cluster1_stall(stall[1]),
+    .cluster2_valid(pin_valid[2]),
+    .cluster2_ready(pin_ready[2]),
+    .cluster2_header(raw_header[2]),
+    .cluster2_stall(stall[2]),
+    .cluster3_valid(pin_valid[3]),
+    .cluster3_ready(pin_ready[3]),
+    .cluster3_header(raw_header[3]),
+    .cluster3_stall(stall[3]),
+    .cluster4_valid(pin_valid[4]),
+    .cluster4_ready(pin_ready[4]),
+    .cluster4_header(raw_header[4]),
+    .cluster4_stall(stall[4]),
+    .cluster5_valid(pin_valid[5]),
+    .cluster5_ready(pin_ready[5]),
+    .cluster5_header(raw_header[5]),
+    .cluster5_stall(stall[5]),
+    .cluster6_valid(pin_valid[6]),
+    .cluster6_ready(pin_ready[6]),
+    .cluster6_header(raw_header[6]),
+    .cluster6_stall(stall[6]),
+    .cluster7_valid(pin_valid[7]),
+    .cluster7_ready(pin_ready[7]),
+    .cluster7_header(raw_header[7]),
+    .cluster7_stall(stall[7]),
+    .fabric0_valid(pin_valid[8]),
+    .fabric0_ready(pin_ready[8]),
+    .fabric0_header(raw_header[8]),
+    .fabric0_stall(stall[8]),
+    .fabric1_valid(pin_valid[9]),
+    .fabric1_ready(pin_ready[9]),
+    .fabric1_header(raw_header[9]),
+    .fabric1_stall(stall[9]),
+    .fabric2_valid(pin_valid[10]),
+    .fabric2_ready(pin_ready[10]),
+    .fabric2_header(raw_header[10]),
+    .fabric2_stall(stall[10]),
+    .fabric3_valid(pin_valid[11]),
+    .fabric3_ready(pin_ready[11]),
+    .fabric3_header(raw_header[11]),
+    .fabric3_stall(stall[11]),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .scan_en(1'b0),
+    .scan_in({SCAN_CHAINS{1'b0}}),
+    .scan_out(scan_out)
+  );
+
+  // run control
+  string test_name = "";
+  int unsigned seed = 1;
+  int unsigned random_state = 1;
+  int error_count = 0;
+  bit bench_ready = 1'b0;
+
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic real random_ns(real limit);
+    return (next_random() % 1000) * limit / 1000.0;
+  endfunction
+
+  function automatic real clock_phase(int which, real period);
+    int unsigned run_seed;
+    int unsigned mixed;
+    run_seed = 1;
+    void'($value$plusargs("seed=%d", run_seed));
+    mixed = (run_seed + 32'd1) * 32'd2654435761 + which * 32'd40503;
+    mixed = mixed ^ (mixed >> 15);
+    mixed = mixed * 32'd2246822519;
+    mixed = mixed ^ (mixed >> 13);
+    return (mixed % 1000) * period / 1000.0;
+  endfunction
+
+  function automatic string now_text();
+    return $sformatf("%0.3f ns", $realtime);
+  endfunction
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 40)
+      $display("ERROR at %s [%s] %s", now_text(), test_name, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("note at %s [%s] %s", now_text(), test_name, message);
+  endfunction
+
+  function automatic void expect_value(string what, longint unsigned seen, longint unsigned expected);
+    if (seen !== expected)
+      fail($sformatf("%s: expected 0x%0h, seen 0x%0h", what, expected, seen));
+  endfunction
+
+  // clocks
+  real phase_m;
+  real phase_c;
+  real phase_f;
+
+  initial begin
+    phase_m = clock_phase(0, MCLK_PERIOD);
+    #(phase_m);
+    forever begin
+      mclk = 1'b1;
+      #(MCLK_PERIOD / 2.0);
+      mclk = 1'b0;
+      #(MCLK_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    phase_c = clock_phase(1, CCLK_PERIOD);
+    #(phase_c);
+    forever begin
+      cclk = 1'b1;
+      #(CCLK_PERIOD / 2.0);
+      cclk = 1'b0;
+      #(CCLK_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    phase_f = clock_phase(2, FCLK_PERIOD);
+    #(phase_f);
+    forever begin
+      fclk = 1'b1;
+      #(FCLK_PERIOD / 2.0);
+      fclk = 1'b0;
+      #(FCLK_PERIOD / 2.0);
+    end
+  end
+
+  function automatic int domain_of(int p);
+    if (p < 8)
+      return DOMAIN_C;
+    if (p < 12)
+      return DOMAIN_F;
+    return DOMAIN_M;
+  endfunction
+
+  function automatic real domain_period(int d);
+    if (d == DOMAIN_C)
+      return CCLK_PERIOD;
+    if (d == DOMAIN_F)
+      return FCLK_PERIOD;
+    return MCLK_PERIOD;
+  endfunction
+
+  function automatic real port_period(int p);
+    return domain_period(domain_of(p));
+  endfunction
+
+  function automatic real domain_phase(int d);
+    if (d == DOMAIN_C)
+      return phase_c;
+    if (d == DOMAIN_F)
+      return phase_f;
+    return phase_m;
+  endfunction
+
+  function automatic string domain_name(int d);
+    if (d == DOMAIN_C)
+      return "cclk";
+    if (d == DOMAIN_F)
+      return "fclk";
+    return "mclk";
+  endfunction
+
+  // first rising edge of a domain at or after a time
+  function automatic real next_edge(int d, real t);
+    real period;
+    real count;
+    period = domain_period(d);
+    count = $ceil((t - domain_phase(d)) / period - 1.0e-6);
+    if (count < 0.0)
+      count = 0.0;
+    return domain_phase(d) + count * period;
+  endfunction
+
+  function automatic bit near_edge(real t);
+    for (int d = 0; d < 3; d++) begin
+      real distance;
+      distance = next_edge(d, t) - t;
+      if (distance < 0.012)
+        return 1'b1;
+      if (domain_period(d) - distance < 0.012)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // move off any clock edge so that a reset change never meets one
+  task automatic step_off_edges();
+    while (near_edge($realtime))
+      #0.013;
+  endtask
+
+  // register addresses
+  function automatic logic [15:0] port_register(int p, int offset);
+    return 16'h1000 + 16'(p * 'h100) + 16'(offset);
+  endfunction
+
+  function automatic logic [15:0] comparator_register(int p, int k, int offset);
+    return port_register(p, 'h10 + 'h10 * k + offset);
+  endfunction
+
+  function automatic logic [15:0] compressor_register(int c, int offset);
+    return 16'h2000 + 16'(c * 'h100) + 16'(offset);
+  endfunction
+
+  function automatic logic [15:0] state_register(int s, int offset);
+    return 16'h3010 + 16'(s * 'h10) + 16'(offset);
+  endfunction
+
+  function automatic logic [63:0] mask_bit(int p, int k);
+    return 64'd1 << (4 * p + k);
+  endfunction
+
+  function automatic logic [63:0] mark_mask(int p);
+    return mask_bit(p, MARK_COMPARATOR);
+  endfunction
+
+  // headers
+  function automatic logic [63:0] traffic_header(int p, int unsigned s);
+    logic [15:0] spread;
+    spread = 16'((s * 40503) ^ (p * 7919));
+    return {TRAFFIC_TAG, spread, 4'(p), 28'(s)};
+  endfunction
+
+  function automatic logic [63:0] mark_header(int p, int unsigned s);
+    return {MARK_TAG, 16'(p * 4099 + s), 4'(p), 28'(s)};
+  endfunction
+
+  // port drivers and handshake log
+  int port_mode [PORTS];
+  bit [15:0] target_hold = '0;
+  int unsigned handshakes [PORTS];
+  longint unsigned log_edge [PORTS][LOG_DEPTH];
+  real log_time [PORTS][LOG_DEPTH];
+  bit log_mark [PORTS][LOG_DEPTH];
+  int log_epoch [PORTS][LOG_DEPTH];
+  int mark_count [PORTS];
+  real mark_after [PORTS];
+  int marks_done [PORTS];
+  real last_mark_time [PORTS];
+  int unsigned last_mark_seq [PORTS];
+
+  // pattern traffic
+  int pattern_period = 0;
+  bit [15:0] pattern_ports = '0;
+  real pattern_start = 0.0;
+  real pattern_end = 0.0;
+  int unsigned pattern_cycles [3];
+  int pattern_slot [3];
+  bit pattern_slot_valid [3];
+
+  // scheduled traffic from a directed case
+  localparam int STIM_WORDS = 65536;
+  logic [31:0] stim_words [STIM_WORDS];
+  int schedule_next [PORTS];
+  int schedule_end [PORTS];
+  bit schedule_armed = 1'b0;
+  real schedule_t0 = 0.0;
+  bit schedule_origin_set [3];
+  longint unsigned schedule_origin [3];
+  int schedule_missed = 0;
+
+  // domain state seen by the bench
+  longint unsigned edge_count [3];
+  bit in_reset [3];
+  int edges_since_fall [3];
+  int high_edges [3];
+  int epoch [3];
+  real reset_fall_time [3];
+  real release_edge_time [3];
+  int releases [3];
+  real window_start [3][RESET_WINDOWS];
+  real window_end [3][RESET_WINDOWS];
+  int windows [3];
+
+  // stall edges
+  real stall_rise [PORTS];
+  real stall_fall [PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_stall_edges
+    always @(posedge stall[p])
+      stall_rise[p] = $realtime;
+    always @(negedge stall[p])
+      stall_fall[p] = $realtime;
+  end
+
+  initial begin
+    for (int p = 0; p < PORTS; p++) begin
+      raw_header[p] = traffic_header(p, 0);
+      port_mode[p] = MODE_IDLE;
+      handshakes[p] = 0;
+      mark_count[p] = 0;
+      mark_after[p] = 0.0;
+      marks_done[p] = 0;
+      stall_rise[p] = -1.0;
+      stall_fall[p] = -1.0;
+    end
+    for (int d = 0; d < 3; d++) begin
+      edge_count[d] = 0;
+      in_reset[d] = 1'b0;
+      edges_since_fall[d] = 0;
+      high_edges[d] = 2;
+      epoch[d] = 0;
+      releases[d] = 0;
+      windows[d] = 0;
+      pattern_cycles[d] = 0;
+      pattern_slot_valid[d] = 1'b0;
+      schedule_origin_set[d] = 1'b0;
+    end
+  end
+
+  function automatic logic reset_input(int d);
+    if (d == DOMAIN_C)
+      return crst_n;
+    if (d == DOMAIN_F)
+      return frst_n;
+    return mrst_n;
+  endfunction
+
+  // one port, one edge of its clock: log the handshake just sampled, then drive the next cycle
+  task automatic port_edge(int p, int d);
+    bit mark;
+    bit drive;
+    logic [63:0] header;
+    int unsigned s;
+    real t;
+    t = $realtime;
+    s = handshakes[p];
+    if (pin_valid[p] === 1'b1 && pin_ready[p] === 1'b1) begin
+      if (s < LOG_DEPTH) begin
+        log_edge[p][s] = edge_count[d];
+        log_time[p][s] = t;
+        log_mark[p][s] = raw_header[p][63:48] == MARK_TAG;
+        log_epoch[p][s] = epoch[d];
+      end
+      if (raw_header[p][63:48] == MARK_TAG) begin
+        marks_done[p]++;
+        last_mark_time[p] = t;
+        last_mark_seq[p] = s;
+        if (mark_count[p] > 0)
+          mark_count[p]--;
+      end
+      s++;
+      handshakes[p] = s;
+    end
+
+    if (bench_ready && in_reset[d] && edges_since_fall[d] >= 2 && stall[p] !== 1'b0)
+      fail($sformatf("port %0d: stall output %b while %s is in reset", p, stall[p], domain_name(d)));
+    if (bench_ready && !in_reset[d] && $isunknown(stall[p]))
+      fail($sformatf("port %0d: stall output unknown", p));
+
+    mark = mark_count[p] > 0 && t + domain_period(d) >= mark_after[p] - 0.0005;
+    drive = 1'b0;
+    header = traffic_header(p, s);
+    if (port_mode[p] == MODE_PATTERN)
+      drive = pattern_slot_valid[d] && pattern_ports[p] && pattern_slot[d] == p % 4;
+    if (port_mode[p] == MODE_SCHEDULE && schedule_origin_set[d]) begin
+      longint unsigned cycle;
+      cycle = edge_count[d] - schedule_origin[d];
+      while (schedule_next[p] < schedule_end[p] && stim_words[4 * schedule_next[p] + 1] < cycle) begin
+        schedule_missed++;
+        schedule_next[p]++;
+      end
+      if (schedule_next[p] < schedule_end[p] && stim_words[4 * schedule_next[p] + 1] == cycle) begin
+        drive = 1'b1;
+        header = {stim_words[4 * schedule_next[p] + 2], stim_words[4 * schedule_next[p] + 3]};
+        schedule_next[p]++;
+      end
+    end
+
+    if (port_mode[p] == MODE_REPLAY) begin
+      raw_valid[p] <= 1'b1;
+      raw_ready[p] <= pin_valid[p] && !target_hold[p];
+      raw_header[p] <= header;
+    end else if (mark) begin
+      raw_valid[p] <= 1'b1;
+      raw_ready[p] <= 1'b1;
+      raw_header[p] <= mark_header(p, s);
+    end else if (drive) begin
+      raw_valid[p] <= 1'b1;
+      raw_ready[p] <= 1'b1;
+      raw_header[p] <= header;
+    end else begin
+      raw_valid[p] <= 1'b0;
+      raw_ready[p] <= 1'b0;
+    end
+  endtask
+
+  task automatic domain_edge(int d);
+    real t;
+    t = $realtime;
+    edge_count[d]++;
+
+    // reset tracking: the release edge is the second edge with the input high
+    if (in_reset[d])
+      edges_since_fall[d]++;
+    if (reset_input(d) !== 1'b1) begin
+      high_edges[d] = 0;
+    end else if (high_edges[d] < 2) begin
+      high_edges[d]++;
+      if (high_edges[d] == 2 && in_reset[d]) begin
+        release_edge_time[d] = t;
+        releases[d]++;
+        if (windows[d] > 0)
+          window_end[d][windows[d] - 1] = t;
+      end
+    end
+
+    // pattern slot of the cycle that starts here
+    pattern_slot_valid[d] = 1'b0;
+    if (pattern_period > 0 && t + domain_period(d) >= pattern_start && t + domain_period(d) < pattern_end) begin
+      int unsigned k;
+      k = pattern_cycles[d];
+      pattern_cycles[d]++;
+      if (k % pattern_period == 0) begin
+        pattern_slot_valid[d] = 1'b1;
+        pattern_slot[d] = (k / pattern_period) % 4;
+      end
+    end
+
+    if (schedule_armed && !schedule_origin_set[d] && t > schedule_t0) begin
+      schedule_origin[d] = edge_count[d];
+      schedule_origin_set[d] = 1'b1;
+    end
+
+    for (int p = 0; p < PORTS; p++)
+      if (domain_of(p) == d)
+        port_edge(p, d);
+
+    if (in_reset[d] && high_edges[d] == 2)
+      in_reset[d] = 1'b0;
+  endtask
+
+  // sampled bus outputs, valid after each clock event below
+  event mclk_tick;
+  event cclk_tick;
+  event fclk_tick;
+  logic hready_sampled;
+  logic hresp_sampled;
+  logic [31:0] hrdata_sampled;
+  logic frst_sampled;
+  bit error_first_cycle = 1'b0;
+  bit reset_bus_settled = 1'b0;
+
+  always @(posedge mclk) begin
+    domain_edge(DOMAIN_M);
+    -> mclk_tick;
+  end
+
+  always @(posedge cclk) begin
+    domain_edge(DOMAIN_C);
+    -> cclk_tick;
+  end
+
+  always @(posedge fclk) begin
+    hready_sampled = ahb_hready;
+    hresp_sampled = ahb_hresp;
+    hrdata_sampled = ahb_hrdata;
+    frst_sampled = frst_n;
+
+    // bus protocol; a transfer in progress when frst_n falls may still end, then the bus rests
+    if (bench_ready) begin
+      if ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp))
+        fail($sformatf("HREADYOUT %b HRESP %b unknown", ahb_hreadyout, ahb_hresp));
+      if (error_first_cycle && !(ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1))
+        fail("ERROR response without its second cycle");
+      if (!error_first_cycle && ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1)
+        fail("ERROR response without its first cycle");
+      error_first_cycle = ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0;
+    end
+    // the cycle after the first edge with frst_n high may already hold a transfer in wait states
+    if (bench_ready && in_reset[DOMAIN_F] && edges_since_fall[DOMAIN_F] >= 1 && high_edges[DOMAIN_F] == 0) begin
+      if (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0)
+        reset_bus_settled = 1'b1;
+      else if (reset_bus_settled)
+        fail($sformatf("fclk in reset: HREADYOUT %b HRESP %b after the bus had settled, expected 1 and 0",
+                       ahb_hreadyout, ahb_hresp));
+      else if (edges_since_fall[DOMAIN_F] == 6)
+        fail("fclk in reset: the transfer in progress when frst_n fell has not ended after 5 cycles");
+    end else begin
+      reset_bus_settled = 1'b0;
+    end
+
+    domain_edge(DOMAIN_F);
+    -> fclk_tick;
+  end
+
+  // resets
+  task automatic drop_reset(int d);
+    step_off_edges();
+    if (d == DOMAIN_C)
+      crst_n = 1'b0;
+    if (d == DOMAIN_F)
+      frst_n = 1'b0;
+    if (d == DOMAIN_M)
+      mrst_n = 1'b0;
+    in_reset[d] = 1'b1;
+    edges_since_fall[d] = 0;
+    high_edges[d] = 0;
+    epoch[d]++;
+    reset_fall_time[d] = $realtime;
+    if (windows[d] < RESET_WINDOWS) begin
+      window_start[d][windows[d]] = $realtime;
+      window_end[d][windows[d]] = 1.0e12;
+      windows[d]++;
+    end
+  endtask
+
+  task automatic raise_reset(int d);
+    step_off_edges();
+    if (d == DOMAIN_C)
+      crst_n = 1'b1;
+    if (d == DOMAIN_F)
+      frst_n = 1'b1;
+    if (d == DOMAIN_M)
+      mrst_n = 1'b1;
+  endtask
+
+  task automatic wait_release_edge(int d);
+    int previous_releases;
+    previous_releases = releases[d];
+    while (releases[d] == previous_releases && in_reset[d])
+      @(fclk_tick or mclk_tick or cclk_tick);
+  endtask
+
+  // AHB-Lite master
+  localparam int XFER_SLOTS = 256;
+  logic [15:0] xfer_addr [XFER_SLOTS];
+  bit xfer_write [XFER_SLOTS];
+  logic [2:0] xfer_size [XFER_SLOTS];
+  logic [31:0] xfer_wdata [XFER_SLOTS];
+  logic [31:0] xfer_rdata [XFER_SLOTS];
+  bit xfer_error [XFER_SLOTS];
+  int xfer_expect [XFER_SLOTS];
+  bit xfer_compare [XFER_SLOTS];
+  logic [31:0] xfer_expected [XFER_SLOTS];
+  string xfer_label [XFER_SLOTS];
+  int xfer_result = 0;
+
+  localparam int XFER_DONE = 0;
+  localparam int XFER_ABORTED = 1;
+  localparam int XFER_HUNG = 2;
+  localparam int EXPECT_ANY = 0;
+  localparam int EXPECT_OKAY = 1;
+  localparam int EXPECT_ERROR = 2;
+
+  task automatic ahb_address_phase(int i);
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= xfer_addr[i];
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= xfer_write[i];
+    ahb_hsize <= xfer_size[i];
+  endtask
+
+  task automatic ahb_idle();
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwrite <= 1'b0;
+    ahb_hsize <= 3'd2;
+  endtask
+
+  // one process owns the bus, and ahb_execute hands it the transfer list
+  bit ahb_pending = 1'b0;
+  int ahb_request_count = 0;
+  bit ahb_request_immediate = 1'b0;
+
+  // runs transfers 0 to count-1 back to back; immediate puts the first address phase out now
+  task automatic ahb_execute(int count, bit immediate);
+    ahb_request_count = count;
+    ahb_request_immediate = immediate;
+    ahb_pending = 1'b1;
+    wait (ahb_pending == 1'b0);
+  endtask
+
+  initial forever begin
+    wait (ahb_pending == 1'b1);
+    ahb_serve(ahb_request_count, ahb_request_immediate);
+    ahb_pending = 1'b0;
+  end
+
+  // checks the response of one completed transfer against its expectation
+  function automatic void ahb_judge(int i);
+    string access;
+    access = $sformatf("read of 0x%04h (size %0d)", xfer_addr[i], xfer_size[i]);
+    if (xfer_write[i])
+      access = $sformatf("write of 0x%04h (size %0d)", xfer_addr[i], xfer_size[i]);
+    if (!xfer_error[i] && !xfer_write[i] && $isunknown(xfer_rdata[i]))
+      fail($sformatf("%s: %s returned unknown data %h", xfer_label[i], access, xfer_rdata[i]));
+    if (xfer_error[i] && !xfer_write[i] && xfer_rdata[i] !== 32'h0)
+      fail($sformatf("%s: ERROR %s returned data 0x%h, expected 0", xfer_label[i], access, xfer_rdata[i]));
+    if (xfer_expect[i] == EXPECT_OKAY && xfer_error[i])
+      fail($sformatf("%s: %s got ERROR, expected OKAY", xfer_label[i], access));
+    if (xfer_expect[i] == EXPECT_ERROR && !xfer_error[i])
+      fail($sformatf("%s: %s got OKAY, expected ERROR", xfer_label[i], access));
+    if (xfer_compare[i] && !xfer_error[i] && xfer_rdata[i] !== xfer_expected[i])
+      fail($sformatf("%s: %s read 0x%08h, expected 0x%08h", xfer_label[i], access, xfer_rdata[i], xfer_expected[i]));
+  endfunction
+
+  task automatic ahb_serve(int count, bit immediate);
+    int issued;
+    int completed;
+    int address_index;
+    int data_index;
+    int wait_cycles;
+    issued = 0;
+    completed = 0;
+    data_index = -1;
+    wait_cycles = 0;
+    xfer_result = XFER_DONE;
+    if (!immediate)
+      @(fclk_tick);
+    ahb_address_phase(0);
+    address_index = 0;
+    issued = 1;
+    while (completed < count) begin
+      @(fclk_tick);
+      if (frst_sampled !== 1'b1) begin
+        ahb_idle();
+        xfer_result = XFER_ABORTED;
+        break;
+      end
+      if (hready_sampled === 1'b1) begin
+        if (data_index >= 0) begin
+          xfer_rdata[data_index] = hrdata_sampled;
+          xfer_error[data_index] = hresp_sampled === 1'b1;
+          ahb_judge(data_index);
+          completed++;
+        end
+        data_index = address_index;
+        if (data_index >= 0)
+          ahb_hwdata <= xfer_wdata[data_index];
+        if (issued < count) begin
+          ahb_address_phase(issued);
+          address_index = issued;
+          issued++;
+        end else begin
+          ahb_idle();
+          address_index = -1;
+        end
+        wait_cycles = 0;
+      end else begin
+        wait_cycles++;
+        if (wait_cycles > AHB_WAIT_LIMIT) begin
+          fail($sformatf("%s: access to 0x%04h, HREADYOUT low for %0d fclk cycles", xfer_label[data_index],
+                         xfer_addr[data_index], wait_cycles));
+          ahb_idle();
+          xfer_result = XFER_HUNG;
+          break;
+        end
+      end
+    end
+    if (xfer_result != XFER_DONE)
+      for (int i = completed; i < count; i++)
+        if (xfer_expect[i] != EXPECT_ANY || xfer_compare[i])
+          fail($sformatf("%s: %s of 0x%04h %s", xfer_label[i], xfer_write[i] ? "write" : "read", xfer_addr[i],
+                         xfer_result == XFER_ABORTED ? "cut short by the fclk reset" : "got no response"));
+  endtask
+
+  task automatic xfer_set(int i, logic [15:0] addr, bit write, logic [31:0] wdata, int expect_kind, string what);
+    xfer_addr[i] = addr;
+    xfer_write[i] = write;
+    xfer_size[i] = 3'd2;
+    xfer_wdata[i] = wdata;
+    xfer_expect[i] = expect_kind;
+    xfer_compare[i] = 1'b0;
+    xfer_label[i] = what;
+  endtask
+
+  // single accesses: status 0 OKAY, 1 ERROR, 2 cut short by the fclk reset, 3 no response
+  task automatic ahb_access(logic [15:0] addr, bit write, logic [2:0] size, logic [31:0] wdata,
+                            output logic [31:0] rdata, output int status, input bit immediate = 1'b0);
+    xfer_set(0, addr, write, wdata, EXPECT_ANY, "access");
+    xfer_size[0] = size;
+    ahb_execute(1, immediate);
+    rdata = xfer_rdata[0];
+    status = xfer_result == XFER_ABORTED ? 2 : (xfer_result == XFER_HUNG ? 3 : (xfer_error[0] ? 1 : 0));
+  endtask
+
+  task automatic reg_write(logic [15:0] addr, logic [31:0] data, string what = "register write");
+    xfer_set(0, addr, 1'b1, data, EXPECT_OKAY, what);
+    ahb_execute(1, 1'b0);
+  endtask
+
+  task automatic reg_read(logic [15:0] addr, output logic [31:0] data, input string what = "register read");
+    xfer_set(0, addr, 1'b0, 32'h0, EXPECT_OKAY, what);
+    ahb_execute(1, 1'b0);
+    data = xfer_rdata[0];
+  endtask
+
+  task automatic reg_expect(logic [15:0] addr, logic [31:0] expected, string what);
+    xfer_set(0, addr, 1'b0, 32'h0, EXPECT_OKAY, what);
+    xfer_compare[0] = 1'b1;
+    xfer_expected[0] = expected;
+    ahb_execute(1, 1'b0);
+  endtask
+
+  task automatic expect_error(logic [15:0] addr, bit write, logic [2:0] size, string what);
+    xfer_set(0, addr, write, 32'hFFFF_FFFF, EXPECT_ERROR, what);
+    xfer_size[0] = size;
+    ahb_execute(1, 1'b0);
+  endtask
+
+  // batched writes, issued back to back
+  int batch_count = 0;
+
+  task automatic batch_flush();
+    if (batch_count > 0)
+      ahb_execute(batch_count, 1'b0);
+    batch_count = 0;
+  endtask
+
+  task automatic batch_write(logic [15:0] addr, logic [31:0] data);
+    if (batch_count == XFER_SLOTS)
+      batch_flush();
+    xfer_set(batch_count, addr, 1'b1, data, EXPECT_OKAY, "configuration write");
+    batch_count++;
+  endtask
+
+  // heavy helpers run in their own process, so that each call site stays small
+  bit poll_pending = 1'b0;
+  logic [15:0] poll_addr;
+  logic [31:0] poll_mask;
+  logic [31:0] poll_value;
+  real poll_timeout;
+  string poll_label;
+  logic [31:0] poll_data;
+
+  task automatic poll_register(logic [15:0] addr, logic [31:0] mask, logic [31:0] value, real timeout_ns,
+                               string what, output logic [31:0] data);
+    poll_addr = addr;
+    poll_mask = mask;
+    poll_value = value;
+    poll_timeout = timeout_ns;
+    poll_label = what;
+    poll_pending = 1'b1;
+    wait (poll_pending == 1'b0);
+    data = poll_data;
+  endtask
+
+  initial forever begin
+    real limit;
+    wait (poll_pending == 1'b1);
+    limit = $realtime + poll_timeout;
+    reg_read(poll_addr, poll_data, poll_label);
+    while ((poll_data & poll_mask) !== poll_value && $realtime < limit)
+      reg_read(poll_addr, poll_data, poll_label);
+    if ((poll_data & poll_mask) !== poll_value)
+      fail($sformatf("%s: 0x%04h read 0x%08h after %0.1f ns, waiting for 0x%08h under mask 0x%08h",
+                     poll_label, poll_addr, poll_data, poll_timeout, poll_value, poll_mask));
+    poll_pending = 1'b0;
+  end
+
+  // configuration
+  localparam logic [31:0] MARK_MASK = 32'hFFFF_0000;
+  localparam logic [31:0] MARK_VALUE = {MARK_TAG, 16'h0000};
+
+  // comparator 0 matches every handshake, the mark comparator only marked headers, the others nothing
+  task automatic setup_port(int p, logic [31:0] control);
+    for (int k = 0; k < COMPARATORS; k++) begin
+      batch_write(comparator_register(p, k, COMPARATOR_SELECT), k == 0 ? 32'h0 : 32'h4);
+      batch_write(comparator_register(p, k, COMPARATOR_MASK), k == 0 ? 32'h0 : (k == MARK_COMPARATOR ? MARK_MASK : 32'hFFFF_FFFF));
+      batch_write(comparator_register(p, k, COMPARATOR_VALUE), k == 0 ? 32'h0 : (k == MARK_COMPARATOR ? MARK_VALUE : 32'hFFFF_FFFF));
+    end
+    batch_write(port_register(p, PORT_RECORD_SELECT), 32'h0);
+    batch_write(port_register(p, PORT_CONTROL), control);
+  endtask
+
+  task automatic setup_ports(logic [15:0] ports, logic [31:0] control, logic [15:0] stop_ports);
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p])
+        setup_port(p, control | (stop_ports[p] ? CONTROL_STOP : 32'h0));
+    batch_flush();
+  endtask
+
+  task automatic set_state(int s, logic [63:0] mask, int target, int action);
+    logic [31:0] values [4];
+    values = '{mask[31:0], mask[63:32], target, action};
+    for (int r = 0; r < 4; r++)
+      batch_write(state_register(s, 4 * r), values[r]);
+    batch_flush();
+  endtask
+
+  task automatic clear_states();
+    for (int s = 0; s < 4; s++)
+      set_state(s, 64'h0, 1, ACTION_ADVANCE);
+  endtask
+
+  task automatic setup_trace(int post_count);
+    batch_write(POST_COUNT, post_count);
+    batch_write(TRACE_CTRL, TRACE_ENABLE);
+    batch_flush();
+  endtask
+
+  task automatic expect_event_status(int state, bit armed, bit fired, bit stop, int count, string what);
+    logic [31:0] v;
+    reg_read(EVENT_STATUS, v);
+    if (v[1:0] != state[1:0] || v[2] != armed || v[3] != fired || v[4] != stop || v[23:8] != count[15:0])
+      fail($sformatf("%s: EVENT_STATUS 0x%08h (state %0d armed %0d fired %0d stop %0d count %0d), expected state %0d armed %0d fired %0d stop %0d count %0d",
+                     what, v, v[1:0], v[2], v[3], v[4], v[23:8], state, armed, fired, stop, count));
+  endtask
+
+  // traffic control
+  task automatic all_idle();
+    for (int p = 0; p < PORTS; p++) begin
+      port_mode[p] = MODE_IDLE;
+      mark_count[p] = 0;
+    end
+    pattern_period = 0;
+    schedule_armed = 1'b0;
+    target_hold = '0;
+  endtask
+
+  task automatic start_pattern(int period, logic [15:0] ports, real start_ns, real length_ns);
+    pattern_period = period;
+    pattern_ports = ports;
+    pattern_start = start_ns;
+    pattern_end = start_ns + length_ns;
+    for (int d = 0; d < 3; d++)
+      pattern_cycles[d] = 0;
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p])
+        port_mode[p] = MODE_PATTERN;
+  endtask
+
+  task automatic send_marks(int p, int count, real after_ns);
+    mark_after[p] = after_ns;
+    mark_count[p] = count;
+  endtask
+
+  // waits for the marks requested on a port; returns 0 on a timeout
+  task automatic wait_marks(int p, int done_count, real timeout_ns, output bit ok);
+    real limit;
+    limit = $realtime + timeout_ns;
+    while (marks_done[p] < done_count && $realtime < limit)
+      #0.25;
+    ok = marks_done[p] >= done_count;
+    if (!ok)
+      fail($sformatf("port %0d: %0d marked handshakes after %0.1f ns, expected %0d", p, marks_done[p], timeout_ns, done_count));
+  endtask
+
+  task automatic wait_stalls(logic [15:0] ports, bit level, real timeout_ns, string what);
+    real limit;
+    limit = $realtime + timeout_ns;
+    while (((stall & ports) !== (level ? ports : 16'h0)) && $realtime < limit)
+      #0.25;
+    if ((stall & ports) !== (level ? ports : 16'h0))
+      fail($sformatf("%s: stall outputs 0x%04h after %0.1f ns, expected 0x%04h on ports 0x%04h",
+                     what, stall, timeout_ns, level ? ports : 16'h0, ports));
+  endtask
+
+  function automatic logic [15:0] domain_ports(int d);
+    logic [15:0] ports;
+    ports = '0;
+    for (int p = 0; p < PORTS; p++)
+      if (domain_of(p) == d)
+        ports[p] = 1'b1;
+    return ports;
+  endfunction
+
+  // full reset of all three domains, in a random order
+  task automatic reset_all();
+    int order [3];
+    logic [31:0] v;
+    all_idle();
+    #5;
+    order[0] = next_random() % 3;
+    order[1] = (order[0] + 1 + next_random() % 2) % 3;
+    order[2] = 3 - order[0] - order[1];
+    for (int i = 0; i < 3; i++) begin
+      drop_reset(order[i]);
+      #(random_ns(1.0));
+    end
+    #(12.0 + random_ns(6.0));
+    for (int i = 0; i < 3; i++) begin
+      raise_reset(order[2 - i]);
+      #(random_ns(2.0));
+    end
+    wait_release_edge(DOMAIN_F);
+    repeat (2) @(fclk_tick);
+    poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 200.0, "crossings open after reset", v);
+    #2;
+  endtask
+
+  // trace read-back
+  logic [63:0] trace_record [TRACE_DEPTH];
+  int trace_count = 0;
+  logic [31:0] write_address_value;
+
+  // reads the newest records, oldest first; 0 reads all
+  bit read_trace_pending = 1'b0;
+  int read_trace_newest;
+
+  task automatic read_trace(int newest);
+    read_trace_newest = newest;
+    read_trace_pending = 1'b1;
+    wait (read_trace_pending == 1'b0);
+  endtask
+
+  initial forever begin
+    wait (read_trace_pending == 1'b1);
+    read_trace_now(read_trace_newest);
+    read_trace_pending = 1'b0;
+  end
+
+  task automatic read_trace_now(int newest);
+    int total;
+    int count;
+    int start;
+    int done;
+    reg_read(WRITE_ADDR, write_address_value);
+    total = write_address_value[16] ? TRACE_DEPTH : int'(write_address_value[10:0]);
+    count = (newest > 0 && newest < total) ? newest : total;
+    start = (int'(write_address_value[10:0]) - count + TRACE_DEPTH) % TRACE_DEPTH;
+    reg_write(TRACE_READ_ADDR, start);
+    done = 0;
+    while (done < count) begin
+      int chunk;
+      chunk = count - done > XFER_SLOTS / 2 ? XFER_SLOTS / 2 : count - done;
+      for (int i = 0; i < chunk; i++) begin
+        xfer_set(2 * i, TRACE_READ_LO, 1'b0, 32'h0, EXPECT_OKAY, "trace read-back");
+        xfer_set(2 * i + 1, TRACE_READ_HI, 1'b0, 32'h0, EXPECT_OKAY, "trace read-back");
+      end
+      ahb_execute(2 * chunk, 1'b0);
+      if (xfer_result != XFER_DONE) begin
+        trace_count = done;
+        return;
+      end
+      for (int i = 0; i < chunk; i++)
+        trace_record[done + i] = {xfer_rdata[2 * i + 1], xfer_rdata[2 * i]};
+      done += chunk;
+    end
+    trace_count = count;
+  endtask
+
+  // checks of records made by the bench's own traffic
+  int unsigned seq_floor [PORTS];
+  bit [15:0] traced_ports = '1;
+  int stop_markers [4];
+  int drained_markers [4];
+  int last_stop_marker = -1;
+  int last_stop_source = 0;
+  int records_of_source [4];
+
+  task automatic clear_floors();
+    for (int p = 0; p < PORTS; p++)
+      seq_floor[p] = handshakes[p];
+  endtask
+
+  function automatic bit in_reset_window(int p, real t);
+    int d;
+    d = domain_of(p);
+    for (int w = 0; w < windows[d]; w++)
+      if (t >= window_start[d][w] && t <= window_end[d][w])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic [3:0] expected_vector(bit mark);
+    logic [3:0] vector;
+    vector = 4'b0001;
+    if (mark)
+      vector[MARK_COMPARATOR] = 1'b1;
+    return vector;
+  endfunction
+
+  // contiguous: no gap between records of a port; complete: the port's last handshake is the last record
+  bit check_pending = 1'b0;
+  string check_label;
+  logic [15:0] check_contiguous;
+  logic [15:0] check_complete;
+
+  task automatic check_trace(string label, logic [15:0] contiguous, logic [15:0] complete);
+    check_label = label;
+    check_contiguous = contiguous;
+    check_complete = complete;
+    check_pending = 1'b1;
+    wait (check_pending == 1'b0);
+  endtask
+
+  initial forever begin
+    wait (check_pending == 1'b1);
+    check_trace_now(check_label, check_contiguous, check_complete);
+    check_pending = 1'b0;
+  end
+
+  task automatic check_trace_now(string label, logic [15:0] contiguous, logic [15:0] complete);
+    int unsigned last_seq [PORTS];
+    bit seen [PORTS];
+    bit previous_known [4];
+    int previous_port [4];
+    int unsigned previous_seq [4];
+    last_stop_marker = -1;
+    for (int p = 0; p < PORTS; p++)
+      seen[p] = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      previous_known[c] = 1'b0;
+      stop_markers[c] = 0;
+      drained_markers[c] = 0;
+      records_of_source[c] = 0;
+    end
+    for (int i = 0; i < trace_count; i++) begin
+      logic [63:0] r;
+      int c;
+      int p;
+      int unsigned s;
+      string where;
+      r = trace_record[i];
+      c = r[61:60];
+      p = 4 * c + r[59:58];
+      records_of_source[c]++;
+      where = $sformatf("%s: record %0d (0x%016h)", label, i, r);
+      case (r[63:62])
+        RECORD_MATCH: begin
+          s = r[27:0];
+          if (r[31:28] != p[3:0]) begin
+            fail($sformatf("%s: port %0d carries the field of port %0d", where, p, r[31:28]));
+            previous_known[c] = 1'b0;
+          end else if (s >= handshakes[p]) begin
+            fail($sformatf("%s: port %0d handshake %0d never happened", where, p, s));
+            previous_known[c] = 1'b0;
+          end else begin
+            if (s < seq_floor[p])
+              fail($sformatf("%s: stale record of port %0d handshake %0d (first expected %0d)", where, p, s, seq_floor[p]));
+            if (!traced_ports[p])
+              fail($sformatf("%s: port %0d traced with its monitor or trace disabled", where, p));
+            if (s < LOG_DEPTH) begin
+              if (in_reset_window(p, log_time[p][s]))
+                fail($sformatf("%s: port %0d handshake %0d sampled at %0.3f ns while %s was in reset",
+                               where, p, s, log_time[p][s], domain_name(domain_of(p))));
+              if (r[57:54] !== expected_vector(log_mark[p][s]))
+                fail($sformatf("%s: match vector %b, expected %b", where, r[57:54], expected_vector(log_mark[p][s])));
+              if (previous_known[c] && log_epoch[p][s] == log_epoch[previous_port[c]][previous_seq[c]]) begin
+                longint delta;
+                delta = longint'(log_edge[p][s]) - longint'(log_edge[previous_port[c]][previous_seq[c]]);
+                if (r[53:32] != delta[21:0])
+                  fail($sformatf("%s: delta %0d, expected %0d cycles after port %0d handshake %0d",
+                                 where, $signed(r[53:32]), delta, previous_port[c], previous_seq[c]));
+              end
+            end
+            if (seen[p] && s <= last_seq[p])
+              fail($sformatf("%s: port %0d handshake %0d out of order after %0d", where, p, s, last_seq[p]));
+            else if (seen[p] && contiguous[p] && s != last_seq[p] + 1)
+              fail($sformatf("%s: port %0d records %0d to %0d missing", where, p, last_seq[p] + 1, s - 1));
+            seen[p] = 1'b1;
+            last_seq[p] = s;
+            previous_known[c] = 1'b1;
+            previous_port[c] = p;
+            previous_seq[c] = s;
+          end
+        end
+        RECORD_TIMESTAMP: begin
+          fail($sformatf("%s: timestamp record where no delta reaches 2^22", where));
+          previous_known[c] = 1'b0;
+        end
+        default: begin
+          if (r[59:54] !== 6'h0 || r[31:0] !== 32'h0)
+            fail($sformatf("%s: marker with non-zero port, match vector or field", where));
+          if (r[63:62] == RECORD_STOP) begin
+            stop_markers[c]++;
+            last_stop_marker = i;
+            last_stop_source = c;
+          end else if (r[63:62] == RECORD_DRAINED) begin
+            if (stop_markers[c] == 0)
+              fail($sformatf("%s: drained marker of compressor %0d before its stop marker", where, c));
+            drained_markers[c]++;
+          end
+          previous_known[c] = 1'b0;
+        end
+      endcase
+    end
+    for (int p = 0; p < PORTS; p++)
+      if (complete[p] && handshakes[p] > seq_floor[p]) begin
+        if (!seen[p])
+          fail($sformatf("%s: no record of port %0d, last handshake %0d", label, p, handshakes[p] - 1));
+        else if (last_seq[p] != handshakes[p] - 1)
+          fail($sformatf("%s: last record of port %0d is handshake %0d, the last handshake was %0d",
+                         label, p, last_seq[p], handshakes[p] - 1));
+      end
+  endtask
+
+  // a match record of a given handshake is in the trace
+  function automatic bit record_present(int p, int unsigned s);
+    for (int i = 0; i < trace_count; i++)
+      if (trace_record[i][63:62] == RECORD_MATCH && 4 * trace_record[i][61:60] + trace_record[i][59:58] == p
+          && trace_record[i][31:0] == {4'(p), 28'(s)})
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int records_after_last_stop_marker();
+    return last_stop_marker < 0 ? -1 : trace_count - 1 - last_stop_marker;
+  endfunction
+
+  // frozen trace: every source's stop marker, records after the last one against POST_RECORDS
+  task automatic check_markers(string label, bit drained, int post_records);
+    int after;
+    for (int c = 0; c < 4; c++) begin
+      if (stop_markers[c] != 1)
+        fail($sformatf("%s: %0d stop markers of compressor %0d, expected 1", label, stop_markers[c], c));
+      if (drained && drained_markers[c] != 1)
+        fail($sformatf("%s: %0d drained markers of compressor %0d, expected 1", label, drained_markers[c], c));
+    end
+    after = records_after_last_stop_marker();
+    if (after < post_records || after > post_records + 3 - last_stop_source)
+      fail($sformatf("%s: %0d records after the last stop marker (compressor %0d), POST_RECORDS %0d",
+                     label, after, last_stop_source, post_records));
+  endtask
+
+  // directed cases from the reference model
+  localparam int CASE_WORDS = 16384;
+  logic [31:0] case_config [CASE_WORDS];
+  logic [31:0] case_expect [CASE_WORDS];
+  logic [31:0] case_result [32];
+
+  function automatic bit file_exists(string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  // the delta is compared except for the first record, markers and the record after a marker
+  function automatic bit delta_compared(int index, int first);
+    if (index == first)
+      return 1'b0;
+    if (case_expect[2 * index][31:30] >= 2'd2)
+      return 1'b0;
+    if (case_expect[2 * (index - 1)][31:30] >= 2'd2)
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // per compressor, the trace must equal the expected records, or their newest part after a wrap
+  task automatic compare_case_trace(string name);
+    int first [4];
+    int total [4];
+    int found [4];
+    int offset;
+    int shown;
+    int index;
+    for (int c = 0; c < 4; c++) begin
+      first[c] = -1;
+      total[c] = 0;
+      found[c] = 0;
+    end
+    index = 0;
+    while (2 * index + 1 < CASE_WORDS && case_expect[2 * index] !== 32'hFFFF_FFFF) begin
+      int c;
+      c = case_expect[2 * index][29:28];
+      if (first[c] < 0)
+        first[c] = index;
+      else if (first[c] + total[c] != index)
+        fail($sformatf("case %s: expected records of compressor %0d are not grouped", name, c));
+      total[c]++;
+      index++;
+    end
+    for (int i = 0; i < trace_count; i++)
+      found[trace_record[i][61:60]]++;
+
+    for (int c = 0; c < 4; c++) begin
+      if (write_address_value[16] ? found[c] > total[c] : found[c] != total[c]) begin
+        fail($sformatf("case %s: %0d records of compressor %0d in the trace, expected %0d%s", name, found[c], c,
+                       total[c], write_address_value[16] ? " or fewer after the wrap" : ""));
+        continue;
+      end
+      offset = total[c] - found[c];
+      shown = 0;
+      index = 0;
+      for (int i = 0; i < trace_count; i++) begin
+        logic [63:0] seen;
+        logic [63:0] expected;
+        logic [63:0] compare_mask;
+        int e;
+        if (trace_record[i][61:60] != c)
+          continue;
+        e = first[c] + offset + index;
+        seen = trace_record[i];
+        expected = {case_expect[2 * e], case_expect[2 * e + 1]};
+        compare_mask = '1;
+        if (!delta_compared(e, first[c]))
+          compare_mask[53:32] = '0;
+        if ((seen & compare_mask) !== (expected & compare_mask) && shown < 4) begin
+          fail($sformatf("case %s: compressor %0d record %0d of %0d (trace address offset %0d): expected %016h, read %016h",
+                         name, c, offset + index, total[c], i, expected, seen));
+          shown++;
+        end
+        index++;
+      end
+    end
+  endtask
+
+  bit case_pending = 1'b0;
+  string case_name;
+
+  task automatic run_case(string name);
+    case_name = name;
+    case_pending = 1'b1;
+    wait (case_pending == 1'b0);
+  endtask
+
+  initial forever begin
+    wait (case_pending == 1'b1);
+    run_case_now(case_name);
+    case_pending = 1'b0;
+  end
+
+  task automatic run_case_now(string name);
+    string base;
+    int entries;
+    int p;
+    real last_time;
+    real limit;
+    logic [31:0] v;
+    logic [31:0] status;
+    bit complete;
+
+    base = {"tests/cases/", name};
+    foreach (case_config[i])
+      case_config[i] = '1;
+    foreach (case_expect[i])
+      case_expect[i] = '1;
+    foreach (case_result[i])
+      case_result[i] = '1;
+    foreach (stim_words[i])
+      stim_words[i] = '1;
+    if (!file_exists({base, ".config.hex"}) || !file_exists({base, ".stim.hex"})
+        || !file_exists({base, ".expect.hex"}) || !file_exists({base, ".result.hex"})) begin
+      fail($sformatf("case %s: files %s.*.hex missing", name, base));
+      return;
+    end
+    $readmemh({base, ".config.hex"}, case_config);
+    $readmemh({base, ".stim.hex"}, stim_words);
+    $readmemh({base, ".expect.hex"}, case_expect);
+    $readmemh({base, ".result.hex"}, case_result);
+    note($sformatf("case %s", name));
+
+    reset_all();
+    entries = 0;
+    while (2 * entries + 1 < CASE_WORDS && case_config[2 * entries] !== 32'hFFFF_FFFF) begin
+      batch_write(case_config[2 * entries][15:0], case_config[2 * entries + 1]);
+      entries++;
+    end
+    batch_flush();
+    #20;
+
+    // stimulus, sorted by port and cycle
+    for (int q = 0; q < PORTS; q++) begin
+      schedule_next[q] = 0;
+      schedule_end[q] = 0;
+    end
+    entries = 0;
+    last_time = 0.0;
+    while (4 * entries + 3 < STIM_WORDS && stim_words[4 * entries] !== 32'hFFFF_FFFF) begin
+      p = stim_words[4 * entries];
+      if (p >= PORTS) begin
+        fail($sformatf("case %s: stimulus entry %0d names port %0d", name, entries, p));
+        return;
+      end
+      if (schedule_end[p] == 0)
+        schedule_next[p] = entries;
+      else if (schedule_end[p] != entries)
+        fail($sformatf("case %s: stimulus of port %0d not grouped", name, p));
+      schedule_end[p] = entries + 1;
+      if (stim_words[4 * entries + 1] * port_period(p) > last_time)
+        last_time = stim_words[4 * entries + 1] * port_period(p);
+      entries++;
+    end
+    schedule_missed = 0;
+    for (int d = 0; d < 3; d++)
+      schedule_origin_set[d] = 1'b0;
+    schedule_t0 = $realtime + 2.0;
+    schedule_armed = 1'b1;
+    for (int q = 0; q < PORTS; q++)
+      port_mode[q] = MODE_SCHEDULE;
+
+    limit = $realtime + last_time + 100.0;
+    complete = 1'b0;
+    while (!complete && $realtime < limit) begin
+      #5;
+      complete = 1'b1;
+      for (int q = 0; q < PORTS; q++)
+        if (schedule_next[q] < schedule_end[q])
+          complete = 1'b0;
+    end
+    if (!complete)
+      fail($sformatf("case %s: stimulus not applied by %0.1f ns", name, limit));
+    if (schedule_missed > 0)
+      fail($sformatf("case %s: %0d handshakes applied late", name, schedule_missed));
+
+    if (case_result[8] == 1)
+      poll_register(TRACE_STATUS, 32'h1, 32'h1, 1000.0, $sformatf("case %s: freeze", name), status);
+    else
+      #300;
+    all_idle();
+
+    // results
+    reg_read(EVENT_STATUS, v);
+    expect_value($sformatf("case %s: sequencer fired", name), v[3], case_result[0]);
+    expect_value($sformatf("case %s: sequencer state", name), v[1:0], case_result[1]);
+    expect_value($sformatf("case %s: stop command", name), v[4], case_result[2]);
+    begin
+      logic [31:0] sum;
+      sum = 0;
+      for (int s = 0; s < 4; s++) begin
+        reg_read(WRITTEN + 16'(4 * s), v);
+        sum += v;
+        expect_value($sformatf("case %s: WRITTEN[%0d]", name, s), v, case_result[4 + s]);
+      end
+      expect_value($sformatf("case %s: records written", name), sum, case_result[3]);
+    end
+    reg_read(TRACE_STATUS, status);
+    expect_value($sformatf("case %s: frozen", name), status[0], case_result[8]);
+    for (int c = 0; c < 4; c++)
+      if (case_result[9 + c] !== 32'hFFFF_FFFF) begin
+        reg_read(compressor_register(c, 0), v);
+        expect_value($sformatf("case %s: LOST of compressor %0d", name, c), v, case_result[9 + c]);
+      end
+    if (status[0]) begin
+      read_trace(0);
+      compare_case_trace(name);
+    end
+  endtask
+
+  // stop latency and same-edge stall of each domain
+  real worst_latency_ratio = 0.0;
+  real worst_latency = 0.0;
+
+  task automatic check_stop_latency(int source, real sampled, logic [15:0] ports, string what);
+    wait_stalls(ports, 1'b1, 60.0, what);
+    for (int q = 0; q < PORTS; q++) begin
+      real latency;
+      real bound;
+      if (!ports[q])
+        continue;
+      latency = stall_rise[q] - sampled;
+      bound = 3.0 * port_period(source) + 5.0 * MCLK_PERIOD + 4.0 * port_period(q);
+      if (stall_rise[q] < sampled)
+        fail($sformatf("%s: stall of port %0d did not rise after the handshake sampled at %0.3f ns", what, q, sampled));
+      else if (latency > bound + 0.001)
+        fail($sformatf("%s: stall of port %0d rose %0.3f ns after the handshake of port %0d, bound %0.3f ns",
+                       what, q, latency, source, bound));
+      if (stall_rise[q] >= sampled && latency / bound > worst_latency_ratio) begin
+        worst_latency_ratio = latency / bound;
+        worst_latency = latency;
+      end
+    end
+    for (int d = 0; d < 3; d++) begin
+      int reference;
+      reference = -1;
+      for (int q = 0; q < PORTS; q++) begin
+        if (!ports[q] || domain_of(q) != d)
+          continue;
+        if (reference < 0)
+          reference = q;
+        else if (stall_rise[q] - stall_rise[reference] > 0.001 || stall_rise[reference] - stall_rise[q] > 0.001)
+          fail($sformatf("%s: %s ports %0d and %0d raised their stalls at %0.3f and %0.3f ns, not at one edge",
+                         what, domain_name(d), reference, q, stall_rise[reference], stall_rise[q]));
+      end
+    end
+  endtask
+
+  task automatic clear_stall_edges();
+    for (int q = 0; q < PORTS; q++) begin
+      stall_rise[q] = -1.0;
+      stall_fall[q] = -1.0;
+    end
+  endtask
+
+  task automatic wait_frozen(real timeout_ns, string what, output logic [31:0] status);
+    poll_register(TRACE_STATUS, 32'h1, 32'h1, timeout_ns, what, status);
+  endtask
+
+  function automatic int unsigned group_handshakes(int c);
+    return handshakes[4 * c] + handshakes[4 * c + 1] + handshakes[4 * c + 2] + handshakes[4 * c + 3];
+  endfunction
+
+  // 1: sustained workload
+  task automatic test_workload();
+    localparam real WINDOW = 1500.0;
+    int unsigned start_count [4];
+    int unsigned offered [4];
+    logic [31:0] written [4];
+    logic [31:0] v;
+    real start;
+    real figure;
+    real bank;
+    real expected_bank;
+    int unsigned total;
+    int unsigned total_offered;
+
+    setup_ports('1, CONTROL_MONITOR | CONTROL_TRACE, '0);
+    clear_states();
+    setup_trace(0);
+    #20;
+    for (int c = 0; c < 4; c++)
+      start_count[c] = group_handshakes(c);
+    start = $realtime + 10.0;
+    start_pattern(1, '1, start, WINDOW);
+    $display("FIGURE workload_start_ns %0.3f", start);
+    $display("FIGURE workload_end_ns %0.3f", start + WINDOW);
+    #(WINDOW + 20.0);
+    offered[0] = pattern_cycles[DOMAIN_C];
+    offered[1] = pattern_cycles[DOMAIN_C];
+    offered[2] = pattern_cycles[DOMAIN_F];
+    offered[3] = pattern_cycles[DOMAIN_M];
+    for (int c = 0; c < 4; c++)
+      if (group_handshakes(c) - start_count[c] != offered[c])
+        fail($sformatf("compressor %0d: %0d handshakes in the window, %0d cycles offered", c,
+                       group_handshakes(c) - start_count[c], offered[c]));
+    #200;
+
+    for (int c = 0; c < 4; c++)
+      reg_expect(compressor_register(c, 0), 32'h0, $sformatf("LOST of compressor %0d", c));
+    for (int s = 0; s < 3; s++)
+      reg_expect(RESET_LOST + 16'(4 * s), 32'h0, $sformatf("RESET_LOST[%0d]", s));
+    total = 0;
+    total_offered = 0;
+    figure = 0.0;
+    for (int s = 0; s < 4; s++) begin
+      reg_read(WRITTEN + 16'(4 * s), written[s]);
+      if (written[s] != offered[s])
+        fail($sformatf("WRITTEN[%0d] %0d, expected %0d records", s, written[s], offered[s]));
+      figure += real'(written[s]) / real'(offered[s]);
+      total += written[s];
+      total_offered += offered[s];
+    end
+    bank = real'(total) / (WINDOW / MCLK_PERIOD);
+    expected_bank = real'(total_offered) / (WINDOW / MCLK_PERIOD);
+    $display("FIGURE records_per_cycle %0.3f", figure);
+    $display("FIGURE bank_records_per_mclk %0.3f", bank);
+    if (figure < 4.0 * 0.999 || figure > 4.0 * 1.001)
+      fail($sformatf("records per cycle %0.4f, expected 4.0 within 0.1%%", figure));
+    if (bank < expected_bank * 0.999 || bank < (1.0 + 2.0 * MCLK_PERIOD / CCLK_PERIOD + MCLK_PERIOD / FCLK_PERIOD) * 0.998)
+      fail($sformatf("bank records per mclk cycle %0.4f, offered %0.4f", bank, expected_bank));
+
+    // the newest records are the rotation, one cycle apart per compressor
+    reg_write(EVENT_CTRL, EVENT_STOP);
+    wait_frozen(300.0, "freeze after the workload", v);
+    read_trace(256);
+    clear_floors();
+    for (int p = 0; p < PORTS; p++)
+      seq_floor[p] = 0;
+    check_trace("workload", '1, '1);
+  endtask
+
+  // 2: stop latency on every port
+  task automatic test_latency();
+    int sources [6];
+    bit ok;
+    logic [31:0] v;
+    sources = '{5, 10, 13, 2, 9, 15};
+    setup_ports('1, CONTROL_MONITOR | CONTROL_TRACE, '1);
+    clear_states();
+    setup_trace(2048);
+    start_pattern(3, '1, $realtime + 5.0, 1.0e9);
+    #30;
+    foreach (sources[i]) begin
+      int source;
+      int done;
+      source = sources[i];
+      set_state(0, mark_mask(source), 1, ACTION_STOP);
+      reg_write(EVENT_CTRL, EVENT_ARM);
+      #(5.0 + random_ns(5.0));
+      clear_stall_edges();
+      done = marks_done[source];
+      send_marks(source, 1, $realtime + 1.0 + random_ns(2.0));
+      wait_marks(source, done + 1, 50.0, ok);
+      if (!ok)
+        continue;
+      check_stop_latency(source, last_mark_time[source], '1, $sformatf("stop from port %0d", source));
+      reg_read(EVENT_STATUS, v);
+      if (v[3] !== 1'b1 || v[4] !== 1'b1)
+        fail($sformatf("EVENT_STATUS 0x%08h after the stop action, fired and stop command expected", v));
+      reg_write(EVENT_CTRL, EVENT_RESUME);
+      wait_stalls('1, 1'b0, 40.0, "release after RESUME");
+      #(10.0 + random_ns(10.0));
+    end
+    $display("FIGURE stop_latency_ns %0.3f", worst_latency);
+    $display("FIGURE stop_latency_of_bound %0.3f", worst_latency_ratio);
+  endtask
+
+  // 3: four-state sequence across domains with exact counts
+  task automatic sequence_mark(int p, int count, int state, int occurrences, bit fired, string what);
+    bit ok;
+    int done;
+    done = marks_done[p];
+    send_marks(p, count, $realtime + 1.0);
+    wait_marks(p, done + count, 40.0, ok);
+    #25;
+    expect_event_status(state, 1'b1, fired, fired, occurrences, what);
+  endtask
+
+  task automatic test_sequence();
+    bit ok;
+    int done5;
+    int done10;
+    int trigger;
+    logic [31:0] v;
+    logic [31:0] post;
+
+    run_case("sequence");
+
+    reset_all();
+    setup_ports('1, CONTROL_MONITOR | CONTROL_TRACE, '1);
+    set_state(0, mark_mask(2), 1, ACTION_ADVANCE);
+    set_state(1, mark_mask(9), 1, ACTION_ADVANCE);
+    set_state(2, mark_mask(15), 2, ACTION_ADVANCE);
+    set_state(3, mark_mask(5) | mark_mask(10), 12, ACTION_STOP);
+    setup_trace(2048);
+    reg_write(EVENT_CTRL, EVENT_ARM);
+    start_pattern(4, '1, $realtime + 2.0, 1.0e9);
+    #20;
+    expect_event_status(0, 1'b1, 1'b0, 1'b0, 0, "armed");
+    sequence_mark(9, 1, 0, 0, 1'b0, "state 1 event in state 0");
+    sequence_mark(2, 1, 1, 0, 1'b0, "cluster event, state 0 to 1");
+    sequence_mark(9, 1, 2, 0, 1'b0, "fabric event, state 1 to 2");
+    sequence_mark(15, 1, 2, 1, 1'b0, "first memory event");
+    sequence_mark(2, 1, 2, 1, 1'b0, "cluster event outside the state 2 mask");
+    sequence_mark(15, 1, 3, 0, 1'b0, "second memory event, state 2 to 3");
+
+    // back to back on a cluster and a fabric port together
+    done5 = marks_done[5];
+    done10 = marks_done[10];
+    send_marks(5, 4, $realtime + 1.0);
+    send_marks(10, 4, $realtime + 1.0);
+    wait_marks(5, done5 + 4, 40.0, ok);
+    wait_marks(10, done10 + 4, 40.0, ok);
+    if (log_time[5][last_mark_seq[5]] - log_time[5][last_mark_seq[5] - 3] > 3.0 * CCLK_PERIOD + 0.001)
+      fail("cluster 5 marks were not back to back");
+    #25;
+    expect_event_status(3, 1'b1, 1'b0, 1'b0, 8, "eight occurrences in bursts");
+    done5 = marks_done[5];
+    done10 = marks_done[10];
+    send_marks(5, 2, $realtime + 1.0);
+    send_marks(10, 1, $realtime + 1.0);
+    wait_marks(5, done5 + 2, 40.0, ok);
+    wait_marks(10, done10 + 1, 40.0, ok);
+    #25;
+    expect_event_status(3, 1'b1, 1'b0, 1'b0, 11, "eleven occurrences");
+
+    // the twelfth fires
+    clear_stall_edges();
+    done10 = marks_done[10];
+    send_marks(10, 1, $realtime + 1.0);
+    wait_marks(10, done10 + 1, 40.0, ok);
+    trigger = last_mark_seq[10];
+    check_stop_latency(10, last_mark_time[10], '1, "stop on the twelfth occurrence");
+    #20;
+    expect_event_status(3, 1'b1, 1'b1, 1'b1, 0, "stop on the twelfth occurrence");
+
+    // a stalled port takes no further handshake
+    done5 = marks_done[5];
+    send_marks(5, 1, $realtime + 1.0);
+    #30;
+    if (marks_done[5] != done5)
+      fail("cluster 5 made a handshake with its stall output high");
+    mark_count[5] = 0;
+
+    wait_frozen(400.0, "early freeze after the sequence", v);
+    if (!v[12])
+      fail($sformatf("TRACE_STATUS 0x%08h: early freeze expected", v));
+    reg_read(POST_RECORDS, post);
+    read_trace(0);
+    check_trace("sequence", '1, '1);
+    check_markers("sequence", 1'b1, post);
+    if (!record_present(10, trigger))
+      fail($sformatf("trigger record of fabric 2 handshake %0d missing", trigger));
+  endtask
+
+  // 4: guided replay against a target whose ready follows the previous valid
+  task automatic test_replay();
+    localparam logic [15:0] ENABLED = 16'hF7FF;
+    int steps [10];
+    int unsigned snapshot [PORTS];
+    logic [31:0] v;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    steps = '{3, 9, 13, 11, 0, 14, 9, 6, 15, 8};
+
+    setup_ports('1, CONTROL_MONITOR | CONTROL_TRACE, ENABLED);
+    clear_states();
+    setup_trace(2048);
+    for (int p = 0; p < PORTS; p++)
+      snapshot[p] = handshakes[p];
+    for (int p = 0; p < PORTS; p++)
+      port_mode[p] = MODE_REPLAY;
+    #60;
+    for (int p = 0; p < PORTS; p++)
+      if (handshakes[p] - snapshot[p] < 10)
+        fail($sformatf("port %0d: %0d handshakes in 60 ns of replay traffic", p, handshakes[p] - snapshot[p]));
+
+    reg_write(EVENT_CTRL, EVENT_STOP);
+    wait_stalls(ENABLED, 1'b1, 60.0, "software stop");
+    poll_register(STOPPED, 32'hFFFF, 32'hFFFF, 100.0, "every port stopped", v);
+    reg_read(EVENT_STATUS, v);
+    if (!v[5])
+      fail($sformatf("EVENT_STATUS 0x%08h: all stopped expected", v));
+    if (stall[11] !== 1'b0)
+      fail("fabric 3 stalled with its stop enable clear");
+    for (int p = 0; p < PORTS; p++)
+      snapshot[p] = handshakes[p];
+    #30;
+    for (int p = 0; p < PORTS; p++)
+      if (ENABLED[p] && handshakes[p] != snapshot[p])
+        fail($sformatf("port %0d: handshake while stopped", p));
+    if (handshakes[11] == snapshot[11])
+      fail("fabric 3, stop enable clear, stopped moving");
+
+    reg_write(STEP_LIST0, {4'(steps[7]), 4'(steps[6]), 4'(steps[5]), 4'(steps[4]),
+                           4'(steps[3]), 4'(steps[2]), 4'(steps[1]), 4'(steps[0])});
+    reg_write(STEP_LIST1, {24'h0, 4'(steps[9]), 4'(steps[8])});
+    reg_write(STEP_LENGTH, 10);
+    reg_expect(STEP_STATUS, 32'h0, "STEP_STATUS before the first step");
+
+    foreach (steps[i]) begin
+      int head;
+      head = steps[i];
+      if (ENABLED[head])
+        reg_read(port_register(head, PORT_COUNT), count_before);
+      for (int p = 0; p < PORTS; p++)
+        snapshot[p] = handshakes[p];
+      reg_write(STEP_CMD, 32'h1);
+      poll_register(STEP_STATUS, 32'h100, 32'h0, 200.0, $sformatf("step %0d on port %0d", i, head), v);
+      #10;
+      reg_read(STEP_STATUS, v);
+      expect_value($sformatf("step %0d: STEP_STATUS index", i), v[4:0], i + 1);
+      expect_value($sformatf("step %0d: STEP_STATUS skipped", i), v[9], !ENABLED[head]);
+      expect_value($sformatf("step %0d: STEP_STATUS done", i), v[10], i == 9);
+      for (int p = 0; p < PORTS; p++)
+        if (ENABLED[p] && handshakes[p] - snapshot[p] != (p == head ? 1 : 0))
+          fail($sformatf("step %0d on port %0d: port %0d made %0d handshakes", i, head, p, handshakes[p] - snapshot[p]));
+      if (ENABLED[head]) begin
+        if (stall[head] !== 1'b1)
+          fail($sformatf("step %0d: stall of port %0d low after its handshake", i, head));
+        else if (stall_rise[head] - log_time[head][snapshot[head]] > 0.001 || log_time[head][snapshot[head]] - stall_rise[head] > 0.001)
+          fail($sformatf("step %0d: stall of port %0d rose at %0.3f ns, handshake sampled at %0.3f ns",
+                         i, head, stall_rise[head], log_time[head][snapshot[head]]));
+        reg_read(port_register(head, PORT_COUNT), count_after);
+        expect_value($sformatf("step %0d: COUNT of port %0d advance", i, head), count_after - count_before, 1);
+      end
+    end
+
+    // the list is done, a further step command is ignored
+    for (int p = 0; p < PORTS; p++)
+      snapshot[p] = handshakes[p];
+    reg_write(STEP_CMD, 32'h1);
+    #30;
+    for (int p = 0; p < PORTS; p++)
+      if (ENABLED[p] && handshakes[p] != snapshot[p])
+        fail($sformatf("step command after the list was done released port %0d", p));
+    reg_read(STEP_STATUS, v);
+    expect_value("STEP_STATUS after the list", v[10:0], {1'b1, 1'b0, 1'b0, 3'b0, 5'd10});
+
+    reg_write(EVENT_CTRL, EVENT_RESUME);
+    wait_stalls('1, 1'b0, 40.0, "release after RESUME");
+    for (int p = 0; p < PORTS; p++)
+      snapshot[p] = handshakes[p];
+    #30;
+    for (int p = 0; p < PORTS; p++)
+      if (handshakes[p] == snapshot[p])
+        fail($sformatf("port %0d did not resume after RESUME", p));
+  endtask
+
+  // 5 to 7: one domain reset alone in mid-traffic
+  localparam logic [31:0] PHANTOM_MASK = 32'h2222_2222;
+
+  task automatic setup_event_config(int post_count);
+    set_state(0, {PHANTOM_MASK, PHANTOM_MASK}, 1, ACTION_STOP);
+    set_state(1, 64'h0, 'h0123, ACTION_ADVANCE);
+    set_state(2, 64'h0, 'h0077, ACTION_ADVANCE);
+    set_state(3, 64'h1, 'h0456, ACTION_TRACE_STOP);
+    batch_write(STEP_LIST0, 32'h7654_3210);
+    batch_write(STEP_LIST1, 32'hFEDC_BA98);
+    batch_flush();
+    setup_trace(post_count);
+  endtask
+
+  task automatic expect_event_config(bit reset_values, logic [31:0] state2_target_other, string what);
+    logic [31:0] v;
+    logic [31:0] expected [4][4];
+    expected = '{'{PHANTOM_MASK, PHANTOM_MASK, 1, ACTION_STOP}, '{0, 0, 'h0123, ACTION_ADVANCE},
+                 '{0, 0, 'h0077, ACTION_ADVANCE}, '{1, 0, 'h0456, ACTION_TRACE_STOP}};
+    for (int s = 0; s < 4; s++)
+      for (int r = 0; r < 4; r++) begin
+        reg_read(state_register(s, 4 * r), v);
+        if (reset_values) begin
+          if (v !== 32'h0)
+            fail($sformatf("%s: state %0d register 0x%0h reads 0x%08h, reset value 0", what, s, 4 * r, v));
+        end else if (v !== expected[s][r] && !(s == 2 && r == 2 && v === state2_target_other)) begin
+          fail($sformatf("%s: state %0d register 0x%0h reads 0x%08h, expected 0x%08h", what, s, 4 * r, v, expected[s][r]));
+        end
+      end
+    reg_expect(STEP_LIST1, reset_values ? 32'h0 : 32'hFEDC_BA98, {what, ": STEP_LIST1"});
+  endtask
+
+  task automatic expect_port_config(int p, bit configured, logic [31:0] control, string what);
+    int offsets [6];
+    logic [31:0] values [6];
+    string names [6];
+    offsets = '{PORT_CONTROL, PORT_RECORD_SELECT, 'h18, 'h10 + 'h10 * MARK_COMPARATOR,
+                'h14 + 'h10 * MARK_COMPARATOR, 'h18 + 'h10 * MARK_COMPARATOR};
+    values = '{control, 32'h0, 32'h0, 32'h4, MARK_MASK, MARK_VALUE};
+    names = '{"CONTROL", "RECORD_SELECT", "comparator 0 VALUE", "mark comparator SELECT",
+              "mark comparator MASK", "mark comparator VALUE"};
+    for (int i = 0; i < 6; i++)
+      reg_expect(port_register(p, offsets[i]), configured ? values[i] : 32'h0,
+                 $sformatf("%s: %s of port %0d", what, names[i], p));
+  endtask
+
+  task automatic test_reset(int d);
+    logic [15:0] reset_ports;
+    logic [15:0] other_ports;
+    logic [15:0] stop_ports;
+    logic [15:0] traffic_ports;
+    logic [15:0] flight_addr;
+    logic [31:0] flight_data;
+    logic [15:0] first_addr;
+    logic [31:0] rdata;
+    logic [31:0] v;
+    logic [31:0] post;
+    int unsigned at_fall [PORTS];
+    int probe;
+    int flight_status;
+    int status;
+    int post_count;
+    int probe_marks;
+    real rise_time;
+    real release_time;
+    real fall_time;
+    string label;
+    bit ok;
+
+    label = {"reset of ", domain_name(d)};
+    reset_ports = domain_ports(d);
+    other_ports = ~reset_ports;
+    probe = d == DOMAIN_C ? 7 : (d == DOMAIN_F ? 11 : 15);
+    traffic_ports = ~(16'h1 << probe);
+    stop_ports = d == DOMAIN_C ? 16'h00FF : 16'hFFFF;
+    post_count = d == DOMAIN_C ? 40 : 2048;
+
+    setup_ports('1, CONTROL_MONITOR | CONTROL_TRACE, stop_ports);
+    setup_event_config(post_count);
+    reg_write(EVENT_CTRL, EVENT_ARM);
+    start_pattern(2, traffic_ports, $realtime + 2.0, 1.0e9);
+    #150;
+
+    // a bridged write in flight when the reset falls
+    if (d == DOMAIN_C) begin
+      flight_addr = comparator_register(3, 0, COMPARATOR_VALUE);
+      flight_data = 32'h0BAD_0BAD;
+    end else if (d == DOMAIN_M) begin
+      flight_addr = state_register(1, 'h8);
+      flight_data = 32'h0BAD;
+    end else begin
+      flight_addr = state_register(2, 'h8);
+      flight_data = 32'h0BAD;
+    end
+    fork
+      ahb_access(flight_addr, 1'b1, 3'd2, flight_data, rdata, flight_status);
+      begin
+        repeat (2) @(fclk_tick);
+        #0.3;
+        drop_reset(d);
+        for (int p = 0; p < PORTS; p++)
+          at_fall[p] = handshakes[p];
+      end
+    join
+    fall_time = reset_fall_time[d];
+    if (d != DOMAIN_F && flight_status != 1)
+      fail($sformatf("write to 0x%04h outstanding when %s entered reset: status %0d, expected ERROR",
+                     flight_addr, domain_name(d), flight_status));
+
+    // while held
+    if (d == DOMAIN_M) begin
+      #8;
+      expect_error(TRACE_READ_LO, 1'b0, 3'd2, "trace read while mrst_n is held");
+      expect_error(EVENT_STATUS, 1'b0, 3'd2, "event core read while mrst_n is held");
+      expect_error(state_register(0, 'h8), 1'b1, 3'd2, "event core write while mrst_n is held");
+      reg_read(DOMAIN_STATUS, v);
+      if (v[0] !== 1'b1)
+        fail($sformatf("DOMAIN_STATUS 0x%08h while mrst_n is held", v));
+      reg_expect(port_register(2, PORT_CONTROL), CONTROL_MONITOR | CONTROL_TRACE | CONTROL_STOP,
+                 "cluster register while mrst_n is held");
+    end
+    if (d == DOMAIN_C) begin
+      #8;
+      expect_error(port_register(0, PORT_CONTROL), 1'b0, 3'd2, "cluster register read while crst_n is held");
+      expect_error(port_register(1, PORT_RECORD_SELECT), 1'b1, 3'd2, "cluster register write while crst_n is held");
+      expect_error(compressor_register(1, 0), 1'b0, 3'd2, "compressor 1 read while crst_n is held");
+      reg_read(DOMAIN_STATUS, v);
+      if (v[1] !== 1'b1)
+        fail($sformatf("DOMAIN_STATUS 0x%08h while crst_n is held", v));
+
+      // a stop while crst_n is held freezes after the post count of the running domains
+      reg_write(EVENT_CTRL, EVENT_STOP);
+      reg_write(STEP_LIST0, 32'h2);
+      reg_write(STEP_LENGTH, 32'h1);
+      reg_write(STEP_CMD, 32'h1);
+      poll_register(STEP_STATUS, 32'h100, 32'h0, 200.0, "step for a cluster port while crst_n is held", v);
+      expect_value("step for a cluster port in reset: index", v[4:0], 1);
+      expect_value("step for a cluster port in reset: skipped", v[9], 1);
+      wait_frozen(400.0, "freeze while crst_n is held", v);
+      expect_value("stop marker bits with cclk in reset", v[7:4], 4'hF);
+      reg_expect(POST_RECORDS, post_count, "POST_RECORDS with cclk in reset");
+      if (stall[7:0] !== 8'h0)
+        fail($sformatf("cluster stall outputs 0x%02h while crst_n is held during a stop", stall[7:0]));
+    end
+    while ($realtime < fall_time + 30.0)
+      #1;
+    for (int p = 0; p < PORTS; p++)
+      if (traffic_ports[p] && other_ports[p] && handshakes[p] - at_fall[p] < 3)
+        fail($sformatf("port %0d stopped moving while %s was in reset", p, domain_name(d)));
+
+    // release; marked handshakes on the probe port at the release edge and the two after it
+    raise_reset(d);
+    rise_time = $realtime;
+    release_time = next_edge(d, rise_time) + domain_period(d);
+    probe_marks = marks_done[probe];
+    send_marks(probe, 3, release_time);
+    if (d == DOMAIN_F) begin
+      // address phases sampled up to the release edge are ignored, the next one is taken
+      xfer_set(0, port_register(10, PORT_RECORD_SELECT), 1'b1, 32'h6, EXPECT_OKAY, "write sampled at the first edge after frst_n rose");
+      xfer_set(1, port_register(8, PORT_RECORD_SELECT), 1'b1, 32'h2, EXPECT_OKAY, "write sampled at the fclk release edge");
+      xfer_set(2, port_register(9, PORT_RECORD_SELECT), 1'b1, 32'h5, EXPECT_OKAY, "write in the first cycle after the fclk reset");
+      xfer_set(3, port_register(9, PORT_RECORD_SELECT), 1'b0, 32'h0, EXPECT_OKAY, "read after the fclk reset");
+      xfer_compare[3] = 1'b1;
+      xfer_expected[3] = 32'h5;
+      ahb_execute(4, 1'b1);
+    end else begin
+      first_addr = d == DOMAIN_M ? state_register(2, 'h8) : port_register(1, PORT_RECORD_SELECT);
+      wait_release_edge(d);
+      @(fclk_tick);
+      ahb_access(first_addr, 1'b1, 3'd2, 32'h3, rdata, status, 1'b1);
+      if (status != 1)
+        fail($sformatf("write in the first fclk cycle after the %s reset ended: status %0d, expected ERROR",
+                       domain_name(d), status));
+      while ($realtime < release_edge_time[d] + 16.0 * FCLK_PERIOD)
+        @(fclk_tick);
+      reg_read(DOMAIN_STATUS, v);
+      if (v[1:0] !== 2'b00)
+        fail($sformatf("DOMAIN_STATUS 0x%08h 16 fclk cycles after the %s release edge", v, domain_name(d)));
+    end
+    poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 100.0, "crossings open after the reset", v);
+    wait_marks(probe, probe_marks + 3, 40.0, ok);
+    if (ok && (log_time[probe][last_mark_seq[probe] - 2] - release_edge_time[d] > 0.001
+               || release_edge_time[d] - log_time[probe][last_mark_seq[probe] - 2] > 0.001))
+      fail($sformatf("probe handshake sampled at %0.3f ns, release edge at %0.3f ns",
+                     log_time[probe][last_mark_seq[probe] - 2], release_edge_time[d]));
+    reg_expect(port_register(probe, PORT_COUNT), 32'h2,
+               $sformatf("COUNT of port %0d after handshakes at the release edge and the two after it", probe));
+
+    // register contents after the reset
+    if (d == DOMAIN_M) begin
+      expect_event_config(1'b1, 32'h0, "event core after the mclk reset");
+      reg_expect(EVENT_STATUS, 32'h0, "EVENT_STATUS after the mclk reset");
+      reg_expect(STEP_LIST0, 32'h0, "STEP_LIST0 after the mclk reset");
+      reg_expect(STEP_LENGTH, 32'h0, "STEP_LENGTH after the mclk reset");
+      reg_read(STEP_STATUS, v);
+      if ((v & ~32'h400) !== 32'h0)
+        fail($sformatf("STEP_STATUS 0x%08h after the mclk reset, expected index 0, not busy, not skipped", v));
+      reg_expect(TRACE_CTRL, 32'h0, "TRACE_CTRL after the mclk reset");
+      reg_expect(POST_COUNT, 32'h0, "POST_COUNT after the mclk reset");
+      reg_expect(WRITE_ADDR, 32'h0, "WRITE_ADDR after the mclk reset");
+      for (int s = 0; s < 4; s++)
+        reg_expect(WRITTEN + 16'(4 * s), 32'h0, $sformatf("WRITTEN[%0d] after the mclk reset", s));
+      for (int p = 12; p < 16; p++)
+        expect_port_config(p, 1'b0, 32'h0, "memory port after the mclk reset");
+      reg_expect(compressor_register(3, 0), 32'h0, "LOST of compressor 3 after the mclk reset");
+      for (int p = 0; p < 12; p++)
+        expect_port_config(p, 1'b1, CONTROL_MONITOR | CONTROL_TRACE | CONTROL_STOP, "port kept through the mclk reset");
+      for (int c = 0; c < 3; c++) begin
+        reg_read(compressor_register(c, 0), v);
+        if (v == 0)
+          fail($sformatf("LOST of compressor %0d is 0 after records met the mclk reset", c));
+      end
+    end else if (d == DOMAIN_C) begin
+      for (int p = 0; p < 8; p++)
+        expect_port_config(p, 1'b0, 32'h0, "cluster port after the cclk reset");
+      for (int c = 0; c < 2; c++) begin
+        reg_read(compressor_register(c, 0), v);
+        if (v > 2)
+          fail($sformatf("LOST of compressor %0d is %0d after the cclk reset, at most its two markers expected", c, v));
+      end
+      for (int p = 8; p < 16; p++)
+        expect_port_config(p, 1'b1, CONTROL_MONITOR | CONTROL_TRACE, "port kept through the cclk reset");
+      expect_event_config(1'b0, 32'h0077, "event core kept through the cclk reset");
+      reg_expect(POST_COUNT, post_count, "POST_COUNT kept through the cclk reset");
+      reg_read(EVENT_STATUS, v);
+      if (v[1:0] != 0 || v[2] !== 1'b1 || v[23:8] != 0)
+        fail($sformatf("EVENT_STATUS 0x%08h after the cclk reset, armed in state 0 with no occurrence expected", v));
+    end else begin
+      for (int p = 8; p < 12; p++) begin
+        reg_expect(port_register(p, PORT_CONTROL), 32'h0, $sformatf("CONTROL of port %0d after the fclk reset", p));
+        reg_expect(comparator_register(p, MARK_COMPARATOR, COMPARATOR_MASK), 32'h0,
+                   $sformatf("mark comparator MASK of port %0d after the fclk reset", p));
+      end
+      reg_expect(port_register(10, PORT_RECORD_SELECT), 32'h6, "RECORD_SELECT written in the cycle before the fclk release edge");
+      reg_expect(port_register(8, PORT_RECORD_SELECT), 32'h2, "RECORD_SELECT written at the fclk release edge");
+      reg_expect(port_register(11, PORT_RECORD_SELECT), 32'h0, "RECORD_SELECT of port 11 after the fclk reset");
+      reg_expect(compressor_register(2, 0), 32'h0, "LOST of compressor 2 after the fclk reset");
+      for (int p = 0; p < 16; p++)
+        if (p < 8 || p >= 12)
+          expect_port_config(p, 1'b1, CONTROL_MONITOR | CONTROL_TRACE | CONTROL_STOP, "port kept through the fclk reset");
+      expect_event_config(1'b0, flight_data, "event core kept through the fclk reset");
+      reg_expect(STEP_LIST0, 32'h7654_3210, "STEP_LIST0 kept through the fclk reset");
+      reg_expect(POST_COUNT, post_count, "POST_COUNT kept through the fclk reset");
+      reg_expect(TRACE_CTRL, TRACE_ENABLE, "TRACE_CTRL kept through the fclk reset");
+      expect_event_status(0, 1'b1, 1'b0, 1'b0, 0, "sequencer after the fclk reset");
+    end
+
+    // traffic and trace resume
+    for (int p = 0; p < PORTS; p++)
+      seq_floor[p] = 0;
+    if (d == DOMAIN_M) begin
+      setup_ports(reset_ports, CONTROL_MONITOR | CONTROL_TRACE, '1);
+      setup_event_config(2048);
+      reg_write(EVENT_CTRL, EVENT_ARM);
+      for (int p = 0; p < PORTS; p++)
+        seq_floor[p] = at_fall[p];
+    end else if (d == DOMAIN_C) begin
+      reg_write(EVENT_CTRL, EVENT_RESUME);
+      setup_ports('1, CONTROL_MONITOR | CONTROL_TRACE, '1);
+      reg_write(POST_COUNT, 2048);
+      reg_write(TRACE_CTRL, TRACE_ENABLE | TRACE_RESTART);
+      reg_write(EVENT_CTRL, EVENT_ARM);
+      for (int p = 0; p < 8; p++)
+        seq_floor[p] = at_fall[p];
+    end else begin
+      setup_ports(reset_ports, CONTROL_MONITOR | CONTROL_TRACE, '1);
+    end
+    #150;
+    expect_event_status(0, 1'b1, 1'b0, 1'b0, 0, {label, ": no event without a marked handshake"});
+    reg_write(EVENT_CTRL, EVENT_STOP);
+    wait_frozen(500.0, {label, ": freeze after the reset"}, v);
+    if (!v[12])
+      fail($sformatf("%s: TRACE_STATUS 0x%08h, early freeze expected", label, v));
+    reg_read(POST_RECORDS, post);
+    read_trace(0);
+    check_trace(label, d == DOMAIN_F ? 16'hF0FF : 16'hFFFF, traffic_ports);
+    check_markers(label, 1'b1, post);
+    for (int p = 0; p < PORTS; p++)
+      seq_floor[p] = 0;
+
+    // a stop in force while the domain is reset
+    if (d == DOMAIN_M) begin
+      reg_write(STEP_LIST0, probe);
+      reg_write(STEP_LENGTH, 32'h1);
+      reg_write(STEP_CMD, 32'h1);
+      wait_stalls(16'h1 << probe, 1'b0, 40.0, "release of the idle memory port");
+    end
+    clear_stall_edges();
+    for (int p = 0; p < PORTS; p++)
+      at_fall[p] = handshakes[p];
+    drop_reset(d);
+    fall_time = $realtime;
+    #25;
+    if (d == DOMAIN_M) begin
+      for (int q = 0; q < PORTS; q++) begin
+        if (stall[q] !== 1'b0)
+          fail($sformatf("stall of port %0d high during the mclk reset", q));
+        else if (q != probe && stall_fall[q] - fall_time > 8.0 * port_period(q) + 0.001)
+          fail($sformatf("stall of port %0d fell %0.3f ns after mrst_n, more than 8 cycles", q, stall_fall[q] - fall_time));
+      end
+    end else if ((stall & other_ports) !== other_ports) begin
+      fail($sformatf("stall outputs 0x%04h during the %s reset, the other domains should stay stopped", stall, domain_name(d)));
+    end
+    raise_reset(d);
+    wait_release_edge(d);
+    poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 100.0, "crossings open after the second reset", v);
+    if (d == DOMAIN_M) begin
+      for (int p = 0; p < PORTS; p++)
+        at_fall[p] = handshakes[p];
+      #40;
+      if (stall !== 16'h0)
+        fail($sformatf("stall outputs 0x%04h after the mclk reset dropped the stop and the step", stall));
+      for (int p = 0; p < PORTS; p++)
+        if (traffic_ports[p] && handshakes[p] == at_fall[p])
+          fail($sformatf("port %0d did not run after the mclk reset dropped the stop", p));
+    end else begin
+      #20;
+      reg_read(STOPPED, v);
+      if (v[15:0] !== 16'hFFFF)
+        fail($sformatf("STOPPED 0x%04h after the %s reset ended during a stop", v[15:0], domain_name(d)));
+      if ((stall & other_ports) !== other_ports || (stall & reset_ports) !== 16'h0)
+        fail($sformatf("stall outputs 0x%04h after the %s reset ended during a stop", stall, domain_name(d)));
+      reg_write(EVENT_CTRL, EVENT_RESUME);
+      wait_stalls('1, 1'b0, 40.0, "release after RESUME");
+      for (int p = 0; p < PORTS; p++)
+        at_fall[p] = handshakes[p];
+      #40;
+      for (int p = 0; p < PORTS; p++)
+        if (traffic_ports[p] && handshakes[p] == at_fall[p])
+          fail($sformatf("port %0d did not run after RESUME", p));
+    end
+  endtask
+
+  // 8: wrap, early freeze and read-back after the wrap
+  task automatic test_wrap_freeze();
+    logic [31:0] v;
+    logic [31:0] post;
+    logic [31:0] sum;
+    int trigger;
+    bit ok;
+
+    run_case("wrap");
+
+    reset_all();
+    setup_ports('1, CONTROL_MONITOR | CONTROL_TRACE, '1);
+    clear_states();
+    set_state(0, mark_mask(6), 1, ACTION_STOP);
+    setup_trace(2048);
+    reg_write(EVENT_CTRL, EVENT_ARM);
+    start_pattern(1, '1, $realtime + 2.0, 1.0e9);
+    #700;
+    send_marks(6, 1, $realtime + 1.0);
+    wait_marks(6, marks_done[6] + 1, 40.0, ok);
+    trigger = last_mark_seq[6];
+    wait_frozen(400.0, "early freeze after the wrap", v);
+    expect_value("TRACE_STATUS stop markers", v[7:4], 4'hF);
+    expect_value("TRACE_STATUS drained markers", v[11:8], 4'hF);
+    expect_value("TRACE_STATUS early freeze", v[12], 1);
+    reg_read(POST_RECORDS, post);
+    read_trace(0);
+    if (!write_address_value[16])
+      fail($sformatf("WRITE_ADDR 0x%08h: wrapped bit expected", write_address_value));
+    if (trace_count != TRACE_DEPTH)
+      fail($sformatf("%0d records read back after the wrap", trace_count));
+    check_trace("wrap", '1, '1);
+    check_markers("wrap", 1'b1, post);
+    if (!record_present(6, trigger))
+      fail($sformatf("trigger record of cluster 6 handshake %0d missing", trigger));
+    sum = 0;
+    for (int s = 0; s < 4; s++) begin
+      reg_read(WRITTEN + 16'(4 * s), v);
+      sum += v;
+    end
+    expect_value("WRITE_ADDR against the records written", write_address_value[10:0], sum[10:0]);
+    for (int c = 0; c < 4; c++)
+      reg_expect(compressor_register(c, 0), 32'h0, $sformatf("LOST of compressor %0d", c));
+  endtask
+
+  // 9: post-stop counts
+  task automatic post_count_stop(int post_count, string label);
+    logic [31:0] v;
+    logic [31:0] post;
+    int trigger;
+    bit ok;
+    reset_all();
+    setup_ports('1, CONTROL_MONITOR | CONTROL_TRACE, '1);
+    clear_states();
+    set_state(0, mark_mask(14), 1, ACTION_STOP);
+    setup_trace(post_count);
+    reg_write(EVENT_CTRL, EVENT_ARM);
+    start_pattern(2, '1, $realtime + 2.0, 1.0e9);
+    #200;
+    send_marks(14, 1, $realtime + 1.0);
+    wait_marks(14, marks_done[14] + 1, 40.0, ok);
+    trigger = last_mark_seq[14];
+    wait_frozen(400.0, {label, ": freeze"}, v);
+    reg_read(POST_RECORDS, post);
+    expect_value({label, ": stop marker bits"}, v[7:4], 4'hF);
+    if (post_count == 0) begin
+      expect_value({label, ": POST_RECORDS"}, post, 0);
+      expect_value({label, ": early freeze"}, v[12], 0);
+    end else begin
+      expect_value({label, ": early freeze"}, v[12], 1);
+      expect_value({label, ": drained marker bits"}, v[11:8], 4'hF);
+      if (post >= post_count)
+        fail($sformatf("%s: POST_RECORDS %0d reached the count without traffic", label, post));
+    end
+    read_trace(0);
+    check_trace(label, '1, post_count == 0 ? 16'h0 : 16'hFFFF);
+    check_markers(label, post_count != 0, post);
+    if (!record_present(14, trigger))
+      fail($sformatf("%s: trigger record of memory 2 handshake %0d missing", label, trigger));
+  endtask
+
+  task automatic test_post_count();
+    logic [31:0] v;
+    logic [31:0] post;
+    logic [31:0] address;
+    logic [31:0] sum;
+    logic [31:0] sum_later;
+
+    run_case("fields");
+    run_case("queue_full");
+    post_count_stop(0, "post count 0");
+    post_count_stop(1024, "post count 1024");
+
+    // all four sources deliver in the freezing cycle; the count cuts among them
+    reset_all();
+    setup_ports('1, CONTROL_MONITOR | CONTROL_TRACE, '0);
+    clear_states();
+    setup_trace(37);
+    start_pattern(1, '1, $realtime + 2.0, 1.0e9);
+    for (int count = 37; count < 41; count++) begin
+      string label;
+      label = $sformatf("post count %0d at full rate", count);
+      reg_write(POST_COUNT, count);
+      reg_write(TRACE_CTRL, TRACE_ENABLE | TRACE_RESTART);
+      #(40.0 + random_ns(5.0));
+      reg_write(EVENT_CTRL, EVENT_STOP);
+      wait_frozen(200.0, {label, ": freeze"}, v);
+      expect_value({label, ": early freeze"}, v[12], 0);
+      reg_read(POST_RECORDS, post);
+      expect_value({label, ": POST_RECORDS"}, post, count);
+      reg_read(WRITE_ADDR, address);
+      sum = 0;
+      for (int s = 0; s < 4; s++) begin
+        reg_read(WRITTEN + 16'(4 * s), v);
+        sum += v;
+      end
+      #40;
+      reg_expect(WRITE_ADDR, address, {label, ": WRITE_ADDR held while frozen"});
+      sum_later = 0;
+      for (int s = 0; s < 4; s++) begin
+        reg_read(WRITTEN + 16'(4 * s), v);
+        sum_later += v;
+      end
+      expect_value({label, ": WRITTEN held while frozen"}, sum_later, sum);
+      if (!address[16])
+        expect_value({label, ": WRITE_ADDR against the records written"}, address[10:0], sum[10:0]);
+      read_trace(count + 48);
+      check_trace(label, '1, '0);
+      check_markers(label, 1'b0, post);
+      reg_write(EVENT_CTRL, EVENT_RESUME);
+    end
+    for (int c = 0; c < 4; c++)
+      reg_expect(compressor_register(c, 0), 32'h0, $sformatf("LOST of compressor %0d", c));
+  endtask
+
+  // 10: event order within and across domains
+  task automatic order_trial(int first, int second, real gap, bit fires, string what);
+    bit ok;
+    int done_first;
+    int done_second;
+    real measured;
+    logic [31:0] v;
+    set_state(0, mark_mask(first), 1, ACTION_ADVANCE);
+    set_state(1, mark_mask(second), 1, ACTION_STOP);
+    reg_write(EVENT_CTRL, EVENT_ARM);
+    #3;
+    done_first = marks_done[first];
+    done_second = marks_done[second];
+    if (domain_of(first) == domain_of(second)) begin
+      real start;
+      start = $realtime + 2.0 + random_ns(1.5);
+      send_marks(gap >= 0.0 ? first : second, 1, start);
+      send_marks(gap >= 0.0 ? second : first, 1, start + (gap >= 0.0 ? gap : -gap));
+      wait_marks(first, done_first + 1, 40.0, ok);
+      wait_marks(second, done_second + 1, 40.0, ok);
+    end else begin
+      int leader;
+      int follower;
+      leader = gap >= 0.0 ? first : second;
+      follower = gap >= 0.0 ? second : first;
+      send_marks(leader, 1, $realtime + 2.0 + random_ns(2.0));
+      wait_marks(leader, (leader == first ? done_first : done_second) + 1, 40.0, ok);
+      send_marks(follower, 1, last_mark_time[leader] + (gap >= 0.0 ? gap : -gap));
+      wait_marks(follower, (follower == first ? done_first : done_second) + 1, 40.0, ok);
+    end
+    measured = last_mark_time[second] - last_mark_time[first];
+    if (domain_of(first) == domain_of(second)) begin
+      if (measured - gap > 0.001 || gap - measured > 0.001)
+        fail($sformatf("%s: handshakes %0.3f ns apart, planned %0.3f ns", what, measured, gap));
+    end else if (gap >= 0.0 ? (measured < gap - 0.001 || measured > gap + port_period(second) + 0.001)
+                            : (-measured < -gap - 0.001 || -measured > -gap + port_period(first) + 0.001)) begin
+      fail($sformatf("%s: handshakes %0.3f ns apart, planned %0.3f ns", what, measured, gap));
+    end
+    #30;
+    reg_read(EVENT_STATUS, v);
+    if (v[3] !== fires)
+      fail($sformatf("%s (second event %0.3f ns after the first): EVENT_STATUS 0x%08h, %s", what, measured, v,
+                     fires ? "the sequence should complete" : "the sequence should wait in state 1"));
+    else if (!fires && v[1:0] != 1)
+      fail($sformatf("%s: EVENT_STATUS 0x%08h, state 1 expected", what, v));
+    reg_write(EVENT_CTRL, EVENT_RESUME | EVENT_DISARM);
+    #5;
+  endtask
+
+  task automatic test_order();
+    setup_ports('1, CONTROL_MONITOR, '0);
+    clear_states();
+    #10;
+
+    // one domain, one cycle apart
+    for (int i = 0; i < 3; i++)
+      order_trial(0, 1, CCLK_PERIOD, 1'b1, "cluster 0 then cluster 1 one cycle later");
+    order_trial(0, 1, -CCLK_PERIOD, 1'b0, "cluster 1 one cycle before cluster 0");
+    order_trial(0, 1, 0.0, 1'b0, "cluster 0 and cluster 1 in one cycle");
+    order_trial(8, 9, FCLK_PERIOD, 1'b1, "fabric 0 then fabric 1 one cycle later");
+    order_trial(12, 13, MCLK_PERIOD, 1'b1, "memory 0 then memory 1 one cycle later");
+
+    // a memory event after a cluster event
+    for (int i = 0; i < 3; i++)
+      order_trial(3, 12, 2.0, 1'b1, "cluster 3 then memory 0 2 ns later");
+    for (int i = 0; i < 2; i++)
+      order_trial(3, 12, 5.0, 1'b1, "cluster 3 then memory 0 5 ns later");
+    order_trial(3, 12, -2.0, 1'b0, "memory 0 2 ns before cluster 3");
+
+    // every pair of domains beyond the widest order window
+    order_trial(2, 10, 2.5, 1'b1, "cluster then fabric");
+    order_trial(10, 2, 2.5, 1'b1, "fabric then cluster");
+    order_trial(9, 14, 2.5, 1'b1, "fabric then memory");
+    order_trial(14, 9, 2.5, 1'b1, "memory then fabric");
+    order_trial(13, 6, 2.5, 1'b1, "memory then cluster");
+  endtask
+
+  // 11: bus errors and register round trips
+  function automatic logic [31:0] state_mask_bits();
+    logic [31:0] bits;
+    bits = '0;
+    for (int p = 0; p < 8; p++)
+      for (int k = 0; k < COMPARATORS; k++)
+        bits[4 * p + k] = 1'b1;
+    return bits;
+  endfunction
+
+  task automatic round_trip(logic [15:0] addr, logic [31:0] data, logic [31:0] mask, string what);
+    reg_write(addr, data);
+    reg_expect(addr, data & mask, $sformatf("%s after writing 0x%08h", what, data));
+  endtask
+
+  task automatic test_ahb_errors();
+    logic [15:0] unmapped [$];
+    logic [31:0] v;
+    logic [31:0] pattern;
+    int ports [3];
+    ports = '{2, 9, 14};
+
+    reg_expect(GLOBAL_ID, 32'h4844_4247, "ID");
+    reg_expect(GLOBAL_CONFIG, (SCAN_CHAINS << 8) | COMPARATORS, "CONFIG");
+    reg_expect(DOMAIN_STATUS, 32'h0, "DOMAIN_STATUS");
+    reg_write(GLOBAL_ID, 32'h0);
+    reg_expect(GLOBAL_ID, 32'h4844_4247, "ID after a write");
+
+    // unmapped addresses, local and bridged
+    unmapped = '{16'h000C, 16'h0010, 16'h0FFC, port_register(2, 'h1C), port_register(9, 'hF0),
+                 port_register(14, 'h80), compressor_register(0, 'h8), compressor_register(2, 'h40),
+                 compressor_register(3, 'hFC), 16'h2400, 16'h3008, 16'h300C, 16'h3068, 16'h3100,
+                 16'h4014, 16'h401C, 16'h403C, 16'h404C, 16'h4100, 16'h5000, 16'h8000, 16'hFFFC};
+    if (COMPARATORS < 4) begin
+      unmapped.push_back(comparator_register(0, COMPARATORS, COMPARATOR_SELECT));
+      unmapped.push_back(comparator_register(9, COMPARATORS, COMPARATOR_MASK));
+      unmapped.push_back(comparator_register(13, 3, COMPARATOR_VALUE));
+    end
+    foreach (unmapped[i]) begin
+      expect_error(unmapped[i], 1'b0, 3'd2, "unmapped address");
+      expect_error(unmapped[i], 1'b1, 3'd2, "unmapped address");
+    end
+
+    // transfer size and alignment
+    reg_write(port_register(9, PORT_RECORD_SELECT), 32'h3);
+    reg_write(state_register(2, 'h8), 32'h0042);
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      expect_error(GLOBAL_ID, 1'b0, size, "transfer size");
+      expect_error(EVENT_STATUS, 1'b0, size, "transfer size");
+      expect_error(port_register(9, PORT_RECORD_SELECT), 1'b1, size, "transfer size");
+      expect_error(state_register(2, 'h8), 1'b1, size, "transfer size");
+    end
+    foreach (ports[i])
+      for (int offset = 1; offset < 4; offset++) begin
+        expect_error(port_register(ports[i], PORT_RECORD_SELECT) + 16'(offset), 1'b1, 3'd2, "unaligned address");
+        expect_error(port_register(ports[i], PORT_COUNT) + 16'(offset), 1'b0, 3'd2, "unaligned address");
+      end
+    expect_error(16'h0001, 1'b0, 3'd2, "unaligned address");
+    expect_error(state_register(2, 'h8) + 16'h2, 1'b1, 3'd2, "unaligned address");
+    expect_error(TRACE_READ_ADDR + 16'h1, 1'b1, 3'd2, "unaligned address");
+    reg_expect(port_register(9, PORT_RECORD_SELECT), 32'h3, "RECORD_SELECT after refused writes");
+    reg_expect(state_register(2, 'h8), 32'h0042, "TARGET after refused writes");
+
+    // trace read-back before a freeze
+    setup_trace(2048);
+    reg_read(TRACE_STATUS, v);
+    if (v[0])
+      fail("trace frozen without a stop");
+    expect_error(TRACE_READ_LO, 1'b0, 3'd2, "trace read before the freeze");
+    expect_error(TRACE_READ_HI, 1'b0, 3'd2, "trace read before the freeze");
+
+    // round trips in all three domains
+    foreach (ports[i]) begin
+      int p;
+      p = ports[i];
+      round_trip(port_register(p, PORT_CONTROL), 32'hFFFF_FFF7, 32'h7, $sformatf("CONTROL of port %0d", p));
+      round_trip(port_register(p, PORT_CONTROL), 32'h0000_0005, 32'h7, $sformatf("CONTROL of port %0d", p));
+      round_trip(port_register(p, PORT_RECORD_SELECT), 32'hFFFF_FFFD, 32'h7, $sformatf("RECORD_SELECT of port %0d", p));
+      for (int k = 0; k < COMPARATORS; k++) begin
+        pattern = next_random();
+        round_trip(comparator_register(p, k, COMPARATOR_SELECT), pattern, 32'h7,
+                   $sformatf("comparator %0d SELECT of port %0d", k, p));
+        pattern = next_random();
+        round_trip(comparator_register(p, k, COMPARATOR_MASK), pattern, 32'hFFFF_FFFF,
+                   $sformatf("comparator %0d MASK of port %0d", k, p));
+        pattern = next_random();
+        round_trip(comparator_register(p, k, COMPARATOR_VALUE), pattern, 32'hFFFF_FFFF,
+                   $sformatf("comparator %0d VALUE of port %0d", k, p));
+      end
+      reg_write(port_register(p, PORT_COUNT), 32'h1234);
+      reg_expect(port_register(p, PORT_COUNT), 32'h0, $sformatf("COUNT of idle port %0d after a write", p));
+      reg_expect(port_register(p, PORT_STATUS), 32'h0, $sformatf("STATUS of port %0d", p));
+      round_trip(port_register(p, PORT_CONTROL), CONTROL_CLEAR, 32'h7, $sformatf("count clear of port %0d", p));
+    end
+    for (int c = 0; c < 4; c++) begin
+      reg_write(compressor_register(c, 0), 32'hFFFF_FFFF);
+      reg_expect(compressor_register(c, 0), 32'h0, $sformatf("LOST of compressor %0d", c));
+      reg_expect(compressor_register(c, 4), 32'h0, $sformatf("STATUS of compressor %0d", c));
+    end
+    for (int s = 0; s < 4; s++) begin
+      round_trip(state_register(s, 'h0), 32'hFFFF_FFFF, state_mask_bits(), $sformatf("MASK_LO of state %0d", s));
+      round_trip(state_register(s, 'h4), 32'hFFFF_FFFF, state_mask_bits(), $sformatf("MASK_HI of state %0d", s));
+      pattern = next_random();
+      round_trip(state_register(s, 'h0), pattern, state_mask_bits(), $sformatf("MASK_LO of state %0d", s));
+      round_trip(state_register(s, 'h8), next_random(), 32'hFFFF, $sformatf("TARGET of state %0d", s));
+      round_trip(state_register(s, 'hC), next_random(), 32'h3, $sformatf("ACTION of state %0d", s));
+      round_trip(state_register(s, 'h0), 32'h0, state_mask_bits(), $sformatf("MASK_LO of state %0d", s));
+      round_trip(state_register(s, 'h4), 32'h0, state_mask_bits(), $sformatf("MASK_HI of state %0d", s));
+    end
+    round_trip(STEP_LIST0, next_random(), 32'hFFFF_FFFF, "STEP_LIST0");
+    round_trip(STEP_LIST1, next_random(), 32'hFFFF_FFFF, "STEP_LIST1");
+    round_trip(STEP_LENGTH, 32'hFFFF_FFFF, 32'h1F, "STEP_LENGTH");
+    reg_expect(EVENT_CTRL, 32'h0, "EVENT_CTRL reads 0");
+    reg_expect(STEP_CMD, 32'h0, "STEP_CMD reads 0");
+    reg_expect(STOPPED, 32'h0, "STOPPED");
+    reg_write(EVENT_STATUS, 32'hFFFF_FFFF);
+    reg_expect(EVENT_STATUS, 32'h0, "EVENT_STATUS after a write");
+    round_trip(TRACE_CTRL, 32'hFFFF_FFFF, TRACE_ENABLE, "TRACE_CTRL");
+    round_trip(POST_COUNT, next_random(), 32'hFFF, "POST_COUNT");
+    round_trip(TRACE_READ_ADDR, next_random(), 32'h7FF, "TRACE_READ_ADDR");
+    reg_write(WRITE_ADDR, 32'hFFFF_FFFF);
+    reg_expect(WRITE_ADDR, 32'h0, "WRITE_ADDR after a write");
+
+    // back to back, mixed domains and responses
+    xfer_set(0, comparator_register(9, 0, COMPARATOR_MASK), 1'b1, 32'hA5A5_0F0F, EXPECT_OKAY, "back to back");
+    xfer_set(1, GLOBAL_ID, 1'b0, 32'h0, EXPECT_OKAY, "back to back");
+    xfer_set(2, state_register(3, 'h8), 1'b1, 32'h0000_BEEF, EXPECT_OKAY, "back to back");
+    xfer_set(3, 16'h5000, 1'b0, 32'h0, EXPECT_ERROR, "back to back");
+    xfer_set(4, state_register(3, 'h8), 1'b0, 32'h0, EXPECT_OKAY, "back to back");
+    xfer_set(5, comparator_register(2, 0, COMPARATOR_VALUE), 1'b1, 32'h1357_2468, EXPECT_OKAY, "back to back");
+    xfer_set(6, comparator_register(2, 0, COMPARATOR_VALUE), 1'b0, 32'h0, EXPECT_OKAY, "back to back");
+    xfer_set(7, comparator_register(9, 0, COMPARATOR_MASK), 1'b0, 32'h0, EXPECT_OKAY, "back to back");
+    xfer_set(8, TRACE_READ_LO, 1'b0, 32'h0, EXPECT_ERROR, "back to back");
+    xfer_set(9, GLOBAL_CONFIG, 1'b0, 32'h0, EXPECT_OKAY, "back to back");
+    xfer_set(10, 16'h0003, 1'b1, 32'h0, EXPECT_ERROR, "back to back");
+    xfer_set(11, port_register(14, PORT_RECORD_SELECT), 1'b1, 32'h2, EXPECT_OKAY, "back to back");
+    xfer_set(12, port_register(14, PORT_RECORD_SELECT), 1'b0, 32'h0, EXPECT_OKAY, "back to back");
+    for (int i = 0; i < 13; i++)
+      xfer_compare[i] = !xfer_write[i];
+    xfer_expected[1] = 32'h4844_4247;
+    xfer_expected[4] = 32'h0000_BEEF;
+    xfer_expected[6] = 32'h1357_2468;
+    xfer_expected[7] = 32'hA5A5_0F0F;
+    xfer_expected[9] = (SCAN_CHAINS << 8) | COMPARATORS;
+    xfer_expected[12] = 32'h2;
+    ahb_execute(13, 1'b0);
+
+    // IDLE and BUSY with the slave selected take no wait state and change nothing
+    reg_write(port_register(9, PORT_RECORD_SELECT), 32'h3);
+    for (int kind = 0; kind < 2; kind++) begin
+      @(fclk_tick);
+      ahb_hsel <= 1'b1;
+      ahb_htrans <= kind == 0 ? 2'b00 : 2'b01;
+      ahb_haddr <= port_register(9, PORT_RECORD_SELECT);
+      ahb_hwrite <= 1'b1;
+      ahb_hwdata <= 32'h6;
+      @(fclk_tick);
+      ahb_idle();
+      @(fclk_tick);
+      if (hready_sampled !== 1'b1 || hresp_sampled !== 1'b0)
+        fail($sformatf("%s transfer: HREADYOUT %b HRESP %b, expected a zero-wait OKAY", kind == 0 ? "IDLE" : "BUSY",
+                       hready_sampled, hresp_sampled));
+    end
+    reg_expect(port_register(9, PORT_RECORD_SELECT), 32'h3, "RECORD_SELECT after IDLE and BUSY transfers");
+  endtask
+
+  // 12: stop command during a step, and a step for a port with stop enable clear
+  task automatic test_stop_step();
+    localparam logic [15:0] ENABLED = 16'hFBFF;
+    int unsigned snapshot [PORTS];
+    int unsigned held;
+    logic [31:0] v;
+
+    setup_ports('1, CONTROL_MONITOR | CONTROL_TRACE, ENABLED);
+    clear_states();
+    setup_trace(2048);
+    for (int p = 0; p < PORTS; p++)
+      port_mode[p] = MODE_REPLAY;
+    #40;
+    reg_write(EVENT_CTRL, EVENT_STOP);
+    wait_stalls(ENABLED, 1'b1, 60.0, "software stop");
+    poll_register(STOPPED, 32'hFFFF, 32'hFFFF, 100.0, "every port stopped", v);
+    reg_write(STEP_LIST0, 32'h0000_0D4A);
+    reg_write(STEP_LENGTH, 32'h3);
+
+    // entry for fabric 2, whose stop enable is clear
+    for (int p = 0; p < PORTS; p++)
+      snapshot[p] = handshakes[p];
+    reg_write(STEP_CMD, 32'h1);
+    poll_register(STEP_STATUS, 32'h100, 32'h0, 100.0, "step for a port with stop enable clear", v);
+    #10;
+    reg_read(STEP_STATUS, v);
+    expect_value("skipped step: index", v[4:0], 1);
+    expect_value("skipped step: skipped", v[9], 1);
+    for (int p = 0; p < PORTS; p++)
+      if (ENABLED[p] && handshakes[p] != snapshot[p])
+        fail($sformatf("skipped step: port %0d made a handshake", p));
+
+    // cluster 4 released while its target holds ready low
+    target_hold[4] = 1'b1;
+    for (int p = 0; p < PORTS; p++)
+      snapshot[p] = handshakes[p];
+    reg_write(STEP_CMD, 32'h1);
+    wait_stalls(16'h0010, 1'b0, 40.0, "release of cluster 4");
+    #10;
+    reg_read(STEP_STATUS, v);
+    expect_value("step in progress: busy", v[8], 1);
+    reg_write(STEP_CMD, 32'h1);
+    #15;
+    reg_read(STEP_STATUS, v);
+    expect_value("step command while busy: index", v[4:0], 1);
+    expect_value("step command while busy: busy", v[8], 1);
+    if ((stall & ENABLED & ~16'h0010) !== (ENABLED & ~16'h0010))
+      fail($sformatf("step command while busy released a port: stall outputs 0x%04h", stall));
+
+    // RESUME and then STOP while the release is open
+    reg_write(EVENT_CTRL, EVENT_RESUME);
+    wait_stalls(ENABLED & ~16'h0010, 1'b0, 40.0, "release after RESUME");
+    #10;
+    reg_write(EVENT_CTRL, EVENT_STOP);
+    wait_stalls(ENABLED & ~16'h0010, 1'b1, 60.0, "stop during the step");
+    if (stall[4] !== 1'b0)
+      fail("cluster 4 stalled again before its released handshake");
+    if (handshakes[4] != snapshot[4])
+      fail("cluster 4 made a handshake while its target held ready low");
+    held = handshakes[4];
+    target_hold[4] = 1'b0;
+    #30;
+    if (handshakes[4] != held + 1)
+      fail($sformatf("cluster 4 made %0d handshakes after its release, expected exactly 1", handshakes[4] - held));
+    else if (stall[4] !== 1'b1)
+      fail("cluster 4 stall low after the released handshake with the stop command high");
+    else if (stall_rise[4] - log_time[4][held] > 0.001 || log_time[4][held] - stall_rise[4] > 0.001)
+      fail($sformatf("cluster 4 stall rose at %0.3f ns, its handshake was sampled at %0.3f ns", stall_rise[4], log_time[4][held]));
+    poll_register(STEP_STATUS, 32'h100, 32'h0, 100.0, "step done after RESUME and STOP", v);
+    expect_value("step after RESUME and STOP: list done", v[10], 0);
+
+    // RESUME while a port is released: the release closes on its handshake and the stall stays low
+    reg_write(EVENT_CTRL, EVENT_RESUME);
+    wait_stalls('1, 1'b0, 40.0, "release after RESUME");
+    reg_write(EVENT_CTRL, EVENT_STOP);
+    wait_stalls(ENABLED, 1'b1, 60.0, "second stop");
+    poll_register(STOPPED, 32'hFFFF, 32'hFFFF, 100.0, "every port stopped", v);
+    reg_expect(STEP_STATUS, 32'h0, "STEP_STATUS after RESUME");
+    reg_write(STEP_LIST0, 32'h0000_001D);
+    reg_write(STEP_LENGTH, 32'h2);
+    target_hold[13] = 1'b1;
+    reg_write(STEP_CMD, 32'h1);
+    wait_stalls(16'h2000, 1'b0, 40.0, "release of memory 1");
+    reg_write(EVENT_CTRL, EVENT_RESUME);
+    wait_stalls(ENABLED & ~16'h2000, 1'b0, 40.0, "release after RESUME");
+    reg_read(STEP_STATUS, v);
+    expect_value("RESUME during a release: index", v[4:0], 0);
+    expect_value("RESUME during a release: busy", v[8], 1);
+    held = handshakes[13];
+    target_hold[13] = 1'b0;
+    poll_register(STEP_STATUS, 32'h100, 32'h0, 100.0, "step done after RESUME", v);
+    if (handshakes[13] == held)
+      fail("memory 1 made no handshake after its release");
+    if (stall[13] !== 1'b0)
+      fail("memory 1 stalled after its released handshake with the stop command low");
+
+    // a step command while the stop command is low is ignored
+    for (int p = 0; p < PORTS; p++)
+      snapshot[p] = handshakes[p];
+    reg_write(STEP_CMD, 32'h1);
+    #20;
+    reg_read(STEP_STATUS, v);
+    expect_value("step command without a stop: index", v[4:0], 0);
+    expect_value("step command without a stop: busy", v[8], 0);
+    if (stall !== 16'h0)
+      fail($sformatf("step command without a stop: stall outputs 0x%04h", stall));
+
+    // one step to the end of the list, then a step command that is ignored
+    reg_write(EVENT_CTRL, EVENT_STOP);
+    wait_stalls(ENABLED, 1'b1, 60.0, "third stop");
+    poll_register(STOPPED, 32'hFFFF, 32'hFFFF, 100.0, "every port stopped", v);
+    reg_write(STEP_LIST0, 32'h0000_0001);
+    reg_write(STEP_LENGTH, 32'h1);
+    for (int p = 0; p < PORTS; p++)
+      snapshot[p] = handshakes[p];
+    reg_write(STEP_CMD, 32'h1);
+    poll_register(STEP_STATUS, 32'h100, 32'h0, 100.0, "step of cluster 1", v);
+    #10;
+    reg_read(STEP_STATUS, v);
+    expect_value("last step: STEP_STATUS", v[10:0], {1'b1, 1'b0, 1'b0, 3'b0, 5'd1});
+    for (int p = 0; p < PORTS; p++)
+      if (ENABLED[p] && handshakes[p] - snapshot[p] != (p == 1 ? 1 : 0))
+        fail($sformatf("step of cluster 1: port %0d made %0d handshakes", p, handshakes[p] - snapshot[p]));
+    for (int p = 0; p < PORTS; p++)
+      snapshot[p] = handshakes[p];
+    reg_write(STEP_CMD, 32'h1);
+    #30;
+    for (int p = 0; p < PORTS; p++)
+      if (ENABLED[p] && handshakes[p] != snapshot[p])
+        fail($sformatf("step command after the list was done: port %0d made a handshake", p));
+    reg_write(EVENT_CTRL, EVENT_RESUME);
+    wait_stalls('1, 1'b0, 40.0, "release after RESUME");
+  endtask
+
+  // each run in a process of its own
+  bit run_go = 1'b0;
+  bit run_done = 1'b0;
+
+  function automatic bit run_known();
+    string names [12];
+    names = '{"workload", "latency", "sequence", "replay", "reset_m", "reset_c", "reset_f", "wrap_freeze",
+              "post_count", "order", "ahb_errors", "stop_step"};
+    foreach (names[i])
+      if (test_name == names[i])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "workload") begin
+      test_workload();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "latency") begin
+      test_latency();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "sequence") begin
+      test_sequence();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "replay") begin
+      test_replay();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "wrap_freeze") begin
+      test_wrap_freeze();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "post_count") begin
+      test_post_count();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "order") begin
+      test_order();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "ahb_errors") begin
+      test_ahb_errors();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "stop_step") begin
+      test_stop_step();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "reset_m" || test_name == "reset_c" || test_name == "reset_f") begin
+      test_reset(test_name == "reset_m" ? DOMAIN_M : (test_name == "reset_c" ? DOMAIN_C : DOMAIN_F));
+      run_done = 1'b1;
+    end
+  end
+
+  // watchdog
+  initial begin
+    #(WATCHDOG_NS);
+    $display("BENCH FAIL: watchdog at %s in run %s", now_text(), test_name);
+    $error("watchdog");
+    $finish;
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    random_state = seed * 32'd747796405 + 32'd2891336453;
+    if (random_state == 0)
+      random_state = 1;
+    $display("run %s seed %0d", test_name, seed);
+
+    #0.2;
+    reset_all();
+    bench_ready = 1'b1;
+    if (COMPARATORS < 2)
+      fail("the bench marks trigger handshakes with comparator 1 and needs COMPARATORS >= 2");
+    else if (!run_known())
+      fail($sformatf("unknown run %s", test_name));
+    else begin
+      run_go = 1'b1;
+      wait (run_done == 1'b1);
+    end
+
+    #20;
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", error_count, test_name);
+      $error("%0d errors", error_count);
+    end
+    $finish;
+  end
+
+endmodule
