@@ -395,6 +395,7 @@ module hawea_dbg_tb;
   int marks_done [PORTS];
   real last_mark_time [PORTS];
   int unsigned last_mark_seq [PORTS];
+  int unsigned seq_floor [PORTS];
 
   // pattern traffic
   int pattern_period = 0;
@@ -450,6 +451,7 @@ module hawea_dbg_tb;
       marks_done[p] = 0;
       stall_rise[p] = -1.0;
       stall_fall[p] = -1.0;
+      seq_floor[p] = 0;
     end
     for (int d = 0; d < 3; d++) begin
       edge_count[d] = 0;
@@ -473,7 +475,7 @@ module hawea_dbg_tb;
     return mrst_n;
   endfunction
 
-  // one port, one edge of its clock: log the handshake just sampled, then drive the next cycle
+  // logs the handshake sampled at this edge and drives the next cycle
   task automatic port_edge(int p, int d);
     bit mark;
     bit drive;
@@ -547,7 +549,7 @@ module hawea_dbg_tb;
     t = $realtime;
     edge_count[d]++;
 
-    // reset tracking: the release edge is the second edge with the input high
+    // the release edge is the second edge with the reset input high
     if (in_reset[d])
       edges_since_fall[d]++;
     if (reset_input(d) !== 1'b1) begin
@@ -614,7 +616,7 @@ module hawea_dbg_tb;
     hrdata_sampled = ahb_hrdata;
     frst_sampled = frst_n;
 
-    // bus protocol; a transfer in progress when frst_n falls may still end, then the bus rests
+    // bus protocol, where a transfer in progress when frst_n falls may still end before the bus rests
     if (bench_ready) begin
       if ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp))
         fail($sformatf("HREADYOUT %b HRESP %b unknown", ahb_hreadyout, ahb_hresp));
@@ -720,7 +722,7 @@ module hawea_dbg_tb;
   int ahb_request_count = 0;
   bit ahb_request_immediate = 1'b0;
 
-  // runs transfers 0 to count-1 back to back; immediate puts the first address phase out now
+  // runs transfers 0 to count-1 back to back, and immediate puts the first address phase out now
   task automatic ahb_execute(int count, bit immediate);
     ahb_request_count = count;
     ahb_request_immediate = immediate;
@@ -822,7 +824,7 @@ module hawea_dbg_tb;
     xfer_label[i] = what;
   endtask
 
-  // single accesses: status 0 OKAY, 1 ERROR, 2 cut short by the fclk reset, 3 no response
+  // status is 0 for OKAY, 1 for ERROR, 2 when cut short by the fclk reset and 3 without a response
   task automatic ahb_access(logic [15:0] addr, bit write, logic [2:0] size, logic [31:0] wdata,
                             output logic [31:0] rdata, output int status, input bit immediate = 1'b0);
     xfer_set(0, addr, write, wdata, EXPECT_ANY, "access");
@@ -872,7 +874,7 @@ module hawea_dbg_tb;
     batch_count++;
   endtask
 
-  // heavy helpers run in their own process, so that each call site stays small
+  // heavy tasks run in their own process, so that each call site stays small
   bit poll_pending = 1'b0;
   logic [15:0] poll_addr;
   logic [31:0] poll_mask;
@@ -983,7 +985,7 @@ module hawea_dbg_tb;
     mark_count[p] = count;
   endtask
 
-  // waits for the marks requested on a port; returns 0 on a timeout
+  // waits for the marked handshakes of a port
   task automatic wait_marks(int p, int done_count, real timeout_ns, output bit ok);
     real limit;
     limit = $realtime + timeout_ns;
@@ -1042,7 +1044,7 @@ module hawea_dbg_tb;
   int trace_count = 0;
   logic [31:0] write_address_value;
 
-  // reads the newest records, oldest first; 0 reads all
+  // reads the newest records oldest first, or all of them for 0
   bit read_trace_pending = 1'b0;
   int read_trace_newest;
 
@@ -1089,18 +1091,12 @@ module hawea_dbg_tb;
   endtask
 
   // checks of records made by the bench's own traffic
-  int unsigned seq_floor [PORTS];
   bit [15:0] traced_ports = '1;
   int stop_markers [4];
   int drained_markers [4];
   int last_stop_marker = -1;
   int last_stop_source = 0;
   int records_of_source [4];
-
-  task automatic clear_floors();
-    for (int p = 0; p < PORTS; p++)
-      seq_floor[p] = handshakes[p];
-  endtask
 
   function automatic bit in_reset_window(int p, real t);
     int d;
@@ -1119,7 +1115,7 @@ module hawea_dbg_tb;
     return vector;
   endfunction
 
-  // contiguous: no gap between records of a port; complete: the port's last handshake is the last record
+  // contiguous ports have no gap between their records, and complete ports end with their last handshake
   bit check_pending = 1'b0;
   string check_label;
   logic [15:0] check_contiguous;
@@ -1199,7 +1195,7 @@ module hawea_dbg_tb;
               fail($sformatf("%s: port %0d records %0d to %0d missing", where, p, last_seq[p] + 1, s - 1));
             seen[p] = 1'b1;
             last_seq[p] = s;
-            previous_known[c] = 1'b1;
+            previous_known[c] = s < LOG_DEPTH;
             previous_port[c] = p;
             previous_seq[c] = s;
           end
@@ -1234,6 +1230,18 @@ module hawea_dbg_tb;
       end
   endtask
 
+  // a read-back of the whole unwrapped trace holds WRITTEN[s] records of each source
+  task automatic check_written(string label);
+    logic [31:0] v;
+    if (write_address_value[16] || trace_count != int'(write_address_value[10:0]))
+      return;
+    for (int c = 0; c < 4; c++) begin
+      reg_read(WRITTEN + 16'(4 * c), v);
+      if (v != records_of_source[c])
+        fail($sformatf("%s: WRITTEN[%0d] %0d, %0d records of source %0d in the trace", label, c, v, records_of_source[c], c));
+    end
+  endtask
+
   // a match record of a given handshake is in the trace
   function automatic bit record_present(int p, int unsigned s);
     for (int i = 0; i < trace_count; i++)
@@ -1247,7 +1255,7 @@ module hawea_dbg_tb;
     return last_stop_marker < 0 ? -1 : trace_count - 1 - last_stop_marker;
   endfunction
 
-  // frozen trace: every source's stop marker, records after the last one against POST_RECORDS
+  // one stop marker per source, and the records after the last one against POST_RECORDS
   task automatic check_markers(string label, bit drained, int post_records);
     int after;
     for (int c = 0; c < 4; c++) begin
@@ -1532,7 +1540,7 @@ module hawea_dbg_tb;
     return handshakes[4 * c] + handshakes[4 * c + 1] + handshakes[4 * c + 2] + handshakes[4 * c + 3];
   endfunction
 
-  // 1: sustained workload
+  // sustained workload
   task automatic test_workload();
     localparam real WINDOW = 1500.0;
     int unsigned start_count [4];
@@ -1595,13 +1603,10 @@ module hawea_dbg_tb;
     reg_write(EVENT_CTRL, EVENT_STOP);
     wait_frozen(300.0, "freeze after the workload", v);
     read_trace(256);
-    clear_floors();
-    for (int p = 0; p < PORTS; p++)
-      seq_floor[p] = 0;
     check_trace("workload", '1, '1);
   endtask
 
-  // 2: stop latency on every port
+  // stop latency on every port
   task automatic test_latency();
     int sources [6];
     bit ok;
@@ -1637,7 +1642,7 @@ module hawea_dbg_tb;
     $display("FIGURE stop_latency_of_bound %0.3f", worst_latency_ratio);
   endtask
 
-  // 3: four-state sequence across domains with exact counts
+  // four-state sequence across domains with exact counts
   task automatic sequence_mark(int p, int count, int state, int occurrences, bit fired, string what);
     bit ok;
     int done;
@@ -1669,6 +1674,20 @@ module hawea_dbg_tb;
     start_pattern(4, '1, $realtime + 2.0, 1.0e9);
     #20;
     expect_event_status(0, 1'b1, 1'b0, 1'b0, 0, "armed");
+    sequence_mark(2, 1, 1, 0, 1'b0, "cluster event before DISARM, state 0 to 1");
+    reg_write(EVENT_CTRL, EVENT_DISARM);
+    begin
+      bit ok;
+      int done;
+      done = marks_done[9];
+      send_marks(9, 1, $realtime + 1.0);
+      wait_marks(9, done + 1, 40.0, ok);
+      #25;
+    end
+    expect_event_status(1, 1'b0, 1'b0, 1'b0, 0, "state 1 event while disarmed");
+    reg_write(EVENT_CTRL, EVENT_ARM);
+    #5;
+    expect_event_status(0, 1'b1, 1'b0, 1'b0, 0, "armed again");
     sequence_mark(9, 1, 0, 0, 1'b0, "state 1 event in state 0");
     sequence_mark(2, 1, 1, 0, 1'b0, "cluster event, state 0 to 1");
     sequence_mark(9, 1, 2, 0, 1'b0, "fabric event, state 1 to 2");
@@ -1721,11 +1740,12 @@ module hawea_dbg_tb;
     read_trace(0);
     check_trace("sequence", '1, '1);
     check_markers("sequence", 1'b1, post);
+    check_written("sequence");
     if (!record_present(10, trigger))
       fail($sformatf("trigger record of fabric 2 handshake %0d missing", trigger));
   endtask
 
-  // 4: guided replay against a target whose ready follows the previous valid
+  // guided replay against a target whose ready follows the previous valid
   task automatic test_replay();
     localparam logic [15:0] ENABLED = 16'hF7FF;
     int steps [10];
@@ -1764,6 +1784,14 @@ module hawea_dbg_tb;
     if (handshakes[11] == snapshot[11])
       fail("fabric 3, stop enable clear, stopped moving");
 
+    reg_expect(port_register(3, PORT_STATUS), 32'h3, "STATUS of stopped cluster 3");
+    reg_expect(port_register(14, PORT_STATUS), 32'h3, "STATUS of stopped memory 2");
+    reg_expect(port_register(11, PORT_STATUS), 32'h2, "STATUS of fabric 3, stopped with stop enable clear");
+    for (int c = 0; c < 4; c++)
+      if (c != 2)
+        reg_expect(compressor_register(c, 4), 32'h3, $sformatf("STATUS of compressor %0d with its ports stopped", c));
+    reg_read(compressor_register(2, 4), v);
+    expect_value("STATUS of compressor 2, stop marker sent", v[0], 1);
     reg_write(STEP_LIST0, {4'(steps[7]), 4'(steps[6]), 4'(steps[5]), 4'(steps[4]),
                            4'(steps[3]), 4'(steps[2]), 4'(steps[1]), 4'(steps[0])});
     reg_write(STEP_LIST1, {24'h0, 4'(steps[9]), 4'(steps[8])});
@@ -1809,8 +1837,21 @@ module hawea_dbg_tb;
     reg_read(STEP_STATUS, v);
     expect_value("STEP_STATUS after the list", v[10:0], {1'b1, 1'b0, 1'b0, 3'b0, 5'd10});
 
+    // count clear in each domain while the ports stand still
+    foreach (steps[i])
+      if (i < 3) begin
+        int p;
+        p = i == 0 ? 3 : (i == 1 ? 9 : 14);
+        reg_write(port_register(p, PORT_CONTROL), CONTROL_MONITOR | CONTROL_TRACE | CONTROL_STOP | CONTROL_CLEAR);
+        reg_expect(port_register(p, PORT_COUNT), 32'h0, $sformatf("COUNT of port %0d after a count clear", p));
+        reg_expect(port_register(p, PORT_CONTROL), CONTROL_MONITOR | CONTROL_TRACE | CONTROL_STOP,
+                   $sformatf("CONTROL of port %0d after a count clear", p));
+      end
+
     reg_write(EVENT_CTRL, EVENT_RESUME);
     wait_stalls('1, 1'b0, 40.0, "release after RESUME");
+    for (int c = 0; c < 4; c++)
+      reg_expect(compressor_register(c, 4), 32'h0, $sformatf("STATUS of compressor %0d after RESUME", c));
     for (int p = 0; p < PORTS; p++)
       snapshot[p] = handshakes[p];
     #30;
@@ -1819,7 +1860,7 @@ module hawea_dbg_tb;
         fail($sformatf("port %0d did not resume after RESUME", p));
   endtask
 
-  // 5 to 7: one domain reset alone in mid-traffic
+  // one domain reset alone in mid-traffic
   localparam logic [31:0] PHANTOM_MASK = 32'h2222_2222;
 
   task automatic setup_event_config(int post_count);
@@ -1969,14 +2010,14 @@ module hawea_dbg_tb;
       if (traffic_ports[p] && other_ports[p] && handshakes[p] - at_fall[p] < 3)
         fail($sformatf("port %0d stopped moving while %s was in reset", p, domain_name(d)));
 
-    // release; marked handshakes on the probe port at the release edge and the two after it
+    // release, with marked handshakes on the probe port at the release edge and the two after it
     raise_reset(d);
     rise_time = $realtime;
     release_time = next_edge(d, rise_time) + domain_period(d);
     probe_marks = marks_done[probe];
     send_marks(probe, 3, release_time);
     if (d == DOMAIN_F) begin
-      // address phases sampled up to the release edge are ignored, the next one is taken
+      // address phases sampled at the first edge with frst_n high and at the release edge are held, then performed
       xfer_set(0, port_register(10, PORT_RECORD_SELECT), 1'b1, 32'h6, EXPECT_OKAY, "write sampled at the first edge after frst_n rose");
       xfer_set(1, port_register(8, PORT_RECORD_SELECT), 1'b1, 32'h2, EXPECT_OKAY, "write sampled at the fclk release edge");
       xfer_set(2, port_register(9, PORT_RECORD_SELECT), 1'b1, 32'h5, EXPECT_OKAY, "write in the first cycle after the fclk reset");
@@ -2013,9 +2054,7 @@ module hawea_dbg_tb;
       reg_expect(EVENT_STATUS, 32'h0, "EVENT_STATUS after the mclk reset");
       reg_expect(STEP_LIST0, 32'h0, "STEP_LIST0 after the mclk reset");
       reg_expect(STEP_LENGTH, 32'h0, "STEP_LENGTH after the mclk reset");
-      reg_read(STEP_STATUS, v);
-      if ((v & ~32'h400) !== 32'h0)
-        fail($sformatf("STEP_STATUS 0x%08h after the mclk reset, expected index 0, not busy, not skipped", v));
+      reg_expect(STEP_STATUS, 32'h0, "STEP_STATUS after the mclk reset");
       reg_expect(TRACE_CTRL, 32'h0, "TRACE_CTRL after the mclk reset");
       reg_expect(POST_COUNT, 32'h0, "POST_COUNT after the mclk reset");
       reg_expect(WRITE_ADDR, 32'h0, "WRITE_ADDR after the mclk reset");
@@ -2035,9 +2074,9 @@ module hawea_dbg_tb;
       for (int p = 0; p < 8; p++)
         expect_port_config(p, 1'b0, 32'h0, "cluster port after the cclk reset");
       for (int c = 0; c < 2; c++) begin
-        reg_read(compressor_register(c, 0), v);
-        if (v > 2)
-          fail($sformatf("LOST of compressor %0d is %0d after the cclk reset, at most its two markers expected", c, v));
+        reg_expect(compressor_register(c, 0), 32'h0, $sformatf("LOST of compressor %0d after the cclk reset during a stop", c));
+        reg_expect(compressor_register(c, 4), 32'h0,
+                   $sformatf("STATUS of compressor %0d after the cclk reset, no marker while the stop has not fallen", c));
       end
       for (int p = 8; p < 16; p++)
         expect_port_config(p, 1'b1, CONTROL_MONITOR | CONTROL_TRACE, "port kept through the cclk reset");
@@ -2096,6 +2135,7 @@ module hawea_dbg_tb;
     read_trace(0);
     check_trace(label, d == DOMAIN_F ? 16'hF0FF : 16'hFFFF, traffic_ports);
     check_markers(label, 1'b1, post);
+    check_written(label);
     for (int p = 0; p < PORTS; p++)
       seq_floor[p] = 0;
 
@@ -2152,7 +2192,7 @@ module hawea_dbg_tb;
     end
   endtask
 
-  // 8: wrap, early freeze and read-back after the wrap
+  // wrap, early freeze and read-back after the wrap
   task automatic test_wrap_freeze();
     logic [31:0] v;
     logic [31:0] post;
@@ -2163,7 +2203,9 @@ module hawea_dbg_tb;
     run_case("wrap");
 
     reset_all();
-    setup_ports('1, CONTROL_MONITOR | CONTROL_TRACE, '1);
+    setup_ports(16'hFF7F, CONTROL_MONITOR | CONTROL_TRACE, '1);
+    setup_ports(16'h0080, CONTROL_MONITOR, '1);
+    traced_ports = 16'hFF7F;
     clear_states();
     set_state(0, mark_mask(6), 1, ACTION_STOP);
     setup_trace(2048);
@@ -2183,8 +2225,9 @@ module hawea_dbg_tb;
       fail($sformatf("WRITE_ADDR 0x%08h: wrapped bit expected", write_address_value));
     if (trace_count != TRACE_DEPTH)
       fail($sformatf("%0d records read back after the wrap", trace_count));
-    check_trace("wrap", '1, '1);
+    check_trace("wrap", '1, 16'hFF7F);
     check_markers("wrap", 1'b1, post);
+    traced_ports = '1;
     if (!record_present(6, trigger))
       fail($sformatf("trigger record of cluster 6 handshake %0d missing", trigger));
     sum = 0;
@@ -2197,7 +2240,7 @@ module hawea_dbg_tb;
       reg_expect(compressor_register(c, 0), 32'h0, $sformatf("LOST of compressor %0d", c));
   endtask
 
-  // 9: post-stop counts
+  // post-stop counts
   task automatic post_count_stop(int post_count, string label);
     logic [31:0] v;
     logic [31:0] post;
@@ -2229,8 +2272,46 @@ module hawea_dbg_tb;
     read_trace(0);
     check_trace(label, '1, post_count == 0 ? 16'h0 : 16'hFFFF);
     check_markers(label, post_count != 0, post);
+    check_written(label);
     if (!record_present(14, trigger))
       fail($sformatf("%s: trigger record of memory 2 handshake %0d missing", label, trigger));
+  endtask
+
+  task automatic trace_stop();
+    logic [31:0] v;
+    logic [31:0] post;
+    int trigger;
+    bit ok;
+    reset_all();
+    setup_ports('1, CONTROL_MONITOR | CONTROL_TRACE, '1);
+    clear_states();
+    set_state(0, mark_mask(5), 1, ACTION_TRACE_STOP);
+    setup_trace(50);
+    reg_write(EVENT_CTRL, EVENT_ARM);
+    start_pattern(2, '1, $realtime + 2.0, 1.0e9);
+    #100;
+    send_marks(5, 1, $realtime + 1.0);
+    wait_marks(5, marks_done[5] + 1, 40.0, ok);
+    trigger = last_mark_seq[5];
+    wait_frozen(300.0, "trace stop: freeze", v);
+    expect_value("trace stop: stop seen", v[1], 1);
+    expect_value("trace stop: early freeze", v[12], 0);
+    reg_read(POST_RECORDS, post);
+    expect_value("trace stop: POST_RECORDS", post, 50);
+    expect_event_status(0, 1'b1, 1'b1, 1'b0, 0, "trace stop");
+    if (stall !== 16'h0)
+      fail($sformatf("trace stop: stall outputs 0x%04h, a trace stop stops no port", stall));
+    read_trace(0);
+    check_trace("trace stop", '1, '0);
+    for (int c = 0; c < 4; c++) begin
+      if (stop_markers[c] != 1)
+        fail($sformatf("trace stop: %0d stop markers of compressor %0d, expected 1", stop_markers[c], c));
+      if (drained_markers[c] != 0)
+        fail($sformatf("trace stop: drained marker of compressor %0d", c));
+    end
+    if (!record_present(5, trigger))
+      fail($sformatf("trace stop: trigger record of cluster 5 handshake %0d missing", trigger));
+    check_written("trace stop");
   endtask
 
   task automatic test_post_count();
@@ -2244,8 +2325,9 @@ module hawea_dbg_tb;
     run_case("queue_full");
     post_count_stop(0, "post count 0");
     post_count_stop(1024, "post count 1024");
+    trace_stop();
 
-    // all four sources deliver in the freezing cycle; the count cuts among them
+    // all four sources deliver in the freezing cycle, and the count cuts among them
     reset_all();
     setup_ports('1, CONTROL_MONITOR | CONTROL_TRACE, '0);
     clear_states();
@@ -2287,7 +2369,7 @@ module hawea_dbg_tb;
       reg_expect(compressor_register(c, 0), 32'h0, $sformatf("LOST of compressor %0d", c));
   endtask
 
-  // 10: event order within and across domains
+  // event order within and across domains
   task automatic order_trial(int first, int second, real gap, bit fires, string what);
     bit ok;
     int done_first;
@@ -2362,9 +2444,16 @@ module hawea_dbg_tb;
     order_trial(9, 14, 2.5, 1'b1, "fabric then memory");
     order_trial(14, 9, 2.5, 1'b1, "memory then fabric");
     order_trial(13, 6, 2.5, 1'b1, "memory then cluster");
+
+    // one write with both bits
+    reg_write(EVENT_CTRL, EVENT_ARM);
+    reg_write(EVENT_CTRL, EVENT_ARM | EVENT_DISARM);
+    reg_write(EVENT_CTRL, EVENT_STOP | EVENT_RESUME);
+    #10;
+    expect_event_status(0, 1'b0, 1'b0, 1'b0, 0, "ARM with DISARM and STOP with RESUME in one write");
   endtask
 
-  // 11: bus errors and register round trips
+  // bus errors and register round trips
   function automatic logic [31:0] state_mask_bits();
     logic [31:0] bits;
     bits = '0;
@@ -2434,8 +2523,10 @@ module hawea_dbg_tb;
     reg_read(TRACE_STATUS, v);
     if (v[0])
       fail("trace frozen without a stop");
+    reg_write(TRACE_READ_ADDR, 32'h123);
     expect_error(TRACE_READ_LO, 1'b0, 3'd2, "trace read before the freeze");
     expect_error(TRACE_READ_HI, 1'b0, 3'd2, "trace read before the freeze");
+    reg_expect(TRACE_READ_ADDR, 32'h123, "TRACE_READ_ADDR after refused trace reads");
 
     // round trips in all three domains
     foreach (ports[i]) begin
@@ -2532,7 +2623,7 @@ module hawea_dbg_tb;
     reg_expect(port_register(9, PORT_RECORD_SELECT), 32'h3, "RECORD_SELECT after IDLE and BUSY transfers");
   endtask
 
-  // 12: stop command during a step, and a step for a port with stop enable clear
+  // stop command during a step, and a step for a port with stop enable clear
   task automatic test_stop_step();
     localparam logic [15:0] ENABLED = 16'hFBFF;
     int unsigned snapshot [PORTS];
