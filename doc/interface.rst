@@ -411,7 +411,7 @@ Event core registers
      - ``STEP_STATUS``
      - RO
      - [4:0] index of the next entry, bit 8 busy, bit 9 last step skipped, bit 10
-       list done
+       list done (the index has reached a non-zero ``STEP_LENGTH``)
    * - 0x064
      - ``STOPPED``
      - RO
@@ -616,8 +616,8 @@ the port's stop enable is clear or its domain is in reset.
 
    * - case
      - outcome
-   * - ``STEP_CMD`` while busy, while the list is done, or while the stop command
-       is low
+   * - ``STEP_CMD`` while busy, while the list is done or empty (``STEP_LENGTH``
+       = 0), or while the stop command is low
      - ignored
    * - entry for a port whose stop enable is clear
      - no release, the step is done at once with last step skipped set

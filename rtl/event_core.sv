@@ -73,6 +73,7 @@ module event_core #(
   logic                  step_skipped;
   logic                  step_discard;
   logic                  list_done;
+  logic                  list_done_status;
   logic [3:0]            next_port;
   logic                  port_isolated;
   logic                  port_stopped;
@@ -176,6 +177,9 @@ module event_core #(
   assign port_isolated = step_port[3] ? (!step_port[2] & fabric_isolated) : cluster_isolated;
   assign port_stopped = stopped[step_port];
 
+  // an empty list ignores STEP_CMD but does not read as done, so that STEP_STATUS resets to 0
+  assign list_done_status = list_done && step_length != 5'd0;
+
   always_comb begin
     case (step_port[3:2])
       2'd2: begin
@@ -277,7 +281,7 @@ module event_core #(
       12'h054: read_value = step_list[15:8];
       12'h058: read_value = {27'd0, step_length};
       12'h05c: read_value = 32'd0;
-      12'h060: read_value = {21'd0, list_done, step_skipped, step_busy, 3'd0, step_index};
+      12'h060: read_value = {21'd0, list_done_status, step_skipped, step_busy, 3'd0, step_index};
       12'h064: read_value = {16'd0, stopped};
       default: begin
         mapped = 1'b0;

@@ -64,6 +64,7 @@ module trace_compressor #(
 
   logic [STOPPED_DELAY-1:0][3:0]    stopped_history;
   logic                             stop_request;
+  logic                             markers_enabled;
   logic                             stop_sent;
   logic                             drained_sent;
   logic                             stop_due;
@@ -88,6 +89,7 @@ module trace_compressor #(
   logic [31:0]                      emit_low;
 
   logic [31:0]                      lost;
+  logic                             reopening;
   logic [2:0]                       lost_increment;
   logic [2:0]                       lost_step;
   logic                             lost_clear_step;
@@ -213,7 +215,13 @@ module trace_compressor #(
       stopped_history <= {stopped_history[STOPPED_DELAY-2:0], stopped};
   end
 
-  assign stop_due = stop_request & ~stop_sent & ~timestamp_sent;
+  // a stop that was on across a reset of this domain gets no markers, only a stop that rises again
+  always_ff @(posedge clock) begin
+    if (reset | ~stop_request)
+      markers_enabled <= ~stop_request;
+  end
+
+  assign stop_due = stop_request & markers_enabled & ~stop_sent & ~timestamp_sent;
   assign drained_due = stop & stop_sent & ~drained_sent & (&stopped_history[STOPPED_DELAY-1]) & ~(|queue_busy) & ~pending_valid & ~(|record_valid);
   assign marker_due = stop_due | drained_due;
 
@@ -285,9 +293,17 @@ module trace_compressor #(
       record_out <= {emit_type, GROUP, emit_port, emit_match_vector, emit_delta, emit_low};
   end
 
+  // a record refused while the FIFO writer reopens after a reset of this domain is not counted
+  always_ff @(posedge clock) begin
+    if (reset)
+      reopening <= 1'b1;
+    else if (record_out_ready)
+      reopening <= 1'b0;
+  end
+
   // lost records
   always_comb begin
-    lost_increment = {2'd0, record_out_valid & ~record_out_ready};
+    lost_increment = {2'd0, record_out_valid & ~record_out_ready & ~reopening};
     for (int port = 0; port < 4; port++)
       lost_increment = lost_increment + {2'd0, record_valid[port] & queue_full[port]};
   end
