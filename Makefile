@@ -69,6 +69,7 @@ floorplan place check early equivalence-placed signoff:
 	@echo "flow/layout.mk is missing, so there is no layout to build or check"; exit 1
 else
 include flow/layout.mk
+include scripts/scripts.mk
 
 floorplan: $(FLOORPLAN_DEF)
 
