@@ -95,7 +95,7 @@ endif
 
 # continuous integration
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) synth
 	$(MAKE) equivalence
 	$(MAKE) place

@@ -82,7 +82,8 @@
       "+test=order",
       "+test=ahb_errors",
       "+test=stop_step"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/hawea_model.py",

@@ -30,6 +30,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 # every port is driven by a BUFx4 and loads 4 fF, as the integration notes give
 [[timing.port]]

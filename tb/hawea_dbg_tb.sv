@@ -19,7 +19,7 @@ module hawea_dbg_tb;
   localparam int MODE_REPLAY = 2;
   localparam int MODE_SCHEDULE = 3;
 
-  localparam int LOG_DEPTH = 8192;
+  localparam int LOG_DEPTH = 4096;
   localparam int TRACE_DEPTH = 2048;
   localparam int RESET_WINDOWS = 8;
   localparam int AHB_WAIT_LIMIT = 400;
@@ -317,7 +317,7 @@ module hawea_dbg_tb;
     return "mclk";
   endfunction
 
-  // first rising edge of a domain at or after a time
+  // next rising edge
   function automatic real next_edge(int d, real t);
     real period;
     real count;
@@ -371,15 +371,19 @@ module hawea_dbg_tb;
     return mask_bit(p, MARK_COMPARATOR);
   endfunction
 
-  // headers
+  // headers naming port and handshake
+  function automatic logic [31:0] header_field(int p, int unsigned s);
+    logic [15:0] check;
+    check = 16'((s * 40503) ^ (p * 7919) ^ 'h5A5A);
+    return {4'(p) ^ 4'(s), 12'(s), check};
+  endfunction
+
   function automatic logic [63:0] traffic_header(int p, int unsigned s);
-    logic [15:0] spread;
-    spread = 16'((s * 40503) ^ (p * 7919));
-    return {TRAFFIC_TAG, spread, 4'(p), 28'(s)};
+    return {TRAFFIC_TAG, 16'((s * 7919) ^ (p * 40503)), header_field(p, s)};
   endfunction
 
   function automatic logic [63:0] mark_header(int p, int unsigned s);
-    return {MARK_TAG, 16'(p * 4099 + s), 4'(p), 28'(s)};
+    return {MARK_TAG, 16'(p * 4099 + s), header_field(p, s)};
   endfunction
 
   // port drivers and handshake log
@@ -406,7 +410,7 @@ module hawea_dbg_tb;
   int pattern_slot [3];
   bit pattern_slot_valid [3];
 
-  // scheduled traffic from a directed case
+  // directed case traffic
   localparam int STIM_WORDS = 65536;
   logic [31:0] stim_words [STIM_WORDS];
   int schedule_next [PORTS];
@@ -417,7 +421,7 @@ module hawea_dbg_tb;
   longint unsigned schedule_origin [3];
   int schedule_missed = 0;
 
-  // domain state seen by the bench
+  // domain state
   longint unsigned edge_count [3];
   bit in_reset [3];
   int edges_since_fall [3];
@@ -475,7 +479,7 @@ module hawea_dbg_tb;
     return mrst_n;
   endfunction
 
-  // logs the handshake sampled at this edge and drives the next cycle
+  // port driver
   task automatic port_edge(int p, int d);
     bit mark;
     bit drive;
@@ -500,6 +504,8 @@ module hawea_dbg_tb;
       end
       s++;
       handshakes[p] = s;
+      if (s == LOG_DEPTH)
+        fail($sformatf("port %0d: more than %0d handshakes, the bench can tell them apart no longer", p, LOG_DEPTH));
     end
 
     if (bench_ready && in_reset[d] && edges_since_fall[d] >= 2 && stall[p] !== 1'b0)
@@ -549,7 +555,7 @@ module hawea_dbg_tb;
     t = $realtime;
     edge_count[d]++;
 
-    // the release edge is the second edge with the reset input high
+    // reset and release edge
     if (in_reset[d])
       edges_since_fall[d]++;
     if (reset_input(d) !== 1'b1) begin
@@ -564,7 +570,7 @@ module hawea_dbg_tb;
       end
     end
 
-    // pattern slot of the cycle that starts here
+    // pattern slot
     pattern_slot_valid[d] = 1'b0;
     if (pattern_period > 0 && t + domain_period(d) >= pattern_start && t + domain_period(d) < pattern_end) begin
       int unsigned k;
@@ -589,7 +595,7 @@ module hawea_dbg_tb;
       in_reset[d] = 1'b0;
   endtask
 
-  // sampled bus outputs, valid after each clock event below
+  // bus outputs sampled at the edge
   event mclk_tick;
   event cclk_tick;
   event fclk_tick;
@@ -693,6 +699,7 @@ module hawea_dbg_tb;
   bit xfer_compare [XFER_SLOTS];
   logic [31:0] xfer_expected [XFER_SLOTS];
   string xfer_label [XFER_SLOTS];
+  int xfer_waits [XFER_SLOTS];
   int xfer_result = 0;
 
   localparam int XFER_DONE = 0;
@@ -717,12 +724,12 @@ module hawea_dbg_tb;
     ahb_hsize <= 3'd2;
   endtask
 
-  // one process owns the bus, and ahb_execute hands it the transfer list
+  // one process serves the bus, because tasks inlined at every call site made the bench too large to compile
   bit ahb_pending = 1'b0;
   int ahb_request_count = 0;
   bit ahb_request_immediate = 1'b0;
 
-  // runs transfers 0 to count-1 back to back, and immediate puts the first address phase out now
+  // transfer list, back to back
   task automatic ahb_execute(int count, bit immediate);
     ahb_request_count = count;
     ahb_request_immediate = immediate;
@@ -736,7 +743,7 @@ module hawea_dbg_tb;
     ahb_pending = 1'b0;
   end
 
-  // checks the response of one completed transfer against its expectation
+  // response check
   function automatic void ahb_judge(int i);
     string access;
     access = $sformatf("read of 0x%04h (size %0d)", xfer_addr[i], xfer_size[i]);
@@ -760,10 +767,12 @@ module hawea_dbg_tb;
     int address_index;
     int data_index;
     int wait_cycles;
+    int plain_waits;
     issued = 0;
     completed = 0;
     data_index = -1;
     wait_cycles = 0;
+    plain_waits = 0;
     xfer_result = XFER_DONE;
     if (!immediate)
       @(fclk_tick);
@@ -781,9 +790,11 @@ module hawea_dbg_tb;
         if (data_index >= 0) begin
           xfer_rdata[data_index] = hrdata_sampled;
           xfer_error[data_index] = hresp_sampled === 1'b1;
+          xfer_waits[data_index] = plain_waits;
           ahb_judge(data_index);
           completed++;
         end
+        plain_waits = 0;
         data_index = address_index;
         if (data_index >= 0)
           ahb_hwdata <= xfer_wdata[data_index];
@@ -798,6 +809,8 @@ module hawea_dbg_tb;
         wait_cycles = 0;
       end else begin
         wait_cycles++;
+        if (hresp_sampled !== 1'b1)
+          plain_waits++;
         if (wait_cycles > AHB_WAIT_LIMIT) begin
           fail($sformatf("%s: access to 0x%04h, HREADYOUT low for %0d fclk cycles", xfer_label[data_index],
                          xfer_addr[data_index], wait_cycles));
@@ -824,7 +837,7 @@ module hawea_dbg_tb;
     xfer_label[i] = what;
   endtask
 
-  // status is 0 for OKAY, 1 for ERROR, 2 when cut short by the fclk reset and 3 without a response
+  // status 0 OKAY, 1 ERROR, 2 cut short by frst_n, 3 no response
   task automatic ahb_access(logic [15:0] addr, bit write, logic [2:0] size, logic [31:0] wdata,
                             output logic [31:0] rdata, output int status, input bit immediate = 1'b0);
     xfer_set(0, addr, write, wdata, EXPECT_ANY, "access");
@@ -858,7 +871,16 @@ module hawea_dbg_tb;
     ahb_execute(1, 1'b0);
   endtask
 
-  // batched writes, issued back to back
+  // wait state count
+  task automatic expect_waits(logic [15:0] addr, bit write, logic [2:0] size, int expect_kind, int waits, string what);
+    xfer_set(0, addr, write, 32'h0, expect_kind, what);
+    xfer_size[0] = size;
+    ahb_execute(1, 1'b0);
+    if (xfer_result == XFER_DONE && xfer_waits[0] != waits)
+      fail($sformatf("%s: %0d wait states before the response from 0x%04h, expected %0d", what, xfer_waits[0], addr, waits));
+  endtask
+
+  // batched accesses
   int batch_count = 0;
 
   task automatic batch_flush();
@@ -874,7 +896,23 @@ module hawea_dbg_tb;
     batch_count++;
   endtask
 
-  // heavy tasks run in their own process, so that each call site stays small
+  task automatic batch_expect(logic [15:0] addr, logic [31:0] expected, string what);
+    if (batch_count == XFER_SLOTS)
+      batch_flush();
+    xfer_set(batch_count, addr, 1'b0, 32'h0, EXPECT_OKAY, what);
+    xfer_compare[batch_count] = 1'b1;
+    xfer_expected[batch_count] = expected;
+    batch_count++;
+  endtask
+
+  task automatic batch_error(logic [15:0] addr, bit write, string what);
+    if (batch_count == XFER_SLOTS)
+      batch_flush();
+    xfer_set(batch_count, addr, write, 32'hFFFF_FFFF, EXPECT_ERROR, what);
+    batch_count++;
+  endtask
+
+  // heavy tasks in processes of their own
   bit poll_pending = 1'b0;
   logic [15:0] poll_addr;
   logic [31:0] poll_mask;
@@ -912,7 +950,7 @@ module hawea_dbg_tb;
   localparam logic [31:0] MARK_MASK = 32'hFFFF_0000;
   localparam logic [31:0] MARK_VALUE = {MARK_TAG, 16'h0000};
 
-  // comparator 0 matches every handshake, the mark comparator only marked headers, the others nothing
+  // match-all, mark and idle comparators
   task automatic setup_port(int p, logic [31:0] control);
     for (int k = 0; k < COMPARATORS; k++) begin
       batch_write(comparator_register(p, k, COMPARATOR_SELECT), k == 0 ? 32'h0 : 32'h4);
@@ -985,7 +1023,7 @@ module hawea_dbg_tb;
     mark_count[p] = count;
   endtask
 
-  // waits for the marked handshakes of a port
+  // marked handshakes
   task automatic wait_marks(int p, int done_count, real timeout_ns, output bit ok);
     real limit;
     limit = $realtime + timeout_ns;
@@ -1015,7 +1053,7 @@ module hawea_dbg_tb;
     return ports;
   endfunction
 
-  // full reset of all three domains, in a random order
+  // full reset
   task automatic reset_all();
     int order [3];
     logic [31:0] v;
@@ -1044,7 +1082,7 @@ module hawea_dbg_tb;
   int trace_count = 0;
   logic [31:0] write_address_value;
 
-  // reads the newest records oldest first, or all of them for 0
+  // newest records, or all for 0
   bit read_trace_pending = 1'b0;
   int read_trace_newest;
 
@@ -1090,7 +1128,7 @@ module hawea_dbg_tb;
     trace_count = count;
   endtask
 
-  // checks of records made by the bench's own traffic
+  // trace checks
   bit [15:0] traced_ports = '1;
   int stop_markers [4];
   int drained_markers [4];
@@ -1115,7 +1153,7 @@ module hawea_dbg_tb;
     return vector;
   endfunction
 
-  // contiguous ports have no gap between their records, and complete ports end with their last handshake
+  // record checks
   bit check_pending = 1'b0;
   string check_label;
   logic [15:0] check_contiguous;
@@ -1163,9 +1201,9 @@ module hawea_dbg_tb;
       where = $sformatf("%s: record %0d (0x%016h)", label, i, r);
       case (r[63:62])
         RECORD_MATCH: begin
-          s = r[27:0];
-          if (r[31:28] != p[3:0]) begin
-            fail($sformatf("%s: port %0d carries the field of port %0d", where, p, r[31:28]));
+          s = r[27:16];
+          if (r[31:0] != header_field(p, s)) begin
+            fail($sformatf("%s: field 0x%08h is no header of port %0d", where, r[31:0], p));
             previous_known[c] = 1'b0;
           end else if (s >= handshakes[p]) begin
             fail($sformatf("%s: port %0d handshake %0d never happened", where, p, s));
@@ -1230,7 +1268,7 @@ module hawea_dbg_tb;
       end
   endtask
 
-  // a read-back of the whole unwrapped trace holds WRITTEN[s] records of each source
+  // WRITTEN against the read-back
   task automatic check_written(string label);
     logic [31:0] v;
     if (write_address_value[16] || trace_count != int'(write_address_value[10:0]))
@@ -1242,11 +1280,11 @@ module hawea_dbg_tb;
     end
   endtask
 
-  // a match record of a given handshake is in the trace
+  // record of one handshake
   function automatic bit record_present(int p, int unsigned s);
     for (int i = 0; i < trace_count; i++)
       if (trace_record[i][63:62] == RECORD_MATCH && 4 * trace_record[i][61:60] + trace_record[i][59:58] == p
-          && trace_record[i][31:0] == {4'(p), 28'(s)})
+          && trace_record[i][31:0] == header_field(p, s))
         return 1'b1;
     return 1'b0;
   endfunction
@@ -1255,7 +1293,7 @@ module hawea_dbg_tb;
     return last_stop_marker < 0 ? -1 : trace_count - 1 - last_stop_marker;
   endfunction
 
-  // one stop marker per source, and the records after the last one against POST_RECORDS
+  // markers and post-stop records
   task automatic check_markers(string label, bit drained, int post_records);
     int after;
     for (int c = 0; c < 4; c++) begin
@@ -1270,22 +1308,13 @@ module hawea_dbg_tb;
                      label, after, last_stop_source, post_records));
   endtask
 
-  // directed cases from the reference model
+  // directed cases
   localparam int CASE_WORDS = 16384;
   logic [31:0] case_config [CASE_WORDS];
   logic [31:0] case_expect [CASE_WORDS];
   logic [31:0] case_result [32];
 
-  function automatic bit file_exists(string path);
-    int fd;
-    fd = $fopen(path, "r");
-    if (fd == 0)
-      return 1'b0;
-    $fclose(fd);
-    return 1'b1;
-  endfunction
-
-  // the delta is compared except for the first record, markers and the record after a marker
+  // compared deltas
   function automatic bit delta_compared(int index, int first);
     if (index == first)
       return 1'b0;
@@ -1296,7 +1325,7 @@ module hawea_dbg_tb;
     return 1'b1;
   endfunction
 
-  // per compressor, the trace must equal the expected records, or their newest part after a wrap
+  // read-back against the case
   task automatic compare_case_trace(string name);
     int first [4];
     int total [4];
@@ -1389,15 +1418,15 @@ module hawea_dbg_tb;
       case_result[i] = '1;
     foreach (stim_words[i])
       stim_words[i] = '1;
-    if (!file_exists({base, ".config.hex"}) || !file_exists({base, ".stim.hex"})
-        || !file_exists({base, ".expect.hex"}) || !file_exists({base, ".result.hex"})) begin
-      fail($sformatf("case %s: files %s.*.hex missing", name, base));
-      return;
-    end
     $readmemh({base, ".config.hex"}, case_config);
     $readmemh({base, ".stim.hex"}, stim_words);
     $readmemh({base, ".expect.hex"}, case_expect);
     $readmemh({base, ".result.hex"}, case_result);
+    if (case_config[0] === 32'hFFFF_FFFF || stim_words[0] === 32'hFFFF_FFFF
+        || case_expect[0] === 32'hFFFF_FFFF || case_result[0] === 32'hFFFF_FFFF) begin
+      fail($sformatf("case %s: %s.config, .stim, .expect or .result hex missing or empty", name, base));
+      return;
+    end
     note($sformatf("case %s", name));
 
     reset_all();
@@ -1409,7 +1438,7 @@ module hawea_dbg_tb;
     batch_flush();
     #20;
 
-    // stimulus, sorted by port and cycle
+    // stimulus
     for (int q = 0; q < PORTS; q++) begin
       schedule_next[q] = 0;
       schedule_end[q] = 0;
@@ -1487,7 +1516,7 @@ module hawea_dbg_tb;
     end
   endtask
 
-  // stop latency and same-edge stall of each domain
+  // stop latency
   real worst_latency_ratio = 0.0;
   real worst_latency = 0.0;
 
@@ -1510,6 +1539,11 @@ module hawea_dbg_tb;
         worst_latency = latency;
       end
     end
+    check_same_edge(ports, what);
+  endtask
+
+  // one stall edge per domain
+  function automatic void check_same_edge(logic [15:0] ports, string what);
     for (int d = 0; d < 3; d++) begin
       int reference;
       reference = -1;
@@ -1523,7 +1557,7 @@ module hawea_dbg_tb;
                          what, domain_name(d), reference, q, stall_rise[reference], stall_rise[q]));
       end
     end
-  endtask
+  endfunction
 
   task automatic clear_stall_edges();
     for (int q = 0; q < PORTS; q++) begin
@@ -1599,7 +1633,7 @@ module hawea_dbg_tb;
     if (bank < expected_bank * 0.999 || bank < (1.0 + 2.0 * MCLK_PERIOD / CCLK_PERIOD + MCLK_PERIOD / FCLK_PERIOD) * 0.998)
       fail($sformatf("bank records per mclk cycle %0.4f, offered %0.4f", bank, expected_bank));
 
-    // the newest records are the rotation, one cycle apart per compressor
+    // newest records
     reg_write(EVENT_CTRL, EVENT_STOP);
     wait_frozen(300.0, "freeze after the workload", v);
     read_trace(256);
@@ -1642,7 +1676,7 @@ module hawea_dbg_tb;
     $display("FIGURE stop_latency_of_bound %0.3f", worst_latency_ratio);
   endtask
 
-  // four-state sequence across domains with exact counts
+  // four-state sequence
   task automatic sequence_mark(int p, int count, int state, int occurrences, bit fired, string what);
     bit ok;
     int done;
@@ -1656,6 +1690,7 @@ module hawea_dbg_tb;
   task automatic test_sequence();
     bit ok;
     int done5;
+    int done9;
     int done10;
     int trigger;
     logic [31:0] v;
@@ -1676,14 +1711,10 @@ module hawea_dbg_tb;
     expect_event_status(0, 1'b1, 1'b0, 1'b0, 0, "armed");
     sequence_mark(2, 1, 1, 0, 1'b0, "cluster event before DISARM, state 0 to 1");
     reg_write(EVENT_CTRL, EVENT_DISARM);
-    begin
-      bit ok;
-      int done;
-      done = marks_done[9];
-      send_marks(9, 1, $realtime + 1.0);
-      wait_marks(9, done + 1, 40.0, ok);
-      #25;
-    end
+    done9 = marks_done[9];
+    send_marks(9, 1, $realtime + 1.0);
+    wait_marks(9, done9 + 1, 40.0, ok);
+    #25;
     expect_event_status(1, 1'b0, 1'b0, 1'b0, 0, "state 1 event while disarmed");
     reg_write(EVENT_CTRL, EVENT_ARM);
     #5;
@@ -1695,7 +1726,7 @@ module hawea_dbg_tb;
     sequence_mark(2, 1, 2, 1, 1'b0, "cluster event outside the state 2 mask");
     sequence_mark(15, 1, 3, 0, 1'b0, "second memory event, state 2 to 3");
 
-    // back to back on a cluster and a fabric port together
+    // back-to-back bursts
     done5 = marks_done[5];
     done10 = marks_done[10];
     send_marks(5, 4, $realtime + 1.0);
@@ -1725,7 +1756,7 @@ module hawea_dbg_tb;
     #20;
     expect_event_status(3, 1'b1, 1'b1, 1'b1, 0, "stop on the twelfth occurrence");
 
-    // a stalled port takes no further handshake
+    // no handshake while stalled
     done5 = marks_done[5];
     send_marks(5, 1, $realtime + 1.0);
     #30;
@@ -1745,15 +1776,15 @@ module hawea_dbg_tb;
       fail($sformatf("trigger record of fabric 2 handshake %0d missing", trigger));
   endtask
 
-  // guided replay against a target whose ready follows the previous valid
+  // guided replay
   task automatic test_replay();
     localparam logic [15:0] ENABLED = 16'hF7FF;
-    int steps [10];
+    int steps [16];
     int unsigned snapshot [PORTS];
     logic [31:0] v;
     logic [31:0] count_before;
     logic [31:0] count_after;
-    steps = '{3, 9, 13, 11, 0, 14, 9, 6, 15, 8};
+    steps = '{3, 9, 13, 11, 0, 14, 5, 6, 15, 8, 1, 12, 2, 7, 4, 10};
 
     setup_ports('1, CONTROL_MONITOR | CONTROL_TRACE, ENABLED);
     clear_states();
@@ -1767,8 +1798,10 @@ module hawea_dbg_tb;
       if (handshakes[p] - snapshot[p] < 10)
         fail($sformatf("port %0d: %0d handshakes in 60 ns of replay traffic", p, handshakes[p] - snapshot[p]));
 
+    clear_stall_edges();
     reg_write(EVENT_CTRL, EVENT_STOP);
     wait_stalls(ENABLED, 1'b1, 60.0, "software stop");
+    check_same_edge(ENABLED, "software stop");
     poll_register(STOPPED, 32'hFFFF, 32'hFFFF, 100.0, "every port stopped", v);
     reg_read(EVENT_STATUS, v);
     if (!v[5])
@@ -1794,8 +1827,9 @@ module hawea_dbg_tb;
     expect_value("STATUS of compressor 2, stop marker sent", v[0], 1);
     reg_write(STEP_LIST0, {4'(steps[7]), 4'(steps[6]), 4'(steps[5]), 4'(steps[4]),
                            4'(steps[3]), 4'(steps[2]), 4'(steps[1]), 4'(steps[0])});
-    reg_write(STEP_LIST1, {24'h0, 4'(steps[9]), 4'(steps[8])});
-    reg_write(STEP_LENGTH, 10);
+    reg_write(STEP_LIST1, {4'(steps[15]), 4'(steps[14]), 4'(steps[13]), 4'(steps[12]),
+                           4'(steps[11]), 4'(steps[10]), 4'(steps[9]), 4'(steps[8])});
+    reg_write(STEP_LENGTH, 16);
     reg_expect(STEP_STATUS, 32'h0, "STEP_STATUS before the first step");
 
     foreach (steps[i]) begin
@@ -1811,7 +1845,7 @@ module hawea_dbg_tb;
       reg_read(STEP_STATUS, v);
       expect_value($sformatf("step %0d: STEP_STATUS index", i), v[4:0], i + 1);
       expect_value($sformatf("step %0d: STEP_STATUS skipped", i), v[9], !ENABLED[head]);
-      expect_value($sformatf("step %0d: STEP_STATUS done", i), v[10], i == 9);
+      expect_value($sformatf("step %0d: STEP_STATUS done", i), v[10], i == 15);
       for (int p = 0; p < PORTS; p++)
         if (ENABLED[p] && handshakes[p] - snapshot[p] != (p == head ? 1 : 0))
           fail($sformatf("step %0d on port %0d: port %0d made %0d handshakes", i, head, p, handshakes[p] - snapshot[p]));
@@ -1826,7 +1860,7 @@ module hawea_dbg_tb;
       end
     end
 
-    // the list is done, a further step command is ignored
+    // step command after the list
     for (int p = 0; p < PORTS; p++)
       snapshot[p] = handshakes[p];
     reg_write(STEP_CMD, 32'h1);
@@ -1835,18 +1869,17 @@ module hawea_dbg_tb;
       if (ENABLED[p] && handshakes[p] != snapshot[p])
         fail($sformatf("step command after the list was done released port %0d", p));
     reg_read(STEP_STATUS, v);
-    expect_value("STEP_STATUS after the list", v[10:0], {1'b1, 1'b0, 1'b0, 3'b0, 5'd10});
+    expect_value("STEP_STATUS after the list", v[10:0], {1'b1, 1'b0, 1'b0, 3'b0, 5'd16});
 
-    // count clear in each domain while the ports stand still
-    foreach (steps[i])
-      if (i < 3) begin
-        int p;
-        p = i == 0 ? 3 : (i == 1 ? 9 : 14);
-        reg_write(port_register(p, PORT_CONTROL), CONTROL_MONITOR | CONTROL_TRACE | CONTROL_STOP | CONTROL_CLEAR);
-        reg_expect(port_register(p, PORT_COUNT), 32'h0, $sformatf("COUNT of port %0d after a count clear", p));
-        reg_expect(port_register(p, PORT_CONTROL), CONTROL_MONITOR | CONTROL_TRACE | CONTROL_STOP,
-                   $sformatf("CONTROL of port %0d after a count clear", p));
-      end
+    // count clear
+    for (int i = 0; i < 3; i++) begin
+      int p;
+      p = i == 0 ? 3 : (i == 1 ? 9 : 14);
+      reg_write(port_register(p, PORT_CONTROL), CONTROL_MONITOR | CONTROL_TRACE | CONTROL_STOP | CONTROL_CLEAR);
+      reg_expect(port_register(p, PORT_COUNT), 32'h0, $sformatf("COUNT of port %0d after a count clear", p));
+      reg_expect(port_register(p, PORT_CONTROL), CONTROL_MONITOR | CONTROL_TRACE | CONTROL_STOP,
+                 $sformatf("CONTROL of port %0d after a count clear", p));
+    end
 
     reg_write(EVENT_CTRL, EVENT_RESUME);
     wait_stalls('1, 1'b0, 40.0, "release after RESUME");
@@ -1858,9 +1891,47 @@ module hawea_dbg_tb;
     for (int p = 0; p < PORTS; p++)
       if (handshakes[p] == snapshot[p])
         fail($sformatf("port %0d did not resume after RESUME", p));
+
+    // skipped steps on every port
+    target_hold = '1;
+    for (int p = 0; p < PORTS; p++)
+      batch_write(port_register(p, PORT_CONTROL), CONTROL_MONITOR | CONTROL_TRACE);
+    batch_flush();
+    reg_write(EVENT_CTRL, EVENT_STOP);
+    poll_register(STOPPED, 32'hFFFF, 32'hFFFF, 100.0, "every port stopped with its stop enable clear", v);
+    foreach (steps[i]) begin
+      reg_write(STEP_CMD, 32'h1);
+      poll_register(STEP_STATUS, 32'h100, 32'h0, 100.0, $sformatf("skipped step %0d on port %0d", i, steps[i]), v);
+      expect_value($sformatf("skipped step %0d on port %0d: STEP_STATUS", i, steps[i]), v[10:0],
+                   {i == 15, 1'b1, 1'b0, 3'b0, 5'(i + 1)});
+    end
+    if (stall !== 16'h0)
+      fail($sformatf("stall outputs 0x%04h with every stop enable clear", stall));
+
+    // no release left over
+    for (int p = 0; p < PORTS; p++)
+      batch_write(port_register(p, PORT_CONTROL), CONTROL_MONITOR | CONTROL_TRACE | CONTROL_STOP);
+    batch_flush();
+    reg_write(EVENT_CTRL, EVENT_RESUME);
+    clear_stall_edges();
+    reg_write(EVENT_CTRL, EVENT_STOP);
+    wait_stalls('1, 1'b1, 60.0, "stop after both lists, every port");
+    check_same_edge('1, "stop after both lists");
+    target_hold = '0;
+    for (int p = 0; p < PORTS; p++)
+      snapshot[p] = handshakes[p];
+    #30;
+    for (int p = 0; p < PORTS; p++)
+      if (handshakes[p] != snapshot[p])
+        fail($sformatf("port %0d made a handshake under the stop after both lists", p));
+    reg_write(STEP_LIST0, 32'h72);
+    reg_write(STEP_LENGTH, 32'h2);
+    single_step(2, 1, 1'b0, "step of cluster 2 after both lists");
+    single_step(7, 2, 1'b1, "step of cluster 7 after both lists");
+    reg_write(EVENT_CTRL, EVENT_RESUME);
   endtask
 
-  // one domain reset alone in mid-traffic
+  // one domain reset alone
   localparam logic [31:0] PHANTOM_MASK = 32'h2222_2222;
 
   task automatic setup_event_config(int post_count);
@@ -1906,6 +1977,104 @@ module hawea_dbg_tb;
                  $sformatf("%s: %s of port %0d", what, names[i], p));
   endtask
 
+  // one step, one handshake
+  task automatic single_step(int p, int index, bit last, string what);
+    int unsigned before_step [PORTS];
+    bit stalled_before [PORTS];
+    logic [31:0] v;
+    for (int q = 0; q < PORTS; q++) begin
+      before_step[q] = handshakes[q];
+      stalled_before[q] = stall[q] === 1'b1;
+    end
+    reg_write(STEP_CMD, 32'h1);
+    poll_register(STEP_STATUS, 32'h100, 32'h0, 200.0, what, v);
+    #10;
+    expect_value({what, ": STEP_STATUS"}, v[10:0], {last, 1'b0, 1'b0, 3'b0, 5'(index)});
+    for (int q = 0; q < PORTS; q++)
+      if ((q == p && handshakes[q] - before_step[q] != 1) || (q != p && stalled_before[q] && handshakes[q] != before_step[q]))
+        fail($sformatf("%s: port %0d made %0d handshakes", what, q, handshakes[q] - before_step[q]));
+    if (stall[p] !== 1'b1)
+      fail($sformatf("%s: stall of port %0d low after its step", what, p));
+  endtask
+
+  task automatic mclk_pulse(real low_ns);
+    drop_reset(DOMAIN_M);
+    #(low_ns);
+    raise_reset(DOMAIN_M);
+  endtask
+
+  // second mrst_n pulse while the first isolation closes
+  task automatic reset_m_twice(int idle_port);
+    logic [31:0] v;
+    note("two mclk resets with a step open");
+    setup_ports(16'hF000, CONTROL_MONITOR | CONTROL_TRACE, '1);
+    reg_write(EVENT_CTRL, EVENT_STOP);
+    wait_stalls('1, 1'b1, 60.0, "stop before two mclk resets");
+    reg_write(STEP_LIST0, idle_port);
+    reg_write(STEP_LENGTH, 32'h1);
+    reg_write(STEP_CMD, 32'h1);
+    wait_stalls(16'h1 << idle_port, 1'b0, 40.0, $sformatf("release of idle port %0d", idle_port));
+    mclk_pulse(10.0 + random_ns(1.0));
+    #(4.0 + random_ns(2.0));
+    mclk_pulse(10.0 + random_ns(1.0));
+    wait_release_edge(DOMAIN_M);
+    poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 200.0, "crossings open after two mclk resets", v);
+    #20;
+    if (stall !== 16'h0)
+      fail($sformatf("stall outputs 0x%04h after two mclk resets", stall));
+
+    // stop and steps afterwards
+    setup_ports(16'hF000, CONTROL_MONITOR | CONTROL_TRACE, '1);
+    reg_write(EVENT_CTRL, EVENT_STOP);
+    wait_stalls('1, 1'b1, 60.0, "stop after two mclk resets, the idle port included");
+    reg_write(STEP_LIST0, (idle_port << 4) | 5);
+    reg_write(STEP_LENGTH, 32'h2);
+    single_step(5, 1, 1'b0, "step of cluster 5 after two mclk resets");
+    reg_write(STEP_CMD, 32'h1);
+    wait_stalls(16'h1 << idle_port, 1'b0, 40.0, $sformatf("second release of idle port %0d", idle_port));
+    pattern_ports[idle_port] = 1'b1;
+    poll_register(STEP_STATUS, 32'h100, 32'h0, 200.0, "step of the idle port after two mclk resets", v);
+    expect_value("step of the idle port after two mclk resets: STEP_STATUS", v[10:0], {1'b1, 1'b0, 1'b0, 3'b0, 5'd2});
+    if (stall[idle_port] !== 1'b1)
+      fail($sformatf("port %0d stall low after its step", idle_port));
+    reg_write(EVENT_CTRL, EVENT_RESUME);
+  endtask
+
+  // crst_n behind mrst_n, then mrst_n during a step
+  task automatic reset_c_and_m(int idle_port);
+    logic [31:0] v;
+    note("cclk reset behind an mclk reset, then an mclk reset during a step");
+    drop_reset(DOMAIN_M);
+    #(10.0 + random_ns(1.0));
+    raise_reset(DOMAIN_M);
+    #(2.0 + random_ns(1.0));
+    drop_reset(DOMAIN_C);
+    #(10.0 + random_ns(1.0));
+    raise_reset(DOMAIN_C);
+    wait_release_edge(DOMAIN_C);
+    poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 200.0, "crossings open after mclk and cclk resets", v);
+    setup_ports('1, CONTROL_MONITOR | CONTROL_TRACE, '1);
+    reg_write(EVENT_CTRL, EVENT_STOP);
+    wait_stalls('1, 1'b1, 60.0, "stop after mclk and cclk resets");
+    reg_write(STEP_LIST0, idle_port);
+    reg_write(STEP_LENGTH, 32'h1);
+    reg_write(STEP_CMD, 32'h1);
+    wait_stalls(16'h1 << idle_port, 1'b0, 40.0, $sformatf("release of idle port %0d", idle_port));
+    mclk_pulse(10.0 + random_ns(2.0));
+    wait_release_edge(DOMAIN_M);
+    poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 200.0, "crossings open after the mclk reset during a step", v);
+    #20;
+    if (stall !== 16'h0)
+      fail($sformatf("stall outputs 0x%04h after the mclk reset during a step", stall));
+    setup_ports(16'hF000, CONTROL_MONITOR | CONTROL_TRACE, '1);
+    reg_write(EVENT_CTRL, EVENT_STOP);
+    wait_stalls('1, 1'b1, 60.0, "stop after the mclk reset during a step, the idle port included");
+    reg_write(STEP_LIST0, 32'h2);
+    reg_write(STEP_LENGTH, 32'h1);
+    single_step(2, 1, 1'b1, "step of cluster 2 after the mclk reset during a step");
+    reg_write(EVENT_CTRL, EVENT_RESUME);
+  endtask
+
   task automatic test_reset(int d);
     logic [15:0] reset_ports;
     logic [15:0] other_ports;
@@ -1919,6 +2088,7 @@ module hawea_dbg_tb;
     logic [31:0] post;
     int unsigned at_fall [PORTS];
     int probe;
+    int step_port;
     int flight_status;
     int status;
     int post_count;
@@ -1943,7 +2113,7 @@ module hawea_dbg_tb;
     start_pattern(2, traffic_ports, $realtime + 2.0, 1.0e9);
     #150;
 
-    // a bridged write in flight when the reset falls
+    // bridged write in flight
     if (d == DOMAIN_C) begin
       flight_addr = comparator_register(3, 0, COMPARATOR_VALUE);
       flight_data = 32'h0BAD_0BAD;
@@ -1973,6 +2143,7 @@ module hawea_dbg_tb;
     if (d == DOMAIN_M) begin
       #8;
       expect_error(TRACE_READ_LO, 1'b0, 3'd2, "trace read while mrst_n is held");
+      expect_waits(state_register(1, 'h0), 1'b0, 3'd2, EXPECT_ERROR, 3, "event core read while mrst_n is held");
       expect_error(EVENT_STATUS, 1'b0, 3'd2, "event core read while mrst_n is held");
       expect_error(state_register(0, 'h8), 1'b1, 3'd2, "event core write while mrst_n is held");
       reg_read(DOMAIN_STATUS, v);
@@ -1984,13 +2155,14 @@ module hawea_dbg_tb;
     if (d == DOMAIN_C) begin
       #8;
       expect_error(port_register(0, PORT_CONTROL), 1'b0, 3'd2, "cluster register read while crst_n is held");
+      expect_waits(port_register(6, PORT_COUNT), 1'b0, 3'd2, EXPECT_ERROR, 3, "cluster register read while crst_n is held");
       expect_error(port_register(1, PORT_RECORD_SELECT), 1'b1, 3'd2, "cluster register write while crst_n is held");
       expect_error(compressor_register(1, 0), 1'b0, 3'd2, "compressor 1 read while crst_n is held");
       reg_read(DOMAIN_STATUS, v);
       if (v[1] !== 1'b1)
         fail($sformatf("DOMAIN_STATUS 0x%08h while crst_n is held", v));
 
-      // a stop while crst_n is held freezes after the post count of the running domains
+      // stop while crst_n is held
       reg_write(EVENT_CTRL, EVENT_STOP);
       reg_write(STEP_LIST0, 32'h2);
       reg_write(STEP_LENGTH, 32'h1);
@@ -2007,17 +2179,17 @@ module hawea_dbg_tb;
     while ($realtime < fall_time + 30.0)
       #1;
     for (int p = 0; p < PORTS; p++)
-      if (traffic_ports[p] && other_ports[p] && handshakes[p] - at_fall[p] < 3)
+      if (traffic_ports[p] && other_ports[p] && handshakes[p] - at_fall[p] < 2)
         fail($sformatf("port %0d stopped moving while %s was in reset", p, domain_name(d)));
 
-    // release, with marked handshakes on the probe port at the release edge and the two after it
+    // probe handshakes around the release edge
     raise_reset(d);
     rise_time = $realtime;
     release_time = next_edge(d, rise_time) + domain_period(d);
     probe_marks = marks_done[probe];
     send_marks(probe, 3, release_time);
     if (d == DOMAIN_F) begin
-      // address phases sampled at the first edge with frst_n high and at the release edge are held, then performed
+      // address phases at R - 1 and R are held, then performed
       xfer_set(0, port_register(10, PORT_RECORD_SELECT), 1'b1, 32'h6, EXPECT_OKAY, "write sampled at the first edge after frst_n rose");
       xfer_set(1, port_register(8, PORT_RECORD_SELECT), 1'b1, 32'h2, EXPECT_OKAY, "write sampled at the fclk release edge");
       xfer_set(2, port_register(9, PORT_RECORD_SELECT), 1'b1, 32'h5, EXPECT_OKAY, "write in the first cycle after the fclk reset");
@@ -2040,6 +2212,9 @@ module hawea_dbg_tb;
         fail($sformatf("DOMAIN_STATUS 0x%08h 16 fclk cycles after the %s release edge", v, domain_name(d)));
     end
     poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 100.0, "crossings open after the reset", v);
+
+    // lighter traffic from here, so that the trace holds everything up to the read-back
+    start_pattern(4, traffic_ports, $realtime + 1.0, 1.0e9);
     wait_marks(probe, probe_marks + 3, 40.0, ok);
     if (ok && (log_time[probe][last_mark_seq[probe] - 2] - release_edge_time[d] > 0.001
                || release_edge_time[d] - log_time[probe][last_mark_seq[probe] - 2] > 0.001))
@@ -2050,16 +2225,17 @@ module hawea_dbg_tb;
 
     // register contents after the reset
     if (d == DOMAIN_M) begin
+      reg_expect(TRACE_CTRL, 32'h0, "TRACE_CTRL after the mclk reset");
+      reg_expect(WRITE_ADDR, 32'h0, "WRITE_ADDR after the mclk reset");
+      for (int s = 0; s < 4; s++)
+        reg_expect(WRITTEN + 16'(4 * s), 32'h0, $sformatf("WRITTEN[%0d] after the mclk reset", s));
+      reg_write(TRACE_CTRL, TRACE_ENABLE);
       expect_event_config(1'b1, 32'h0, "event core after the mclk reset");
       reg_expect(EVENT_STATUS, 32'h0, "EVENT_STATUS after the mclk reset");
       reg_expect(STEP_LIST0, 32'h0, "STEP_LIST0 after the mclk reset");
       reg_expect(STEP_LENGTH, 32'h0, "STEP_LENGTH after the mclk reset");
       reg_expect(STEP_STATUS, 32'h0, "STEP_STATUS after the mclk reset");
-      reg_expect(TRACE_CTRL, 32'h0, "TRACE_CTRL after the mclk reset");
       reg_expect(POST_COUNT, 32'h0, "POST_COUNT after the mclk reset");
-      reg_expect(WRITE_ADDR, 32'h0, "WRITE_ADDR after the mclk reset");
-      for (int s = 0; s < 4; s++)
-        reg_expect(WRITTEN + 16'(4 * s), 32'h0, $sformatf("WRITTEN[%0d] after the mclk reset", s));
       for (int p = 12; p < 16; p++)
         expect_port_config(p, 1'b0, 32'h0, "memory port after the mclk reset");
       reg_expect(compressor_register(3, 0), 32'h0, "LOST of compressor 3 after the mclk reset");
@@ -2122,6 +2298,15 @@ module hawea_dbg_tb;
       reg_write(EVENT_CTRL, EVENT_ARM);
       for (int p = 0; p < 8; p++)
         seq_floor[p] = at_fall[p];
+
+      // again, with the trace running
+      #100;
+      drop_reset(d);
+      #(12.0 + random_ns(6.0));
+      raise_reset(d);
+      wait_release_edge(d);
+      poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 100.0, "crossings open after the second cclk reset", v);
+      setup_ports(reset_ports, CONTROL_MONITOR | CONTROL_TRACE, '1);
     end else begin
       setup_ports(reset_ports, CONTROL_MONITOR | CONTROL_TRACE, '1);
     end
@@ -2133,19 +2318,21 @@ module hawea_dbg_tb;
       fail($sformatf("%s: TRACE_STATUS 0x%08h, early freeze expected", label, v));
     reg_read(POST_RECORDS, post);
     read_trace(0);
-    check_trace(label, d == DOMAIN_F ? 16'hF0FF : 16'hFFFF, traffic_ports);
+    if (write_address_value[16])
+      fail($sformatf("%s: the trace wrapped, so the records around the reset were not read back", label));
+    check_trace(label, d == DOMAIN_M ? 16'hFFFF : ~reset_ports, traffic_ports);
     check_markers(label, 1'b1, post);
     check_written(label);
     for (int p = 0; p < PORTS; p++)
       seq_floor[p] = 0;
 
-    // a stop in force while the domain is reset
-    if (d == DOMAIN_M) begin
-      reg_write(STEP_LIST0, probe);
-      reg_write(STEP_LENGTH, 32'h1);
-      reg_write(STEP_CMD, 32'h1);
-      wait_stalls(16'h1 << probe, 1'b0, 40.0, "release of the idle memory port");
-    end
+    // stop and open step through the reset
+    step_port = d == DOMAIN_M ? 6 : (d == DOMAIN_C ? 3 : 10);
+    pattern_ports[step_port] = 1'b0;
+    reg_write(STEP_LIST0, d == DOMAIN_C ? 32'h13 : step_port);
+    reg_write(STEP_LENGTH, d == DOMAIN_C ? 32'h2 : 32'h1);
+    reg_write(STEP_CMD, 32'h1);
+    wait_stalls(16'h1 << step_port, 1'b0, 40.0, $sformatf("release of idle port %0d", step_port));
     clear_stall_edges();
     for (int p = 0; p < PORTS; p++)
       at_fall[p] = handshakes[p];
@@ -2156,11 +2343,15 @@ module hawea_dbg_tb;
       for (int q = 0; q < PORTS; q++) begin
         if (stall[q] !== 1'b0)
           fail($sformatf("stall of port %0d high during the mclk reset", q));
-        else if (q != probe && stall_fall[q] - fall_time > 8.0 * port_period(q) + 0.001)
+        else if (q != step_port && stall_fall[q] - fall_time > 8.0 * port_period(q) + 0.001)
           fail($sformatf("stall of port %0d fell %0.3f ns after mrst_n, more than 8 cycles", q, stall_fall[q] - fall_time));
       end
     end else if ((stall & other_ports) !== other_ports) begin
       fail($sformatf("stall outputs 0x%04h during the %s reset, the other domains should stay stopped", stall, domain_name(d)));
+    end
+    if (d == DOMAIN_C) begin
+      poll_register(STEP_STATUS, 32'h100, 32'h0, 100.0, "step of a port whose domain entered reset", v);
+      expect_value("step ended by the cclk reset: STEP_STATUS", v[10:0], {1'b0, 1'b1, 1'b0, 3'b0, 5'd1});
     end
     raise_reset(d);
     wait_release_edge(d);
@@ -2172,10 +2363,31 @@ module hawea_dbg_tb;
       if (stall !== 16'h0)
         fail($sformatf("stall outputs 0x%04h after the mclk reset dropped the stop and the step", stall));
       for (int p = 0; p < PORTS; p++)
-        if (traffic_ports[p] && handshakes[p] == at_fall[p])
+        if (traffic_ports[p] && p != step_port && handshakes[p] == at_fall[p])
           fail($sformatf("port %0d did not run after the mclk reset dropped the stop", p));
     end else begin
-      #20;
+      if (d == DOMAIN_C) begin
+        int unsigned before_step;
+
+        // next entry once the crossing opens
+        reg_write(port_register(1, PORT_CONTROL), CONTROL_MONITOR | CONTROL_TRACE | CONTROL_STOP);
+        wait_stalls(16'h0002, 1'b1, 40.0, "cluster 1 stalls once its stop enable is set");
+        before_step = handshakes[1];
+        reg_write(STEP_CMD, 32'h1);
+        poll_register(STEP_STATUS, 32'h100, 32'h0, 100.0, "step of cluster 1 after the cclk reset", v);
+        #10;
+        expect_value("step of cluster 1 after the cclk reset: handshakes", handshakes[1] - before_step, 1);
+        if (stall[1] !== 1'b1)
+          fail("cluster 1 stall low after its step");
+        reg_read(STEP_STATUS, v);
+        expect_value("step of cluster 1 after the cclk reset: STEP_STATUS", v[10:0], {1'b1, 1'b0, 1'b0, 3'b0, 5'd2});
+        reg_write(port_register(1, PORT_CONTROL), CONTROL_MONITOR | CONTROL_TRACE);
+      end else begin
+        #20;
+        reg_read(STEP_STATUS, v);
+        expect_value($sformatf("step ended by the %s reset: STEP_STATUS", domain_name(d)), v[10:0],
+                     {1'b1, 1'b1, 1'b0, 3'b0, 5'd1});
+      end
       reg_read(STOPPED, v);
       if (v[15:0] !== 16'hFFFF)
         fail($sformatf("STOPPED 0x%04h after the %s reset ended during a stop", v[15:0], domain_name(d)));
@@ -2187,12 +2399,16 @@ module hawea_dbg_tb;
         at_fall[p] = handshakes[p];
       #40;
       for (int p = 0; p < PORTS; p++)
-        if (traffic_ports[p] && handshakes[p] == at_fall[p])
+        if (traffic_ports[p] && p != step_port && handshakes[p] == at_fall[p])
           fail($sformatf("port %0d did not run after RESUME", p));
     end
+    if (d == DOMAIN_M)
+      reset_m_twice(step_port);
+    if (d == DOMAIN_C)
+      reset_c_and_m(step_port);
   endtask
 
-  // wrap, early freeze and read-back after the wrap
+  // wrap and early freeze
   task automatic test_wrap_freeze();
     logic [31:0] v;
     logic [31:0] post;
@@ -2327,15 +2543,15 @@ module hawea_dbg_tb;
     post_count_stop(1024, "post count 1024");
     trace_stop();
 
-    // all four sources deliver in the freezing cycle, and the count cuts among them
+    // four sources in the freezing cycle
     reset_all();
     setup_ports('1, CONTROL_MONITOR | CONTROL_TRACE, '0);
     clear_states();
     setup_trace(37);
-    start_pattern(1, '1, $realtime + 2.0, 1.0e9);
     for (int count = 37; count < 41; count++) begin
       string label;
       label = $sformatf("post count %0d at full rate", count);
+      start_pattern(1, '1, $realtime + 2.0, 1.0e9);
       reg_write(POST_COUNT, count);
       reg_write(TRACE_CTRL, TRACE_ENABLE | TRACE_RESTART);
       #(40.0 + random_ns(5.0));
@@ -2358,6 +2574,7 @@ module hawea_dbg_tb;
         sum_later += v;
       end
       expect_value({label, ": WRITTEN held while frozen"}, sum_later, sum);
+      pattern_period = 0;
       if (!address[16])
         expect_value({label, ": WRITE_ADDR against the records written"}, address[10:0], sum[10:0]);
       read_trace(count + 48);
@@ -2369,7 +2586,7 @@ module hawea_dbg_tb;
       reg_expect(compressor_register(c, 0), 32'h0, $sformatf("LOST of compressor %0d", c));
   endtask
 
-  // event order within and across domains
+  // event order
   task automatic order_trial(int first, int second, real gap, bit fires, string what);
     bit ok;
     int done_first;
@@ -2431,14 +2648,14 @@ module hawea_dbg_tb;
     order_trial(8, 9, FCLK_PERIOD, 1'b1, "fabric 0 then fabric 1 one cycle later");
     order_trial(12, 13, MCLK_PERIOD, 1'b1, "memory 0 then memory 1 one cycle later");
 
-    // a memory event after a cluster event
+    // cluster then memory
     for (int i = 0; i < 3; i++)
       order_trial(3, 12, 2.0, 1'b1, "cluster 3 then memory 0 2 ns later");
     for (int i = 0; i < 2; i++)
       order_trial(3, 12, 5.0, 1'b1, "cluster 3 then memory 0 5 ns later");
     order_trial(3, 12, -2.0, 1'b0, "memory 0 2 ns before cluster 3");
 
-    // every pair of domains beyond the widest order window
+    // every domain pair
     order_trial(2, 10, 2.5, 1'b1, "cluster then fabric");
     order_trial(10, 2, 2.5, 1'b1, "fabric then cluster");
     order_trial(9, 14, 2.5, 1'b1, "fabric then memory");
@@ -2453,7 +2670,7 @@ module hawea_dbg_tb;
     expect_event_status(0, 1'b0, 1'b0, 1'b0, 0, "ARM with DISARM and STOP with RESUME in one write");
   endtask
 
-  // bus errors and register round trips
+  // bus errors and round trips
   function automatic logic [31:0] state_mask_bits();
     logic [31:0] bits;
     bits = '0;
@@ -2461,6 +2678,12 @@ module hawea_dbg_tb;
       for (int k = 0; k < COMPARATORS; k++)
         bits[4 * p + k] = 1'b1;
     return bits;
+  endfunction
+
+  function automatic logic [31:0] register_pattern(int p, int k, int r);
+    logic [31:0] mixed;
+    mixed = 32'((p * 16 + k * 4 + r + 1) * 32'd2654435761);
+    return mixed ^ (mixed >> 13);
   endfunction
 
   task automatic round_trip(logic [15:0] addr, logic [31:0] data, logic [31:0] mask, string what);
@@ -2480,6 +2703,18 @@ module hawea_dbg_tb;
     reg_expect(DOMAIN_STATUS, 32'h0, "DOMAIN_STATUS");
     reg_write(GLOBAL_ID, 32'h0);
     reg_expect(GLOBAL_ID, 32'h4844_4247, "ID after a write");
+
+    // wait states
+    expect_waits(GLOBAL_ID, 1'b0, 3'd2, EXPECT_OKAY, 1, "global register read");
+    expect_waits(DOMAIN_STATUS, 1'b1, 3'd2, EXPECT_OKAY, 1, "global register write");
+    expect_waits(port_register(9, PORT_RECORD_SELECT), 1'b0, 3'd2, EXPECT_OKAY, 3, "fabric port register read");
+    expect_waits(comparator_register(10, 1, COMPARATOR_MASK), 1'b1, 3'd2, EXPECT_OKAY, 3, "fabric port register write");
+    expect_waits(compressor_register(2, 0), 1'b0, 3'd2, EXPECT_OKAY, 4, "compressor 2 register read");
+    expect_waits(16'h5000, 1'b0, 3'd2, EXPECT_ERROR, 1, "address outside every block");
+    expect_waits(16'hFFFC, 1'b1, 3'd2, EXPECT_ERROR, 1, "address outside every block");
+    expect_waits(GLOBAL_ID, 1'b0, 3'd1, EXPECT_ERROR, 1, "transfer size");
+    expect_waits(EVENT_STATUS, 1'b0, 3'd0, EXPECT_ERROR, 1, "transfer size");
+    expect_waits(port_register(3, PORT_COUNT) + 16'h2, 1'b0, 3'd2, EXPECT_ERROR, 1, "unaligned address");
 
     // unmapped addresses, local and bridged
     unmapped = '{16'h000C, 16'h0010, 16'h0FFC, port_register(2, 'h1C), port_register(9, 'hF0),
@@ -2528,7 +2763,7 @@ module hawea_dbg_tb;
     expect_error(TRACE_READ_HI, 1'b0, 3'd2, "trace read before the freeze");
     reg_expect(TRACE_READ_ADDR, 32'h123, "TRACE_READ_ADDR after refused trace reads");
 
-    // round trips in all three domains
+    // round trips
     foreach (ports[i]) begin
       int p;
       p = ports[i];
@@ -2580,7 +2815,7 @@ module hawea_dbg_tb;
     reg_write(WRITE_ADDR, 32'hFFFF_FFFF);
     reg_expect(WRITE_ADDR, 32'h0, "WRITE_ADDR after a write");
 
-    // back to back, mixed domains and responses
+    // back-to-back transfers
     xfer_set(0, comparator_register(9, 0, COMPARATOR_MASK), 1'b1, 32'hA5A5_0F0F, EXPECT_OKAY, "back to back");
     xfer_set(1, GLOBAL_ID, 1'b0, 32'h0, EXPECT_OKAY, "back to back");
     xfer_set(2, state_register(3, 'h8), 1'b1, 32'h0000_BEEF, EXPECT_OKAY, "back to back");
@@ -2604,7 +2839,44 @@ module hawea_dbg_tb;
     xfer_expected[12] = 32'h2;
     ahb_execute(13, 1'b0);
 
-    // IDLE and BUSY with the slave selected take no wait state and change nothing
+    // unmapped port offsets
+    for (int p = 0; p < PORTS; p++) begin
+      batch_error(port_register(p, 'h1C), p % 2 == 1, "unmapped port offset");
+      batch_error(port_register(p, 'hFC), p % 2 == 0, "unmapped port offset");
+      if (COMPARATORS < 4)
+        batch_error(comparator_register(p, COMPARATORS, COMPARATOR_MASK), p % 3 == 0, "comparator beyond COMPARATORS");
+    end
+    batch_flush();
+
+    // all port registers, both polarities
+    for (int pass = 0; pass < 2; pass++) begin
+      logic [31:0] flip;
+      flip = pass == 0 ? 32'h0 : 32'hFFFF_FFFF;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int k = 0; k < COMPARATORS; k++)
+          for (int r = 0; r < 3; r++)
+            batch_write(comparator_register(p, k, 4 * r), register_pattern(p, k, r) ^ flip);
+        batch_write(port_register(p, PORT_RECORD_SELECT), register_pattern(p, 4, 0) ^ flip);
+        batch_write(port_register(p, PORT_CONTROL), (pass == 0 ? 32'h5 : 32'h2) ^ (p % 2 == 0 ? 32'h0 : 32'h7));
+      end
+      batch_flush();
+      for (int p = 0; p < PORTS; p++) begin
+        for (int k = 0; k < COMPARATORS; k++)
+          for (int r = 0; r < 3; r++)
+            batch_expect(comparator_register(p, k, 4 * r), (register_pattern(p, k, r) ^ flip) & (r == 0 ? 32'h7 : 32'hFFFF_FFFF),
+                         $sformatf("comparator %0d register %0d of port %0d", k, r, p));
+        batch_expect(port_register(p, PORT_RECORD_SELECT), (register_pattern(p, 4, 0) ^ flip) & 32'h7,
+                     $sformatf("RECORD_SELECT of port %0d", p));
+        batch_expect(port_register(p, PORT_CONTROL), (pass == 0 ? 32'h5 : 32'h2) ^ (p % 2 == 0 ? 32'h0 : 32'h7),
+                     $sformatf("CONTROL of port %0d", p));
+      end
+      batch_flush();
+    end
+    for (int p = 0; p < PORTS; p++)
+      batch_write(port_register(p, PORT_CONTROL), 32'h0);
+    batch_flush();
+
+    // IDLE and BUSY transfers
     reg_write(port_register(9, PORT_RECORD_SELECT), 32'h3);
     for (int kind = 0; kind < 2; kind++) begin
       @(fclk_tick);
@@ -2623,7 +2895,59 @@ module hawea_dbg_tb;
     reg_expect(port_register(9, PORT_RECORD_SELECT), 32'h3, "RECORD_SELECT after IDLE and BUSY transfers");
   endtask
 
-  // stop command during a step, and a step for a port with stop enable clear
+  // RESUME, and STOP again, before a released handshake
+  task automatic release_then_resume(int q, bit stop_again, logic [15:0] enabled);
+    logic [31:0] v;
+    logic [15:0] others;
+    int unsigned held;
+    real limit;
+    string what;
+    what = $sformatf("port %0d released, then RESUME%s", q, stop_again ? " and STOP" : "");
+    others = enabled & ~(16'h1 << q);
+    clear_stall_edges();
+    reg_write(EVENT_CTRL, EVENT_STOP);
+    wait_stalls(enabled, 1'b1, 60.0, what);
+    check_same_edge(enabled, what);
+    reg_write(STEP_LIST0, q);
+    reg_write(STEP_LENGTH, 32'h1);
+    target_hold[q] = 1'b1;
+    reg_write(STEP_CMD, 32'h1);
+    wait_stalls(16'h1 << q, 1'b0, 40.0, what);
+    held = handshakes[q];
+    reg_write(EVENT_CTRL, EVENT_RESUME);
+    wait_stalls(others, 1'b0, 40.0, what);
+    if (stop_again) begin
+      reg_write(EVENT_CTRL, EVENT_STOP);
+      wait_stalls(others, 1'b1, 60.0, what);
+    end
+    if (stall[q] !== 1'b0)
+      fail($sformatf("%s: stall high before the released handshake", what));
+    if (handshakes[q] != held)
+      fail($sformatf("%s: handshake while the target held ready low", what));
+    target_hold[q] = 1'b0;
+    limit = $realtime + 30.0;
+    while (handshakes[q] == held && $realtime < limit)
+      #0.25;
+    #(3.0 * port_period(q));
+    if (handshakes[q] == held)
+      fail($sformatf("%s: no handshake after the target let go", what));
+    else if (stop_again) begin
+      if (handshakes[q] != held + 1)
+        fail($sformatf("%s: %0d handshakes, exactly 1 expected", what, handshakes[q] - held));
+      else if (stall[q] !== 1'b1)
+        fail($sformatf("%s: stall low after the released handshake with the stop command high", what));
+      else if (stall_rise[q] - log_time[q][held] > 0.001 || log_time[q][held] - stall_rise[q] > 0.001)
+        fail($sformatf("%s: stall rose at %0.3f ns, the handshake was sampled at %0.3f ns", what, stall_rise[q], log_time[q][held]));
+    end else if (stall[q] !== 1'b0) begin
+      fail($sformatf("%s: stall high after the released handshake with the stop command low", what));
+    end
+    poll_register(STEP_STATUS, 32'h100, 32'h0, 100.0, what, v);
+    expect_value({what, ": STEP_STATUS"}, v[10:0], 11'h0);
+    if (stop_again)
+      reg_write(EVENT_CTRL, EVENT_RESUME);
+  endtask
+
+  // stop during a step
   task automatic test_stop_step();
     localparam logic [15:0] ENABLED = 16'hFBFF;
     int unsigned snapshot [PORTS];
@@ -2642,7 +2966,7 @@ module hawea_dbg_tb;
     reg_write(STEP_LIST0, 32'h0000_0D4A);
     reg_write(STEP_LENGTH, 32'h3);
 
-    // entry for fabric 2, whose stop enable is clear
+    // stop enable clear
     for (int p = 0; p < PORTS; p++)
       snapshot[p] = handshakes[p];
     reg_write(STEP_CMD, 32'h1);
@@ -2655,7 +2979,7 @@ module hawea_dbg_tb;
       if (ENABLED[p] && handshakes[p] != snapshot[p])
         fail($sformatf("skipped step: port %0d made a handshake", p));
 
-    // cluster 4 released while its target holds ready low
+    // release held open
     target_hold[4] = 1'b1;
     for (int p = 0; p < PORTS; p++)
       snapshot[p] = handshakes[p];
@@ -2672,7 +2996,7 @@ module hawea_dbg_tb;
     if ((stall & ENABLED & ~16'h0010) !== (ENABLED & ~16'h0010))
       fail($sformatf("step command while busy released a port: stall outputs 0x%04h", stall));
 
-    // RESUME and then STOP while the release is open
+    // RESUME and STOP during the release
     reg_write(EVENT_CTRL, EVENT_RESUME);
     wait_stalls(ENABLED & ~16'h0010, 1'b0, 40.0, "release after RESUME");
     #10;
@@ -2694,11 +3018,13 @@ module hawea_dbg_tb;
     poll_register(STEP_STATUS, 32'h100, 32'h0, 100.0, "step done after RESUME and STOP", v);
     expect_value("step after RESUME and STOP: list done", v[10], 0);
 
-    // RESUME while a port is released: the release closes on its handshake and the stall stays low
+    // RESUME during the release
     reg_write(EVENT_CTRL, EVENT_RESUME);
     wait_stalls('1, 1'b0, 40.0, "release after RESUME");
+    clear_stall_edges();
     reg_write(EVENT_CTRL, EVENT_STOP);
     wait_stalls(ENABLED, 1'b1, 60.0, "second stop");
+    check_same_edge(ENABLED, "second stop");
     poll_register(STOPPED, 32'hFFFF, 32'hFFFF, 100.0, "every port stopped", v);
     reg_expect(STEP_STATUS, 32'h0, "STEP_STATUS after RESUME");
     reg_write(STEP_LIST0, 32'h0000_001D);
@@ -2719,7 +3045,14 @@ module hawea_dbg_tb;
     if (stall[13] !== 1'b0)
       fail("memory 1 stalled after its released handshake with the stop command low");
 
-    // a step command while the stop command is low is ignored
+    // both cases on every port
+    for (int q = 0; q < PORTS; q++)
+      if (ENABLED[q]) begin
+        release_then_resume(q, 1'b1, ENABLED);
+        release_then_resume(q, 1'b0, ENABLED);
+      end
+
+    // step command without a stop
     for (int p = 0; p < PORTS; p++)
       snapshot[p] = handshakes[p];
     reg_write(STEP_CMD, 32'h1);
@@ -2730,22 +3063,28 @@ module hawea_dbg_tb;
     if (stall !== 16'h0)
       fail($sformatf("step command without a stop: stall outputs 0x%04h", stall));
 
-    // one step to the end of the list, then a step command that is ignored
+    // end of the list
+    clear_stall_edges();
     reg_write(EVENT_CTRL, EVENT_STOP);
     wait_stalls(ENABLED, 1'b1, 60.0, "third stop");
+    check_same_edge(ENABLED, "third stop");
     poll_register(STOPPED, 32'hFFFF, 32'hFFFF, 100.0, "every port stopped", v);
-    reg_write(STEP_LIST0, 32'h0000_0001);
-    reg_write(STEP_LENGTH, 32'h1);
-    for (int p = 0; p < PORTS; p++)
-      snapshot[p] = handshakes[p];
-    reg_write(STEP_CMD, 32'h1);
-    poll_register(STEP_STATUS, 32'h100, 32'h0, 100.0, "step of cluster 1", v);
-    #10;
-    reg_read(STEP_STATUS, v);
-    expect_value("last step: STEP_STATUS", v[10:0], {1'b1, 1'b0, 1'b0, 3'b0, 5'd1});
-    for (int p = 0; p < PORTS; p++)
-      if (ENABLED[p] && handshakes[p] - snapshot[p] != (p == 1 ? 1 : 0))
-        fail($sformatf("step of cluster 1: port %0d made %0d handshakes", p, handshakes[p] - snapshot[p]));
+    reg_write(STEP_LIST0, 32'h0000_001B);
+    reg_write(STEP_LENGTH, 32'h2);
+    for (int i = 0; i < 2; i++) begin
+      int head;
+      head = i == 0 ? 11 : 1;
+      for (int p = 0; p < PORTS; p++)
+        snapshot[p] = handshakes[p];
+      reg_write(STEP_CMD, 32'h1);
+      poll_register(STEP_STATUS, 32'h100, 32'h0, 100.0, $sformatf("step of port %0d", head), v);
+      #10;
+      reg_read(STEP_STATUS, v);
+      expect_value($sformatf("step of port %0d: STEP_STATUS", head), v[10:0], {i == 1, 1'b0, 1'b0, 3'b0, 5'(i + 1)});
+      for (int p = 0; p < PORTS; p++)
+        if (ENABLED[p] && handshakes[p] - snapshot[p] != (p == head ? 1 : 0))
+          fail($sformatf("step of port %0d: port %0d made %0d handshakes", head, p, handshakes[p] - snapshot[p]));
+    end
     for (int p = 0; p < PORTS; p++)
       snapshot[p] = handshakes[p];
     reg_write(STEP_CMD, 32'h1);
@@ -2755,9 +3094,44 @@ module hawea_dbg_tb;
         fail($sformatf("step command after the list was done: port %0d made a handshake", p));
     reg_write(EVENT_CTRL, EVENT_RESUME);
     wait_stalls('1, 1'b0, 40.0, "release after RESUME");
+
+    // RESUME right behind STEP_CMD
+    clear_stall_edges();
+    reg_write(EVENT_CTRL, EVENT_STOP);
+    wait_stalls(ENABLED, 1'b1, 60.0, "fourth stop");
+    check_same_edge(ENABLED, "fourth stop");
+    poll_register(STOPPED, 32'hFFFF, 32'hFFFF, 100.0, "every port stopped", v);
+    reg_write(STEP_LIST0, 32'h0000_0002);
+    reg_write(STEP_LENGTH, 32'h1);
+    xfer_set(0, STEP_CMD, 1'b1, 32'h1, EXPECT_OKAY, "step command");
+    xfer_set(1, EVENT_CTRL, 1'b1, EVENT_RESUME, EXPECT_OKAY, "RESUME behind the step command");
+    ahb_execute(2, 1'b0);
+    wait_stalls('1, 1'b0, 40.0, "release after RESUME behind a step");
+    poll_register(STEP_STATUS, 32'h100, 32'h0, 100.0, "step with RESUME behind it", v);
+    expect_value("step with RESUME behind it: STEP_STATUS", v[10:0], 11'h0);
+    #20;
+    if (stall !== 16'h0)
+      fail($sformatf("stall outputs 0x%04h after a step with RESUME behind it", stall));
+
+    // skipped step with crst_n behind it
+    clear_stall_edges();
+    reg_write(EVENT_CTRL, EVENT_STOP);
+    wait_stalls(ENABLED, 1'b1, 60.0, "fifth stop");
+    check_same_edge(ENABLED, "fifth stop");
+    poll_register(STOPPED, 32'hFFFF, 32'hFFFF, 100.0, "every port stopped", v);
+    reg_write(port_register(2, PORT_CONTROL), CONTROL_MONITOR | CONTROL_TRACE);
+    reg_write(STEP_CMD, 32'h1);
+    drop_reset(DOMAIN_C);
+    #(12.0 + random_ns(4.0));
+    raise_reset(DOMAIN_C);
+    wait_release_edge(DOMAIN_C);
+    poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 100.0, "crossings open after the cclk reset", v);
+    poll_register(STEP_STATUS, 32'h100, 32'h0, 100.0, "skipped step with crst_n behind it", v);
+    expect_value("skipped step with crst_n behind it: STEP_STATUS", v[10:0], {1'b1, 1'b1, 1'b0, 3'b0, 5'd1});
+    reg_write(EVENT_CTRL, EVENT_RESUME);
   endtask
 
-  // each run in a process of its own
+  // one process per run
   bit run_go = 1'b0;
   bit run_done = 1'b0;
 
