@@ -34,3 +34,112 @@ $(PNR_DIR)/detail_place.sha256: $(PNR_DIR)/2_place.odb $(DETAIL_PLACE_SCRIPTS) F
 
 $(PLACED_DEF) $(PLACED_NETLIST) &: $(PNR_DIR)/detail_place.sha256
 	$(PNR_RUN) -log $(PNR_DIR)/3_detail_place.log flow/detail_place.tcl
+
+# stages after placement, timed at both corners
+PYTHON_EXE ?= python3
+export FAST_LIB_FILES := $(subst _SS_,_FF_,$(SLOW_LIB_FILES))
+export SHIFT_SDC_FILE := constraints/shift.sdc
+FINAL_DEF := $(PNR_DIR)/final.def
+FINAL_NETLIST := $(PNR_DIR)/final.v
+GDS_DIR := $(BUILD)/gds
+FINAL_GDS := $(GDS_DIR)/$(TOP).gds
+LAYOUT_PICTURE := doc/layout.png
+SIGNOFF_INPUTS += $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
+
+CTS_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/clock_report.tcl flow/cts.tcl $(call stage_hook,cts)
+SHIFT_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/shift.tcl $(call stage_hook,shift)
+ROUTE_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/route.tcl $(call stage_hook,route)
+ECO_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/clock_report.tcl flow/eco.tcl $(call stage_hook,eco)
+FINISH_SCRIPTS := flow/settings.tcl flow/finish.tcl $(call stage_hook,finish)
+
+.PHONY: cts route final gds picture
+
+cts: $(PNR_DIR)/4_shift.odb
+
+route: $(PNR_DIR)/6_eco.odb
+
+final: $(FINAL_DEF) $(FINAL_GDS)
+
+gds: $(FINAL_GDS)
+
+picture: $(LAYOUT_PICTURE)
+
+# clock trees, sram clock branches and repair in func
+$(PNR_DIR)/cts.sha256: $(PLACED_DEF) $(SCAN_CHAIN_LIST) $(SDC_FILE) $(CTS_SCRIPTS) FORCE
+	@$(call stamp,$(TOOL_VERSIONS) $(FAST_LIB_FILES))
+
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/cts.sha256
+	$(PNR_RUN) -log $(PNR_DIR)/4_cts.log flow/cts.tcl
+
+# scan shift hold, chain by chain
+$(PNR_DIR)/shift.sha256: $(PNR_DIR)/4_cts.odb $(SHIFT_SDC_FILE) $(SHIFT_SCRIPTS) FORCE
+	@$(call stamp,$(TOOL_VERSIONS))
+
+$(PNR_DIR)/4_shift.odb: $(PNR_DIR)/shift.sha256
+	$(PNR_RUN) -log $(PNR_DIR)/4_shift.log flow/shift.tcl
+
+# global and detailed routing
+$(PNR_DIR)/route.sha256: $(PNR_DIR)/4_shift.odb $(ROUTE_SCRIPTS) FORCE
+	@$(call stamp,$(TOOL_VERSIONS))
+
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/route.sha256
+	$(PNR_RUN) -log $(PNR_DIR)/5_route.log flow/route.tcl
+
+# last repairs on extracted wires, routed again in place
+$(PNR_DIR)/eco.sha256: $(PNR_DIR)/5_route.odb $(ECO_SCRIPTS) FORCE
+	@$(call stamp,$(TOOL_VERSIONS))
+
+$(PNR_DIR)/6_eco.odb: $(PNR_DIR)/eco.sha256
+	$(PNR_RUN) -log $(PNR_DIR)/6_eco.log flow/eco.tcl
+
+# fill, supplies and the hand-off views of the layout
+$(PNR_DIR)/finish.sha256: $(PNR_DIR)/6_eco.odb $(FINISH_SCRIPTS) FORCE
+	@$(call stamp,$(TOOL_VERSIONS))
+
+$(PNR_DIR)/final.odb $(FINAL_DEF) $(FINAL_NETLIST) &: $(PNR_DIR)/finish.sha256
+	$(PNR_RUN) -log $(PNR_DIR)/final.log flow/finish.tcl
+
+# the cells' and the macros' layouts merged under the routed design
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	mkdir -p $(GDS_DIR)
+	$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@
+
+$(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/picture.py $(FINAL_DEF) $@
+
+# hand-off views
+# Each timing model is written in a session of its own corner, from constraints without the driving
+# cells, which would otherwise count into every arc from a port.
+export HANDOFF_DIR := $(BUILD)/handoff
+MODEL_CORNERS := SS TT FF
+HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).spef \
+                 $(foreach corner,$(MODEL_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
+                 $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).spef &: $(PNR_DIR)/final.odb flow/settings.tcl flow/abstract.tcl $(call stage_hook,abstract)
+	mkdir -p $(HANDOFF_DIR)
+	$(PNR_RUN) -log $(HANDOFF_DIR)/abstract.log flow/abstract.tcl
+
+$(HANDOFF_DIR)/model.sdc: $(SDC_FILE)
+	mkdir -p $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/model.sdc flow/timing_model.tcl $(call stage_hook,timing_model)
+	MODEL_CORNER=$* MODEL_LIB_FILES="$(subst _SS_,_$*_,$(SLOW_LIB_FILES))" \
+	  $(PNR_RUN) -log $(HANDOFF_DIR)/model_$*.log flow/timing_model.tcl
+
+$(HANDOFF_DIR)/$(TOP).v: $(FINAL_NETLIST)
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@

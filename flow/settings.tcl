@@ -57,6 +57,8 @@ set clock_layers M4-M7
 # clock tree, times in ps
 set clock_root_cell BUFx16f_ASAP7_75t_L
 set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_held_cell BUFx2_ASAP7_75t_L
+set clock_align_cell BUFx4_ASAP7_75t_L
 set clock_trunk_layers M5-M7
 set clock_skew_target 40
 # options of the tree builder that the hooks add
@@ -64,9 +66,12 @@ set tree_options {}
 # A lead of 25 ps at the fast corner with the launch registers' clock-to-output covers the macros'
 # 50 ps hold and 8 ps uncertainty. Two more cover the change from estimates to extraction.
 set sram_clock_lead 27
-set sram_branch_cells {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set sram_branch_cells {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set sram_pin_cells {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set setup_margin 10
 set hold_margin 3
+# scan paths have ten nanoseconds of setup, so shift hold keeps more in hand against extraction
+set shift_hold_margin 10
 
 # the tool set's own commands for a stage, where it has any
 proc stage_hook {stage} {

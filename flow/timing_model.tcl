@@ -1,0 +1,17 @@
+source flow/settings.tcl
+stage_hook timing_model
+set corner [setting MODEL_CORNER]
+set handoff [setting HANDOFF_DIR build/handoff]
+foreach lef $view_lefs {
+  read_lef $lef
+}
+foreach lib [concat [setting MODEL_LIB_FILES] [setting MACRO_LIB_FILES]] {
+  read_liberty $lib
+}
+read_db $result_dir/final.odb
+set ::clock_tree_built 1
+read_sdc $handoff/model.sdc
+set_propagated_clock [all_clocks]
+read_spef $handoff/$design.spef
+
+write_timing_model -library_name ${design}_$corner $handoff/${design}_$corner.lib
