@@ -7,9 +7,9 @@ R13). A second review of the revised architecture found six more cases (S1 to
 S6). Every fault below is fixed in the specification. The last column names
 runs of the top-level testbench (listed under Verification in the
 specification), the directed cases they load, the Murphi models, or a script.
-The scan shift simulation of the scan-inserted netlist is a project script
-that is being written and has not been run. The hold summary and the skew
-script need the clock tree, which is not built yet.
+The scan shift simulation (``make scan-shift``) and the layout measurements
+(``make layout-measures``) are the project's own scripts and run on the
+routed netlist and layout.
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +76,8 @@ script need the clock tree, which is not built yet.
        and the FIFO write enables likewise.
      - medium
      - The macro wrappers hold every enable low while ``scan_en`` is high.
-     - scan shift simulation of the netlist (project script being written, not
-       yet run)
+     - ``make scan-shift`` on the routed netlist: banks and FIFO macros
+       preloaded, unchanged after a full shift and after an unload and reload
    * - R7
      - A workload that offers at least one match per compressor cycle gives one
        record and three drops per cycle yet printed 4.0, and the rate at the
@@ -103,7 +103,8 @@ script need the clock tree, which is not built yet.
      - medium
      - Own models of both macros, written from their Liberty and LEF pins.
      - ``wrap_freeze`` with the ``wrap`` case on the RTL with the project's
-       macro models, and on the netlists in sign-off (not yet run)
+       macro models, and on the synthesized and routed netlists in sign-off's gate-level
+       simulation
    * - R10
      - An outline sized from synthesized area reaches 58 to 62% once tree,
        repair, port and hold cells are added.
@@ -112,7 +113,8 @@ script need the clock tree, which is not built yet.
        area, scan flops included (241.92 x 120.96 um for the first netlist),
        54% is judged on the routed database, and the outline is fixed at RTL
        freeze.
-     - floorplan check script (outline and utilization) on the placed design
+     - floorplan check script (outline) on the placed design, and
+       ``make layout-measures`` (utilization of the routed design)
        in CI, and on the routed database at sign-off
    * - R11
      - A 40 ps SRAM clock lead at the slow corner is about 21 ps at the fast
@@ -121,8 +123,8 @@ script need the clock tree, which is not built yet.
      - medium
      - A lead of at least 25 ps at the fast corner against the macro's own
        launch registers in one leaf group, skew counted over SRAM clock pins.
-     - hold summary (macro-pin class) and skew script over all sinks, both
-       waiting for the clock tree
+     - ``make layout-measures`` (macro-pin class of the hold summary, skew over
+       all sinks, SRAM lead at the fast corner), run 3 in ``runs/``
    * - R12
      - One command synchronizer per stall controller lets ports of one domain
        stop a cycle apart.
@@ -134,8 +136,8 @@ script need the clock tree, which is not built yet.
        within 30 ps of the mean clock arrival.
      - low
      - Table recounted, port registers within 30 ps.
-     - ``latency`` (stop-latency assertion), sign-off clock check on the port
-       registers once the clock tree is built
+     - ``latency`` (stop-latency assertion), sign-off's clocks check on the
+       port registers of the routed layout
    * - S1
      - Records do not say which compressor they came from, so records of
        clusters 0 to 3 and 4 to 7 cannot be told apart.
@@ -174,8 +176,8 @@ script need the clock tree, which is not built yet.
      - high
      - The scan controller loads every chain back with its unloaded bits before
        ``scan_en`` falls, with the clocks stopped while ``scan_en`` changes.
-     - scan shift simulation of the netlist (project script being written, not
-       yet run)
+     - ``make scan-shift`` on the routed netlist: stop, freeze, unload and
+       reload every chain, then trace read-back and registers equal
    * - S6
      - The trace never freezes if a domain is in reset during a stop, because
        its markers never come.

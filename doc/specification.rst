@@ -604,7 +604,7 @@ Hazards
    * - a scan shift between a stop and the trace read-back
      - wrappers hold macro enables low, the scan controller reloads every chain
        before ``scan_en`` falls
-     - scan shift simulation (being written)
+     - ``make scan-shift`` (stop, unload, reload, read-back)
    * - the 65% memory-port interface
      - tap flops straight from the pins, stall outputs straight from flops, the
        one release gate, all in the south strip
@@ -680,9 +680,14 @@ two-state values, which models power-up. Every other flop starts unknown.
 A short script checks the placed design and the flow's settings against the
 floorplan and scan targets (outline, utilization, macro placement and
 orientation, keep-outs, pin sides and order, chains, routing layers). The
-scan shift simulation of the netlist through every chain is a project script
-that is being written and has not been run. The hold summary and the skew
-script need the clock tree, which is not built yet.
+scan shift simulation (``make scan-shift``) shifts a pattern through every
+chain of the routed netlist on one scan clock, checks that a shift and an
+unload with reload leave the banks and FIFO macros unchanged, and reads the
+trace back after a stop, an unload and a reload. ``make x-after-reset`` checks
+in four states that no control output is unknown after reset.
+``make layout-measures`` gives the routed utilization and aspect ratio, the
+SLVT share, the hold cells by path class and corner, skew and insertion per
+domain, and the SRAM clock lead.
 
 Protocol models
 ---------------
