@@ -18,6 +18,7 @@ module hawea_dbg_tb;
   localparam int MODE_PATTERN = 1;
   localparam int MODE_REPLAY = 2;
   localparam int MODE_SCHEDULE = 3;
+  localparam int MODE_FREE = 4;
 
   localparam int LOG_DEPTH = 4096;
   localparam int TRACE_DEPTH = 2048;
@@ -532,7 +533,11 @@ module hawea_dbg_tb;
       end
     end
 
-    if (port_mode[p] == MODE_REPLAY) begin
+    if (port_mode[p] == MODE_FREE) begin
+      raw_valid[p] <= 1'b1;
+      raw_ready[p] <= !target_hold[p];
+      raw_header[p] <= header;
+    end else if (port_mode[p] == MODE_REPLAY) begin
       raw_valid[p] <= 1'b1;
       raw_ready[p] <= pin_valid[p] && !target_hold[p];
       raw_header[p] <= header;
@@ -1928,6 +1933,19 @@ module hawea_dbg_tb;
     reg_write(STEP_LENGTH, 32'h2);
     single_step(2, 1, 1'b0, "step of cluster 2 after both lists");
     single_step(7, 2, 1'b1, "step of cluster 7 after both lists");
+
+    // targets that are always ready
+    reg_write(EVENT_CTRL, EVENT_RESUME);
+    for (int p = 0; p < PORTS; p++)
+      port_mode[p] = MODE_FREE;
+    #20;
+    reg_write(EVENT_CTRL, EVENT_STOP);
+    wait_stalls('1, 1'b1, 60.0, "stop with running targets");
+    reg_write(STEP_LIST0, {4'(steps[7]), 4'(steps[6]), 4'(steps[5]), 4'(steps[4]),
+                           4'(steps[3]), 4'(steps[2]), 4'(steps[1]), 4'(steps[0])});
+    reg_write(STEP_LENGTH, 16);
+    foreach (steps[i])
+      single_step(steps[i], i + 1, i == 15, $sformatf("step %0d on port %0d with a running target", i, steps[i]));
     reg_write(EVENT_CTRL, EVENT_RESUME);
   endtask
 
@@ -1995,6 +2013,10 @@ module hawea_dbg_tb;
         fail($sformatf("%s: port %0d made %0d handshakes", what, q, handshakes[q] - before_step[q]));
     if (stall[p] !== 1'b1)
       fail($sformatf("%s: stall of port %0d low after its step", what, p));
+    else if (handshakes[p] == before_step[p] + 1 && before_step[p] < LOG_DEPTH
+             && (stall_rise[p] - log_time[p][before_step[p]] > 0.001 || log_time[p][before_step[p]] - stall_rise[p] > 0.001))
+      fail($sformatf("%s: stall of port %0d rose at %0.3f ns, its handshake was sampled at %0.3f ns", what, p,
+                     stall_rise[p], log_time[p][before_step[p]]));
   endtask
 
   task automatic mclk_pulse(real low_ns);
@@ -2947,6 +2969,63 @@ module hawea_dbg_tb;
       reg_write(EVENT_CTRL, EVENT_RESUME);
   endtask
 
+  // stop enable set while a skipped step is still open
+  // The stop comes from a marked handshake just before STEP_CMD lands, so the event core waits for the stopped report
+  // and in some trials the CONTROL write behind STEP_CMD reaches the port before the skipped step has finished.
+  task automatic enable_behind_skip(int q, int source);
+    logic [31:0] v;
+    logic [31:0] count;
+    int modes [PORTS];
+    real call;
+    string what;
+    modes = port_mode;
+    for (int p = 0; p < PORTS; p++)
+      if (p != q)
+        port_mode[p] = MODE_IDLE;
+    set_state(0, mark_mask(source), 1, ACTION_STOP);
+    reg_write(STEP_LIST0, {4'(q), 4'(q)});
+    reg_write(STEP_LENGTH, 32'h2);
+    for (int offset = -2; offset < 4; offset++) begin
+      what = $sformatf("stop enable of port %0d set behind a step, mark at %0d mclk cycles", q, offset);
+      reg_write(port_register(q, PORT_CONTROL), CONTROL_MONITOR | CONTROL_TRACE);
+      reg_write(EVENT_CTRL, EVENT_RESUME);
+      reg_write(EVENT_CTRL, EVENT_ARM);
+      #10;
+      @(fclk_tick);
+      call = $realtime + 4.0 * FCLK_PERIOD;
+      send_marks(source, 1, call + offset * MCLK_PERIOD);
+      repeat (4) @(fclk_tick);
+      xfer_set(0, STEP_CMD, 1'b1, 32'h1, EXPECT_OKAY, what);
+      xfer_set(1, port_register(q, PORT_CONTROL), 1'b1, CONTROL_MONITOR | CONTROL_TRACE | CONTROL_STOP | CONTROL_CLEAR,
+               EXPECT_OKAY, what);
+      ahb_execute(2, 1'b1);
+      poll_register(STEP_STATUS, 32'h100, 32'h0, 100.0, what, v);
+      #10;
+      reg_read(STEP_STATUS, v);
+      reg_read(port_register(q, PORT_COUNT), count);
+      if (stall[q] !== 1'b1)
+        fail($sformatf("%s: stall low with the stop command and stop enable set", what));
+
+      // The write that sets stop enable also clears COUNT. The stall rises at the next edge, so COUNT may hold one
+      // handshake, and one more only if the step released the port.
+      if (v[4:0] == 0) begin
+        expect_value({what, ": STEP_STATUS of an ignored step command"}, v[10:0], 11'h0);
+        if (count > 1)
+          fail($sformatf("%s: step command ignored, yet %0d handshakes after stop enable was set", what, count));
+      end else begin
+        expect_value({what, ": STEP_STATUS index"}, v[4:0], 1);
+        if (v[9] && count > 1)
+          fail($sformatf("%s: step skipped, yet %0d handshakes after stop enable was set", what, count));
+        if (!v[9] && (count < 1 || count > 2))
+          fail($sformatf("%s: step released the port, %0d handshakes after stop enable was set", what, count));
+      end
+      single_step(q, v[4:0] + 1, v[4:0] == 1, {what, ": next step on the same port"});
+    end
+    reg_write(EVENT_CTRL, EVENT_RESUME | EVENT_DISARM);
+    set_state(0, 64'h0, 1, ACTION_ADVANCE);
+    port_mode = modes;
+  endtask
+
   // stop during a step
   task automatic test_stop_step();
     localparam logic [15:0] ENABLED = 16'hFBFF;
@@ -3112,6 +3191,11 @@ module hawea_dbg_tb;
     #20;
     if (stall !== 16'h0)
       fail($sformatf("stall outputs 0x%04h after a step with RESUME behind it", stall));
+
+    // stop enable set behind a skipped step
+    enable_behind_skip(7, 12);
+    reg_write(STEP_LIST0, 32'h0000_0002);
+    reg_write(STEP_LENGTH, 32'h1);
 
     // skipped step with crst_n behind it
     clear_stall_edges();
