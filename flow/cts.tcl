@@ -361,50 +361,64 @@ foreach port $clock_ports {
 
 # trees in line
 # In shift one scan clock drives all three trees, and scan_in is timed against the mean arrival over
-# all of them, so the earlier trees get stages behind their roots until they start with the latest.
-# The sram branches hang behind those stages too and keep their leads.
+# all of them, so the earlier trees get a stage or two behind their roots, sized to start with the
+# latest one at the fast corner. The sram branches hang behind those stages too and keep their leads.
+set align_sizes {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set means {}
 set tree_samples {}
 foreach port $clock_ports {
-  dict set tree_samples $port [registers_behind [dict get $root_nets $port] 200]
-  dict set means $port [mean_arrival [dict get $tree_samples $port] fast]
+  set registers [registers_behind [dict get $root_nets $port] 100000]
+  set step [expr {max(1, [llength $registers] / 1000)}]
+  set sample {}
+  for {set index 0} {$index < [llength $registers]} {incr index $step} {
+    lappend sample [lindex $registers $index]
+  }
+  dict set tree_samples $port $sample
+  dict set means $port [mean_arrival $sample fast]
 }
 set latest [tcl::mathfunc::max {*}[dict values $means]]
 foreach port $clock_ports {
   set root_net [dict get $root_nets $port]
   set root [[net_driver $root_net] getInst]
-  set added 0
+  set added {}
   set gap [expr {$latest - [dict get $means $port]}]
   while {$gap > 0} {
-    set net [odb::dbNet_create $block clknet_align_${added}_$port]
+    set net [odb::dbNet_create $block clknet_align_[llength $added]_$port]
     $net setSigType CLOCK
     assign_ndr -ndr clock_trunk -net [$net getName]
-    set stage [odb::dbInst_create $block [[ord::get_db] findMaster $clock_align_cell] clkbuf_align_${added}_$port]
+    set stage [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $align_sizes 0]] clkbuf_align_[llength $added]_$port]
     $stage setLocation {*}[$root getLocation]
     $stage setPlacementStatus PLACED
     [$root findITerm Y] disconnect
     [$root findITerm Y] connect $net
     [$stage findITerm A] connect $net
     [$stage findITerm Y] connect $root_net
-    set root $stage
-    incr added
     estimate_parasitics -placement
-    set new_gap [expr {$latest - [mean_arrival [dict get $tree_samples $port] fast]}]
-    if {abs($new_gap) >= abs($gap)} {
-      # one stage too many: take it out again
+    set best {}
+    foreach cell $align_sizes {
+      $stage swapMaster [[ord::get_db] findMaster $cell]
+      set new_gap [expr {$latest - [mean_arrival [dict get $tree_samples $port] fast]}]
+      if {$best eq "" || abs($new_gap) < abs([lindex $best 0])} {
+        set best [list $new_gap $cell]
+      }
+    }
+    if {abs([lindex $best 0]) >= abs($gap)} {
+      # the stage brings the tree no nearer: take it out again
       [$stage findITerm Y] disconnect
       [$stage findITerm A] disconnect
-      set previous [[net_driver $net] getInst]
-      [$previous findITerm Y] disconnect
+      [$root findITerm Y] disconnect
       odb::dbInst_destroy $stage
       odb::dbNet_destroy $net
-      [$previous findITerm Y] connect $root_net
-      incr added -1
+      [$root findITerm Y] connect $root_net
       break
     }
-    set gap $new_gap
+    $stage swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    lappend added [lindex $best 1]
+    set root $stage
+    set gap [lindex $best 0]
   }
-  puts [format "cts: %s starts %.1f ps from the latest tree at the fast corner, behind %d more stages" $port $gap $added]
+  puts [format "cts: %s starts %.1f ps from the latest tree at the fast corner, behind %s" $port $gap \
+    [expr {[llength $added] ? [join $added ", "] : "no more stages"}]]
 }
 
 set reports $result_dir/reports

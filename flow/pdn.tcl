@@ -23,9 +23,17 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# macros: the core's M5 straps cross their M4 supply pins
+# macros
+# A record fifo draws 1.2 mW through pins that the core's M5 straps cross once or twice, and the
+# nearest M7 strap can stand 10 um off, so each macro gets dense M5 straps of its own and M7 straps
+# down from the M8 mesh right above it.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid macros -layer M5 -width 0.312 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -pitch 4.32 -offset 1.08
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 

@@ -23,7 +23,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 
 # floorplan
 set target_utilization 0.54
-set growth_after_synthesis 1.20
+# measured on the routed layout: 9,316 um2 of standard cells (taps and fill left out) from 8,591 um2
+# synthesized with scan twins
+set growth_after_synthesis 1.09
 set bank_master fakeram_256x64
 set fifo_master fakeregfile_64x64
 set macro_halo 1.08
@@ -58,7 +60,6 @@ set clock_layers M4-M7
 set clock_root_cell BUFx16f_ASAP7_75t_L
 set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_held_cell BUFx2_ASAP7_75t_L
-set clock_align_cell BUFx4_ASAP7_75t_L
 set clock_trunk_layers M5-M7
 set clock_skew_target 40
 # options of the tree builder that the hooks add

@@ -6,6 +6,10 @@ set ::clock_tree_built 1
 set sdc_file [setting SHIFT_SDC_FILE constraints/shift.sdc]
 load_timing
 set_propagated_clock [all_clocks]
+# Sign-off picks the register that stands for the mean scan_clk arrival at each corner on its own,
+# and over three trees that choice moves the scan inputs by up to 30 ps, so the flow times them that
+# much earlier than the constraints do.
+set_input_delay -min -30 {*}[at_mean_arrival scan_clk] [get_ports scan_in*]
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set reports $result_dir/reports

@@ -104,7 +104,7 @@ reason = "bridge read data and error, held in the far domain while the synchroni
 
 [[crossing]]
 scheme = "other"
-from = ["g_*"]
+from = ["*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan outputs carry chain data only in mode shift, where one scan clock drives every chain; in func nothing reads them"
