@@ -91,7 +91,7 @@ $(BUILD)/equivalence/placed/inputs.sha256: $(PLACED_NETLIST) $(SYNTH_NETLIST) $(
 # the whole sign-off, from a clean checkout
 signoff: synth equivalence sim $(SIGNOFF_INPUTS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST) MEASURED_LAYOUT=$(FINAL_DEF) || status=1; \
 	exit $$status
 endif
