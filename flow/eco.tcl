@@ -28,10 +28,49 @@ extract $result_dir/5_route.spef
 lassign [timing_summary "routed:"] setup hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_eco_limits_before.rpt
 
-# Repairs on extracted wires, placed and routed again where they touched. Only what the repairs
-# changed is routed anew, and the rest of the wiring stays.
-if {$setup < 0 || $hold < 0} {
+# ports that still meet logic
+# The reset inputs reach their synchronizers' set pins and HRESP leaves from a gate, so each gets a
+# buffer at its pin; a port that meets only buffers, inverters or a flop's data pin keeps none.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+  foreach iterm [$net getITerms] {
+    if {$output != [$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    set buffer [expr {[regexp {^(BUF|INV|HB)} [$master getName]]}]
+    set flop_end [expr {[$master isSequential] && [[$iterm getMTerm] getName] in {D SI QN Q}}]
+    if {!$buffer && !$flop_end} {
+      lappend unbuffered $bterm
+      break
+    }
+  }
+}
+
+set eco_changes [llength $unbuffered]
+set slew_violations [sta::max_slew_violation_count]
+if {$setup < 0 || $hold < 0 || $eco_changes > 0 || $slew_violations > 0} {
   global_route -start_incremental
+  foreach bterm $unbuffered {
+    lassign [$bterm getFirstPinLocation] found x y
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer_cell -buffer_name eco_port_buffer \
+      -net_name eco_port_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    puts "eco: buffer on port [$bterm getName]"
+  }
+
+  # slew on extracted wires, the scan_en tree included
+  # The timer gives the nets of a port held by case analysis no slew, so the scan_en tree is repaired
+  # with the case taken off; sign-off read one of its SE nets at 334 ps against the 320 ps limit.
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 5 -case_ports
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin 0
   detailed_placement

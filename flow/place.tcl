@@ -14,7 +14,6 @@ source flow/scan_stitch.tcl
 # tap flop alone and keep none, since nothing stands ahead of the tap flops.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set port_buffer_cell BUFx4_ASAP7_75t_R
 set buffered 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]

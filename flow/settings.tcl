@@ -49,6 +49,7 @@ set scan_twins {
   DFFHQNx3 SDFHx3
 }
 set clock_ports {mclk cclk fclk}
+set port_buffer_cell BUFx4_ASAP7_75t_R
 set sync_first_stage_names *first_stage*
 
 # placement
