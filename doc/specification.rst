@@ -335,41 +335,35 @@ sized for 54% utilization of the routed design, counting standard cells with
 taps and with the tree, repair and hold buffers, plus macros, but not fill or
 decap. The floorplan script derives the outline from the synthesized netlist.
 It adds to the cell area the extra width of the scan flop that will replace
-each flop, allows 20% for the tree, repair and hold cells, adds the macros and
-the taps, and divides by 0.54. The core height is then rounded up to the
-2.16 um grid on which the 0.27 um rows and the M4 and M5 tracks meet, and is at
-least 8/3 of a bank height (112 um), which keeps the channel between the bank
-rows at two thirds of a bank or more.
+each flop, allows 9% for the tree, repair and hold cells, adds the macros and
+the taps, and divides by 0.54. The 9% was measured on the routed layout of
+the frozen RTL: 9,316 um2 of standard cells at routing from 8,591 um2
+synthesized with scan flops (the first outline allowed 20% and routed at
+50%). The core height is then rounded up to the 2.16 um grid on which the
+0.27 um rows and the M4 and M5 tracks meet, and is at least 8/3 of a bank
+height (112 um), which keeps the channel between the bank rows at two thirds
+of a bank or more.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - area (um2)
-   * - standard cells after synthesis
-     - 6,632.6
+   * - standard cells after synthesis (``COMPARATORS`` = 3)
+     - 7,743
    * - scan flops, extra width over the plain flops
-     - 771.8
-   * - clock tree, repair and hold cells (20%)
-     - 1,480.9
-   * - standard cells at routing
-     - 8,885.3
+     - about 850
+   * - clock tree, repair and hold cells (9%)
+     - about 770
    * - trace banks (8 x 16.72 x 42.0) and record FIFOs (3 x 8.36 x 28.0)
      - 6,320.2
-   * - taps (about 2,640 cells)
-     - 77.1
-   * - core needed at 54%
-     - 28,301.1
    * - core as built, 241.92 x 120.96 um
      - 29,262.6
 
-These are the figures of the first netlist (``COMPARATORS`` = 2). The core
-stands at (4.32, 2.16) in a die of 250.56 x 125.28 um, and both are 2:1. The
-rounding leaves the estimate at 52% for that netlist. The outline will be
-derived again for ``COMPARATORS`` = 3 and is fixed from the measured routed
-area when the RTL is frozen. Utilization is judged on the routed database.
-Leaving out the extra width of the scan flops would give about 230 x 115 um,
-too small for 54%.
+The core stands at (4.32, 2.16) in a die of 250.56 x 125.28 um, and both are
+2:1. The outline is fixed at this size with the RTL. The routed design uses
+53.9% of the core (``runs/``, run 6). Leaving out the extra width of the scan
+flops would give about 230 x 115 um, too small for 54%.
 
 The eight banks fill the east end of the core in two rows of four. The north
 row is flush with the top edge of the core and the south row with its bottom

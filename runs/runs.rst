@@ -1,9 +1,21 @@
 Runs
-===  =======================  ==================  ==========  ======  ============  ========  ===  ========  ======================
-run  stage reached            commit              WNS ps      TNS ps  hold ps       overflow  DRC  area um2  record
-===  =======================  ==================  ==========  ======  ============  ========  ===  ========  ======================
-1    synthesis                ``3d3defb``         -37 (est.)  n/a     n/a           n/a       n/a  7,743     01-comparators.rst
-2    detailed placement       ``39382a8``         +35.5       0       n/a           n/a       n/a  8,936     02-first-placement.rst
-3    clock tree, route        before ``b01aaba``  +99 (flow)  0       +0.8 (flow)   0         0    9,400     03-clock-trees.rst
-4    timing sign-off, routed  before ``b01aaba``  +104        0       -8.0 (shift)  0         0    9,400     04-routing.rst
-===  =======================  ==================  ==========  ======  ============  ========  ===  ========  ======================
+===  ===  =========================  ==================  ==========  ======  ============  ========  ===  ========  ======================
+run  stage reached              commit              WNS ps      TNS ps  hold ps       overflow  DRC  area um2  record
+===  =========================  ==================  ==========  ======  ============  ========  ===  ========  ======================
+1    synthesis                  ``3d3defb``         -37 (est.)  n/a     n/a           n/a       n/a  7,743     01-comparators.rst
+2    detailed placement         ``39382a8``         +35.5       0       n/a           n/a       n/a  8,936     02-first-placement.rst
+3    clock tree, route          before ``b01aaba``  +99 (flow)  0       +0.8 (flow)   0         0    9,400     03-clock-trees.rst
+4    timing sign-off, routed    before ``b01aaba``  +104        0       -8.0 (shift)  0         0    9,400     04-routing.rst
+5    whole sign-off             ``d7e857f``         +107.7      0       -7.3 (shift)  0         0    9,315     05-first-signoff.rst
+6    whole sign-off             ``c5e5a79``         +51.6       0       +4.9          0         0    9,396     06-whole-signoff.rst
+7    ECO, electrical and slack  ``beb3e92``         +51.6       0       +6.9          0         0    9,465     07-eco.rst
+===  =========================  ==================  ==========  ======  ============  ========  ===  ========  ======================
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``39382a8``, the last change that a failing
+test called for. Runs 2 to 7 built on that RTL. After the freeze every RTL
+change needs a reason from a report, a review or a failing test.
+
+``signoff.csv`` holds the figures of run 6, written by ``--record``.
