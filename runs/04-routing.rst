@@ -30,7 +30,8 @@ arrival over the three trees, with a reference register that sign-off picks
 for each corner, and the mclk tree arrived later than the others. The shift
 hold margin went from 3 to 10 ps, and the trees were brought in line (run
 3); a second run with the margin alone still failed by 2.9 ps on the same
-path, which the trees in line then removed from the flow's view.
+path. The miss was closed only after run 5, by timing ``scan_in`` earlier in
+the shift repair (run 6 has no shift hold miss).
 
 The port buffers miss is open: the AHB inputs, ``scan_en`` and the watched
 ports' valid and ready, which feed the stall flop's gate, reach logic
