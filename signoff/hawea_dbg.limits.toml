@@ -71,3 +71,8 @@ output_ns = [0.0, 0.500]
 [[goal]]
 figure = "bench_records_per_cycle"
 min = 4.0
+
+# outline at RTL freeze: 54% utilization of the routed design on a 2:1 die
+[[goal]]
+figure = "die_area_um2"
+max = 31400
