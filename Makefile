@@ -33,7 +33,7 @@ stamp = mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $
 
 include tools/tools.mk
 
-.PHONY: FORCE synth equivalence equivalence-placed sim model floorplan place check early ci signoff clean
+.PHONY: FORCE synth equivalence equivalence-placed sim model floorplan place check check-fault early ci signoff clean
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -78,6 +78,15 @@ place: $(PLACED_DEF)
 check: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
+# the same check on a copy whose die is one outline step wider must fail on the outline
+check-fault: $(PLACED_DEF)
+	mkdir -p $(BUILD)/check_fault
+	sed -e 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/echo "DIEAREA ( 0 0 ) ( $$((\1 + 2160)) \2 ) ;"/e' $(PLACED_DEF) > $(BUILD)/check_fault/wide.def
+	grep -q '^DIEAREA ( 0 0 ) ( 252720 ' $(BUILD)/check_fault/wide.def
+	if python3 scripts/check_floorplan.py $(BUILD)/check_fault/wide.def > $(BUILD)/check_fault/wide.txt; then \
+	  echo "check-fault: the check passed a die of another size"; exit 1; fi
+	grep '^FAIL fixed outline' $(BUILD)/check_fault/wide.txt
+
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
@@ -103,6 +112,7 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) place
 	$(MAKE) check
+	$(MAKE) check-fault
 	$(MAKE) early
 	$(MAKE) equivalence-placed
 

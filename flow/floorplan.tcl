@@ -60,6 +60,11 @@ puts [format "outline: macros %.1f um2, taps about %.0f cells, %.1f um2" $macro_
 puts [format "outline: core %.1f um2 needed at %.0f%%, core %.2f x %.2f um (%.1f um2), die %.2f x %.2f um" \
   $core_area [expr {100 * $target_utilization}] $width $height [expr {$width * $height}] $die_urx $die_ury]
 
+lassign $fixed_die fixed_width fixed_height
+if {abs($die_urx - $fixed_width) > 1e-6 || abs($die_ury - $fixed_height) > 1e-6} {
+  error [format "outline: the netlist gives a die of %.2f x %.2f um, not the fixed %.2f x %.2f um" $die_urx $die_ury $fixed_width $fixed_height]
+}
+
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_urx $die_ury] \
   -core_area [list $core_llx $core_lly $core_urx $core_ury]

@@ -35,6 +35,8 @@ set fifo_to_banks 13.24
 set channel_mouth_depth 4.32
 # core edges on a 2.16 um grid, the least common step of the 0.27 um rows and the 0.048 um M4 and M5 tracks
 set outline_step 2.16
+# the die fixed at the RTL freeze, which the limits bound at 31,400 um2; the floorplan stops if the netlist gives another
+set fixed_die {250.56 125.28}
 set core_margin_x 4.32
 set core_margin_y 2.16
 set tap_master TAPCELL_ASAP7_75t_R

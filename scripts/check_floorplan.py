@@ -35,7 +35,7 @@ def flow_settings():
     values = {}
     with open(os.path.join(ROOT, "flow", "settings.tcl")) as handle:
         for line in handle:
-            match = re.match(r"^set (\w+) (\S+)\s*$", line)
+            match = re.match(r"^set (\w+) (.+?)\s*$", line)
             if match:
                 values[match.group(1)] = match.group(2)
     return values
@@ -158,6 +158,9 @@ def check_outline(block, settings):
     report("outline aspect", abs(core_width / core_height - ASPECT) < 0.01 and abs(die_width / die_height - ASPECT) < 0.01,
            "core %.2f x %.2f um, die %.2f x %.2f um" % (core_width, core_height, die_width, die_height))
     report("long edges", core_width > core_height, "north and south edges are the long ones")
+    fixed = [float(value) for value in settings["fixed_die"].strip("{}").split()]
+    report("fixed outline", die[0] == 0 and die[1] == 0 and abs(die_width - fixed[0]) < 1e-6 and abs(die_height - fixed[1]) < 1e-6,
+           "die %.2f x %.2f um, fixed at %.2f x %.2f um" % (die_width, die_height, fixed[0], fixed[1]))
     cells = macros = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
