@@ -40,3 +40,13 @@ layout-measures: $(MEASURED_LAYOUT)
 	  cat $$report || tail -n 20 $${report%.txt}.log; \
 	done; \
 	exit $$status
+
+# floorplan picture, standard cells by clock domain
+FLOORPLAN_PICTURE := doc/floorplan.png
+
+.PHONY: floorplan-picture
+
+floorplan-picture: $(FLOORPLAN_PICTURE)
+
+$(FLOORPLAN_PICTURE): $(FINAL_DEF) scripts/floorplan_picture.py scripts/netlist.py
+	QT_QPA_PLATFORM=offscreen PYTHONDONTWRITEBYTECODE=1 python3 scripts/floorplan_picture.py $(FINAL_DEF) $@

@@ -12,6 +12,17 @@ for guided replay. The block is one flat level, `hawea_dbg`, in ASAP7.
 
 ![layout](doc/layout.png)
 
+![floorplan by clock domain](doc/floorplan.png)
+
+The floorplan picture colours every standard cell by its clock domain and
+names the macros and pin groups, so that the way from the port strips to the
+FIFOs and banks can be followed. It is generated from the final DEF by
+`make floorplan-picture` (`scripts/floorplan_picture.py`). A register takes
+the clock port that its clock pin reaches through the clock buffers and gates,
+and every other cell takes the clock of the nearest registers along its nets.
+Cells that reach no register, such as the ties on the FIFO write masks, are
+grey.
+
 Targets of the specification against what was measured. Sign-off figures
 come from the whole sign-off of run 6 (commit `c5e5a79`, `runs/06-whole-signoff.rst`),
 electrical and slack also from run 7 (commit `beb3e92`, the ECO'd layout), and
