@@ -9,6 +9,7 @@ run  stage reached              commit              WNS ps      TNS ps  hold ps 
 5    whole sign-off             ``d7e857f``         +107.7      0       -7.3 (shift)  0         0    9,315     05-first-signoff.rst
 6    whole sign-off             ``c5e5a79``         +51.6       0       +4.9          0         0    9,396     06-whole-signoff.rst
 7    ECO, electrical and slack  ``beb3e92``         +51.6       0       +6.9          0         0    9,465     07-eco.rst
+8    whole sign-off, clean      ``0cf9b01``         +51.6       0       +6.9          0         0    9,397     08-clean-checkout.rst
 ===  =========================  ==================  ==========  ======  ============  ========  ===  ========  ======================
 
 RTL freeze
@@ -18,4 +19,4 @@ The RTL was frozen at commit ``39382a8``, the last change that a failing
 test called for. Runs 2 to 7 built on that RTL. After the freeze every RTL
 change needs a reason from a report, a review or a failing test.
 
-``signoff.csv`` holds the figures of run 6, written by ``--record``.
+``signoff.csv`` holds the figures of run 8, written by ``--record``.
