@@ -542,6 +542,10 @@ class CrossingFifo:
         self.next = 0
         self.visible = 0
 
+    def next_arrival(self):
+        """Cycle from which the next unread entry is visible, or None."""
+        return self.entries[self.next][0] if self.next < len(self.entries) else None
+
     def read(self, cycle):
         while self.visible < len(self.entries) and self.entries[self.visible][0] <= cycle:
             self.visible += 1
@@ -580,6 +584,11 @@ def run_sequencer(configuration, entries, timing):
         if action in (STOP, TRACE_STOP):
             trigger_cycle = cycle
         cycle += 1
+
+        # a cycle without events changes nothing
+        arrivals = [a for a in (fifo.next_arrival() for fifo in fifos.values()) if a is not None]
+        if arrivals and trigger_cycle is None:
+            cycle = max(cycle, min(arrivals))
     return sequencer, trigger_cycle
 
 
@@ -650,7 +659,8 @@ def simulate(configuration, handshakes, timing=None):
     merge = TraceMerge(configuration.post_count, configuration.trace_enable)
     last = max((queue[-1][0] for queue in queues if queue), default=0)
     fifos = [CrossingFifo(queue, RECORD_FIFO_DEPTH) for queue in queues]
-    for cycle in range(last + 1):
+    cycle = 0
+    while cycle <= last:
         if trigger_cycle is not None:
             if sequencer.action == STOP and cycle == trigger_cycle + 1:
                 merge.stop(cycle, STOP)
@@ -662,6 +672,15 @@ def simulate(configuration, handshakes, timing=None):
             if record is not None:
                 records[source] = record
         merge.cycle(cycle, records)
+        cycle += 1
+
+        # before the trigger, a cycle without records changes nothing
+        arrivals = [a for a in (fifo.next_arrival() for fifo in fifos) if a is not None]
+        if merge.stop_kind is None and arrivals:
+            wake = min(arrivals)
+            if trigger_cycle is not None:
+                wake = min(wake, trigger_cycle)
+            cycle = max(cycle, wake)
 
     written_records = [[r for r in merge.order if r >> 60 & 3 == c] for c in range(COMPRESSORS)]
     return Outcome(
