@@ -615,12 +615,15 @@ The reference model (``model/hawea_model.py``) follows this document and the
 interface document in records, registers and cycles of each clock. Its own
 tests (``tests/test_model.py``) cover the comparator, compressor, sequencer and
 merge rules, and ``model/make_cases.py`` writes the directed cases in
-``tests/cases`` (``fields``, ``sequence``, ``wrap``, ``queue_full``) for the
-package value of ``COMPARATORS``. Each case ends in an early freeze, because
-after a STOP the drained markers that follow the last stop marker arrive in an
-order that depends on the crossings. A post-count cut after a STOP is therefore
-covered by the model's tests and by the ``post_count`` run, not by a directed
-case.
+``tests/cases`` (``fields``, ``sequence``, ``wrap``, ``queue_full``,
+``timestamp``) for the package value of ``COMPARATORS``. Each case ends in an
+early freeze, because after a STOP the drained markers that follow the last
+stop marker arrive in an order that depends on the crossings. A post-count cut
+after a STOP is therefore covered by the model's tests and by the
+``post_count`` run, not by a directed case. The hub's cycle counter starts at
+its reset and the case's at its first cycle, so the ``timestamp`` case gives
+the time of a timestamp record from the compressor's first record, whose delta
+is its time from reset.
 
 The self-checking top-level testbench (``tb/hawea_dbg_tb.sv``) is written from
 the two documents and has the runs below. Sign-off runs it on the RTL and on

@@ -23,6 +23,7 @@ class Case:
         self.name = name
         self.configuration = hm.Configuration(comparators)
         self.handshakes = []
+        self.timestamps = False
 
     @property
     def comparators(self):
@@ -292,11 +293,64 @@ def queue_full_case(comparators):
     return case
 
 
+# timestamp
+
+# The gap between two records of a compressor is 2^21 cycles or more, one past the
+# largest delta, so each compressor writes a timestamp record before its late match.
+GAP = hm.DELTA_LIMIT // 2
+STAMP_EVENT = (0, 0xFF000000, 0x7E000000)
+STAMP_TRIGGER = (0, 0x00FF0000, 0x00390000)
+STAMP_TRIGGER_PORT = 15
+
+
+def timestamp_case(comparators):
+    case = Case("timestamp", comparators)
+    case.timestamps = True
+    for port in range(hm.PORTS):
+        control = MONITOR | STOP_ENABLE if port == STAMP_TRIGGER_PORT else ALL_ON
+        case.port(port, control, 0, [STAMP_EVENT, STAMP_TRIGGER, (0, 0xFFFFFFFF, 0), (0, 0xFFFFFFFF, 0)])
+    case.state(0, [(STAMP_TRIGGER_PORT, 1)], 1, hm.STOP)
+    case.trace(hm.TRACE_DEPTH)
+    case.arm()
+
+    generator = random.Random(2097152)
+
+    def header(event, trigger=False):
+        value = generator.getrandbits(64) & ~0xFFFF0000
+        value |= (0x7E if event else 0x21) << 24
+        value |= (0x39 if trigger else 0x44) << 16
+        return value
+
+    # port, cycle in its own clock
+    early = [(0, 20), (1, 21), (4, 30), (5, 30), (6, 30), (7, 30), (9, 12), (12, 40), (14, 41)]
+    late = [
+        (2, 21 + GAP),             # exactly one past the largest delta
+        (3, 22 + GAP),
+        (6, 30 + GAP + 77),        # two ports in one cycle, round robin from port 0
+        (5, 30 + GAP + 77),
+        (11, 12 + GAP + 1),
+        (8, 12 + GAP + 3),
+    ]
+    for port, cycle in early + late:
+        case.handshake(port, cycle, header(True))
+
+    # The trigger follows every late match, with room for the testbench's 0.938 ns mclk,
+    # which runs about 240 ns ahead of 1000/1066 ns over the gap. The memory timestamp record
+    # is emitted in the cycle before the stop reaches compressor 3, so its held match goes
+    # ahead of the marker.
+    last = max(hm.PERIOD[hm.port_domain(port)] * cycle for port, cycle in early + late)
+    trigger = int((last + 1000) / hm.PERIOD["m"])
+    case.handshake(STAMP_TRIGGER_PORT, trigger, header(False, True))
+    case.handshake(13, trigger + 1, header(True))
+    return case
+
+
 CASES = {
     "fields": fields_case,
     "sequence": sequence_case,
     "wrap": wrap_case,
     "queue_full": queue_full_case,
+    "timestamp": timestamp_case,
 }
 
 
@@ -339,8 +393,8 @@ def expectation(case):
         records = nominal.written_records[number]
         if [item.record for item in nominal.emitted[number]] != records:
             raise AssertionError(f"case {case.name}: records of compressor {number} were discarded")
-        if any(record >> 62 == hm.TIMESTAMP for record in records):
-            raise AssertionError(f"case {case.name}: timestamp records depend on the time from reset")
+        if any(record >> 62 == hm.TIMESTAMP for record in records) != case.timestamps:
+            raise AssertionError(f"case {case.name}: compressor {number} has {'no ' if case.timestamps else ''}timestamp records")
         if [record >> 62 for record in records[-2:]] != [hm.STOP_MARKER, hm.DRAINED_MARKER]:
             raise AssertionError(f"case {case.name}: compressor {number} does not end with its markers")
     if not (nominal.fired and nominal.frozen and nominal.merge.early):
@@ -354,11 +408,26 @@ def hex_lines(rows):
     return [GENERATED] + [" ".join(f"{word:08X}" for word in row) for row in rows]
 
 
+def timestamps_from_first(records, written):
+    """Timestamp records with their time counted from the compressor's first record.
+
+    The hub's counter starts at its reset, the case's at cycle 0. The first record's
+    delta is its time from reset, so the testbench subtracts it from the full time.
+    """
+    result = []
+    for group, raw in zip(records, written):
+        first = hm.decode_record(raw[0])["delta"] if raw else 0
+        result.append([record & ~hm.WORD | (record - first) & hm.WORD if record >> 62 == hm.TIMESTAMP else record
+                       for record in group])
+    return result
+
+
 def case_files(case):
     nominal, (result, records, _) = expectation(case)
     config = list(case.configuration.writes) + [(hm.END,)]
     stimulus = sorted(case.handshakes, key=lambda h: (h.port, h.cycle))
     stim = [(h.port, h.cycle, h.header >> 32, h.header & hm.WORD) for h in stimulus] + [(hm.END,)]
+    records = timestamps_from_first(records, nominal.written_records)
     expect = [(record >> 32, record & hm.WORD) for group in records for record in group]
     expect.append((hm.END, hm.END))
     files = {
