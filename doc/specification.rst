@@ -665,7 +665,8 @@ the netlists.
        freeze, round trips in all three domains, IDLE and BUSY
    * - ``stop_step``
      - a stop during a step, a step for a port with stop enable clear, RESUME
-       during a release, step commands that are ignored
+       during a release, step commands that are ignored, a stop that reaches a
+       released port after its handshake while the step request is still high
 
 The request and acknowledge loop of each crossing guard has no reset (see
 Clocks, resets and modes). Four-state simulation cannot resolve that loop,

@@ -2969,6 +2969,112 @@ module hawea_dbg_tb;
       reg_write(EVENT_CTRL, EVENT_RESUME);
   endtask
 
+  function automatic bit same_time(real a, real b);
+    return a - b < 0.001 && b - a < 0.001;
+  endfunction
+
+  task automatic domain_tick(int d);
+    if (d == DOMAIN_C)
+      @(cclk_tick);
+    else if (d == DOMAIN_F)
+      @(fclk_tick);
+    else
+      @(mclk_tick);
+  endtask
+
+  // stop reaching a port after its released handshake, while the step request is still high
+  // A marked memory handshake triggers the stop a few mclk cycles before the released handshake, so that the stop
+  // arrives in the cycles after it in most trials. The release has closed by then and the port stalls with its domain.
+  task automatic stop_behind_release(int q, logic [15:0] enabled);
+    int modes [PORTS];
+    int source;
+    int reference;
+    int behind;
+    modes = port_mode;
+    for (int p = 0; p < PORTS; p++)
+      port_mode[p] = p == q ? MODE_REPLAY : MODE_IDLE;
+    source = q == 12 ? 13 : 12;
+    reference = -1;
+    for (int p = 0; p < PORTS; p++)
+      if (reference < 0 && p != q && enabled[p] && domain_of(p) == domain_of(q))
+        reference = p;
+    set_state(0, mark_mask(source), 1, ACTION_STOP);
+    reg_write(STEP_LIST0, q);
+    reg_write(STEP_LENGTH, 32'h1);
+    behind = 0;
+
+    for (int lead = 7; lead >= 4; lead--) begin
+      logic [31:0] v;
+      int unsigned held;
+      int done;
+      bit ok;
+      real start;
+      real handshake_time;
+      real period;
+      real expected;
+      bit closing;
+      string what;
+      what = $sformatf("port %0d released, RESUME, stop from a mark %0d mclk cycles ahead of its handshake", q, lead);
+      clear_stall_edges();
+      reg_write(EVENT_CTRL, EVENT_STOP);
+      wait_stalls(enabled, 1'b1, 60.0, what);
+      target_hold[q] = 1'b1;
+      reg_write(STEP_CMD, 32'h1);
+      wait_stalls(16'h1 << q, 1'b0, 40.0, what);
+      reg_write(EVENT_CTRL, EVENT_RESUME);
+      reg_write(EVENT_CTRL, EVENT_ARM);
+      wait_stalls(enabled & ~(16'h1 << q), 1'b0, 40.0, what);
+
+      // one handshake, sampled two edges after start
+      domain_tick(domain_of(q));
+      start = $realtime + 12.0 * port_period(q);
+      done = marks_done[source];
+      send_marks(source, 1, start + 2.0 * port_period(q) - lead * MCLK_PERIOD);
+      held = handshakes[q];
+      while ($realtime < start - 0.001)
+        domain_tick(domain_of(q));
+      target_hold[q] = 1'b0;
+      domain_tick(domain_of(q));
+      target_hold[q] = 1'b1;
+      wait_marks(source, done + 1, 50.0, ok);
+      wait_stalls(enabled, 1'b1, 60.0, what);
+      #(3.0 * port_period(q));
+
+      if (handshakes[q] != held + 1) begin
+        fail($sformatf("%s: %0d handshakes, exactly 1 expected", what, handshakes[q] - held));
+      end else begin
+        // The release closes in the cycle after its handshake, which the stall controller sees through the tap flops.
+        // A stop that arrives at the handshake's own edge may therefore stall the port one cycle after its domain.
+        handshake_time = log_time[q][held];
+        period = port_period(q);
+        expected = stall_rise[reference];
+        closing = 1'b0;
+        if (stall_rise[reference] < handshake_time + 0.5 * period)
+          expected = handshake_time;
+        else if (stall_rise[reference] < handshake_time + 1.5 * period)
+          closing = 1'b1;
+        else
+          behind++;
+        if (!same_time(stall_rise[q], expected) && !(closing && same_time(stall_rise[q], expected + period)))
+          fail($sformatf("%s: stall of port %0d rose at %0.3f ns, handshake at %0.3f ns, port %0d stalled at %0.3f ns",
+                         what, q, stall_rise[q], handshake_time, reference, stall_rise[reference]));
+      end
+      if (ok)
+        check_stop_latency(source, last_mark_time[source], enabled & ~(16'h1 << q), what);
+      poll_register(STEP_STATUS, 32'h100, 32'h0, 100.0, what, v);
+      expect_value({what, ": STEP_STATUS"}, v[10:0], 11'h0);
+      reg_write(EVENT_CTRL, EVENT_RESUME);
+      wait_stalls('1, 1'b0, 40.0, what);
+    end
+
+    if (behind == 0)
+      fail($sformatf("port %0d: no trial brought the stop after the released handshake", q));
+    reg_write(EVENT_CTRL, EVENT_DISARM);
+    set_state(0, 64'h0, 1, ACTION_ADVANCE);
+    target_hold[q] = 1'b0;
+    port_mode = modes;
+  endtask
+
   // stop enable set while a skipped step is still open
   // The stop comes from a marked handshake just before STEP_CMD lands, so the event core waits for the stopped report
   // and in some trials the CONTROL write behind STEP_CMD reaches the port before the skipped step has finished.
@@ -3130,6 +3236,11 @@ module hawea_dbg_tb;
         release_then_resume(q, 1'b1, ENABLED);
         release_then_resume(q, 1'b0, ENABLED);
       end
+
+    // stop arriving behind the released handshake
+    for (int q = 0; q < PORTS; q++)
+      if (ENABLED[q])
+        stop_behind_release(q, ENABLED);
 
     // step command without a stop
     for (int p = 0; p < PORTS; p++)
