@@ -291,6 +291,21 @@ per cycle of its clock, rotating over its four ports, checks that every
 divided by that source's clock cycles in the window. It must be 4.0, and the
 run also prints the 3.63 per mclk cycle.
 
+A record FIFO never fills, and its full flag can refuse no record. The mclk
+side reads an entry in every cycle in which the synchronized write pointer
+shows one. Because mclk is faster than either write clock, each entry is read
+within three mclk cycles (2.8 ns) of its write, two for the synchronizer and
+one for the read. The write side sees the read pointer through two flops of
+its own clock, so it counts an entry for at most 2.8 ns and two of its cycles,
+which is five entries at cclk and at fclk. The reader stops while the writer
+runs only at the start of an mclk reset, for one mclk cycle and four write
+cycles until the guard isolates the writer, which adds at most five entries.
+The write side therefore never sees more than 10 of the 64 entries, and the
+clear that follows the reset empties the FIFO. The flag reads high only for a
+few cycles inside that clear, while the writer is isolated. A copy of the
+FIFO that recorded its occupancy saw at most four entries on the write side in
+the twelve runs of the testbench.
+
 Memories
 --------
 
@@ -667,6 +682,45 @@ the netlists.
      - a stop during a step, a step for a port with stop enable clear, RESUME
        during a release, step commands that are ignored, a stop that reaches a
        released port after its handshake while the step request is still high
+
+Two more runs take too long for the sign-off, which allows 40 seconds for all
+runs of the bench together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 65 15
+
+   * - run
+     - what it checks
+     - simulated time
+   * - ``timestamp``
+     - the ``timestamp`` case, in which every compressor sees no match for
+       2^21 cycles or more and writes a timestamp record, the first at a gap of
+       exactly 2^21, and the memory compressor's held match goes ahead of its
+       stop marker
+     - 2.6 ms
+   * - ``lost_count``
+     - ports 4 to 7 handshake in every cclk cycle for 2^24 cycles while mclk is
+       held in reset, ``LOST`` of compressor 1 counts every match past 2^26,
+       keeps its count through the end of the reset and clears on a write
+     - 16.8 ms
+
+Some mutants of the sign-off's mutants check survive every run within its
+time limit. Bit 26 of the read data that the cclk register bridge takes from
+compressor 1 is set only by a ``LOST`` count of 2^26 or more. ``LOST`` gains at
+most five in a cclk cycle (four matches dropped at full queues and one record
+refused by the FIFO), so that count takes at least 2^26 / 5 cycles (13.4 ms),
+and only the ``lost_count`` run reaches it. A mutant that ignores the full flag
+of a record FIFO can show no difference, because the flag never rises while
+the writer is open (see Throughput).
+
+The isolation term in the clear of a command synchronizer is redundant as
+well. An mclk reset drops the step request two port-clock cycles before the
+guard isolates the port side. After a reset of the port's own domain the mclk
+side opens one or two cycles before the port side, and a step request that
+meets the isolation in that gap finds the port with stop enable clear from its
+reset. The step is then skipped whether the request is taken at once or when
+the isolation ends, so a mutant without that term changes no outcome.
 
 The request and acknowledge loop of each crossing guard has no reset (see
 Clocks, resets and modes). Four-state simulation cannot resolve that loop,

@@ -19,12 +19,14 @@ module hawea_dbg_tb;
   localparam int MODE_REPLAY = 2;
   localparam int MODE_SCHEDULE = 3;
   localparam int MODE_FREE = 4;
+  localparam int MODE_FLOOD = 5;
 
   localparam int LOG_DEPTH = 4096;
   localparam int TRACE_DEPTH = 2048;
   localparam int RESET_WINDOWS = 8;
   localparam int AHB_WAIT_LIMIT = 400;
   localparam real WATCHDOG_NS = 400000.0;
+  localparam real LONG_WATCHDOG_NS = 20.0e6;
 
   // header tags
   localparam logic [15:0] TRAFFIC_TAG = 16'hC0DE;
@@ -401,6 +403,7 @@ module hawea_dbg_tb;
   real last_mark_time [PORTS];
   int unsigned last_mark_seq [PORTS];
   int unsigned seq_floor [PORTS];
+  longint unsigned flood_handshakes [PORTS];
 
   // pattern traffic
   int pattern_period = 0;
@@ -457,6 +460,7 @@ module hawea_dbg_tb;
       stall_rise[p] = -1.0;
       stall_fall[p] = -1.0;
       seq_floor[p] = 0;
+      flood_handshakes[p] = 0;
     end
     for (int d = 0; d < 3; d++) begin
       edge_count[d] = 0;
@@ -488,6 +492,16 @@ module hawea_dbg_tb;
     int unsigned s;
     real t;
     t = $realtime;
+
+    // a handshake in every cycle, counted but not logged
+    if (port_mode[p] == MODE_FLOOD) begin
+      if (pin_valid[p] === 1'b1 && pin_ready[p] === 1'b1)
+        flood_handshakes[p]++;
+      raw_valid[p] <= 1'b1;
+      raw_ready[p] <= 1'b1;
+      return;
+    end
+
     s = handshakes[p];
     if (pin_valid[p] === 1'b1 && pin_ready[p] === 1'b1) begin
       if (s < LOG_DEPTH) begin
@@ -1244,7 +1258,7 @@ module hawea_dbg_tb;
           end
         end
         RECORD_TIMESTAMP: begin
-          fail($sformatf("%s: timestamp record where no delta reaches 2^22", where));
+          fail($sformatf("%s: timestamp record where no delta leaves the range of 2^21", where));
           previous_known[c] = 1'b0;
         end
         default: begin
@@ -1338,6 +1352,7 @@ module hawea_dbg_tb;
     int offset;
     int shown;
     int index;
+    logic [31:0] from_reset;
     for (int c = 0; c < 4; c++) begin
       first[c] = -1;
       total[c] = 0;
@@ -1366,6 +1381,7 @@ module hawea_dbg_tb;
       offset = total[c] - found[c];
       shown = 0;
       index = 0;
+      from_reset = 0;
       for (int i = 0; i < trace_count; i++) begin
         logic [63:0] seen;
         logic [63:0] expected;
@@ -1379,6 +1395,16 @@ module hawea_dbg_tb;
         compare_mask = '1;
         if (!delta_compared(e, first[c]))
           compare_mask[53:32] = '0;
+
+        // the case gives a timestamp's time from the compressor's first record, whose delta counts from reset
+        if (index == 0)
+          from_reset = seen[53:32];
+        if (expected[63:62] == RECORD_TIMESTAMP) begin
+          if (offset == 0)
+            seen[31:0] = seen[31:0] - from_reset;
+          else
+            compare_mask[31:0] = '0;
+        end
         if ((seen & compare_mask) !== (expected & compare_mask) && shown < 4) begin
           fail($sformatf("case %s: compressor %0d record %0d of %0d (trace address offset %0d): expected %016h, read %016h",
                          name, c, offset + index, total[c], i, expected, seen));
@@ -3326,14 +3352,65 @@ module hawea_dbg_tb;
     reg_write(EVENT_CTRL, EVENT_RESUME);
   endtask
 
+  // timestamp records
+  task automatic test_timestamp();
+    run_case("timestamp");
+  endtask
+
+  // LOST past bit 26
+  // With mclk held in reset the record FIFO of compressor 1 takes nothing, so each of the four matches per cclk
+  // cycle is either dropped at its queue or refused at the FIFO, and LOST counts them all. It gains at most five
+  // per cycle, so bit 26 needs at least 2^26 / 5 cycles, and four per cycle take 2^24.
+  task automatic test_lost_count();
+    localparam logic [15:0] FLOODED = 16'h00F0;
+    localparam longint unsigned FLOOD_CYCLES = (64'd1 << 24) + 64'd1000;
+    int unsigned start_count [PORTS];
+    longint unsigned total;
+    logic [31:0] v;
+
+    setup_ports(FLOODED, CONTROL_MONITOR | CONTROL_TRACE, '0);
+    drop_reset(DOMAIN_M);
+    #20;
+    reg_expect(compressor_register(1, 0), 32'h0, "LOST of compressor 1 before the flood");
+    for (int p = 0; p < PORTS; p++) begin
+      start_count[p] = handshakes[p];
+      flood_handshakes[p] = 0;
+      if (FLOODED[p])
+        port_mode[p] = MODE_FLOOD;
+    end
+    #(FLOOD_CYCLES * CCLK_PERIOD);
+    all_idle();
+    #50;
+
+    total = 0;
+    for (int p = 0; p < PORTS; p++)
+      if (FLOODED[p])
+        total += flood_handshakes[p] + handshakes[p] - start_count[p];
+    note($sformatf("%0d handshakes on ports 4 to 7 with mclk in reset", total));
+    if (total < 64'd1 << 26)
+      fail($sformatf("%0d handshakes, fewer than the 2^26 that set LOST bit 26", total));
+    reg_expect(compressor_register(1, 0), total[31:0], "LOST of compressor 1 after the flood");
+    reg_expect(compressor_register(0, 0), 32'h0, "LOST of compressor 0 after the flood");
+    for (int p = 4; p < 8; p++)
+      reg_expect(port_register(p, PORT_COUNT), 32'(handshakes[p] + flood_handshakes[p]), $sformatf("COUNT of port %0d", p));
+
+    // mclk back, LOST kept until a write clears it
+    raise_reset(DOMAIN_M);
+    wait_release_edge(DOMAIN_M);
+    poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 200.0, "crossings open after the flood", v);
+    reg_expect(compressor_register(1, 0), total[31:0], "LOST of compressor 1 after the mclk reset");
+    reg_write(compressor_register(1, 0), 32'h0);
+    reg_expect(compressor_register(1, 0), 32'h0, "LOST of compressor 1 after a clear");
+  endtask
+
   // one process per run
   bit run_go = 1'b0;
   bit run_done = 1'b0;
 
   function automatic bit run_known();
-    string names [12];
+    string names [14];
     names = '{"workload", "latency", "sequence", "replay", "reset_m", "reset_c", "reset_f", "wrap_freeze",
-              "post_count", "order", "ahb_errors", "stop_step"};
+              "post_count", "order", "ahb_errors", "stop_step", "timestamp", "lost_count"};
     foreach (names[i])
       if (test_name == names[i])
         return 1'b1;
@@ -3414,6 +3491,22 @@ module hawea_dbg_tb;
 
   initial begin
     wait (run_go == 1'b1);
+    if (test_name == "timestamp") begin
+      test_timestamp();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "lost_count") begin
+      test_lost_count();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
     if (test_name == "reset_m" || test_name == "reset_c" || test_name == "reset_f") begin
       test_reset(test_name == "reset_m" ? DOMAIN_M : (test_name == "reset_c" ? DOMAIN_C : DOMAIN_F));
       run_done = 1'b1;
@@ -3422,7 +3515,11 @@ module hawea_dbg_tb;
 
   // watchdog
   initial begin
-    #(WATCHDOG_NS);
+    #0.1;
+    if (test_name == "timestamp" || test_name == "lost_count")
+      #(LONG_WATCHDOG_NS);
+    else
+      #(WATCHDOG_NS);
     $display("BENCH FAIL: watchdog at %s in run %s", now_text(), test_name);
     $error("watchdog");
     $finish;
