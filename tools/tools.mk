@@ -39,6 +39,20 @@ $(SIM_DIR)/pass: $(SIM_DIR)/inputs.sha256
 	exit $$status
 	touch $@
 
+$(SIM_DIR)/long/pass: $(SIM_DIR)/inputs.sha256
+	mkdir -p $(@D)
+	rm -f $@ $(@D)/*.log
+	status=0; \
+	for arguments in $(LONG_RUNS); do \
+	  log=$(@D)/$${arguments#+test=}.log; \
+	  start=$$(date +%s); \
+	  if $(SIM) sim $(SIM_FLAGS) -f $(RTL_LIST) $(SIM_MODELS) $(BENCH) --top $(BENCH_TOP) $$arguments +period_ns=$(BENCH_PERIOD) > $$log 2>&1 \
+	    && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "pass  $$arguments  $$(( $$(date +%s) - start )) s"; \
+	  else echo "FAIL  $$arguments  ($$log)"; status=1; fi; \
+	done; \
+	exit $$status
+	touch $@
+
 # equivalence
 # The checker refuses paths through a link and inputs in its own folder, so it
 # runs in the real build folder with every input one folder below. Scan outputs
