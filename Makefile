@@ -33,7 +33,7 @@ stamp = mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $
 
 include tools/tools.mk
 
-.PHONY: FORCE synth equivalence equivalence-placed sim model floorplan place check early ci signoff clean
+.PHONY: FORCE synth equivalence equivalence-placed sim sim-long model floorplan place check early ci signoff clean
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -51,6 +51,11 @@ $(BUILD)/equivalence/synth/inputs.sha256: $(SYNTH_NETLIST) $(RTL_INPUTS) $(EQUIV
 
 # testbench runs
 sim: $(SIM_DIR)/pass
+
+# runs too long for the sign-off bench and CI
+LONG_RUNS := +test=timestamp +test=lost_count
+
+sim-long: $(SIM_DIR)/long/pass
 
 $(SIM_DIR)/inputs.sha256: $(RTL_INPUTS) $(wildcard tb/*.sv) $(SIM_MODELS) $(wildcard tests/cases/*) design.json FORCE
 	@$(call stamp,$(TOOL_VERSIONS))
@@ -89,7 +94,7 @@ $(BUILD)/equivalence/placed/inputs.sha256: $(PLACED_NETLIST) $(SYNTH_NETLIST) $(
 	@$(call stamp,$(TOOL_VERSIONS))
 
 # the whole sign-off, from a clean checkout
-signoff: synth equivalence sim $(SIGNOFF_INPUTS)
+signoff: synth equivalence sim sim-long $(SIGNOFF_INPUTS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST) MEASURED_LAYOUT=$(FINAL_DEF) || status=1; \

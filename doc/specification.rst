@@ -684,7 +684,8 @@ the netlists.
        released port after its handshake while the step request is still high
 
 Two more runs take too long for the sign-off, which allows 40 seconds for all
-runs of the bench together.
+runs of the bench together. ``make sim-long`` runs them in the simulator, and
+``make signoff`` calls it.
 
 .. list-table::
    :header-rows: 1
