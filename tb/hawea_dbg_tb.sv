@@ -19,12 +19,14 @@ module hawea_dbg_tb;
   localparam int MODE_REPLAY = 2;
   localparam int MODE_SCHEDULE = 3;
   localparam int MODE_FREE = 4;
+  localparam int MODE_FLOOD = 5;
 
   localparam int LOG_DEPTH = 4096;
   localparam int TRACE_DEPTH = 2048;
   localparam int RESET_WINDOWS = 8;
   localparam int AHB_WAIT_LIMIT = 400;
   localparam real WATCHDOG_NS = 400000.0;
+  localparam real LONG_WATCHDOG_NS = 20.0e6;
 
   // header tags
   localparam logic [15:0] TRAFFIC_TAG = 16'hC0DE;
@@ -401,6 +403,7 @@ module hawea_dbg_tb;
   real last_mark_time [PORTS];
   int unsigned last_mark_seq [PORTS];
   int unsigned seq_floor [PORTS];
+  longint unsigned flood_handshakes [PORTS];
 
   // pattern traffic
   int pattern_period = 0;
@@ -457,6 +460,7 @@ module hawea_dbg_tb;
       stall_rise[p] = -1.0;
       stall_fall[p] = -1.0;
       seq_floor[p] = 0;
+      flood_handshakes[p] = 0;
     end
     for (int d = 0; d < 3; d++) begin
       edge_count[d] = 0;
@@ -488,6 +492,16 @@ module hawea_dbg_tb;
     int unsigned s;
     real t;
     t = $realtime;
+
+    // a handshake in every cycle, counted but not logged
+    if (port_mode[p] == MODE_FLOOD) begin
+      if (pin_valid[p] === 1'b1 && pin_ready[p] === 1'b1)
+        flood_handshakes[p]++;
+      raw_valid[p] <= 1'b1;
+      raw_ready[p] <= 1'b1;
+      return;
+    end
+
     s = handshakes[p];
     if (pin_valid[p] === 1'b1 && pin_ready[p] === 1'b1) begin
       if (s < LOG_DEPTH) begin
@@ -1244,7 +1258,7 @@ module hawea_dbg_tb;
           end
         end
         RECORD_TIMESTAMP: begin
-          fail($sformatf("%s: timestamp record where no delta reaches 2^22", where));
+          fail($sformatf("%s: timestamp record where no delta leaves the range of 2^21", where));
           previous_known[c] = 1'b0;
         end
         default: begin
@@ -1338,6 +1352,7 @@ module hawea_dbg_tb;
     int offset;
     int shown;
     int index;
+    logic [31:0] from_reset;
     for (int c = 0; c < 4; c++) begin
       first[c] = -1;
       total[c] = 0;
@@ -1366,6 +1381,7 @@ module hawea_dbg_tb;
       offset = total[c] - found[c];
       shown = 0;
       index = 0;
+      from_reset = 0;
       for (int i = 0; i < trace_count; i++) begin
         logic [63:0] seen;
         logic [63:0] expected;
@@ -1379,6 +1395,16 @@ module hawea_dbg_tb;
         compare_mask = '1;
         if (!delta_compared(e, first[c]))
           compare_mask[53:32] = '0;
+
+        // the case gives a timestamp's time from the compressor's first record, whose delta counts from reset
+        if (index == 0)
+          from_reset = seen[53:32];
+        if (expected[63:62] == RECORD_TIMESTAMP) begin
+          if (offset == 0)
+            seen[31:0] = seen[31:0] - from_reset;
+          else
+            compare_mask[31:0] = '0;
+        end
         if ((seen & compare_mask) !== (expected & compare_mask) && shown < 4) begin
           fail($sformatf("case %s: compressor %0d record %0d of %0d (trace address offset %0d): expected %016h, read %016h",
                          name, c, offset + index, total[c], i, expected, seen));
@@ -2969,6 +2995,112 @@ module hawea_dbg_tb;
       reg_write(EVENT_CTRL, EVENT_RESUME);
   endtask
 
+  function automatic bit same_time(real a, real b);
+    return a - b < 0.001 && b - a < 0.001;
+  endfunction
+
+  task automatic domain_tick(int d);
+    if (d == DOMAIN_C)
+      @(cclk_tick);
+    else if (d == DOMAIN_F)
+      @(fclk_tick);
+    else
+      @(mclk_tick);
+  endtask
+
+  // stop reaching a port after its released handshake, while the step request is still high
+  // A marked memory handshake triggers the stop a few mclk cycles before the released handshake, so that the stop
+  // arrives in the cycles after it in most trials. The release has closed by then and the port stalls with its domain.
+  task automatic stop_behind_release(int q, logic [15:0] enabled);
+    int modes [PORTS];
+    int source;
+    int reference;
+    int behind;
+    modes = port_mode;
+    for (int p = 0; p < PORTS; p++)
+      port_mode[p] = p == q ? MODE_REPLAY : MODE_IDLE;
+    source = q == 12 ? 13 : 12;
+    reference = -1;
+    for (int p = 0; p < PORTS; p++)
+      if (reference < 0 && p != q && enabled[p] && domain_of(p) == domain_of(q))
+        reference = p;
+    set_state(0, mark_mask(source), 1, ACTION_STOP);
+    reg_write(STEP_LIST0, q);
+    reg_write(STEP_LENGTH, 32'h1);
+    behind = 0;
+
+    for (int lead = 7; lead >= 4; lead--) begin
+      logic [31:0] v;
+      int unsigned held;
+      int done;
+      bit ok;
+      real start;
+      real handshake_time;
+      real period;
+      real expected;
+      bit closing;
+      string what;
+      what = $sformatf("port %0d released, RESUME, stop from a mark %0d mclk cycles ahead of its handshake", q, lead);
+      clear_stall_edges();
+      reg_write(EVENT_CTRL, EVENT_STOP);
+      wait_stalls(enabled, 1'b1, 60.0, what);
+      target_hold[q] = 1'b1;
+      reg_write(STEP_CMD, 32'h1);
+      wait_stalls(16'h1 << q, 1'b0, 40.0, what);
+      reg_write(EVENT_CTRL, EVENT_RESUME);
+      reg_write(EVENT_CTRL, EVENT_ARM);
+      wait_stalls(enabled & ~(16'h1 << q), 1'b0, 40.0, what);
+
+      // one handshake, sampled two edges after start
+      domain_tick(domain_of(q));
+      start = $realtime + 12.0 * port_period(q);
+      done = marks_done[source];
+      send_marks(source, 1, start + 2.0 * port_period(q) - lead * MCLK_PERIOD);
+      held = handshakes[q];
+      while ($realtime < start - 0.001)
+        domain_tick(domain_of(q));
+      target_hold[q] = 1'b0;
+      domain_tick(domain_of(q));
+      target_hold[q] = 1'b1;
+      wait_marks(source, done + 1, 50.0, ok);
+      wait_stalls(enabled, 1'b1, 60.0, what);
+      #(3.0 * port_period(q));
+
+      if (handshakes[q] != held + 1) begin
+        fail($sformatf("%s: %0d handshakes, exactly 1 expected", what, handshakes[q] - held));
+      end else begin
+        // The release closes in the cycle after its handshake, which the stall controller sees through the tap flops.
+        // A stop that arrives at the handshake's own edge may therefore stall the port one cycle after its domain.
+        handshake_time = log_time[q][held];
+        period = port_period(q);
+        expected = stall_rise[reference];
+        closing = 1'b0;
+        if (stall_rise[reference] < handshake_time + 0.5 * period)
+          expected = handshake_time;
+        else if (stall_rise[reference] < handshake_time + 1.5 * period)
+          closing = 1'b1;
+        else
+          behind++;
+        if (!same_time(stall_rise[q], expected) && !(closing && same_time(stall_rise[q], expected + period)))
+          fail($sformatf("%s: stall of port %0d rose at %0.3f ns, handshake at %0.3f ns, port %0d stalled at %0.3f ns",
+                         what, q, stall_rise[q], handshake_time, reference, stall_rise[reference]));
+      end
+      if (ok)
+        check_stop_latency(source, last_mark_time[source], enabled & ~(16'h1 << q), what);
+      poll_register(STEP_STATUS, 32'h100, 32'h0, 100.0, what, v);
+      expect_value({what, ": STEP_STATUS"}, v[10:0], 11'h0);
+      reg_write(EVENT_CTRL, EVENT_RESUME);
+      wait_stalls('1, 1'b0, 40.0, what);
+    end
+
+    if (behind == 0)
+      fail($sformatf("port %0d: no trial brought the stop after the released handshake", q));
+    reg_write(EVENT_CTRL, EVENT_DISARM);
+    set_state(0, 64'h0, 1, ACTION_ADVANCE);
+    target_hold[q] = 1'b0;
+    port_mode = modes;
+  endtask
+
   // stop enable set while a skipped step is still open
   // The stop comes from a marked handshake just before STEP_CMD lands, so the event core waits for the stopped report
   // and in some trials the CONTROL write behind STEP_CMD reaches the port before the skipped step has finished.
@@ -3131,6 +3263,11 @@ module hawea_dbg_tb;
         release_then_resume(q, 1'b0, ENABLED);
       end
 
+    // stop arriving behind the released handshake
+    for (int q = 0; q < PORTS; q++)
+      if (ENABLED[q])
+        stop_behind_release(q, ENABLED);
+
     // step command without a stop
     for (int p = 0; p < PORTS; p++)
       snapshot[p] = handshakes[p];
@@ -3215,14 +3352,65 @@ module hawea_dbg_tb;
     reg_write(EVENT_CTRL, EVENT_RESUME);
   endtask
 
+  // timestamp records
+  task automatic test_timestamp();
+    run_case("timestamp");
+  endtask
+
+  // LOST past bit 26
+  // With mclk held in reset the record FIFO of compressor 1 takes nothing, so each of the four matches per cclk
+  // cycle is either dropped at its queue or refused at the FIFO, and LOST counts them all. It gains at most five
+  // per cycle, so bit 26 needs at least 2^26 / 5 cycles, and four per cycle take 2^24.
+  task automatic test_lost_count();
+    localparam logic [15:0] FLOODED = 16'h00F0;
+    localparam longint unsigned FLOOD_CYCLES = (64'd1 << 24) + 64'd1000;
+    int unsigned start_count [PORTS];
+    longint unsigned total;
+    logic [31:0] v;
+
+    setup_ports(FLOODED, CONTROL_MONITOR | CONTROL_TRACE, '0);
+    drop_reset(DOMAIN_M);
+    #20;
+    reg_expect(compressor_register(1, 0), 32'h0, "LOST of compressor 1 before the flood");
+    for (int p = 0; p < PORTS; p++) begin
+      start_count[p] = handshakes[p];
+      flood_handshakes[p] = 0;
+      if (FLOODED[p])
+        port_mode[p] = MODE_FLOOD;
+    end
+    #(FLOOD_CYCLES * CCLK_PERIOD);
+    all_idle();
+    #50;
+
+    total = 0;
+    for (int p = 0; p < PORTS; p++)
+      if (FLOODED[p])
+        total += flood_handshakes[p] + handshakes[p] - start_count[p];
+    note($sformatf("%0d handshakes on ports 4 to 7 with mclk in reset", total));
+    if (total < 64'd1 << 26)
+      fail($sformatf("%0d handshakes, fewer than the 2^26 that set LOST bit 26", total));
+    reg_expect(compressor_register(1, 0), total[31:0], "LOST of compressor 1 after the flood");
+    reg_expect(compressor_register(0, 0), 32'h0, "LOST of compressor 0 after the flood");
+    for (int p = 4; p < 8; p++)
+      reg_expect(port_register(p, PORT_COUNT), 32'(handshakes[p] + flood_handshakes[p]), $sformatf("COUNT of port %0d", p));
+
+    // mclk back, LOST kept until a write clears it
+    raise_reset(DOMAIN_M);
+    wait_release_edge(DOMAIN_M);
+    poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 200.0, "crossings open after the flood", v);
+    reg_expect(compressor_register(1, 0), total[31:0], "LOST of compressor 1 after the mclk reset");
+    reg_write(compressor_register(1, 0), 32'h0);
+    reg_expect(compressor_register(1, 0), 32'h0, "LOST of compressor 1 after a clear");
+  endtask
+
   // one process per run
   bit run_go = 1'b0;
   bit run_done = 1'b0;
 
   function automatic bit run_known();
-    string names [12];
+    string names [14];
     names = '{"workload", "latency", "sequence", "replay", "reset_m", "reset_c", "reset_f", "wrap_freeze",
-              "post_count", "order", "ahb_errors", "stop_step"};
+              "post_count", "order", "ahb_errors", "stop_step", "timestamp", "lost_count"};
     foreach (names[i])
       if (test_name == names[i])
         return 1'b1;
@@ -3303,6 +3491,22 @@ module hawea_dbg_tb;
 
   initial begin
     wait (run_go == 1'b1);
+    if (test_name == "timestamp") begin
+      test_timestamp();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
+    if (test_name == "lost_count") begin
+      test_lost_count();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go == 1'b1);
     if (test_name == "reset_m" || test_name == "reset_c" || test_name == "reset_f") begin
       test_reset(test_name == "reset_m" ? DOMAIN_M : (test_name == "reset_c" ? DOMAIN_C : DOMAIN_F));
       run_done = 1'b1;
@@ -3311,7 +3515,11 @@ module hawea_dbg_tb;
 
   // watchdog
   initial begin
-    #(WATCHDOG_NS);
+    #0.1;
+    if (test_name == "timestamp" || test_name == "lost_count")
+      #(LONG_WATCHDOG_NS);
+    else
+      #(WATCHDOG_NS);
     $display("BENCH FAIL: watchdog at %s in run %s", now_text(), test_name);
     $error("watchdog");
     $finish;
