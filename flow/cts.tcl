@@ -435,7 +435,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 set before_hold [llength [$block getInsts]]
 set area_before_hold [rsz::design_area]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 puts [format "cts: hold repair added %d cells, %.2f um2" [expr {[llength [$block getInsts]] - $before_hold}] \
   [expr {([rsz::design_area] - $area_before_hold) * 1e12}]]
 detailed_placement

@@ -72,7 +72,7 @@ if {$setup < 0 || $hold < 0 || $eco_changes > 0 || $slew_violations > 0} {
   repair_design -slew_margin 5 -case_ports
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 0
+  repair_hold $hold_margin
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1

@@ -21,7 +21,7 @@ report_worst_slack -min
 # repairs on global routes, then the routes of what they touched
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repaired.rpt
 save_stage 5_global_route 0

@@ -20,6 +20,9 @@ set view_lefs [concat [setting TECH_LEF] [setting SC_LEF] [setting ADDITIONAL_LE
 set view_libs [concat [setting SLOW_LIB_FILES] [setting MACRO_LIB_FILES]]
 set site asap7sc7p5t
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+# The kit's delay cells fall under *xp* with the weak cells. Hold repair alone may use the regular-Vt
+# ones, which give two to three times the delay of a BUFx4 for the same area.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # floorplan
 set target_utilization 0.54
@@ -74,6 +77,8 @@ set sram_branch_cells {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 set sram_pin_cells {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set setup_margin 10
 set hold_margin 3
+# options of the hold repair that the hooks add
+set hold_repair_options {}
 # scan paths have ten nanoseconds of setup, so shift hold keeps more in hand against extraction
 set shift_hold_margin 10
 
@@ -97,6 +102,12 @@ proc load_timing {} {
   read_sdc $::sdc_file
   source $::platform/setRC.tcl
   set_dont_use $::dont_use_cells
+}
+
+proc repair_hold {margin} {
+  unset_dont_use $::hold_delay_cells
+  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+  set_dont_use $::hold_delay_cells
 }
 
 proc save_stage {name {with_def 1}} {

@@ -62,7 +62,7 @@ report_tns -min
 
 set cells_before [llength [$block getInsts]]
 set area_before [rsz::design_area]
-repair_timing -hold -hold_margin $shift_hold_margin
+repair_hold $shift_hold_margin
 puts [format "shift: hold repair added %d cells, %.2f um2" [expr {[llength [$block getInsts]] - $cells_before}] \
   [expr {([rsz::design_area] - $area_before) * 1e12}]]
 detailed_placement
