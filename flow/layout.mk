@@ -112,9 +112,12 @@ $(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.py
 # cells, which would otherwise count into every arc from a port.
 export HANDOFF_DIR := $(BUILD)/handoff
 MODEL_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(MODEL_CORNERS),$(HANDOFF_DIR)/$(mode)_$(corner).sdc))
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).spef \
                  $(foreach corner,$(MODEL_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
-                 $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc
+                 $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_SDC) $(HANDOFF_DIR)/chains.txt
+corner_libs = $(subst _SS_,_$(1)_,$(SLOW_LIB_FILES))
 
 .PHONY: handoff
 
@@ -124,12 +127,12 @@ $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).spef &: $(PNR_DIR)/final.odb flo
 	mkdir -p $(HANDOFF_DIR)
 	$(PNR_RUN) -log $(HANDOFF_DIR)/abstract.log flow/abstract.tcl
 
-$(HANDOFF_DIR)/model.sdc: $(SDC_FILE)
-	mkdir -p $(HANDOFF_DIR)
+MODEL_SDC := $(foreach corner,$(MODEL_CORNERS),$(HANDOFF_DIR)/model_$(corner).sdc)
+$(MODEL_SDC): $(HANDOFF_DIR)/model_%.sdc: $(HANDOFF_DIR)/func_%.sdc
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/model.sdc flow/timing_model.tcl $(call stage_hook,timing_model)
-	MODEL_CORNER=$* MODEL_LIB_FILES="$(subst _SS_,_$*_,$(SLOW_LIB_FILES))" \
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/model_%.sdc flow/timing_model.tcl $(call stage_hook,timing_model)
+	MODEL_CORNER=$* MODEL_LIB_FILES="$(call corner_libs,$*)" \
 	  $(PNR_RUN) -log $(HANDOFF_DIR)/model_$*.log flow/timing_model.tcl
 
 $(HANDOFF_DIR)/$(TOP).v: $(FINAL_NETLIST)
@@ -140,6 +143,14 @@ $(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+$(HANDOFF_DIR)/chains.txt: $(SCAN_CHAIN_LIST)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
+
+# constraints with the port budgets resolved on the built trees, for each mode and corner
+$(HANDOFF_DIR)/func_%.sdc $(HANDOFF_DIR)/shift_%.sdc &: constraints/func.sdc constraints/shift.sdc \
+    $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef flow/handoff_sdc.tcl $(call stage_hook,handoff_sdc)
+	for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$* HANDOFF_MODE_SDC=constraints/$$mode.sdc CORNER_LIB_FILES="$(call corner_libs,$*)" \
+	    $(PNR_RUN) -log $(HANDOFF_DIR)/sdc_$${mode}_$*.log flow/handoff_sdc.tcl || exit 1; \
+	done

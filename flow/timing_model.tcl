@@ -9,8 +9,7 @@ foreach lib [concat [setting MODEL_LIB_FILES] [setting MACRO_LIB_FILES]] {
   read_liberty $lib
 }
 read_db $result_dir/final.odb
-set ::clock_tree_built 1
-read_sdc $handoff/model.sdc
+read_sdc $handoff/model_$corner.sdc
 set_propagated_clock [all_clocks]
 read_spef $handoff/$design.spef
 
