@@ -40,3 +40,32 @@ layout-measures: $(MEASURED_LAYOUT)
 	  cat $$report || tail -n 20 $${report%.txt}.log; \
 	done; \
 	exit $$status
+
+# the hand-off constraints time the hand-off netlist and parasitics as the flow's own constraints do,
+# each mode and corner in a session of its own
+HANDOFF_CHECK_DIR := $(SCRIPTS_DIR)/handoff_check
+HANDOFF_CHECK_SDC ?= $(HANDOFF_DIR)/@MODE@_@CORNER@.sdc
+
+.PHONY: handoff-check
+
+handoff-check: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_SDC)
+	rm -rf $(HANDOFF_CHECK_DIR)
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	status=0; views=; \
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(MODEL_CORNERS); do \
+	    view_sdc=$$(echo '$(HANDOFF_CHECK_SDC)' | sed -e "s/@MODE@/$$mode/" -e "s/@CORNER@/$$corner/"); \
+	    views="$$views $$view_sdc"; \
+	    for side in flow view; do \
+	      sdc=$$view_sdc; \
+	      if [ $$side = flow ]; then sdc=constraints/$$mode.sdc; fi; \
+	      CHECK_SIDE=$$side CHECK_CORNER=$$corner CHECK_SDC=$$sdc CHECK_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
+	        CHECK_SPEF=$(HANDOFF_DIR)/$(TOP).spef CHECK_OUTPUT=$(HANDOFF_CHECK_DIR)/$${side}_$${mode}_$$corner.txt \
+	        $(PNR_RUN) scripts/handoff_timing.tcl > $(HANDOFF_CHECK_DIR)/$${side}_$${mode}_$$corner.log 2>&1 \
+	        || { echo "$$side $$mode $$corner: the session failed ($(HANDOFF_CHECK_DIR)/$${side}_$${mode}_$$corner.log)"; status=1; }; \
+	    done; \
+	  done; \
+	done; \
+	python3 -B scripts/handoff_check.py --dir $(HANDOFF_CHECK_DIR) --modes $(HANDOFF_MODES) --corners $(MODEL_CORNERS) --sdc $$views \
+	  | tee $(HANDOFF_CHECK_DIR)/summary.txt || status=1; \
+	exit $$status
