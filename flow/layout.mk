@@ -121,7 +121,7 @@ corner_libs = $(subst _SS_,_$(1)_,$(SLOW_LIB_FILES))
 
 .PHONY: handoff
 
-handoff: $(HANDOFF_VIEWS) handoff-check views-check
+handoff: $(HANDOFF_VIEWS) handoff-check views-check hold-summary
 
 $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).spef &: $(PNR_DIR)/final.odb flow/settings.tcl flow/abstract.tcl $(call stage_hook,abstract)
 	mkdir -p $(HANDOFF_DIR)

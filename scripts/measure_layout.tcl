@@ -208,24 +208,7 @@ proc rise_arrival {pin corner} {
   return {}
 }
 
-# The class of a functional hold path comes from its two ends. Scan shift takes every hold path of the
-# shift mode, and the functional paths into scan inputs, whose hold checks stay in that mode.
-proc path_class {start end} {
-  foreach pin [list $start $end] {
-    if {[get_property $pin is_port]} {
-      return io
-    }
-  }
-  foreach pin [list $start $end] {
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-      return macro
-    }
-  }
-  if {[get_property $end lib_pin_name] eq "SI"} {
-    return scan
-  }
-  return domain
-}
+source [file join [file dirname [info script]] hold_paths.tcl]
 
 set classes {domain macro scan io}
 set class_titles {domain "within a domain" macro "macro pins" scan "scan shift" io "I/O"}
@@ -303,10 +286,7 @@ foreach corner $corners {
   # worst hold slack of every endpoint, by class
   foreach scene [list $corner ${corner}_shift] {
     foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000000 -endpoint_path_count 1] {
-      set class scan
-      if {$scene eq $corner} {
-        set class [path_class [[[$end path] start_path] pin] [$end pin]]
-      }
+      set class [path_class $end [expr {$scene ne $corner}]]
       set slack [expr {[$end slack] * 1e12}]
       dict set endpoints $class [get_full_name [$end pin]] 1
       set old [dict get $worst $class]
@@ -316,40 +296,34 @@ foreach corner $corners {
     }
   }
 
-  # Each hold cell takes the class of the worst hold path through it, in either mode. It is counted as
-  # needed at this corner when that path would fail without the cell's own delay.
+  # Each hold cell takes the class of the worst hold path through it, in either mode, and counts as
+  # needed at this corner where a path through it needs it (see needed_cells).
+  set outputs {}
+  foreach inst $hold_cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend outputs [sta::find_pin [$iterm getName]]
+      }
+    }
+  }
+  set paths {}
+  foreach scene [list $corner ${corner}_shift] {
+    lappend paths {*}[hold_paths $scene [expr {$scene ne $corner}] $outputs]
+  }
+  set cell_worst [worst_path_of_cells $paths]
+  set needed [needed_cells $paths]
   foreach inst $hold_cells {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        set input [sta::find_pin [$iterm getName]]
-      } elseif {[$iterm isOutputSignal]} {
-        set output [sta::find_pin [$iterm getName]]
-      }
-    }
-    set end {}
-    foreach scene [list $corner ${corner}_shift] {
-      foreach found [find_timing_paths -through $output -path_delay min -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
-        if {$end eq "" || [$found slack] < [$end slack]} {
-          set end $found
-          set end_scene $scene
-          set class scan
-          if {$scene eq $corner} {
-            set class [path_class [[[$end path] start_path] pin] [$end pin]]
-          }
-        }
-      }
-    }
-    if {$end eq ""} {
-      dict incr class_cells untimed
-      dict set class_area untimed [expr {[dict get $class_area untimed] + $area}]
-      continue
+    set name [$inst getName]
+    set class untimed
+    if {[dict exists $cell_worst $name]} {
+      set class [lindex [dict get $cell_worst $name] 0]
     }
     dict incr class_cells $class
     dict set class_area $class [expr {[dict get $class_area $class] + $area}]
-    set delay [expr {[lindex [rise_arrival $output $end_scene] 1] - [lindex [rise_arrival $input $end_scene] 1]}]
-    if {[$end slack] * 1e12 - $delay < 0} {
+    if {[dict exists $needed $name]} {
+      set class [dict get $needed $name]
       dict incr needed_count $class
       dict set needed_area $class [expr {[dict get $needed_area $class] + $area}]
     }
@@ -371,7 +345,8 @@ foreach corner $corners {
     }
     lappend figures [format "FIGURE hold_area_%s_%s_um2 %.2f" $class $corner [dict get $class_area $class]]
   }
-  say "needed: hold cells whose worst hold path at $corner would fail without their own delay"
+  say "needed: the fewest hold cells, longest delay first, that cover the shortfall of each path at $corner that"
+  say "would fail without its hold cells"
   foreach line $figures {
     say $line
   }

@@ -1,3 +1,74 @@
+SCRIPTS_DIR := $(BUILD)/scripts
+NETLIST_SIMULATOR := tools/sim_netlist.sh
+NETLIST_MODELS := $(wildcard rtl/macros/*.v tests/models/*.v)
+
+# the placed views, until sign-off points these at $(FINAL_NETLIST) and $(FINAL_DEF)
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+RESET_NETLIST ?= $(SYNTH_NETLIST)
+MEASURED_LAYOUT ?= $(PLACED_DEF)
+MEASURED_SPEF ?= none
+
+.PHONY: scan-shift x-after-reset layout-measures own-checks
+
+own-checks: scan-shift x-after-reset layout-measures
+
+# scan shift through every chain, then stop, unload, reload and trace read-back
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAIN_LIST)
+	python3 -B scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAIN_LIST) \
+	  --liberty $(SLOW_LIB_FILES) --models $(NETLIST_MODELS) \
+	  --out $(SCRIPTS_DIR)/scan_shift --simulate $(NETLIST_SIMULATOR)
+
+# no control output unknown after the shortest reset
+x-after-reset: $(RESET_NETLIST)
+	python3 -B scripts/x_after_reset.py --netlist $(RESET_NETLIST) \
+	  --liberty $(SLOW_LIB_FILES) --models $(NETLIST_MODELS) \
+	  --out $(SCRIPTS_DIR)/x_after_reset --simulate $(NETLIST_SIMULATOR)
+
+# utilization, aspect, SLVT share and hold cells, then at each corner hold by path class, clock skew
+# and insertion, and the SRAM clock lead
+LAYOUT_SESSIONS := area ss tt ff
+
+layout-measures: $(MEASURED_LAYOUT)
+	mkdir -p $(SCRIPTS_DIR)
+	status=0; \
+	for part in $(LAYOUT_SESSIONS); do \
+	  report=$(SCRIPTS_DIR)/layout_measures_$$part.txt; \
+	  rm -f $$report; \
+	  LAYOUT=$(MEASURED_LAYOUT) LAYOUT_PART=$$part LAYOUT_SDC=$(SDC_FILE) LAYOUT_SHIFT_SDC=$(SHIFT_SDC_FILE) \
+	    LAYOUT_SPEF=$(MEASURED_SPEF) LAYOUT_REPORT=$$report \
+	    $(PNR) -threads $(THREADS) -no_splash -exit scripts/measure_layout.tcl > $${report%.txt}.log 2>&1 || status=1; \
+	  cat $$report || tail -n 20 $${report%.txt}.log; \
+	done; \
+	exit $$status
+
+# the hand-off constraints time the hand-off netlist and parasitics as the flow's own constraints do,
+# each mode and corner in a session of its own
+HANDOFF_CHECK_DIR := $(SCRIPTS_DIR)/handoff_check
+HANDOFF_CHECK_SDC ?= $(HANDOFF_DIR)/@MODE@_@CORNER@.sdc
+
+.PHONY: handoff-check
+
+handoff-check: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_SDC)
+	rm -rf $(HANDOFF_CHECK_DIR)
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	status=0; views=; \
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(MODEL_CORNERS); do \
+	    view_sdc=$$(echo '$(HANDOFF_CHECK_SDC)' | sed -e "s/@MODE@/$$mode/" -e "s/@CORNER@/$$corner/"); \
+	    views="$$views $$view_sdc"; \
+	    for side in flow view; do \
+	      sdc=$$view_sdc; \
+	      if [ $$side = flow ]; then sdc=constraints/$$mode.sdc; fi; \
+	      CHECK_SIDE=$$side CHECK_CORNER=$$corner CHECK_SDC=$$sdc CHECK_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
+	        CHECK_SPEF=$(HANDOFF_DIR)/$(TOP).spef CHECK_OUTPUT=$(HANDOFF_CHECK_DIR)/$${side}_$${mode}_$$corner.txt \
+	        $(PNR_RUN) scripts/handoff_timing.tcl > $(HANDOFF_CHECK_DIR)/$${side}_$${mode}_$$corner.log 2>&1 \
+	        || { echo "$$side $$mode $$corner: the session failed ($(HANDOFF_CHECK_DIR)/$${side}_$${mode}_$$corner.log)"; status=1; }; \
+	    done; \
+	  done; \
+	done; \
+	python3 -B scripts/handoff_check.py --dir $(HANDOFF_CHECK_DIR) --modes $(HANDOFF_MODES) --corners $(MODEL_CORNERS) --sdc $$views \
+	  | tee $(HANDOFF_CHECK_DIR)/summary.txt || status=1; \
+	exit $$status
 
 # abstract pins and obstructions against the layout, and each timing model at its own corner
 .PHONY: views-check
@@ -5,3 +76,23 @@
 views-check: $(HANDOFF_VIEWS) $(MODEL_SDC) $(FINAL_DEF)
 	python3 -B scripts/check_views.py --lef $(HANDOFF_DIR)/$(TOP).lef --def $(FINAL_DEF) \
 	  $(foreach corner,$(MODEL_CORNERS),--model $(corner) $(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/model_$(corner).sdc)
+
+# hold by path class at each corner, on the final layout with the hand-off constraints
+export HOLD_CELL_NAMES := hold[0-9]*
+HOLD_SUMMARY := $(HANDOFF_DIR)/hold_summary.txt
+
+.PHONY: hold-summary
+
+hold-summary: $(HOLD_SUMMARY)
+
+$(HOLD_SUMMARY): $(FINAL_DEF) $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_SDC) scripts/hold_summary.tcl scripts/hold_paths.tcl scripts/hold_summary.py
+	mkdir -p $(SCRIPTS_DIR)
+	for corner in $(MODEL_CORNERS); do \
+	  HOLD_CORNER=$$corner HOLD_LAYOUT=$(FINAL_DEF) HOLD_SPEF=$(HANDOFF_DIR)/$(TOP).spef \
+	    HOLD_FUNC_SDC=$(HANDOFF_DIR)/func_$$corner.sdc HOLD_SHIFT_SDC=$(HANDOFF_DIR)/shift_$$corner.sdc \
+	    HOLD_REPORT=$(SCRIPTS_DIR)/hold_$$corner.tsv \
+	    $(PNR) -threads $(THREADS) -no_splash -exit scripts/hold_summary.tcl > $(SCRIPTS_DIR)/hold_$$corner.log 2>&1 \
+	    || { tail -n 20 $(SCRIPTS_DIR)/hold_$$corner.log; exit 1; }; \
+	done
+	python3 -B scripts/hold_summary.py $(foreach corner,$(MODEL_CORNERS),--corner $(corner) $(SCRIPTS_DIR)/hold_$(corner).tsv) \
+	  --layout $(FINAL_DEF) --text $@ --csv $(@:.txt=.csv)

@@ -92,8 +92,10 @@ reset check, layout measurements, floorplan and scan check).
 Open, and noticed on the way:
 
 - A whole sign-off on the ECO'd layout.
-- The I/O class of hold cells costs about ten times what the fast corner
-  needs (3,394 cells, 301 needed at FF), because the repair pads to a margin.
+- The I/O class holds most of the hold cells (3,394, of which 2,132 are
+  needed at FF and 1,569 at SS). The earlier count of 301 needed at FF took a
+  cell as needed only where its own delay decided, which misses every chain
+  of hold cells.
 - An mclk reset loses up to 65 records per record FIFO without counting them
   (the specification says so).
 - Mutant survivors: bit 26 of the cclk bridge's read data (only a LOST count
