@@ -142,3 +142,159 @@ of mode ``func`` assume. The block is timed in shift with one clock on the
 three clock ports, so the skew between the three ports at the scan clock counts
 against the block's shift hold margin and must be kept as small as for one
 tree.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views below to ``build/handoff`` from the final
+layout, and checks them before it ends. Times are in ps and capacitances in
+fF, as in the ASAP7 libraries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - corners
+     - estimates
+   * - layout
+     - ``hawea_dbg.gds``
+     - any
+     - none
+   * - abstract
+     - ``hawea_dbg.lef``
+     - any
+     - none
+   * - scan-inserted routed netlist
+     - ``hawea_dbg.v``
+     - any
+     - none
+   * - parasitics
+     - ``hawea_dbg.spef``
+     - any, from the kit's one set of extraction rules
+     - none
+   * - timing models
+     - ``hawea_dbg_SS.lib``, ``hawea_dbg_TT.lib``, ``hawea_dbg_FF.lib``
+     - one each
+     - arcs through the SRAM macros, which have a typical view only
+   * - constraints
+     - ``func_SS.sdc`` to ``func_FF.sdc``, ``shift_SS.sdc`` to ``shift_FF.sdc``
+     - one each
+     - macro pin checks, as for the models
+   * - scan chains
+     - ``chains.txt``
+     - any
+     - none
+   * - hold summary
+     - ``hold_summary.txt``, ``hold_summary.csv``
+     - SS, TT, FF
+     - the macro pin rows
+
+The abstract has every signal pin on the edge and layer where it is placed, the
+supply pins ``VDD`` and ``VSS`` on the M9 straps of the power grid, and
+obstructions on every routing layer from M1 to M7 and over the M8 and M9
+straps. Each timing model is written in a session that has only its own
+corner's libraries loaded, from the constraints of ``func`` at that corner
+without the driving cells.
+
+Constraints
+~~~~~~~~~~~
+
+The block's own constraints count each port budget from the register whose
+clock arrival lies nearest the mean of its tree, and that register is chosen
+again for every timing session and corner. The hand-off files are therefore
+resolved once for each mode and corner. The block's constraints are read in a
+layout tool session that holds the routed netlist, its extracted parasitics
+and that corner's libraries only, and the constraints are written back as
+plain SDC, with the chosen register named as the ``-reference_pin`` of every
+port delay. Each file must be used with the libraries of its own corner. It
+sources no other file and names no path, and its first line says that it is
+generated and by which script.
+
+The check that ``make handoff`` runs times the netlist and parasitics at each
+corner, in a session of its own, once with the block's own constraints and
+once with the hand-off file, and requires every endpoint's setup and hold
+slack to agree within 1 ps. A timer that resolves the block's own constraints
+itself can choose another register near the mean, and the port slacks then
+move by up to about 1.5 ps.
+
+Scan
+~~~~
+
+The 24 chains are used as described under Scan and Shift mode above and in the
+Hawea-DBG specification, section Scan. Every chain is reloaded with the bits
+that were unloaded from it before ``scan_en`` falls, and the clocks are
+stopped whenever ``scan_en`` changes. ``chains.txt`` lists each chain with its
+domain and length, and its flops from ``scan_in`` to ``scan_out``. In this
+layout the chains are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - chains
+     - ``scan_in`` and ``scan_out`` bits
+     - flops per chain
+   * - ``cclk``
+     - 10
+     - 0 to 9
+     - 509 to 510
+   * - ``fclk``
+     - 5
+     - 10 to 14
+     - 524 to 525
+   * - ``mclk``
+     - 9
+     - 15 to 23
+     - 465 to 466
+
+Hold summary
+~~~~~~~~~~~~
+
+The summary gives, at each corner and for each path class in both modes, the
+worst hold slack, the worst slack with the delay of the hold cells on each
+path taken out, the endpoints that would fail without their hold cells, and
+the hold cells needed (the fewest cells on each such path, longest delay
+first, that cover its shortfall). Every hold cell (an instance named
+``hold<N>``) is charged to the class of the worst hold path through it. The
+budget is 8% of the standard-cell area.
+
+Placeholder: the figures below come from ``make handoff`` on the layout of
+commit ``0cf9b01``, not from the release run, whose figures replace them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst slack, ps (SS, TT, FF)
+     - without hold cells, ps
+     - endpoints needing delay
+     - cells needed
+     - hold cells (um2)
+   * - within a domain
+     - 58.6, 35.7, 19.5
+     - 32.7, 18.9, 7.6
+     - 0, 0, 0
+     - 0, 0, 0
+     - 1 (0.07)
+   * - macro pins (estimate)
+     - 88.4, 45.9, 22.0
+     - 75.2, 36.8, 15.5
+     - 0, 0, 0
+     - 0, 0, 0
+     - 33 (2.41)
+   * - scan shift
+     - 33.8, 20.4, 12.1
+     - -34.4, -32.0, -32.1
+     - 3, 3, 4
+     - 3, 4, 6
+     - 250 (18.75)
+   * - I/O
+     - 20.8, 15.4, 7.0
+     - -57.0, -44.5, -38.4
+     - 1038, 1042, 1004
+     - 1569, 1804, 2132
+     - 3394 (315.72)
+
+The 3,678 hold cells take 336.95 um2, 3.56% of the 9,464.7 um2 of standard
+cells.

@@ -86,8 +86,9 @@ reference model with its directed cases, the twelve-run testbench (all pass;
 mutants 28 of 30 and 19 of 20; coverage 98.7% of lines and 98.6% of branches),
 constraints for `func` and `shift`, the flow from synthesis to GDS and the
 hand-off views (`make handoff`: GDS, LEF, Liberty per corner, SPEF, netlist,
-SDC), and the project's own checks (scan shift through every chain, four-state
-reset check, layout measurements, floorplan and scan check).
+SDC resolved per mode and corner, chain list, hold summary, with their
+checks), and the project's own checks (scan shift through every chain,
+four-state reset check, layout measurements, floorplan and scan check).
 
 Open, and noticed on the way:
 
