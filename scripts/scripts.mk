@@ -50,3 +50,59 @@ floorplan-picture: $(FLOORPLAN_PICTURE)
 
 $(FLOORPLAN_PICTURE): $(FINAL_DEF) scripts/floorplan_picture.py scripts/netlist.py
 	QT_QPA_PLATFORM=offscreen PYTHONDONTWRITEBYTECODE=1 python3 scripts/floorplan_picture.py $(FINAL_DEF) $@
+
+# the hand-off constraints time the hand-off netlist and parasitics as the flow's own constraints do,
+# each mode and corner in a session of its own
+HANDOFF_CHECK_DIR := $(SCRIPTS_DIR)/handoff_check
+HANDOFF_CHECK_SDC ?= $(HANDOFF_DIR)/@MODE@_@CORNER@.sdc
+
+.PHONY: handoff-check
+
+handoff-check: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_SDC)
+	rm -rf $(HANDOFF_CHECK_DIR)
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	status=0; views=; \
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(MODEL_CORNERS); do \
+	    view_sdc=$$(echo '$(HANDOFF_CHECK_SDC)' | sed -e "s/@MODE@/$$mode/" -e "s/@CORNER@/$$corner/"); \
+	    views="$$views $$view_sdc"; \
+	    for side in flow view; do \
+	      sdc=$$view_sdc; \
+	      if [ $$side = flow ]; then sdc=constraints/$$mode.sdc; fi; \
+	      CHECK_SIDE=$$side CHECK_CORNER=$$corner CHECK_SDC=$$sdc CHECK_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
+	        CHECK_SPEF=$(HANDOFF_DIR)/$(TOP).spef CHECK_OUTPUT=$(HANDOFF_CHECK_DIR)/$${side}_$${mode}_$$corner.txt \
+	        $(PNR_RUN) scripts/handoff_timing.tcl > $(HANDOFF_CHECK_DIR)/$${side}_$${mode}_$$corner.log 2>&1 \
+	        || { echo "$$side $$mode $$corner: the session failed ($(HANDOFF_CHECK_DIR)/$${side}_$${mode}_$$corner.log)"; status=1; }; \
+	    done; \
+	  done; \
+	done; \
+	python3 -B scripts/handoff_check.py --dir $(HANDOFF_CHECK_DIR) --modes $(HANDOFF_MODES) --corners $(MODEL_CORNERS) --sdc $$views \
+	  | tee $(HANDOFF_CHECK_DIR)/summary.txt || status=1; \
+	exit $$status
+
+# abstract pins and obstructions against the layout, and each timing model at its own corner
+.PHONY: views-check
+
+views-check: $(HANDOFF_VIEWS) $(MODEL_SDC) $(FINAL_DEF)
+	python3 -B scripts/check_views.py --lef $(HANDOFF_DIR)/$(TOP).lef --def $(FINAL_DEF) \
+	  $(foreach corner,$(MODEL_CORNERS),--model $(corner) $(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/model_$(corner).sdc)
+
+# hold by path class at each corner, on the final layout with the hand-off constraints
+export HOLD_CELL_NAMES := hold[0-9]*
+HOLD_SUMMARY := $(HANDOFF_DIR)/hold_summary.txt
+
+.PHONY: hold-summary
+
+hold-summary: $(HOLD_SUMMARY)
+
+$(HOLD_SUMMARY): $(FINAL_DEF) $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_SDC) scripts/hold_summary.tcl scripts/hold_paths.tcl scripts/hold_summary.py
+	mkdir -p $(SCRIPTS_DIR)
+	for corner in $(MODEL_CORNERS); do \
+	  HOLD_CORNER=$$corner HOLD_LAYOUT=$(FINAL_DEF) HOLD_SPEF=$(HANDOFF_DIR)/$(TOP).spef \
+	    HOLD_FUNC_SDC=$(HANDOFF_DIR)/func_$$corner.sdc HOLD_SHIFT_SDC=$(HANDOFF_DIR)/shift_$$corner.sdc \
+	    HOLD_REPORT=$(SCRIPTS_DIR)/hold_$$corner.tsv \
+	    $(PNR) -threads $(THREADS) -no_splash -exit scripts/hold_summary.tcl > $(SCRIPTS_DIR)/hold_$$corner.log 2>&1 \
+	    || { tail -n 20 $(SCRIPTS_DIR)/hold_$$corner.log; exit 1; }; \
+	done
+	python3 -B scripts/hold_summary.py $(foreach corner,$(MODEL_CORNERS),--corner $(corner) $(SCRIPTS_DIR)/hold_$(corner).tsv) \
+	  --layout $(FINAL_DEF) --text $@ --csv $(@:.txt=.csv)
