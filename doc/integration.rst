@@ -110,8 +110,8 @@ Scan
 
 ``SCAN_CHAINS`` is 24 and is read from the ``CONFIG`` register. Each chain lies
 within one clock domain, and the chains are split between the domains in
-proportion to their flops (in the first netlist 10 cclk, 9 mclk and 5 fclk
-chains of about 420 to 465 flops each). The reset synchronizers are not in the
+proportion to their flops (10 cclk, 9 mclk and 5 fclk chains, with the
+lengths in the table below). The reset synchronizers are not in the
 chains. The trace banks and the record FIFO macros are not in the chains
 either, and their wrappers hold every enable low while ``scan_en`` is high, so
 a shift leaves their contents intact.

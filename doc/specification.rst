@@ -527,12 +527,14 @@ Scan
 Every flop except the six reset synchronizer flops becomes a scan flop, and
 clock gates take ``scan_en`` as their test enable. The number of chains is the
 package value ``SCAN_CHAINS``, 24. The chains are split between the domains in
-proportion to their flops and balanced within a domain. For the first netlist
-that gave 10 cclk, 9 mclk and 5 fclk chains of about 420 to 465 flops each. A
-chain never crosses a macro and never starts or ends on the first stage of a
-synchronizer. Chains are stitched after a first placement, in placement order,
-and reordered by clock-tree leaf after the tree is built, which keeps shift
-hold repairs short. The flow writes the list of chains, each with its domain and
+proportion to their flops and balanced within a domain. For the netlist of the
+RTL freeze that gives 10 cclk chains of 509 to 510 flops, 9 mclk chains of 465
+to 466 and 5 fclk chains of 524 to 525. A chain never crosses a macro and
+never starts or ends on the first stage of a synchronizer. Chains are stitched
+after a first placement, in placement order. A reorder by clock-tree leaf after
+the tree is built would shorten the shift hold repair, and is to be added only
+if that repair grows past 250 cells. It takes 73 on the current layout. The
+flow writes the list of chains, each with its domain and
 its flops from ``scan_in`` to ``scan_out``, beside the placed design.
 
 In ``func``, ``scan_en`` is held at 0 by case analysis. The scan flops keep
