@@ -106,3 +106,11 @@ $(HOLD_SUMMARY): $(FINAL_DEF) $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_SDC) scripts/
 	done
 	python3 -B scripts/hold_summary.py $(foreach corner,$(MODEL_CORNERS),--corner $(corner) $(SCRIPTS_DIR)/hold_$(corner).tsv) \
 	  --layout $(FINAL_DEF) --text $@ --csv $(@:.txt=.csv)
+
+# the five worst setup and hold paths of each mode at its worst corner, from the last whole sign-off
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
+
+.PHONY: worst-paths
+
+worst-paths:
+	python3 -B scripts/worst_paths.py $(SIGNOFF_OUT)
