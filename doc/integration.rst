@@ -259,8 +259,8 @@ first, that cover its shortfall). Every hold cell (an instance named
 ``hold<N>``) is charged to the class of the worst hold path through it. The
 budget is 8% of the standard-cell area.
 
-Placeholder: the figures below come from ``make handoff`` on the layout of
-commit ``0cf9b01``, not from the release run, whose figures replace them.
+The figures below come from ``make handoff`` on the layout of the release run
+(run 10, commit ``d6d97af``, built from a clean checkout).
 
 .. list-table::
    :header-rows: 1
@@ -272,29 +272,35 @@ commit ``0cf9b01``, not from the release run, whose figures replace them.
      - cells needed
      - hold cells (um2)
    * - within a domain
-     - 58.6, 35.7, 19.5
-     - 32.7, 18.9, 7.6
+     - 59.9, 36.4, 19.8
+     - 33.0, 18.9, 7.4
      - 0, 0, 0
      - 0, 0, 0
-     - 1 (0.07)
+     - 1 (0.06)
    * - macro pins (estimate)
-     - 88.4, 45.9, 22.0
-     - 75.2, 36.8, 15.5
+     - 89.2, 46.4, 22.2
+     - 89.2, 46.4, 22.2
      - 0, 0, 0
      - 0, 0, 0
-     - 33 (2.41)
+     - 0 (0.00)
    * - scan shift
-     - 33.8, 20.4, 12.1
-     - -34.4, -32.0, -32.1
-     - 3, 3, 4
-     - 3, 4, 6
-     - 250 (18.75)
+     - 33.8, 18.6, 9.3
+     - -21.5, -18.9, -31.1
+     - 3, 3, 6
+     - 3, 3, 6
+     - 73 (4.39)
    * - I/O
-     - 20.8, 15.4, 7.0
-     - -57.0, -44.5, -38.4
-     - 1038, 1042, 1004
-     - 1569, 1804, 2132
-     - 3394 (315.72)
+     - 9.5, 9.0, 2.0
+     - -56.8, -44.2, -37.7
+     - 1038, 1040, 943
+     - 1038, 1047, 1226
+     - 1381 (112.92)
 
-The 3,678 hold cells take 336.95 um2, 3.56% of the 9,464.7 um2 of standard
-cells.
+The 1,455 hold cells take 117.37 um2, 1.27% of the 9,244.2 um2 of standard
+cells, against the budget of 8%. The I/O class holds 1.13 times the cells
+that it needs at FF, its worst corner. These slacks come from the flow's
+timer with the hand-off constraints. The sign-off's own timer reads the
+worst hold of ``func`` as +1.8 ps at FF (``ahb_haddr[1]``), 0.2 ps below the
+summary. A timer that resolves the block's constraints itself can choose
+another reference register, as said under Constraints, and the difference
+was not traced further.
