@@ -5,16 +5,16 @@ hawea_dbg,bench_stop_latency_ns,8.734
 hawea_dbg,bench_stop_latency_of_bound,0.698
 hawea_dbg,bench_workload_end_ns,3784.63
 hawea_dbg,bench_workload_start_ns,2284.63
-hawea_dbg,cell_area_um2,9396.96
+hawea_dbg,cell_area_um2,9176.45
 hawea_dbg,core_area_um2,29262.6
 hawea_dbg,die_area_um2,31390.2
 hawea_dbg,excepted_endpoints,3124
 hawea_dbg,exceptions,22
-hawea_dbg,hold_slack_ns,0.006906
+hawea_dbg,hold_slack_ns,0.00182
 hawea_dbg,max_delays_ns,11.938
 hawea_dbg,period_ns,0.938
-hawea_dbg,power_mw,79.887
-hawea_dbg,setup_slack_ns,0.051635
+hawea_dbg,power_mw,79.6637
+hawea_dbg,setup_slack_ns,0.051591
 hawea_dbg,synth_cells,53006
 hawea_dbg,timed_endpoints,49452
-hawea_dbg,wire_length_um,487105
+hawea_dbg,wire_length_um,484533
