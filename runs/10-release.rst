@@ -128,7 +128,11 @@ Not run or not judged
 ---------------------
 
 - The DRC deck runs on a sample of the die's windows (68 of 338 in this
-  run), drawn by the sign-off's seed.
+  run), drawn by the sign-off's seed. Four more draws on the same layout,
+  ``signoff run signoff/hawea_dbg.toml --only drc --seed N`` for N = 1 to 4,
+  each with its own output folder, passed (SIGNOFF PARTIAL, drc 3 of 3, with
+  34,418 to 35,083 markers in 13 to 16 rules that stock blocks break too).
+  The five draws overlap and still leave windows unchecked.
 - The SRAM macros are black boxes taken as their LEF pins in DRC and LVS, and
   every figure that rests on their typical-only timing view is an estimate.
 - The mutant draw varies between runs, so each run judges another sample
