@@ -119,7 +119,7 @@ synthesis, the equivalence check of the netlist against the RTL, the
 floorplan and placement, the floorplan and scan check (and its check on a
 die 2.16 um too wide, which must fail), `signoff --early` on the placed
 design, and the equivalence check of the placed, scan-stitched netlist. It
-takes about ten minutes.
+takes about 18 minutes on 15 cores.
 
     make signoff SIGNOFF_FLAGS=--record
 
