@@ -103,11 +103,16 @@ $(BUILD)/equivalence/placed/inputs.sha256: $(PLACED_NETLIST) $(SYNTH_NETLIST) $(
 	@$(call stamp,$(TOOL_VERSIONS))
 
 # the whole sign-off, from a clean checkout
+# The sign-off and the own checks stand on lines of their own, since make -n runs every line that
+# calls make, and both run before a failure of either is reported.
+SIGNOFF_FAILURES := $(BUILD)/signoff_failures.txt
+
 signoff: synth equivalence sim sim-long $(SIGNOFF_INPUTS)
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST) MEASURED_LAYOUT=$(FINAL_DEF) || status=1; \
-	exit $$status
+	rm -f $(SIGNOFF_FAILURES)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || echo "the sign-off failed" >> $(SIGNOFF_FAILURES)
+	$(MAKE) -k own-checks SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST) MEASURED_LAYOUT=$(FINAL_DEF) \
+	  || echo "an own check failed" >> $(SIGNOFF_FAILURES)
+	@if [ -s $(SIGNOFF_FAILURES) ]; then cat $(SIGNOFF_FAILURES); exit 1; fi
 endif
 
 # continuous integration
