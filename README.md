@@ -102,7 +102,6 @@ Open, and noticed on the way:
   constraints before the parasitics and differ from the hand-off summary by
   about 1 ps. Neither difference was traced further.
 - Pin access to the abstract's pins through its obstructions is not checked.
-- `make -n signoff` runs the sign-off, because its recipe calls make again.
 - Scan chains stay in placement order and are not reordered by clock-tree
   leaf, since shift hold takes 73 cells.
 - `ahb_htrans[0]` is unread by design. The top level and the testbench hold
@@ -185,5 +184,7 @@ integration notes list each view with its corner and what rests on
 estimates, how scan is used, and the hold summary's figures.
 
 What stays open is listed under Status above. The commits after `d6d97af`
-change only the documents and pictures, the run records and the worst-path report
-script, and no build input of the layout.
+change the documents and pictures, the run records, the worst-path report
+script and the recipe of `make signoff` (its sign-off and own checks on lines
+of their own, so that `make -n signoff` only prints them), and no build input
+of the layout.
