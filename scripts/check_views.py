@@ -106,6 +106,22 @@ def check_abstract(lef_path, def_path):
     report("signal pins", not wrong, "%d of %d on their edge and layer as placed%s" % (
         len(placed) - len(wrong), len(placed), "; " + ", ".join(wrong[:5]) if wrong else ""))
 
+    # every signal pin clear of the obstructions on its layer by that layer's minimum spacing
+    obstructions = {}
+    for layer, x1, y1, x2, y2 in boxes(master.getObstructions()):
+        obstructions.setdefault(layer, []).append((x1, y1, x2, y2))
+    tech = abstract_db.getTech()
+    blocked = []
+    for name, mterm in sorted(pins.items()):
+        for layer, x1, y1, x2, y2 in boxes(box for pin in mterm.getMPins() for box in pin.getGeometry()):
+            space = tech.findLayer(layer).getSpacing()
+            if any(ox1 < x2 + space and x1 - space < ox2 and oy1 < y2 + space and y1 - space < oy2
+                   for ox1, oy1, ox2, oy2 in obstructions.get(layer, [])):
+                blocked.append("%s on %s" % (name, layer))
+    report("pin access", not blocked, "%d of %d signal pins clear of the obstructions on their layer%s" % (
+        len(pins) - len({entry.split(" on ")[0] for entry in blocked}), len(pins),
+        "; too close: " + ", ".join(blocked[:5]) if blocked else ""))
+
     # supply pins on the top layer of the grid
     mesh = source_value("flow/pdn.tcl", r"^define_pdn_grid -name core .*-pins (\S+)")
     supplies = {mterm.getSigType(): boxes(box for pin in mterm.getMPins() for box in pin.getGeometry())
