@@ -5,7 +5,7 @@ read_db $result_dir/final.odb
 set handoff [setting HANDOFF_DIR build/handoff]
 file mkdir $handoff
 
-write_abstract_lef $handoff/$design.lef
+write_abstract_lef $handoff/$design.written.lef
 # the kit has one set of extraction rules, so one file serves every corner
 source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

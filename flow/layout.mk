@@ -123,9 +123,11 @@ corner_libs = $(subst _SS_,_$(1)_,$(SLOW_LIB_FILES))
 
 handoff: $(HANDOFF_VIEWS) handoff-check views-check hold-summary
 
-$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).spef &: $(PNR_DIR)/final.odb flow/settings.tcl flow/abstract.tcl $(call stage_hook,abstract)
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).spef &: $(PNR_DIR)/final.odb flow/settings.tcl flow/abstract.tcl \
+    flow/abstract_pins.py $(call stage_hook,abstract)
 	mkdir -p $(HANDOFF_DIR)
 	$(PNR_RUN) -log $(HANDOFF_DIR)/abstract.log flow/abstract.tcl
+	python3 -B flow/abstract_pins.py $(TECH_LEF) $(HANDOFF_DIR)/$(TOP).written.lef $(HANDOFF_DIR)/$(TOP).lef
 
 MODEL_SDC := $(foreach corner,$(MODEL_CORNERS),$(HANDOFF_DIR)/model_$(corner).sdc)
 $(MODEL_SDC): $(HANDOFF_DIR)/model_%.sdc: $(HANDOFF_DIR)/func_%.sdc
