@@ -193,7 +193,12 @@ fF, as in the ASAP7 libraries.
 The abstract has every signal pin on the edge and layer where it is placed, the
 supply pins ``VDD`` and ``VSS`` on the M9 straps of the power grid, and
 obstructions on every routing layer from M1 to M7 and over the M8 and M9
-straps. Each timing model is written in a session that has only its own
+straps. The obstructions leave every signal pin clear on its own layer, by
+one track pitch along the track that leaves the edge and by the minimum
+spacing across it, and the view check requires at least the minimum spacing
+between each pin and the obstructions on its layer. No route from a
+surrounding level to these pins was tried.
+Each timing model is written in a session that has only its own
 corner's libraries loaded, from the constraints of ``func`` at that corner
 without the driving cells.
 
