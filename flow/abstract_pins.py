@@ -4,9 +4,10 @@
 The abstract writer bloats the routed shapes into obstructions, and along an
 edge the bloated wires of neighbouring pins merge into one strip that covers
 every pin on that layer, so a router above the block finds no access to them.
-Each signal pin keeps a clear area on its own layer: its shape grown by the
-layer's pitch along the track that leaves the edge and by the layer's minimum
-spacing across it. Supply pins and the other layers are left as written.
+Each signal pin keeps a clear area on its own layer: its shape grown on every
+side by the layer's pitch or its widest spacing rule, whichever is larger,
+since a router holds the merged obstructions to the spacing of wide metal.
+Supply pins and the other layers are left as written.
 
 usage: abstract_pins.py TECH_LEF ABSTRACT_IN ABSTRACT_OUT
 """
@@ -26,18 +27,30 @@ def microns(value):
 
 
 def layer_rules(tech_lef):
+    # pitch, and the widest spacing of the layer, which the merged obstructions are held to
     rules = {}
     layer = None
+    in_table = False
     for line in open(tech_lef):
-        words = line.split()
-        if words[:1] == ["LAYER"] and len(words) >= 2:
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if words[0] == "LAYER" and len(words) >= 2 and not in_table:
             layer = words[1]
-            rules.setdefault(layer, {})
-        elif words[:1] == ["END"] and layer and words[1:2] == [layer]:
+            rules.setdefault(layer, {"spacing": 0})
+        elif words[0] == "END" and layer and words[1:2] == [layer]:
             layer = None
-        elif layer and words[:1] in (["PITCH"], ["SPACING"]) and words[0].lower() not in rules[layer]:
-            rules[layer][words[0].lower()] = to_units(words[1])
-    return {name: rule for name, rule in rules.items() if "pitch" in rule and "spacing" in rule}
+        elif layer and words[0] == "PITCH" and "pitch" not in rules[layer]:
+            rules[layer]["pitch"] = to_units(words[1])
+        elif layer and words[0] == "SPACING" and len(words) >= 2:
+            rules[layer]["spacing"] = max(rules[layer]["spacing"], to_units(words[1]))
+        elif layer and words[0] == "SPACINGTABLE":
+            in_table = True
+        elif layer and in_table and words[0] == "WIDTH":
+            rules[layer]["spacing"] = max(rules[layer]["spacing"], *(to_units(word) for word in words[2:] if word != ";"))
+        if in_table and ";" in words:
+            in_table = False
+    return {name: rule for name, rule in rules.items() if "pitch" in rule and rule["spacing"] > 0}
 
 
 def subtract(rect, cut):
@@ -91,13 +104,10 @@ def main():
             if layer not in rules:
                 sys.exit("abstract_pins: pin %s on %s, a layer without pitch and spacing" % (pin, layer))
             x1, y1, x2, y2 = (to_units(value) for value in words[1:5])
-            pitch, spacing = rules[layer]["pitch"], rules[layer]["spacing"]
-            if x1 <= 0 or x2 >= width:
-                keep_outs.setdefault(layer, []).append((x1 - pitch, y1 - spacing, x2 + pitch, y2 + spacing))
-            elif y1 <= 0 or y2 >= height:
-                keep_outs.setdefault(layer, []).append((x1 - spacing, y1 - pitch, x2 + spacing, y2 + pitch))
-            else:
+            clear = max(rules[layer]["pitch"], rules[layer]["spacing"])
+            if not (x1 <= 0 or x2 >= width or y1 <= 0 or y2 >= height):
                 sys.exit("abstract_pins: pin %s is not on an edge" % pin)
+            keep_outs.setdefault(layer, []).append((x1 - clear, y1 - clear, x2 + clear, y2 + clear))
     if not keep_outs:
         sys.exit("abstract_pins: no signal pin in %s" % source)
 
