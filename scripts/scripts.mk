@@ -87,6 +87,20 @@ views-check: $(HANDOFF_VIEWS) $(MODEL_SDC) $(FINAL_DEF)
 	python3 -B scripts/check_views.py --lef $(HANDOFF_DIR)/$(TOP).lef --def $(FINAL_DEF) \
 	  $(foreach corner,$(MODEL_CORNERS),--model $(corner) $(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/model_$(corner).sdc)
 
+# every signal pin of the abstract routed from a level around the block, with no marker left
+PIN_ACCESS_DIR := $(SCRIPTS_DIR)/pin_access
+PIN_ACCESS_LEF ?= $(HANDOFF_DIR)/$(TOP).lef
+
+.PHONY: pin-access-check
+
+pin-access-check: $(PIN_ACCESS_LEF) scripts/pin_access.tcl
+	rm -rf $(PIN_ACCESS_DIR)
+	mkdir -p $(PIN_ACCESS_DIR)
+	PIN_ACCESS_LEF=$(PIN_ACCESS_LEF) PIN_ACCESS_REPORT=$(PIN_ACCESS_DIR)/report.txt \
+	  $(PNR_RUN) -log $(PIN_ACCESS_DIR)/route.log scripts/pin_access.tcl > /dev/null
+	cat $(PIN_ACCESS_DIR)/report.txt
+	grep -q ' 0 without wires, 0 routing markers$$' $(PIN_ACCESS_DIR)/report.txt
+
 # hold by path class at each corner, on the final layout with the hand-off constraints
 export HOLD_CELL_NAMES := hold[0-9]*
 HOLD_SUMMARY := $(HANDOFF_DIR)/hold_summary.txt
