@@ -194,10 +194,13 @@ The abstract has every signal pin on the edge and layer where it is placed, the
 supply pins ``VDD`` and ``VSS`` on the M9 straps of the power grid, and
 obstructions on every routing layer from M1 to M7 and over the M8 and M9
 straps. The obstructions leave every signal pin clear on its own layer, by
-one track pitch along the track that leaves the edge and by the minimum
-spacing across it, and the view check requires at least the minimum spacing
-between each pin and the obstructions on its layer. No route from a
-surrounding level to these pins was tried.
+the layer's widest spacing rule on every side (72 nm on M4 and M5), because a
+router holds the merged obstructions to the spacing of wide metal. The block
+must be placed with its origin on the M4 and M5 track grid of the
+surrounding level, as it is in the routing check that ``make handoff`` runs:
+the block stands 4.32 um inside a surrounding level, and a port on that
+level's edge faces each signal pin, and every one of the 1,217 nets must
+route with no violation.
 Each timing model is written in a session that has only its own
 corner's libraries loaded, from the constraints of ``func`` at that corner
 without the driving cells.
