@@ -11,7 +11,7 @@ run  stage reached              commit              WNS ps      TNS ps  hold ps 
 7    ECO, electrical and slack  ``beb3e92``         +51.6       0       +6.9          0         0    9,465     07-eco.rst
 8    whole sign-off, clean      ``0cf9b01``         +51.6       0       +6.9          0         0    9,397     08-clean-checkout.rst
 9    hold repair, slack         ``73be803``         +51.6       0       +1.8          0         0    n/a       09-hold-repair.rst
-10   release, clean checkout    ``d6d97af``         +51.6       0       +1.8          0         0    9,176     10-release.rst
+10   release bars, clean        ``d6d97af``         +51.6       0       +1.8          0         0    9,176     10-first-release.rst
 ===  =========================  ==================  ==========  ======  ============  ========  ===  ========  ======================
 
 RTL freeze

@@ -1,5 +1,5 @@
-Run 10: release 1.0 from a clean checkout
-=========================================
+Run 10: release bars from a clean checkout, before the pin clearance
+=====================================================================
 
 Commit ``d6d97af`` was cloned into a new folder with ``build/`` an empty
 folder under ``/var/cache``. ``make signoff SIGNOFF_FLAGS=--record`` rebuilt
@@ -138,3 +138,18 @@ Not run or not judged
 - The mutant draw varies between runs, so each run judges another sample
   of 30 mutants. The isolation term of a command synchronizer was drawn in
   the record run and survived, as the specification explains.
+
+After the run
+-------------
+
+A routing check of the abstract from a surrounding level, written after this
+run, showed that the abstract's obstructions covered every signal pin. The
+writer bloats the routed wires into obstructions, and along each edge the
+bloated wires of neighbouring pins merged into strips on M4 and M5 (for
+example 0 to 0.131 um by 8.3 to 117.0 um on M4 along the west edge). A
+router placed around the block still reached every pin, but left three
+spacing violations against the strips. The abstract now clears each pin by
+the layer's widest spacing rule, the view check holds every pin clear of the
+obstructions on its layer, and ``make handoff`` routes all 1,217 pins from a
+surrounding level. This run's views are therefore not the release, and run
+11 repeats the release on the commit with the fix.
