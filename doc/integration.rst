@@ -268,7 +268,7 @@ first, that cover its shortfall). Every hold cell (an instance named
 budget is 8% of the standard-cell area.
 
 The figures below come from ``make handoff`` on the layout of the release run
-(run 10, commit ``d6d97af``, built from a clean checkout).
+(run 11, commit ``0fb49e2``, built from a clean checkout).
 
 .. list-table::
    :header-rows: 1

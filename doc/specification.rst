@@ -377,9 +377,10 @@ of a bank or more.
 
 The core stands at (4.32, 2.16) in a die of 250.56 x 125.28 um, and both are
 2:1. The outline is fixed at this size with the RTL. The routed design uses
-53.2% of the core in the release run (``runs/``, run 10), and used 53.9% in
-run 6, before the hold repair kept to the ends that need it. Leaving out the extra width of the scan
-flops would give about 230 x 115 um, too small for 54%.
+53.2% of the core in the release run (``runs/``, run 11), and used 53.9%
+in run 6, before the hold repair kept to the ends that need it. Leaving out
+the extra width of the scan flops would give about 230 x 115 um, too small
+for 54%.
 
 The eight banks fill the east end of the core in two rows of four. The north
 row is flush with the top edge of the core and the south row with its bottom

@@ -12,13 +12,15 @@ run  stage reached              commit              WNS ps      TNS ps  hold ps 
 8    whole sign-off, clean      ``0cf9b01``         +51.6       0       +6.9          0         0    9,397     08-clean-checkout.rst
 9    hold repair, slack         ``73be803``         +51.6       0       +1.8          0         0    n/a       09-hold-repair.rst
 10   release bars, clean        ``d6d97af``         +51.6       0       +1.8          0         0    9,176     10-first-release.rst
+11   release, clean checkout    ``0fb49e2``         +51.6       0       +1.8          0         0    9,176     11-release.rst
 ===  =========================  ==================  ==========  ======  ============  ========  ===  ========  ======================
 
 RTL freeze
 ----------
 
 The RTL was frozen at commit ``39382a8``, the last change that a failing
-test called for. Runs 2 to 10 built on that RTL. After the freeze every RTL
+test called for. Runs 2 to 11 built on that RTL. After the freeze every RTL
 change needs a reason from a report, a review or a failing test.
 
-``signoff.csv`` holds the figures of run 10, written by ``--record``.
+``signoff.csv`` holds the figures of runs 10 and 11 (the same), written by
+``--record``.

@@ -21,18 +21,18 @@ clock pin reaches through the clock buffers and gates; every other cell takes
 the clock of the nearest registers along its nets. Cells that reach no
 register, such as the ties on the FIFO write masks, are grey. The routed
 layout is in [doc/layout.png](doc/layout.png). Both pictures were drawn from
-the layout of the release run (run 10).
+the layout of the release run (run 11).
 
 ## Targets
 
-Targets of the specification against run 10, the release run of commit
-`d6d97af` from a clean checkout (`runs/10-release.rst`). Sign-off figures
+Targets of the specification against run 11, the release run of commit
+`0fb49e2` from a clean checkout (`runs/11-release.rst`). Sign-off figures
 are the sign-off command's; the hold cells, skew, insertion, SRAM lead and
 SLVT share come from the project's layout measures on the same layout, and
 the hold summary from `make handoff`. Figures that rest on the typical-only
 SRAM views are estimates.
 
-| target | limit | measured in run 10 |
+| target | limit | measured in run 11 |
 |---|---|---|
 | size | about 50,000 cells | 53,006 cells synthesized, with three comparators per port (`COMPARATORS` = 3) |
 | setup, SS with 5% OCV, func and shift | slack >= 0 | +51.6 ps (mclk at 938 ps; sequencer count arithmetic within mclk) |
@@ -56,8 +56,8 @@ SRAM views are estimates.
 
 ## Status
 
-The block is **signed off**. The whole sign-off of run 10, on commit
-`d6d97af` from a clean checkout, ended SIGNOFF PASS with 28 checks passed and
+The block is **signed off**. The whole sign-off of run 11, on commit
+`0fb49e2` from a clean checkout, ended SIGNOFF PASS with 28 checks passed and
 none failed, and `signoff/pending` is empty. The release run on the same
 build, `signoff run --release`, also ended SIGNOFF PASS, with nothing open.
 The project's own checks passed on the same layout: scan shift through all
@@ -90,8 +90,7 @@ Open, and noticed on the way:
   `lost_count` run, which the draw does not run. The record-FIFO full flag
   never rises while the writer is open, and the isolation term of a command
   synchronizer's clear changes no outcome (Hawea-DBG specification, section
-  Verification). The record run of run 10 left these three, and its release
-  run the first two.
+  Verification). Both sign-off runs of run 11 left these three.
 - An mclk reset loses up to 65 records per record FIFO without counting
   them, as the specification states.
 - The flow's timer reads setup of mclk at SS as +39.0 ps on the hand-off
@@ -101,7 +100,11 @@ Open, and noticed on the way:
   chip integration should use the hand-off SDC. The layout measures read the
   constraints before the parasitics and differ from the hand-off summary by
   about 1 ps. Neither difference was traced further.
-- Pin access to the abstract's pins through its obstructions is not checked.
+- The routing check of the abstract's pins places the block on the
+  surrounding level's track grid with straight ports facing its pins. It
+  shows that every pin can be reached, not that a chip's routing will close.
+  The supply pins on M9 lie under obstructions of the same shape, as written,
+  and no grid of a surrounding level was joined to them.
 - Scan chains stay in placement order and are not reordered by clock-tree
   leaf, since shift hold takes 73 cells.
 - `ahb_htrans[0]` is unread by design. The top level and the testbench hold
@@ -137,7 +140,8 @@ and FF (each written in a session of its own corner), the scan-inserted
 netlist, SPEF, the plain SDC of `func` and `shift` for each corner, the chain
 list and the hold summary by path class, and runs their checks (the hand-off
 SDC against the block's constraints within 1 ps at every endpoint, the views'
-pins, supplies, obstructions and corners). `make model` runs the Murphi
+pins, supplies, obstructions and corners, and a route to every signal pin of
+the abstract from a level around the block). `make model` runs the Murphi
 models of the stop and step protocol (Debian package `rumur`).
 
 Build results go to `build/`, which is not committed; a stage is rebuilt when
@@ -166,15 +170,15 @@ in [tools/README.rst](tools/README.rst).
 
 ## Release 1.0
 
-Release 1.0 is commit `d6d97af`, tagged `v1.0`. It was built from a clean
-checkout with `build/` empty (run 10, `runs/10-release.rst`):
+Release 1.0 is commit `0fb49e2`, tagged `v1.0`. It was built from a clean
+checkout with `build/` empty (run 11, `runs/11-release.rst`):
 
 | run | verdict |
 |---|---|
 | `make signoff SIGNOFF_FLAGS=--record` | SIGNOFF PASS, 28 checks passed, none failed; long bench runs and own checks pass |
 | `signoff run signoff/hawea_dbg.toml --release` | SIGNOFF PASS under the release bars, 29 checks passed, nothing open |
-| `make handoff` | every view built; HANDOFF CHECK PASS (every endpoint within 1 ps), view check passes, hold summary within budget |
-| `signoff run ... --only drc --seed N`, N = 1 to 4 | each SIGNOFF PARTIAL (drc only), drc passed on another draw of 68 windows |
+| `make handoff` | every view built; HANDOFF CHECK PASS (every endpoint within 1 ps), view check passes, all 1,217 signal pins routed from a surrounding level with no marker, hold summary within budget |
+| `signoff run ... --only drc --seed N`, N = 1 to 4 | on run 10's GDS, the same layout: each SIGNOFF PARTIAL (drc only), drc passed on another draw of 68 windows |
 
 The hand-off views, all built by `make handoff` into `build/handoff/`, are
 the GDS, the LEF abstract, Liberty models at SS, TT and FF, the
@@ -183,8 +187,9 @@ corner, the chain list and the hold summary by path class. The Hawea-DBG
 integration notes list each view with its corner and what rests on
 estimates, how scan is used, and the hold summary's figures.
 
-What stays open is listed under Status above. The commits after `d6d97af`
-change the documents and pictures, the run records, the worst-path report
-script and the recipe of `make signoff` (its sign-off and own checks on lines
-of their own, so that `make -n signoff` only prints them), and no build input
-of the layout.
+A first release attempt on commit `d6d97af` (run 10) passed the same
+sign-off runs, but its abstract covered every signal pin with obstructions,
+which a routing check written after it showed. Commit `0fb49e2` clears the
+pins and adds that check to `make handoff`; the layout is byte for byte the
+same. What stays open is listed under Status above. The commits after
+`0fb49e2` change only the documents and run records.
