@@ -9,6 +9,39 @@ Software programs the hub and reads the trace over a 32-bit AHB-Lite slave.
 This document defines what is seen at the ports and registers. Internal
 structure is described in the Hawea-DBG specification.
 
+Releases
+--------
+
+This document describes release 1.1. Release 1.1 differs from release 1.0 only
+in each port's handshake count; every difference is marked "(release 1.1)"
+where it stands:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - ``COUNT`` access
+     - read-only; a write is ignored and gets OKAY
+     - read/write; a write loads the written value
+   * - ``COUNT`` at 0xFFFF_FFFF
+     - a handshake wraps it to 0
+     - a handshake leaves it at 0xFFFF_FFFF
+   * - ``STATUS`` bit 2
+     - reads 0
+     - count saturated: set by a handshake that finds ``COUNT`` at
+       0xFFFF_FFFF, cleared by a count clear, a write to ``COUNT`` or a reset
+       of the port's clock domain
+   * - count as compare field (select 5) and as record field
+       (``RECORD_SELECT`` 5)
+     - the wrapping count
+     - the saturating count, 0xFFFF_FFFF at saturation
+
+Everything else, the register timing and the wait states included, is the same
+in both releases.
+
 Ports
 -----
 
@@ -233,7 +266,8 @@ wait states depend on the phase of the clocks. An ERROR for an unmapped offset
 inside a block comes from the block, after the wait states of that block.
 
 Writes to read-only registers, the global registers included, are ignored and
-get OKAY, except ``LOST``, which a write clears. Write-only bits read as 0. Read
+get OKAY, except ``LOST``, which a write clears. (Release 1.0 also ignored a
+write to ``COUNT``, which was read-only there.) Write-only bits read as 0. Read
 data of an ERROR response is 0. All registers reset to 0 with their domain,
 except ``ID`` and ``CONFIG``. After reset every monitor, stop enable and trace
 enable is therefore off, the trace is disabled (``TRACE_CTRL`` enable 0),
@@ -308,12 +342,13 @@ Port registers
        clear (write 1, reads 0)
    * - 0x04
      - ``COUNT``
-     - RO
-     - [31:0] handshake count
+     - RW (release 1.1; RO in release 1.0)
+     - [31:0] handshake count, stops at 0xFFFF_FFFF (release 1.1); a write
+       loads the written value and clears count saturated (release 1.1)
    * - 0x08
      - ``STATUS``
      - RO
-     - bit 0 stall output, bit 1 stopped
+     - bit 0 stall output, bit 1 stopped, bit 2 count saturated (release 1.1)
    * - 0x0C
      - ``RECORD_SELECT``
      - RW
@@ -479,12 +514,33 @@ Source s of the trace is compressor s.
 Matching
 --------
 
-Each port counts its handshakes in ``COUNT``, a 32-bit counter that wraps. It
-counts whether or not the monitor is enabled. A comparator that selects the
-count sees the value before the current handshake is counted, so the first
-handshake after reset or after a count clear sees 0. A count clear in the same
-cycle as a handshake leaves the count at 0, and that handshake is compared with
-the old count.
+Each port counts its handshakes in ``COUNT``, a 32-bit counter. It counts
+whether or not the monitor is enabled. A comparator that selects the count sees
+the value before the current handshake is counted, so the first handshake after
+reset or after a count clear sees 0. A count clear in the same cycle as a
+handshake leaves the count at 0, and that handshake is compared with the old
+count.
+
+The count saturates (release 1.1; release 1.0 wrapped it to 0). A handshake
+that finds ``COUNT`` at 0xFFFF_FFFF leaves it there and sets count saturated
+(``STATUS`` bit 2). The flag therefore means that at least one handshake was
+not counted; the handshake that brings the count from 0xFFFF_FFFE to
+0xFFFF_FFFF is counted and does not set it. The flag stays set until one of:
+
+* a count clear (``CONTROL`` bit 3), which also sets the count to 0,
+* a write to ``COUNT``, which also loads the written value,
+* a reset of the port's clock domain (mclk for ports 12 to 15, cclk for ports 0
+  to 7, fclk for ports 8 to 11), which also sets the count to 0.
+
+A reset of another domain changes neither the count nor the flag. The count as a
+compare field and as a record field is the saturated value, 0xFFFF_FFFF, for
+every handshake that finds the count saturated.
+
+A write to ``COUNT`` (release 1.1) takes effect in the cycle of the port's clock
+in which the write reaches the port's domain, as a configuration write does. A
+count clear takes effect one cycle of the port's clock later than its
+``CONTROL`` write. The requests that can meet on the count in one cycle are
+ordered under Concurrent requests.
 
 .. list-table::
    :header-rows: 1
@@ -801,7 +857,9 @@ alone at any time, and the other two keep running.
        reset input falls and stay low. Handshakes of its ports in cycles ending at
        or before the release edge are not counted, matched or traced. The handshake
        in the first cycle after the release edge is. The domain's registers return
-       to their reset values.
+       to their reset values: each of its ports' ``COUNT`` is 0 and count
+       saturated is clear (release 1.1), and the other domains' ports keep
+       theirs.
    * - cclk
      - Registers of ports 0 to 7 and compressors 0 and 1 give ERROR. Steps for
        ports 0 to 7 are skipped. Records of compressors 0 and 1 in their FIFOs are
@@ -862,7 +920,26 @@ Concurrent requests
    * - events of different domains closer than the order table
      - order free
    * - count clear and handshake in one cycle
-     - count becomes 0
+     - count becomes 0 and count saturated is clear (release 1.1), even if the
+       handshake found the count at 0xFFFF_FFFF; the handshake is compared and
+       recorded with the count before the clear
+   * - ``COUNT`` write and handshake in one cycle (release 1.1)
+     - count becomes the written value and count saturated is clear, even if
+       the handshake found the count at 0xFFFF_FFFF; the handshake is not
+       counted, and is compared and recorded with the count before the write
+   * - ``COUNT`` write and count clear in one cycle (release 1.1)
+     - cannot meet at the block's ports: register accesses reach a port's domain
+       at least two cycles of its clock apart, and a count clear acts in the
+       cycle after its ``CONTROL`` write. Within the port the count clear comes
+       first: count 0, count saturated clear, the written value lost
+   * - ``COUNT`` write, count clear and handshake in one cycle (release 1.1)
+     - cannot meet, as for the pair above. Within the port: count 0, count
+       saturated clear, the handshake compared and recorded with the count
+       before the clear
+   * - handshake that finds the count at 0xFFFF_FFFF, with neither a write nor a
+       count clear (release 1.1)
+     - count stays 0xFFFF_FFFF and count saturated is set (it stays set if it
+       was); the handshake is compared and recorded with 0xFFFF_FFFF
    * - ``LOST`` clear and drops in one cycle
      - ``LOST`` becomes the number of drops in that cycle
    * - software STOP and a stop action in one cycle
