@@ -15,6 +15,8 @@ RTL_FILES := $(filter-out +% -%,$(shell sed -e 's:\(//\|\#\).*::' $(RTL_LIST) 2>
 RTL_INPUTS := $(RTL_LIST) $(RTL_FILES) $(wildcard rtl/*.svh)
 
 BENCH := tb/hawea_dbg_tb.sv
+DESIGN_JSON := design.json
+CASES := tests/cases
 BENCH_TOP := hawea_dbg_tb
 BENCH_PERIOD := 0.938
 SIM_MODELS := $(wildcard rtl/macros/*.v tests/models/*.v)
@@ -57,7 +59,7 @@ LONG_RUNS := +test=timestamp +test=lost_count
 
 sim-long: $(SIM_DIR)/long/pass
 
-$(SIM_DIR)/inputs.sha256: $(RTL_INPUTS) $(wildcard tb/*.sv) $(SIM_MODELS) $(wildcard tests/cases/*) design.json FORCE
+$(SIM_DIR)/inputs.sha256: $(RTL_INPUTS) $(BENCH) $(SIM_MODELS) $(wildcard $(CASES)/*) $(DESIGN_JSON) FORCE
 	@$(call stamp,$(TOOL_VERSIONS))
 
 # model checks
