@@ -27,7 +27,7 @@ SIM_FLAGS := --threads $(THREADS) --seed 1 --cache $(SIM_DIR)/cache \
 
 $(SIM_DIR)/pass: $(SIM_DIR)/inputs.sha256
 	rm -f $@ $(SIM_DIR)/run*.log
-	python3 -c 'import json; [print(args) for args in json.load(open("design.json"))["bench"]["plusargs"]]' > $(SIM_DIR)/runs.txt
+	python3 -c 'import json; [print(args) for args in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]' > $(SIM_DIR)/runs.txt
 	status=0; number=0; \
 	while read -r arguments; do \
 	  number=$$((number + 1)); \
