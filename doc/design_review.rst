@@ -189,3 +189,135 @@ routed netlist and layout.
 
 The protocol models later found two faults in the isolation handshake as first
 written. Their fix is part of S3, and they are described in the specification.
+
+Release 1.1
+-----------
+
+The interface change for release 1.1 and its ECO plan (specification, Release
+1.1 ECO) were reviewed before the ECO script was written, by a reviewer who had
+taken no part in the plan and who read the requirements, the interface change,
+the plan and the RTL change, and timed release 1.0's database. Its cases are
+T1 to T14. "Open" marks a case that release 1.1 leaves as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - T1
+     - The load multiplexer and the all-ones term lengthen the count path, which
+       met SS with 82 ps (mclk, port 13) and 108 ps (cclk, port 0) in release
+       1.0, and a locked, reused incrementer cannot be repaired.
+     - high
+     - Only nets proved equal are reused; the new cells are sized, buffered
+       and repaired at SS on extracted wires, and release 1.0's cells keep
+       their size.
+     - setup of the ECO's layout at SS in every clock (run 12, sign-off
+       ``slack``)
+   * - T2
+     - Fourteen of the 24 chains invert from scan input to scan output, so a
+       reload of the unloaded bits restores their flops complemented; each
+       inserted flag, itself inverting, flips its chain.
+     - high
+     - The integration notes give the reload rule with each chain's inversion
+       and list the chains that invert in each release.
+     - ``make scan-shift`` on the ECO's netlist, which reloads each chain with
+       its inversion (run 12)
+   * - T3
+     - The flag reads all 32 count bits alike, so the chain place was a 32-way
+       tie; pairs of ports share chains, and the longest fclk chain holds all of
+       port 8's count bits.
+     - medium
+     - Each flag goes ahead of the count register of its own port that sits in
+       the shortest chain of the moment, so that no chain takes two flags; the
+       integration notes give release 1.1's chain lengths.
+     - the ECO's chain list and ``make scan-shift`` (run 12)
+   * - T4
+     - Nets that gain pins are routed again, among them clock-tree leaf nets,
+       scan enable nets and the write data, so their arrivals and the AHB input
+       hold at FF (1.8 ps in release 1.0) can move.
+     - medium
+     - The plan names the rerouted nets; the leaf nets keep their non-default
+       rule, which stays on the net.
+     - sign-off ``clocks`` and ``slack`` in both modes at every corner, and the
+       run record's before-and-after table (run 12)
+   * - T5
+     - For bridged ports the cycle in which a write meets a handshake moves
+       with the clock phase and cannot be seen at the ports.
+     - medium
+     - The interface document says that for those ports the count ends at the
+       written value plus the handshakes after the write, order free within
+       the crossing time of the write.
+     - bench runs that sweep handshakes across a ``COUNT`` write in all three
+       domains
+   * - T6
+     - Software cannot tell release 1.0 from 1.1: ``ID`` and ``CONFIG`` are
+       unchanged.
+     - medium
+     - Open: a release field would be one more change to the read path of
+       every release; the README lists it.
+     - none
+   * - T7
+     - Once saturated, a compare on the count no longer repeats: a masked
+       compare fires never or on every handshake, and count records all carry
+       0xFFFF_FFFF.
+     - medium
+     - The interface document says so under Matching, and that software
+       rewrites or clears ``COUNT`` before it uses the count as a periodic
+       field.
+     - bench runs on the count as compare and record field at saturation
+   * - T8
+     - After an fclk reset alone, the fclk side of both crossings stays
+       isolated for a few cycles, so a bridged access held over the release
+       edge gets ERROR while the document said it is performed.
+     - medium
+     - The Reset section says that bridged registers answer ERROR until
+       ``DOMAIN_STATUS`` shows the crossing open (at most 16 fclk cycles).
+       This is release 1.0 behaviour, corrected in the document only.
+     - ``reset_f`` (accesses in the first cycle after the reset); the bridged
+       case held over the release edge is not a separate test
+   * - T9
+     - The spacing of register requests that keeps a write and a count clear
+       apart is stated only in the concurrent requests table.
+     - low
+     - Kept there; the order within the port is the RTL's and cannot be seen
+       at the ports.
+     - none beyond the RTL review
+   * - T10
+     - ``COUNT`` and ``STATUS`` are separate reads, so a handshake between
+       them can pair a count below all ones with the flag set.
+     - low
+     - Port registers: read ``STATUS`` after ``COUNT``.
+     - none
+   * - T11
+     - The plan's register counts did not add up and the removed cells were
+       not named.
+     - low
+     - 515 changed inputs of existing registers and 16 new registers; the ECO
+       lists every removed cell in its report.
+     - the ECO's log and cell list (run 12)
+   * - T12
+     - With the new synthesis as the only reference, a synthesis fault would be
+       proved equal to itself.
+     - medium
+     - The new synthesis is proved equal to the patched RTL, and sign-off
+       compares the ECO's netlist both with it and with the patched RTL.
+     - ``make eco-synth`` (equivalence), sign-off ``equiv`` and ``rtl``
+       (run 12)
+   * - T13
+     - The mclk row of Reset said "counters reset", readable as every port's
+       ``COUNT``.
+     - low
+     - The row names the counters; ``COUNT`` resets with its port's domain
+       only.
+     - bench runs on a reset of each domain with the flag set elsewhere
+   * - T14
+     - The plan named no mode for hold of the new chain links.
+     - low
+     - Hold of the new links is shift-mode hold at FF; the ECO repairs func
+       mode, and sign-off times shift.
+     - sign-off ``slack`` in shift at FF (run 12)

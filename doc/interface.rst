@@ -534,13 +534,22 @@ not counted; the handshake that brings the count from 0xFFFF_FFFE to
 
 A reset of another domain changes neither the count nor the flag. The count as a
 compare field and as a record field is the saturated value, 0xFFFF_FFFF, for
-every handshake that finds the count saturated.
+every handshake that finds the count saturated. A compare on the count
+therefore stops repeating once the count saturates: a masked compare on its low
+bits then matches every handshake or none, and every count record carries
+0xFFFF_FFFF. Software that uses the count as a periodic field clears or
+rewrites ``COUNT`` first. ``COUNT`` and ``STATUS`` are separate reads, and
+``STATUS`` is read after ``COUNT``, so that a set flag always comes with a count
+of 0xFFFF_FFFF unless the count was cleared or written in between.
 
 A write to ``COUNT`` (release 1.1) takes effect in the cycle of the port's clock
 in which the write reaches the port's domain, as a configuration write does. A
 count clear takes effect one cycle of the port's clock later than its
 ``CONTROL`` write. The requests that can meet on the count in one cycle are
-ordered under Concurrent requests.
+ordered under Concurrent requests. For ports 0 to 7 and 12 to 15 that cycle
+moves with the phase of the clocks, so the count ends at the written value plus
+the handshakes after the write, order free within the crossing time of the
+write.
 
 .. list-table::
    :header-rows: 1
@@ -881,15 +890,20 @@ alone at any time, and the other two keep running.
        without stalling during a stop.
    * - mclk
      - The stop command and any step are dropped, so every stall output falls
-       within 8 cycles of its port clock. The sequencer, trace control and
-       counters reset, the trace unfreezes, and the bank contents are kept but no
+       within 8 cycles of its port clock. The sequencer (its occurrence count
+       included), trace control and the trace counters (``LOST`` of compressor
+       3, ``POST_RECORDS``) reset, and of the port counts only those of ports 12
+       to 15, the trace unfreezes, and the bank contents are kept but no
        longer readable. Records in the record FIFOs and in compressor 3 are
        lost uncounted, see Trace write and freeze. Compressors 0 to 2 drop and
        count their records in ``LOST`` while their FIFO reader is in reset.
 
 A crossing between two domains stays isolated for a short time after the reset
 ends. A register access to cclk or mclk that starts in the first cycle after
-that domain's reset ends gets ERROR. From 16 fclk cycles after the release edge
+that domain's reset ends gets ERROR. After an fclk reset the fclk side of both
+crossings is isolated too, so a register of cclk or mclk answers ERROR to a
+transfer held over the release edge, while a register of fclk (ports 8 to 11,
+compressor 2) performs it. From 16 fclk cycles after the release edge
 the crossing is open, and ``DOMAIN_STATUS`` shows it.
 
 Concurrent requests

@@ -846,3 +846,87 @@ The step list has three entries over two ports, which is the smallest size at
 which a step for one port meets a step for the other, a repeated step on one
 port, a stop and a reset. Each counterexample met is a case for the testbench
 (runs ``reset_m``, ``reset_c``, ``stop_step``, ``replay``).
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 changes each port's handshake count (interface document, Releases)
+and is made as an ECO on release 1.0's final database, so that its placement,
+clock trees and routing stay as they were signed off. Release 1.0's RTL,
+testbench, reference model and cases stay as they are; the change is a patch in
+``eco/`` that is applied to a copy of them in the build folder. The patched copy
+is synthesized with release 1.0's settings, and that netlist is the reference
+for the ECO and for its equivalence check.
+
+The RTL change is local to the port. ``port_registers`` decodes a write of
+``COUNT`` in the cycle of the write (``count_write``), as the configuration
+registers take theirs, and returns the flag in ``STATUS`` bit 2. ``port_monitor``
+loads the written value, holds the count at all ones, and keeps the new
+``saturated`` register. A reset or a count clear comes first, then a write, then
+the handshake.
+
+Plan
+~~~~
+
+The registers whose next state changes are found by comparing their inputs in
+release 1.0's final netlist with the new synthesis. Both netlists are simulated
+on the same random values at every register output and input port, and an input
+whose value differs has changed. An input that agrees on every value but reads
+other registers than before is decided by an SMT solver, because a load or
+saturation is too rare for random values. The new logic of each changed input is
+copied from the new synthesis, except where a net of it is proved equal to a net
+of the database, which is then used instead. Logic that only the old inputs
+read is removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - registers, per port
+     - change
+     - cells
+   * - ``count[31:0]`` (32)
+     - next state with the load and the stop at all ones
+     - about 120 copied; the incrementer and decode are shared with release 1.0
+       where they are equal, and the old next-state logic is removed
+   * - ``saturated`` (new)
+     - one scan flip-flop
+     - one register and a few gates
+   * - read data bit 2 of the port's domain
+     - ``STATUS`` bit 2 joins the read multiplexer
+     - ``u_cluster_bridge.far_read_data[2]`` (ports 0 to 7),
+       ``u_ahb_slave.ahb_hrdata[2]`` (ports 8 to 11),
+       ``u_memory_bridge.far_read_data[2]`` (ports 12 to 15)
+
+The comparison gives 515 changed inputs of existing registers (512 count bits
+and 3 read-data bits) and 16 new registers. It copies 1,980 cells and takes
+1,081 nets from the database. With a quarter more for repair buffers on the new
+paths, the estimate of cells added is 2,500, and the ECO's goal allows twice
+that. About 1,700 cells of the old next-state logic are expected to be removed;
+the ECO lists each removed cell in its report.
+
+The copied cells start at the mean position of the cells that they connect to,
+which is the port's count registers in its strip (cluster ports north, fabric
+ports west, memory ports south) and the read-data registers of the bridges, and
+are then legalized with every cell of release 1.0 locked. Each new flag
+register takes the clock-tree leaf net, the scan enable net and the chain place
+of one of its port's count registers, all of which its next state reads, and
+enters that chain just ahead of it. The count register is the one in the
+shortest chain at that moment, so that no chain takes two flags. Sixteen chains
+grow by one flop, and the list of chains is rewritten with the ECO's layout.
+Since each flag inverts, as every scan flop does, each of those chains changes
+its inversion from scan input to scan output.
+
+Repairs of setup, hold, slew and capacitance act only on the new cells and the
+buffers that they add: every cell of release 1.0 is held unchanged in size and
+place. Nets whose pins changed lose their wires and are routed again, and the
+rest keep theirs. These are the nets of the new cells, the count registers'
+inputs, the write data and decode nets that now reach the new logic, and the
+clock-tree leaf, scan enable and chain nets that take a flag; a leaf net keeps
+its non-default rule, which is held on the net. The count path at the slow corner in cclk gains the load
+multiplexer, one or two levels, on a path that release 1.0 met with margin,
+and each write data bit of a domain now reaches the count registers of every
+port of that domain. Hold of the new paths from the write data and of the new
+registers is repaired at the fast corner in func mode, as in the flow. The new
+chain links run between a flag and a count register on one leaf net, and their
+hold in shift mode at FF is left to the sign-off's timing.
