@@ -77,6 +77,7 @@ floorplan place check early equivalence-placed signoff:
 else
 include flow/layout.mk
 include scripts/scripts.mk
+include eco/eco.mk
 
 floorplan: $(FLOORPLAN_DEF)
 
@@ -127,6 +128,7 @@ ci:
 	$(MAKE) check-fault
 	$(MAKE) early
 	$(MAKE) equivalence-placed
+	$(MAKE) eco-ci
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/sim

@@ -912,8 +912,9 @@ are then legalized with every cell of release 1.0 locked. Each new flag
 register takes the clock-tree leaf net, the scan enable net and the chain place
 of one of its port's count registers, all of which its next state reads, and
 enters that chain just ahead of it. The count register is the one in the
-shortest chain at that moment, so that no chain takes two flags. Sixteen chains
-grow by one flop, and the list of chains is rewritten with the ECO's layout.
+shortest chain at that moment, so that a chain takes a second flag only where
+every count register of a port lies in chains that already have one. The list
+of chains is rewritten with the ECO's layout.
 Since each flag inverts, as every scan flop does, each of those chains changes
 its inversion from scan input to scan output.
 
