@@ -128,3 +128,4 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 
 worst-paths:
 	python3 -B scripts/worst_paths.py $(SIGNOFF_OUT)
+include scripts/trace.mk
