@@ -226,15 +226,37 @@ slack to agree within 1 ps. A timer that resolves the block's own constraints
 itself can choose another register near the mean, and the port slacks then
 move by up to about 1.5 ps.
 
+The hand-off parasitics come from the layout tool's extraction, and the
+sign-off extracts the same layout again with its own extractor from the same
+rules. The two differ, and setup slack read from the hand-off SPEF is lower.
+On release 1.0 (run 11) the worst mclk setup at SS is +51.6 ps at sign-off and
++39.0 ps in the flow's timer on the hand-off netlist, SPEF and constraints.
+``make trace-mclk-setup`` compares the worst path stage by stage. The path and
+its constraints are the same in both. The hand-off SPEF carries 8.7% more
+capacitance over the block (84.9 against 78.1 pF) and 25% more on the path's
+data nets, which makes its 23 cells 9.7 ps slower while the wire delays agree
+within 0.02 ps, and the clock gives 0.6 ps of that back. This accounts for
+9.0 ps. The other 3.6 ps come from the last gate of the path, whose two inputs
+share one driver: the flow's timer takes inputs that switch together as
+slower, and the sign-off's timer does not. A timer of the second kind reads
++42.6 ps on the hand-off SPEF. Chip integration should therefore expect about
++39 ps for mclk setup at SS from the hand-off views, or about +43 ps with a
+timer that times each input alone, and not the sign-off's +51.6 ps, which rests
+on an extraction that is not handed off. Which extraction is nearer to silicon
+was not studied.
+
 Scan
 ~~~~
 
 The 24 chains are used as described under Scan and Shift mode above and in the
 Hawea-DBG specification, section Scan. Every chain is reloaded with the bits
 that were unloaded from it before ``scan_en`` falls, and the clocks are
-stopped whenever ``scan_en`` changes. ``chains.txt`` lists each chain with its
-domain and length, and its flops from ``scan_in`` to ``scan_out``. In this
-layout the chains are:
+stopped whenever ``scan_en`` changes. Every scan flop passes its scan input to
+its output inverted, so a chain with an odd number of flops inverts from
+``scan_in`` to ``scan_out``, and the bits unloaded from such a chain must be
+reloaded inverted; a chain with an even number is reloaded as unloaded.
+``chains.txt`` lists each chain with its domain and length, and its flops from
+``scan_in`` to ``scan_out``. The chains of the two releases are:
 
 .. list-table::
    :header-rows: 1
@@ -242,19 +264,29 @@ layout the chains are:
    * - domain
      - chains
      - ``scan_in`` and ``scan_out`` bits
-     - flops per chain
+     - flops per chain, release 1.0
+     - flops per chain, release 1.1
    * - ``cclk``
      - 10
      - 0 to 9
-     - 509 to 510
+     - 509 (chain 4: 510)
+     - 510 (chain 9: 509)
    * - ``fclk``
      - 5
      - 10 to 14
-     - 524 to 525
+     - 525 (chains 11 and 13: 524)
+     - 526 (chains 10 and 13), 525 (chains 11, 12 and 14)
    * - ``mclk``
      - 9
      - 15 to 23
-     - 465 to 466
+     - 466 (chains 17 and 21: 465)
+     - 467 (chains 15, 18 and 20), 466 (chains 16, 17, 19, 22 and 23),
+       465 (chain 21)
+
+Release 1.1 adds one count-saturated flag to chains 0 to 3, 5 to 8, 10, 11, 15,
+17, 18 and 20, and two to chain 13, so the chains that invert differ between
+the releases. A scan controller takes the lengths, and with them the
+inversions, from the ``chains.txt`` of the release that it drives.
 
 Hold summary
 ~~~~~~~~~~~~
@@ -312,3 +344,16 @@ worst hold of ``func`` as +1.8 ps at FF (``ahb_haddr[1]``), 0.2 ps below the
 summary. A timer that resolves the block's constraints itself can choose
 another reference register, as said under Constraints, and the difference
 was not traced further.
+
+The scan-shift class holds 73 cells where 6 are needed at FF. The shift stage
+of the flow put in 69 of them, because it repairs shift hold to a margin of
+10 ps at FF and the summary counts need at 0 ps. Only the heads of chains 21,
+22 and 23 (four cells) missed hold at 0 ps, by 17 to 31 ps, since their first
+flops are clocked up to 23.5 ps after the reference register. The other 53
+chain links and 12 synchronizer data pins stood at 5 to 10 ps and were padded
+for the margin alone; with the shift stage's cells taken out of the final
+layout, none of them fails at any corner. The clock tree stage put in the
+last four, on functional paths into scan inputs. Judged at the shift stage's
+own margin, the class needs 64 cells at FF. The cells cost 4.39 um2, 0.05% of
+the standard-cell area. ``make trace-shift-hold`` and
+``make trace-shift-hold-removed`` give these figures for a built layout.
