@@ -44,7 +44,7 @@ eco-synth: $(ECO_SOURCE)/design.json
 	$(ECO_MAKE) synth equivalence
 
 eco-sim: $(ECO_SOURCE)/design.json
-	$(ECO_MAKE) sim
+	$(ECO_MAKE) sim sim-long
 
 # the ECO on release 1.0's final database
 ECO_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/clock_report.tcl flow/eco_count.tcl flow/eco_cones.py \
