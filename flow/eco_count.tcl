@@ -289,6 +289,11 @@ proc name_new_cells {} {
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {![dict exists $::start_cells $name] && ![dict exists $::added_names $name]} {
+      # hold cells keep their names, by which the hold summary finds them
+      if {[string match {hold[0-9]*} $name]} {
+        dict set ::added_names $name 1
+        continue
+      }
       set new_name "$::prefix\_repair_[incr ::repair_count]"
       $inst rename $new_name
       dict set ::added_names $new_name 1
