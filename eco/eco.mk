@@ -86,7 +86,7 @@ eco-ci: $(ECO_SOURCE)/design.json
 # the whole sign-off of the ECO's configuration and the own checks on its netlist and layout
 ECO_FAILURES := $(ECO_DIR)/signoff_failures.txt
 
-eco-signoff: eco-synth eco-sim $(ECO_LAYOUT) $(ECO_GDS)
+eco-signoff: eco-synth eco-sim $(ECO_LAYOUT) $(ECO_GDS) $(ECO_DIR)/replaced.toml
 	rm -f $(ECO_FAILURES)
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || echo "the sign-off failed" >> $(ECO_FAILURES)
 	$(ECO_MAKE) -k own-checks SCAN_NETLIST=$(ECO_FINAL_NETLIST) RESET_NETLIST=$(ECO_FINAL_NETLIST) \
