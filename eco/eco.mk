@@ -104,3 +104,18 @@ release-1.1:
 	$(MAKE) eco-signoff SIGNOFF_FLAGS=--record
 	signoff run $(ECO_CONFIG) --release
 	$(MAKE) eco-handoff
+
+# pictures of the ECO's layout: the routed layout, and the cells by clock domain with the ECO's own in red
+ECO_PICTURE := doc/layout-1.1.png
+ECO_CELLS_PICTURE := doc/eco-cells-1.1.png
+
+.PHONY: eco-picture
+
+eco-picture: $(ECO_PICTURE) $(ECO_CELLS_PICTURE)
+
+$(ECO_PICTURE): $(ECO_FINAL_DEF) flow/picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/picture.py $(ECO_FINAL_DEF) $@
+
+$(ECO_CELLS_PICTURE): $(ECO_FINAL_DEF) scripts/floorplan_picture.py scripts/netlist.py
+	QT_QPA_PLATFORM=offscreen PYTHONDONTWRITEBYTECODE=1 python3 scripts/floorplan_picture.py $(ECO_FINAL_DEF) $@ \
+	  '^eco1_|saturated'

@@ -254,7 +254,10 @@ def edge_of(x, y, die):
     return min(distances, key=distances.get)
 
 
-def draw(block, settings, domains, clock_ports, macro_clocks, port_domain, def_path, png_path):
+HIGHLIGHT = "#d0202a"
+
+
+def draw(block, settings, domains, clock_ports, macro_clocks, port_domain, def_path, png_path, highlight=None):
     die = block.getDieArea()
     scale = (WIDTH - 2 * SIDE) / die.dx()
     height = round(TOP + die.dy() * scale + BOTTOM + LEGEND)
@@ -284,6 +287,13 @@ def draw(block, settings, domains, clock_ports, macro_clocks, port_domain, def_p
             port = domains.get(inst.getName())
             counts[port] += 1
             picture.box(*corners(inst.getBBox()), colours.get(port, NO_DOMAIN))
+
+        # the cells that a highlight names, drawn over the rest and a little larger to be seen
+        for inst in block.getInsts():
+            if highlight and highlight.search(inst.getName()) and not inst.getMaster().isFiller():
+                counts["highlight"] += 1
+                x1, y1, x2, y2 = corners(inst.getBBox())
+                picture.box(x1 - 1, y1 + 1, x2 + 1, y2 - 1, HIGHLIGHT)
 
         # macros with their short names and clocks, write side first where the pin names tell it
         for inst in block.getInsts():
@@ -347,13 +357,18 @@ def draw(block, settings, domains, clock_ports, macro_clocks, port_domain, def_p
             else:
                 picture.text(caption, east + reach, middle_y, LABEL, "centre", True, True)
 
-        picture.text("%s, standard cells by clock domain" % block.getName(), east, TOP / 2 - 6, LABEL, "right", False, True)
+        title = "%s, standard cells by clock domain" % block.getName()
+        if highlight:
+            title += ", cells named %s in red" % highlight.pattern
+        picture.text(title, east, TOP / 2 - 6, LABEL, "right", False, True)
 
         # legend
         row = south + BOTTOM + LABEL
         x = west
         entries = [(colours[port], "%s (%d cells)" % (port, counts[port])) for port in clock_ports]
         entries += [(NO_DOMAIN, "no clock domain (%d cells)" % counts[None]), (MACRO, "SRAM macro"), (INK, "clock port")]
+        if highlight:
+            entries.append((HIGHLIGHT, "named (%d cells)" % counts["highlight"]))
         for colour, words in entries:
             picture.box(x, row - 6, x + 12, row + 6, colour, EDGE if colour == MACRO else None)
             x += 18 + picture.text(words, x + 18, row, LABEL, "left") + 26
@@ -369,9 +384,10 @@ def draw(block, settings, domains, clock_ports, macro_clocks, port_domain, def_p
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: floorplan_picture.py FINAL.def PICTURE.png")
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: floorplan_picture.py FINAL.def PICTURE.png [NAME_PATTERN]")
     def_path, png_path = sys.argv[1:3]
+    highlight = re.compile(sys.argv[3]) if len(sys.argv) == 4 else None
     if not os.path.exists(def_path):
         sys.exit("floorplan picture: %s is missing" % def_path)
     settings = flow_settings()
@@ -381,11 +397,13 @@ def main():
     try:
         tech, design, block = load(def_path)
         domains, clock_ports, macro_clocks, port_domain = assign_domains(block, gates)
-        counts = draw(block, settings, domains, clock_ports, macro_clocks, port_domain, def_path, png_path)
+        counts = draw(block, settings, domains, clock_ports, macro_clocks, port_domain, def_path, png_path, highlight)
     except PictureError as error:
         sys.exit("floorplan picture: %s" % error)
     for port in clock_ports + [None]:
         print("floorplan picture: %-16s %6d cells" % (port or "no clock domain", counts[port]))
+    if highlight:
+        print("floorplan picture: %-16s %6d cells" % (highlight.pattern, counts["highlight"]))
     for name, pins in sorted(macro_clocks.items()):
         print("floorplan picture: %-48s %s" % (name, " ".join("%s %s" % item for item in sorted(pins.items()))))
     print("floorplan picture: %s, %d bytes" % (png_path, os.path.getsize(png_path)))
