@@ -931,3 +931,23 @@ port of that domain. Hold of the new paths from the write data and of the new
 registers is repaired at the fast corner in func mode, as in the flow. The new
 chain links run between a flag and a count register on one leaf net, and their
 hold in shift mode at FF is left to the sign-off's timing.
+
+Tests
+~~~~~
+
+The patched testbench keeps its twelve runs. The run ``ahb_errors,count``
+runs the ``ahb_errors`` test and then the test ``count`` on cluster port 6,
+fabric port 9 and memory port 12: a load near 0xFFFF_FFFF and handshakes
+through saturation, the flag set by the handshake that finds all ones and
+held, each way of clearing it, the count as compare field and record field at
+saturation with the frozen trace checked record by record, and handshakes in
+every cycle across a ``COUNT`` write and a count clear, the end of the burst
+swept over 14 cycles so that the request meets a handshake. Before that it
+saturates all 16 ports and clears each once. The runs ``reset_m``,
+``reset_c`` and ``reset_f`` saturate all ports under traffic, reset their
+domain alone, access ``COUNT`` and ``STATUS`` in the first cycle after the
+reset, and check that only that domain's ports restart. The reference model
+takes ``COUNT`` writes and count clears by cycle, and its self-test covers a
+write and a count clear in one cycle, which the ports cannot drive. The
+sign-off runs the bench on the patched RTL, the new synthesis and the ECO's
+netlist, and draws its mutants from the patched RTL.
