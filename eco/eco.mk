@@ -119,3 +119,14 @@ $(ECO_PICTURE): $(ECO_FINAL_DEF) flow/picture.py
 $(ECO_CELLS_PICTURE): $(ECO_FINAL_DEF) scripts/floorplan_picture.py scripts/netlist.py
 	QT_QPA_PLATFORM=offscreen PYTHONDONTWRITEBYTECODE=1 python3 scripts/floorplan_picture.py $(ECO_FINAL_DEF) $@ \
 	  '^eco1_|saturated'
+
+# wire length against release 1.0, net by net
+.PHONY: eco-net-lengths
+
+eco-net-lengths: $(ECO_FINAL_ODB) $(PNR_DIR)/final.odb
+	mkdir -p $(ECO_DIR)/net_lengths
+	NET_LENGTHS_DB=$(PNR_DIR)/final.odb NET_LENGTHS_REPORT=$(ECO_DIR)/net_lengths/before.txt \
+	  $(PNR_RUN) scripts/net_lengths.tcl > $(ECO_DIR)/net_lengths/before.log 2>&1
+	NET_LENGTHS_DB=$(ECO_FINAL_ODB) NET_LENGTHS_REPORT=$(ECO_DIR)/net_lengths/after.txt \
+	  $(PNR_RUN) scripts/net_lengths.tcl > $(ECO_DIR)/net_lengths/after.log 2>&1
+	python3 -B scripts/compare_net_lengths.py $(ECO_DIR)/net_lengths/before.txt $(ECO_DIR)/net_lengths/after.txt
