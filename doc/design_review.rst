@@ -232,9 +232,10 @@ T1 to T14. "Open" marks a case that release 1.1 leaves as it is.
        tie; pairs of ports share chains, and the longest fclk chain holds all of
        port 8's count bits.
      - medium
-     - Each flag goes ahead of the count register of its own port that sits in
-       the shortest chain of the moment, so that no chain takes two flags; the
-       integration notes give release 1.1's chain lengths.
+     - Each flag goes ahead of a register of its own port's monitor that sits
+       in the shortest chain of the moment, which spreads the flags (fifteen
+       chains took one, chain 13 two); the integration notes give release
+       1.1's chain lengths.
      - the ECO's chain list and ``make scan-shift`` (run 12)
    * - T4
      - Nets that gain pins are routed again, among them clock-tree leaf nets,

@@ -910,11 +910,11 @@ which is the port's count registers in its strip (cluster ports north, fabric
 ports west, memory ports south) and the read-data registers of the bridges, and
 are then legalized with every cell of release 1.0 locked. Each new flag
 register takes the clock-tree leaf net, the scan enable net and the chain place
-of one of its port's count registers, all of which its next state reads, and
-enters that chain just ahead of it. The count register is the one in the
-shortest chain at that moment, so that a chain takes a second flag only where
-every count register of a port lies in chains that already have one. The list
-of chains is rewritten with the ECO's layout.
+of a register of its own port's monitor on the same clock, and enters that
+chain just ahead of it. That register is the one in the shortest chain at that
+moment, which spreads the flags over the chains of a domain; in release 1.1
+fifteen chains took one flag and chain 13 took two. The list of chains is
+rewritten with the ECO's layout.
 Since each flag inverts, as every scan flop does, each of those chains changes
 its inversion from scan input to scan output.
 

@@ -13,6 +13,7 @@ run  stage reached              commit              WNS ps      TNS ps  hold ps 
 9    hold repair, slack         ``73be803``         +51.6       0       +1.8          0         0    n/a       09-hold-repair.rst
 10   release bars, clean        ``d6d97af``         +51.6       0       +1.8          0         0    9,176     10-first-release.rst
 11   release, clean checkout    ``0fb49e2``         +51.6       0       +1.8          0         0    9,176     11-release.rst
+12   release 1.1 ECO, clean     ``1c760d5``         +34.1       0       +2.7          0         0    9,263     12-release-1.1.rst
 ===  =========================  ==================  ==========  ======  ============  ========  ===  ========  ======================
 
 RTL freeze
@@ -22,5 +23,9 @@ The RTL was frozen at commit ``39382a8``, the last change that a failing
 test called for. Runs 2 to 11 built on that RTL. After the freeze every RTL
 change needs a reason from a report, a review or a failing test.
 
-``signoff.csv`` holds the figures of runs 10 and 11 (the same), written by
+Release 1.1 changes the RTL by a patch in ``eco/`` that applies to a copy, so
+the frozen RTL stays as it is; run 12 signs off the patched copy.
+
+``signoff.csv`` holds the figures of runs 10 and 11 (the same) under
+``hawea_dbg`` and those of run 12 under ``hawea_dbg_eco1``, written by
 ``--record``.
