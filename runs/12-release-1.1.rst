@@ -300,12 +300,18 @@ gate that share a driver as switching together. The integration notes say
 which figure chip integration should expect. The trace was not repeated on
 release 1.1's views.
 
+Release 1.0 on the same commit
+------------------------------
+
+After this run, ``make signoff`` on the same clone signed off release 1.0
+again: SIGNOFF PASS, 29 passed, none failed, its record check within 2% of run
+11's figures, and the own checks passed. It took 40 minutes.
+
 Not done
 --------
 
-- Release 1.0's sign-off was run again on the same clone after this run (see
-  the README's Releases for its verdict).
 - The DRC deck ran on one draw of 68 windows; no further draws were made on
   release 1.1's GDS.
 - A write and a count clear in one cycle cannot be driven from the ports and
   rest on the reference model's self-test.
+- The setup trace of the hand-off SPEF was not repeated on release 1.1.
