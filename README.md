@@ -175,8 +175,8 @@ die 2.16 um too wide, which must fail), `signoff --early` on the placed
 design and the equivalence check of the placed, scan-stitched netlist, and
 last applies release 1.1's patch and runs the sign-off's lock, design,
 bench, coverage and mutants on the patched copy (`make eco-ci`). It takes
-about 26 minutes on 15 cores when a sign-off runs beside it (clean clone of
-commit `7a376b4`, empty `HOME`); release 1.1's part takes about 5 of them.
+19 minutes on 15 cores (a clean clone of commit `fa13c53` with an empty
+`HOME`), of which release 1.1's part takes about 5.
 
     make signoff SIGNOFF_FLAGS=--record
 
