@@ -194,9 +194,9 @@ Release 1.1
 -----------
 
 The interface change for release 1.1 and its ECO plan (specification, Release
-1.1 ECO) were reviewed before the ECO script was written, by a reviewer who had
-taken no part in the plan and who read the requirements, the interface change,
-the plan and the RTL change, and timed release 1.0's database. Its cases are
+1.1 ECO) were reviewed before the ECO script was written, apart from the work
+on the plan, from the requirements, the interface change, the plan and the RTL
+change, with release 1.0's database timed where a case needed it. Its cases are
 T1 to T14. "Open" marks a case that release 1.1 leaves as it is.
 
 .. list-table::
