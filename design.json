@@ -80,7 +80,7 @@
       "+test=wrap_freeze",
       "+test=post_count",
       "+test=order",
-      "+test=ahb_errors",
+      "+test=ahb_errors,count",
       "+test=stop_step"
     ],
     "timescale": "1ns/1ps"

@@ -113,6 +113,8 @@ class PortConfig:
     trace_enable: bool = False
     record_select: int = 0
     comparators: list = field(default_factory=lambda: [Comparator() for _ in range(MAX_COMPARATORS)])
+    count: int = 0
+    saturated: bool = False
 
 
 @dataclass
@@ -165,9 +167,13 @@ class Configuration:
             config.monitor_enable = bool(data & 1)
             config.stop_enable = bool(data & 2)
             config.trace_enable = bool(data & 4)
+            if data & 8:
+                config.count, config.saturated = 0, False
+        elif offset == 0x04:
+            config.count, config.saturated = data, False
         elif offset == 0x0C:
             config.record_select = data & 7
-        elif offset in (0x04, 0x08):
+        elif offset == 0x08:
             pass
         elif 0x10 <= offset < 0x10 + 0x10 * self.comparators and offset & 0xF in (0, 4, 8):
             comparator = config.comparators[(offset >> 4) - 1]
@@ -261,20 +267,62 @@ class Match:
         return self.cycle + QUEUE_DELAY
 
 
-def monitor_port(configuration, port, handshakes, stall_from=None):
-    """Matches of one port, with the handshake count taken before each handshake."""
+# handshake count
+
+class HandshakeCount:
+    """COUNT and count saturated of one port, one port cycle at a time.
+
+    In one cycle a count clear goes before a COUNT write, which is then lost, and
+    either goes before the handshake, which is then not counted. The handshake is
+    compared and recorded with the count from before the cycle.
+    """
+
+    def __init__(self, count=0, saturated=False):
+        self.count = count & WORD
+        self.saturated = saturated
+
+    def cycle(self, handshake=False, write=None, clear=False):
+        seen = self.count
+        if clear:
+            self.reset()
+        elif write is not None:
+            self.count = write & WORD
+            self.saturated = False
+        elif handshake:
+            if self.count == WORD:
+                self.saturated = True
+            else:
+                self.count += 1
+        return seen
+
+    def reset(self):
+        self.count = 0
+        self.saturated = False
+
+
+def monitor_port(configuration, port, handshakes, stall_from=None, counter=None, writes=None, clears=()):
+    """Matches of one port, with the count taken before each handshake.
+
+    COUNT writes ({cycle: value}) and count clears (cycles) are given in the port
+    cycle in which they take effect. The count ends in the counter, if one is given.
+    """
     config = configuration.ports[port]
-    count = 0
+    if counter is None:
+        counter = HandshakeCount(config.count, config.saturated)
+    writes = writes or {}
+    clears = set(clears)
+    by_cycle = {h.cycle: h for h in handshakes if stall_from is None or h.cycle < stall_from}
     matches = []
-    for handshake in sorted(handshakes, key=lambda h: h.cycle):
-        if stall_from is not None and handshake.cycle >= stall_from:
+    for cycle in sorted(set(by_cycle) | set(writes) | clears):
+        handshake = by_cycle.get(cycle)
+        seen = counter.cycle(handshake is not None, writes.get(cycle), cycle in clears)
+        if handshake is None:
             continue
-        vector = compare(config, configuration.comparators, handshake.header, count)
+        vector = compare(config, configuration.comparators, handshake.header, seen)
         if vector:
-            value = select_field(handshake.header, config.record_select, count)
-            matches.append(Match(port, handshake.cycle, vector, value, config.trace_enable))
-        count = count + 1 & WORD
-    return matches, count
+            value = select_field(handshake.header, config.record_select, seen)
+            matches.append(Match(port, cycle, vector, value, config.trace_enable))
+    return matches, counter.count
 
 
 # trigger sequencer

@@ -534,6 +534,8 @@ module hawea_dbg #(
     logic                        stop_enable;
     logic                        trace_enable;
     logic                        count_clear;
+    logic                        count_write;
+    logic                        saturated;
     logic [2:0]                  record_select;
     logic [C-1:0][2:0]           cmp_select;
     logic [C-1:0][31:0]          cmp_mask;
@@ -558,13 +560,15 @@ module hawea_dbg #(
       .stop_enable    (stop_enable),
       .trace_enable   (trace_enable),
       .count_clear    (count_clear),
+      .count_write    (count_write),
       .record_select  (record_select),
       .cmp_select     (cmp_select),
       .cmp_mask       (cmp_mask),
       .cmp_value      (cmp_value),
       .count          (count),
       .stall          (port_stall[p]),
-      .stopped        (port_stopped[p])
+      .stopped        (port_stopped[p]),
+      .saturated      (saturated)
     );
 
     port_monitor #(
@@ -579,12 +583,15 @@ module hawea_dbg #(
       .monitor_enable (monitor_enable),
       .trace_enable   (trace_enable),
       .count_clear    (count_clear),
+      .count_write    (count_write),
+      .count_data     (reg_wdata),
       .record_select  (record_select),
       .cmp_select     (cmp_select),
       .cmp_mask       (cmp_mask),
       .cmp_value      (cmp_value),
       .handshake      (handshake),
       .count          (count),
+      .saturated      (saturated),
       .event_match    (port_event_match[p]),
       .record_valid   (port_record_valid[p]),
       .record_match   (port_record_match[p]),

@@ -10,12 +10,15 @@ module port_monitor #(
   input  logic                        monitor_enable,
   input  logic                        trace_enable,
   input  logic                        count_clear,
+  input  logic                        count_write,
+  input  logic [31:0]                 count_data,
   input  logic [2:0]                  record_select,
   input  logic [COMPARATORS-1:0][2:0]  cmp_select,
   input  logic [COMPARATORS-1:0][31:0] cmp_mask,
   input  logic [COMPARATORS-1:0][31:0] cmp_value,
   output logic                        handshake,
   output logic [31:0]                 count,
+  output logic                        saturated,
   output logic [COMPARATORS-1:0]      event_match,
   output logic                        record_valid,
   output logic [COMPARATORS-1:0]      record_match,
@@ -44,12 +47,27 @@ module port_monitor #(
 
   assign handshake = valid_tap & ready_tap & !blocked_tap;
 
-  // handshake count
+  // handshake count, which stops at all ones; a handshake that finds it there sets saturated
+  // A reset or a count clear comes first, then a write, then the handshake.
+  logic count_full;
+
+  assign count_full = &count;
+
   always_ff @(posedge clk) begin
     if (reset || count_clear) begin
       count <= 32'd0;
-    end else if (handshake) begin
+    end else if (count_write) begin
+      count <= count_data;
+    end else if (handshake && !count_full) begin
       count <= count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || count_clear || count_write) begin
+      saturated <= 1'b0;
+    end else if (handshake && count_full) begin
+      saturated <= 1'b1;
     end
   end
 

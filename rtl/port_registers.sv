@@ -17,6 +17,7 @@ module port_registers #(
   output logic        stop_enable,
   output logic        trace_enable,
   output logic        count_clear,
+  output logic        count_write,
   output logic [2:0]  record_select,
   output logic [COMPARATORS-1:0][2:0]  cmp_select,
   output logic [COMPARATORS-1:0][31:0] cmp_mask,
@@ -24,7 +25,8 @@ module port_registers #(
 
   input  logic [31:0] count,
   input  logic        stall,
-  input  logic        stopped
+  input  logic        stopped,
+  input  logic        saturated
 );
 
   // offsets
@@ -107,6 +109,9 @@ module port_registers #(
     else
       count_clear <= write_strobe & control_hit & reg_wdata[3];
 
+  // count load, in the cycle of the write as the configuration registers take theirs
+  assign count_write = write_strobe & count_hit;
+
   // read back
   always_comb begin
     reg_rdata = '0;
@@ -115,7 +120,7 @@ module port_registers #(
     if (count_hit)
       reg_rdata = count;
     if (status_hit)
-      reg_rdata[1:0] = {stopped, stall};
+      reg_rdata[2:0] = {saturated, stopped, stall};
     if (record_hit)
       reg_rdata[2:0] = record_select;
     for (int k = 0; k < COMPARATORS; k++) begin

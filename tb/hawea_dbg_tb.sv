@@ -2454,6 +2454,7 @@ module hawea_dbg_tb;
       reset_m_twice(step_port);
     if (d == DOMAIN_C)
       reset_c_and_m(step_port);
+    count_through_reset(d);
   endtask
 
   // wrap and early freeze
@@ -2829,10 +2830,10 @@ module hawea_dbg_tb;
         round_trip(comparator_register(p, k, COMPARATOR_VALUE), pattern, 32'hFFFF_FFFF,
                    $sformatf("comparator %0d VALUE of port %0d", k, p));
       end
-      reg_write(port_register(p, PORT_COUNT), 32'h1234);
-      reg_expect(port_register(p, PORT_COUNT), 32'h0, $sformatf("COUNT of idle port %0d after a write", p));
+      round_trip(port_register(p, PORT_COUNT), 32'h1234, 32'hFFFF_FFFF, $sformatf("COUNT of idle port %0d", p));
       reg_expect(port_register(p, PORT_STATUS), 32'h0, $sformatf("STATUS of port %0d", p));
       round_trip(port_register(p, PORT_CONTROL), CONTROL_CLEAR, 32'h7, $sformatf("count clear of port %0d", p));
+      reg_expect(port_register(p, PORT_COUNT), 32'h0, $sformatf("COUNT of port %0d after a count clear", p));
     end
     for (int c = 0; c < 4; c++) begin
       reg_write(compressor_register(c, 0), 32'hFFFF_FFFF);
@@ -2905,6 +2906,7 @@ module hawea_dbg_tb;
           for (int r = 0; r < 3; r++)
             batch_write(comparator_register(p, k, 4 * r), register_pattern(p, k, r) ^ flip);
         batch_write(port_register(p, PORT_RECORD_SELECT), register_pattern(p, 4, 0) ^ flip);
+        batch_write(port_register(p, PORT_COUNT), register_pattern(p, 5, 0) ^ flip);
         batch_write(port_register(p, PORT_CONTROL), (pass == 0 ? 32'h5 : 32'h2) ^ (p % 2 == 0 ? 32'h0 : 32'h7));
       end
       batch_flush();
@@ -2915,6 +2917,7 @@ module hawea_dbg_tb;
                          $sformatf("comparator %0d register %0d of port %0d", k, r, p));
         batch_expect(port_register(p, PORT_RECORD_SELECT), (register_pattern(p, 4, 0) ^ flip) & 32'h7,
                      $sformatf("RECORD_SELECT of port %0d", p));
+        batch_expect(port_register(p, PORT_COUNT), register_pattern(p, 5, 0) ^ flip, $sformatf("COUNT of port %0d", p));
         batch_expect(port_register(p, PORT_CONTROL), (pass == 0 ? 32'h5 : 32'h2) ^ (p % 2 == 0 ? 32'h0 : 32'h7),
                      $sformatf("CONTROL of port %0d", p));
       end
@@ -3403,113 +3406,498 @@ module hawea_dbg_tb;
     reg_expect(compressor_register(1, 0), 32'h0, "LOST of compressor 1 after a clear");
   endtask
 
-  // one process per run
-  bit run_go = 1'b0;
-  bit run_done = 1'b0;
+  // saturating count
+  localparam logic [31:0] COUNT_FULL = 32'hFFFF_FFFF;
+  localparam logic [31:0] STATUS_SATURATED = 32'h4;
+  localparam int COUNT_RECORDS = 1024;
 
-  function automatic bit run_known();
-    string names [14];
+  // the field that each handshake of a port is compared and recorded with, in order
+  logic [31:0] count_field [PORTS][COUNT_RECORDS];
+  int count_fields [PORTS];
+
+  function automatic void expect_count_field(int p, logic [31:0] field);
+    if (count_fields[p] < COUNT_RECORDS)
+      count_field[p][count_fields[p]] = field;
+    count_fields[p]++;
+  endfunction
+
+  // comparator 0 matches every handshake, 1 a saturated count and 2 the count before saturation
+  function automatic logic [3:0] count_vector(logic [31:0] field);
+    logic [3:0] vector;
+    vector = 4'b0001;
+    vector[1] = field == COUNT_FULL;
+    if (COMPARATORS > 2)
+      vector[2] = field == COUNT_FULL - 1;
+    return vector;
+  endfunction
+
+  task automatic setup_count_port(int p);
+    for (int k = 0; k < COMPARATORS; k++) begin
+      batch_write(comparator_register(p, k, COMPARATOR_SELECT), k == 0 ? 32'h0 : 32'h5);
+      batch_write(comparator_register(p, k, COMPARATOR_MASK), k == 0 ? 32'h0 : 32'hFFFF_FFFF);
+      batch_write(comparator_register(p, k, COMPARATOR_VALUE), k == 1 ? COUNT_FULL : (k == 2 ? COUNT_FULL - 1 : 32'h0));
+    end
+    batch_write(port_register(p, PORT_RECORD_SELECT), 32'h5);
+    batch_write(port_register(p, PORT_CONTROL), CONTROL_MONITOR | CONTROL_TRACE);
+    batch_flush();
+  endtask
+
+  // one handshake with the port otherwise idle
+  task automatic count_handshake(int p, logic [31:0] field);
+    bit ok;
+    send_marks(p, 1, $realtime + 1.0);
+    wait_marks(p, marks_done[p] + 1, 40.0, ok);
+    repeat (2) domain_tick(domain_of(p));
+    expect_count_field(p, field);
+  endtask
+
+  task automatic expect_count(int p, logic [31:0] count, bit saturated, string what);
+    reg_expect(port_register(p, PORT_COUNT), count, $sformatf("%s: COUNT of port %0d", what, p));
+    reg_expect(port_register(p, PORT_STATUS), saturated ? STATUS_SATURATED : 32'h0, $sformatf("%s: STATUS of port %0d", what, p));
+  endtask
+
+  // through saturation, one handshake at a time
+  task automatic count_saturation(int p);
+    int unsigned previous;
+    logic [31:0] start;
+    start = COUNT_FULL - 3;
+    round_trip(port_register(p, PORT_COUNT), start, 32'hFFFF_FFFF, $sformatf("COUNT of port %0d", p));
+    reg_expect(port_register(p, PORT_STATUS), 32'h0, $sformatf("STATUS of port %0d after a COUNT write", p));
+    for (int i = 1; i <= 5; i++) begin
+      count_handshake(p, i == 5 ? COUNT_FULL : start + i - 1);
+      expect_count(p, i >= 3 ? COUNT_FULL : start + i, i >= 4, $sformatf("handshake %0d from 0x%08h", i, start));
+    end
+
+    // held under a burst
+    previous = handshakes[p];
+    port_mode[p] = MODE_FREE;
+    repeat (12) domain_tick(domain_of(p));
+    port_mode[p] = MODE_IDLE;
+    repeat (4) domain_tick(domain_of(p));
+    for (int unsigned s = previous; s < handshakes[p]; s++)
+      expect_count_field(p, COUNT_FULL);
+    expect_count(p, COUNT_FULL, 1'b1, "burst at saturation");
+  endtask
+
+  // count clear, COUNT write and the next handshakes
+  task automatic count_flag_clears(int p);
+    reg_write(port_register(p, PORT_STATUS), 32'hFFFF_FFFF);
+    reg_write(port_register(p, PORT_CONTROL), CONTROL_MONITOR | CONTROL_TRACE);
+    expect_count(p, COUNT_FULL, 1'b1, "STATUS and CONTROL written without a count clear");
+
+    reg_write(port_register(p, PORT_CONTROL), CONTROL_MONITOR | CONTROL_TRACE | CONTROL_CLEAR);
+    expect_count(p, 32'h0, 1'b0, "count clear at saturation");
+    reg_expect(port_register(p, PORT_CONTROL), CONTROL_MONITOR | CONTROL_TRACE, $sformatf("CONTROL of port %0d after a count clear", p));
+    count_handshake(p, 32'h0);
+    expect_count(p, 32'h1, 1'b0, "handshake after a count clear");
+
+    reg_write(port_register(p, PORT_COUNT), COUNT_FULL);
+    expect_count(p, COUNT_FULL, 1'b0, "COUNT written with all ones");
+    count_handshake(p, COUNT_FULL);
+    expect_count(p, COUNT_FULL, 1'b1, "handshake at a written saturation");
+
+    // the same value written again clears the flag
+    reg_write(port_register(p, PORT_COUNT), COUNT_FULL);
+    expect_count(p, COUNT_FULL, 1'b0, "all ones written again at saturation");
+    count_handshake(p, COUNT_FULL);
+    expect_count(p, COUNT_FULL, 1'b1, "handshake after all ones written again");
+
+    reg_write(port_register(p, PORT_COUNT), 32'h1234_5678 ^ 32'(p));
+    expect_count(p, 32'h1234_5678 ^ 32'(p), 1'b0, "COUNT written at saturation");
+    count_handshake(p, 32'h1234_5678 ^ 32'(p));
+    expect_count(p, (32'h1234_5678 ^ 32'(p)) + 1, 1'b0, "handshake after a COUNT write");
+  endtask
+
+  // count saturated on every port, cleared in turn by a count clear and by a COUNT write
+  task automatic count_every_port();
+    int done [PORTS];
+    bit ok;
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < PORTS; p++)
+        batch_write(port_register(p, PORT_COUNT), COUNT_FULL - 1);
+      batch_flush();
+      for (int step = 0; step < 2; step++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          done[p] = marks_done[p];
+          send_marks(p, 1, $realtime + 1.0);
+        end
+        for (int p = 0; p < PORTS; p++)
+          wait_marks(p, done[p] + 1, 40.0, ok);
+        #5;
+        for (int p = 0; p < PORTS; p++) begin
+          batch_expect(port_register(p, PORT_COUNT), COUNT_FULL, $sformatf("every port, handshake %0d: COUNT of port %0d", step, p));
+          batch_expect(port_register(p, PORT_STATUS), step == 1 ? STATUS_SATURATED : 32'h0,
+                       $sformatf("every port, handshake %0d: STATUS of port %0d", step, p));
+        end
+        batch_flush();
+      end
+      for (int p = 0; p < PORTS; p++)
+        if ((p + round) % 2 == 0)
+          batch_write(port_register(p, PORT_CONTROL), CONTROL_CLEAR);
+        else
+          batch_write(port_register(p, PORT_COUNT), 32'(p) << 8);
+      for (int p = 0; p < PORTS; p++) begin
+        batch_expect(port_register(p, PORT_COUNT), (p + round) % 2 == 0 ? 32'h0 : 32'(p) << 8,
+                     $sformatf("every port, request %0d: COUNT of port %0d", round, p));
+        batch_expect(port_register(p, PORT_STATUS), 32'h0, $sformatf("every port, request %0d: STATUS of port %0d", round, p));
+      end
+      batch_flush();
+    end
+  endtask
+
+  // A handshake in every cycle across a COUNT write or a count clear, so that one handshake falls in the cycle in
+  // which the request acts, whatever the crossing time. The burst ends a swept number of port cycles after the
+  // write's address phase. Each handshake up to that cycle must see the count from before the request, and each
+  // one after it a count from the request. Bursts on even tails start saturated, where a handshake never counts,
+  // and bursts on odd tails start far from saturation, where one that wrongly counts beside the request shows.
+  int count_inside [PORTS][2];
+  int count_behind [PORTS][2];
+
+  task automatic count_burst(int p, bit clear, int tail);
+    int unsigned first;
+    int unsigned total;
+    longint unsigned counted;
+    logic [31:0] start;
+    logic [31:0] written;
+    logic [31:0] count;
+    logic [31:0] status;
+    string what;
+    start = tail % 2 == 0 ? COUNT_FULL : {4'h1, 4'(p), 8'(tail), 16'h0};
+    written = clear ? 32'h0 : {4'h4, 4'(p), 8'(tail), 16'h0};
+    what = $sformatf("port %0d, %s, burst from 0x%08h ending %0d cycles after the write", p,
+                     clear ? "count clear" : "COUNT write", start, tail);
+    reg_write(port_register(p, PORT_COUNT), start);
+    first = handshakes[p];
+    @(fclk_tick);
+    port_mode[p] = MODE_FREE;
+    repeat (3) @(fclk_tick);
+    fork
+      begin
+        if (clear)
+          xfer_set(0, port_register(p, PORT_CONTROL), 1'b1, CONTROL_MONITOR | CONTROL_TRACE | CONTROL_CLEAR, EXPECT_OKAY, what);
+        else
+          xfer_set(0, port_register(p, PORT_COUNT), 1'b1, written, EXPECT_OKAY, what);
+        ahb_execute(1, 1'b1);
+      end
+      begin
+        @(fclk_tick);
+        repeat (tail) domain_tick(domain_of(p));
+        port_mode[p] = MODE_IDLE;
+      end
+    join
+    repeat (4) domain_tick(domain_of(p));
+    total = handshakes[p] - first;
+    reg_read(port_register(p, PORT_COUNT), count, what);
+    reg_read(port_register(p, PORT_STATUS), status, what);
+
+    counted = longint'(count - written);
+    if (status !== 32'h0)
+      fail($sformatf("%s: STATUS 0x%08h, expected 0 with count saturated cleared by the request", what, status));
+    if (counted >= total) begin
+      fail($sformatf("%s: COUNT 0x%08h after %0d handshakes, the request should act inside the burst", what, count, total));
+      counted = 0;
+    end
+    for (int unsigned i = 0; i < total; i++)
+      if (i < total - counted)
+        expect_count_field(p, start == COUNT_FULL ? COUNT_FULL : start + i);
+      else
+        expect_count_field(p, written + 32'(i - (total - counted)));
+    if (counted > 0)
+      count_inside[p][clear]++;
+    else
+      count_behind[p][clear]++;
+  endtask
+
+  // trace against the expected fields
+  task automatic check_count_records(logic [15:0] ports);
+    int seen [PORTS];
+    int shown;
+    shown = 0;
+    for (int p = 0; p < PORTS; p++)
+      seen[p] = 0;
+    if (write_address_value[16])
+      fail("count records: the trace wrapped");
+    for (int i = 0; i < trace_count; i++) begin
+      logic [63:0] r;
+      int p;
+      r = trace_record[i];
+      if (r[63:62] != RECORD_MATCH)
+        continue;
+      p = 4 * r[61:60] + r[59:58];
+      if (!ports[p] || seen[p] >= count_fields[p] || seen[p] >= COUNT_RECORDS) begin
+        fail($sformatf("count records: record %0d (0x%016h) of port %0d beyond the %0d expected", i, r, p, count_fields[p]));
+        continue;
+      end
+      if ((r[31:0] !== count_field[p][seen[p]] || r[57:54] !== count_vector(count_field[p][seen[p]])) && shown < 8) begin
+        fail($sformatf("count records: port %0d handshake %0d recorded 0x%08h with match vector %b, expected 0x%08h and %b",
+                       p, seen[p], r[31:0], r[57:54], count_field[p][seen[p]], count_vector(count_field[p][seen[p]])));
+        shown++;
+      end
+      seen[p]++;
+    end
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p] && seen[p] != count_fields[p])
+        fail($sformatf("count records: %0d records of port %0d, %0d handshakes", seen[p], p, count_fields[p]));
+  endtask
+
+  task automatic test_count();
+    int ports [3];
+    logic [15:0] port_set;
+    logic [31:0] v;
+    ports = '{6, 9, 12};
+    port_set = '0;
+    foreach (ports[i])
+      port_set[ports[i]] = 1'b1;
+    for (int p = 0; p < PORTS; p++)
+      count_fields[p] = 0;
+    for (int p = 0; p < PORTS; p++)
+      for (int clear = 0; clear < 2; clear++) begin
+        count_inside[p][clear] = 0;
+        count_behind[p][clear] = 0;
+      end
+
+    reset_all();
+    count_every_port();
+    setup_trace(2048);
+    foreach (ports[i])
+      setup_count_port(ports[i]);
+    foreach (ports[i]) begin
+      count_saturation(ports[i]);
+      count_flag_clears(ports[i]);
+    end
+
+    // requests in the cycle of a handshake
+    foreach (ports[i])
+      for (int tail = 0; tail < 14; tail++) begin
+        count_burst(ports[i], 1'b0, tail);
+        count_burst(ports[i], 1'b1, tail);
+      end
+    foreach (ports[i])
+      for (int clear = 0; clear < 2; clear++) begin
+        note($sformatf("port %0d, %s: %0d bursts with handshakes after the request, %0d without", ports[i],
+                       clear ? "count clear" : "COUNT write", count_inside[ports[i]][clear], count_behind[ports[i]][clear]));
+        if (count_inside[ports[i]][clear] == 0 || count_behind[ports[i]][clear] == 0)
+          fail($sformatf("port %0d, %s: the sweep did not cross the request", ports[i], clear ? "count clear" : "COUNT write"));
+      end
+
+    reg_write(EVENT_CTRL, EVENT_STOP);
+    wait_frozen(400.0, "freeze after the count checks", v);
+    read_trace(0);
+    note($sformatf("%0d records read back", trace_count));
+    check_count_records(port_set);
+    for (int c = 0; c < 4; c++)
+      reg_expect(compressor_register(c, 0), 32'h0, $sformatf("LOST of compressor %0d", c));
+    reg_write(EVENT_CTRL, EVENT_RESUME);
+  endtask
+
+  // count and count saturated through a reset of one domain, with traffic on every port
+  // Every port is saturated first. One port of the reset domain is idle across the reset, so that its count
+  // afterwards is exactly 0, and the others keep their traffic through it.
+  task automatic count_through_reset(int d);
+    int quiet;
+    logic [15:0] reset_ports;
+    logic [31:0] rdata;
+    logic [31:0] v;
+    int status;
+    int unsigned from [PORTS];
+    string label;
+    quiet = d == DOMAIN_C ? 4 : (d == DOMAIN_F ? 8 : 12);
+    reset_ports = domain_ports(d);
+    label = {"count through the reset of ", domain_name(d)};
+
+    reg_write(EVENT_CTRL, EVENT_RESUME | EVENT_DISARM);
+    wait_stalls('1, 1'b0, 40.0, label);
+    start_pattern(2, '1, $realtime + 1.0, 1.0e9);
+    for (int p = 0; p < PORTS; p++)
+      batch_write(port_register(p, PORT_COUNT), COUNT_FULL - 1);
+    batch_flush();
+    #60;
+    for (int p = 0; p < PORTS; p++) begin
+      batch_expect(port_register(p, PORT_COUNT), COUNT_FULL, $sformatf("%s, before it: COUNT of port %0d", label, p));
+      batch_expect(port_register(p, PORT_STATUS), STATUS_SATURATED, $sformatf("%s, before it: STATUS of port %0d", label, p));
+    end
+    batch_flush();
+
+    // reset alone, in mid-traffic
+    pattern_ports[quiet] = 1'b0;
+    #10;
+    for (int p = 0; p < PORTS; p++)
+      from[p] = handshakes[p];
+    drop_reset(d);
+    #(12.0 + random_ns(4.0));
+    raise_reset(d);
+
+    // first access after the reset: performed in fclk, refused in the bridged domains
+    if (d == DOMAIN_F) begin
+      xfer_set(0, port_register(quiet, PORT_STATUS), 1'b0, 32'h0, EXPECT_OKAY, {label, ": STATUS sampled at the first edge with frst_n high"});
+      xfer_set(1, port_register(quiet, PORT_COUNT), 1'b0, 32'h0, EXPECT_OKAY, {label, ": COUNT sampled at the release edge"});
+      xfer_set(2, port_register(quiet, PORT_COUNT), 1'b1, 32'h0000_0BAD, EXPECT_OKAY, {label, ": COUNT write after the release edge"});
+      xfer_set(3, port_register(quiet, PORT_COUNT), 1'b0, 32'h0, EXPECT_OKAY, {label, ": COUNT after the write"});
+      for (int i = 0; i < 4; i++)
+        xfer_compare[i] = !xfer_write[i];
+      xfer_expected[0] = 32'h0;
+      xfer_expected[1] = 32'h0;
+      xfer_expected[3] = 32'h0000_0BAD;
+      ahb_execute(4, 1'b1);
+    end else begin
+      wait_release_edge(d);
+      @(fclk_tick);
+      ahb_access(port_register(quiet, PORT_COUNT), 1'b1, 3'd2, 32'h0000_0BAD, rdata, status, 1'b1);
+      if (status != 1)
+        fail($sformatf("%s: COUNT write in the first fclk cycle after the reset: status %0d, expected ERROR", label, status));
+    end
+    poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 100.0, {label, ": crossings open"}, v);
+
+    // afterwards, with the ports of the reset domain stopped to read them exactly
+    for (int p = 0; p < PORTS; p++)
+      if (reset_ports[p])
+        pattern_ports[p] = 1'b0;
+    #10;
+    for (int p = 0; p < PORTS; p++) begin
+      logic [31:0] expected;
+      expected = COUNT_FULL;
+      if (p == quiet) begin
+        expected = d == DOMAIN_F ? 32'h0000_0BAD : 32'h0;
+      end else if (reset_ports[p]) begin
+        expected = 0;
+        for (int unsigned s = from[p]; s < handshakes[p] && s < LOG_DEPTH; s++)
+          if (log_time[p][s] > release_edge_time[d] + 0.001)
+            expected++;
+      end
+      batch_expect(port_register(p, PORT_COUNT), expected, $sformatf("%s, after it: COUNT of port %0d", label, p));
+      batch_expect(port_register(p, PORT_STATUS), reset_ports[p] ? 32'h0 : STATUS_SATURATED,
+                   $sformatf("%s, after it: STATUS of port %0d", label, p));
+    end
+    batch_flush();
+    all_idle();
+  endtask
+
+  // one process per test; a run names one test or several, separated by commas, taken in turn
+  string test_step = "";
+  event step_start;
+  bit step_done = 1'b0;
+
+  function automatic bit test_known(string name);
+    string names [15];
     names = '{"workload", "latency", "sequence", "replay", "reset_m", "reset_c", "reset_f", "wrap_freeze",
-              "post_count", "order", "ahb_errors", "stop_step", "timestamp", "lost_count"};
+              "post_count", "order", "ahb_errors", "stop_step", "timestamp", "lost_count", "count"};
     foreach (names[i])
-      if (test_name == names[i])
+      if (name == names[i])
         return 1'b1;
     return 1'b0;
   endfunction
 
-  initial begin
-    wait (run_go == 1'b1);
-    if (test_name == "workload") begin
+  function automatic void split_tests(string list, ref string tests [$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  initial forever begin
+    @(step_start);
+    if (test_step == "workload") begin
       test_workload();
-      run_done = 1'b1;
+      step_done = 1'b1;
     end
   end
 
-  initial begin
-    wait (run_go == 1'b1);
-    if (test_name == "latency") begin
+  initial forever begin
+    @(step_start);
+    if (test_step == "latency") begin
       test_latency();
-      run_done = 1'b1;
+      step_done = 1'b1;
     end
   end
 
-  initial begin
-    wait (run_go == 1'b1);
-    if (test_name == "sequence") begin
+  initial forever begin
+    @(step_start);
+    if (test_step == "sequence") begin
       test_sequence();
-      run_done = 1'b1;
+      step_done = 1'b1;
     end
   end
 
-  initial begin
-    wait (run_go == 1'b1);
-    if (test_name == "replay") begin
+  initial forever begin
+    @(step_start);
+    if (test_step == "replay") begin
       test_replay();
-      run_done = 1'b1;
+      step_done = 1'b1;
     end
   end
 
-  initial begin
-    wait (run_go == 1'b1);
-    if (test_name == "wrap_freeze") begin
+  initial forever begin
+    @(step_start);
+    if (test_step == "wrap_freeze") begin
       test_wrap_freeze();
-      run_done = 1'b1;
+      step_done = 1'b1;
     end
   end
 
-  initial begin
-    wait (run_go == 1'b1);
-    if (test_name == "post_count") begin
+  initial forever begin
+    @(step_start);
+    if (test_step == "post_count") begin
       test_post_count();
-      run_done = 1'b1;
+      step_done = 1'b1;
     end
   end
 
-  initial begin
-    wait (run_go == 1'b1);
-    if (test_name == "order") begin
+  initial forever begin
+    @(step_start);
+    if (test_step == "order") begin
       test_order();
-      run_done = 1'b1;
+      step_done = 1'b1;
     end
   end
 
-  initial begin
-    wait (run_go == 1'b1);
-    if (test_name == "ahb_errors") begin
+  initial forever begin
+    @(step_start);
+    if (test_step == "ahb_errors") begin
       test_ahb_errors();
-      run_done = 1'b1;
+      step_done = 1'b1;
     end
   end
 
-  initial begin
-    wait (run_go == 1'b1);
-    if (test_name == "stop_step") begin
+  initial forever begin
+    @(step_start);
+    if (test_step == "count") begin
+      test_count();
+      step_done = 1'b1;
+    end
+  end
+
+  initial forever begin
+    @(step_start);
+    if (test_step == "stop_step") begin
       test_stop_step();
-      run_done = 1'b1;
+      step_done = 1'b1;
     end
   end
 
-  initial begin
-    wait (run_go == 1'b1);
-    if (test_name == "timestamp") begin
+  initial forever begin
+    @(step_start);
+    if (test_step == "timestamp") begin
       test_timestamp();
-      run_done = 1'b1;
+      step_done = 1'b1;
     end
   end
 
-  initial begin
-    wait (run_go == 1'b1);
-    if (test_name == "lost_count") begin
+  initial forever begin
+    @(step_start);
+    if (test_step == "lost_count") begin
       test_lost_count();
-      run_done = 1'b1;
+      step_done = 1'b1;
     end
   end
 
-  initial begin
-    wait (run_go == 1'b1);
-    if (test_name == "reset_m" || test_name == "reset_c" || test_name == "reset_f") begin
-      test_reset(test_name == "reset_m" ? DOMAIN_M : (test_name == "reset_c" ? DOMAIN_C : DOMAIN_F));
-      run_done = 1'b1;
+  initial forever begin
+    @(step_start);
+    if (test_step == "reset_m" || test_step == "reset_c" || test_step == "reset_f") begin
+      test_reset(test_step == "reset_m" ? DOMAIN_M : (test_step == "reset_c" ? DOMAIN_C : DOMAIN_F));
+      step_done = 1'b1;
     end
   end
 
@@ -3526,6 +3914,7 @@ module hawea_dbg_tb;
   end
 
   initial begin
+    string tests [$];
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
@@ -3534,17 +3923,25 @@ module hawea_dbg_tb;
       random_state = 1;
     $display("run %s seed %0d", test_name, seed);
 
+    split_tests(test_name, tests);
+
     #0.2;
     reset_all();
     bench_ready = 1'b1;
     if (COMPARATORS < 2)
       fail("the bench marks trigger handshakes with comparator 1 and needs COMPARATORS >= 2");
-    else if (!run_known())
-      fail($sformatf("unknown run %s", test_name));
-    else begin
-      run_go = 1'b1;
-      wait (run_done == 1'b1);
-    end
+    else
+      foreach (tests[i]) begin
+        if (!test_known(tests[i])) begin
+          fail($sformatf("unknown test %s", tests[i]));
+          break;
+        end
+        test_step = tests[i];
+        step_done = 1'b0;
+        -> step_start;
+        wait (step_done == 1'b1);
+        #20;
+      end
 
     #20;
     if (error_count == 0) begin

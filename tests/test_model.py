@@ -62,6 +62,93 @@ class FieldComparators(unittest.TestCase):
             configuration.write(0x5000, 0)
 
 
+class Count(unittest.TestCase):
+    SATURATED = 0xFFFFFFFF
+
+    def configured(self, port, count):
+        configuration = hm.Configuration(3)
+        base = hm.PORT_BASE + 0x100 * port
+        configuration.write(base + 0x14, 0)
+        configuration.write(base + 0x20, 5)
+        configuration.write(base + 0x24, hm.WORD)
+        configuration.write(base + 0x28, self.SATURATED)
+        configuration.write(base + 0x30, 5)
+        configuration.write(base + 0x34, hm.WORD)
+        configuration.write(base + 0x38, self.SATURATED - 1)
+        configuration.write(base + 0x0C, 5)
+        configuration.write(base + 0x00, 5)
+        configuration.write(base + 0x04, count)
+        return configuration
+
+    def test_stops_at_all_ones(self):
+        counter = hm.HandshakeCount(self.SATURATED - 2)
+        states = []
+        for _ in range(4):
+            counter.cycle(handshake=True)
+            states.append((counter.count, counter.saturated))
+        self.assertEqual(states, [(self.SATURATED - 1, False), (self.SATURATED, False),
+                                  (self.SATURATED, True), (self.SATURATED, True)])
+
+    def test_records_through_saturation(self):
+        configuration = self.configured(9, self.SATURATED - 3)
+        counter = hm.HandshakeCount(configuration.ports[9].count)
+        found, count = hm.monitor_port(configuration, 9, [hm.Handshake(9, c, 0) for c in (4, 7, 8, 12, 20)], counter=counter)
+        self.assertEqual([(m.value, m.vector) for m in found],
+                         [(self.SATURATED - 3, 1), (self.SATURATED - 2, 1), (self.SATURATED - 1, 5),
+                          (self.SATURATED, 3), (self.SATURATED, 3)])
+        self.assertEqual((count, counter.saturated), (self.SATURATED, True))
+
+    def test_configuration_write_and_clear(self):
+        configuration = self.configured(13, 0x12345678)
+        self.assertEqual(configuration.ports[13].count, 0x12345678)
+        configuration.write(hm.PORT_BASE + 0xD00, 5 | 8)
+        self.assertEqual(configuration.ports[13].count, 0)
+        self.assertTrue(configuration.ports[13].trace_enable)
+
+    def test_flag_cleared(self):
+        for request in ({"clear": True}, {"write": 0x55}, {"write": self.SATURATED}):
+            counter = hm.HandshakeCount(self.SATURATED, True)
+            counter.cycle(**request)
+            self.assertFalse(counter.saturated, request)
+        counter = hm.HandshakeCount(self.SATURATED, True)
+        counter.reset()
+        self.assertEqual((counter.count, counter.saturated), (0, False))
+
+    def test_requests_in_one_cycle(self):
+        # (requests, count before) -> (compared, count, saturated after)
+        table = [
+            ({"handshake": True, "write": 0x40}, self.SATURATED, (self.SATURATED, 0x40, False)),
+            ({"handshake": True, "write": 0x40}, 7, (7, 0x40, False)),
+            ({"handshake": True, "clear": True}, self.SATURATED, (self.SATURATED, 0, False)),
+            ({"handshake": True, "clear": True}, 7, (7, 0, False)),
+            ({"write": 0x40, "clear": True}, self.SATURATED, (self.SATURATED, 0, False)),
+            ({"handshake": True, "write": 0x40, "clear": True}, self.SATURATED, (self.SATURATED, 0, False)),
+            ({"handshake": True}, self.SATURATED, (self.SATURATED, self.SATURATED, True)),
+        ]
+        for requests, before, expected in table:
+            counter = hm.HandshakeCount(before, before == self.SATURATED)
+            seen = counter.cycle(**requests)
+            self.assertEqual((seen, counter.count, counter.saturated), expected, requests)
+
+    def test_write_inside_a_burst(self):
+        # a handshake in every cycle across the write, as the testbench drives it
+        configuration = self.configured(2, self.SATURATED)
+        counter = hm.HandshakeCount(self.SATURATED)
+        burst = [hm.Handshake(2, c, 0) for c in range(10)]
+        found, count = hm.monitor_port(configuration, 2, burst, counter=counter, writes={6: 0x8000})
+        self.assertEqual([m.value for m in found], [self.SATURATED] * 7 + [0x8000, 0x8001, 0x8002])
+        self.assertEqual((count, counter.saturated), (0x8003, False))
+
+    def test_clear_inside_a_burst(self):
+        configuration = self.configured(12, self.SATURATED)
+        counter = hm.HandshakeCount(self.SATURATED)
+        burst = [hm.Handshake(12, c, 0) for c in range(8)]
+        found, count = hm.monitor_port(configuration, 12, burst, counter=counter, clears=[3])
+        self.assertEqual([m.value for m in found], [self.SATURATED] * 4 + [0, 1, 2, 3])
+        self.assertEqual([m.vector for m in found], [3] * 4 + [1] * 4)
+        self.assertEqual((count, counter.saturated), (4, False))
+
+
 class Records(unittest.TestCase):
     def test_layout(self):
         record = hm.encode_record(hm.DRAINED_MARKER, 2, 1, 0b101, 0x2AAAAA, 0xDEADBEEF)
