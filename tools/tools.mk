@@ -82,3 +82,19 @@ tools-present:
 	@for tool in signoff $(SYNTH) $(PNR) $(SIM) $(EQCHECK) verilator openroad; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# equivalence of two netlists of the block, register by register, in functional mode
+# For a release made another way (an ECO, a respin): both lose their scan outputs and hold scan_en at 0.
+EQUIVALENCE_PAIR_DIR := $(BUILD)/equivalence/pair
+
+.PHONY: equivalence-netlists
+equivalence-netlists:
+	@test -n "$(GOLDEN_NETLIST)" -a -n "$(CANDIDATE_NETLIST)" || { echo "give GOLDEN_NETLIST and CANDIDATE_NETLIST"; exit 1; }
+	rm -rf $(EQUIVALENCE_PAIR_DIR)
+	mkdir -p $(EQUIVALENCE_PAIR_DIR)/golden $(EQUIVALENCE_PAIR_DIR)/candidate
+	python3 tools/eqcheck/remove_ports.py scan_out < $(GOLDEN_NETLIST) > $(EQUIVALENCE_PAIR_DIR)/golden/$(TOP).v
+	python3 tools/eqcheck/remove_ports.py scan_out < $(CANDIDATE_NETLIST) > $(EQUIVALENCE_PAIR_DIR)/candidate/$(TOP).v
+	sha256sum $(GOLDEN_NETLIST) $(CANDIDATE_NETLIST) | tee $(EQUIVALENCE_PAIR_DIR)/inputs.sha256
+	sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBERTY@|$(EQCHECK_LIBERTY)|" -e "s|@THREADS@|$(THREADS)|" \
+	  tools/eqcheck/pair.yaml.in > $(EQUIVALENCE_PAIR_DIR)/job.yaml
+	cd "$$(realpath $(EQUIVALENCE_PAIR_DIR))" && $(EQCHECK) --config job.yaml
