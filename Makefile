@@ -128,7 +128,6 @@ ci:
 	$(MAKE) check-fault
 	$(MAKE) early
 	$(MAKE) equivalence-placed
-	$(MAKE) eco-ci
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/sim

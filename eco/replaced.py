@@ -14,9 +14,10 @@ if not removed or not registers:
 print("# written by make eco-replaced from the ECO's list of the cells that it changed")
 print("[frozen]")
 print("except = [")
-print("  # the new count-saturated registers, which join the clock trees' leaf nets")
-print('  "*.u_monitor.saturated$_SDFFE_PP0P_",')
-print("  # the count registers' old next-state logic and read path, which the ECO's logic replaces")
+print("  # the new registers, which join the clock trees' leaf nets")
+for name in sorted(registers):
+    print('  "%s",' % name)
+print("  # the old logic that the ECO's logic replaces")
 for name in sorted(removed):
     print('  "%s",' % name)
 print("]")
