@@ -60,10 +60,16 @@ puts [format "outline: macros %.1f um2, taps about %.0f cells, %.1f um2" $macro_
 puts [format "outline: core %.1f um2 needed at %.0f%%, core %.2f x %.2f um (%.1f um2), die %.2f x %.2f um" \
   $core_area [expr {100 * $target_utilization}] $width $height [expr {$width * $height}] $die_urx $die_ury]
 
+# The die is fixed by the chip's floorplan, so the estimate above only reports. The measured
+# utilization of the placed design is held to the target by the floorplan check.
 lassign $fixed_die fixed_width fixed_height
-if {abs($die_urx - $fixed_width) > 1e-6 || abs($die_ury - $fixed_height) > 1e-6} {
-  error [format "outline: the netlist gives a die of %.2f x %.2f um, not the fixed %.2f x %.2f um" $die_urx $die_ury $fixed_width $fixed_height]
-}
+set core_urx [expr {$fixed_width - $core_margin_x}]
+set core_ury [expr {$fixed_height - $core_margin_y}]
+set die_urx $fixed_width
+set die_ury $fixed_height
+set fixed_core [expr {($core_urx - $core_llx) * ($core_ury - $core_lly)}]
+puts [format "outline: the fixed die %.2f x %.2f um, estimated utilization %.1f%% of its core" \
+  $die_urx $die_ury [expr {100 * $core_area * $target_utilization / $fixed_core}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_urx $die_ury] \

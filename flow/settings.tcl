@@ -38,7 +38,7 @@ set fifo_to_banks 13.24
 set channel_mouth_depth 4.32
 # core edges on a 2.16 um grid, the least common step of the 0.27 um rows and the 0.048 um M4 and M5 tracks
 set outline_step 2.16
-# the die fixed at the RTL freeze, which the limits bound at 31,400 um2; the floorplan stops if the netlist gives another
+# the die fixed at the RTL freeze of release 1.0, which the limits bound at 31,400 um2, and kept since
 set fixed_die {250.56 125.28}
 set core_margin_x 4.32
 set core_margin_y 2.16
@@ -79,8 +79,11 @@ set setup_margin 10
 set hold_margin 3
 # options of the hold repair that the hooks add
 set hold_repair_options {}
-# scan paths have ten nanoseconds of setup, so shift hold keeps more in hand against extraction
-set shift_hold_margin 10
+# The shift stage repairs to the functional stages' margin. The constraints' 8 ps hold uncertainty is
+# already in the slack, and on release 1.0 the least shift link slack at FF fell only from 5.2 ps on
+# this stage's estimates to 4.9 ps routed (without the stage's cells), while a 10 ps margin padded 65
+# ends that never failed.
+set shift_hold_margin 3
 
 # the tool set's own commands for a stage, where it has any
 proc stage_hook {stage} {
