@@ -129,3 +129,14 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 worst-paths:
 	python3 -B scripts/worst_paths.py $(SIGNOFF_OUT)
 include scripts/trace.mk
+
+# outline, rows, macros and pins of release 1.1's final DEF, which the frozen check of the sign-off
+# holds every later layout to; RELEASE_DEF is that DEF, rebuilt at release 1.1's commit
+PINS_EXTRACT := signoff/$(TOP).pins-1.1.def
+
+.PHONY: pins-extract
+
+pins-extract:
+	@test -s "$(RELEASE_DEF)" || { echo "give RELEASE_DEF, release 1.1's final DEF"; exit 1; }
+	python3 -B scripts/pin_extract.py $(RELEASE_DEF) --macros fakeram_256x64,fakeregfile_64x64 \
+	  --source "release 1.1's final DEF (commit 1c760d5, run 12)" > $(PINS_EXTRACT)

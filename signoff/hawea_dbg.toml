@@ -5,3 +5,9 @@ design = "design.json"
 synth = "build/synth/hawea_dbg.v"
 def = "build/pnr/final.def"
 gds = "build/gds/hawea_dbg.gds"
+
+# the chip's floorplan is built around these: every release keeps release 1.1's die, pins and pin order
+[frozen]
+start = "signoff/hawea_dbg.pins-1.1.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the chip's floorplan is built around release 1.1's die, pins, pin order and layers"
