@@ -12,9 +12,10 @@ structure is described in the Hawea-DBG specification.
 Releases
 --------
 
-This document describes release 1.1. Release 1.1 differs from release 1.0 only
-in each port's handshake count; every difference is marked "(release 1.1)"
-where it stands:
+This document describes releases 1.1 and 1.2, which have the same function and
+interface. Release 1.0 differs from them only in each port's handshake count.
+The table lists every difference, and the text marks each one "(since release
+1.1)" where it stands.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +23,7 @@ where it stands:
 
    * - item
      - release 1.0
-     - release 1.1
+     - releases 1.1 and 1.2
    * - ``COUNT`` access
      - read-only; a write is ignored and gets OKAY
      - read/write; a write loads the written value
@@ -40,7 +41,8 @@ where it stands:
      - the saturating count, 0xFFFF_FFFF at saturation
 
 Everything else, the register timing and the wait states included, is the same
-in both releases.
+in all releases. ``ID`` and ``CONFIG`` read the same in every release, so
+software cannot tell the releases apart.
 
 Ports
 -----
@@ -342,13 +344,15 @@ Port registers
        clear (write 1, reads 0)
    * - 0x04
      - ``COUNT``
-     - RW (release 1.1; RO in release 1.0)
-     - [31:0] handshake count, stops at 0xFFFF_FFFF (release 1.1); a write
-       loads the written value and clears count saturated (release 1.1)
+     - RW (RO in release 1.0)
+     - [31:0] handshake count, stops at 0xFFFF_FFFF (since release 1.1). A
+       write loads the written value and clears count saturated (since release
+       1.1).
    * - 0x08
      - ``STATUS``
      - RO
-     - bit 0 stall output, bit 1 stopped, bit 2 count saturated (release 1.1)
+     - bit 0 stall output, bit 1 stopped, bit 2 count saturated (since release
+       1.1)
    * - 0x0C
      - ``RECORD_SELECT``
      - RW
@@ -521,10 +525,10 @@ reset or after a count clear sees 0. A count clear in the same cycle as a
 handshake leaves the count at 0, and that handshake is compared with the old
 count.
 
-The count saturates (release 1.1; release 1.0 wrapped it to 0). A handshake
-that finds ``COUNT`` at 0xFFFF_FFFF leaves it there and sets count saturated
-(``STATUS`` bit 2). The flag therefore means that at least one handshake was
-not counted; the handshake that brings the count from 0xFFFF_FFFE to
+Since release 1.1 the count saturates, where release 1.0 wrapped it to 0. A
+handshake that finds ``COUNT`` at 0xFFFF_FFFF leaves it there and sets count
+saturated (``STATUS`` bit 2). The flag therefore means that at least one
+handshake was not counted; the handshake that brings the count from 0xFFFF_FFFE to
 0xFFFF_FFFF is counted and does not set it. The flag stays set until one of:
 
 * a count clear (``CONTROL`` bit 3), which also sets the count to 0,
@@ -542,9 +546,9 @@ rewrites ``COUNT`` first. ``COUNT`` and ``STATUS`` are separate reads, and
 ``STATUS`` is read after ``COUNT``, so that a set flag always comes with a count
 of 0xFFFF_FFFF unless the count was cleared or written in between.
 
-A write to ``COUNT`` (release 1.1) takes effect in the cycle of the port's clock
-in which the write reaches the port's domain, as a configuration write does. A
-count clear takes effect one cycle of the port's clock later than its
+A write to ``COUNT`` (since release 1.1) takes effect in the cycle of the port's
+clock in which the write reaches the port's domain, as a configuration write
+does. A count clear takes effect one cycle of the port's clock later than its
 ``CONTROL`` write. The requests that can meet on the count in one cycle are
 ordered under Concurrent requests. For ports 0 to 7 and 12 to 15 that cycle
 moves with the phase of the clocks, so the count ends at the written value plus
@@ -867,7 +871,7 @@ alone at any time, and the other two keep running.
        or before the release edge are not counted, matched or traced. The handshake
        in the first cycle after the release edge is. The domain's registers return
        to their reset values: each of its ports' ``COUNT`` is 0 and count
-       saturated is clear (release 1.1), and the other domains' ports keep
+       saturated is clear (since release 1.1), and the other domains' ports keep
        theirs.
    * - cclk
      - Registers of ports 0 to 7 and compressors 0 and 1 give ERROR. Steps for
@@ -934,24 +938,25 @@ Concurrent requests
    * - events of different domains closer than the order table
      - order free
    * - count clear and handshake in one cycle
-     - count becomes 0 and count saturated is clear (release 1.1), even if the
-       handshake found the count at 0xFFFF_FFFF; the handshake is compared and
-       recorded with the count before the clear
-   * - ``COUNT`` write and handshake in one cycle (release 1.1)
+     - count becomes 0 and count saturated is clear (since release 1.1), even
+       if the handshake found the count at 0xFFFF_FFFF; the handshake is
+       compared and recorded with the count before the clear
+   * - ``COUNT`` write and handshake in one cycle (since release 1.1)
      - count becomes the written value and count saturated is clear, even if
        the handshake found the count at 0xFFFF_FFFF; the handshake is not
        counted, and is compared and recorded with the count before the write
-   * - ``COUNT`` write and count clear in one cycle (release 1.1)
+   * - ``COUNT`` write and count clear in one cycle (since release 1.1)
      - cannot meet at the block's ports: register accesses reach a port's domain
        at least two cycles of its clock apart, and a count clear acts in the
        cycle after its ``CONTROL`` write. Within the port the count clear comes
        first: count 0, count saturated clear, the written value lost
-   * - ``COUNT`` write, count clear and handshake in one cycle (release 1.1)
+   * - ``COUNT`` write, count clear and handshake in one cycle (since release
+       1.1)
      - cannot meet, as for the pair above. Within the port: count 0, count
        saturated clear, the handshake compared and recorded with the count
        before the clear
    * - handshake that finds the count at 0xFFFF_FFFF, with neither a write nor a
-       count clear (release 1.1)
+       count clear (since release 1.1)
      - count stays 0xFFFF_FFFF and count saturated is set (it stays set if it
        was); the handshake is compared and recorded with 0xFFFF_FFFF
    * - ``LOST`` clear and drops in one cycle

@@ -11,7 +11,9 @@ software reads back over AHB-Lite after the stop. After a stop it releases
 single handshakes in a programmed order for guided replay. The ports, registers
 and their behaviour are defined in the Hawea-DBG interface document. This
 document describes how the block is built, in ASAP7, as one flat sign-off level
-``hawea_dbg``.
+``hawea_dbg``. The design described is that of releases 1.1 and 1.2, which have
+the same function. How each release is made is given under Release 1.1 and
+Release 1.2.
 
 The parameter ``COMPARATORS`` sets the comparators per watched port and is the
 main size lever. It is 3, the value from 1 to 4 whose cell count comes nearest
@@ -204,6 +206,13 @@ passes (write register, two synchronizer flops and read register). The
 sequencer counts, in one mclk cycle, the matching ports among up to three
 entries (cclk, fclk, mclk).
 
+Each port monitor keeps its handshake count and the count-saturated flag
+(``saturated``). ``port_registers`` decodes a ``COUNT`` write in the cycle of
+the write (``count_write``), as the configuration registers take theirs, and
+returns the flag in ``STATUS`` bit 2. ``port_monitor`` loads the written value,
+holds the count at all ones, and sets the flag on a handshake that finds all
+ones. A reset or a count clear comes first, then a write, then the handshake.
+
 The sequencer keeps the number of occurrences still needed, loaded from the
 state's target when the state is entered, and registers the mask of the current
 state one cycle ahead, so the decision waits only on a 5-bit comparison. These
@@ -345,26 +354,27 @@ so that a scan shift never writes a bank or a FIFO.
 Floorplan
 ---------
 
-The die is a 2:1 rectangle with its long edges north and south. The core is
-sized for 54% utilization of the routed design, counting standard cells with
-taps and with the tree, repair and hold buffers, plus macros, but not fill or
-decap. The floorplan script derives the outline from the synthesized netlist.
-It adds to the cell area the extra width of the scan flop that will replace
-each flop, allows 9% for the tree, repair and hold cells, adds the macros and
-the taps, and divides by 0.54. The 9% was measured on the routed layout of
-the frozen RTL: 9,316 um2 of standard cells at routing from 8,591 um2
-synthesized with scan flops (the first outline allowed 20% and routed at
-50%). The core height is then rounded up to the 2.16 um grid on which the
-0.27 um rows and the M4 and M5 tracks meet, and is at least 8/3 of a bank
-height (112 um), which keeps the channel between the bank rows at two thirds
-of a bank or more.
+The die is fixed by the chip's floorplan at 250.56 x 125.28 um, a 2:1
+rectangle with its long edges north and south. The core stands at (4.32, 2.16)
+and is 241.92 x 120.96 um, also 2:1. The outline was derived from release 1.0's
+synthesized netlist for 54% utilization of the routed design, counting standard
+cells with taps and with the tree, repair and hold buffers, plus macros, but
+not fill or decap. The derivation adds to the cell area the extra width of the
+scan flop that will replace each flop, allows 9% for the tree, repair and hold
+cells, adds the macros and the taps, and divides by 0.54. The 9% was measured
+on the routed layout of release 1.0's RTL: 9,316 um2 of standard cells at
+routing from 8,591 um2 synthesized with scan flops (the first outline allowed
+20% and routed at 50%). The core height was then rounded up to the 2.16 um
+grid on which the 0.27 um rows and the M4 and M5 tracks meet, and is at least
+8/3 of a bank height (112 um), which keeps the channel between the bank rows at
+two thirds of a bank or more.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - area (um2)
-   * - standard cells after synthesis (``COMPARATORS`` = 3)
+   * - standard cells after synthesis (release 1.0, ``COMPARATORS`` = 3)
      - 7,743
    * - scan flops, extra width over the plain flops
      - about 850
@@ -372,15 +382,20 @@ of a bank or more.
      - about 770
    * - trace banks (8 x 16.72 x 42.0) and record FIFOs (3 x 8.36 x 28.0)
      - 6,320.2
-   * - core as built, 241.92 x 120.96 um
+   * - core, 241.92 x 120.96 um
      - 29,262.6
 
-The core stands at (4.32, 2.16) in a die of 250.56 x 125.28 um, and both are
-2:1. The outline is fixed at this size with the RTL. The routed design uses
-53.2% of the core in the release run (``runs/``, run 11), and used 53.9%
-in run 6, before the hold repair kept to the ends that need it. Leaving out
-the extra width of the scan flops would give about 230 x 115 um, too small
-for 54%.
+Leaving out the extra width of the scan flops would have given about 230 x 115
+um, too small for 54%.
+
+The floorplan stage no longer derives the die from the netlist. It builds the
+fixed outline and reports the utilization that the netlist is estimated to
+reach on it, by the same estimate, which is 54.1% for the netlist of release
+1.2. The estimate does not stop the flow. The floorplan check holds the
+measured utilization of the placed design to 54% at most. The routed design
+used 53.9% of the core in run 6, before the hold repair was kept to the ends
+that need it, 53.2% in release 1.0's release run (``runs/``, run 11) and 53.5%
+in release 1.1's (run 12).
 
 The eight banks fill the east end of the core in two rows of four. The north
 row is flush with the top edge of the core and the south row with its bottom
@@ -414,7 +429,7 @@ bank channels.
      - 133.76
      - 85.872, 48.624, 11.376
 
-Positions are lower-left corners in die coordinates, for the first netlist.
+Positions are lower-left corners in die coordinates.
 The cluster monitors and stall controllers form a strip along the north edge
 and the memory ones a strip along the south edge, holding only the tap flops,
 the stall flops and their buffers. The event core sits near the centre, between
@@ -443,7 +458,8 @@ A script places the pins by name pattern, in port order along each edge, with
 the clock and reset of the edge at its middle. The north and south pins lie
 between 6 um from the west end of the core and the bank block, so that none
 sits over a bank. The east pins lie in the mouth of the horizontal merge
-channel.
+channel. Every release keeps the pins and pin order of release 1.0, which the
+sign-off checks (see Release 1.2).
 
 Tap cells stand every 25 um along each row, so that every cell is within 25 um
 of a tap, inside the kit's 30 um rule. A row cut short beside a macro gets its
@@ -529,15 +545,20 @@ Scan
 Every flop except the six reset synchronizer flops becomes a scan flop, and
 clock gates take ``scan_en`` as their test enable. The number of chains is the
 package value ``SCAN_CHAINS``, 24. The chains are split between the domains in
-proportion to their flops and balanced within a domain. For the netlist of the
-RTL freeze that gives 10 cclk chains of 509 to 510 flops, 9 mclk chains of 465
-to 466 and 5 fclk chains of 524 to 525. A chain never crosses a macro and
-never starts or ends on the first stage of a synchronizer. Chains are stitched
-after a first placement, in placement order. A reorder by clock-tree leaf after
-the tree is built would shorten the shift hold repair, and is to be added only
-if that repair grows past 250 cells. It takes 73 on the current layout. The
-flow writes the list of chains, each with its domain and
-its flops from ``scan_in`` to ``scan_out``, beside the placed design.
+proportion to their flops and balanced within a domain. For release 1.0's
+netlist that gave 10 cclk chains of 509 to 510 flops, 9 mclk chains of 465 to
+466 and 5 fclk chains of 524 to 525. Release 1.1 added its 16 count-saturated
+flags to those chains, and release 1.2 stitches them with the other flops, so
+the chains of each release differ (Hawea-DBG integration notes, section
+Hand-off views). A chain never crosses a macro and never starts or ends on the
+first stage of a synchronizer. Chains are stitched after a first placement, in
+placement order. A reorder by clock-tree leaf after the tree is built would
+shorten the shift hold repair, and is to be added only if that repair grows
+past 250 cells. The shift stage repairs the hold of the chain links at FF to a
+3 ps margin, the margin of the functional stages. At its earlier 10 ps margin
+the repair took 73 cells in releases 1.0 and 1.1. The flow writes the list of
+chains, each with its domain and its flops from ``scan_in`` to ``scan_out``,
+beside the placed design.
 
 In ``func``, ``scan_en`` is held at 0 by case analysis. The scan flops keep
 their scan-input setup and hold arcs under that case, so chain hold is timed and
@@ -626,6 +647,12 @@ Hazards
      - SRAM clock lead instead of hold buffers, port registers in strips,
        chains ordered by leaf
      - hold summary by path class
+   * - a ``COUNT`` write or a count clear in the cycle of a handshake, a
+       handshake that finds the count at all ones
+     - a reset or count clear goes first, then the write, then the handshake.
+       A handshake at all ones leaves the count there and sets the flag.
+     - run ``ahb_errors,count``, runs ``reset_m``, ``reset_c``, ``reset_f``,
+       the reference model's self-test
 
 Verification
 ------------
@@ -847,36 +874,37 @@ which a step for one port meets a step for the other, a repeated step on one
 port, a stop and a reset. Each counterexample met is a case for the testbench
 (runs ``reset_m``, ``reset_c``, ``stop_step``, ``replay``).
 
-Release 1.1 ECO
----------------
+Release 1.1
+-----------
 
-Release 1.1 changes each port's handshake count (interface document, Releases)
-and is made as an ECO on release 1.0's final database, so that its placement,
-clock trees and routing stay as they were signed off. Release 1.0's RTL,
-testbench, reference model and cases stay as they are; the change is a patch in
-``eco/`` that is applied to a copy of them in the build folder. The patched copy
-is synthesized with release 1.0's settings, and that netlist is the reference
-for the ECO and for its equivalence check.
+Release 1.1 (commit ``1c760d5``, run 12) changed each port's handshake count
+(interface document, Releases). It was made as an ECO on release 1.0's final
+database, so that its placement, clock trees and routing stayed as they were
+signed off. The main line's sources still held release 1.0 at that commit. The
+change was a patch in ``eco/``, applied to a copy of the RTL, testbench,
+reference model and its self-test in the build folder. The patched copy was
+synthesized with release 1.0's settings, and that netlist was the reference for
+the ECO and for its equivalence check. The ECO had its own sign-off
+configuration, with a frozen start at release 1.0's final DEF. That sign-off
+ran the bench on the patched RTL, the new synthesis and the ECO's netlist, and
+drew its mutants from the patched RTL. The patch and the ECO's sign-off
+configuration are not on the main line, and release 1.1 is rebuilt from its
+commit. The change is local to the port (Units and pipeline) and is now part of
+the main line's sources (Release 1.2).
 
-The RTL change is local to the port. ``port_registers`` decodes a write of
-``COUNT`` in the cycle of the write (``count_write``), as the configuration
-registers take theirs, and returns the flag in ``STATUS`` bit 2. ``port_monitor``
-loads the written value, holds the count at all ones, and keeps the new
-``saturated`` register. A reset or a count clear comes first, then a write, then
-the handshake.
+ECO
+~~~
 
-Plan
-~~~~
-
-The registers whose next state changes are found by comparing their inputs in
-release 1.0's final netlist with the new synthesis. Both netlists are simulated
-on the same random values at every register output and input port, and an input
-whose value differs has changed. An input that agrees on every value but reads
-other registers than before is decided by an SMT solver, because a load or
-saturation is too rare for random values. The new logic of each changed input is
-copied from the new synthesis, except where a net of it is proved equal to a net
-of the database, which is then used instead. Logic that only the old inputs
-read is removed.
+The ECO stage found the registers whose next state changed by comparing their
+inputs in release 1.0's final netlist with the new synthesis. Both netlists
+were simulated on the same random values at every register output and input
+port, and an input whose value differed had changed. An input that agreed on
+every value but read other registers than before was decided by an SMT solver,
+because a load or saturation is too rare for random values. The new logic of
+each changed input was copied from the new synthesis, except where a net of it
+was proved equal to a net of the database, which was then used instead. Logic
+that only the old inputs read was removed. The stage stays in the flow for a
+later functional ECO on a released layout.
 
 .. list-table::
    :header-rows: 1
@@ -887,8 +915,8 @@ read is removed.
      - cells
    * - ``count[31:0]`` (32)
      - next state with the load and the stop at all ones
-     - about 120 copied; the incrementer and decode are shared with release 1.0
-       where they are equal, and the old next-state logic is removed
+     - about 120 copied. The incrementer and decode were shared with release
+       1.0 where they were equal, and the old next-state logic was removed.
    * - ``saturated`` (new)
      - one scan flip-flop
      - one register and a few gates
@@ -898,56 +926,78 @@ read is removed.
        ``u_ahb_slave.ahb_hrdata[2]`` (ports 8 to 11),
        ``u_memory_bridge.far_read_data[2]`` (ports 12 to 15)
 
-The comparison gives 515 changed inputs of existing registers (512 count bits
-and 3 read-data bits) and 16 new registers. It copies 1,980 cells and takes
+The comparison gave 515 changed inputs of existing registers (512 count bits
+and 3 read-data bits) and 16 new registers. It copied 1,980 cells and took
 1,081 nets from the database. With a quarter more for repair buffers on the new
-paths, the estimate of cells added is 2,500, and the ECO's goal allows twice
-that. About 1,700 cells of the old next-state logic are expected to be removed;
-the ECO lists each removed cell in its report.
+paths, the plan estimated 2,500 cells added, and the ECO's goal allowed twice
+that. About 1,700 cells of the old next-state logic were expected to be
+removed, and the ECO listed each removed cell in its report. Run 12 added 2,536
+cells, removed 1,737 and moved none.
 
-The copied cells start at the mean position of the cells that they connect to,
-which is the port's count registers in its strip (cluster ports north, fabric
-ports west, memory ports south) and the read-data registers of the bridges, and
-are then legalized with every cell of release 1.0 locked. Each new flag
-register takes the clock-tree leaf net, the scan enable net and the chain place
-of a register of its own port's monitor on the same clock, and enters that
-chain just ahead of it. That register is the one in the shortest chain at that
-moment, which spreads the flags over the chains of a domain; in release 1.1
-fifteen chains took one flag and chain 13 took two. The list of chains is
-rewritten with the ECO's layout.
-Since each flag inverts, as every scan flop does, each of those chains changes
-its inversion from scan input to scan output.
+The copied cells started at the mean position of the cells that they connect
+to, which is the port's count registers in its strip (cluster ports north,
+fabric ports west, memory ports south) and the read-data registers of the
+bridges, and were then legalized with every cell of release 1.0 locked. Each
+new flag register took the clock-tree leaf net, the scan enable net and the
+chain place of a register of its own port's monitor on the same clock, and
+entered that chain just ahead of it. That register was the one in the shortest
+chain at that moment, which spread the flags over the chains of a domain.
+Fourteen chains took one flag and chain 13 took two (the flags of ports 8 and
+10). The list of chains was rewritten with the ECO's layout. Each flag inverts,
+as every scan flop does, so each chain that took one flag changed its
+inversion from scan input to scan output.
 
-Repairs of setup, hold, slew and capacitance act only on the new cells and the
-buffers that they add: every cell of release 1.0 is held unchanged in size and
-place. Nets whose pins changed lose their wires and are routed again, and the
-rest keep theirs. These are the nets of the new cells, the count registers'
-inputs, the write data and decode nets that now reach the new logic, and the
-clock-tree leaf, scan enable and chain nets that take a flag; a leaf net keeps
-its non-default rule, which is held on the net. The count path at the slow corner in cclk gains the load
-multiplexer, one or two levels, on a path that release 1.0 met with margin,
-and each write data bit of a domain now reaches the count registers of every
-port of that domain. Hold of the new paths from the write data and of the new
-registers is repaired at the fast corner in func mode, as in the flow. The new
-chain links run between a flag and a count register on one leaf net, and their
-hold in shift mode at FF is left to the sign-off's timing.
+Repairs of setup, hold, slew and capacitance acted only on the new cells and the
+buffers that they added, and every cell of release 1.0 was held unchanged in
+size and place. Nets whose pins changed lost their wires and were routed again,
+and the rest kept theirs. These were the nets of the new cells, the count
+registers' inputs, the write data and decode nets that now reach the new logic,
+and the clock-tree leaf, scan enable and chain nets that took a flag. A leaf net
+kept its non-default rule, which is held on the net. The count path at the slow
+corner in cclk gained the load multiplexer, one or two levels, on a path that
+release 1.0 met with margin, and each write data bit of a domain now reaches
+the count registers of every port of that domain. Hold of the new paths from
+the write data and of the new registers was repaired at the fast corner in func
+mode, as in the flow. The new chain links run between a flag and a register of
+its port's monitor on one leaf net. Their hold in shift mode was left to the
+sign-off's timing, and passed at every corner in run 12.
 
-Tests
-~~~~~
+Count tests
+~~~~~~~~~~~
 
-The patched testbench keeps its twelve runs. The run ``ahb_errors,count``
-runs the ``ahb_errors`` test and then the test ``count`` on cluster port 6,
-fabric port 9 and memory port 12: a load near 0xFFFF_FFFF and handshakes
-through saturation, the flag set by the handshake that finds all ones and
-held, each way of clearing it, the count as compare field and record field at
-saturation with the frozen trace checked record by record, and handshakes in
-every cycle across a ``COUNT`` write and a count clear, the end of the burst
-swept over 14 cycles so that the request meets a handshake. Before that it
-saturates all 16 ports and clears each once. The runs ``reset_m``,
-``reset_c`` and ``reset_f`` saturate all ports under traffic, reset their
-domain alone, access ``COUNT`` and ``STATUS`` in the first cycle after the
-reset, and check that only that domain's ports restart. The reference model
-takes ``COUNT`` writes and count clears by cycle, and its self-test covers a
-write and a count clear in one cycle, which the ports cannot drive. The
-sign-off runs the bench on the patched RTL, the new synthesis and the ECO's
-netlist, and draws its mutants from the patched RTL.
+The tests of the count change are part of the main bench, which keeps its
+twelve runs. The run ``ahb_errors,count`` runs the ``ahb_errors`` test and then
+the test ``count`` on cluster port 6, fabric port 9 and memory port 12: a load
+near 0xFFFF_FFFF and handshakes through saturation, the flag set by the
+handshake that finds all ones and held, each way of clearing it, the count as
+compare field and record field at saturation with the frozen trace checked
+record by record, and handshakes in every cycle across a ``COUNT`` write and a
+count clear, the end of the burst swept over 14 cycles so that the request
+meets a handshake. Before that it saturates all 16 ports and clears each once.
+The runs ``reset_m``, ``reset_c`` and ``reset_f`` saturate all ports under
+traffic, reset their domain alone, access ``COUNT`` and ``STATUS`` in the first
+cycle after the reset, and check that only that domain's ports restart. The
+reference model takes ``COUNT`` writes and count clears by cycle, and its
+self-test covers a write and a count clear in one cycle, which the ports cannot
+drive.
+
+Release 1.2
+-----------
+
+Release 1.2 is a respin with the function of release 1.1. The count change is
+in the main line's sources since commit ``1b5e8c9``, in the RTL, the
+testbench, the reference model, its self-test and the bench runs. The block is
+rebuilt from RTL by the normal flow, from synthesis to the GDS, with release
+1.0's settings. Its synthesis is identical byte for byte to the patched
+synthesis of release 1.1, and was proved equivalent to release 1.1's final ECO
+netlist, register by register with ``scan_en`` held at 0.
+
+Placement, clock trees, routing and scan chains are made anew, but the die, the
+pins and the pin order are exactly those of releases 1.0 and 1.1. The
+sign-off's frozen check compares them with a pin-and-outline extract of release
+1.1's final DEF (``signoff/hawea_dbg.pins-1.1.def``), which
+``scripts/pin_extract.py`` writes and which is committed. The shift stage's
+hold margin was lowered from 10 ps to that of the functional stages (Scan).
+
+No figures are given for release 1.2 until its release run, run 13, has been
+made.
