@@ -18,7 +18,13 @@ BENCH := tb/hawea_dbg_tb.sv
 DESIGN_JSON := design.json
 CASES := tests/cases
 BENCH_TOP := hawea_dbg_tb
-BENCH_PERIOD := 0.938
+
+# clock periods of the bench runs in ns, design.json's unless given (make sim BENCH_PERIOD=0.833)
+clock_period = $(shell python3 -c 'import json; print({clock["port"]: clock["period_ns"] for clock in json.load(open("$(DESIGN_JSON)"))["clocks"]}["$(1)"])')
+BENCH_PERIOD := $(call clock_period,mclk)
+BENCH_CCLK_PERIOD := $(call clock_period,cclk)
+BENCH_FCLK_PERIOD := $(call clock_period,fclk)
+BENCH_CLOCKS := +period_ns=$(BENCH_PERIOD) +cclk_period_ns=$(BENCH_CCLK_PERIOD) +fclk_period_ns=$(BENCH_FCLK_PERIOD)
 SIM_MODELS := $(wildcard rtl/macros/*.v tests/models/*.v)
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
@@ -35,7 +41,7 @@ stamp = mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $
 
 include tools/tools.mk
 
-.PHONY: FORCE synth equivalence equivalence-placed sim sim-long model floorplan place check check-fault early ci signoff clean
+.PHONY: FORCE synth equivalence equivalence-placed sim sim-long sim-grades model floorplan place check check-fault early ci signoff clean
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -60,7 +66,15 @@ LONG_RUNS := +test=timestamp +test=lost_count
 sim-long: $(SIM_DIR)/long/pass
 
 $(SIM_DIR)/inputs.sha256: $(RTL_INPUTS) $(BENCH) $(SIM_MODELS) $(wildcard $(CASES)/*) $(DESIGN_JSON) FORCE
-	@$(call stamp,$(TOOL_VERSIONS))
+	@$(call stamp,$(TOOL_VERSIONS) $(BENCH_CLOCKS))
+
+# both runs at each mclk grade, in a folder of its own
+SIM_GRADES := 0.938 0.833
+
+sim-grades: $(addprefix sim-grade-,$(SIM_GRADES))
+
+sim-grade-%: FORCE
+	$(MAKE) -k sim sim-long BENCH_PERIOD=$* SIM_DIR=$(BUILD)/sim-$*
 
 # model checks
 ifeq ($(wildcard model/murphi/model.mk),)
@@ -130,4 +144,4 @@ ci:
 	$(MAKE) equivalence-placed
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/sim
+	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/sim $(BUILD)/sim-*

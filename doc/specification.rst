@@ -684,7 +684,7 @@ the netlists.
    * - ``workload``
      - one matched handshake per compressor cycle, every ``LOST`` and
        ``RESET_LOST`` zero, ``FIGURE records_per_cycle`` (4.0) and the rate at
-       the banks (3.63 per mclk cycle)
+       the banks (3.63 per mclk cycle at 0.938 ns, 3.33 at 0.833 ns)
    * - ``latency``
      - stop latency from sources in all three domains to every stall output,
        all ports of a domain stalling at one edge
@@ -736,6 +736,67 @@ runs of the bench together. ``make sim-long`` runs them in the simulator, and
        held in reset, ``LOST`` of compressor 1 counts every match past 2^26,
        keeps its count through the end of the reset and clears on a write
      - 16.8 ms
+
+The bench takes every clock period from its run, in ns. ``+period_ns=``
+gives the mclk period, which the sign-off adds to each run from the first clock
+of ``design.json``. A run without it fails at once, because a default in the
+bench would be a second copy of that value. ``+cclk_period_ns=`` and
+``+fclk_period_ns=`` give the other two periods and default to 1.0 and
+1.25 ns. The bench reads the three at time 0, before any clock starts, and
+rounds them to whole ps, its time precision, so that the high and low times of
+each clock add up to its period. ``make sim`` and ``make sim-long`` pass all
+three from ``design.json``, and each can be given on the command line (``make
+sim BENCH_PERIOD=0.833``). ``make sim-grades`` runs both at mclk 0.938 and
+0.833 ns, in ``build/sim-0.938`` and ``build/sim-0.833``.
+
+Every time in the bench that depends on a clock is a number of cycles. Reset
+pulses, settling times, traffic windows and timeouts cross domains and count
+cycles of the slowest clock, which is fclk at both grades. A reset pulse lasts
+8 of those cycles or more and so keeps the minimum of 8 fclk cycles. The
+bounds are computed as below, where T is the period of the clock named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - bound (runs)
+     - computed as
+   * - stop latency (``latency``, ``sequence``, ``stop_step``)
+     - 3 T of the source port + 5 T(mclk) + 4 T of the stalled port
+   * - stall fall after ``mrst_n`` falls (``reset_m``)
+     - 8 T of the port
+   * - rate at the banks (``workload``)
+     - at least 0.998 x (1 + 2 T(mclk)/T(cclk) + T(mclk)/T(fclk)) records per
+       mclk cycle and 0.999 times the rate offered, over a window of 1,200
+       cycles of the slowest clock
+   * - back-to-back marks (``sequence``)
+     - four handshakes within 3 T(cclk)
+   * - order within a domain (``order``)
+     - one T of the domain apart in either order, and in one cycle
+   * - order across domains (``order``)
+     - 2 and 5 T(cclk) between a cluster and a memory event, and 2 T(fclk)
+       for every pair of domains, outside each window while mclk is the
+       fastest clock
+   * - crossings open after a release edge (``reset_m``, ``reset_c``)
+     - ``DOMAIN_STATUS`` clear 16 T(fclk) after the release edge
+   * - stop behind a released handshake (``stop_step``)
+     - the mark 4 to 7 T(mclk) ahead of the released handshake
+   * - stop enable behind a skipped step (``stop_step``)
+     - the mark from 2 T(mclk) before to 3 T(mclk) after the address phase of
+       ``STEP_CMD``
+   * - flood (``lost_count``)
+     - 2^24 + 1,000 T(cclk)
+   * - watchdog
+     - 320,000 cycles of the slowest clock, and 20,000,000 T(cclk) for the
+       long runs
+
+The directed cases are generated for mclk at 1066 MHz. Their stimulus counts
+cycles of each port's clock, and the memory trigger of ``wrap`` and of
+``timestamp`` is placed after the last fabric handshake for that clock ratio.
+At mclk 0.833 ns the trigger comes first (in ``wrap``, mclk cycle 918 at
+764.7 ns against fclk cycle 649 at 811.2 ns), the stop cuts the fabric
+traffic, and the runs ``wrap_freeze`` and ``timestamp`` fail at that grade
+until the cases are generated for it.
 
 Some mutants of the sign-off's mutants check survive every run within its
 time limit. Bit 26 of the read data that the cclk register bridge takes from

@@ -32,7 +32,7 @@ $(SIM_DIR)/pass: $(SIM_DIR)/inputs.sha256
 	while read -r arguments; do \
 	  number=$$((number + 1)); \
 	  log=$(SIM_DIR)/run$$number.log; \
-	  if $(SIM) sim $(SIM_FLAGS) -f $(RTL_LIST) $(SIM_MODELS) $(BENCH) --top $(BENCH_TOP) $$arguments +period_ns=$(BENCH_PERIOD) > $$log 2>&1 \
+	  if $(SIM) sim $(SIM_FLAGS) -f $(RTL_LIST) $(SIM_MODELS) $(BENCH) --top $(BENCH_TOP) $$arguments $(BENCH_CLOCKS) > $$log 2>&1 \
 	    && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "pass  $$arguments"; \
 	  else echo "FAIL  $$arguments  ($$log)"; status=1; fi; \
 	done < $(SIM_DIR)/runs.txt; \
@@ -46,7 +46,7 @@ $(SIM_DIR)/long/pass: $(SIM_DIR)/inputs.sha256
 	for arguments in $(LONG_RUNS); do \
 	  log=$(@D)/$${arguments#+test=}.log; \
 	  start=$$(date +%s); \
-	  if $(SIM) sim $(SIM_FLAGS) -f $(RTL_LIST) $(SIM_MODELS) $(BENCH) --top $(BENCH_TOP) $$arguments +period_ns=$(BENCH_PERIOD) > $$log 2>&1 \
+	  if $(SIM) sim $(SIM_FLAGS) -f $(RTL_LIST) $(SIM_MODELS) $(BENCH) --top $(BENCH_TOP) $$arguments $(BENCH_CLOCKS) > $$log 2>&1 \
 	    && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "pass  $$arguments  $$(( $$(date +%s) - start )) s"; \
 	  else echo "FAIL  $$arguments  ($$log)"; status=1; fi; \
 	done; \
