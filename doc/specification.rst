@@ -790,13 +790,14 @@ bounds are computed as below, where T is the period of the clock named.
      - 320,000 cycles of the slowest clock, and 20,000,000 T(cclk) for the
        long runs
 
-The directed cases are generated for mclk at 1066 MHz. Their stimulus counts
-cycles of each port's clock, and the memory trigger of ``wrap`` and of
-``timestamp`` is placed after the last fabric handshake for that clock ratio.
-At mclk 0.833 ns the trigger comes first (in ``wrap``, mclk cycle 918 at
-764.7 ns against fclk cycle 649 at 811.2 ns), the stop cuts the fabric
-traffic, and the runs ``wrap_freeze`` and ``timestamp`` fail at that grade
-until the cases are generated for it.
+The directed cases count cycles of each port's clock, so a case whose outcome
+rests on the order of events in two domains holds at one clock ratio only. The
+generator places the memory trigger of ``wrap`` and of ``timestamp`` after the
+last handshake of every domain at the fastest mclk grade, 0.833 ns, and
+refuses a case whose outcome differs between mclk at 1000/1066 ns and at
+0.833 ns under any of its crossing timings. Cases placed for 1066 MHz alone
+stopped the fabric traffic early at 0.833 ns (in ``wrap``, mclk cycle 918 at
+764.7 ns against fclk cycle 649 at 811.2 ns), which the generator now rejects.
 
 Some mutants of the sign-off's mutants check survive every run within its
 time limit. Bit 26 of the read data that the cclk register bridge takes from

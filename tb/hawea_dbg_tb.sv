@@ -6,10 +6,6 @@ module hawea_dbg_tb;
   localparam int SCAN_CHAINS = hawea_dbg_pkg::SCAN_CHAINS;
   localparam int PORTS = 16;
 
-  localparam real MCLK_PERIOD = 0.938;
-  localparam real CCLK_PERIOD = 1.000;
-  localparam real FCLK_PERIOD = 1.250;
-
   localparam int DOMAIN_C = 0;
   localparam int DOMAIN_F = 1;
   localparam int DOMAIN_M = 2;
@@ -25,8 +21,11 @@ module hawea_dbg_tb;
   localparam int TRACE_DEPTH = 2048;
   localparam int RESET_WINDOWS = 8;
   localparam int AHB_WAIT_LIMIT = 400;
-  localparam real WATCHDOG_NS = 400000.0;
-  localparam real LONG_WATCHDOG_NS = 20.0e6;
+
+  // watchdogs in cycles of the slowest clock
+  // The long runs' watchdog counts cclk cycles instead, because the 2^24 cclk cycles of lost_count set its length.
+  localparam real WATCHDOG_CYCLES = 320000.0;
+  localparam real LONG_WATCHDOG_CYCLES = 20.0e6;
 
   // header tags
   localparam logic [15:0] TRAFFIC_TAG = 16'hC0DE;
@@ -246,42 +245,92 @@ module hawea_dbg_tb;
       fail($sformatf("%s: expected 0x%0h, seen 0x%0h", what, expected, seen));
   endfunction
 
+  // clock periods in ns
+  real mclk_period = 0.0;
+  real cclk_period = 1.0;
+  real fclk_period = 1.25;
+  real slowest_period;
+
   // clocks
   real phase_m;
   real phase_c;
   real phase_f;
 
-  initial begin
-    phase_m = clock_phase(0, MCLK_PERIOD);
-    #(phase_m);
-    forever begin
-      mclk = 1'b1;
-      #(MCLK_PERIOD / 2.0);
-      mclk = 1'b0;
-      #(MCLK_PERIOD / 2.0);
-    end
-  end
+  // A delay is rounded to 1 ps, so halves of an odd number of ps would run a clock slow and off the edges that
+  // next_edge computes (0.4165 ns halves make a 0.834 ns mclk). Each period is therefore taken in whole ps and split
+  // into a high and a low time that add up to it.
+  function automatic real whole_ps(real period);
+    return $floor(period * 1000.0 + 0.5) / 1000.0;
+  endfunction
 
-  initial begin
-    phase_c = clock_phase(1, CCLK_PERIOD);
-    #(phase_c);
-    forever begin
-      cclk = 1'b1;
-      #(CCLK_PERIOD / 2.0);
-      cclk = 1'b0;
-      #(CCLK_PERIOD / 2.0);
-    end
-  end
+  function automatic real high_time(real period);
+    return $floor(period * 500.0 + 0.25) / 1000.0;
+  endfunction
 
+  // Read the periods before any clock starts. A run without +period_ns stops, because a default here would be a
+  // second copy of the mclk period in design.json.
   initial begin
-    phase_f = clock_phase(2, FCLK_PERIOD);
-    #(phase_f);
-    forever begin
-      fclk = 1'b1;
-      #(FCLK_PERIOD / 2.0);
-      fclk = 1'b0;
-      #(FCLK_PERIOD / 2.0);
+    if (!$value$plusargs("period_ns=%f", mclk_period)) begin
+      $display("BENCH FAIL: no +period_ns=, the mclk period in ns, which the simulation rules and the sign-off pass");
+      $error("no mclk period");
+      $finish;
     end
+    void'($value$plusargs("cclk_period_ns=%f", cclk_period));
+    void'($value$plusargs("fclk_period_ns=%f", fclk_period));
+    mclk_period = whole_ps(mclk_period);
+    cclk_period = whole_ps(cclk_period);
+    fclk_period = whole_ps(fclk_period);
+    if (!(mclk_period >= 0.002 && cclk_period >= 0.002 && fclk_period >= 0.002)) begin
+      $display("BENCH FAIL: clock periods mclk %0.3f, cclk %0.3f, fclk %0.3f ns, each must be 2 ps or more",
+               mclk_period, cclk_period, fclk_period);
+      $error("clock period");
+      $finish;
+    end
+    slowest_period = mclk_period;
+    if (cclk_period > slowest_period)
+      slowest_period = cclk_period;
+    if (fclk_period > slowest_period)
+      slowest_period = fclk_period;
+    $display("clock periods: mclk %0.3f ns, cclk %0.3f ns, fclk %0.3f ns", mclk_period, cclk_period, fclk_period);
+
+    phase_m = clock_phase(0, mclk_period);
+    phase_c = clock_phase(1, cclk_period);
+    phase_f = clock_phase(2, fclk_period);
+    fork
+      begin
+        real high;
+        high = high_time(mclk_period);
+        #(phase_m);
+        forever begin
+          mclk = 1'b1;
+          #(high);
+          mclk = 1'b0;
+          #(mclk_period - high);
+        end
+      end
+      begin
+        real high;
+        high = high_time(cclk_period);
+        #(phase_c);
+        forever begin
+          cclk = 1'b1;
+          #(high);
+          cclk = 1'b0;
+          #(cclk_period - high);
+        end
+      end
+      begin
+        real high;
+        high = high_time(fclk_period);
+        #(phase_f);
+        forever begin
+          fclk = 1'b1;
+          #(high);
+          fclk = 1'b0;
+          #(fclk_period - high);
+        end
+      end
+    join_none
   end
 
   function automatic int domain_of(int p);
@@ -294,10 +343,10 @@ module hawea_dbg_tb;
 
   function automatic real domain_period(int d);
     if (d == DOMAIN_C)
-      return CCLK_PERIOD;
+      return cclk_period;
     if (d == DOMAIN_F)
-      return FCLK_PERIOD;
-    return MCLK_PERIOD;
+      return fclk_period;
+    return mclk_period;
   endfunction
 
   function automatic real port_period(int p);
@@ -932,20 +981,21 @@ module hawea_dbg_tb;
   endtask
 
   // heavy tasks in processes of their own
+  // Every timeout here and below counts cycles of the slowest clock, because each wait crosses domains.
   bit poll_pending = 1'b0;
   logic [15:0] poll_addr;
   logic [31:0] poll_mask;
   logic [31:0] poll_value;
-  real poll_timeout;
+  real poll_timeout_cycles;
   string poll_label;
   logic [31:0] poll_data;
 
-  task automatic poll_register(logic [15:0] addr, logic [31:0] mask, logic [31:0] value, real timeout_ns,
+  task automatic poll_register(logic [15:0] addr, logic [31:0] mask, logic [31:0] value, real timeout_cycles,
                                string what, output logic [31:0] data);
     poll_addr = addr;
     poll_mask = mask;
     poll_value = value;
-    poll_timeout = timeout_ns;
+    poll_timeout_cycles = timeout_cycles;
     poll_label = what;
     poll_pending = 1'b1;
     wait (poll_pending == 1'b0);
@@ -955,13 +1005,13 @@ module hawea_dbg_tb;
   initial forever begin
     real limit;
     wait (poll_pending == 1'b1);
-    limit = $realtime + poll_timeout;
+    limit = $realtime + poll_timeout_cycles * slowest_period;
     reg_read(poll_addr, poll_data, poll_label);
     while ((poll_data & poll_mask) !== poll_value && $realtime < limit)
       reg_read(poll_addr, poll_data, poll_label);
     if ((poll_data & poll_mask) !== poll_value)
       fail($sformatf("%s: 0x%04h read 0x%08h after %0.1f ns, waiting for 0x%08h under mask 0x%08h",
-                     poll_label, poll_addr, poll_data, poll_timeout, poll_value, poll_mask));
+                     poll_label, poll_addr, poll_data, poll_timeout_cycles * slowest_period, poll_value, poll_mask));
     poll_pending = 1'b0;
   end
 
@@ -1043,24 +1093,25 @@ module hawea_dbg_tb;
   endtask
 
   // marked handshakes
-  task automatic wait_marks(int p, int done_count, real timeout_ns, output bit ok);
+  task automatic wait_marks(int p, int done_count, real timeout_cycles, output bit ok);
     real limit;
-    limit = $realtime + timeout_ns;
+    limit = $realtime + timeout_cycles * slowest_period;
     while (marks_done[p] < done_count && $realtime < limit)
       #0.25;
     ok = marks_done[p] >= done_count;
     if (!ok)
-      fail($sformatf("port %0d: %0d marked handshakes after %0.1f ns, expected %0d", p, marks_done[p], timeout_ns, done_count));
+      fail($sformatf("port %0d: %0d marked handshakes after %0.1f ns, expected %0d", p, marks_done[p],
+                     timeout_cycles * slowest_period, done_count));
   endtask
 
-  task automatic wait_stalls(logic [15:0] ports, bit level, real timeout_ns, string what);
+  task automatic wait_stalls(logic [15:0] ports, bit level, real timeout_cycles, string what);
     real limit;
-    limit = $realtime + timeout_ns;
+    limit = $realtime + timeout_cycles * slowest_period;
     while (((stall & ports) !== (level ? ports : 16'h0)) && $realtime < limit)
       #0.25;
     if ((stall & ports) !== (level ? ports : 16'h0))
       fail($sformatf("%s: stall outputs 0x%04h after %0.1f ns, expected 0x%04h on ports 0x%04h",
-                     what, stall, timeout_ns, level ? ports : 16'h0, ports));
+                     what, stall, timeout_cycles * slowest_period, level ? ports : 16'h0, ports));
   endtask
 
   function automatic logic [15:0] domain_ports(int d);
@@ -1077,23 +1128,23 @@ module hawea_dbg_tb;
     int order [3];
     logic [31:0] v;
     all_idle();
-    #5;
+    #(4.0 * slowest_period);
     order[0] = next_random() % 3;
     order[1] = (order[0] + 1 + next_random() % 2) % 3;
     order[2] = 3 - order[0] - order[1];
     for (int i = 0; i < 3; i++) begin
       drop_reset(order[i]);
-      #(random_ns(1.0));
+      #(random_ns(0.8 * slowest_period));
     end
-    #(12.0 + random_ns(6.0));
+    #(9.6 * slowest_period + random_ns(4.8 * slowest_period));
     for (int i = 0; i < 3; i++) begin
       raise_reset(order[2 - i]);
-      #(random_ns(2.0));
+      #(random_ns(1.6 * slowest_period));
     end
     wait_release_edge(DOMAIN_F);
     repeat (2) @(fclk_tick);
-    poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 200.0, "crossings open after reset", v);
-    #2;
+    poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 160, "crossings open after reset", v);
+    #(1.6 * slowest_period);
   endtask
 
   // trace read-back
@@ -1467,7 +1518,7 @@ module hawea_dbg_tb;
       entries++;
     end
     batch_flush();
-    #20;
+    #(16.0 * slowest_period);
 
     // stimulus
     for (int q = 0; q < PORTS; q++) begin
@@ -1499,7 +1550,7 @@ module hawea_dbg_tb;
     for (int q = 0; q < PORTS; q++)
       port_mode[q] = MODE_SCHEDULE;
 
-    limit = $realtime + last_time + 100.0;
+    limit = $realtime + last_time + 80.0 * slowest_period;
     complete = 1'b0;
     while (!complete && $realtime < limit) begin
       #5;
@@ -1514,9 +1565,9 @@ module hawea_dbg_tb;
       fail($sformatf("case %s: %0d handshakes applied late", name, schedule_missed));
 
     if (case_result[8] == 1)
-      poll_register(TRACE_STATUS, 32'h1, 32'h1, 1000.0, $sformatf("case %s: freeze", name), status);
+      poll_register(TRACE_STATUS, 32'h1, 32'h1, 800, $sformatf("case %s: freeze", name), status);
     else
-      #300;
+      #(240.0 * slowest_period);
     all_idle();
 
     // results
@@ -1552,14 +1603,14 @@ module hawea_dbg_tb;
   real worst_latency = 0.0;
 
   task automatic check_stop_latency(int source, real sampled, logic [15:0] ports, string what);
-    wait_stalls(ports, 1'b1, 60.0, what);
+    wait_stalls(ports, 1'b1, 48, what);
     for (int q = 0; q < PORTS; q++) begin
       real latency;
       real bound;
       if (!ports[q])
         continue;
       latency = stall_rise[q] - sampled;
-      bound = 3.0 * port_period(source) + 5.0 * MCLK_PERIOD + 4.0 * port_period(q);
+      bound = 3.0 * port_period(source) + 5.0 * mclk_period + 4.0 * port_period(q);
       if (stall_rise[q] < sampled)
         fail($sformatf("%s: stall of port %0d did not rise after the handshake sampled at %0.3f ns", what, q, sampled));
       else if (latency > bound + 0.001)
@@ -1597,8 +1648,8 @@ module hawea_dbg_tb;
     end
   endtask
 
-  task automatic wait_frozen(real timeout_ns, string what, output logic [31:0] status);
-    poll_register(TRACE_STATUS, 32'h1, 32'h1, timeout_ns, what, status);
+  task automatic wait_frozen(real timeout_cycles, string what, output logic [31:0] status);
+    poll_register(TRACE_STATUS, 32'h1, 32'h1, timeout_cycles, what, status);
   endtask
 
   function automatic int unsigned group_handshakes(int c);
@@ -1607,12 +1658,13 @@ module hawea_dbg_tb;
 
   // sustained workload
   task automatic test_workload();
-    localparam real WINDOW = 1500.0;
+    localparam real WINDOW_CYCLES = 1200.0;
     int unsigned start_count [4];
     int unsigned offered [4];
     logic [31:0] written [4];
     logic [31:0] v;
     real start;
+    real window;
     real figure;
     real bank;
     real expected_bank;
@@ -1622,14 +1674,15 @@ module hawea_dbg_tb;
     setup_ports('1, CONTROL_MONITOR | CONTROL_TRACE, '0);
     clear_states();
     setup_trace(0);
-    #20;
+    #(16.0 * slowest_period);
     for (int c = 0; c < 4; c++)
       start_count[c] = group_handshakes(c);
-    start = $realtime + 10.0;
-    start_pattern(1, '1, start, WINDOW);
+    start = $realtime + 8.0 * slowest_period;
+    window = WINDOW_CYCLES * slowest_period;
+    start_pattern(1, '1, start, window);
     $display("FIGURE workload_start_ns %0.3f", start);
-    $display("FIGURE workload_end_ns %0.3f", start + WINDOW);
-    #(WINDOW + 20.0);
+    $display("FIGURE workload_end_ns %0.3f", start + window);
+    #(window + 16.0 * slowest_period);
     offered[0] = pattern_cycles[DOMAIN_C];
     offered[1] = pattern_cycles[DOMAIN_C];
     offered[2] = pattern_cycles[DOMAIN_F];
@@ -1638,7 +1691,7 @@ module hawea_dbg_tb;
       if (group_handshakes(c) - start_count[c] != offered[c])
         fail($sformatf("compressor %0d: %0d handshakes in the window, %0d cycles offered", c,
                        group_handshakes(c) - start_count[c], offered[c]));
-    #200;
+    #(160.0 * slowest_period);
 
     for (int c = 0; c < 4; c++)
       reg_expect(compressor_register(c, 0), 32'h0, $sformatf("LOST of compressor %0d", c));
@@ -1655,18 +1708,18 @@ module hawea_dbg_tb;
       total += written[s];
       total_offered += offered[s];
     end
-    bank = real'(total) / (WINDOW / MCLK_PERIOD);
-    expected_bank = real'(total_offered) / (WINDOW / MCLK_PERIOD);
+    bank = real'(total) / (window / mclk_period);
+    expected_bank = real'(total_offered) / (window / mclk_period);
     $display("FIGURE records_per_cycle %0.3f", figure);
     $display("FIGURE bank_records_per_mclk %0.3f", bank);
     if (figure < 4.0 * 0.999 || figure > 4.0 * 1.001)
       fail($sformatf("records per cycle %0.4f, expected 4.0 within 0.1%%", figure));
-    if (bank < expected_bank * 0.999 || bank < (1.0 + 2.0 * MCLK_PERIOD / CCLK_PERIOD + MCLK_PERIOD / FCLK_PERIOD) * 0.998)
+    if (bank < expected_bank * 0.999 || bank < (1.0 + 2.0 * mclk_period / cclk_period + mclk_period / fclk_period) * 0.998)
       fail($sformatf("bank records per mclk cycle %0.4f, offered %0.4f", bank, expected_bank));
 
     // newest records
     reg_write(EVENT_CTRL, EVENT_STOP);
-    wait_frozen(300.0, "freeze after the workload", v);
+    wait_frozen(240, "freeze after the workload", v);
     read_trace(256);
     check_trace("workload", '1, '1);
   endtask
@@ -1680,19 +1733,19 @@ module hawea_dbg_tb;
     setup_ports('1, CONTROL_MONITOR | CONTROL_TRACE, '1);
     clear_states();
     setup_trace(2048);
-    start_pattern(3, '1, $realtime + 5.0, 1.0e9);
-    #30;
+    start_pattern(3, '1, $realtime + 4.0 * slowest_period, 1.0e9);
+    #(24.0 * slowest_period);
     foreach (sources[i]) begin
       int source;
       int done;
       source = sources[i];
       set_state(0, mark_mask(source), 1, ACTION_STOP);
       reg_write(EVENT_CTRL, EVENT_ARM);
-      #(5.0 + random_ns(5.0));
+      #(4.0 * slowest_period + random_ns(4.0 * slowest_period));
       clear_stall_edges();
       done = marks_done[source];
       send_marks(source, 1, $realtime + 1.0 + random_ns(2.0));
-      wait_marks(source, done + 1, 50.0, ok);
+      wait_marks(source, done + 1, 40, ok);
       if (!ok)
         continue;
       check_stop_latency(source, last_mark_time[source], '1, $sformatf("stop from port %0d", source));
@@ -1700,8 +1753,8 @@ module hawea_dbg_tb;
       if (v[3] !== 1'b1 || v[4] !== 1'b1)
         fail($sformatf("EVENT_STATUS 0x%08h after the stop action, fired and stop command expected", v));
       reg_write(EVENT_CTRL, EVENT_RESUME);
-      wait_stalls('1, 1'b0, 40.0, "release after RESUME");
-      #(10.0 + random_ns(10.0));
+      wait_stalls('1, 1'b0, 32, "release after RESUME");
+      #(8.0 * slowest_period + random_ns(8.0 * slowest_period));
     end
     $display("FIGURE stop_latency_ns %0.3f", worst_latency);
     $display("FIGURE stop_latency_of_bound %0.3f", worst_latency_ratio);
@@ -1713,8 +1766,8 @@ module hawea_dbg_tb;
     int done;
     done = marks_done[p];
     send_marks(p, count, $realtime + 1.0);
-    wait_marks(p, done + count, 40.0, ok);
-    #25;
+    wait_marks(p, done + count, 32, ok);
+    #(20.0 * slowest_period);
     expect_event_status(state, 1'b1, fired, fired, occurrences, what);
   endtask
 
@@ -1738,17 +1791,17 @@ module hawea_dbg_tb;
     setup_trace(2048);
     reg_write(EVENT_CTRL, EVENT_ARM);
     start_pattern(4, '1, $realtime + 2.0, 1.0e9);
-    #20;
+    #(16.0 * slowest_period);
     expect_event_status(0, 1'b1, 1'b0, 1'b0, 0, "armed");
     sequence_mark(2, 1, 1, 0, 1'b0, "cluster event before DISARM, state 0 to 1");
     reg_write(EVENT_CTRL, EVENT_DISARM);
     done9 = marks_done[9];
     send_marks(9, 1, $realtime + 1.0);
-    wait_marks(9, done9 + 1, 40.0, ok);
-    #25;
+    wait_marks(9, done9 + 1, 32, ok);
+    #(20.0 * slowest_period);
     expect_event_status(1, 1'b0, 1'b0, 1'b0, 0, "state 1 event while disarmed");
     reg_write(EVENT_CTRL, EVENT_ARM);
-    #5;
+    #(4.0 * slowest_period);
     expect_event_status(0, 1'b1, 1'b0, 1'b0, 0, "armed again");
     sequence_mark(9, 1, 0, 0, 1'b0, "state 1 event in state 0");
     sequence_mark(2, 1, 1, 0, 1'b0, "cluster event, state 0 to 1");
@@ -1762,40 +1815,40 @@ module hawea_dbg_tb;
     done10 = marks_done[10];
     send_marks(5, 4, $realtime + 1.0);
     send_marks(10, 4, $realtime + 1.0);
-    wait_marks(5, done5 + 4, 40.0, ok);
-    wait_marks(10, done10 + 4, 40.0, ok);
-    if (log_time[5][last_mark_seq[5]] - log_time[5][last_mark_seq[5] - 3] > 3.0 * CCLK_PERIOD + 0.001)
+    wait_marks(5, done5 + 4, 32, ok);
+    wait_marks(10, done10 + 4, 32, ok);
+    if (log_time[5][last_mark_seq[5]] - log_time[5][last_mark_seq[5] - 3] > 3.0 * cclk_period + 0.001)
       fail("cluster 5 marks were not back to back");
-    #25;
+    #(20.0 * slowest_period);
     expect_event_status(3, 1'b1, 1'b0, 1'b0, 8, "eight occurrences in bursts");
     done5 = marks_done[5];
     done10 = marks_done[10];
     send_marks(5, 2, $realtime + 1.0);
     send_marks(10, 1, $realtime + 1.0);
-    wait_marks(5, done5 + 2, 40.0, ok);
-    wait_marks(10, done10 + 1, 40.0, ok);
-    #25;
+    wait_marks(5, done5 + 2, 32, ok);
+    wait_marks(10, done10 + 1, 32, ok);
+    #(20.0 * slowest_period);
     expect_event_status(3, 1'b1, 1'b0, 1'b0, 11, "eleven occurrences");
 
     // the twelfth fires
     clear_stall_edges();
     done10 = marks_done[10];
     send_marks(10, 1, $realtime + 1.0);
-    wait_marks(10, done10 + 1, 40.0, ok);
+    wait_marks(10, done10 + 1, 32, ok);
     trigger = last_mark_seq[10];
     check_stop_latency(10, last_mark_time[10], '1, "stop on the twelfth occurrence");
-    #20;
+    #(16.0 * slowest_period);
     expect_event_status(3, 1'b1, 1'b1, 1'b1, 0, "stop on the twelfth occurrence");
 
     // no handshake while stalled
     done5 = marks_done[5];
     send_marks(5, 1, $realtime + 1.0);
-    #30;
+    #(24.0 * slowest_period);
     if (marks_done[5] != done5)
       fail("cluster 5 made a handshake with its stall output high");
     mark_count[5] = 0;
 
-    wait_frozen(400.0, "early freeze after the sequence", v);
+    wait_frozen(320, "early freeze after the sequence", v);
     if (!v[12])
       fail($sformatf("TRACE_STATUS 0x%08h: early freeze expected", v));
     reg_read(POST_RECORDS, post);
@@ -1824,16 +1877,17 @@ module hawea_dbg_tb;
       snapshot[p] = handshakes[p];
     for (int p = 0; p < PORTS; p++)
       port_mode[p] = MODE_REPLAY;
-    #60;
+    #(48.0 * slowest_period);
     for (int p = 0; p < PORTS; p++)
       if (handshakes[p] - snapshot[p] < 10)
-        fail($sformatf("port %0d: %0d handshakes in 60 ns of replay traffic", p, handshakes[p] - snapshot[p]));
+        fail($sformatf("port %0d: %0d handshakes in %0.1f ns of replay traffic", p, handshakes[p] - snapshot[p],
+                       48.0 * slowest_period));
 
     clear_stall_edges();
     reg_write(EVENT_CTRL, EVENT_STOP);
-    wait_stalls(ENABLED, 1'b1, 60.0, "software stop");
+    wait_stalls(ENABLED, 1'b1, 48, "software stop");
     check_same_edge(ENABLED, "software stop");
-    poll_register(STOPPED, 32'hFFFF, 32'hFFFF, 100.0, "every port stopped", v);
+    poll_register(STOPPED, 32'hFFFF, 32'hFFFF, 80, "every port stopped", v);
     reg_read(EVENT_STATUS, v);
     if (!v[5])
       fail($sformatf("EVENT_STATUS 0x%08h: all stopped expected", v));
@@ -1841,7 +1895,7 @@ module hawea_dbg_tb;
       fail("fabric 3 stalled with its stop enable clear");
     for (int p = 0; p < PORTS; p++)
       snapshot[p] = handshakes[p];
-    #30;
+    #(24.0 * slowest_period);
     for (int p = 0; p < PORTS; p++)
       if (ENABLED[p] && handshakes[p] != snapshot[p])
         fail($sformatf("port %0d: handshake while stopped", p));
@@ -1871,8 +1925,8 @@ module hawea_dbg_tb;
       for (int p = 0; p < PORTS; p++)
         snapshot[p] = handshakes[p];
       reg_write(STEP_CMD, 32'h1);
-      poll_register(STEP_STATUS, 32'h100, 32'h0, 200.0, $sformatf("step %0d on port %0d", i, head), v);
-      #10;
+      poll_register(STEP_STATUS, 32'h100, 32'h0, 160, $sformatf("step %0d on port %0d", i, head), v);
+      #(8.0 * slowest_period);
       reg_read(STEP_STATUS, v);
       expect_value($sformatf("step %0d: STEP_STATUS index", i), v[4:0], i + 1);
       expect_value($sformatf("step %0d: STEP_STATUS skipped", i), v[9], !ENABLED[head]);
@@ -1895,7 +1949,7 @@ module hawea_dbg_tb;
     for (int p = 0; p < PORTS; p++)
       snapshot[p] = handshakes[p];
     reg_write(STEP_CMD, 32'h1);
-    #30;
+    #(24.0 * slowest_period);
     for (int p = 0; p < PORTS; p++)
       if (ENABLED[p] && handshakes[p] != snapshot[p])
         fail($sformatf("step command after the list was done released port %0d", p));
@@ -1913,12 +1967,12 @@ module hawea_dbg_tb;
     end
 
     reg_write(EVENT_CTRL, EVENT_RESUME);
-    wait_stalls('1, 1'b0, 40.0, "release after RESUME");
+    wait_stalls('1, 1'b0, 32, "release after RESUME");
     for (int c = 0; c < 4; c++)
       reg_expect(compressor_register(c, 4), 32'h0, $sformatf("STATUS of compressor %0d after RESUME", c));
     for (int p = 0; p < PORTS; p++)
       snapshot[p] = handshakes[p];
-    #30;
+    #(24.0 * slowest_period);
     for (int p = 0; p < PORTS; p++)
       if (handshakes[p] == snapshot[p])
         fail($sformatf("port %0d did not resume after RESUME", p));
@@ -1929,10 +1983,10 @@ module hawea_dbg_tb;
       batch_write(port_register(p, PORT_CONTROL), CONTROL_MONITOR | CONTROL_TRACE);
     batch_flush();
     reg_write(EVENT_CTRL, EVENT_STOP);
-    poll_register(STOPPED, 32'hFFFF, 32'hFFFF, 100.0, "every port stopped with its stop enable clear", v);
+    poll_register(STOPPED, 32'hFFFF, 32'hFFFF, 80, "every port stopped with its stop enable clear", v);
     foreach (steps[i]) begin
       reg_write(STEP_CMD, 32'h1);
-      poll_register(STEP_STATUS, 32'h100, 32'h0, 100.0, $sformatf("skipped step %0d on port %0d", i, steps[i]), v);
+      poll_register(STEP_STATUS, 32'h100, 32'h0, 80, $sformatf("skipped step %0d on port %0d", i, steps[i]), v);
       expect_value($sformatf("skipped step %0d on port %0d: STEP_STATUS", i, steps[i]), v[10:0],
                    {i == 15, 1'b1, 1'b0, 3'b0, 5'(i + 1)});
     end
@@ -1946,12 +2000,12 @@ module hawea_dbg_tb;
     reg_write(EVENT_CTRL, EVENT_RESUME);
     clear_stall_edges();
     reg_write(EVENT_CTRL, EVENT_STOP);
-    wait_stalls('1, 1'b1, 60.0, "stop after both lists, every port");
+    wait_stalls('1, 1'b1, 48, "stop after both lists, every port");
     check_same_edge('1, "stop after both lists");
     target_hold = '0;
     for (int p = 0; p < PORTS; p++)
       snapshot[p] = handshakes[p];
-    #30;
+    #(24.0 * slowest_period);
     for (int p = 0; p < PORTS; p++)
       if (handshakes[p] != snapshot[p])
         fail($sformatf("port %0d made a handshake under the stop after both lists", p));
@@ -1964,9 +2018,9 @@ module hawea_dbg_tb;
     reg_write(EVENT_CTRL, EVENT_RESUME);
     for (int p = 0; p < PORTS; p++)
       port_mode[p] = MODE_FREE;
-    #20;
+    #(16.0 * slowest_period);
     reg_write(EVENT_CTRL, EVENT_STOP);
-    wait_stalls('1, 1'b1, 60.0, "stop with running targets");
+    wait_stalls('1, 1'b1, 48, "stop with running targets");
     reg_write(STEP_LIST0, {4'(steps[7]), 4'(steps[6]), 4'(steps[5]), 4'(steps[4]),
                            4'(steps[3]), 4'(steps[2]), 4'(steps[1]), 4'(steps[0])});
     reg_write(STEP_LENGTH, 16);
@@ -2031,8 +2085,8 @@ module hawea_dbg_tb;
       stalled_before[q] = stall[q] === 1'b1;
     end
     reg_write(STEP_CMD, 32'h1);
-    poll_register(STEP_STATUS, 32'h100, 32'h0, 200.0, what, v);
-    #10;
+    poll_register(STEP_STATUS, 32'h100, 32'h0, 160, what, v);
+    #(8.0 * slowest_period);
     expect_value({what, ": STEP_STATUS"}, v[10:0], {last, 1'b0, 1'b0, 3'b0, 5'(index)});
     for (int q = 0; q < PORTS; q++)
       if ((q == p && handshakes[q] - before_step[q] != 1) || (q != p && stalled_before[q] && handshakes[q] != before_step[q]))
@@ -2057,31 +2111,31 @@ module hawea_dbg_tb;
     note("two mclk resets with a step open");
     setup_ports(16'hF000, CONTROL_MONITOR | CONTROL_TRACE, '1);
     reg_write(EVENT_CTRL, EVENT_STOP);
-    wait_stalls('1, 1'b1, 60.0, "stop before two mclk resets");
+    wait_stalls('1, 1'b1, 48, "stop before two mclk resets");
     reg_write(STEP_LIST0, idle_port);
     reg_write(STEP_LENGTH, 32'h1);
     reg_write(STEP_CMD, 32'h1);
-    wait_stalls(16'h1 << idle_port, 1'b0, 40.0, $sformatf("release of idle port %0d", idle_port));
-    mclk_pulse(10.0 + random_ns(1.0));
-    #(4.0 + random_ns(2.0));
-    mclk_pulse(10.0 + random_ns(1.0));
+    wait_stalls(16'h1 << idle_port, 1'b0, 32, $sformatf("release of idle port %0d", idle_port));
+    mclk_pulse(8.0 * slowest_period + random_ns(0.8 * slowest_period));
+    #(3.2 * slowest_period + random_ns(1.6 * slowest_period));
+    mclk_pulse(8.0 * slowest_period + random_ns(0.8 * slowest_period));
     wait_release_edge(DOMAIN_M);
-    poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 200.0, "crossings open after two mclk resets", v);
-    #20;
+    poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 160, "crossings open after two mclk resets", v);
+    #(16.0 * slowest_period);
     if (stall !== 16'h0)
       fail($sformatf("stall outputs 0x%04h after two mclk resets", stall));
 
     // stop and steps afterwards
     setup_ports(16'hF000, CONTROL_MONITOR | CONTROL_TRACE, '1);
     reg_write(EVENT_CTRL, EVENT_STOP);
-    wait_stalls('1, 1'b1, 60.0, "stop after two mclk resets, the idle port included");
+    wait_stalls('1, 1'b1, 48, "stop after two mclk resets, the idle port included");
     reg_write(STEP_LIST0, (idle_port << 4) | 5);
     reg_write(STEP_LENGTH, 32'h2);
     single_step(5, 1, 1'b0, "step of cluster 5 after two mclk resets");
     reg_write(STEP_CMD, 32'h1);
-    wait_stalls(16'h1 << idle_port, 1'b0, 40.0, $sformatf("second release of idle port %0d", idle_port));
+    wait_stalls(16'h1 << idle_port, 1'b0, 32, $sformatf("second release of idle port %0d", idle_port));
     pattern_ports[idle_port] = 1'b1;
-    poll_register(STEP_STATUS, 32'h100, 32'h0, 200.0, "step of the idle port after two mclk resets", v);
+    poll_register(STEP_STATUS, 32'h100, 32'h0, 160, "step of the idle port after two mclk resets", v);
     expect_value("step of the idle port after two mclk resets: STEP_STATUS", v[10:0], {1'b1, 1'b0, 1'b0, 3'b0, 5'd2});
     if (stall[idle_port] !== 1'b1)
       fail($sformatf("port %0d stall low after its step", idle_port));
@@ -2093,30 +2147,30 @@ module hawea_dbg_tb;
     logic [31:0] v;
     note("cclk reset behind an mclk reset, then an mclk reset during a step");
     drop_reset(DOMAIN_M);
-    #(10.0 + random_ns(1.0));
+    #(8.0 * slowest_period + random_ns(0.8 * slowest_period));
     raise_reset(DOMAIN_M);
-    #(2.0 + random_ns(1.0));
+    #(1.6 * slowest_period + random_ns(0.8 * slowest_period));
     drop_reset(DOMAIN_C);
-    #(10.0 + random_ns(1.0));
+    #(8.0 * slowest_period + random_ns(0.8 * slowest_period));
     raise_reset(DOMAIN_C);
     wait_release_edge(DOMAIN_C);
-    poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 200.0, "crossings open after mclk and cclk resets", v);
+    poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 160, "crossings open after mclk and cclk resets", v);
     setup_ports('1, CONTROL_MONITOR | CONTROL_TRACE, '1);
     reg_write(EVENT_CTRL, EVENT_STOP);
-    wait_stalls('1, 1'b1, 60.0, "stop after mclk and cclk resets");
+    wait_stalls('1, 1'b1, 48, "stop after mclk and cclk resets");
     reg_write(STEP_LIST0, idle_port);
     reg_write(STEP_LENGTH, 32'h1);
     reg_write(STEP_CMD, 32'h1);
-    wait_stalls(16'h1 << idle_port, 1'b0, 40.0, $sformatf("release of idle port %0d", idle_port));
-    mclk_pulse(10.0 + random_ns(2.0));
+    wait_stalls(16'h1 << idle_port, 1'b0, 32, $sformatf("release of idle port %0d", idle_port));
+    mclk_pulse(8.0 * slowest_period + random_ns(1.6 * slowest_period));
     wait_release_edge(DOMAIN_M);
-    poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 200.0, "crossings open after the mclk reset during a step", v);
-    #20;
+    poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 160, "crossings open after the mclk reset during a step", v);
+    #(16.0 * slowest_period);
     if (stall !== 16'h0)
       fail($sformatf("stall outputs 0x%04h after the mclk reset during a step", stall));
     setup_ports(16'hF000, CONTROL_MONITOR | CONTROL_TRACE, '1);
     reg_write(EVENT_CTRL, EVENT_STOP);
-    wait_stalls('1, 1'b1, 60.0, "stop after the mclk reset during a step, the idle port included");
+    wait_stalls('1, 1'b1, 48, "stop after the mclk reset during a step, the idle port included");
     reg_write(STEP_LIST0, 32'h2);
     reg_write(STEP_LENGTH, 32'h1);
     single_step(2, 1, 1'b1, "step of cluster 2 after the mclk reset during a step");
@@ -2159,7 +2213,7 @@ module hawea_dbg_tb;
     setup_event_config(post_count);
     reg_write(EVENT_CTRL, EVENT_ARM);
     start_pattern(2, traffic_ports, $realtime + 2.0, 1.0e9);
-    #150;
+    #(120.0 * slowest_period);
 
     // bridged write in flight
     if (d == DOMAIN_C) begin
@@ -2189,7 +2243,7 @@ module hawea_dbg_tb;
 
     // while held
     if (d == DOMAIN_M) begin
-      #8;
+      #(6.4 * slowest_period);
       expect_error(TRACE_READ_LO, 1'b0, 3'd2, "trace read while mrst_n is held");
       expect_waits(state_register(1, 'h0), 1'b0, 3'd2, EXPECT_ERROR, 3, "event core read while mrst_n is held");
       expect_error(EVENT_STATUS, 1'b0, 3'd2, "event core read while mrst_n is held");
@@ -2201,7 +2255,7 @@ module hawea_dbg_tb;
                  "cluster register while mrst_n is held");
     end
     if (d == DOMAIN_C) begin
-      #8;
+      #(6.4 * slowest_period);
       expect_error(port_register(0, PORT_CONTROL), 1'b0, 3'd2, "cluster register read while crst_n is held");
       expect_waits(port_register(6, PORT_COUNT), 1'b0, 3'd2, EXPECT_ERROR, 3, "cluster register read while crst_n is held");
       expect_error(port_register(1, PORT_RECORD_SELECT), 1'b1, 3'd2, "cluster register write while crst_n is held");
@@ -2215,16 +2269,16 @@ module hawea_dbg_tb;
       reg_write(STEP_LIST0, 32'h2);
       reg_write(STEP_LENGTH, 32'h1);
       reg_write(STEP_CMD, 32'h1);
-      poll_register(STEP_STATUS, 32'h100, 32'h0, 200.0, "step for a cluster port while crst_n is held", v);
+      poll_register(STEP_STATUS, 32'h100, 32'h0, 160, "step for a cluster port while crst_n is held", v);
       expect_value("step for a cluster port in reset: index", v[4:0], 1);
       expect_value("step for a cluster port in reset: skipped", v[9], 1);
-      wait_frozen(400.0, "freeze while crst_n is held", v);
+      wait_frozen(320, "freeze while crst_n is held", v);
       expect_value("stop marker bits with cclk in reset", v[7:4], 4'hF);
       reg_expect(POST_RECORDS, post_count, "POST_RECORDS with cclk in reset");
       if (stall[7:0] !== 8'h0)
         fail($sformatf("cluster stall outputs 0x%02h while crst_n is held during a stop", stall[7:0]));
     end
-    while ($realtime < fall_time + 30.0)
+    while ($realtime < fall_time + 24.0 * slowest_period)
       #1;
     for (int p = 0; p < PORTS; p++)
       if (traffic_ports[p] && other_ports[p] && handshakes[p] - at_fall[p] < 2)
@@ -2253,17 +2307,17 @@ module hawea_dbg_tb;
       if (status != 1)
         fail($sformatf("write in the first fclk cycle after the %s reset ended: status %0d, expected ERROR",
                        domain_name(d), status));
-      while ($realtime < release_edge_time[d] + 16.0 * FCLK_PERIOD)
+      while ($realtime < release_edge_time[d] + 16.0 * fclk_period)
         @(fclk_tick);
       reg_read(DOMAIN_STATUS, v);
       if (v[1:0] !== 2'b00)
         fail($sformatf("DOMAIN_STATUS 0x%08h 16 fclk cycles after the %s release edge", v, domain_name(d)));
     end
-    poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 100.0, "crossings open after the reset", v);
+    poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 80, "crossings open after the reset", v);
 
     // lighter traffic from here, so that the trace holds everything up to the read-back
     start_pattern(4, traffic_ports, $realtime + 1.0, 1.0e9);
-    wait_marks(probe, probe_marks + 3, 40.0, ok);
+    wait_marks(probe, probe_marks + 3, 32, ok);
     if (ok && (log_time[probe][last_mark_seq[probe] - 2] - release_edge_time[d] > 0.001
                || release_edge_time[d] - log_time[probe][last_mark_seq[probe] - 2] > 0.001))
       fail($sformatf("probe handshake sampled at %0.3f ns, release edge at %0.3f ns",
@@ -2348,20 +2402,20 @@ module hawea_dbg_tb;
         seq_floor[p] = at_fall[p];
 
       // again, with the trace running
-      #100;
+      #(80.0 * slowest_period);
       drop_reset(d);
-      #(12.0 + random_ns(6.0));
+      #(9.6 * slowest_period + random_ns(4.8 * slowest_period));
       raise_reset(d);
       wait_release_edge(d);
-      poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 100.0, "crossings open after the second cclk reset", v);
+      poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 80, "crossings open after the second cclk reset", v);
       setup_ports(reset_ports, CONTROL_MONITOR | CONTROL_TRACE, '1);
     end else begin
       setup_ports(reset_ports, CONTROL_MONITOR | CONTROL_TRACE, '1);
     end
-    #150;
+    #(120.0 * slowest_period);
     expect_event_status(0, 1'b1, 1'b0, 1'b0, 0, {label, ": no event without a marked handshake"});
     reg_write(EVENT_CTRL, EVENT_STOP);
-    wait_frozen(500.0, {label, ": freeze after the reset"}, v);
+    wait_frozen(400, {label, ": freeze after the reset"}, v);
     if (!v[12])
       fail($sformatf("%s: TRACE_STATUS 0x%08h, early freeze expected", label, v));
     reg_read(POST_RECORDS, post);
@@ -2380,13 +2434,13 @@ module hawea_dbg_tb;
     reg_write(STEP_LIST0, d == DOMAIN_C ? 32'h13 : step_port);
     reg_write(STEP_LENGTH, d == DOMAIN_C ? 32'h2 : 32'h1);
     reg_write(STEP_CMD, 32'h1);
-    wait_stalls(16'h1 << step_port, 1'b0, 40.0, $sformatf("release of idle port %0d", step_port));
+    wait_stalls(16'h1 << step_port, 1'b0, 32, $sformatf("release of idle port %0d", step_port));
     clear_stall_edges();
     for (int p = 0; p < PORTS; p++)
       at_fall[p] = handshakes[p];
     drop_reset(d);
     fall_time = $realtime;
-    #25;
+    #(20.0 * slowest_period);
     if (d == DOMAIN_M) begin
       for (int q = 0; q < PORTS; q++) begin
         if (stall[q] !== 1'b0)
@@ -2398,16 +2452,16 @@ module hawea_dbg_tb;
       fail($sformatf("stall outputs 0x%04h during the %s reset, the other domains should stay stopped", stall, domain_name(d)));
     end
     if (d == DOMAIN_C) begin
-      poll_register(STEP_STATUS, 32'h100, 32'h0, 100.0, "step of a port whose domain entered reset", v);
+      poll_register(STEP_STATUS, 32'h100, 32'h0, 80, "step of a port whose domain entered reset", v);
       expect_value("step ended by the cclk reset: STEP_STATUS", v[10:0], {1'b0, 1'b1, 1'b0, 3'b0, 5'd1});
     end
     raise_reset(d);
     wait_release_edge(d);
-    poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 100.0, "crossings open after the second reset", v);
+    poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 80, "crossings open after the second reset", v);
     if (d == DOMAIN_M) begin
       for (int p = 0; p < PORTS; p++)
         at_fall[p] = handshakes[p];
-      #40;
+      #(32.0 * slowest_period);
       if (stall !== 16'h0)
         fail($sformatf("stall outputs 0x%04h after the mclk reset dropped the stop and the step", stall));
       for (int p = 0; p < PORTS; p++)
@@ -2419,11 +2473,11 @@ module hawea_dbg_tb;
 
         // next entry once the crossing opens
         reg_write(port_register(1, PORT_CONTROL), CONTROL_MONITOR | CONTROL_TRACE | CONTROL_STOP);
-        wait_stalls(16'h0002, 1'b1, 40.0, "cluster 1 stalls once its stop enable is set");
+        wait_stalls(16'h0002, 1'b1, 32, "cluster 1 stalls once its stop enable is set");
         before_step = handshakes[1];
         reg_write(STEP_CMD, 32'h1);
-        poll_register(STEP_STATUS, 32'h100, 32'h0, 100.0, "step of cluster 1 after the cclk reset", v);
-        #10;
+        poll_register(STEP_STATUS, 32'h100, 32'h0, 80, "step of cluster 1 after the cclk reset", v);
+        #(8.0 * slowest_period);
         expect_value("step of cluster 1 after the cclk reset: handshakes", handshakes[1] - before_step, 1);
         if (stall[1] !== 1'b1)
           fail("cluster 1 stall low after its step");
@@ -2431,7 +2485,7 @@ module hawea_dbg_tb;
         expect_value("step of cluster 1 after the cclk reset: STEP_STATUS", v[10:0], {1'b1, 1'b0, 1'b0, 3'b0, 5'd2});
         reg_write(port_register(1, PORT_CONTROL), CONTROL_MONITOR | CONTROL_TRACE);
       end else begin
-        #20;
+        #(16.0 * slowest_period);
         reg_read(STEP_STATUS, v);
         expect_value($sformatf("step ended by the %s reset: STEP_STATUS", domain_name(d)), v[10:0],
                      {1'b1, 1'b1, 1'b0, 3'b0, 5'd1});
@@ -2442,10 +2496,10 @@ module hawea_dbg_tb;
       if ((stall & other_ports) !== other_ports || (stall & reset_ports) !== 16'h0)
         fail($sformatf("stall outputs 0x%04h after the %s reset ended during a stop", stall, domain_name(d)));
       reg_write(EVENT_CTRL, EVENT_RESUME);
-      wait_stalls('1, 1'b0, 40.0, "release after RESUME");
+      wait_stalls('1, 1'b0, 32, "release after RESUME");
       for (int p = 0; p < PORTS; p++)
         at_fall[p] = handshakes[p];
-      #40;
+      #(32.0 * slowest_period);
       for (int p = 0; p < PORTS; p++)
         if (traffic_ports[p] && p != step_port && handshakes[p] == at_fall[p])
           fail($sformatf("port %0d did not run after RESUME", p));
@@ -2476,11 +2530,11 @@ module hawea_dbg_tb;
     setup_trace(2048);
     reg_write(EVENT_CTRL, EVENT_ARM);
     start_pattern(1, '1, $realtime + 2.0, 1.0e9);
-    #700;
+    #(560.0 * slowest_period);
     send_marks(6, 1, $realtime + 1.0);
-    wait_marks(6, marks_done[6] + 1, 40.0, ok);
+    wait_marks(6, marks_done[6] + 1, 32, ok);
     trigger = last_mark_seq[6];
-    wait_frozen(400.0, "early freeze after the wrap", v);
+    wait_frozen(320, "early freeze after the wrap", v);
     expect_value("TRACE_STATUS stop markers", v[7:4], 4'hF);
     expect_value("TRACE_STATUS drained markers", v[11:8], 4'hF);
     expect_value("TRACE_STATUS early freeze", v[12], 1);
@@ -2518,11 +2572,11 @@ module hawea_dbg_tb;
     setup_trace(post_count);
     reg_write(EVENT_CTRL, EVENT_ARM);
     start_pattern(2, '1, $realtime + 2.0, 1.0e9);
-    #200;
+    #(160.0 * slowest_period);
     send_marks(14, 1, $realtime + 1.0);
-    wait_marks(14, marks_done[14] + 1, 40.0, ok);
+    wait_marks(14, marks_done[14] + 1, 32, ok);
     trigger = last_mark_seq[14];
-    wait_frozen(400.0, {label, ": freeze"}, v);
+    wait_frozen(320, {label, ": freeze"}, v);
     reg_read(POST_RECORDS, post);
     expect_value({label, ": stop marker bits"}, v[7:4], 4'hF);
     if (post_count == 0) begin
@@ -2554,11 +2608,11 @@ module hawea_dbg_tb;
     setup_trace(50);
     reg_write(EVENT_CTRL, EVENT_ARM);
     start_pattern(2, '1, $realtime + 2.0, 1.0e9);
-    #100;
+    #(80.0 * slowest_period);
     send_marks(5, 1, $realtime + 1.0);
-    wait_marks(5, marks_done[5] + 1, 40.0, ok);
+    wait_marks(5, marks_done[5] + 1, 32, ok);
     trigger = last_mark_seq[5];
-    wait_frozen(300.0, "trace stop: freeze", v);
+    wait_frozen(240, "trace stop: freeze", v);
     expect_value("trace stop: stop seen", v[1], 1);
     expect_value("trace stop: early freeze", v[12], 0);
     reg_read(POST_RECORDS, post);
@@ -2603,9 +2657,9 @@ module hawea_dbg_tb;
       start_pattern(1, '1, $realtime + 2.0, 1.0e9);
       reg_write(POST_COUNT, count);
       reg_write(TRACE_CTRL, TRACE_ENABLE | TRACE_RESTART);
-      #(40.0 + random_ns(5.0));
+      #(32.0 * slowest_period + random_ns(4.0 * slowest_period));
       reg_write(EVENT_CTRL, EVENT_STOP);
-      wait_frozen(200.0, {label, ": freeze"}, v);
+      wait_frozen(160, {label, ": freeze"}, v);
       expect_value({label, ": early freeze"}, v[12], 0);
       reg_read(POST_RECORDS, post);
       expect_value({label, ": POST_RECORDS"}, post, count);
@@ -2615,7 +2669,7 @@ module hawea_dbg_tb;
         reg_read(WRITTEN + 16'(4 * s), v);
         sum += v;
       end
-      #40;
+      #(32.0 * slowest_period);
       reg_expect(WRITE_ADDR, address, {label, ": WRITE_ADDR held while frozen"});
       sum_later = 0;
       for (int s = 0; s < 4; s++) begin
@@ -2645,7 +2699,7 @@ module hawea_dbg_tb;
     set_state(0, mark_mask(first), 1, ACTION_ADVANCE);
     set_state(1, mark_mask(second), 1, ACTION_STOP);
     reg_write(EVENT_CTRL, EVENT_ARM);
-    #3;
+    #(2.4 * slowest_period);
     done_first = marks_done[first];
     done_second = marks_done[second];
     if (domain_of(first) == domain_of(second)) begin
@@ -2653,17 +2707,17 @@ module hawea_dbg_tb;
       start = $realtime + 2.0 + random_ns(1.5);
       send_marks(gap >= 0.0 ? first : second, 1, start);
       send_marks(gap >= 0.0 ? second : first, 1, start + (gap >= 0.0 ? gap : -gap));
-      wait_marks(first, done_first + 1, 40.0, ok);
-      wait_marks(second, done_second + 1, 40.0, ok);
+      wait_marks(first, done_first + 1, 32, ok);
+      wait_marks(second, done_second + 1, 32, ok);
     end else begin
       int leader;
       int follower;
       leader = gap >= 0.0 ? first : second;
       follower = gap >= 0.0 ? second : first;
       send_marks(leader, 1, $realtime + 2.0 + random_ns(2.0));
-      wait_marks(leader, (leader == first ? done_first : done_second) + 1, 40.0, ok);
+      wait_marks(leader, (leader == first ? done_first : done_second) + 1, 32, ok);
       send_marks(follower, 1, last_mark_time[leader] + (gap >= 0.0 ? gap : -gap));
-      wait_marks(follower, (follower == first ? done_first : done_second) + 1, 40.0, ok);
+      wait_marks(follower, (follower == first ? done_first : done_second) + 1, 32, ok);
     end
     measured = last_mark_time[second] - last_mark_time[first];
     if (domain_of(first) == domain_of(second)) begin
@@ -2673,7 +2727,7 @@ module hawea_dbg_tb;
                             : (-measured < -gap - 0.001 || -measured > -gap + port_period(first) + 0.001)) begin
       fail($sformatf("%s: handshakes %0.3f ns apart, planned %0.3f ns", what, measured, gap));
     end
-    #30;
+    #(24.0 * slowest_period);
     reg_read(EVENT_STATUS, v);
     if (v[3] !== fires)
       fail($sformatf("%s (second event %0.3f ns after the first): EVENT_STATUS 0x%08h, %s", what, measured, v,
@@ -2681,41 +2735,45 @@ module hawea_dbg_tb;
     else if (!fires && v[1:0] != 1)
       fail($sformatf("%s: EVENT_STATUS 0x%08h, state 1 expected", what, v));
     reg_write(EVENT_CTRL, EVENT_RESUME | EVENT_DISARM);
-    #5;
+    #(4.0 * slowest_period);
   endtask
 
   task automatic test_order();
     setup_ports('1, CONTROL_MONITOR, '0);
     clear_states();
-    #10;
+    #(8.0 * slowest_period);
 
     // one domain, one cycle apart
     for (int i = 0; i < 3; i++)
-      order_trial(0, 1, CCLK_PERIOD, 1'b1, "cluster 0 then cluster 1 one cycle later");
-    order_trial(0, 1, -CCLK_PERIOD, 1'b0, "cluster 1 one cycle before cluster 0");
+      order_trial(0, 1, cclk_period, 1'b1, "cluster 0 then cluster 1 one cycle later");
+    order_trial(0, 1, -cclk_period, 1'b0, "cluster 1 one cycle before cluster 0");
     order_trial(0, 1, 0.0, 1'b0, "cluster 0 and cluster 1 in one cycle");
-    order_trial(8, 9, FCLK_PERIOD, 1'b1, "fabric 0 then fabric 1 one cycle later");
-    order_trial(12, 13, MCLK_PERIOD, 1'b1, "memory 0 then memory 1 one cycle later");
+    order_trial(8, 9, fclk_period, 1'b1, "fabric 0 then fabric 1 one cycle later");
+    order_trial(12, 13, mclk_period, 1'b1, "memory 0 then memory 1 one cycle later");
+
+    // The gaps below lie outside the order windows as long as mclk is the fastest clock. Two cclk cycles are one
+    // mclk cycle past the window of a cluster event followed by a memory event, and two fclk cycles are past the
+    // widest window, a fabric event followed by a cluster event.
 
     // cluster then memory
     for (int i = 0; i < 3; i++)
-      order_trial(3, 12, 2.0, 1'b1, "cluster 3 then memory 0 2 ns later");
+      order_trial(3, 12, 2.0 * cclk_period, 1'b1, "cluster 3 then memory 0 2 cclk cycles later");
     for (int i = 0; i < 2; i++)
-      order_trial(3, 12, 5.0, 1'b1, "cluster 3 then memory 0 5 ns later");
-    order_trial(3, 12, -2.0, 1'b0, "memory 0 2 ns before cluster 3");
+      order_trial(3, 12, 5.0 * cclk_period, 1'b1, "cluster 3 then memory 0 5 cclk cycles later");
+    order_trial(3, 12, -2.0 * cclk_period, 1'b0, "memory 0 2 cclk cycles before cluster 3");
 
     // every domain pair
-    order_trial(2, 10, 2.5, 1'b1, "cluster then fabric");
-    order_trial(10, 2, 2.5, 1'b1, "fabric then cluster");
-    order_trial(9, 14, 2.5, 1'b1, "fabric then memory");
-    order_trial(14, 9, 2.5, 1'b1, "memory then fabric");
-    order_trial(13, 6, 2.5, 1'b1, "memory then cluster");
+    order_trial(2, 10, 2.0 * fclk_period, 1'b1, "cluster then fabric");
+    order_trial(10, 2, 2.0 * fclk_period, 1'b1, "fabric then cluster");
+    order_trial(9, 14, 2.0 * fclk_period, 1'b1, "fabric then memory");
+    order_trial(14, 9, 2.0 * fclk_period, 1'b1, "memory then fabric");
+    order_trial(13, 6, 2.0 * fclk_period, 1'b1, "memory then cluster");
 
     // one write with both bits
     reg_write(EVENT_CTRL, EVENT_ARM);
     reg_write(EVENT_CTRL, EVENT_ARM | EVENT_DISARM);
     reg_write(EVENT_CTRL, EVENT_STOP | EVENT_RESUME);
-    #10;
+    #(8.0 * slowest_period);
     expect_event_status(0, 1'b0, 1'b0, 1'b0, 0, "ARM with DISARM and STOP with RESUME in one write");
   endtask
 
@@ -2957,26 +3015,26 @@ module hawea_dbg_tb;
     others = enabled & ~(16'h1 << q);
     clear_stall_edges();
     reg_write(EVENT_CTRL, EVENT_STOP);
-    wait_stalls(enabled, 1'b1, 60.0, what);
+    wait_stalls(enabled, 1'b1, 48, what);
     check_same_edge(enabled, what);
     reg_write(STEP_LIST0, q);
     reg_write(STEP_LENGTH, 32'h1);
     target_hold[q] = 1'b1;
     reg_write(STEP_CMD, 32'h1);
-    wait_stalls(16'h1 << q, 1'b0, 40.0, what);
+    wait_stalls(16'h1 << q, 1'b0, 32, what);
     held = handshakes[q];
     reg_write(EVENT_CTRL, EVENT_RESUME);
-    wait_stalls(others, 1'b0, 40.0, what);
+    wait_stalls(others, 1'b0, 32, what);
     if (stop_again) begin
       reg_write(EVENT_CTRL, EVENT_STOP);
-      wait_stalls(others, 1'b1, 60.0, what);
+      wait_stalls(others, 1'b1, 48, what);
     end
     if (stall[q] !== 1'b0)
       fail($sformatf("%s: stall high before the released handshake", what));
     if (handshakes[q] != held)
       fail($sformatf("%s: handshake while the target held ready low", what));
     target_hold[q] = 1'b0;
-    limit = $realtime + 30.0;
+    limit = $realtime + 24.0 * slowest_period;
     while (handshakes[q] == held && $realtime < limit)
       #0.25;
     #(3.0 * port_period(q));
@@ -2992,7 +3050,7 @@ module hawea_dbg_tb;
     end else if (stall[q] !== 1'b0) begin
       fail($sformatf("%s: stall high after the released handshake with the stop command low", what));
     end
-    poll_register(STEP_STATUS, 32'h100, 32'h0, 100.0, what, v);
+    poll_register(STEP_STATUS, 32'h100, 32'h0, 80, what, v);
     expect_value({what, ": STEP_STATUS"}, v[10:0], 11'h0);
     if (stop_again)
       reg_write(EVENT_CTRL, EVENT_RESUME);
@@ -3046,27 +3104,27 @@ module hawea_dbg_tb;
       what = $sformatf("port %0d released, RESUME, stop from a mark %0d mclk cycles ahead of its handshake", q, lead);
       clear_stall_edges();
       reg_write(EVENT_CTRL, EVENT_STOP);
-      wait_stalls(enabled, 1'b1, 60.0, what);
+      wait_stalls(enabled, 1'b1, 48, what);
       target_hold[q] = 1'b1;
       reg_write(STEP_CMD, 32'h1);
-      wait_stalls(16'h1 << q, 1'b0, 40.0, what);
+      wait_stalls(16'h1 << q, 1'b0, 32, what);
       reg_write(EVENT_CTRL, EVENT_RESUME);
       reg_write(EVENT_CTRL, EVENT_ARM);
-      wait_stalls(enabled & ~(16'h1 << q), 1'b0, 40.0, what);
+      wait_stalls(enabled & ~(16'h1 << q), 1'b0, 32, what);
 
       // one handshake, sampled two edges after start
       domain_tick(domain_of(q));
       start = $realtime + 12.0 * port_period(q);
       done = marks_done[source];
-      send_marks(source, 1, start + 2.0 * port_period(q) - lead * MCLK_PERIOD);
+      send_marks(source, 1, start + 2.0 * port_period(q) - lead * mclk_period);
       held = handshakes[q];
       while ($realtime < start - 0.001)
         domain_tick(domain_of(q));
       target_hold[q] = 1'b0;
       domain_tick(domain_of(q));
       target_hold[q] = 1'b1;
-      wait_marks(source, done + 1, 50.0, ok);
-      wait_stalls(enabled, 1'b1, 60.0, what);
+      wait_marks(source, done + 1, 40, ok);
+      wait_stalls(enabled, 1'b1, 48, what);
       #(3.0 * port_period(q));
 
       if (handshakes[q] != held + 1) begin
@@ -3090,10 +3148,10 @@ module hawea_dbg_tb;
       end
       if (ok)
         check_stop_latency(source, last_mark_time[source], enabled & ~(16'h1 << q), what);
-      poll_register(STEP_STATUS, 32'h100, 32'h0, 100.0, what, v);
+      poll_register(STEP_STATUS, 32'h100, 32'h0, 80, what, v);
       expect_value({what, ": STEP_STATUS"}, v[10:0], 11'h0);
       reg_write(EVENT_CTRL, EVENT_RESUME);
-      wait_stalls('1, 1'b0, 40.0, what);
+      wait_stalls('1, 1'b0, 32, what);
     end
 
     if (behind == 0)
@@ -3125,17 +3183,17 @@ module hawea_dbg_tb;
       reg_write(port_register(q, PORT_CONTROL), CONTROL_MONITOR | CONTROL_TRACE);
       reg_write(EVENT_CTRL, EVENT_RESUME);
       reg_write(EVENT_CTRL, EVENT_ARM);
-      #10;
+      #(8.0 * slowest_period);
       @(fclk_tick);
-      call = $realtime + 4.0 * FCLK_PERIOD;
-      send_marks(source, 1, call + offset * MCLK_PERIOD);
+      call = $realtime + 4.0 * fclk_period;
+      send_marks(source, 1, call + offset * mclk_period);
       repeat (4) @(fclk_tick);
       xfer_set(0, STEP_CMD, 1'b1, 32'h1, EXPECT_OKAY, what);
       xfer_set(1, port_register(q, PORT_CONTROL), 1'b1, CONTROL_MONITOR | CONTROL_TRACE | CONTROL_STOP | CONTROL_CLEAR,
                EXPECT_OKAY, what);
       ahb_execute(2, 1'b1);
-      poll_register(STEP_STATUS, 32'h100, 32'h0, 100.0, what, v);
-      #10;
+      poll_register(STEP_STATUS, 32'h100, 32'h0, 80, what, v);
+      #(8.0 * slowest_period);
       reg_read(STEP_STATUS, v);
       reg_read(port_register(q, PORT_COUNT), count);
       if (stall[q] !== 1'b1)
@@ -3173,10 +3231,10 @@ module hawea_dbg_tb;
     setup_trace(2048);
     for (int p = 0; p < PORTS; p++)
       port_mode[p] = MODE_REPLAY;
-    #40;
+    #(32.0 * slowest_period);
     reg_write(EVENT_CTRL, EVENT_STOP);
-    wait_stalls(ENABLED, 1'b1, 60.0, "software stop");
-    poll_register(STOPPED, 32'hFFFF, 32'hFFFF, 100.0, "every port stopped", v);
+    wait_stalls(ENABLED, 1'b1, 48, "software stop");
+    poll_register(STOPPED, 32'hFFFF, 32'hFFFF, 80, "every port stopped", v);
     reg_write(STEP_LIST0, 32'h0000_0D4A);
     reg_write(STEP_LENGTH, 32'h3);
 
@@ -3184,8 +3242,8 @@ module hawea_dbg_tb;
     for (int p = 0; p < PORTS; p++)
       snapshot[p] = handshakes[p];
     reg_write(STEP_CMD, 32'h1);
-    poll_register(STEP_STATUS, 32'h100, 32'h0, 100.0, "step for a port with stop enable clear", v);
-    #10;
+    poll_register(STEP_STATUS, 32'h100, 32'h0, 80, "step for a port with stop enable clear", v);
+    #(8.0 * slowest_period);
     reg_read(STEP_STATUS, v);
     expect_value("skipped step: index", v[4:0], 1);
     expect_value("skipped step: skipped", v[9], 1);
@@ -3198,12 +3256,12 @@ module hawea_dbg_tb;
     for (int p = 0; p < PORTS; p++)
       snapshot[p] = handshakes[p];
     reg_write(STEP_CMD, 32'h1);
-    wait_stalls(16'h0010, 1'b0, 40.0, "release of cluster 4");
-    #10;
+    wait_stalls(16'h0010, 1'b0, 32, "release of cluster 4");
+    #(8.0 * slowest_period);
     reg_read(STEP_STATUS, v);
     expect_value("step in progress: busy", v[8], 1);
     reg_write(STEP_CMD, 32'h1);
-    #15;
+    #(12.0 * slowest_period);
     reg_read(STEP_STATUS, v);
     expect_value("step command while busy: index", v[4:0], 1);
     expect_value("step command while busy: busy", v[8], 1);
@@ -3212,48 +3270,48 @@ module hawea_dbg_tb;
 
     // RESUME and STOP during the release
     reg_write(EVENT_CTRL, EVENT_RESUME);
-    wait_stalls(ENABLED & ~16'h0010, 1'b0, 40.0, "release after RESUME");
-    #10;
+    wait_stalls(ENABLED & ~16'h0010, 1'b0, 32, "release after RESUME");
+    #(8.0 * slowest_period);
     reg_write(EVENT_CTRL, EVENT_STOP);
-    wait_stalls(ENABLED & ~16'h0010, 1'b1, 60.0, "stop during the step");
+    wait_stalls(ENABLED & ~16'h0010, 1'b1, 48, "stop during the step");
     if (stall[4] !== 1'b0)
       fail("cluster 4 stalled again before its released handshake");
     if (handshakes[4] != snapshot[4])
       fail("cluster 4 made a handshake while its target held ready low");
     held = handshakes[4];
     target_hold[4] = 1'b0;
-    #30;
+    #(24.0 * slowest_period);
     if (handshakes[4] != held + 1)
       fail($sformatf("cluster 4 made %0d handshakes after its release, expected exactly 1", handshakes[4] - held));
     else if (stall[4] !== 1'b1)
       fail("cluster 4 stall low after the released handshake with the stop command high");
     else if (stall_rise[4] - log_time[4][held] > 0.001 || log_time[4][held] - stall_rise[4] > 0.001)
       fail($sformatf("cluster 4 stall rose at %0.3f ns, its handshake was sampled at %0.3f ns", stall_rise[4], log_time[4][held]));
-    poll_register(STEP_STATUS, 32'h100, 32'h0, 100.0, "step done after RESUME and STOP", v);
+    poll_register(STEP_STATUS, 32'h100, 32'h0, 80, "step done after RESUME and STOP", v);
     expect_value("step after RESUME and STOP: list done", v[10], 0);
 
     // RESUME during the release
     reg_write(EVENT_CTRL, EVENT_RESUME);
-    wait_stalls('1, 1'b0, 40.0, "release after RESUME");
+    wait_stalls('1, 1'b0, 32, "release after RESUME");
     clear_stall_edges();
     reg_write(EVENT_CTRL, EVENT_STOP);
-    wait_stalls(ENABLED, 1'b1, 60.0, "second stop");
+    wait_stalls(ENABLED, 1'b1, 48, "second stop");
     check_same_edge(ENABLED, "second stop");
-    poll_register(STOPPED, 32'hFFFF, 32'hFFFF, 100.0, "every port stopped", v);
+    poll_register(STOPPED, 32'hFFFF, 32'hFFFF, 80, "every port stopped", v);
     reg_expect(STEP_STATUS, 32'h0, "STEP_STATUS after RESUME");
     reg_write(STEP_LIST0, 32'h0000_001D);
     reg_write(STEP_LENGTH, 32'h2);
     target_hold[13] = 1'b1;
     reg_write(STEP_CMD, 32'h1);
-    wait_stalls(16'h2000, 1'b0, 40.0, "release of memory 1");
+    wait_stalls(16'h2000, 1'b0, 32, "release of memory 1");
     reg_write(EVENT_CTRL, EVENT_RESUME);
-    wait_stalls(ENABLED & ~16'h2000, 1'b0, 40.0, "release after RESUME");
+    wait_stalls(ENABLED & ~16'h2000, 1'b0, 32, "release after RESUME");
     reg_read(STEP_STATUS, v);
     expect_value("RESUME during a release: index", v[4:0], 0);
     expect_value("RESUME during a release: busy", v[8], 1);
     held = handshakes[13];
     target_hold[13] = 1'b0;
-    poll_register(STEP_STATUS, 32'h100, 32'h0, 100.0, "step done after RESUME", v);
+    poll_register(STEP_STATUS, 32'h100, 32'h0, 80, "step done after RESUME", v);
     if (handshakes[13] == held)
       fail("memory 1 made no handshake after its release");
     if (stall[13] !== 1'b0)
@@ -3275,7 +3333,7 @@ module hawea_dbg_tb;
     for (int p = 0; p < PORTS; p++)
       snapshot[p] = handshakes[p];
     reg_write(STEP_CMD, 32'h1);
-    #20;
+    #(16.0 * slowest_period);
     reg_read(STEP_STATUS, v);
     expect_value("step command without a stop: index", v[4:0], 0);
     expect_value("step command without a stop: busy", v[8], 0);
@@ -3285,9 +3343,9 @@ module hawea_dbg_tb;
     // end of the list
     clear_stall_edges();
     reg_write(EVENT_CTRL, EVENT_STOP);
-    wait_stalls(ENABLED, 1'b1, 60.0, "third stop");
+    wait_stalls(ENABLED, 1'b1, 48, "third stop");
     check_same_edge(ENABLED, "third stop");
-    poll_register(STOPPED, 32'hFFFF, 32'hFFFF, 100.0, "every port stopped", v);
+    poll_register(STOPPED, 32'hFFFF, 32'hFFFF, 80, "every port stopped", v);
     reg_write(STEP_LIST0, 32'h0000_001B);
     reg_write(STEP_LENGTH, 32'h2);
     for (int i = 0; i < 2; i++) begin
@@ -3296,8 +3354,8 @@ module hawea_dbg_tb;
       for (int p = 0; p < PORTS; p++)
         snapshot[p] = handshakes[p];
       reg_write(STEP_CMD, 32'h1);
-      poll_register(STEP_STATUS, 32'h100, 32'h0, 100.0, $sformatf("step of port %0d", head), v);
-      #10;
+      poll_register(STEP_STATUS, 32'h100, 32'h0, 80, $sformatf("step of port %0d", head), v);
+      #(8.0 * slowest_period);
       reg_read(STEP_STATUS, v);
       expect_value($sformatf("step of port %0d: STEP_STATUS", head), v[10:0], {i == 1, 1'b0, 1'b0, 3'b0, 5'(i + 1)});
       for (int p = 0; p < PORTS; p++)
@@ -3307,28 +3365,28 @@ module hawea_dbg_tb;
     for (int p = 0; p < PORTS; p++)
       snapshot[p] = handshakes[p];
     reg_write(STEP_CMD, 32'h1);
-    #30;
+    #(24.0 * slowest_period);
     for (int p = 0; p < PORTS; p++)
       if (ENABLED[p] && handshakes[p] != snapshot[p])
         fail($sformatf("step command after the list was done: port %0d made a handshake", p));
     reg_write(EVENT_CTRL, EVENT_RESUME);
-    wait_stalls('1, 1'b0, 40.0, "release after RESUME");
+    wait_stalls('1, 1'b0, 32, "release after RESUME");
 
     // RESUME right behind STEP_CMD
     clear_stall_edges();
     reg_write(EVENT_CTRL, EVENT_STOP);
-    wait_stalls(ENABLED, 1'b1, 60.0, "fourth stop");
+    wait_stalls(ENABLED, 1'b1, 48, "fourth stop");
     check_same_edge(ENABLED, "fourth stop");
-    poll_register(STOPPED, 32'hFFFF, 32'hFFFF, 100.0, "every port stopped", v);
+    poll_register(STOPPED, 32'hFFFF, 32'hFFFF, 80, "every port stopped", v);
     reg_write(STEP_LIST0, 32'h0000_0002);
     reg_write(STEP_LENGTH, 32'h1);
     xfer_set(0, STEP_CMD, 1'b1, 32'h1, EXPECT_OKAY, "step command");
     xfer_set(1, EVENT_CTRL, 1'b1, EVENT_RESUME, EXPECT_OKAY, "RESUME behind the step command");
     ahb_execute(2, 1'b0);
-    wait_stalls('1, 1'b0, 40.0, "release after RESUME behind a step");
-    poll_register(STEP_STATUS, 32'h100, 32'h0, 100.0, "step with RESUME behind it", v);
+    wait_stalls('1, 1'b0, 32, "release after RESUME behind a step");
+    poll_register(STEP_STATUS, 32'h100, 32'h0, 80, "step with RESUME behind it", v);
     expect_value("step with RESUME behind it: STEP_STATUS", v[10:0], 11'h0);
-    #20;
+    #(16.0 * slowest_period);
     if (stall !== 16'h0)
       fail($sformatf("stall outputs 0x%04h after a step with RESUME behind it", stall));
 
@@ -3340,17 +3398,17 @@ module hawea_dbg_tb;
     // skipped step with crst_n behind it
     clear_stall_edges();
     reg_write(EVENT_CTRL, EVENT_STOP);
-    wait_stalls(ENABLED, 1'b1, 60.0, "fifth stop");
+    wait_stalls(ENABLED, 1'b1, 48, "fifth stop");
     check_same_edge(ENABLED, "fifth stop");
-    poll_register(STOPPED, 32'hFFFF, 32'hFFFF, 100.0, "every port stopped", v);
+    poll_register(STOPPED, 32'hFFFF, 32'hFFFF, 80, "every port stopped", v);
     reg_write(port_register(2, PORT_CONTROL), CONTROL_MONITOR | CONTROL_TRACE);
     reg_write(STEP_CMD, 32'h1);
     drop_reset(DOMAIN_C);
-    #(12.0 + random_ns(4.0));
+    #(9.6 * slowest_period + random_ns(3.2 * slowest_period));
     raise_reset(DOMAIN_C);
     wait_release_edge(DOMAIN_C);
-    poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 100.0, "crossings open after the cclk reset", v);
-    poll_register(STEP_STATUS, 32'h100, 32'h0, 100.0, "skipped step with crst_n behind it", v);
+    poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 80, "crossings open after the cclk reset", v);
+    poll_register(STEP_STATUS, 32'h100, 32'h0, 80, "skipped step with crst_n behind it", v);
     expect_value("skipped step with crst_n behind it: STEP_STATUS", v[10:0], {1'b1, 1'b1, 1'b0, 3'b0, 5'd1});
     reg_write(EVENT_CTRL, EVENT_RESUME);
   endtask
@@ -3373,7 +3431,7 @@ module hawea_dbg_tb;
 
     setup_ports(FLOODED, CONTROL_MONITOR | CONTROL_TRACE, '0);
     drop_reset(DOMAIN_M);
-    #20;
+    #(16.0 * slowest_period);
     reg_expect(compressor_register(1, 0), 32'h0, "LOST of compressor 1 before the flood");
     for (int p = 0; p < PORTS; p++) begin
       start_count[p] = handshakes[p];
@@ -3381,9 +3439,9 @@ module hawea_dbg_tb;
       if (FLOODED[p])
         port_mode[p] = MODE_FLOOD;
     end
-    #(FLOOD_CYCLES * CCLK_PERIOD);
+    #(FLOOD_CYCLES * cclk_period);
     all_idle();
-    #50;
+    #(40.0 * slowest_period);
 
     total = 0;
     for (int p = 0; p < PORTS; p++)
@@ -3400,7 +3458,7 @@ module hawea_dbg_tb;
     // mclk back, LOST kept until a write clears it
     raise_reset(DOMAIN_M);
     wait_release_edge(DOMAIN_M);
-    poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 200.0, "crossings open after the flood", v);
+    poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 160, "crossings open after the flood", v);
     reg_expect(compressor_register(1, 0), total[31:0], "LOST of compressor 1 after the mclk reset");
     reg_write(compressor_register(1, 0), 32'h0);
     reg_expect(compressor_register(1, 0), 32'h0, "LOST of compressor 1 after a clear");
@@ -3446,7 +3504,7 @@ module hawea_dbg_tb;
   task automatic count_handshake(int p, logic [31:0] field);
     bit ok;
     send_marks(p, 1, $realtime + 1.0);
-    wait_marks(p, marks_done[p] + 1, 40.0, ok);
+    wait_marks(p, marks_done[p] + 1, 32, ok);
     repeat (2) domain_tick(domain_of(p));
     expect_count_field(p, field);
   endtask
@@ -3522,8 +3580,8 @@ module hawea_dbg_tb;
           send_marks(p, 1, $realtime + 1.0);
         end
         for (int p = 0; p < PORTS; p++)
-          wait_marks(p, done[p] + 1, 40.0, ok);
-        #5;
+          wait_marks(p, done[p] + 1, 32, ok);
+        #(4.0 * slowest_period);
         for (int p = 0; p < PORTS; p++) begin
           batch_expect(port_register(p, PORT_COUNT), COUNT_FULL, $sformatf("every port, handshake %0d: COUNT of port %0d", step, p));
           batch_expect(port_register(p, PORT_STATUS), step == 1 ? STATUS_SATURATED : 32'h0,
@@ -3681,7 +3739,7 @@ module hawea_dbg_tb;
       end
 
     reg_write(EVENT_CTRL, EVENT_STOP);
-    wait_frozen(400.0, "freeze after the count checks", v);
+    wait_frozen(320, "freeze after the count checks", v);
     read_trace(0);
     note($sformatf("%0d records read back", trace_count));
     check_count_records(port_set);
@@ -3706,12 +3764,12 @@ module hawea_dbg_tb;
     label = {"count through the reset of ", domain_name(d)};
 
     reg_write(EVENT_CTRL, EVENT_RESUME | EVENT_DISARM);
-    wait_stalls('1, 1'b0, 40.0, label);
+    wait_stalls('1, 1'b0, 32, label);
     start_pattern(2, '1, $realtime + 1.0, 1.0e9);
     for (int p = 0; p < PORTS; p++)
       batch_write(port_register(p, PORT_COUNT), COUNT_FULL - 1);
     batch_flush();
-    #60;
+    #(48.0 * slowest_period);
     for (int p = 0; p < PORTS; p++) begin
       batch_expect(port_register(p, PORT_COUNT), COUNT_FULL, $sformatf("%s, before it: COUNT of port %0d", label, p));
       batch_expect(port_register(p, PORT_STATUS), STATUS_SATURATED, $sformatf("%s, before it: STATUS of port %0d", label, p));
@@ -3720,11 +3778,11 @@ module hawea_dbg_tb;
 
     // reset alone, in mid-traffic
     pattern_ports[quiet] = 1'b0;
-    #10;
+    #(8.0 * slowest_period);
     for (int p = 0; p < PORTS; p++)
       from[p] = handshakes[p];
     drop_reset(d);
-    #(12.0 + random_ns(4.0));
+    #(9.6 * slowest_period + random_ns(3.2 * slowest_period));
     raise_reset(d);
 
     // first access after the reset: performed in fclk, refused in the bridged domains
@@ -3746,13 +3804,13 @@ module hawea_dbg_tb;
       if (status != 1)
         fail($sformatf("%s: COUNT write in the first fclk cycle after the reset: status %0d, expected ERROR", label, status));
     end
-    poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 100.0, {label, ": crossings open"}, v);
+    poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 80, {label, ": crossings open"}, v);
 
     // afterwards, with the ports of the reset domain stopped to read them exactly
     for (int p = 0; p < PORTS; p++)
       if (reset_ports[p])
         pattern_ports[p] = 1'b0;
-    #10;
+    #(8.0 * slowest_period);
     for (int p = 0; p < PORTS; p++) begin
       logic [31:0] expected;
       expected = COUNT_FULL;
@@ -3905,9 +3963,9 @@ module hawea_dbg_tb;
   initial begin
     #0.1;
     if (test_name == "timestamp" || test_name == "lost_count")
-      #(LONG_WATCHDOG_NS);
+      #(LONG_WATCHDOG_CYCLES * cclk_period);
     else
-      #(WATCHDOG_NS);
+      #(WATCHDOG_CYCLES * slowest_period);
     $display("BENCH FAIL: watchdog at %s in run %s", now_text(), test_name);
     $error("watchdog");
     $finish;
@@ -3940,10 +3998,10 @@ module hawea_dbg_tb;
         step_done = 1'b0;
         -> step_start;
         wait (step_done == 1'b1);
-        #20;
+        #(16.0 * slowest_period);
       end
 
-    #20;
+    #(16.0 * slowest_period);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
