@@ -135,6 +135,7 @@ endif
 # continuous integration
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	$(MAKE) sim-grades
 	$(MAKE) synth
 	$(MAKE) equivalence
 	$(MAKE) place
