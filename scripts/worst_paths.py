@@ -5,7 +5,9 @@ Reads the timing reports that a whole sign-off leaves under its output folder
 (timing/MODE/CORNER/setup.rpt and hold.rpt, for the modes func and shift and
 the corners SS, TT and FF) and prints, for each mode and check, the five worst
 paths of the corner whose worst path has the least slack: start, end, slack in
-ps, corner and path class. A run record quotes this table as generated.
+ps, corner and path class. A second table gives, for each mode and check, the
+worst path of each path group (each clock, and the group of the bounded
+crossings) over the three corners. A run record quotes both as generated.
 
 Classes: port input (the start is an input port), port output (the end is an
 output port), macro pin (the start or end is an SRAM pin), scan shift (hold in
@@ -116,6 +118,32 @@ def short(name):
     return name.split("$", 1)[0]
 
 
+def render(header, rows):
+    widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
+    rule = "  ".join("=" * w for w in widths)
+    lines = [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)), rule]
+    lines += ["  ".join(str(v).ljust(w) for v, w in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def table_by_group(timing_dir):
+    rows = []
+    for mode in MODES:
+        for check, path_type in CHECKS.items():
+            worst = {}
+            for corner in CORNERS:
+                for path in read_report(timing_dir / mode / corner / f"{check}.rpt", path_type):
+                    group = path["group"]
+                    if group not in worst or path["slack_ps"] < worst[group][0]["slack_ps"]:
+                        worst[group] = (path, corner)
+            for group in sorted(worst):
+                path, corner = worst[group]
+                rows.append((mode, check, group, f"{path['slack_ps']:+.1f}", corner,
+                             f"{short(path['start']['name'])} -> {short(path['end']['name'])}"))
+    return render(("mode", "check", "group", "slack ps", "corner", "start -> end"), rows)
+
+
 def table(timing_dir):
     rows = []
     for mode in MODES:
@@ -129,13 +157,7 @@ def table(timing_dir):
                 rows.append((mode, check, f"{path['slack_ps']:+.1f}", corner,
                              f"{short(path['start']['name'])} -> {short(path['end']['name'])}",
                              path_class(mode, check, path)))
-    header = ("mode", "check", "slack ps", "corner", "start -> end", "class")
-    widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
-    rule = "  ".join("=" * w for w in widths)
-    lines = [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)), rule]
-    lines += ["  ".join(str(v).ljust(w) for v, w in zip(row, widths)).rstrip() for row in rows]
-    lines.append(rule)
-    return "\n".join(lines)
+    return render(("mode", "check", "slack ps", "corner", "start -> end", "class"), rows)
 
 
 def main():
@@ -143,7 +165,10 @@ def main():
         print("usage: worst_paths.py SIGNOFF_OUT_DIR", file=sys.stderr)
         return 1
     try:
-        print(table(Path(sys.argv[1]) / "timing"))
+        timing_dir = Path(sys.argv[1]) / "timing"
+        print(table(timing_dir))
+        print()
+        print(table_by_group(timing_dir))
     except ReportError as error:
         print(f"worst_paths: {error}", file=sys.stderr)
         return 1
