@@ -29,8 +29,10 @@ lassign [timing_summary "routed:"] setup hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_eco_limits_before.rpt
 
 # ports that still meet logic
-# The reset inputs reach their synchronizers' set pins and HRESP leaves from a gate, so each gets a
-# buffer at its pin; a port that meets only buffers, inverters or a flop's data pin keeps none.
+# The reset inputs reach their synchronizers' set pins, HRESP leaves from a gate and a scan output
+# can leave from its chain's last flop, so each gets a buffer at its pin. An input that meets only
+# buffers, inverters or a flop's data pin keeps none, and so does an output driven by a buffer or
+# an inverter.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set unbuffered {}
@@ -46,7 +48,7 @@ foreach bterm [$block getBTerms] {
     }
     set master [[$iterm getInst] getMaster]
     set buffer [expr {[regexp {^(BUF|INV|HB)} [$master getName]]}]
-    set flop_end [expr {[$master isSequential] && [[$iterm getMTerm] getName] in {D SI QN Q}}]
+    set flop_end [expr {!$output && [$master isSequential] && [[$iterm getMTerm] getName] in {D SI}}]
     if {!$buffer && !$flop_end} {
       lappend unbuffered $bterm
       break
