@@ -2,15 +2,15 @@ import argparse
 import json
 import sys
 
-# the figures of two sign-off reports side by side, as a table for a run record
+# the figures of sign-off reports side by side, as a table for a run record
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--before", required=True)
-parser.add_argument("--after", required=True)
-parser.add_argument("--names", nargs=2, default=["before", "after"])
+parser.add_argument("--report", nargs=2, action="append", required=True, metavar=("NAME", "REPORT"),
+                    help="a column's name and its report.json, in column order")
 arguments = parser.parse_args()
 
-reports = [json.load(open(path)) for path in (arguments.before, arguments.after)]
+names = [name for name, _ in arguments.report]
+reports = [json.load(open(path)) for _, path in arguments.report]
 rows = []
 for kind in ("setup", "hold"):
     for mode in ("func", "shift"):
@@ -38,7 +38,7 @@ print(".. list-table::")
 print("   :header-rows: 1")
 print()
 print("   * - figure")
-for name in arguments.names:
+for name in names:
     print("     - %s" % name)
 for label, key, scale, form in rows:
     print("   * - %s" % label)
