@@ -14,6 +14,7 @@ run  stage reached              commit              WNS ps      TNS ps  hold ps 
 10   release bars, clean        ``d6d97af``         +51.6       0       +1.8          0         0    9,176     10-first-release.rst
 11   release, clean checkout    ``0fb49e2``         +51.6       0       +1.8          0         0    9,176     11-release.rst
 12   release 1.1 ECO, clean     ``1c760d5``         +34.1       0       +2.7          0         0    9,263     12-release-1.1.rst
+13   release 1.2, clean         ``dbd3faf``         +80.9       0       +2.7          0         0    9,173     13-release-1.2.rst
 ===  =========================  ==================  ==========  ======  ============  ========  ===  ========  ======================
 
 RTL freeze
@@ -23,9 +24,14 @@ The RTL was frozen at commit ``39382a8``, the last change that a failing
 test called for. Runs 2 to 11 built on that RTL. After the freeze every RTL
 change needs a reason from a report, a review or a failing test.
 
-Release 1.1 changes the RTL by a patch in ``eco/`` that applies to a copy, so
-the frozen RTL stays as it is; run 12 signs off the patched copy.
+Release 1.1 changed the RTL by a patch in ``eco/`` that applied to a copy, so
+the frozen RTL stayed as it was, and run 12 signed off the patched copy at
+commit ``1c760d5``. Commit ``1b5e8c9`` rolled the patch into the sources, the
+one RTL change since the freeze, for release 1.1's interface change. Its
+synthesis is byte for byte the patched synthesis that release 1.1 was checked
+against, and was proved equal to release 1.1's final netlist (run 13). Run 13
+builds release 1.2 on that RTL.
 
-``signoff.csv`` holds the figures of runs 10 and 11 (the same) under
-``hawea_dbg`` and those of run 12 under ``hawea_dbg_eco1``, written by
-``--record``.
+``signoff.csv`` holds the figures of run 13 under ``hawea_dbg``, written by
+``--record``. The figures of earlier releases stand in the file at their own
+commits.
