@@ -229,21 +229,23 @@ move by up to about 1.5 ps.
 The hand-off parasitics come from the layout tool's extraction, and the
 sign-off extracts the same layout again with its own extractor from the same
 rules. The two differ, and setup slack read from the hand-off SPEF is lower.
-On release 1.0 (run 11) the worst mclk setup at SS is +51.6 ps at sign-off and
-+39.0 ps in the flow's timer on the hand-off netlist, SPEF and constraints.
-``make trace-mclk-setup`` compares the worst path stage by stage. The path and
-its constraints are the same in both. The hand-off SPEF carries 8.7% more
-capacitance over the block (84.9 against 78.1 pF) and 25% more on the path's
-data nets, which makes its 23 cells 9.7 ps slower while the wire delays agree
-within 0.02 ps, and the clock gives 0.6 ps of that back. This accounts for
-9.0 ps. The other 3.6 ps come from the last gate of the path, whose two inputs
-share one driver: the flow's timer takes inputs that switch together as
-slower, and the sign-off's timer does not. A timer of the second kind reads
-+42.6 ps on the hand-off SPEF. Chip integration should therefore expect about
-+39 ps for mclk setup at SS from the hand-off views, or about +43 ps with a
-timer that times each input alone, and not the sign-off's +51.6 ps, which rests
-on an extraction that is not handed off. Which extraction is nearer to silicon
-was not studied.
+On release 1.2 (run 13) the worst setup at SS is +80.9 ps (cclk) and
++106.8 ps (mclk) at sign-off, and +66.1 and +93.3 ps in the flow's timer on
+the hand-off netlist, SPEF and constraints. Chip integration should expect
+the hand-off figures, and not the sign-off's, which rest on an extraction
+that is not handed off.
+
+On release 1.0 (run 11) ``make trace-mclk-setup`` compared the worst mclk
+path stage by stage (+51.6 ps at sign-off, +39.0 ps on the hand-off views).
+The path and its constraints were the same in both. The hand-off SPEF
+carried 8.7% more capacitance over the block (84.9 against 78.1 pF) and 25%
+more on the path's data nets, which made its 23 cells 9.7 ps slower while the
+wire delays agreed within 0.02 ps, and the clock gave 0.6 ps of that back.
+This accounted for 9.0 ps. The other 3.6 ps came from the last gate of the
+path, whose two inputs share one driver: the flow's timer takes inputs that
+switch together as slower, and the sign-off's timer does not. The trace was
+not repeated on release 1.2. Which extraction is nearer to silicon was not
+studied.
 
 Scan
 ~~~~
@@ -256,7 +258,7 @@ its output inverted, so a chain with an odd number of flops inverts from
 ``scan_in`` to ``scan_out``, and the bits unloaded from such a chain must be
 reloaded inverted; a chain with an even number is reloaded as unloaded.
 ``chains.txt`` lists each chain with its domain and length, and its flops from
-``scan_in`` to ``scan_out``. The chains of the two releases are:
+``scan_in`` to ``scan_out``. The chains of the three releases are:
 
 .. list-table::
    :header-rows: 1
@@ -266,27 +268,33 @@ reloaded inverted; a chain with an even number is reloaded as unloaded.
      - ``scan_in`` and ``scan_out`` bits
      - flops per chain, release 1.0
      - flops per chain, release 1.1
+     - flops per chain, release 1.2
    * - ``cclk``
      - 10
      - 0 to 9
      - 509 (chain 4: 510)
      - 510 (chain 9: 509)
+     - 510 (chain 5: 509)
    * - ``fclk``
      - 5
      - 10 to 14
      - 525 (chains 11 and 13: 524)
      - 526 (chains 10 and 13), 525 (chains 11, 12 and 14)
+     - 525 (chains 11 and 13: 526)
    * - ``mclk``
      - 9
      - 15 to 23
      - 466 (chains 17 and 21: 465)
      - 467 (chains 15, 18 and 20), 466 (chains 16, 17, 19, 22 and 23),
        465 (chain 21)
+     - 466 (chains 17 and 21: 467, chain 19: 464, chain 20: 468)
 
-Release 1.1 adds one count-saturated flag to chains 0 to 3, 5 to 8, 10, 11, 15,
-17, 18 and 20, and two to chain 13, so the chains that invert differ between
-the releases. A scan controller takes the lengths, and with them the
-inversions, from the ``chains.txt`` of the release that it drives.
+Release 1.1 added one count-saturated flag to chains 0 to 3, 5 to 8, 10, 11,
+15, 17, 18 and 20, and two to chain 13. Release 1.2 stitches its chains anew
+from its own placement, so its chains hold other flops in another order. The
+chains that invert therefore differ between the releases. A scan controller
+takes the lengths, and with them the inversions, from the ``chains.txt`` of
+the release that it drives.
 
 Hold summary
 ~~~~~~~~~~~~
@@ -299,8 +307,8 @@ first, that cover its shortfall). Every hold cell (an instance named
 ``hold<N>``) is charged to the class of the worst hold path through it. The
 budget is 8% of the standard-cell area.
 
-The figures below come from ``make handoff`` on the layout of the release run
-(run 11, commit ``0fb49e2``, built from a clean checkout).
+The figures below come from ``make handoff`` on the layout of release 1.2's
+release run (run 13, commit ``dbd3faf``, built from a clean checkout).
 
 .. list-table::
    :header-rows: 1
@@ -312,48 +320,42 @@ The figures below come from ``make handoff`` on the layout of the release run
      - cells needed
      - hold cells (um2)
    * - within a domain
-     - 59.9, 36.4, 19.8
-     - 33.0, 18.9, 7.4
+     - 44.6, 23.6, 10.1
+     - 44.6, 23.6, 10.1
      - 0, 0, 0
      - 0, 0, 0
-     - 1 (0.06)
+     - 0 (0.00)
    * - macro pins (estimate)
-     - 89.2, 46.4, 22.2
-     - 89.2, 46.4, 22.2
+     - 83.1, 42.0, 18.5
+     - 83.1, 42.0, 18.5
      - 0, 0, 0
      - 0, 0, 0
      - 0 (0.00)
    * - scan shift
-     - 33.8, 18.6, 9.3
-     - -21.5, -18.9, -31.1
-     - 3, 3, 6
-     - 3, 3, 6
-     - 73 (4.39)
+     - 10.1, 6.6, 3.6
+     - -1.6, -2.4, -6.5
+     - 2, 3, 13
+     - 2, 3, 13
+     - 19 (1.20)
    * - I/O
-     - 9.5, 9.0, 2.0
-     - -56.8, -44.2, -37.7
-     - 1038, 1040, 943
-     - 1038, 1047, 1226
-     - 1381 (112.92)
+     - 13.6, 9.4, 2.3
+     - -61.1, -43.6, -36.5
+     - 1049, 1033, 846
+     - 1049, 1035, 1106
+     - 1369 (113.79)
 
-The 1,455 hold cells take 117.37 um2, 1.27% of the 9,244.2 um2 of standard
-cells, against the budget of 8%. The I/O class holds 1.13 times the cells
+The 1,388 hold cells take 114.98 um2, 1.24% of the 9,240.4 um2 of standard
+cells, against the budget of 8%. The I/O class holds 1.24 times the cells
 that it needs at FF, its worst corner. These slacks come from the flow's
 timer with the hand-off constraints. The sign-off's own timer reads the
-worst hold of ``func`` as +1.8 ps at FF (``ahb_haddr[1]``), 0.2 ps below the
-summary. A timer that resolves the block's constraints itself can choose
+worst hold of ``func`` as +2.7 ps at FF (``ahb_hwdata[12]``), 0.4 ps above
+the summary. A timer that resolves the block's constraints itself can choose
 another reference register, as said under Constraints, and the difference
 was not traced further.
 
-The scan-shift class holds 73 cells where 6 are needed at FF. The shift stage
-of the flow put in 69 of them, because it repairs shift hold to a margin of
-10 ps at FF and the summary counts need at 0 ps. Only the heads of chains 21,
-22 and 23 (four cells) missed hold at 0 ps, by 17 to 31 ps, since their first
-flops are clocked up to 23.5 ps after the reference register. The other 53
-chain links and 12 synchronizer data pins stood at 5 to 10 ps and were padded
-for the margin alone; with the shift stage's cells taken out of the final
-layout, none of them fails at any corner. The clock tree stage put in the
-last four, on functional paths into scan inputs. Judged at the shift stage's
-own margin, the class needs 64 cells at FF. The cells cost 4.39 um2, 0.05% of
-the standard-cell area. ``make trace-shift-hold`` and
-``make trace-shift-hold-removed`` give these figures for a built layout.
+The scan-shift class holds 19 cells where 13 are needed at FF. The shift
+stage of the flow repairs shift hold to 3 ps at FF, the margin of the
+functional stages, and put in 4 of them. The clock tree stage put in 14 and the route stage 1, on chain links whose scan input the functional timing checks too, and 11 of those 15 are needed at FF (``make trace-shift-hold``). In releases 1.0 and
+1.1 the shift stage repaired to 10 ps and the class held 73 cells where 6
+were needed. ``make trace-shift-hold`` and ``make trace-shift-hold-removed``
+give each cell of the class with its stage and path for a built layout.

@@ -1061,5 +1061,12 @@ sign-off's frozen check compares them with a pin-and-outline extract of release
 ``scripts/pin_extract.py`` writes and which is committed. The shift stage's
 hold margin was lowered from 10 ps to that of the functional stages (Scan).
 
-No figures are given for release 1.2 until its release run, run 13, has been
-made.
+The floorplan stage keeps the fixed die, since the estimate from the rolled-in
+netlist asked for one outline step more (Floorplan), and the routed design
+uses 53.2% of the core. The ECO stage of the flow buffers an output port that
+a flop drives: the new chains ended chain 23 on a flop whose output also feeds
+logic, and the sign-off's electrical check wants a buffer at that port.
+Release 1.2 was signed off in run 13 (``runs/``). Its layout, clock trees and
+chains are its own, so its timing differs from release 1.1's: setup at SS is
++80.9 ps (cclk) against +34.1 ps, and the routed wire length is 508 mm
+against 551 mm.
