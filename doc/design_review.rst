@@ -194,10 +194,13 @@ Release 1.1
 -----------
 
 The interface change for release 1.1 and its ECO plan (specification, Release
-1.1 ECO) were reviewed before the ECO script was written, apart from the work
+1.1) were reviewed before the ECO script was written, apart from the work
 on the plan, from the requirements, the interface change, the plan and the RTL
 change, with release 1.0's database timed where a case needed it. Its cases are
-T1 to T14. "Open" marks a case that release 1.1 leaves as it is.
+T1 to T14. "Open" marks a case that release 1.1 leaves as it is. The make
+targets that the cases name for the patched copy (``make eco-synth``) stand at
+release 1.1's commit, ``1c760d5``; on the main line the change is in the
+sources, and ``make equivalence`` covers the same proof.
 
 .. list-table::
    :header-rows: 1
