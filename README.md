@@ -54,11 +54,11 @@ views are estimates.
 | SLVT cells | at most 28% | 4.53% |
 | utilization, shape | 54%, 2:1, long edges north and south | 53.18%; die 250.56 x 125.28 um (31,390 um2, at most 31,400), the die, pins and pin order of releases 1.0 and 1.1 |
 | signal layers | M1 to M7 | no net above M7 |
-| static IR drop per rail | 3% | 2.52% (estimate) |
+| static IR drop per rail | 3% | VDD 2.52%, VSS 2.13% (estimate) |
 | stop latency | 3 source + 5 mclk + 4 destination cycles | 8.73 ns, 0.70 of the bound (bench; 8.87 ns, 0.73 at mclk 0.833 ns) |
 | trace throughput | 4 records per cycle | 4.000, no record lost (bench) |
 | DRC, LVS | no class of error beyond a stock block's | pass (DRC on 68 of 338 windows; SRAMs as black boxes) |
-| electrical | Liberty and SDC limits, a buffer at every port | pass |
+| electrical | Liberty and SDC limits, a buffer at every port | pass (worst slew 289 ps of 320) |
 | power at the workload | reported | 79.76 mW at TT (SRAMs estimated) |
 | routed wire length | reported | 508,272 um |
 | bench, coverage, mutants | the sign-off's bars | lines 98.7%, branches 98.6%; mutants 28 of 30, control 19 of 20 |
@@ -163,8 +163,8 @@ and long runs at mclk 0.938 and 0.833 ns (`make sim-grades`), then synthesis,
 the equivalence check of the netlist against the RTL, the floorplan and
 placement, the floorplan and scan check (and its check on a die 2.16 um too
 wide, which must fail), `signoff --early` on the placed design and the
-equivalence check of the placed, scan-stitched netlist. It took 19 minutes
-on 15 cores (a clean clone of commit `dbd3faf` with an empty `HOME`).
+equivalence check of the placed, scan-stitched netlist. It took 17.5 minutes
+on 15 cores (a clean clone of commit `60a3b02` with an empty `HOME`).
 
     make signoff SIGNOFF_FLAGS=--record
 
