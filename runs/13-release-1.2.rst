@@ -36,11 +36,10 @@ that repeat the proof, with ``R`` a clean clone of commit ``1c760d5`` in which
     make equivalence-netlists GOLDEN_NETLIST=build/synth/hawea_dbg.v CANDIDATE_NETLIST=R/build/eco/pnr/final.v
     make equivalence-netlists GOLDEN_NETLIST=build/synth/hawea_dbg.v CANDIDATE_NETLIST=R/build/eco/synth/hawea_dbg.v
 
-::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict,
-    register by register, assuming inputs held at constants: scan_en=0; control_rule: off
-    (glitches on clocks and resets are not looked for); boxes, compared at their pins alone: 11
+Both proofs ended equivalent (exit code 0), with the proof's certificate
+checked, the registers compared one to one, ``scan_en`` held at 0, glitches
+on clocks and resets not looked for, and the eleven SRAM macros compared at
+their pins.
 
 The ECO stage stays in the flow as a generic ``make eco-layout`` on a
 released database and a new synthesis. Run from this main line on release
@@ -56,7 +55,7 @@ The first floorplan of the rolled-in netlist stopped:
 ::
 
     outline: core 29316.8 um2 needed at 54%, core 246.24 x 123.12 um (30317.1 um2), die 254.88 x 127.44 um
-    Error: floorplan.tcl, 66 outline: the netlist gives a die of 254.88 x 127.44 um, not the fixed 250.56 x 125.28 um
+    outline: the netlist gives a die of 254.88 x 127.44 um, not the fixed 250.56 x 125.28 um
 
 The estimate allows 9% of growth to routing, and the 518 more cells ask for
 one outline step more. The die is fixed by the chip's floorplan, so the
