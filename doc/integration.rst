@@ -231,9 +231,13 @@ sign-off extracts the same layout again with its own extractor from the same
 rules. The two differ, and setup slack read from the hand-off SPEF is lower.
 On release 1.2 (run 13) the worst setup at SS is +80.9 ps (cclk) and
 +106.8 ps (mclk) at sign-off, and +66.1 and +93.3 ps in the flow's timer on
-the hand-off netlist, SPEF and constraints. Chip integration should expect
-the hand-off figures, and not the sign-off's, which rest on an extraction
-that is not handed off.
+the hand-off netlist, SPEF and constraints. On the worst mclk path, timed
+with each extraction (``make trace-mclk-setup``), about 5.5 ps of the 13.5 ps
+come from the extractions and about 7.9 ps from the flow's timing of two
+inputs of one gate that share a driver as switching together; a timer that
+times such inputs apart reads about +101 ps on the hand-off views. Chip
+integration should expect the hand-off figures, and not the sign-off's,
+which rest on an extraction that is not handed off.
 
 On release 1.0 (run 11) ``make trace-mclk-setup`` compared the worst mclk
 path stage by stage (+51.6 ps at sign-off, +39.0 ps on the hand-off views).
@@ -243,9 +247,10 @@ more on the path's data nets, which made its 23 cells 9.7 ps slower while the
 wire delays agreed within 0.02 ps, and the clock gave 0.6 ps of that back.
 This accounted for 9.0 ps. The other 3.6 ps came from the last gate of the
 path, whose two inputs share one driver: the flow's timer takes inputs that
-switch together as slower, and the sign-off's timer does not. The trace was
-not repeated on release 1.2. Which extraction is nearer to silicon was not
-studied.
+switch together as slower, and the sign-off's timer does not. On release 1.2
+the trace stops at its stage-by-stage comparison, since the worst path timed
+with separate inputs enters one of its gates through another branch. Which
+extraction is nearer to silicon was not studied.
 
 Scan
 ~~~~

@@ -169,7 +169,15 @@ timing of two inputs that switch together:
 
 The flow's timer on the hand-off netlist and SPEF reads +66.1 ps for cclk
 and +93.3 ps for mclk at SS, against +80.9 and +106.8 ps at sign-off, 14.8
-and 13.5 ps lower (12.6 ps for mclk in release 1.0). The hold summary's
+and 13.5 ps lower (12.6 ps for mclk in release 1.0). ``make
+trace-mclk-setup`` timed the worst mclk path (``queue_count[0]`` to
+``pending_gap[18]`` of compressor 3) with each extraction, once with the two
+inputs of a gate that share a driver taken as switching together, as the
+flow's timer does, and once apart: +93.3 and +101.2 ps on the hand-off SPEF,
++98.8 and +106.7 ps on the sign-off's. About 5.5 ps come from the
+extractions, on the same path, and about 7.9 ps from the joined inputs,
+where the worst path apart takes another branch into the same gate; release
+1.0 had 9.0 and 3.6 ps. The hold summary's
 first line names the commit with local changes, since the record run had
 rewritten ``runs/signoff.csv`` in the clone.
 
@@ -426,8 +434,12 @@ Not done
 
 - The DRC deck ran on one draw of 68 windows; no further draws were made on
   release 1.2's GDS.
-- ``make trace-mclk-setup``, which traced release 1.0's hand-off setup figure
-  stage by stage, was not run on release 1.2; the 13.5 ps for mclk rest on
-  the hand-off check's table above.
+- ``make trace-mclk-setup`` stopped on release 1.2 at its stage-by-stage
+  comparison (``path_compare: the reports time different paths``): with the
+  joined inputs timed apart, the worst mclk path keeps its start and end but
+  enters one of its gates (``_094892_``) by another input, through another
+  branch. The two
+  extractions give the same path. The four timings it made before that are
+  given under Hand-off; the stage-by-stage split was not made.
 - Gate-level simulation at mclk 0.833 ns was not run; the sign-off's gatesim
   runs at the design's periods.
