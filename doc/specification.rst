@@ -1070,3 +1070,89 @@ Release 1.2 was signed off in run 13 (``runs/``). Its layout, clock trees and
 chains are its own, so its timing differs from release 1.1's: setup at SS is
 +80.9 ps (cclk) against +34.1 ps, and the routed wire length is 508 mm
 against 551 mm.
+
+Release 2.0: the 1200 MHz grade
+-------------------------------
+
+Release 2.0 closes the block with mclk at 1200 MHz (0.833 ns), the DFI clock of
+LPDDR5X-9600 controllers, from release 1.2's RTL and on the die, pins, pin
+order and layers of releases 1.0 to 1.2. The one layout is signed off at both
+grades: at 1200 MHz against the 1200 MHz limits with the 1200 MHz constraints,
+and at 1066 MHz against the 1066 MHz limits with the 1066 MHz constraints. The
+layout is built once, at 1200 MHz. cclk, fclk, the scan clock, the modes, the
+ports and the function are those of release 1.2.
+
+Setup budget at 0.833 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Written before the first run at 1200 MHz. The worst setup path of each class
+that mclk bounds, on release 1.2's layout at 1066 MHz, read by
+``make mclk-classes`` from release 1.2's hand-off netlist, parasitics and
+constraints at SS (run 13), with the inputs of a gate taken one by one as the
+sign-off's timer takes them. The expected figure at 0.833 ns shifts each
+class by what the shorter period changes in its check, on the same layout:
+
+* within mclk (registers, SRAM pins, clock gate enables): the period is 105 ps
+  shorter and the setup uncertainty 3.2 ps smaller, -101.8 ps;
+* memory ports: the period is 105 ps shorter, the outside budget 68.5 ps
+  smaller (65% of the period) and the uncertainty 3.2 ps smaller, -33.3 ps;
+* crossings, reset inputs and scan ports in ``func``: the bound is the mclk
+  period, -105 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst at 0.938 ns (ps)
+     - expected at 0.833 ns (ps)
+     - worst path at 0.938 ns
+   * - mclk register to register
+     - +101.2
+     - -0.6
+     - compressor 3 ``queue_count[0]`` to ``pending_gap[18]``
+   * - into SRAM pins
+     - +268.2
+     - +166.4
+     - record FIFO 0 ``read_gray[2]`` to its SRAM's read enable
+   * - from SRAM pins
+     - +301.3
+     - +199.5
+     - bank 5 read data to the merge's ``reg_rdata[22]``
+   * - clock gate enables
+     - +373.1
+     - +271.3
+     - memory decoder ``block_req[3]`` to port 15's configuration gate
+   * - memory-port inputs
+     - +108.5
+     - +75.2
+     - ``mem1_ready`` to port 13's stall register
+   * - memory-port outputs
+     - +111.0
+     - +77.7
+     - port 13's stall register to ``mem1_stall``
+   * - crossings into mclk
+     - +330.1
+     - +225.1
+     - record FIFO 0 ``write_gray[4]`` to its SRAM's write enable
+   * - crossings out of mclk
+     - +404.7
+     - +299.7
+     - memory bridge ``far_error`` to the slave's ``ahb_hrdata[26]``
+   * - reset inputs
+     - +841.2
+     - +736.2
+     - ``mrst_n`` to the mclk reset synchronizer
+   * - scan inputs and outputs in ``func``
+     - +369.6
+     - +264.6
+     - ``scan_in[0]`` to port 0's ``header_tap[16]``
+
+The sign-off reads the worst mclk path of release 1.2 at +106.8 ps, 5.6 ps
+above these views (the two extractions), so it is expected at about +5 ps at
+0.833 ns. The hand-off views read mclk setup 13.5 ps below the sign-off,
+so the mclk register paths need about 15 ps more than the layout of release
+1.2 gives them, and only they: every other class keeps 75 ps or more. In
+release 1.2, 18 mclk register endpoints lie under 125 ps at 0.938 ns, 101
+under 150 ps and 742 under 200 ps, so the work is a few dozen cones, which
+synthesis at the new period, threshold voltage, placement and sizing are
+expected to close without a change to the RTL.

@@ -140,3 +140,18 @@ pins-extract:
 	@test -s "$(RELEASE_DEF)" || { echo "give RELEASE_DEF, release 1.1's final DEF"; exit 1; }
 	python3 -B scripts/pin_extract.py $(RELEASE_DEF) --macros fakeram_256x64,fakeregfile_64x64 \
 	  --source "release 1.1's final DEF (commit 1c760d5, run 12)" > $(PINS_EXTRACT)
+
+# the worst setup path of each class that mclk bounds, on a netlist with parasitics and constraints
+# (default: the hand-off views of this build at SS)
+CLASS_NETLIST ?= $(HANDOFF_DIR)/$(TOP).v
+CLASS_SPEF ?= $(HANDOFF_DIR)/$(TOP).spef
+CLASS_SDC ?= $(HANDOFF_DIR)/func_SS.sdc
+CLASS_REPORT ?= $(SCRIPTS_DIR)/mclk_classes.txt
+
+.PHONY: mclk-classes
+
+mclk-classes:
+	mkdir -p $(dir $(CLASS_REPORT))
+	CLASS_NETLIST=$(CLASS_NETLIST) CLASS_SPEF=$(CLASS_SPEF) CLASS_SDC="$(CLASS_SDC)" CLASS_REPORT=$(CLASS_REPORT) \
+	  $(PNR_RUN) -log $(CLASS_REPORT:.txt=.log) scripts/mclk_classes.tcl
+	cat $(CLASS_REPORT)
