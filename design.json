@@ -95,6 +95,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
+      "constraints/mclk_1066.sdc",
       "constraints/func.sdc"
     ]
   },

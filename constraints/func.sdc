@@ -1,9 +1,24 @@
-# clocks
-create_clock -name mclk -period 938 [get_ports mclk]
-create_clock -name cclk -period 1000 [get_ports cclk]
-create_clock -name fclk -period 1250 [get_ports fclk]
+# Mode func at one mclk grade. The grade's figures come from constraints/mclk_1066.sdc or
+# constraints/mclk_1200.sdc, read ahead of this file; every other figure is the same at both grades.
+foreach figure {mclk_grade mclk_period mclk_setup_uncertainty memory_max_delay memory_min_input_delay} {
+  if {![info exists ::$figure]} {
+    error "func.sdc: $figure is not set; read constraints/mclk_GRADE.sdc first"
+  }
+}
+set cclk_period 1000
+set fclk_period 1250
+# a crossing is bounded by the faster of its two periods; a reset input and a scan port by the
+# fastest of the three, which is the mclk period at both grades
+set fastest_period [expr {min($::mclk_period, $cclk_period, $fclk_period)}]
+set mclk_crossing_bound [expr {min($::mclk_period, $cclk_period, $fclk_period)}]
+set cclk_fclk_bound [expr {min($cclk_period, $fclk_period)}]
 
-set_clock_uncertainty -setup 28.2 [get_clocks mclk]
+# clocks
+create_clock -name mclk -period $::mclk_period [get_ports mclk]
+create_clock -name cclk -period $cclk_period [get_ports cclk]
+create_clock -name fclk -period $fclk_period [get_ports fclk]
+
+set_clock_uncertainty -setup $::mclk_setup_uncertainty [get_clocks mclk]
 set_clock_uncertainty -setup 30.0 [get_clocks cclk]
 set_clock_uncertainty -setup 37.5 [get_clocks fclk]
 set_clock_uncertainty -hold 8.0 [get_clocks {mclk cclk fclk}]
@@ -29,9 +44,9 @@ source /opt/signoff/sdc.tcl
 set memory_inputs [get_ports -filter "direction == input" mem*]
 set memory_outputs [get_ports -filter "direction == output" mem*]
 set outside [at_mean_arrival mclk]
-set_input_delay {*}$outside -max 610 $memory_inputs
-set_input_delay {*}$outside -min 30 $memory_inputs
-set_output_delay {*}$outside -max 610 $memory_outputs
+set_input_delay {*}$outside -max $::memory_max_delay $memory_inputs
+set_input_delay {*}$outside -min $::memory_min_input_delay $memory_inputs
+set_output_delay {*}$outside -max $::memory_max_delay $memory_outputs
 set_output_delay {*}$outside -min 0 $memory_outputs
 
 # cluster ports
@@ -55,7 +70,7 @@ set_output_delay {*}$outside -min 0 $fabric_outputs
 # resets
 # Each reset is asserted asynchronously and released through a two-flop synchronizer of its own
 # domain, so it is bounded by the fastest period and has no hold check.
-set_max_delay 938 -ignore_clock_latency -from [get_ports {mrst_n crst_n frst_n}]
+set_max_delay $fastest_period -ignore_clock_latency -from [get_ports {mrst_n crst_n frst_n}]
 set_false_path -hold -from [get_ports {mrst_n crst_n frst_n}]
 
 # crossings
@@ -63,15 +78,15 @@ set_false_path -hold -from [get_ports {mrst_n crst_n frst_n}]
 # data that a Gray pointer or a handshake holds stable, so it is bounded by the faster period and has
 # no hold check.
 # cluster and fabric domains into mclk
-set_max_delay 938 -ignore_clock_latency -from [get_clocks {cclk fclk}] -to [get_clocks mclk]
+set_max_delay $mclk_crossing_bound -ignore_clock_latency -from [get_clocks {cclk fclk}] -to [get_clocks mclk]
 set_false_path -hold -from [get_clocks {cclk fclk}] -to [get_clocks mclk]
 # mclk into the cluster and fabric domains
-set_max_delay 938 -ignore_clock_latency -from [get_clocks mclk] -to [get_clocks {cclk fclk}]
+set_max_delay $mclk_crossing_bound -ignore_clock_latency -from [get_clocks mclk] -to [get_clocks {cclk fclk}]
 set_false_path -hold -from [get_clocks mclk] -to [get_clocks {cclk fclk}]
 # cluster and fabric domains, both ways
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks cclk] -to [get_clocks fclk]
+set_max_delay $cclk_fclk_bound -ignore_clock_latency -from [get_clocks cclk] -to [get_clocks fclk]
 set_false_path -hold -from [get_clocks cclk] -to [get_clocks fclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks fclk] -to [get_clocks cclk]
+set_max_delay $cclk_fclk_bound -ignore_clock_latency -from [get_clocks fclk] -to [get_clocks cclk]
 set_false_path -hold -from [get_clocks fclk] -to [get_clocks cclk]
 
 # scan ports
@@ -80,7 +95,7 @@ set_false_path -hold -from [get_clocks fclk] -to [get_clocks cclk]
 set outside [at_mean_arrival mclk]
 set_input_delay {*}$outside 0 [get_ports scan_in*]
 set_output_delay {*}$outside 0 [get_ports scan_out*]
-set_max_delay 938 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay $fastest_period -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
-set_max_delay 938 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay $fastest_period -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]

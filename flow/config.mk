@@ -29,5 +29,9 @@ export MACRO_LIB_FILES = $(LIB_DIR)/fakeram_256x64.lib \
 export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_*
 export TIEHI_CELL_AND_PORT = TIEHIx1_ASAP7_75t_R H
 export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_R L
-export SDC_FILE = constraints/func.sdc
+# The layout is built at the 1200 MHz grade of mclk and signed off at both grades. Each grade's
+# func constraints are its figures (constraints/mclk_GRADE.sdc) ahead of constraints/func.sdc,
+# joined into one file under the build folder for the tools that read one.
+export MCLK_GRADE ?= 1200
+export SDC_FILE = $(BUILD)/constraints/func_$(MCLK_GRADE).sdc
 export RESET_PORTS = mrst_n crst_n frst_n

@@ -1,8 +1,9 @@
 # shared by every release's configuration: modes, macros, scan, power, port drivers and crossings
 
+# each configuration names its mclk grade in [vars]; the grade's figures come first
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/mclk_$grade.sdc", "constraints/func.sdc"]
 
 [[mode]]
 name = "shift"

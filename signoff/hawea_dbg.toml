@@ -1,6 +1,10 @@
 include = ["signoff/hawea_dbg.limits.toml", "signoff/hawea_dbg.common.toml"]
 design = "design.json"
 
+# the layout built at 1200 MHz, signed off here at the 1066 MHz grade
+[vars]
+grade = "1066"
+
 [files]
 synth = "build/synth/hawea_dbg.v"
 def = "build/pnr/final.def"

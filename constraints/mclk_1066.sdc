@@ -1,0 +1,10 @@
+# mclk grade of 1066 MHz, the DFI clock of LPDDR5X-8533 controllers
+# Every figure of the grade stands here once; constraints/func.sdc reads them and derives the bounds
+# that follow from the mclk period. Times in ps.
+set ::mclk_grade 1066
+set ::mclk_period 938
+# 3% of the period
+set ::mclk_setup_uncertainty 28.2
+# memory ports: 65% of the period outside the block, in and out
+set ::memory_max_delay 610
+set ::memory_min_input_delay 30
