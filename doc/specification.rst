@@ -1156,3 +1156,31 @@ release 1.2, 18 mclk register endpoints lie under 125 ps at 0.938 ns, 101
 under 150 ps and 742 under 200 ps, so the work is a few dozen cones, which
 synthesis at the new period, threshold voltage, placement and sizing are
 expected to close without a change to the RTL.
+
+Area budget
+~~~~~~~~~~~
+
+One layout serves both grades, so the 54% utilization of the Floorplan
+section binds at 1200 MHz as well. Release 1.2 routes at 53.18% of the
+29,262.6 um2 core, which leaves 240 um2 (0.82% of the core, 2.6% of the
+standard-cell area) for everything that the shorter period adds: upsizing,
+repair buffers and hold cells. Fixes are taken in this order. A change of
+threshold voltage keeps the footprint and costs no area, and placement costs
+none either, so both come first. Upsizing comes last, and only where the area
+it adds is recovered by downsizing cells on cclk and fclk paths that keep
+their margin. CI measures the placed utilization at 1200 MHz (``make check``),
+and the run record gives the routed figure.
+
+Stop-latency room
+~~~~~~~~~~~~~~~~~
+
+The stop latency's bound is 3 source, 5 mclk and 4 destination cycles, and
+the pipeline uses 2, 4 and 4 of them (Stop latency). The bench's 0.73 of the
+whole bound is no measure of room for a register. At worst phase a memory
+source and a fabric destination already use 10.00 of the 11.67 ns that the
+bound gives at 1200 MHz, and a register after a destination's command
+synchronizer would make that segment 5 cycles against 4 while the sum still
+passes. If a path forces a change to the pipeline, it may add at most one
+register in the source clock (never inside the one-cycle compare), at most one
+in mclk and none in the destination clock, and the change is counted segment
+by segment at worst phase and reviewed before it lands.
