@@ -65,8 +65,8 @@ package value ``SCAN_CHAINS``.
      - in
      - 1
      -
-     - memory (1066 MHz), cluster (1000 MHz) and fabric (800 MHz) clocks,
-       mutually asynchronous
+     - memory (1066 or 1200 MHz), cluster (1000 MHz) and fabric (800 MHz)
+       clocks, mutually asynchronous
    * - ``mrst_n``, ``crst_n``, ``frst_n``
      - in
      - 1
@@ -182,6 +182,11 @@ package value ``SCAN_CHAINS``.
      - ``SCAN_CHAINS``
      - scan clock
      - chain outputs (low in the RTL, connected when the chains are stitched)
+
+``mclk`` runs at one of two grades, 1066 MHz (0.938 ns) or 1200 MHz
+(0.833 ns), and the function is the same at both. Times that depend on the
+mclk period are given in cycles, with their value at each grade where it is
+needed. T(clk) below is the period of the clock named.
 
 Watched ports
 -------------
@@ -616,34 +621,58 @@ condition is cleared by ARM and by RESUME.
 
 Events of one domain reach the sequencer in the order of their handshakes, and
 events of one port cycle of a domain are counted together. Events of different
-domains keep the order of their handshakes when the handshakes are sampled at
-least the time in the table apart. Closer events can be counted in either
-order or in the same mclk cycle.
+domains keep the order of their handshakes when the second handshake is sampled
+later than the first by more than the window in the table. Closer events can be
+counted in either order or in the same mclk cycle.
+
+The window is the longest latency of the first event to the sequencer minus
+the shortest latency of the second. A cluster or fabric event takes 2 cycles
+of its own clock and then 1 to 3 mclk cycles, and a memory event takes exactly
+4 mclk cycles. The values in ns are rounded up to 0.1 ns, so a spacing of at
+least that value keeps the order.
 
 .. list-table::
    :header-rows: 1
 
    * - first event
      - second event
-     - ordered when at least
+     - window
+     - 1066 MHz
+     - 1200 MHz
    * - cluster
      - memory
+     - 2 T(cclk) - T(mclk)
      - 1.1 ns
+     - 1.2 ns
    * - memory
      - cluster
+     - 3 T(mclk) - 2 T(cclk)
      - 0.9 ns
+     - 0.5 ns
    * - fabric
      - memory
+     - 2 T(fclk) - T(mclk)
      - 1.6 ns
+     - 1.7 ns
    * - memory
      - fabric
+     - 3 T(mclk) - 2 T(fclk)
      - 0.4 ns
+     - 0
    * - cluster
      - fabric
+     - 2 T(cclk) + 2 T(mclk) - 2 T(fclk)
      - 1.4 ns
+     - 1.2 ns
    * - fabric
      - cluster
+     - 2 T(fclk) + 2 T(mclk) - 2 T(cclk)
      - 2.4 ns
+     - 2.2 ns
+
+At 1200 MHz three mclk periods (2.499 ns) are shorter than two fclk periods,
+so a memory event is counted ahead of every fabric event sampled at the same
+time or later.
 
 Events of a domain that is in reset, as seen by the mclk side of its crossing,
 are not counted.
