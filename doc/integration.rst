@@ -43,11 +43,16 @@ phase.
      - clock
      - input delay
      - output delay
-   * - ``mem0`` to ``mem3``
+   * - ``mem0`` to ``mem3``, 1066 MHz grade
      - south
      - ``mclk``
      - 610 ps, at least 30 ps
      - 610 ps
+   * - ``mem0`` to ``mem3``, 1200 MHz grade
+     - south
+     - ``mclk``
+     - 541.5 ps, at least 30 ps
+     - 541.5 ps
    * - ``cluster0`` to ``cluster7``
      - north
      - ``cclk``
@@ -59,21 +64,27 @@ phase.
      - 500 ps
      - 500 ps
 
-Delays are counted from the mean clock arrival at the port registers, which
-are kept within 30 ps of it. Minimum input delays are 0 ps except on the memory
-ports. The block is timed with every input, the clock inputs included, driven
-by a ``BUFx4_ASAP7_75t_R`` and with 4 fF on every output, so the chip must
-drive each input at least that strongly and load each output with no more.
+The memory ports' input and output delay is 65% of the mclk period at each
+grade. Delays are counted from the mean clock arrival at the port registers,
+which are kept within 30 ps of it. Minimum input delays are 0 ps except on the
+memory ports. The block is timed with every input, the clock inputs included,
+driven by a ``BUFx4_ASAP7_75t_R`` and with 4 fF on every output, so the chip
+must drive each input at least that strongly and load each output with no
+more.
 
 Clocks
 ------
 
-``mclk`` (1066 MHz), ``cclk`` (1000 MHz) and ``fclk`` (800 MHz) are mutually
-asynchronous, and no phase relation between them is needed. Each clock port
-drives its own tree in the block, with at most 350 ps insertion delay. A
-crossing between two domains works only while both its clocks run. If one clock
-stops, the crossings to it hold their state, its stall outputs hold, and an
-isolation handshake with that domain waits until it runs again.
+``mclk`` (1066 or 1200 MHz), ``cclk`` (1000 MHz) and ``fclk`` (800 MHz) are
+mutually asynchronous, and no phase relation between them is needed. One layout
+serves two mclk grades, 1066 MHz (0.938 ns, the DFI clock of LPDDR5X-8533
+controllers) and 1200 MHz (0.833 ns, that of LPDDR5X-9600 controllers). It is
+built at 1200 MHz and signed off at both, each grade against its own limits
+and constraints. Each clock port drives its own tree in the block, with at
+most 350 ps insertion delay. A crossing between two domains works only while
+both its clocks run. If one clock stops, the crossings to it hold their state,
+its stall outputs hold, and an isolation handshake with that domain waits
+until it runs again.
 
 Resets
 ------
