@@ -48,7 +48,7 @@ Clocks, resets and modes
      - period
      - drives
    * - ``mclk``
-     - 0.938 ns (1066 MHz)
+     - 0.938 ns (1066 MHz grade) or 0.833 ns (1200 MHz grade)
      - memory-port monitors and stall controllers, event core, memory
        compressor, FIFO read sides, merge, trace banks
    * - ``cclk``
@@ -62,6 +62,10 @@ Clocks, resets and modes
    * - scan clock
      - 10 ns
      - every scan flop in mode ``shift``, through ``mclk``, ``cclk`` and ``fclk``
+
+One layout serves both mclk grades. It is built at 1200 MHz and signed off at
+each grade against that grade's limits and constraints (see Release 2.0: the
+1200 MHz grade). At both grades mclk is the fastest of the three clocks.
 
 The three functional clocks are mutually asynchronous. Every path between them
 passes a listed crossing (a two-flop synchronizer, a Gray-coded FIFO pointer or
@@ -225,7 +229,8 @@ domain stall at the same edge. The step request is a four-phase handshake per
 domain, with the port number held stable while the request is high. The stall
 controller's flop takes the pins' ``valid`` and ``ready`` through one gate while
 a port is released. This is the only logic between an input pin and a flop, and
-it fits the 300 ps that a memory port leaves inside the block.
+it fits the time that a memory port leaves inside the block, 300 ps at 1066
+MHz and 266.5 ps at 1200 MHz.
 
 Compressor 0 takes clusters 0 to 3, compressor 1 clusters 4 to 7, compressor 2
 the fabric ports and compressor 3 the memory ports. Each emits at most one
