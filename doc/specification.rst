@@ -279,7 +279,8 @@ stall rises one mclk cycle after the stop command. The last sequencer
 state decides from the FIFO entries of one cycle. The destination segment has
 no spare cycle, so no register may be added between the command synchronizer
 and the stall flop. For a fabric source and a cluster destination the bound is
-3.75 + 4.69 + 4.00 = 12.44 ns.
+3.75 + 4.69 + 4.00 = 12.44 ns at 1066 MHz and 3.75 + 4.17 + 4.00 = 11.92 ns at
+1200 MHz.
 
 The same pipeline fixes the order in which events of different domains reach
 the sequencer. An event from cclk or fclk reaches it after 2 source cycles plus
@@ -287,8 +288,10 @@ between 1 and 3 mclk cycles (phase, metastable resolution and the second
 synchronizer flop), and a memory event after exactly 4 mclk cycles. Two events
 keep their order when the second is sampled later than the first by more than
 the first one's longest latency minus the second one's shortest. The worst pair
-is a fabric event followed by a cluster event, 2.5 + 2.81 - (2.0 + 0.94) = 2.38
-ns. The interface document gives the window of every pair.
+at both grades is a fabric event followed by a cluster event, 2.5 + 2.81 -
+(2.0 + 0.94) = 2.38 ns at 1066 MHz and 2.5 + 2.50 - (2.0 + 0.83) = 2.17 ns at
+1200 MHz. The interface document gives the window of every pair in clock
+periods and at each grade.
 
 Throughput
 ----------
@@ -296,29 +299,31 @@ Throughput
 Every compressor emits one record per cycle of its own clock, so the trace path
 takes four records per cycle when each compressor is counted in its own clock.
 At the bank write port that is 1 + 2 x 1000/1066 + 800/1066 = 3.63 records per
-mclk cycle, below the four writes per cycle that the merge can make. The record
-FIFOs are read faster than they are written, so they stay near empty in steady
-state. The workload run offers every compressor exactly one matched handshake
-per cycle of its clock, rotating over its four ports, checks that every
-``LOST`` counter reads zero, and reads the ``WRITTEN`` counters to print
+mclk cycle at 1066 MHz and 1 + 2 x 1000/1200 + 800/1200 = 3.33 at 1200 MHz,
+below the four writes per cycle that the merge can make. The record FIFOs are
+read faster than they are written, so they stay near empty in steady state. The
+workload run offers every compressor exactly one matched handshake per cycle of
+its clock, rotating over its four ports, checks that every ``LOST`` counter
+reads zero, and reads the ``WRITTEN`` counters to print
 ``FIGURE records_per_cycle``, the sum over the sources of records written
-divided by that source's clock cycles in the window. It must be 4.0, and the
-run also prints the 3.63 per mclk cycle.
+divided by that source's clock cycles in the window. It must be 4.0, and the run also
+prints the rate per mclk cycle (3.63 or 3.33).
 
 A record FIFO never fills, and its full flag can refuse no record. The mclk
 side reads an entry in every cycle in which the synchronized write pointer
 shows one. Because mclk is faster than either write clock, each entry is read
-within three mclk cycles (2.8 ns) of its write, two for the synchronizer and
-one for the read. The write side sees the read pointer through two flops of
-its own clock, so it counts an entry for at most 2.8 ns and two of its cycles,
-which is five entries at cclk and at fclk. The reader stops while the writer
-runs only at the start of an mclk reset, for one mclk cycle and four write
-cycles until the guard isolates the writer, which adds at most five entries.
-The write side therefore never sees more than 10 of the 64 entries, and the
-clear that follows the reset empties the FIFO. The flag reads high only for a
-few cycles inside that clear, while the writer is isolated. A copy of the
-FIFO that recorded its occupancy saw at most four entries on the write side in
-the twelve runs of the testbench.
+within three mclk cycles (2.8 ns at 1066 MHz, 2.5 ns at 1200 MHz) of its write,
+two for the synchronizer and one for the read. The write side sees the read
+pointer through two flops of its own clock, so it counts an entry for at most
+three mclk cycles and two of its own. That is five entries at cclk at both
+grades, and at fclk five at 1066 MHz and four at 1200 MHz. The reader stops
+while the writer runs only at the start of an mclk reset, for one mclk cycle
+and four write cycles until the guard isolates the writer, which adds at most
+five entries. The write side therefore never sees more than 10 of the 64
+entries, and the clear that follows the reset empties the FIFO. The flag reads
+high only for a few cycles inside that clear, while the writer is isolated. A
+copy of the FIFO that recorded its occupancy saw at most four entries on the
+write side in the twelve runs of the testbench.
 
 Memories
 --------
