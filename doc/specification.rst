@@ -1092,6 +1092,128 @@ and at 1066 MHz against the 1066 MHz limits with the 1066 MHz constraints. The
 layout is built once, at 1200 MHz. cclk, fclk, the scan clock, the modes, the
 ports and the function are those of release 1.2.
 
+Grades and constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each grade's own figures stand once in its constraints file
+(``constraints/mclk_1066.sdc``, ``constraints/mclk_1200.sdc``), which is read
+ahead of the shared constraints of mode ``func``. The shared constraints
+derive the crossing, reset and scan-port bounds from the three periods. Mode
+``shift`` does not depend on the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - figure
+     - rule
+     - 1066 MHz
+     - 1200 MHz
+   * - mclk period
+     -
+     - 938 ps
+     - 833 ps
+   * - mclk setup uncertainty
+     - 3% of the period, rounded up
+     - 28.2 ps
+     - 25.0 ps
+   * - hold uncertainty
+     - every clock
+     - 8 ps
+     - 8 ps
+   * - memory-port input and output delay
+     - 65% of the period, rounded up
+     - 610 ps
+     - 541.5 ps
+   * - memory-port minimum input delay
+     -
+     - 30 ps
+     - 30 ps
+   * - left inside the block on a memory port
+     - period, less delay and setup uncertainty
+     - 299.8 ps
+     - 266.5 ps
+   * - crossings between mclk and cclk or fclk
+     - faster period of the pair
+     - 938 ps
+     - 833 ps
+   * - crossings between cclk and fclk
+     - faster period of the pair
+     - 1000 ps
+     - 1000 ps
+   * - reset inputs
+     - fastest period
+     - 938 ps
+     - 833 ps
+   * - scan-port delay in ``func``, nominal
+     - on mclk, none outside the block
+     - 0 ps
+     - 0 ps
+   * - scan ports in ``func``, bound
+     - fastest period
+     - 938 ps
+     - 833 ps
+
+mclk is the fastest clock at both grades, so every bound that involves mclk,
+and the bound of the reset inputs and scan ports, is the mclk period. Every
+timing exception of the two modes is listed below. Each maximum delay is taken
+without clock latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 22 42
+
+   * - mode
+     - paths
+     - exception
+     - reason
+   * - ``func``
+     - ``scan_en``
+     - case analysis 0
+     - ``scan_en`` is raised only while the clocks are stopped, so functional
+       timing holds it low.
+   * - ``func``
+     - from ``mrst_n``, ``crst_n``, ``frst_n``
+     - maximum delay of the fastest period, no hold check
+     - Each reset is asserted asynchronously and released through the two-flop
+       reset synchronizer of its own domain.
+   * - ``func``
+     - cclk and fclk to mclk, mclk to cclk and fclk
+     - maximum delay of the faster period of the pair, no hold check
+     - The clocks are asynchronous. Every path ends in a two-flop synchronizer
+       or in data that a Gray pointer or a handshake holds stable.
+   * - ``func``
+     - cclk to fclk, fclk to cclk
+     - maximum delay of the faster period of the pair, no hold check
+     - As for the crossings of mclk.
+   * - ``func``
+     - from ``scan_in``, to ``scan_out``
+     - maximum delay of the fastest period, no hold check
+     - The scan ports carry nothing while ``scan_en`` is low. The bound
+       replaces the nominal mclk delay and holds for chains of every domain.
+   * - ``shift``
+     - ``scan_en``
+     - case analysis 1
+     - The chip's clock controller holds ``scan_en`` high for the whole shift
+       (Hawea-DBG integration notes, section Shift mode).
+   * - ``shift``
+     - from the inputs and to the outputs of the memory, cluster, fabric and
+       AHB-Lite ports
+     - maximum delay of 10 ns, no hold check
+     - While ``scan_en`` is high every scan flop loads its scan input and the
+       macro enables are held low, so the functional inputs reach no register
+       and the logic outside ignores the outputs.
+   * - ``shift``
+     - from ``mrst_n``, ``crst_n``, ``frst_n``
+     - maximum delay of 10 ns, no hold check
+     - As in ``func``, bounded by the scan period.
+
+A crossing bound of one period of the faster clock keeps the bits of a Gray
+pointer within one cycle of either clock of each other, and lets held data
+settle before the synchronized pointer or request that qualifies it. Hold is
+not checked on these paths, because the synchronizer or the handshake decides
+in which cycle a value is taken.
+
 Setup budget at 0.833 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
