@@ -7,10 +7,11 @@ foreach figure {mclk_grade mclk_period mclk_setup_uncertainty memory_max_delay m
 }
 set cclk_period 1000
 set fclk_period 1250
-# a crossing is bounded by the faster of its two periods; a reset input and a scan port by the
-# fastest of the three, which is the mclk period at both grades
+# A crossing is bounded by the faster period of its pair, a reset input and a scan port by the
+# fastest of the three. One bound serves both mclk pairs, so it takes the tighter of their two
+# bounds, which is the mclk period at both grades.
 set fastest_period [expr {min($::mclk_period, $cclk_period, $fclk_period)}]
-set mclk_crossing_bound [expr {min($::mclk_period, $cclk_period, $fclk_period)}]
+set mclk_crossing_bound [expr {min(min($::mclk_period, $cclk_period), min($::mclk_period, $fclk_period))}]
 set cclk_fclk_bound [expr {min($cclk_period, $fclk_period)}]
 
 # clocks

@@ -75,7 +75,10 @@ set tree_options {}
 set sram_clock_lead 27
 set sram_branch_cells {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set sram_pin_cells {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-set setup_margin 10
+# The hand-off views of release 1.2 read setup 13.5 ps (mclk) and 14.8 ps (cclk) below the sign-off,
+# and the views are timed as this flow times. The repair keeps 15 ps, so that no path that the
+# sign-off passes is left failing in the views of either grade.
+set setup_margin 15
 set hold_margin 3
 # options of the hold repair that the hooks add
 set hold_repair_options {}
