@@ -41,6 +41,30 @@ layout-measures: $(MEASURED_LAYOUT)
 	done; \
 	exit $$status
 
+# SLVT cells at each stage of a build folder (SLVT_BUILD), counted as the layout measures count cells,
+# and what each stage added, removed or changed in flavour. SLVT_STAGES lists the stage files in order.
+SLVT_BUILD ?= $(BUILD)
+SLVT_STAGES ?= synth/$(TOP).v $(foreach stage,1_floorplan 2_place 3_detail_place 4_cts 4_shift 5_route 6_eco final,pnr/$(stage).odb)
+SLVT_OUT ?= $(SCRIPTS_DIR)/slvt_stages
+
+.PHONY: slvt-stages
+
+slvt-stages:
+	rm -rf $(SLVT_OUT)
+	mkdir -p $(SLVT_OUT)
+	for stage in $(SLVT_STAGES); do \
+	  test -s $(SLVT_BUILD)/$$stage || { echo "slvt-stages: no stage file $(SLVT_BUILD)/$$stage"; exit 1; }; \
+	done
+	stages=; \
+	for stage in $(SLVT_STAGES); do \
+	  label=$$(echo $$stage | sed -e 's:pnr/::' -e 's:/$(TOP)\.v$$::' -e 's:\.[a-z]*$$::'); \
+	  list=$(SLVT_OUT)/$$(echo $$label | tr / _).cells; \
+	  CELL_LIST_INPUT=$(SLVT_BUILD)/$$stage CELL_LIST_OUTPUT=$$list \
+	    $(PNR_RUN) scripts/cell_list.tcl > $${list%.cells}.log 2>&1 || { tail -n 20 $${list%.cells}.log; exit 1; }; \
+	  stages="$$stages --stage $$label $$list"; \
+	done; \
+	python3 -B scripts/slvt_stages.py --title "SLVT cells by stage, $(SLVT_BUILD)" $$stages | tee $(SLVT_OUT)/report.txt
+
 # floorplan picture, standard cells by clock domain
 FLOORPLAN_PICTURE := doc/floorplan.png
 
