@@ -108,15 +108,21 @@ $(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.py
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/picture.py $(FINAL_DEF) $@
 
 # hand-off views
-# Each timing model is written in a session of its own corner, from constraints without the driving
-# cells, which would otherwise count into every arc from a port.
+# The layout's own views are written once, and the timing models and constraints once for each mclk
+# grade, in a folder of its own. Each timing model is written in a session of its own corner, from
+# constraints without the driving cells, which would otherwise count into every arc from a port.
 export HANDOFF_DIR := $(BUILD)/handoff
+grade_handoff = $(HANDOFF_DIR)/mclk_$(1)
 MODEL_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(MODEL_CORNERS),$(HANDOFF_DIR)/$(mode)_$(corner).sdc))
-HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).spef \
-                 $(foreach corner,$(MODEL_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
-                 $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_SDC) $(HANDOFF_DIR)/chains.txt
+LAYOUT_VIEWS := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP).v \
+                $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/chains.txt
+grade_handoff_sdc = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(MODEL_CORNERS),$(call grade_handoff,$(1))/$(mode)_$(corner).sdc))
+grade_model_sdc = $(foreach corner,$(MODEL_CORNERS),$(call grade_handoff,$(1))/model_$(corner).sdc)
+grade_models = $(foreach corner,$(MODEL_CORNERS),$(call grade_handoff,$(1))/$(TOP)_$(corner).lib)
+HANDOFF_SDC := $(foreach grade,$(MCLK_GRADES),$(call grade_handoff_sdc,$(grade)))
+MODEL_SDC := $(foreach grade,$(MCLK_GRADES),$(call grade_model_sdc,$(grade)))
+HANDOFF_VIEWS := $(LAYOUT_VIEWS) $(HANDOFF_SDC) $(foreach grade,$(MCLK_GRADES),$(call grade_models,$(grade)))
 corner_libs = $(subst _SS_,_$(1)_,$(SLOW_LIB_FILES))
 
 .PHONY: handoff
@@ -128,14 +134,6 @@ $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).spef &: $(PNR_DIR)/final.odb flo
 	mkdir -p $(HANDOFF_DIR)
 	$(PNR_RUN) -log $(HANDOFF_DIR)/abstract.log flow/abstract.tcl
 	python3 -B flow/abstract_pins.py $(TECH_LEF) $(HANDOFF_DIR)/$(TOP).written.lef $(HANDOFF_DIR)/$(TOP).lef
-
-MODEL_SDC := $(foreach corner,$(MODEL_CORNERS),$(HANDOFF_DIR)/model_$(corner).sdc)
-$(MODEL_SDC): $(HANDOFF_DIR)/model_%.sdc: $(HANDOFF_DIR)/func_%.sdc
-	grep -v '^set_driving_cell' $< > $@
-
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/model_%.sdc flow/timing_model.tcl $(call stage_hook,timing_model)
-	MODEL_CORNER=$* MODEL_LIB_FILES="$(call corner_libs,$*)" \
-	  $(PNR_RUN) -log $(HANDOFF_DIR)/model_$*.log flow/timing_model.tcl
 
 $(HANDOFF_DIR)/$(TOP).v: $(FINAL_NETLIST)
 	mkdir -p $(HANDOFF_DIR)
@@ -149,10 +147,28 @@ $(HANDOFF_DIR)/chains.txt: $(SCAN_CHAIN_LIST)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-# constraints with the port budgets resolved on the built trees, for each mode and corner
-$(HANDOFF_DIR)/func_%.sdc $(HANDOFF_DIR)/shift_%.sdc &: constraints/func.sdc constraints/shift.sdc \
+# constraints of one grade with the port budgets resolved on the built trees, for each mode and corner
+$(call grade_handoff_sdc,%) &: $(call grade_sdc,%) constraints/shift.sdc \
     $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef flow/handoff_sdc.tcl $(call stage_hook,handoff_sdc)
-	for mode in $(HANDOFF_MODES); do \
-	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$* HANDOFF_MODE_SDC=constraints/$$mode.sdc CORNER_LIB_FILES="$(call corner_libs,$*)" \
-	    $(PNR_RUN) -log $(HANDOFF_DIR)/sdc_$${mode}_$*.log flow/handoff_sdc.tcl || exit 1; \
+	mkdir -p $(@D)
+	for corner in $(MODEL_CORNERS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    mode_sdc=constraints/$$mode.sdc; sources=$$mode_sdc; \
+	    if [ $$mode = func ]; then mode_sdc=$(call grade_sdc,$*); sources="constraints/mclk_$*.sdc and constraints/func.sdc"; fi; \
+	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_MODE_SDC=$$mode_sdc HANDOFF_SOURCES="$$sources" \
+	      HANDOFF_SDC_DIR=$(@D) CORNER_LIB_FILES="$(call corner_libs,$${corner})" \
+	      $(PNR_RUN) -log $(@D)/sdc_$${mode}_$$corner.log flow/handoff_sdc.tcl || exit 1; \
+	  done; \
+	done
+
+$(call grade_model_sdc,%) &: $(foreach corner,$(MODEL_CORNERS),$(call grade_handoff,%)/func_$(corner).sdc)
+	for corner in $(MODEL_CORNERS); do \
+	  grep -v '^set_driving_cell' $(@D)/func_$$corner.sdc > $(@D)/model_$$corner.sdc || exit 1; \
+	done
+
+$(call grade_models,%) &: $(HANDOFF_DIR)/$(TOP).spef $(call grade_model_sdc,%) flow/timing_model.tcl \
+    $(call stage_hook,timing_model)
+	for corner in $(MODEL_CORNERS); do \
+	  MODEL_CORNER=$$corner MODEL_DIR=$(@D) MODEL_LIB_FILES="$(call corner_libs,$${corner})" \
+	    $(PNR_RUN) -log $(@D)/model_$$corner.log flow/timing_model.tcl || exit 1; \
 	done

@@ -2,6 +2,7 @@ source flow/settings.tcl
 stage_hook timing_model
 set corner [setting MODEL_CORNER]
 set handoff [setting HANDOFF_DIR build/handoff]
+set models [setting MODEL_DIR]
 foreach lef $view_lefs {
   read_lef $lef
 }
@@ -9,8 +10,8 @@ foreach lib [concat [setting MODEL_LIB_FILES] [setting MACRO_LIB_FILES]] {
   read_liberty $lib
 }
 read_db $result_dir/final.odb
-read_sdc $handoff/model_$corner.sdc
+read_sdc $models/model_$corner.sdc
 set_propagated_clock [all_clocks]
 read_spef $handoff/$design.spef
 
-write_timing_model -library_name ${design}_$corner $handoff/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $models/${design}_$corner.lib

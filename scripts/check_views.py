@@ -158,7 +158,7 @@ def liberty_point(path):
 
 def check_models(models, design):
     # each model carries its own corner's operating point, and came from constraints without driving cells
-    for corner, path, sdc in models:
+    for grade, corner, path, sdc in models:
         kit = os.environ["SLOW_LIB_FILES"].split()[0].replace("_SS_", "_%s_" % corner)
         ours, theirs = liberty_point(path), liberty_point(kit)
         driving = None
@@ -167,7 +167,7 @@ def check_models(models, design):
                 driving = sum(1 for line in handle if line.startswith("set_driving_cell"))
         holds = (ours is not None and theirs is not None and ours[0] == "%s_%s" % (design, corner)
                  and ours[1:] == theirs[1:] and driving == 0)
-        report("model %s" % corner, holds, "%s at %s V and %s C (the kit's %s: %s V, %s C), %s" % (
+        report("model %s %s" % (grade, corner), holds, "%s at %s V and %s C (the kit's %s: %s V, %s C), %s" % (
             ours[0] if ours else "unreadable", *(ours[1:] if ours else ("?", "?")), corner,
             *(theirs[1:] if theirs else ("?", "?")),
             "no constraints found" if driving is None else "%d driving cells in its constraints" % driving))
@@ -177,7 +177,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--model", nargs=3, action="append", default=[], metavar=("CORNER", "LIBERTY", "SDC"))
+    parser.add_argument("--model", nargs=4, action="append", default=[], metavar=("GRADE", "CORNER", "LIBERTY", "SDC"))
     parser.add_argument("--design", default="hawea_dbg")
     args = parser.parse_args()
     check_abstract(args.lef, args.def_path)

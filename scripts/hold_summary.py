@@ -40,6 +40,7 @@ def commit():
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corner", nargs=2, action="append", required=True, metavar=("NAME", "REPORT"))
+    parser.add_argument("--grade", required=True)
     parser.add_argument("--layout", required=True)
     parser.add_argument("--text", required=True)
     parser.add_argument("--csv", required=True)
@@ -88,7 +89,8 @@ def main():
                          "share_pct": round(share, 2), "budget_pct": BUDGET_PCT})
 
     titles = dict(CLASSES)
-    lines = ["Hold by path class, func and shift modes, from the final layout (%s, %s)." % (args.layout, commit()),
+    lines = ["Hold by path class, func and shift modes at mclk grade %s MHz, from the final layout (%s, %s)." % (
+                 args.grade, args.layout, commit()),
              "Macro pins rest on the typical-only SRAM view, so their figures (*) are estimates.",
              "",
              "%-6s %-17s %9s %10s %13s %11s %12s %12s" % ("corner", "class", "endpoints", "worst (ps)", "without (ps)",

@@ -75,33 +75,39 @@ floorplan-picture: $(FLOORPLAN_PICTURE)
 $(FLOORPLAN_PICTURE): $(FINAL_DEF) scripts/floorplan_picture.py scripts/netlist.py
 	QT_QPA_PLATFORM=offscreen PYTHONDONTWRITEBYTECODE=1 python3 scripts/floorplan_picture.py $(FINAL_DEF) $@
 
-# the hand-off constraints time the hand-off netlist and parasitics as the flow's own constraints do,
-# each mode and corner in a session of its own
+# the hand-off constraints of each grade time the hand-off netlist and parasitics as the flow's own
+# constraints of that grade do, each mode and corner in a session of its own
 HANDOFF_CHECK_DIR := $(SCRIPTS_DIR)/handoff_check
-HANDOFF_CHECK_SDC ?= $(HANDOFF_DIR)/@MODE@_@CORNER@.sdc
+HANDOFF_CHECK_SDC ?= $(HANDOFF_DIR)/mclk_@GRADE@/@MODE@_@CORNER@.sdc
+HANDOFF_CHECKS := $(addprefix handoff-check-,$(MCLK_GRADES))
 
-.PHONY: handoff-check
+.PHONY: handoff-check $(HANDOFF_CHECKS)
 
-handoff-check: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_SDC)
-	rm -rf $(HANDOFF_CHECK_DIR)
-	mkdir -p $(HANDOFF_CHECK_DIR)
-	status=0; views=; \
+handoff-check: $(HANDOFF_CHECKS)
+
+$(HANDOFF_CHECKS): handoff-check-%: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(call grade_sdc,%) \
+    $(call grade_handoff_sdc,%)
+	rm -rf $(HANDOFF_CHECK_DIR)/mclk_$*
+	mkdir -p $(HANDOFF_CHECK_DIR)/mclk_$*
+	status=0; views=; out=$(HANDOFF_CHECK_DIR)/mclk_$*; \
 	for mode in $(HANDOFF_MODES); do \
 	  for corner in $(MODEL_CORNERS); do \
-	    view_sdc=$$(echo '$(HANDOFF_CHECK_SDC)' | sed -e "s/@MODE@/$$mode/" -e "s/@CORNER@/$$corner/"); \
+	    view_sdc=$$(echo '$(HANDOFF_CHECK_SDC)' | sed -e "s/@GRADE@/$*/" -e "s/@MODE@/$$mode/" -e "s/@CORNER@/$$corner/"); \
 	    views="$$views $$view_sdc"; \
 	    for side in flow view; do \
-	      sdc=$$view_sdc; \
-	      if [ $$side = flow ]; then sdc=constraints/$$mode.sdc; fi; \
+	      if [ $$side = view ]; then sdc=$$view_sdc; \
+	      elif [ $$mode = func ]; then sdc=$(call grade_sdc,$*); \
+	      else sdc=constraints/$$mode.sdc; fi; \
 	      CHECK_SIDE=$$side CHECK_CORNER=$$corner CHECK_SDC=$$sdc CHECK_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
-	        CHECK_SPEF=$(HANDOFF_DIR)/$(TOP).spef CHECK_OUTPUT=$(HANDOFF_CHECK_DIR)/$${side}_$${mode}_$$corner.txt \
-	        $(PNR_RUN) scripts/handoff_timing.tcl > $(HANDOFF_CHECK_DIR)/$${side}_$${mode}_$$corner.log 2>&1 \
-	        || { echo "$$side $$mode $$corner: the session failed ($(HANDOFF_CHECK_DIR)/$${side}_$${mode}_$$corner.log)"; status=1; }; \
+	        CHECK_SPEF=$(HANDOFF_DIR)/$(TOP).spef CHECK_OUTPUT=$$out/$${side}_$${mode}_$$corner.txt \
+	        $(PNR_RUN) scripts/handoff_timing.tcl > $$out/$${side}_$${mode}_$$corner.log 2>&1 \
+	        || { echo "$$side $$mode $$corner: the session failed ($$out/$${side}_$${mode}_$$corner.log)"; status=1; }; \
 	    done; \
 	  done; \
 	done; \
-	python3 -B scripts/handoff_check.py --dir $(HANDOFF_CHECK_DIR) --modes $(HANDOFF_MODES) --corners $(MODEL_CORNERS) --sdc $$views \
-	  | tee $(HANDOFF_CHECK_DIR)/summary.txt || status=1; \
+	python3 -B scripts/handoff_check.py --grade $* --dir $$out \
+	  --modes $(HANDOFF_MODES) --corners $(MODEL_CORNERS) --sdc $$views \
+	  | tee $$out/summary.txt || status=1; \
 	exit $$status
 
 # abstract pins and obstructions against the layout, and each timing model at its own corner
@@ -109,7 +115,8 @@ handoff-check: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_SDC)
 
 views-check: $(HANDOFF_VIEWS) $(MODEL_SDC) $(FINAL_DEF)
 	python3 -B scripts/check_views.py --lef $(HANDOFF_DIR)/$(TOP).lef --def $(FINAL_DEF) \
-	  $(foreach corner,$(MODEL_CORNERS),--model $(corner) $(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/model_$(corner).sdc)
+	  $(foreach grade,$(MCLK_GRADES),$(foreach corner,$(MODEL_CORNERS),--model $(grade) $(corner) \
+	    $(call grade_handoff,$(grade))/$(TOP)_$(corner).lib $(call grade_handoff,$(grade))/model_$(corner).sdc))
 
 # every signal pin of the abstract routed from a level around the block, with no marker left
 PIN_ACCESS_DIR := $(SCRIPTS_DIR)/pin_access
@@ -125,24 +132,26 @@ pin-access-check: $(PIN_ACCESS_LEF) scripts/pin_access.tcl
 	cat $(PIN_ACCESS_DIR)/report.txt
 	grep -q ' 0 without wires, 0 routing markers$$' $(PIN_ACCESS_DIR)/report.txt
 
-# hold by path class at each corner, on the final layout with the hand-off constraints
+# hold by path class at each corner, on the final layout with the hand-off constraints of each grade
 export HOLD_CELL_NAMES := hold[0-9]*
-HOLD_SUMMARY := $(HANDOFF_DIR)/hold_summary.txt
+HOLD_SUMMARY := $(foreach grade,$(MCLK_GRADES),$(call grade_handoff,$(grade))/hold_summary.txt)
 
 .PHONY: hold-summary
 
 hold-summary: $(HOLD_SUMMARY)
 
-$(HOLD_SUMMARY): $(FINAL_DEF) $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_SDC) scripts/hold_summary.tcl scripts/hold_paths.tcl scripts/hold_summary.py
-	mkdir -p $(SCRIPTS_DIR)
+$(call grade_handoff,%)/hold_summary.txt: $(FINAL_DEF) $(HANDOFF_DIR)/$(TOP).spef $(call grade_handoff_sdc,%) \
+    scripts/hold_summary.tcl scripts/hold_paths.tcl scripts/hold_summary.py
+	mkdir -p $(SCRIPTS_DIR)/mclk_$*
 	for corner in $(MODEL_CORNERS); do \
 	  HOLD_CORNER=$$corner HOLD_LAYOUT=$(FINAL_DEF) HOLD_SPEF=$(HANDOFF_DIR)/$(TOP).spef \
-	    HOLD_FUNC_SDC=$(HANDOFF_DIR)/func_$$corner.sdc HOLD_SHIFT_SDC=$(HANDOFF_DIR)/shift_$$corner.sdc \
-	    HOLD_REPORT=$(SCRIPTS_DIR)/hold_$$corner.tsv \
-	    $(PNR) -threads $(THREADS) -no_splash -exit scripts/hold_summary.tcl > $(SCRIPTS_DIR)/hold_$$corner.log 2>&1 \
-	    || { tail -n 20 $(SCRIPTS_DIR)/hold_$$corner.log; exit 1; }; \
+	    HOLD_FUNC_SDC=$(@D)/func_$$corner.sdc HOLD_SHIFT_SDC=$(@D)/shift_$$corner.sdc \
+	    HOLD_REPORT=$(SCRIPTS_DIR)/mclk_$*/hold_$$corner.tsv \
+	    $(PNR) -threads $(THREADS) -no_splash -exit scripts/hold_summary.tcl > $(SCRIPTS_DIR)/mclk_$*/hold_$$corner.log 2>&1 \
+	    || { tail -n 20 $(SCRIPTS_DIR)/mclk_$*/hold_$$corner.log; exit 1; }; \
 	done
-	python3 -B scripts/hold_summary.py $(foreach corner,$(MODEL_CORNERS),--corner $(corner) $(SCRIPTS_DIR)/hold_$(corner).tsv) \
+	python3 -B scripts/hold_summary.py --grade $* \
+	  $(foreach corner,$(MODEL_CORNERS),--corner $(corner) $(SCRIPTS_DIR)/mclk_$*/hold_$(corner).tsv) \
 	  --layout $(FINAL_DEF) --text $@ --csv $(@:.txt=.csv)
 
 # the five worst setup and hold paths of each mode at its worst corner, from the last whole sign-off
@@ -166,10 +175,10 @@ pins-extract:
 	  --source "release 1.1's final DEF (commit 1c760d5, run 12)" > $(PINS_EXTRACT)
 
 # the worst setup path of each class that mclk bounds, on a netlist with parasitics and constraints
-# (default: the hand-off views of this build at SS)
+# (default: the hand-off views of this build at SS and the layout's grade)
 CLASS_NETLIST ?= $(HANDOFF_DIR)/$(TOP).v
 CLASS_SPEF ?= $(HANDOFF_DIR)/$(TOP).spef
-CLASS_SDC ?= $(HANDOFF_DIR)/func_SS.sdc
+CLASS_SDC ?= $(call grade_handoff,$(MCLK_GRADE))/func_SS.sdc
 CLASS_REPORT ?= $(SCRIPTS_DIR)/mclk_classes.txt
 
 .PHONY: mclk-classes
