@@ -76,7 +76,8 @@ $(FLOORPLAN_PICTURE): $(FINAL_DEF) scripts/floorplan_picture.py scripts/netlist.
 	QT_QPA_PLATFORM=offscreen PYTHONDONTWRITEBYTECODE=1 python3 scripts/floorplan_picture.py $(FINAL_DEF) $@
 
 # the hand-off constraints of each grade time the hand-off netlist and parasitics as the flow's own
-# constraints of that grade do, each mode and corner in a session of its own
+# constraints of that grade do, each mode and corner in a session of its own, and each func clock has
+# the period that the grade's design file gives
 HANDOFF_CHECK_DIR := $(SCRIPTS_DIR)/handoff_check
 HANDOFF_CHECK_SDC ?= $(HANDOFF_DIR)/mclk_@GRADE@/@MODE@_@CORNER@.sdc
 HANDOFF_CHECKS := $(addprefix handoff-check-,$(MCLK_GRADES))
@@ -105,7 +106,7 @@ $(HANDOFF_CHECKS): handoff-check-%: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP
 	    done; \
 	  done; \
 	done; \
-	python3 -B scripts/handoff_check.py --grade $* --dir $$out \
+	python3 -B scripts/handoff_check.py --grade $* --design $(call grade_design,$*) --dir $$out \
 	  --modes $(HANDOFF_MODES) --corners $(MODEL_CORNERS) --sdc $$views \
 	  | tee $$out/summary.txt || status=1; \
 	exit $$status
