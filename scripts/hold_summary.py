@@ -1,6 +1,7 @@
 import argparse
 import csv
 import subprocess
+import sys
 
 CLASSES = [("domain", "within a domain"), ("macro", "macro pins"), ("scan", "scan shift"), ("io", "I/O")]
 BUDGET_PCT = 8.0
@@ -118,6 +119,8 @@ def main():
     with open(args.text, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
+    if not holds:
+        sys.exit(1)
 
 
 main()
