@@ -9,6 +9,7 @@ proc setting {name {default ""}} {
 }
 
 set release [setting RELEASE build]
+set sdc_dir [setting RELEASE_SDC_DIR]
 set design [setting DESIGN_NAME hawea_dbg]
 set corner [setting PATH_CORNER SS]
 set group [setting PATH_GROUP mclk]
@@ -26,7 +27,7 @@ foreach lib [setting MACRO_LIB_FILES] {
 read_verilog $release/handoff/$design.v
 link_design $design
 read_spef [setting PATH_SPEF $release/handoff/$design.spef]
-read_sdc $release/handoff/func_$corner.sdc
+read_sdc $sdc_dir/func_$corner.sdc
 
 # the tool set's own settings for the session, where it has any
 if {[info exists ::env(PNR_HOOK_DIR)] && [file exists $::env(PNR_HOOK_DIR)/mclk_paths.tcl]} {

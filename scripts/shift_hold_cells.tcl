@@ -15,6 +15,7 @@ if {[info exists ::env(PNR_HOOK_DIR)] && [file exists $::env(PNR_HOOK_DIR)/shift
 
 source scripts/hold_paths.tcl
 set release [setting RELEASE build]
+set sdc_dir [setting RELEASE_SDC_DIR]
 set corner [setting HOLD_CORNER FF]
 set hold_cell_names [setting HOLD_CELL_NAMES {hold[0-9]*}]
 # the stages keep this much hold slack in hand, and the shift stage times scan_in this much earlier
@@ -60,8 +61,8 @@ lappend corner_libs {*}[setting MACRO_LIB_FILES]
 foreach lib $corner_libs {
   read_liberty $lib
 }
-read_sdc -mode func $release/handoff/func_$corner.sdc
-read_sdc -mode shift $release/handoff/shift_$corner.sdc
+read_sdc -mode func $sdc_dir/func_$corner.sdc
+read_sdc -mode shift $sdc_dir/shift_$corner.sdc
 read_spef -name extracted $release/handoff/hawea_dbg.spef
 define_scene func -mode func -liberty $corner_libs -spef extracted
 define_scene shift -mode shift -liberty $corner_libs -spef extracted

@@ -13,6 +13,7 @@ if {[info exists ::env(PNR_HOOK_DIR)] && [file exists $::env(PNR_HOOK_DIR)/shift
 }
 
 set release [setting RELEASE build]
+set sdc_dir [setting RELEASE_SDC_DIR]
 set corner [setting HOLD_CORNER FF]
 set shift_margin 10.0
 
@@ -42,7 +43,7 @@ read_def $release/pnr/final.def
 foreach lib [concat [string map [list _SS_ _${corner}_] [setting SLOW_LIB_FILES]] [setting MACRO_LIB_FILES]] {
   read_liberty $lib
 }
-read_sdc $release/handoff/shift_$corner.sdc
+read_sdc $sdc_dir/shift_$corner.sdc
 read_spef $release/handoff/hawea_dbg.spef
 
 # ends behind the cells, timed with them

@@ -3,6 +3,9 @@
 RELEASE ?= $(BUILD)
 ANALYSIS_OUT ?= $(SCRIPTS_DIR)/trace
 export RELEASE
+# the release's hand-off constraints at the grade traced, the layout's grade by default
+RELEASE_SDC_DIR ?= $(RELEASE)/handoff/mclk_$(MCLK_GRADE)
+export RELEASE_SDC_DIR
 
 .PHONY: trace-shift-hold trace-shift-hold-removed trace-shift-stage trace-mclk-setup
 
