@@ -10,7 +10,7 @@ proc setting {name {default ""}} {
 
 set design [setting DESIGN_NAME hawea_dbg]
 set netlist [setting SYNTH_NETLIST build/synth/hawea_dbg.v]
-set sdc_file [setting SDC_FILE constraints/func.sdc]
+set sdc_file [setting SDC_FILE]
 set result_dir [setting PNR_DIR build/pnr]
 set_thread_count [setting THREADS 4]
 

@@ -9,7 +9,7 @@ proc setting {name {default ""}} {
 }
 
 set layout [setting LAYOUT]
-set sdc_file [setting LAYOUT_SDC constraints/func.sdc]
+set sdc_file [setting LAYOUT_SDC]
 set shift_sdc_file [setting LAYOUT_SHIFT_SDC constraints/shift.sdc]
 set spef [setting LAYOUT_SPEF none]
 set hold_cell_names [setting HOLD_CELL_NAMES {hold[0-9]*}]

@@ -28,7 +28,7 @@ x-after-reset: $(RESET_NETLIST)
 # and insertion, and the SRAM clock lead
 LAYOUT_SESSIONS := area ss tt ff
 
-layout-measures: $(MEASURED_LAYOUT)
+layout-measures: $(MEASURED_LAYOUT) $(SDC_FILE)
 	mkdir -p $(SCRIPTS_DIR)
 	status=0; \
 	for part in $(LAYOUT_SESSIONS); do \
