@@ -27,7 +27,7 @@ eco-inputs:
 	  test -s $$file || { echo "missing $$file"; exit 1; }; done
 
 $(ECO_PNR_DIR)/eco.sha256: $(ECO_BASE_DIR)/final.odb $(ECO_BASE_DIR)/final.v $(ECO_BASE_DIR)/chains.txt $(ECO_NEW_NETLIST) \
-    $(ECO_SCRIPTS) FORCE | eco-inputs
+    $(SDC_FILE) $(ECO_SCRIPTS) FORCE | eco-inputs
 	@$(call stamp,$(TOOL_VERSIONS) $(FAST_LIB_FILES))
 
 $(ECO_LAYOUT) &: $(ECO_PNR_DIR)/eco.sha256

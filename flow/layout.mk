@@ -22,14 +22,14 @@ $(FLOORPLAN_DEF): $(PNR_DIR)/floorplan.sha256
 	$(PNR_RUN) -log $(PNR_DIR)/1_floorplan.log flow/floorplan.tcl
 
 # global placement, scan stitching and design repair
-$(PNR_DIR)/place.sha256: $(FLOORPLAN_DEF) $(PLACE_SCRIPTS) FORCE
+$(PNR_DIR)/place.sha256: $(FLOORPLAN_DEF) $(SDC_FILE) $(PLACE_SCRIPTS) FORCE
 	@$(call stamp,$(TOOL_VERSIONS))
 
 $(PNR_DIR)/2_place.odb $(SCAN_CHAIN_LIST) &: $(PNR_DIR)/place.sha256
 	$(PNR_RUN) -log $(PNR_DIR)/2_place.log flow/place.tcl
 
 # detailed placement, timing report and the flow's own gates
-$(PNR_DIR)/detail_place.sha256: $(PNR_DIR)/2_place.odb $(DETAIL_PLACE_SCRIPTS) FORCE
+$(PNR_DIR)/detail_place.sha256: $(PNR_DIR)/2_place.odb $(SDC_FILE) $(DETAIL_PLACE_SCRIPTS) FORCE
 	@$(call stamp,$(TOOL_VERSIONS))
 
 $(PLACED_DEF) $(PLACED_NETLIST) &: $(PNR_DIR)/detail_place.sha256
@@ -79,14 +79,14 @@ $(PNR_DIR)/4_shift.odb: $(PNR_DIR)/shift.sha256
 	$(PNR_RUN) -log $(PNR_DIR)/4_shift.log flow/shift.tcl
 
 # global and detailed routing
-$(PNR_DIR)/route.sha256: $(PNR_DIR)/4_shift.odb $(ROUTE_SCRIPTS) FORCE
+$(PNR_DIR)/route.sha256: $(PNR_DIR)/4_shift.odb $(SDC_FILE) $(ROUTE_SCRIPTS) FORCE
 	@$(call stamp,$(TOOL_VERSIONS))
 
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/route.sha256
 	$(PNR_RUN) -log $(PNR_DIR)/5_route.log flow/route.tcl
 
 # last repairs on extracted wires, routed again in place
-$(PNR_DIR)/eco.sha256: $(PNR_DIR)/5_route.odb $(ECO_SCRIPTS) FORCE
+$(PNR_DIR)/eco.sha256: $(PNR_DIR)/5_route.odb $(SDC_FILE) $(ECO_SCRIPTS) FORCE
 	@$(call stamp,$(TOOL_VERSIONS))
 
 $(PNR_DIR)/6_eco.odb: $(PNR_DIR)/eco.sha256
