@@ -25,19 +25,23 @@ x-after-reset: $(RESET_NETLIST)
 	  --out $(SCRIPTS_DIR)/x_after_reset --simulate $(NETLIST_SIMULATOR)
 
 # utilization, aspect, SLVT share and hold cells, then at each corner hold by path class, clock skew
-# and insertion, and the SRAM clock lead
+# and insertion, and the SRAM clock lead, with the func constraints of each mclk grade
 LAYOUT_SESSIONS := area ss tt ff
 
-layout-measures: $(MEASURED_LAYOUT) $(SDC_FILE)
+layout-measures: $(MEASURED_LAYOUT) $(foreach grade,$(MCLK_GRADES),$(call grade_sdc,$(grade)))
 	mkdir -p $(SCRIPTS_DIR)
 	status=0; \
-	for part in $(LAYOUT_SESSIONS); do \
-	  report=$(SCRIPTS_DIR)/layout_measures_$$part.txt; \
-	  rm -f $$report; \
-	  LAYOUT=$(MEASURED_LAYOUT) LAYOUT_PART=$$part LAYOUT_SDC=$(SDC_FILE) LAYOUT_SHIFT_SDC=$(SHIFT_SDC_FILE) \
-	    LAYOUT_SPEF=$(MEASURED_SPEF) LAYOUT_REPORT=$$report \
-	    $(PNR) -threads $(THREADS) -no_splash -exit scripts/measure_layout.tcl > $${report%.txt}.log 2>&1 || status=1; \
-	  cat $$report || tail -n 20 $${report%.txt}.log; \
+	for grade in $(MCLK_GRADES); do \
+	  for part in $(LAYOUT_SESSIONS); do \
+	    if [ $$part = area ] && [ $$grade != $(MCLK_GRADE) ]; then continue; fi; \
+	    report=$(SCRIPTS_DIR)/layout_measures_$${grade}_$$part.txt; \
+	    rm -f $$report; \
+	    echo "layout measures at mclk grade $$grade, session $$part"; \
+	    LAYOUT=$(MEASURED_LAYOUT) LAYOUT_PART=$$part LAYOUT_SDC=$(BUILD)/constraints/func_$$grade.sdc \
+	      LAYOUT_SHIFT_SDC=$(SHIFT_SDC_FILE) LAYOUT_SPEF=$(MEASURED_SPEF) LAYOUT_REPORT=$$report \
+	      $(PNR) -threads $(THREADS) -no_splash -exit scripts/measure_layout.tcl > $${report%.txt}.log 2>&1 || status=1; \
+	    cat $$report || tail -n 20 $${report%.txt}.log; \
+	  done; \
 	done; \
 	exit $$status
 
