@@ -12,10 +12,11 @@ structure is described in the Hawea-DBG specification.
 Releases
 --------
 
-This document describes releases 1.1 and 1.2, which have the same function and
-interface. Release 1.0 differs from them only in each port's handshake count.
-The table lists every difference, and the text marks each one "(since release
-1.1)" where it stands.
+This document describes releases 1.1, 1.2 and 2.0, which have the same
+function and interface. Release 2.0 adds the 1200 MHz grade of ``mclk``: its
+one layout runs at 1066 or 1200 MHz. Release 1.0 differs from them only in each
+port's handshake count. The table lists every difference, and the text marks
+each one "(since release 1.1)" where it stands.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +24,7 @@ The table lists every difference, and the text marks each one "(since release
 
    * - item
      - release 1.0
-     - releases 1.1 and 1.2
+     - releases 1.1, 1.2 and 2.0
    * - ``COUNT`` access
      - read-only; a write is ignored and gets OKAY
      - read/write; a write loads the written value

@@ -11,9 +11,10 @@ software reads back over AHB-Lite after the stop. After a stop it releases
 single handshakes in a programmed order for guided replay. The ports, registers
 and their behaviour are defined in the Hawea-DBG interface document. This
 document describes how the block is built, in ASAP7, as one flat sign-off level
-``hawea_dbg``. The design described is that of releases 1.1 and 1.2, which have
-the same function. How each release is made is given under Release 1.1 and
-Release 1.2.
+``hawea_dbg``. The design described is that of releases 1.1, 1.2 and 2.0,
+which have the same function. Release 2.0 is closed at the 1200 MHz grade of
+``mclk`` and signed off at 1066 and 1200 MHz. How each release is made is given
+under Release 1.1, Release 1.2 and Release 2.0.
 
 The parameter ``COMPARATORS`` sets the comparators per watched port and is the
 main size lever. It is 3, the value from 1 to 4 whose cell count comes nearest
