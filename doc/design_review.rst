@@ -325,3 +325,51 @@ sources, and ``make equivalence`` covers the same proof.
      - Hold of the new links is shift-mode hold at FF; the ECO repairs func
        mode, and sign-off times shift.
      - sign-off ``slack`` in shift at FF (run 12)
+
+The plan of release 2.0, which closes the same RTL at the 1200 MHz grade of
+``mclk`` and signs one layout off at both grades (specification, Release 2.0),
+was reviewed from the requirements, the plan and release 1.2's reports before
+the first run at the new period. Its cases are G1 to G3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - Release 1.2 routes at 53.18% utilization, about 240 um2 under 54%.
+       Closing about 102 ps of mclk by upsizing, repair and hold cells can
+       pass that, and because one layout serves both grades, the 1066 MHz
+       grade would then miss utilization too.
+     - medium
+     - An area budget for the grade (specification, Area budget): threshold
+       voltage and placement first, sizing only with its area recovered on
+       cclk and fclk paths with slack. Synthesis at the new period and the
+       flow's own repairs closed the grade without a sizing step of its own.
+     - ``make check`` in CI (placed utilization at 1200 MHz), layout measures
+       and the run record's routed figure (run 14)
+   * - G2
+     - The bench's 0.73 of the whole stop-latency bound is no room for
+       retiming: at worst phase a memory source and a fabric destination use
+       10.00 of 11.67 ns, and a register after a destination's command
+       synchronizer makes that segment 5 cycles against 4 while the sum still
+       passes.
+     - medium
+     - The specification states each segment's count and the room a
+       pipeline change may take (at most one source-clock register outside
+       the compare, one mclk register, no destination register). The grade
+       closed without an RTL change, so the counts stay 2, 4 and 4.
+     - ``latency`` bench run at 0.833 and 0.938 ns (sign-off ``bench`` of both
+       configurations, ``make sim-grades``); RTL unchanged since release 1.2
+   * - G3
+     - The hand-off views read mclk setup 13.5 ps below the sign-off in
+       release 1.2, so the worst mclk path, expected near +5 ps at 0.833 ns,
+       would fail in the views that the chip times with.
+     - medium
+     - The flow repairs setup to 15 ps (flow settings), and the hand-off
+       check reports setup per clock at each grade from the views.
+     - ``make handoff`` at both grades (run 14)
