@@ -168,6 +168,23 @@ worst-paths:
 	python3 -B scripts/worst_paths.py $(SIGNOFF_OUT)
 include scripts/trace.mk
 
+# further draws of the DRC deck's sampled windows on the final GDS, each with its own seed and output
+# folder, two at a time, and the distinct windows that all the draws checked; seed 0 is the whole
+# sign-off's own draw
+DRC_SEEDS ?= 0 1 2 3 4 5 6 7 8 9 10 11
+DRC_DRAW_JOBS ?= 2
+DRC_DRAWS_DIR := $(BUILD)/drc_draws
+
+.PHONY: drc-draws
+
+drc-draws: $(FINAL_GDS)
+	mkdir -p $(DRC_DRAWS_DIR)
+	printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_DRAW_JOBS) -I{} sh -c \
+	  'signoff run $(call grade_config,$(MCLK_GRADE)) --only drc --seed {} -j $(THREADS) --out $(DRC_DRAWS_DIR)/seed{} \
+	     > $(DRC_DRAWS_DIR)/seed{}.log 2>&1; echo "seed {} exit $$?"'
+	$(PYTHON_EXE) -B scripts/drc_windows.py --jobs $(THREADS) $(addprefix $(DRC_DRAWS_DIR)/seed,$(DRC_SEEDS)) \
+	  | tee $(DRC_DRAWS_DIR)/windows.txt
+
 # outline, rows, macros and pins of release 1.1's final DEF, which the frozen check of the sign-off
 # holds every later layout to; RELEASE_DEF is that DEF, rebuilt at release 1.1's commit
 PINS_EXTRACT := signoff/$(TOP).pins-1.1.def
