@@ -7,12 +7,15 @@ import sys
 from pathlib import Path
 
 import klayout.db as db
+import klayout.rdb as rdb
 import numpy as np
 
 WINDOW_UM = 10.0
-EDGE_RANKS = 101
-EDGE_TOLERANCE_UM = 1.0
-MINIMUM_SHAPES = 2000
+MINIMUM_SHAPES = 100
+SHARE_TOUCHING = 0.5
+MINIMUM_MARKERS = 20
+SHARE_COVERED = 0.9
+SHARE_OTHERS = 0.2
 DECK_NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
 
 
@@ -35,6 +38,33 @@ def square_of(die, total, window):
     return (die[0] + column * width, die[1] + row * height, die[0] + (column + 1) * width, die[1] + (row + 1) * height)
 
 
+def marker_boxes(path):
+    """the bounding boxes of the markers in a window's own report"""
+    report = rdb.ReportDatabase("")
+    try:
+        report.load(str(path))
+    except RuntimeError as error:
+        raise Unreadable("%s: %s" % (path.name, error))
+    boxes = []
+    for item in report.each_item():
+        for value in item.each_value():
+            for kind in ("box", "polygon", "edge_pair", "edge", "path", "text"):
+                if getattr(value, "is_" + kind)():
+                    box = getattr(value, kind)().bbox()
+                    boxes.append((box.left, box.bottom, box.right, box.top))
+                    break
+            else:
+                raise Unreadable("%s: a marker of item %d has no shape" % (path.name, item.rdb_id()))
+    return np.array(boxes).reshape(-1, 4)
+
+
+def overlap(boxes, squares):
+    """the area of each square (rows) that each box (columns) covers"""
+    width = np.minimum(boxes[None, :, 2], squares[:, None, 2]) - np.maximum(boxes[None, :, 0], squares[:, None, 0])
+    height = np.minimum(boxes[None, :, 3], squares[:, None, 3]) - np.maximum(boxes[None, :, 1], squares[:, None, 1])
+    return np.clip(width, 0, None) * np.clip(height, 0, None)
+
+
 def place_window(path, total):
     layout = db.Layout()
     try:
@@ -47,37 +77,49 @@ def place_window(path, total):
     box = top.dbbox()
     die = (box.left, box.bottom, box.right, box.top)
     columns, rows, width, height = grid(die, total)
+    squares = np.array([square_of(die, total, (column, row)) for column in range(columns) for row in range(rows)])
 
-    edges = []
+    # The deck ran on the clip alone, so the markers of the window's own report, which it writes for
+    # every rule that the clip breaks (the stock rules included), lie on the clip's shapes; their
+    # bounding box holds the window and the ends of the shapes that cross its sides. The window is
+    # the one square that this box covers almost whole.
+    report = path.with_suffix(".lyrdb")
+    if not report.exists():
+        raise Unreadable("%s: no report %s beside it" % (path.name, report.name))
+    markers = marker_boxes(report)
+    if len(markers) >= MINIMUM_MARKERS:
+        bounds = np.array([[markers[:, 0].min(), markers[:, 1].min(), markers[:, 2].max(), markers[:, 3].max()]])
+        covered = overlap(bounds, squares)[:, 0] / (width * height)
+        found = np.flatnonzero(covered >= SHARE_COVERED)
+        if len(found) != 1 or (covered >= SHARE_OTHERS).sum() != 1:
+            raise Unreadable("%s: its %d markers span %.3f %.3f %.3f %.3f um, which covers %d squares of the "
+                             "grid almost whole and %d in part"
+                             % (path.name, len(markers), *bounds[0], len(found),
+                                int((covered >= SHARE_OTHERS).sum()) - len(found)))
+        column, row = divmod(int(found[0]), rows)
+        return die, (column, row), "markers"
+
+    # too few markers: the square that touches the most of the clip's shapes; a clip holds whole every
+    # shape that touches its window, and the nearest tap cell, which can lie outside it
+    boxes = []
     for index in layout.layer_indexes():
         for shape in top.shapes(index).each():
             box = shape.dbbox()
-            edges.append((box.left, box.bottom, box.right, box.top))
-    if len(edges) < MINIMUM_SHAPES:
-        raise Unreadable("%s holds %d shapes, too few to place its window" % (path.name, len(edges)))
-    edges = np.array(edges)
-
-    # a clip holds whole every shape that touches its window, and the nearest tap cell, which can lie
-    # well outside it, so the window is the square that holds most of the small shapes
-    small = edges[(edges[:, 2] - edges[:, 0] < width / 2) & (edges[:, 3] - edges[:, 1] < height / 2)]
-    columns_of = np.clip(((small[:, 0] + small[:, 2]) / 2 - die[0]) // width, 0, columns - 1).astype(int)
-    rows_of = np.clip(((small[:, 1] + small[:, 3]) / 2 - die[1]) // height, 0, rows - 1).astype(int)
-    counts = np.bincount(columns_of * rows + rows_of, minlength=columns * rows)
-    column, row = divmod(int(counts.argmax()), rows)
-    if counts.max() < len(small) / 2:
-        raise Unreadable("%s: no window holds half of its %d small shapes" % (path.name, len(small)))
-
-    # each side of the window must lie near one of the outermost edges on that side, though not always
-    # the outermost one, which can be the tap's; a side on the die's edge is not compared, because the
-    # shapes stop short of it at the core's margin
-    outermost = (np.sort(edges[:, 2])[:EDGE_RANKS], np.sort(edges[:, 3])[:EDGE_RANKS],
-                 -np.sort(-edges[:, 0])[:EDGE_RANKS], -np.sort(-edges[:, 1])[:EDGE_RANKS])
-    square = square_of(die, total, (column, row))
-    for found, side, outer, heading in zip(outermost, square, die, ("west", "south", "east", "north")):
-        if abs(side - outer) > EDGE_TOLERANCE_UM and np.abs(found - side).min() > EDGE_TOLERANCE_UM:
-            raise Unreadable("%s: no shape ends near the %s side of window %s at %.3f um"
-                             % (path.name, heading, name((column, row)), side))
-    return die, (column, row)
+            boxes.append((box.left, box.bottom, box.right, box.top))
+    if len(boxes) < MINIMUM_SHAPES:
+        raise Unreadable("%s holds %d shapes and its report %d markers, too few to place its window"
+                         % (path.name, len(boxes), len(markers)))
+    boxes = np.array(boxes)
+    touching = ((boxes[None, :, 0] <= squares[:, None, 2]) & (boxes[None, :, 2] >= squares[:, None, 0]) &
+                (boxes[None, :, 1] <= squares[:, None, 3]) & (boxes[None, :, 3] >= squares[:, None, 1])).sum(1)
+    best = int(touching.max())
+    if (touching == best).sum() != 1:
+        raise Unreadable("%s: %d squares touch all of its %d shapes that any square touches"
+                         % (path.name, int((touching == best).sum()), best))
+    if best < SHARE_TOUCHING * len(boxes):
+        raise Unreadable("%s: the best square touches %d of its %d shapes" % (path.name, best, len(boxes)))
+    column, row = divmod(int(touching.argmax()), rows)
+    return die, (column, row), "shapes"
 
 
 def read_draw(folder, pool):
@@ -101,10 +143,11 @@ def read_draw(folder, pool):
         placed = list(pool.map(place_window, clips, [total] * len(clips)))
     except Unreadable as error:
         raise Unreadable("%s: %s" % (folder, error))
-    dies = {die for die, _ in placed}
+    dies = {die for die, _, _ in placed}
     if len(dies) != 1:
         raise Unreadable("%s: the clips disagree on the die outline" % folder)
-    die, windows = dies.pop(), [window for _, window in placed]
+    die, windows = dies.pop(), [window for _, window, _ in placed]
+    by_shapes = sum(1 for _, _, way in placed if way == "shapes")
     if len(set(windows)) != len(windows):
         raise Unreadable("%s: two clips fall on one window" % folder)
 
@@ -126,7 +169,7 @@ def read_draw(folder, pool):
     figures = check.get("figures", {})
     return {
         "folder": folder, "seed": seed_of(folder), "status": check.get("status", "?"), "seconds": check.get("seconds"),
-        "windows": sorted(windows), "total": total, "die": die, "markers": markers, "failed": failed,
+        "windows": sorted(windows), "by_shapes": by_shapes, "total": total, "die": die, "markers": markers, "failed": failed,
         "judged": figures.get("drc_violations", {}).get("value"), "stock": figures.get("drc_stock_markers", {}).get("value")}
 
 
@@ -163,14 +206,15 @@ def main():
         return 1
     total = totals.pop()
 
-    print("%-10s %-6s %8s %8s %7s %7s  %s" % ("seed", "drc", "seconds", "windows", "judged", "stock", "new windows"))
+    print("%-10s %-6s %8s %8s %7s %7s %9s  %s" % ("seed", "drc", "seconds", "windows", "judged", "stock", "by shapes",
+                                                 "new windows"))
     union = set()
     for draw in draws:
         new = set(draw["windows"]) - union
         union |= new
         seconds = "-" if draw["seconds"] is None else "%.0f" % draw["seconds"]
-        print("%-10s %-6s %8s %8d %7s %7s  %d" % (draw["seed"], draw["status"], seconds, len(draw["windows"]),
-                                                  draw["judged"], draw["stock"], len(new)))
+        print("%-10s %-6s %8s %8d %7s %7s %9d  %d" % (draw["seed"], draw["status"], seconds, len(draw["windows"]),
+                                                      draw["judged"], draw["stock"], draw["by_shapes"], len(new)))
         for item in draw["failed"]:
             print("    %s %s: %s" % (item.get("status"), item.get("name"), item.get("text", "")))
             rule = item.get("name", "").partition("rule/")[2]
@@ -182,6 +226,8 @@ def main():
     left, bottom, right, top = draws[0]["die"]
     print("windows are named c<column>r<row> from the south-west corner of the die (%.3f x %.3f um)"
           % (right - left, top - bottom))
+    print("by shapes: windows placed by the clip's shapes, since their reports held fewer than %d markers"
+          % MINIMUM_MARKERS)
     print("distinct windows checked over %d draws: %d of %d" % (len(draws), len(union), total))
     drawn = {}
     for draw in draws:
