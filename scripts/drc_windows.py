@@ -14,8 +14,11 @@ WINDOW_UM = 10.0
 MINIMUM_SHAPES = 100
 SHARE_TOUCHING = 0.5
 MINIMUM_MARKERS = 20
-SHARE_COVERED = 0.9
-SHARE_OTHERS = 0.2
+# the share of a square that the box of a clip's markers covers: on release 2.0's GDS, over 816 clips of
+# twelve draws, the window's square was covered 0.87 or more (less where a macro or the die's edge
+# bounds the clip's shapes) and every other square 0.15 or less
+SHARE_COVERED = 0.75
+SHARE_OTHERS = 0.3
 DECK_NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
 
 
@@ -82,20 +85,26 @@ def place_window(path, total):
     # The deck ran on the clip alone, so the markers of the window's own report, which it writes for
     # every rule that the clip breaks (the stock rules included), lie on the clip's shapes; their
     # bounding box holds the window and the ends of the shapes that cross its sides. The window is
-    # the one square that this box covers almost whole.
+    # the one square that this box covers most of, with no other square covered in more than part.
     report = path.with_suffix(".lyrdb")
     if not report.exists():
         raise Unreadable("%s: no report %s beside it" % (path.name, report.name))
     markers = marker_boxes(report)
     if len(markers) >= MINIMUM_MARKERS:
-        bounds = np.array([[markers[:, 0].min(), markers[:, 1].min(), markers[:, 2].max(), markers[:, 3].max()]])
+        bounds = [markers[:, 0].min(), markers[:, 1].min(), markers[:, 2].max(), markers[:, 3].max()]
+        # the shapes stop short of the die's edge at the core's margin, so a side of the box that lies
+        # within half a window of the edge is taken to the edge
+        for side, (edge, reach) in enumerate(zip(die, (width, height, width, height))):
+            if abs(bounds[side] - edge) < reach / 2:
+                bounds[side] = edge
+        bounds = np.array([bounds])
         covered = overlap(bounds, squares)[:, 0] / (width * height)
         found = np.flatnonzero(covered >= SHARE_COVERED)
         if len(found) != 1 or (covered >= SHARE_OTHERS).sum() != 1:
             raise Unreadable("%s: its %d markers span %.3f %.3f %.3f %.3f um, which covers %d squares of the "
-                             "grid almost whole and %d in part"
-                             % (path.name, len(markers), *bounds[0], len(found),
-                                int((covered >= SHARE_OTHERS).sum()) - len(found)))
+                             "grid by %g or more and %d more by %g or more"
+                             % (path.name, len(markers), *bounds[0], len(found), SHARE_COVERED,
+                                int((covered >= SHARE_OTHERS).sum()) - len(found), SHARE_OTHERS))
         column, row = divmod(int(found[0]), rows)
         return die, (column, row), "markers"
 
