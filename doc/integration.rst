@@ -157,49 +157,70 @@ tree.
 Hand-off views
 --------------
 
-``make handoff`` writes the views below to ``build/handoff`` from the final
-layout, and checks them before it ends. Times are in ps and capacitances in
-fF, as in the ASAP7 libraries.
+``make handoff`` writes the views below from the final layout, and checks
+them before it ends. The layout's own views (GDS, abstract, netlist,
+parasitics and the chain list) do not depend on the mclk grade and are written
+once to ``build/handoff``. The timing models, the constraints and the hold
+summary are written for each grade, to ``build/handoff/mclk_1200`` and
+``build/handoff/mclk_1066``, from that grade's constraints. A chip that runs
+mclk at 1066 MHz times the block with the files of ``mclk_1066``, and one that
+runs it at 1200 MHz with those of ``mclk_1200``. The models of both grades carry
+the same library names (``hawea_dbg_SS`` and so on), so a timing session loads
+one grade's set only. Times are in ps and capacitances in fF, as in the ASAP7
+libraries.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - folder
      - corners
      - estimates
    * - layout
      - ``hawea_dbg.gds``
+     - ``build/handoff``
      - any
      - none
    * - abstract
      - ``hawea_dbg.lef``
+     - ``build/handoff``
      - any
      - none
    * - scan-inserted routed netlist
      - ``hawea_dbg.v``
+     - ``build/handoff``
      - any
      - none
    * - parasitics
      - ``hawea_dbg.spef``
+     - ``build/handoff``
      - any, from the kit's one set of extraction rules
+     - none
+   * - scan chains
+     - ``chains.txt``
+     - ``build/handoff``
+     - any
      - none
    * - timing models
      - ``hawea_dbg_SS.lib``, ``hawea_dbg_TT.lib``, ``hawea_dbg_FF.lib``
+     - ``build/handoff/mclk_GRADE``
      - one each
      - arcs through the SRAM macros, which have a typical view only
    * - constraints
      - ``func_SS.sdc`` to ``func_FF.sdc``, ``shift_SS.sdc`` to ``shift_FF.sdc``
+     - ``build/handoff/mclk_GRADE``
      - one each
      - macro pin checks, as for the models
-   * - scan chains
-     - ``chains.txt``
-     - any
-     - none
    * - hold summary
      - ``hold_summary.txt``, ``hold_summary.csv``
+     - ``build/handoff/mclk_GRADE``
      - SS, TT, FF
      - the macro pin rows
+
+The ``shift`` constraints do not depend on the grade, since shift runs every
+clock port at the scan clock, and are written in each grade's folder so that
+each folder holds a whole set.
 
 The abstract has every signal pin on the edge and layer where it is placed, the
 supply pins ``VDD`` and ``VSS`` on the M9 straps of the power grid, and
@@ -240,15 +261,51 @@ move by up to about 1.5 ps.
 The hand-off parasitics come from the layout tool's extraction, and the
 sign-off extracts the same layout again with its own extractor from the same
 rules. The two differ, and setup slack read from the hand-off SPEF is lower.
-On release 1.2 (run 13) the worst setup at SS is +80.9 ps (cclk) and
-+106.8 ps (mclk) at sign-off, and +66.1 and +93.3 ps in the flow's timer on
-the hand-off netlist, SPEF and constraints. On the worst mclk path, timed
-with each extraction (``make trace-mclk-setup``), about 5.5 ps of the 13.5 ps
-come from the extractions and about 7.9 ps from the flow's timing of two
-inputs of one gate that share a driver as switching together; a timer that
-times such inputs apart reads about +101 ps on the hand-off views. Chip
-integration should expect the hand-off figures, and not the sign-off's,
-which rest on an extraction that is not handed off.
+On release 2.0 (run 14, commit ``c37967d``) the flow's timer on the hand-off
+netlist, SPEF and constraints reads the worst setup at SS per clock as
+follows, beside the sign-off on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sign-off, 1200 MHz grade (ps)
+     - hand-off views, 1200 MHz grade (ps)
+     - sign-off, 1066 MHz grade (ps)
+     - hand-off views, 1066 MHz grade (ps)
+   * - ``cclk``
+     - +84.4
+     - +72.7
+     - +84.4
+     - +72.7
+   * - ``fclk``
+     - +133.0
+     - +124.3
+     - +133.0
+     - +124.3
+   * - ``mclk``
+     - +60.3
+     - +56.7
+     - +124.0
+     - +124.1
+
+The hand-off views read cclk 11.7 ps and fclk 8.7 ps below the sign-off at
+both grades. For mclk at 1200 MHz the difference is 3.6 ps: the same worst
+path (record FIFO 1's ``write_pointer_sync.q[6]`` to ``read_dropped[6]``)
+reads +57.9 ps on the hand-off views when the inputs of each gate are timed
+one by one, as the sign-off's timer takes them (``make mclk-classes``), so
+about 2.4 ps come from the extractions and 1.2 ps from inputs that switch
+together. At 1066 MHz the worst mclk path is a memory-port input
+(``mem2_ready``), on which the views read 0.1 ps above the sign-off. On
+release 1.2 (run 13) the views read cclk 14.8 ps and mclk 13.5 ps below the
+sign-off; about 5.5 ps of the mclk difference came from the extractions and
+about 7.9 ps from the flow's timing of two inputs of one gate that share a
+driver as switching together. The layout of release 2.0 was repaired to a
+setup margin of 15 ps in the flow, above release 1.2's largest difference,
+and no hand-off view reads a setup or hold violation at either grade; the
+worst hold on the views is +3.2 ps (fclk, FF). Chip integration should
+expect the hand-off figures, and not the sign-off's, which rest on an
+extraction that is not handed off.
 
 On release 1.0 (run 11) ``make trace-mclk-setup`` compared the worst mclk
 path stage by stage (+51.6 ps at sign-off, +39.0 ps on the hand-off views).
@@ -274,7 +331,7 @@ its output inverted, so a chain with an odd number of flops inverts from
 ``scan_in`` to ``scan_out``, and the bits unloaded from such a chain must be
 reloaded inverted; a chain with an even number is reloaded as unloaded.
 ``chains.txt`` lists each chain with its domain and length, and its flops from
-``scan_in`` to ``scan_out``. The chains of the three releases are:
+``scan_in`` to ``scan_out``. The chains of the four releases are:
 
 .. list-table::
    :header-rows: 1
@@ -285,17 +342,20 @@ reloaded inverted; a chain with an even number is reloaded as unloaded.
      - flops per chain, release 1.0
      - flops per chain, release 1.1
      - flops per chain, release 1.2
+     - flops per chain, release 2.0
    * - ``cclk``
      - 10
      - 0 to 9
      - 509 (chain 4: 510)
      - 510 (chain 9: 509)
      - 510 (chain 5: 509)
+     - 510 (chain 5: 509)
    * - ``fclk``
      - 5
      - 10 to 14
      - 525 (chains 11 and 13: 524)
      - 526 (chains 10 and 13), 525 (chains 11, 12 and 14)
+     - 525 (chains 11 and 13: 526)
      - 525 (chains 11 and 13: 526)
    * - ``mclk``
      - 9
@@ -304,10 +364,13 @@ reloaded inverted; a chain with an even number is reloaded as unloaded.
      - 467 (chains 15, 18 and 20), 466 (chains 16, 17, 19, 22 and 23),
        465 (chain 21)
      - 466 (chains 17 and 21: 467, chain 19: 464, chain 20: 468)
+     - 466 (chains 17 and 21: 467)
 
 Release 1.1 added one count-saturated flag to chains 0 to 3, 5 to 8, 10, 11,
 15, 17, 18 and 20, and two to chain 13. Release 1.2 stitches its chains anew
-from its own placement, so its chains hold other flops in another order. The
+from its own placement, so its chains hold other flops in another order, and
+so does release 2.0 from its placement at 1200 MHz; its chains are the same at
+both mclk grades, since they are one layout. The
 chains that invert therefore differ between the releases. A scan controller
 takes the lengths, and with them the inversions, from the ``chains.txt`` of
 the release that it drives.
@@ -323,8 +386,13 @@ first, that cover its shortfall). Every hold cell (an instance named
 ``hold<N>``) is charged to the class of the worst hold path through it. The
 budget is 8% of the standard-cell area.
 
-The figures below come from ``make handoff`` on the layout of release 1.2's
-release run (run 13, commit ``dbd3faf``, built from a clean checkout).
+The figures below come from ``make handoff`` on the layout of release 2.0's
+release run (run 14, commit ``c37967d``, built from a clean checkout), in
+``build/handoff/mclk_1200/hold_summary.txt`` and
+``build/handoff/mclk_1066/hold_summary.txt``. The two summaries are the same
+line for line but for the grade that they name: hold does not depend on the
+mclk period, and the hand-off constraints of the two grades differ only in
+mclk's period, its setup uncertainty and the budgets that follow from them.
 
 .. list-table::
    :header-rows: 1
@@ -336,42 +404,45 @@ release run (run 13, commit ``dbd3faf``, built from a clean checkout).
      - cells needed
      - hold cells (um2)
    * - within a domain
-     - 44.6, 23.6, 10.1
-     - 44.6, 23.6, 10.1
+     - 51.7, 27.1, 9.6
+     - 51.7, 27.1, 9.6
      - 0, 0, 0
      - 0, 0, 0
      - 0 (0.00)
    * - macro pins (estimate)
-     - 83.1, 42.0, 18.5
-     - 83.1, 42.0, 18.5
+     - 86.5, 45.1, 22.0
+     - 86.5, 45.1, 22.0
      - 0, 0, 0
      - 0, 0, 0
      - 0 (0.00)
    * - scan shift
-     - 10.1, 6.6, 3.6
-     - -1.6, -2.4, -6.5
-     - 2, 3, 13
-     - 2, 3, 13
-     - 19 (1.20)
+     - 12.1, 7.8, 4.6
+     - -3.2, -9.4, -14.8
+     - 1, 1, 6
+     - 1, 1, 6
+     - 10 (0.67)
    * - I/O
-     - 13.6, 9.4, 2.3
-     - -61.1, -43.6, -36.5
-     - 1049, 1033, 846
-     - 1049, 1035, 1106
-     - 1369 (113.79)
+     - 6.7, 9.5, 3.2
+     - -56.0, -40.9, -35.0
+     - 1047, 1014, 941
+     - 1047, 1014, 1094
+     - 1266 (105.24)
 
-The 1,388 hold cells take 114.98 um2, 1.24% of the 9,240.4 um2 of standard
-cells, against the budget of 8%. The I/O class holds 1.24 times the cells
-that it needs at FF, its worst corner. These slacks come from the flow's
-timer with the hand-off constraints. The sign-off's own timer reads the
-worst hold of ``func`` as +2.7 ps at FF (``ahb_hwdata[12]``), 0.4 ps above
-the summary. A timer that resolves the block's constraints itself can choose
-another reference register, as said under Constraints, and the difference
-was not traced further.
+The 1,276 hold cells take 105.91 um2, 1.14% of the 9,277.1 um2 of standard
+cells, against the budget of 8%, at both grades. The I/O class holds 1.16
+times the cells that it needs at FF, its worst corner. These slacks come from
+the flow's timer with the hand-off constraints. The sign-off's own timer
+reads the worst hold of ``func`` as +3.0 ps at FF (``cluster5_header[27]``),
+0.2 ps below the summary's I/O figure, at both grades. A timer that resolves
+the block's constraints itself can choose another reference register, as
+said under Constraints, and the difference was not traced further.
 
-The scan-shift class holds 19 cells where 13 are needed at FF. The shift
-stage of the flow repairs shift hold to 3 ps at FF, the margin of the
-functional stages, and put in 4 of them. The clock tree stage put in 14 and the route stage 1, on chain links whose scan input the functional timing checks too, and 11 of those 15 are needed at FF (``make trace-shift-hold``). In releases 1.0 and
-1.1 the shift stage repaired to 10 ps and the class held 73 cells where 6
-were needed. ``make trace-shift-hold`` and ``make trace-shift-hold-removed``
-give each cell of the class with its stage and path for a built layout.
+The scan-shift class holds 10 cells where 6 are needed at FF. In release 1.2
+it held 19 where 13 were needed: its shift stage repaired shift hold to 3 ps
+at FF, the margin of the functional stages, and put in 4 of them, and the
+clock tree stage put in 14 and the route stage 1, on chain links whose scan
+input the functional timing checks too. In releases 1.0 and 1.1 the shift
+stage repaired to 10 ps and the class held 73 cells where 6 were needed.
+``make trace-shift-hold`` and ``make trace-shift-hold-removed`` give each
+cell of the class with its stage and path for a built layout; they were not
+run on release 2.0.
