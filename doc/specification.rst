@@ -1317,3 +1317,31 @@ passes. If a path forces a change to the pipeline, it may add at most one
 register in the source clock (never inside the one-cycle compare), at most one
 in mclk and none in the destination clock, and the change is counted segment
 by segment at worst phase and reviewed before it lands.
+
+Results
+~~~~~~~
+
+Release 2.0 closed without a change to the RTL and without a sizing step of
+its own (run 14). Synthesis at 0.833 ns and the layout's own timing repairs
+at the new period took the mclk register paths from the budget's expected
++5 ps to +60.3 ps at sign-off, and the flow's setup margin went from 10 to
+15 ps so that the hand-off views, which read setup lower than the sign-off,
+keep a margin of their own. The one layout signs off at both grades: at
+1200 MHz the worst setup is +60.3 ps (mclk), at 1066 MHz +84.4 ps (cclk, with
+mclk at +124.0 ps), and hold is +3.0 ps at FF on a port input at both. It
+routes at 53.30% utilization, inside the area budget, with 3.46% SLVT and
+1,276 hold cells (1.14% of the standard-cell area). The pipeline keeps its
+segment counts of 2, 4 and 4 cycles, and the bench's worst stop latency is
+8.87 ns at 0.833 ns (0.73 of the bound) and 8.73 ns at 0.938 ns (0.70).
+
+On the hand-off views the worst setup at SS is +56.7 ps for mclk at 1200 MHz
+and +124.1 ps at 1066 MHz, +72.7 ps for cclk and +124.3 ps for fclk at both,
+so the views read at most 11.7 ps below the sign-off, under the flow's margin
+of 15 ps, and show no setup or hold violation at either grade. On those views
+the worst path of every mclk class against the budget of the section Setup
+budget at 0.833 ns: mclk register to register +57.9 ps (expected -0.6),
+memory-port inputs +90.9 (+75.2), memory-port outputs +116.1 (+77.7), SRAM
+pins +170.7 and +198.2 (+166.4 and +199.5), clock gate enables +208.8
+(+271.3), crossings into and out of mclk +362.2 and +330.2 (+225.1 and
++299.7), reset inputs +744.4 (+736.2) and scan ports in ``func`` +350.3
+(+264.6).
