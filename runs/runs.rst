@@ -15,6 +15,7 @@ run  stage reached              commit              WNS ps      TNS ps  hold ps 
 11   release, clean checkout    ``0fb49e2``         +51.6       0       +1.8          0         0    9,176     11-release.rst
 12   release 1.1 ECO, clean     ``1c760d5``         +34.1       0       +2.7          0         0    9,263     12-release-1.1.rst
 13   release 1.2, clean         ``dbd3faf``         +80.9       0       +2.7          0         0    9,173     13-release-1.2.rst
+14   release 2.0, clean         ``c37967d``         +60.3       0       +3.0          0         0    9,209     14-release-2.0.rst
 ===  =========================  ==================  ==========  ======  ============  ========  ===  ========  ======================
 
 RTL freeze
@@ -32,6 +33,11 @@ synthesis is byte for byte the patched synthesis that release 1.1 was checked
 against, and was proved equal to release 1.1's final netlist (run 13). Run 13
 builds release 1.2 on that RTL.
 
-``signoff.csv`` holds the figures of run 13 under ``hawea_dbg``, written by
-``--record``. The figures of earlier releases stand in the file at their own
+Run 14 builds release 2.0 on the same RTL with mclk at 1200 MHz, and signs
+the one layout off at 1200 and 1066 MHz; its WNS is the 1200 MHz figure (at
+1066 MHz: +84.4 ps, cclk).
+
+``signoff.csv`` holds the figures of run 14, written by ``--record``: under
+``hawea_dbg_1200`` for the 1200 MHz sign-off and under ``hawea_dbg`` for the
+1066 MHz one. The figures of earlier releases stand in the file at their own
 commits.
