@@ -2,8 +2,8 @@
 
 Hawea-DBG is the debug hub of a 64-core server processor. It watches the
 valid/ready handshakes of eight core clusters, four LPDDR5X channels and four
-I/O fabric ports on three asynchronous clocks (mclk 1066 MHz, cclk 1.0 GHz,
-fclk 800 MHz), raises events when a handshake matches a programmed pattern,
+I/O fabric ports on three asynchronous clocks (mclk 1066 or 1200 MHz, cclk
+1.0 GHz, fclk 800 MHz), raises events when a handshake matches a programmed pattern,
 runs a four-state trigger sequence over them, stops every port at a handshake
 boundary so that chip state scans out consistently, and keeps a trace of
 matched handshakes in eight SRAM banks that software reads back over
@@ -11,12 +11,16 @@ AHB-Lite. After a stop it releases single handshakes in a programmed order
 for guided replay. The block is one flat level, `hawea_dbg`, in ASAP7, with
 eleven SRAM macros (three record FIFOs and eight trace banks).
 
-There are three releases. Release 1.1 made each port's handshake count
+There are four releases. Release 1.1 made each port's handshake count
 writable and saturating, with a count-saturated flag in `STATUS` bit 2
 (Hawea-DBG interface, section Releases), as an ECO on release 1.0's layout.
 Release 1.2 has release 1.1's function, now in the sources, and is rebuilt
-from RTL by the normal flow on the same die and pins. The main line describes
-and builds release 1.2.
+from RTL by the normal flow on the same die and pins, with mclk at 1066 MHz.
+Release 2.0 has release 1.2's function and RTL, and closes the same die and
+pins with mclk at 1200 MHz, the DFI clock of LPDDR5X-9600 controllers: its
+one layout is signed off at both mclk grades, 1200 MHz and 1066 MHz, each
+against its own limits and constraints (Hawea-DBG specification, section
+Release 2.0). The main line describes and builds release 2.0.
 
 ![floorplan by clock domain](doc/floorplan.png)
 
@@ -28,40 +32,44 @@ clock pin reaches through the clock buffers and gates; every other cell takes
 the clock of the nearest registers along its nets. Cells that reach no
 register, such as the ties on the FIFO write masks, are grey. The routed
 layout is in [doc/layout.png](doc/layout.png) (`make picture`). Both pictures
-were drawn from release 1.2's layout (run 13).
+were drawn from release 2.0's layout (run 14, final DEF sha256 `362778d9...`).
 
 ## Targets
 
-Targets of the specification against release 1.2's release run from a clean
-checkout: run 13, commit `dbd3faf` (`runs/13-release-1.2.rst`, which also
-gives the figures of releases 1.0 and 1.1 beside them). Sign-off figures are
+Targets of the specification against release 2.0's release run from a clean
+checkout: run 14, commit `c37967d` (`runs/14-release-2.0.rst`, which also gives
+release 1.2's figures from run 13 beside them). The one layout was signed off
+twice, with the 1200 MHz configuration (`signoff/hawea_dbg_1200.toml`) and
+with the 1066 MHz one (`signoff/hawea_dbg.toml`); where the two columns are
+the same, the figure does not depend on mclk's period. Sign-off figures are
 the sign-off command's; the hold cells, skew, insertion, SRAM lead and SLVT
 share come from the project's layout measures on the same layout, and the
 hold summary from the hand-off. Figures that rest on the typical-only SRAM
 views are estimates.
 
-| target | limit | release 1.2 (run 13) |
-|---|---|---|
-| size | about 50,000 cells | 53,513 cells synthesized (`COMPARATORS` = 3), 58,897 placed |
-| setup, SS with 5% OCV, func and shift | slack >= 0 | +80.9 ps (cclk, compressor 1 gap count); mclk +106.8 ps, fclk +178.7 ps |
-| hold, SS, TT and FF, func and shift | slack >= 0 | +2.7 ps (func, FF, `ahb_hwdata[12]`); shift +3.3 ps (FF) |
-| uncertainty | setup 3% of each period, hold 8 ps | as limited |
-| hold cells | under 8% of standard-cell area | 1,388 cells, 1.24% |
-| skew per domain | 80 ps | 72.2 ps (mclk, SS) |
-| insertion per domain | 350 ps | 236.1 ps (cclk, SS) |
-| skew at the port registers | 5% of the period (sign-off) | 5.9 ps in func (cclk, SS, of 50 ps); 13.6 ps for the scan clock in shift |
-| SRAM clock lead at FF | at least 25 ps | 28.6 ps (estimate) |
-| SLVT cells | at most 28% | 4.53% |
-| utilization, shape | 54%, 2:1, long edges north and south | 53.18%; die 250.56 x 125.28 um (31,390 um2, at most 31,400), the die, pins and pin order of releases 1.0 and 1.1 |
-| signal layers | M1 to M7 | no net above M7 |
-| static IR drop per rail | 3% | VDD 2.52%, VSS 2.13% (estimate) |
-| stop latency | 3 source + 5 mclk + 4 destination cycles | 8.73 ns, 0.70 of the bound (bench; 8.87 ns, 0.73 at mclk 0.833 ns) |
-| trace throughput | 4 records per cycle | 4.000, no record lost (bench) |
-| DRC, LVS | no class of error beyond a stock block's | pass (DRC on 68 of 338 windows; SRAMs as black boxes) |
-| electrical | Liberty and SDC limits, a buffer at every port | pass (worst slew 289 ps of 320) |
-| power at the workload | reported | 79.76 mW at TT (SRAMs estimated) |
-| routed wire length | reported | 508,272 um |
-| bench, coverage, mutants | the sign-off's bars | lines 98.7%, branches 98.6%; mutants 28 of 30, control 19 of 20 |
+| target | limit | 2.0 at mclk 1200 MHz (run 14) | 2.0 at mclk 1066 MHz (run 14) |
+|---|---|---|---|
+| size | about 50,000 cells | 53,834 cells synthesized (`COMPARATORS` = 3), 59,061 placed | the same layout |
+| setup, SS with 5% OCV, func and shift | slack >= 0 | +60.3 ps (mclk, record FIFO 1's `write_pointer_sync.q[6]` to `read_dropped[6]`); cclk +84.4 ps, fclk +133.0 ps | +84.4 ps (cclk, port 6's `cmp_select[6]` to `record_valid`); mclk +124.0 ps (`mem2_ready` to port 14's stall register), fclk +133.0 ps |
+| hold, SS, TT and FF, func and shift | slack >= 0 | +3.0 ps (func, FF, `cluster5_header[27]`); shift +4.7 ps (FF) | the same |
+| uncertainty | setup 3% of each period, hold 8 ps | as limited (mclk setup 25 ps) | as limited (mclk setup 28.2 ps) |
+| hold cells | under 8% of standard-cell area | 1,276 cells, 1.14% | the same cells |
+| skew per domain | 80 ps | 68.5 ps (fclk, SS) | the same |
+| insertion per domain | 350 ps | 230.6 ps (fclk, SS) | the same |
+| skew at the port registers | 5% of the period (sign-off) | 7.2 ps in func (mclk, SS, of 41.7 ps); 16.1 ps for the scan clock in shift | 7.2 ps (mclk, SS, of 46.9 ps); 16.1 ps in shift |
+| SRAM clock lead at FF | at least 25 ps | 30.8 ps (estimate) | the same |
+| SLVT cells | at most 28% | 3.46% | the same |
+| utilization, shape | 54%, 2:1, long edges north and south | 53.30%; die 250.56 x 125.28 um (31,390 um2, at most 31,400), the die, pins and pin order of releases 1.0 to 1.2 | the same |
+| signal layers | M1 to M7 | no net above M7 | the same |
+| static IR drop per rail | 3% | VDD 2.64%, VSS 2.24% (estimate) | VDD 2.51%, VSS 2.12% (estimate) |
+| stop latency | 3 source + 5 mclk + 4 destination cycles | 8.87 ns, 0.73 of the bound (bench at mclk 0.833 ns) | 8.73 ns, 0.70 of the bound (bench at 0.938 ns) |
+| trace throughput | 4 records per cycle | 4.000, no record lost; 3.33 records per mclk cycle into the banks (bench) | 4.000; 3.63 per mclk cycle (bench) |
+| DRC, LVS | no class of error beyond a stock block's | pass (DRC on 68 of 338 windows in the sign-off, 216 of 338 distinct windows over 12 draws; SRAMs as black boxes) | pass |
+| electrical | Liberty and SDC limits, a buffer at every port | pass (worst slew 265 ps of 320) | pass |
+| power at the workload | reported | 84.89 mW at TT (SRAMs estimated) | 79.85 mW at TT |
+| routed wire length | reported | 503,476 um | the same |
+| bench, coverage, mutants | the sign-off's bars | lines 98.7%, branches 98.6%; mutants 28 of 30, control 19 of 20 | lines 98.7%, branches 98.6%; mutants 29 of 30, control 19 of 20 (each configuration draws its own) |
+| hand-off views, setup at SS | no violation | no violation: cclk +72.7, fclk +124.3, mclk +56.7 ps (3.6 to 11.7 ps under the sign-off); hold +3.2 ps (fclk, FF) | no violation: cclk +72.7, fclk +124.3, mclk +124.1 ps; hold +3.2 ps |
 
 ## Releases
 
@@ -74,6 +82,7 @@ commands in the last column run at its own commit.
 | 1.0 | `0fb49e2` | run 11: record run SIGNOFF PASS (28 passed, none failed); `--release` SIGNOFF PASS (29 passed, nothing open); `make handoff` passes every check | `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/hawea_dbg.toml --release`, `make handoff` |
 | 1.1 | `1c760d5` | run 12: record run SIGNOFF PASS (30 passed, none failed), own checks pass; `--release` SIGNOFF PASS (31 passed, nothing open); `make eco-handoff` passes every check | `make release-1.1` |
 | 1.2 | `dbd3faf` | run 13: record run SIGNOFF PASS (29 passed, none failed), own checks pass; `--release` SIGNOFF PASS (30 passed, nothing open); `make handoff` passes every check, hold summary 1.24% of cell area | `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/hawea_dbg.toml --release`, `make handoff` |
+| 2.0 | `c37967d` | run 14, one layout at both mclk grades: record run SIGNOFF PASS at 1200 MHz and at 1066 MHz (29 passed, none failed, each), own checks pass; `--release` SIGNOFF PASS at 1200 MHz and at 1066 MHz (30 passed, nothing open, each); `make handoff` passes every check at both grades, hold summary 1.14% of cell area | `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/hawea_dbg_1200.toml --release`, `signoff run signoff/hawea_dbg.toml --release`, `make handoff` |
 
 Release 1.2 holds release 1.1's function in the main line's sources (RTL,
 testbench, reference model, its self-test and directed cases). Its synthesis
@@ -84,64 +93,78 @@ by the flow, on the die, pins, pin order and pin layers of releases 1.0 and
 1.1, which the sign-off's frozen check holds against an extract of release
 1.1's final DEF (`signoff/hawea_dbg.pins-1.1.def`, written by
 `make pins-extract`). The patch, `make release-1.1` and release 1.1's own
-sign-off configuration stand at commit `1c760d5` only. The ECO stage stays
+sign-off configuration stand at commit `1c760d5` only. Release 1.2 is rebuilt
+at its own commit `dbd3faf`, whose flow lays the block out at mclk 1066 MHz.
+
+Release 2.0 has release 1.2's RTL, testbench and cases unchanged. Its layout
+is built at mclk 1200 MHz (`MCLK_GRADE`, 1200 by default) on the same die and
+pins, and signed off twice: with `signoff/hawea_dbg_1200.toml` against the
+1200 MHz limits and constraints, and with `signoff/hawea_dbg.toml` against
+the 1066 MHz ones. Each grade's own figures stand once, in
+`constraints/mclk_1200.sdc` and `constraints/mclk_1066.sdc`. The ECO stage stays
 (`make eco-layout`, tools/README.rst) for a later change to a released
 layout.
 
 ## Status
 
-Release 1.2 is **signed off**, by a whole sign-off run from a clean checkout
-that ended SIGNOFF PASS, with `signoff/pending` empty. Releases 1.0 and 1.1
-were signed off the same way at their own commits (runs 11 and 12).
+Release 2.0 is **signed off** at both mclk grades, by a whole sign-off run
+from a clean checkout that ended SIGNOFF PASS with each configuration, and
+`--release` runs that ended SIGNOFF PASS with each, with `signoff/pending`
+empty (run 14, commit `c37967d`). Releases 1.0, 1.1 and 1.2 were signed off
+the same way at their own commits (runs 11, 12 and 13) and were not rerun.
 
 Closed: the RTL at full size (frozen at commit `39382a8`, with release 1.1's
-count change rolled in at `1b5e8c9`), the specification and review table,
-the Murphi models of the stop and step protocol, the reference model with its
-directed cases (now checked to give one outcome at mclk 1000/1066 and
-0.833 ns), the twelve bench runs and the two long runs of `make sim-long`,
-which take every clock period from the run and pass at mclk 0.938 and
-0.833 ns (`make sim-grades`), constraints for `func` and `shift`, the flow
-from synthesis to the GDS on the fixed die and pins, the hand-off views with
-their checks and the hold summary by path class, and releases 1.0, 1.1 and
-1.2.
+count change rolled in at `1b5e8c9`, and unchanged for release 2.0), the
+specification and review table (with the rows of release 2.0: area on the
+fixed die, stop-latency room per segment, the hand-off views' setup gap), the
+Murphi models of the stop and step protocol, the reference model with its
+directed cases, the twelve bench runs and the two long runs of
+`make sim-long`, which take every clock period from the run and pass at mclk
+0.938 and 0.833 ns (`make sim-grades`), constraints for `func` and `shift` at
+both grades from one source, the flow from synthesis to the GDS on the fixed
+die and pins at 1200 MHz, the hand-off views of both grades with their checks
+and the hold summary by path class, and releases 1.0 to 2.0.
+
+No check passed at one grade and failed at the other on release 2.0's layout.
 
 Open, and noticed on the way:
 
-- Hold is met by a few ps at FF on the port inputs (+2.7 ps at
-  `ahb_hwdata[12]`; 1.8 ps in release 1.0, 2.7 ps in release 1.1). Each port
-  tap flop needs about 23 ps of added delay at FF, because its minimum input
-  delay of 0 ps counts from the mean clock arrival with the whole derate on
-  the capture clock.
-- The scan-shift class of the hold summary holds 19 cells where
-  13 are needed at FF. The shift stage now repairs to 3 ps, the
-  functional stages' margin, and put in 4 cells (69 at its former 10 ps
-  margin in release 1.0); the others come from the clock tree and route
-  stages on functional paths into scan inputs (integration notes, Hold
-  summary). Shift hold at FF is +3.3 ps at sign-off.
-- The hand-off SPEF reads mclk setup lower than the sign-off, since the two
-  extractions differ (on release 1.0: +39.0 against +51.6 ps, 9.0 ps from
-  8.7% more capacitance in the hand-off SPEF and 3.6 ps from the flow's
-  timing of two inputs of one gate that switch together). On release 1.2 the hand-off views read +93.3 ps for mclk and +66.1 ps for cclk at SS, against +106.8 and +80.9 ps at sign-off. Chip
-  integration should expect the hand-off figure (integration notes,
-  Constraints; `make trace-mclk-setup`). Which extraction is nearer silicon
-  was not studied.
-- The DRC deck runs on a sample of the die's windows (68 of 338 a run), and
-  windows stay unchecked.
+- Hold is met by a few ps at FF on the port inputs (+3.0 ps at
+  `cluster5_header[27]` in release 2.0; 1.8, 2.7 and 2.7 ps in releases 1.0
+  to 1.2; +3.2 ps on the hand-off views). Each port tap flop needs about
+  23 ps of added delay at FF, because its minimum input delay of 0 ps counts
+  from the mean clock arrival with the whole derate on the capture clock.
+  A chip's flat timing can read a block's hold some ps worse than the block
+  alone, so these margins are thin; no chip-level timing was run here.
+- The hand-off views read setup lower than the sign-off, since the two
+  extractions differ and the flow's timer takes two inputs of one gate that
+  share a driver as switching together. On release 2.0 they read cclk
+  11.7 ps, fclk 8.7 ps and mclk (1200 MHz) 3.6 ps under the sign-off, inside
+  the flow's setup margin of 15 ps (integration notes, Constraints). Which
+  extraction is nearer silicon was not studied.
+- The DRC deck runs on a sample of the die's windows (68 of 338 a run).
+  Twelve draws on release 2.0's GDS checked 216 distinct windows
+  (`make drc-draws`); 122 were checked in none, most of them in the east part
+  of the die where the macros lie.
 - The SRAM macros have a typical timing view only and no layout, so their pin
   timing, the SRAM clock lead, macro-pin hold, power and IR drop are
   estimates, and DRC and LVS take them as black boxes.
-- Mutants survive the sign-off's draw on release 1.2: bit 26 of the cclk
-  bridge's read data (reached only by the long `lost_count` run), the
-  isolation term of a command synchronizer's clear, and the record-FIFO full
-  flag, as in earlier releases (Hawea-DBG specification, section
-  Verification). None lies in the count logic.
+- Mutants survive the sign-off's draws on release 2.0: bit 26 of the cclk
+  bridge's read data (reached only by the long `lost_count` run) and the
+  record-FIFO full flag in both configurations' draws, and the isolation
+  term of a command synchronizer's clear in the 1200 MHz draw, as in earlier
+  releases (Hawea-DBG specification, section Verification). The testbench is
+  locked, so no better test was added.
+- Static IR drop at 1200 MHz is 2.64% on VDD, 0.36 points under the 3%
+  limit; the straps over the mclk region were not widened.
+- The hand-off models of both grades carry the same library names
+  (`hawea_dbg_SS` and so on), so a timing session must load one grade's set
+  only (integration notes, Hand-off views).
 - Software cannot tell the releases apart, since `ID` and `CONFIG` are the
-  same in all three (review case T6). A `COUNT` write and a count clear
+  same in all four (review case T6); release 2.0 differs from 1.2 only in the
+  mclk period that it is signed off for. A `COUNT` write and a count clear
   cannot meet at the ports, so their order within the port is covered by the
   reference model's self-test only.
-- The interface document gives the cross-domain order windows in ns for mclk
-  at 1066 MHz; at another grade they move with the periods, as the bench
-  computes them.
 - An mclk reset loses up to 65 records per record FIFO without counting
   them, as the specification states.
 - The routing check of the abstract's pins places the block on the
@@ -158,28 +181,38 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command on the bench, coverage and mutants, the bench
-and long runs at mclk 0.938 and 0.833 ns (`make sim-grades`), then synthesis,
-the equivalence check of the netlist against the RTL, the floorplan and
-placement, the floorplan and scan check (and its check on a die 2.16 um too
-wide, which must fail), `signoff --early` on the placed design and the
-equivalence check of the placed, scan-stitched netlist. It took 17.5 minutes
-on 15 cores (a clean clone of commit `60a3b02` with an empty `HOME`).
+It runs the sign-off command on the lock, design, bench, coverage and mutants
+of the 1200 MHz configuration and on the lock, design and bench of the
+1066 MHz one, the bench and long runs at mclk 0.938 and 0.833 ns
+(`make sim-grades`), then synthesis at 1200 MHz, the equivalence check of the
+netlist against the RTL, the floorplan and placement, the floorplan and scan
+check with the placed utilization (and its check on a die 2.16 um too wide,
+which must fail), `signoff --early` on the placed design and the equivalence
+check of the placed, scan-stitched netlist. It took 11.3 minutes (680 s) on
+15 cores, on a clean clone of commit `86a3680` with an empty `HOME`, beside
+three DRC draws of four threads each.
 
     make signoff SIGNOFF_FLAGS=--record
 
-builds release 1.2 from a clean checkout to the GDS, runs the long bench runs
-(`make sim-long`), the whole sign-off and the project's own checks on the
-final layout (scan shift through every chain, X after reset, layout
-measures). `signoff run signoff/hawea_dbg.toml --release` then applies the
-release bars to the same build, and `make handoff` builds and checks the
-hand-off views: GDS, LEF, Liberty at SS, TT and FF (each written in a session
-of its own corner), the scan-inserted netlist, SPEF, the plain SDC of `func`
-and `shift` for each corner, the chain list and the hold summary by path
-class. `make worst-paths` gives the worst paths of each mode and clock from
-the last whole sign-off. `make model` runs the Murphi models of the stop and
-step protocol (Debian package `rumur`). Build results go to `build/`, which
-is not committed; a stage is rebuilt when the content of its inputs changes.
+builds release 2.0 from a clean checkout to the GDS at mclk 1200 MHz, runs
+the long bench runs at both grades, the whole sign-off with both
+configurations and the project's own checks on the final layout (scan shift
+through every chain, X after reset, layout measures at both grades).
+`signoff run signoff/hawea_dbg_1200.toml --release` and
+`signoff run signoff/hawea_dbg.toml --release` then apply the release bars
+to the same build, one after the other, and `make handoff` builds and checks
+the hand-off views: GDS, LEF, the scan-inserted netlist, SPEF and the chain
+list once, and for each grade Liberty at SS, TT and FF (each written in a
+session of its own corner), the plain SDC of `func` and `shift` for each
+corner and the hold summary by path class. `make drc-draws` runs further
+draws of the DRC deck on the final GDS (seeds 0 to 11 by default) and counts
+the distinct windows that they checked. `make slvt-stages` counts the SLVT
+cells of each stage of a build, `make mclk-classes` the worst setup path of
+each class that mclk bounds, and `make worst-paths` gives the worst paths of
+each mode and clock from the last whole sign-off. `make model` runs the
+Murphi models of the stop and step protocol (Debian package `rumur`). Build
+results go to `build/`, which is not committed; a stage is rebuilt when the
+content of its inputs changes.
 
 ## Tools
 
@@ -195,7 +228,7 @@ versions and which step each one runs are described in
 
 | document | contents |
 |---|---|
-| [doc/specification.rst](doc/specification.rst) | the design: clocks, resets, units, stop latency, throughput, memories, floorplan, power grid, clock trees, scan, verification, and how releases 1.1 and 1.2 were made |
+| [doc/specification.rst](doc/specification.rst) | the design: clocks, resets, units, stop latency, throughput, memories, floorplan, power grid, clock trees, scan, verification, and how releases 1.1, 1.2 and 2.0 were made |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, record format, trigger sequencer, stop and step protocol, trace, resets, concurrent requests, and what differs between the releases |
 | [doc/integration.rst](doc/integration.rst) | what the surrounding chip must do, and the hand-off views: the stall gate, resets, clocks, scan, constraints, hold summary |
 | [doc/design_review.rst](doc/design_review.rst) | the review findings and the test or run that covers each |
