@@ -188,9 +188,10 @@ of the 1200 MHz configuration and on the lock, design and bench of the
 netlist against the RTL, the floorplan and placement, the floorplan and scan
 check with the placed utilization (and its check on a die 2.16 um too wide,
 which must fail), `signoff --early` on the placed design and the equivalence
-check of the placed, scan-stitched netlist. It took 11.3 minutes (680 s) on
-15 cores, on a clean clone of commit `86a3680` with an empty `HOME`, beside
-three DRC draws of four threads each.
+check of the placed, scan-stitched netlist. It took 10.1 minutes (604 s) on
+15 cores with the machine otherwise idle, on a clean clone of commit
+`2d45a10` with an empty `HOME` (11.3 minutes on `86a3680` beside three DRC
+draws of four threads each).
 
     make signoff SIGNOFF_FLAGS=--record
 
