@@ -3,6 +3,7 @@ module event_core #(
 ) (
   input  logic                       clk,
   input  logic                       reset,
+  input  logic                       scan_en,
   input  logic                       reg_req,
   input  logic                       reg_write,
   input  logic [15:0]                reg_addr,
@@ -93,7 +94,19 @@ module event_core #(
   assign step_command = write && offset == 12'h05c && reg_wdata[0];
 
   // sequencer settings
-  always_ff @(posedge clk) begin
+  logic settings_enable;
+  logic settings_clock;
+
+  assign settings_enable = reset | write;
+
+  clock_gate u_settings_gate (
+    .clk       (clk),
+    .enable    (settings_enable),
+    .scan_en   (scan_en),
+    .gated_clk (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock) begin
     if (reset) begin
       mask <= '0;
       target <= '0;
@@ -142,6 +155,7 @@ module event_core #(
   trigger_sequencer #(.COMPARATORS(C)) sequencer (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .arm(arm),
     .disarm(disarm),
     .mask(mask),
@@ -319,7 +333,20 @@ module event_core #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // read data returns to zero after each read
+  logic rdata_enable;
+  logic rdata_clock;
+
+  assign rdata_enable = read | (|reg_rdata);
+
+  clock_gate u_rdata_gate (
+    .clk       (clk),
+    .enable    (rdata_enable),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clock)
+  );
+
+  always_ff @(posedge rdata_clock) begin
     reg_rdata <= read ? read_value : 32'd0;
   end
 

@@ -575,6 +575,7 @@ module hawea_dbg #(
       .COMPARATORS (C)
     ) u_monitor (
       .clk            (clock),
+      .scan_en        (scan_en),
       .reset          (reset),
       .pin_valid      (port_valid[p]),
       .pin_ready      (port_ready[p]),
@@ -695,6 +696,7 @@ module hawea_dbg #(
   ) u_event_core (
     .clk                  (mclk),
     .reset                (memory_reset),
+    .scan_en              (scan_en),
     .reg_req              (memory_block_req[5]),
     .reg_write            (memory_reg_write),
     .reg_addr             (memory_reg_addr),
@@ -790,6 +792,7 @@ module hawea_dbg #(
     ) u_compressor (
       .clock            (clock),
       .reset            (reset),
+      .scan_en          (scan_en),
       .record_valid     (port_record_valid[4*c+3:4*c]),
       .record_match     (port_record_match[4*c+3:4*c]),
       .record_field     (port_record_field[4*c+3:4*c]),

@@ -3,6 +3,7 @@ module port_monitor #(
 ) (
   input  logic                        clk,
   input  logic                        reset,
+  input  logic                        scan_en,
   input  logic                        pin_valid,
   input  logic                        pin_ready,
   input  logic [63:0]                 pin_header,
@@ -50,10 +51,20 @@ module port_monitor #(
   // handshake count, which stops at all ones; a handshake that finds it there sets saturated
   // A reset or a count clear comes first, then a write, then the handshake.
   logic count_full;
+  logic count_enable;
+  logic count_clock;
 
   assign count_full = &count;
+  assign count_enable = reset | count_clear | count_write | handshake;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (count_enable),
+    .scan_en   (scan_en),
+    .gated_clk (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
     if (reset || count_clear) begin
       count <= 32'd0;
     end else if (count_write) begin
@@ -107,7 +118,24 @@ module port_monitor #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The field is read only with record_valid, which follows a handshake, so it loads only then.
+  logic field_enable;
+  logic field_clock;
+
+`ifdef RECORD_FIELD_EVERY_CYCLE
+  assign field_enable = 1'b1;
+`else
+  assign field_enable = handshake;
+`endif
+
+  clock_gate u_field_gate (
+    .clk       (clk),
+    .enable    (field_enable),
+    .scan_en   (scan_en),
+    .gated_clk (field_clock)
+  );
+
+  always_ff @(posedge field_clock) begin
     record_field <= field;
   end
 

@@ -4,6 +4,7 @@ module trace_compressor #(
 ) (
   input  logic                        clock,
   input  logic                        reset,
+  input  logic                        scan_en,
 
   input  logic [3:0]                  record_valid,
   input  logic [3:0][COMPARATORS-1:0] record_match,
@@ -114,12 +115,28 @@ module trace_compressor #(
     end
   end
 
-  always_ff @(posedge clock) begin
-    for (int port = 0; port < 4; port++) begin
-      if (push[port]) begin
-        queue_match[port][queue_tail[port]] <= record_match[port];
-        queue_field[port][queue_tail[port]] <= record_field[port];
-        queue_stamp[port][queue_tail[port]] <= now[STAMP_WIDTH-1:0];
+  // Each queue entry has a clock gate. Its enable leaves out the full flag, which
+  // rests on the queue count, so the entry keeps its load condition as well.
+  for (genvar port = 0; port < 4; port++) begin : g_queue
+    for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+      logic entry_enable;
+      logic entry_clock;
+
+      assign entry_enable = record_valid[port] & (queue_tail[port] == entry);
+
+      clock_gate u_entry_gate (
+        .clk       (clock),
+        .enable    (entry_enable),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        if (push[port] & (queue_tail[port] == entry)) begin
+          queue_match[port][entry] <= record_match[port];
+          queue_field[port][entry] <= record_field[port];
+          queue_stamp[port][entry] <= now[STAMP_WIDTH-1:0];
+        end
       end
     end
   end
@@ -325,7 +342,19 @@ module trace_compressor #(
     end
   end
 
-  always_ff @(posedge clock) begin
+  logic lost_enable;
+  logic lost_clock;
+
+  assign lost_enable = reset | lost_clear_step | (|lost_step);
+
+  clock_gate u_lost_gate (
+    .clk       (clock),
+    .enable    (lost_enable),
+    .scan_en   (scan_en),
+    .gated_clk (lost_clock)
+  );
+
+  always_ff @(posedge lost_clock) begin
     if (reset)
       lost <= '0;
     else if (lost_clear_step)
@@ -345,7 +374,16 @@ module trace_compressor #(
     end
   end
 
-  always_ff @(posedge clock) begin
+  logic read_clock;
+
+  clock_gate u_read_gate (
+    .clk       (clock),
+    .enable    (reg_req),
+    .scan_en   (scan_en),
+    .gated_clk (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     if (reg_req) begin
       reg_rdata <= '0;
       if (~reg_write & select_lost)

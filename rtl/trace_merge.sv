@@ -200,7 +200,22 @@ module trace_merge (
       else
         written[source] <= (written[source] & {32{~restart}}) + {31'd0, accepted[source]};
     end
-    for (int source = 0; source < 3; source++) begin
+  end
+
+  for (genvar source = 0; source < 3; source++) begin : g_reset_lost
+    logic lost_enable;
+    logic lost_clock;
+
+    assign lost_enable = reset | restart | (|source_dropped[source]);
+
+    clock_gate u_lost_gate (
+      .clk       (clock),
+      .enable    (lost_enable),
+      .scan_en   (scan_en),
+      .gated_clk (lost_clock)
+    );
+
+    always_ff @(posedge lost_clock) begin
       if (reset)
         reset_lost[source] <= '0;
       else
@@ -350,14 +365,37 @@ module trace_merge (
     end
   end
 
-  always_ff @(posedge clock) begin
+  // read data
+  logic rdata_enable;
+  logic rdata_clock;
+  logic high_enable;
+  logic high_clock;
+
+  assign rdata_enable = bank_read_done | reg_req;
+  assign high_enable = reset | bank_read_done;
+
+  clock_gate u_rdata_gate (
+    .clk       (clock),
+    .enable    (rdata_enable),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clock)
+  );
+
+  clock_gate u_high_gate (
+    .clk       (clock),
+    .enable    (high_enable),
+    .scan_en   (scan_en),
+    .gated_clk (high_clock)
+  );
+
+  always_ff @(posedge rdata_clock) begin
     if (bank_read_done)
       reg_rdata <= bank_read_word[31:0];
     else if (reg_req)
       reg_rdata <= reg_write ? 32'd0 : register_value;
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge high_clock) begin
     if (reset)
       read_high <= '0;
     else if (bank_read_done)

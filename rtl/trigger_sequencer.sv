@@ -3,6 +3,7 @@ module trigger_sequencer #(
 ) (
   input  logic                                 clk,
   input  logic                                 reset,
+  input  logic                                 scan_en,
   input  logic                                 arm,
   input  logic                                 disarm,
   input  logic [3:0][16*COMPARATORS-1:0]       mask,
@@ -75,30 +76,53 @@ module trigger_sequencer #(
       state <= 2'd0;
       armed <= 1'b0;
       fired <= 1'b0;
-      count <= 16'd0;
-      remaining <= 16'd1;
     end else if (arm) begin
       state <= 2'd0;
       armed <= 1'b1;
       fired <= 1'b0;
-      count <= 16'd0;
-      remaining <= first_target;
     end else begin
       if (disarm) begin
         armed <= 1'b0;
       end
       if (fire) begin
-        count <= 16'd0;
         if (advance) begin
           state <= next_state;
-          remaining <= next_target;
         end else begin
           fired <= 1'b1;
         end
-      end else if (armed && !fired) begin
-        count <= count + {11'd0, occurrences};
-        remaining <= remaining - {11'd0, occurrences};
       end
+    end
+  end
+
+  // The counts change only while armed and not yet fired. The gate takes that from
+  // the flops, since the fire decision is late.
+  logic count_enable;
+  logic count_clock;
+
+  assign count_enable = reset | arm | (armed & !fired);
+
+  clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (count_enable),
+    .scan_en   (scan_en),
+    .gated_clk (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
+    if (reset) begin
+      count <= 16'd0;
+      remaining <= 16'd1;
+    end else if (arm) begin
+      count <= 16'd0;
+      remaining <= first_target;
+    end else if (fire) begin
+      count <= 16'd0;
+      if (advance) begin
+        remaining <= next_target;
+      end
+    end else if (armed && !fired) begin
+      count <= count + {11'd0, occurrences};
+      remaining <= remaining - {11'd0, occurrences};
     end
   end
 
