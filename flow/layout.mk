@@ -169,6 +169,6 @@ $(call grade_model_sdc,%) &: $(foreach corner,$(MODEL_CORNERS),$(call grade_hand
 $(call grade_models,%) &: $(HANDOFF_DIR)/$(TOP).spef $(call grade_model_sdc,%) flow/timing_model.tcl \
     $(call stage_hook,timing_model)
 	for corner in $(MODEL_CORNERS); do \
-	  MODEL_CORNER=$$corner MODEL_DIR=$(@D) MODEL_LIB_FILES="$(call corner_libs,$${corner})" \
+	  MODEL_CORNER=$$corner MODEL_GRADE=$* MODEL_DIR=$(@D) MODEL_LIB_FILES="$(call corner_libs,$${corner})" \
 	    $(PNR_RUN) -log $(@D)/model_$$corner.log flow/timing_model.tcl || exit 1; \
 	done

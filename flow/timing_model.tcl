@@ -1,6 +1,7 @@
 source flow/settings.tcl
 stage_hook timing_model
 set corner [setting MODEL_CORNER]
+set grade [setting MODEL_GRADE]
 set handoff [setting HANDOFF_DIR build/handoff]
 set models [setting MODEL_DIR]
 foreach lef $view_lefs {
@@ -14,4 +15,5 @@ read_sdc $models/model_$corner.sdc
 set_propagated_clock [all_clocks]
 read_spef $handoff/$design.spef
 
-write_timing_model -library_name ${design}_$corner $models/${design}_$corner.lib
+# each grade's libraries are named by grade, so a chip's session can load both sets
+write_timing_model -library_name ${design}_mclk${grade}_$corner $models/${design}_$corner.lib

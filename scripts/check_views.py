@@ -165,7 +165,7 @@ def check_models(models, design):
         if os.path.exists(sdc):
             with open(sdc) as handle:
                 driving = sum(1 for line in handle if line.startswith("set_driving_cell"))
-        holds = (ours is not None and theirs is not None and ours[0] == "%s_%s" % (design, corner)
+        holds = (ours is not None and theirs is not None and ours[0] == "%s_mclk%s_%s" % (design, grade, corner)
                  and ours[1:] == theirs[1:] and driving == 0)
         report("model %s %s" % (grade, corner), holds, "%s at %s V and %s C (the kit's %s: %s V, %s C), %s" % (
             ours[0] if ours else "unreadable", *(ours[1:] if ours else ("?", "?")), corner,
