@@ -156,21 +156,37 @@ def liberty_point(path):
     return name.group(1), float(voltage.group(1)), float(temperature.group(1))
 
 
+def liberty_cells(path):
+    with open(path) as handle:
+        return re.findall(r"^\s*cell\s*\(\s*\"?([^\s\")]+)\"?\s*\)", handle.read(), re.M)
+
+
 def check_models(models, design):
-    # each model carries its own corner's operating point, and came from constraints without driving cells
+    # each model carries its own grade's and corner's library name, the block's one cell, its own
+    # corner's operating point, and came from constraints without driving cells
+    names = {}
     for grade, corner, path, sdc in models:
         kit = os.environ["SLOW_LIB_FILES"].split()[0].replace("_SS_", "_%s_" % corner)
         ours, theirs = liberty_point(path), liberty_point(kit)
+        cells = liberty_cells(path) if ours else []
         driving = None
         if os.path.exists(sdc):
             with open(sdc) as handle:
                 driving = sum(1 for line in handle if line.startswith("set_driving_cell"))
         holds = (ours is not None and theirs is not None and ours[0] == "%s_mclk%s_%s" % (design, grade, corner)
-                 and ours[1:] == theirs[1:] and driving == 0)
-        report("model %s %s" % (grade, corner), holds, "%s at %s V and %s C (the kit's %s: %s V, %s C), %s" % (
-            ours[0] if ours else "unreadable", *(ours[1:] if ours else ("?", "?")), corner,
+                 and cells == [design] and ours[1:] == theirs[1:] and driving == 0)
+        report("model %s %s" % (grade, corner), holds, "%s with cell %s at %s V and %s C (the kit's %s: %s V, %s C), %s" % (
+            ours[0] if ours else "unreadable", ", ".join(cells) or "none", *(ours[1:] if ours else ("?", "?")), corner,
             *(theirs[1:] if theirs else ("?", "?")),
             "no constraints found" if driving is None else "%d driving cells in its constraints" % driving))
+        if ours:
+            names.setdefault(ours[0], []).append(path)
+
+    # a chip's timing session loads every grade's models, so no two files may share a library name
+    shared = {name: paths for name, paths in names.items() if len(paths) > 1}
+    report("library names", bool(models) and not shared, "%d names in %d models%s" % (
+        len(names), len(models), "; " + ", ".join("%s in %s" % (name, " and ".join(paths))
+                                                 for name, paths in sorted(shared.items())) if shared else ""))
 
 
 def main():
