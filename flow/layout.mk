@@ -127,7 +127,7 @@ corner_libs = $(subst _SS_,_$(1)_,$(SLOW_LIB_FILES))
 
 .PHONY: handoff
 
-handoff: $(HANDOFF_VIEWS) handoff-check views-check pin-access-check hold-summary
+handoff: $(HANDOFF_VIEWS) handoff-check views-check views-check-fault pin-access-check hold-summary
 
 $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).spef &: $(PNR_DIR)/final.odb flow/settings.tcl flow/abstract.tcl \
     flow/abstract_pins.py $(call stage_hook,abstract)

@@ -123,6 +123,28 @@ views-check: $(HANDOFF_VIEWS) $(MODEL_SDC) $(FINAL_DEF)
 	  $(foreach grade,$(MCLK_GRADES),$(foreach corner,$(MODEL_CORNERS),--model $(grade) $(corner) \
 	    $(call grade_handoff,$(grade))/$(TOP)_$(corner).lib $(call grade_handoff,$(grade))/model_$(corner).sdc))
 
+# the same check must fail on the library names when the 1066 MHz models carry the 1200 MHz names
+VIEWS_FAULT_DIR := $(BUILD)/views_fault
+
+.PHONY: views-check-fault
+
+views-check-fault: $(HANDOFF_VIEWS) $(MODEL_SDC) $(FINAL_DEF)
+	rm -rf $(VIEWS_FAULT_DIR)
+	mkdir -p $(VIEWS_FAULT_DIR)
+	for corner in $(MODEL_CORNERS); do \
+	  sed -e 's/^library *( *$(TOP)_mclk1066_/library ($(TOP)_mclk1200_/' $(call grade_handoff,1066)/$(TOP)_$$corner.lib \
+	    > $(VIEWS_FAULT_DIR)/$(TOP)_$$corner.lib; \
+	  grep -q '^library ($(TOP)_mclk1200_'$$corner')' $(VIEWS_FAULT_DIR)/$(TOP)_$$corner.lib || exit 1; \
+	done
+	if python3 -B scripts/check_views.py --lef $(HANDOFF_DIR)/$(TOP).lef --def $(FINAL_DEF) \
+	  $(foreach corner,$(MODEL_CORNERS),--model 1200 $(corner) \
+	    $(call grade_handoff,1200)/$(TOP)_$(corner).lib $(call grade_handoff,1200)/model_$(corner).sdc) \
+	  $(foreach corner,$(MODEL_CORNERS),--model 1066 $(corner) \
+	    $(VIEWS_FAULT_DIR)/$(TOP)_$(corner).lib $(call grade_handoff,1066)/model_$(corner).sdc) \
+	  > $(VIEWS_FAULT_DIR)/report.txt; then \
+	  echo "views-check-fault: the check passed two grades with one set of library names"; exit 1; fi
+	grep '^FAIL library names' $(VIEWS_FAULT_DIR)/report.txt
+
 # every signal pin of the abstract routed from a level around the block, with no marker left
 PIN_ACCESS_DIR := $(SCRIPTS_DIR)/pin_access
 PIN_ACCESS_LEF ?= $(HANDOFF_DIR)/$(TOP).lef
