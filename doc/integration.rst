@@ -164,10 +164,12 @@ once to ``build/handoff``. The timing models, the constraints and the hold
 summary are written for each grade, to ``build/handoff/mclk_1200`` and
 ``build/handoff/mclk_1066``, from that grade's constraints. A chip that runs
 mclk at 1066 MHz times the block with the files of ``mclk_1066``, and one that
-runs it at 1200 MHz with those of ``mclk_1200``. The models of both grades carry
-the same library names (``hawea_dbg_SS`` and so on), so a timing session loads
-one grade's set only. Times are in ps and capacitances in fF, as in the ASAP7
-libraries.
+runs it at 1200 MHz with those of ``mclk_1200``. Every model holds the one cell
+``hawea_dbg``, in a library named by its grade and corner
+(``hawea_dbg_mclk1200_SS``, ``hawea_dbg_mclk1066_SS`` and so on), so one timing
+session can load the models of both grades. The check of the views fails when
+two models carry one library name. Times are in ps and capacitances in fF, as
+in the ASAP7 libraries.
 
 .. list-table::
    :header-rows: 1

@@ -157,9 +157,10 @@ Open, and noticed on the way:
   locked, so no better test was added.
 - Static IR drop at 1200 MHz is 2.64% on VDD, 0.36 points under the 3%
   limit; the straps over the mclk region were not widened.
-- The hand-off models of both grades carry the same library names
-  (`hawea_dbg_SS` and so on), so a timing session must load one grade's set
-  only (integration notes, Hand-off views).
+- The hand-off models built at release 2.0's commit `c37967d` carry the same
+  library names at both grades (`hawea_dbg_SS` and so on), so a timing
+  session must load one grade's set only. Later commits name each library by
+  grade and corner (integration notes, Hand-off views).
 - Software cannot tell the releases apart, since `ID` and `CONFIG` are the
   same in all four (review case T6); release 2.0 differs from 1.2 only in the
   mclk period that it is signed off for. A `COUNT` write and a count clear
@@ -204,11 +205,12 @@ through every chain, X after reset, layout measures at both grades).
 to the same build, one after the other, and `make handoff` builds and checks
 the hand-off views: GDS, LEF, the scan-inserted netlist, SPEF and the chain
 list once, and for each grade Liberty at SS, TT and FF (each written in a
-session of its own corner), the plain SDC of `func` and `shift` for each
-corner and the hold summary by path class. `make drc-draws` runs further
-draws of the DRC deck on the final GDS (seeds 0 to 11 by default) and counts
-the distinct windows that they checked. `make slvt-stages` counts the SLVT
-cells of each stage of a build, `make mclk-classes` the worst setup path of
+session of its own corner, in a library named by grade and corner), the plain
+SDC of `func` and `shift` for each corner and the hold summary by path class.
+`make drc-draws` runs further draws of the DRC deck on the final GDS (seeds 0
+to 11 by default) and counts the distinct windows that they checked.
+`make slvt-stages` counts the SLVT cells of each stage of a build,
+`make mclk-classes` the worst setup path of
 each class that mclk bounds, and `make worst-paths` gives the worst paths of
 each mode and clock from the last whole sign-off. `make model` runs the
 Murphi models of the stop and step protocol (Debian package `rumur`). Build
