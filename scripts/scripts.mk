@@ -232,3 +232,15 @@ mclk-classes:
 	CLASS_NETLIST=$(CLASS_NETLIST) CLASS_SPEF=$(CLASS_SPEF) CLASS_SDC="$(CLASS_SDC)" CLASS_REPORT=$(CLASS_REPORT) \
 	  $(PNR_RUN) -log $(CLASS_REPORT:.txt=.log) scripts/mclk_classes.tcl
 	cat $(CLASS_REPORT)
+
+# power of a sign-off run by clock domain, unit and register group, written into the run's folder
+# (default: the runs of both mclk grades)
+RUN ?= $(foreach config,$(SIGNOFF_CONFIGS),$(BUILD)/signoff/$(basename $(notdir $(config))))
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	for run in $(RUN); do \
+	  python3 -B scripts/power_breakdown.py $$run --liberty $(SLOW_LIB_FILES) --macros $(MACRO_LIB_FILES) \
+	    --out $$run/power_breakdown.txt || exit 1; \
+	done
