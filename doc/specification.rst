@@ -1345,3 +1345,205 @@ pins +170.7 and +198.2 (+166.4 and +199.5), clock gate enables +208.8
 (+271.3), crossings into and out of mclk +362.2 and +330.2 (+225.1 and
 +299.7), reset inputs +744.4 (+736.2) and scan ports in ``func`` +350.3
 (+264.6).
+
+Release 2.1: power recovery
+---------------------------
+
+Release 2.1 keeps release 2.0's function, die, pins, pin order and layers, and
+its one layout signed off at both mclk grades, and lowers the power that the
+standard cells draw at the workload. The registers that hold their value
+through a feedback multiplexer, and the compare stage's record field, move
+behind clock gates. The pipeline, the ports and every register's value in
+every cycle are those of release 2.0, except the record field, which now loads
+only on a handshake.
+
+Power target
+~~~~~~~~~~~~
+
+The sign-off measures power at TT on the final netlist with the bench's
+workload run, in which every compressor is offered one matched handshake per
+cycle of its clock, rotating over its four ports. The target is on the
+standard cells: the sign-off's ``power_mw`` less its ``macro_power_mw`` must be
+at most 90% of release 2.0's at each grade, rounded down so that a pass is a
+full 10%.
+
+In the sign-off's report ``macro_power_mw`` holds the macros' own power from
+their timing views as well as the fixed 2.0 mW per bank and 1.2 mW per FIFO
+macro (19.6 mW) that the configuration adds. The views charge 1.345 pJ on each
+edge of a macro clock pin, chip enable or not, which is 44.97 mW at 1200 MHz.
+Release 2.0's figures (run 14) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``power_mw``
+     - ``macro_power_mw`` (views + fixed)
+     - standard cells
+     - target, at most
+   * - 1200 MHz
+     - 84.89
+     - 64.57 (44.97 + 19.60)
+     - 20.32
+     - 18.28
+   * - 1066 MHz
+     - 79.85
+     - 60.57 (40.97 + 19.60)
+     - 19.28
+     - 17.35
+
+The plan took the macros' share as the fixed 19.6 mW alone, which gives
+standard cells of 65.29 and 60.25 mW and targets of 58.76 and 54.22 mW.
+Against the report's own figure those targets would pass release 2.0
+unchanged, so the goals use the report's figure. Each grade's sign-off
+configuration holds the target as a goal on ``power_mw - macro_power_mw``
+(18.28 and 17.35 mW) and on ``power_mw`` (82.85 and 77.92 mW, the targets with
+release 2.0's macro figures). Gating a bank's clock would save most of the
+views' 27.1 mW of bank clock power, but it counts under ``macro_power_mw`` and
+not toward this target, and it is not part of release 2.1.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Of release 2.0's 20.32 mW of standard-cell power at 1200 MHz, the 11,928 flops
+draw 11.64 mW, the clock tree 5.02 mW and the rest of the logic 3.64 mW
+(``make power-breakdown`` gives the full tables by domain, unit and register
+group). An idle flop draws 1.2 to 1.5 uW, nearly all of it at its clock pin,
+so a register group's clock power follows its flop count whatever it loads.
+The groups that hold their value most of the time are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register group
+     - flops
+     - power at 1200 MHz (mW)
+     - workload cycles with a new value
+   * - compressor queue entries (field, stamp, match)
+     - 2,752
+     - 3.25
+     - 1 in 16 (each port's entry loads every fourth handshake of its port)
+   * - port monitors' record field
+     - 512
+     - 0.73
+     - every cycle in release 2.0, read 1 in 4
+   * - port monitors' handshake count
+     - 512
+     - 0.65
+     - 1 in 4
+   * - event core settings (mask, target, action, step list and length)
+     - 333
+     - 0.48
+     - none
+   * - compressors' lost counts and read data
+     - 256
+     - 0.31
+     - none
+   * - merge's reset-lost counts and read data
+     - 160
+     - 0.23
+     - none
+   * - event core read data, sequencer counts
+     - 64
+     - 0.09
+     - none
+
+The tap registers (1,024 header bits and the valid and ready taps), the
+compressors' encode stage and timers, the merge's written counts and the bank
+input registers load in most cycles, and stay as they are.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is the ``clock_gate`` wrapper, an ICG with ``scan_en`` as its test
+enable, placed by the clock tree next to its group. A gate's enable is true in
+every cycle in which its registers can change in release 2.0, and holds each
+reset and clear that they take. Where the exact condition rests on a late
+signal, the enable is a coarser one from flops and the register keeps its
+load condition behind the gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - gates x flops
+     - enable
+   * - port monitor
+     - handshake count
+     - 16 x 32
+     - reset, count clear, count write or handshake
+   * - port monitor
+     - record field
+     - 16 x 32
+     - handshake
+   * - compressor
+     - queue entry (match, field, stamp)
+     - 64 x 43
+     - the port's record valid and its tail at the entry (coarse: the full
+       flag rests on the queue count)
+   * - compressor
+     - lost count
+     - 4 x 32
+     - reset, lost clear or a lost step
+   * - compressor
+     - read data
+     - 4 x 32
+     - register request
+   * - merge
+     - reset-lost count of each FIFO
+     - 3 x 32
+     - reset, restart or a dropped count
+   * - merge
+     - read data, high read word
+     - 1 x 32, 1 x 32
+     - bank read done or request; reset or bank read done
+   * - event core
+     - settings
+     - 1 x 333
+     - reset or register write
+   * - event core
+     - read data
+     - 1 x 32
+     - register read or non-zero read data
+   * - trigger sequencer
+     - count and remaining count
+     - 1 x 32
+     - reset, arm, or armed and not fired (coarse: the fire decision is late)
+
+No enable comes from a pin, a compare or a queue count. The record field is
+read only with ``record_valid``, which follows a handshake by one cycle, so
+loading it on a handshake changes no value that is read. An assertion checker
+beside the testbench holds that, and the proof of the gated RTL against
+release 2.0 takes the record field with its gate open. The proof compares
+every other register one to one, with each gate read as a load enable.
+
+Budget
+~~~~~~
+
+Savings are taken as the idle flops' power and their share of the tree
+(0.45 uW a flop), less 1.5 uW a gate. They scale with each domain's clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - expected saving at 1200 MHz (mW)
+     - at 1066 MHz (mW)
+   * - queue entry gates
+     - 4.0
+     - 3.7
+   * - record field and count gates
+     - 1.3
+     - 1.2
+   * - idle registers' gates
+     - 1.4
+     - 1.3
+   * - recovery in the layout (fewer tree buffers for the gated groups)
+     - 0.3
+     - 0.3
+   * - total
+     - 7.0 (to 13.3)
+     - 6.5 (to 12.8)
+
+Both grades' totals are well under the targets of 18.28 and 17.35 mW.
