@@ -15,3 +15,14 @@ gds = "build/gds/hawea_dbg.gds"
 start = "signoff/hawea_dbg.pins-1.1.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the chip's floorplan is built around release 1.1's die, pins, pin order and layers"
+
+# release 2.1: the standard cells' workload power at least 10% below release 2.0's 20.32 mW
+# (run 14: power_mw 84.89, macro_power_mw 64.57), rounded down
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 18.28
+
+[[goal]]
+figure = "power_mw"
+max = 82.85
