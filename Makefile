@@ -35,6 +35,16 @@ SIM_MODELS := $(wildcard rtl/macros/*.v tests/models/*.v)
 SIGNOFF_CONFIG := $(call grade_config,$(MCLK_GRADE))
 SIGNOFF_CONFIGS := $(foreach grade,$(MCLK_GRADES),$(call grade_config,$(grade)))
 
+# the compressor's queue bench, on one compressor alone, and the faults that it must catch,
+# each a sed script on rtl/trace_compressor.sv
+QUEUE_BENCH := tb/trace_compressor_tb.sv
+QUEUE_BENCH_TOP := trace_compressor_tb
+QUEUE_RTL := rtl/hawea_dbg_pkg.sv rtl/clock_gate.sv rtl/trace_compressor.sv
+QUEUE_MODELS := tests/models/ICGx1_ASAP7_75t_R.v
+QUEUE_DIR := $(BUILD)/sim-queue
+QUEUE_FAULTS := $(basename $(notdir $(wildcard tests/faults/trace_compressor.*.sed)))
+QUEUE_FAULT_RTL := $(foreach fault,$(QUEUE_FAULTS),$(QUEUE_DIR)/faults/$(fault)/trace_compressor.sv)
+
 export SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SIM_DIR := $(BUILD)/sim
@@ -47,7 +57,7 @@ stamp = mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $
 
 include tools/tools.mk
 
-.PHONY: FORCE synth equivalence equivalence-placed sim sim-long sim-grades model floorplan place check check-fault early ci signoff clean
+.PHONY: FORCE synth equivalence equivalence-placed sim sim-long sim-grades sim-queue sim-queue-fault model floorplan place check check-fault early ci signoff clean
 
 # func constraints of each grade: the grade's figures ahead of the shared file
 $(BUILD)/constraints/func_%.sdc: constraints/mclk_%.sdc constraints/func.sdc
@@ -87,6 +97,18 @@ sim-grades: $(addprefix sim-grade-,$(SIM_GRADES))
 
 sim-grade-%: FORCE
 	$(MAKE) -k sim sim-long BENCH_PERIOD=$* SIM_DIR=$(BUILD)/sim-$*
+
+# the compressor's queue bench
+sim-queue: $(QUEUE_DIR)/pass
+
+$(QUEUE_DIR)/inputs.sha256: $(QUEUE_RTL) $(QUEUE_BENCH) $(QUEUE_MODELS) FORCE
+	@$(call stamp,$(TOOL_VERSIONS))
+
+# a copy of the compressor with one fault
+$(QUEUE_DIR)/faults/%/trace_compressor.sv: tests/faults/%.sed rtl/trace_compressor.sv
+	mkdir -p $(@D)
+	sed -f $< rtl/trace_compressor.sv > $@
+	@if cmp -s $@ rtl/trace_compressor.sv; then echo "fault $* changes nothing"; rm -f $@; exit 1; fi
 
 # model checks
 ifeq ($(wildcard model/murphi/model.mk),)
@@ -151,6 +173,8 @@ ci:
 	signoff run $(call grade_config,1200) --only lock,design,bench,coverage,mutants
 	signoff run $(call grade_config,1066) --only lock,design,bench
 	$(MAKE) sim-grades
+	$(MAKE) sim-queue
+	$(MAKE) sim-queue-fault
 	$(MAKE) synth
 	$(MAKE) equivalence
 	$(MAKE) place
