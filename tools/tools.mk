@@ -53,6 +53,34 @@ $(SIM_DIR)/long/pass: $(SIM_DIR)/inputs.sha256
 	exit $$status
 	touch $@
 
+# compressor queue bench and its faults
+QUEUE_SIM_FLAGS := --threads $(THREADS) --seed 1 --cache $(QUEUE_DIR)/cache
+
+$(QUEUE_DIR)/pass: $(QUEUE_DIR)/inputs.sha256
+	rm -f $@
+	if $(SIM) sim $(QUEUE_SIM_FLAGS) $(QUEUE_RTL) $(QUEUE_MODELS) $(QUEUE_BENCH) --top $(QUEUE_BENCH_TOP) > $(@D)/run.log 2>&1 \
+	  && [ "$$(tail -n 1 $(@D)/run.log)" = "BENCH PASS" ]; then grep '^\[' $(@D)/run.log; \
+	else echo "FAIL  $(QUEUE_BENCH_TOP)  ($(@D)/run.log)"; exit 1; fi
+	touch $@
+
+# every fault must fail the bench with its expected message
+sim-queue-fault: $(QUEUE_FAULT_RTL) $(QUEUE_RTL) $(QUEUE_BENCH) $(QUEUE_MODELS)
+	@test -n "$(QUEUE_FAULTS)" || { echo "no fault in tests/faults"; exit 1; }
+	@status=0; \
+	for fault in $(QUEUE_FAULTS); do \
+	  log=$(QUEUE_DIR)/faults/$$fault/run.log; \
+	  expect=$$(sed -n 's/^# expect: //p' tests/faults/$$fault.sed); \
+	  $(SIM) sim $(QUEUE_SIM_FLAGS) $(filter-out rtl/trace_compressor.sv,$(QUEUE_RTL)) $(QUEUE_DIR)/faults/$$fault/trace_compressor.sv \
+	    $(QUEUE_MODELS) $(QUEUE_BENCH) --top $(QUEUE_BENCH_TOP) > $$log 2>&1; \
+	  if [ -n "$$expect" ] && ! grep -q -x "BENCH PASS" $$log && grep -q -F "$$expect" $$log; then \
+	    echo "fault $$fault: caught ($$expect)"; \
+	  else \
+	    echo "fault $$fault: NOT CAUGHT, see $$log"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # equivalence
 # The checker refuses paths through a link and inputs in its own folder, so it
 # runs in the real build folder with every input one folder below. Scan outputs
