@@ -827,6 +827,21 @@ meets the isolation in that gap finds the port with stop enable clear from its
 reset. The step is then skipped whether the request is taken at once or when
 the isolation ends, so a mutant without that term changes no outcome.
 
+Since release 2.1 each compressor queue entry keeps its load condition behind
+a gate whose enable leaves out the full flag (see Release 2.1). A mutant that
+loads the entry whenever the gate opens lets a match dropped at a full queue
+overwrite the oldest queued match, and the top-level bench does not catch it.
+A testbench of compressor 3 alone (``tb/trace_compressor_tb.sv``, ``make
+sim-queue``) does. It offers a match on all four ports in every cycle for 24
+cycles, then random matches for 400 cycles with the output refused in 16 of
+every 80. The records of each port must be its offers in order, with their
+match vectors and with the times that the deltas give. An offer may be missing
+only while four earlier offers of its port are still to come out, and
+``LOST`` must equal the missing offers plus the refused records. ``make
+sim-queue-fault`` runs the bench on a copy of the compressor with that load
+and must see it fail. The sign-off's mutants check does not run this bench,
+because it takes only benches of the top.
+
 The request and acknowledge loop of each crossing guard has no reset (see
 Clocks, resets and modes). Four-state simulation cannot resolve that loop,
 which stays unknown after a reset of any length. The project's four-state runs,

@@ -185,7 +185,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command on the lock, design, bench, coverage and mutants
 of the 1200 MHz configuration and on the lock, design and bench of the
 1066 MHz one, the bench and long runs at mclk 0.938 and 0.833 ns
-(`make sim-grades`), then synthesis at 1200 MHz, the equivalence check of the
+(`make sim-grades`), the compressor's queue bench and its run on a faulty
+compressor, which must fail (`make sim-queue`, `make sim-queue-fault`), then synthesis at 1200 MHz, the equivalence check of the
 netlist against the RTL, the floorplan and placement, the floorplan and scan
 check with the placed utilization (and its check on a die 2.16 um too wide,
 which must fail), `signoff --early` on the placed design and the equivalence
