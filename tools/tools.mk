@@ -3,6 +3,7 @@ PNR := laypnr
 SIM := poppy
 EQCHECK := eqcheck
 EQUIVALENCE_INPUTS := tools/eqcheck/job.yaml.in tools/eqcheck/remove_ports.py
+GATING_INPUTS := tools/gating_gates.tcl tools/eqcheck/gating.yaml.in
 
 TOOL_VERSIONS := $(shell $(SYNTH) --version; $(PNR) --version; $(SIM) --version; $(EQCHECK) --version)
 
@@ -32,7 +33,7 @@ $(SIM_DIR)/pass: $(SIM_DIR)/inputs.sha256
 	while read -r arguments; do \
 	  number=$$((number + 1)); \
 	  log=$(SIM_DIR)/run$$number.log; \
-	  if $(SIM) sim $(SIM_FLAGS) -f $(RTL_LIST) $(SIM_MODELS) $(BENCH) --top $(BENCH_TOP) $$arguments $(BENCH_CLOCKS) > $$log 2>&1 \
+	  if $(SIM) sim $(SIM_FLAGS) -f $(RTL_LIST) $(SIM_MODELS) $(SIM_CHECKERS) $(BENCH) --top $(BENCH_TOP) $$arguments $(BENCH_CLOCKS) > $$log 2>&1 \
 	    && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "pass  $$arguments"; \
 	  else echo "FAIL  $$arguments  ($$log)"; status=1; fi; \
 	done < $(SIM_DIR)/runs.txt; \
@@ -46,7 +47,7 @@ $(SIM_DIR)/long/pass: $(SIM_DIR)/inputs.sha256
 	for arguments in $(LONG_RUNS); do \
 	  log=$(@D)/$${arguments#+test=}.log; \
 	  start=$$(date +%s); \
-	  if $(SIM) sim $(SIM_FLAGS) -f $(RTL_LIST) $(SIM_MODELS) $(BENCH) --top $(BENCH_TOP) $$arguments $(BENCH_CLOCKS) > $$log 2>&1 \
+	  if $(SIM) sim $(SIM_FLAGS) -f $(RTL_LIST) $(SIM_MODELS) $(SIM_CHECKERS) $(BENCH) --top $(BENCH_TOP) $$arguments $(BENCH_CLOCKS) > $$log 2>&1 \
 	    && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "pass  $$arguments  $$(( $$(date +%s) - start )) s"; \
 	  else echo "FAIL  $$arguments  ($$log)"; status=1; fi; \
 	done; \
@@ -103,6 +104,40 @@ $(BUILD)/equivalence/%/pass: $(BUILD)/equivalence/%/inputs.sha256
 	  tools/eqcheck/job.yaml.in > $(@D)/job.yaml
 	cd "$$(realpath $(@D))" && $(EQCHECK) --config job.yaml
 	touch $@
+
+# gating proof against release 2.0
+# The checker reads word-level cells in the golden alone, and the reference names its registers by
+# number, so pairing by name fails. Both texts are therefore read to generic gates, whose
+# registers carry the names of the source.
+$(GATING_DIR)/%/gates/$(TOP).gates.v: $(GATING_DIR)/%/rtl/files.f
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(SYNTH) tools/gating_gates.tcl $< $@ $(GATING_DEFINE) > $(@D)/gates.log 2>&1 || { tail -n 20 $(@D)/gates.log; exit 1; }
+
+gating_job = sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBERTY@|$(EQCHECK_LIBERTY)|" -e "s|@THREADS@|$(THREADS)|" \
+  -e "s|@CANDIDATE@|$(1)|g" tools/eqcheck/gating.yaml.in > $(GATING_DIR)/$(1)/job.yaml
+
+$(GATING_DIR)/%/pass: $(GATING_DIR)/release_2.0/gates/$(TOP).gates.v $(GATING_DIR)/%/gates/$(TOP).gates.v
+	rm -f $@
+	$(call gating_job,$*)
+	cd "$$(realpath $(GATING_DIR))" && $(EQCHECK) --config $*/job.yaml
+	touch $@
+
+# each fault must end as not equivalent (exit 1) with its expected line
+gating-proof-faults:
+	status=0; \
+	for fault in $(GATING_PROOF_FAULTS); do \
+	  $(call gating_job,faults/$$fault); \
+	  expect=$(call fault_expect,proof,$$fault); \
+	  (cd "$$(realpath $(GATING_DIR))" && $(EQCHECK) --config faults/$$fault/job.yaml) > $(GATING_DIR)/faults/$$fault/eqcheck.txt 2>&1; \
+	  code=$$?; \
+	  if [ $$code -eq 1 ] && grep -q -F "$$expect" $(GATING_DIR)/faults/$$fault/eqcheck.txt; then \
+	    echo "fault $$fault: caught ($$expect)"; \
+	  else \
+	    echo "fault $$fault: NOT CAUGHT (exit $$code), see $(GATING_DIR)/faults/$$fault/eqcheck.txt"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # tools the flow needs on the machine
 .PHONY: tools-present
