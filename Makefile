@@ -48,6 +48,7 @@ QUEUE_FAULT_RTL := $(foreach fault,$(QUEUE_FAULTS),$(QUEUE_DIR)/faults/$(fault)/
 export SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SIM_DIR := $(BUILD)/sim
+GATING_DIR := $(BUILD)/gating
 
 # content stamps
 # A stage reruns when the hash of its inputs changes, not when their dates do.
@@ -109,6 +110,9 @@ $(QUEUE_DIR)/faults/%/trace_compressor.sv: tests/faults/%.sed rtl/trace_compress
 	mkdir -p $(@D)
 	sed -f $< rtl/trace_compressor.sv > $@
 	@if cmp -s $@ rtl/trace_compressor.sv; then echo "fault $* changes nothing"; rm -f $@; exit 1; fi
+
+# clock gating against release 2.0
+include gating/gating.mk
 
 # model checks
 ifeq ($(wildcard model/murphi/model.mk),)
@@ -175,6 +179,8 @@ ci:
 	$(MAKE) sim-grades
 	$(MAKE) sim-queue
 	$(MAKE) sim-queue-fault
+	$(MAKE) gating-proof
+	$(MAKE) gating-proof-faults
 	$(MAKE) synth
 	$(MAKE) equivalence
 	$(MAKE) place
@@ -184,4 +190,4 @@ ci:
 	$(MAKE) equivalence-placed
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/sim $(BUILD)/sim-*
+	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/sim $(BUILD)/sim-* $(GATING_DIR)
