@@ -88,7 +88,7 @@ LONG_RUNS := +test=timestamp +test=lost_count
 
 sim-long: $(SIM_DIR)/long/pass
 
-$(SIM_DIR)/inputs.sha256: $(RTL_INPUTS) $(BENCH) $(SIM_MODELS) $(wildcard $(CASES)/*) $(DESIGN_JSON) FORCE
+$(SIM_DIR)/inputs.sha256: $(RTL_INPUTS) $(BENCH) $(SIM_CHECKERS) $(SIM_MODELS) $(wildcard $(CASES)/*) $(DESIGN_JSON) FORCE
 	@$(call stamp,$(TOOL_VERSIONS) $(BENCH_CLOCKS))
 
 # both runs at each mclk grade, in a folder of its own
@@ -181,6 +181,8 @@ ci:
 	$(MAKE) sim-queue-fault
 	$(MAKE) gating-proof
 	$(MAKE) gating-proof-faults
+	$(MAKE) record-field-check
+	$(MAKE) record-field-faults
 	$(MAKE) synth
 	$(MAKE) equivalence
 	$(MAKE) place

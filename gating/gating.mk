@@ -4,8 +4,10 @@ GATING_HASHES := gating/release_2.0.sha256
 GATING_DEFINE := RECORD_FIELD_EVERY_CYCLE
 GATING_FAULT_DIR := gating/faults
 GATING_PROOF_FAULTS := $(basename $(notdir $(wildcard $(GATING_FAULT_DIR)/proof/*.sed)))
+RECORD_FIELD_FAULTS := $(basename $(notdir $(wildcard $(GATING_FAULT_DIR)/record_field/*.sed)))
+RECORD_FIELD_CHECK := tb/record_field_check.sv
 
-.PHONY: gating-patch gating-proof gating-proof-faults
+.PHONY: gating-patch gating-proof gating-proof-faults record-field-check record-field-faults
 .PRECIOUS: $(GATING_DIR)/%/rtl/files.f $(GATING_DIR)/%/gates/$(TOP).gates.v
 
 # reverse patch from this tree's RTL to release 2.0, and the hashes of release 2.0's RTL files
@@ -44,6 +46,7 @@ $(GATING_DIR)/faults/$(2)/rtl/files.f: $(GATING_FAULT_DIR)/$(1)/$(2).sed $(GATIN
 	$$(call point_list,$$(@D))
 endef
 $(foreach fault,$(GATING_PROOF_FAULTS),$(eval $(call GATING_FAULT_RULE,proof,$(fault))))
+$(foreach fault,$(RECORD_FIELD_FAULTS),$(eval $(call GATING_FAULT_RULE,record_field,$(fault))))
 
 fault_expect = $$(sed -n 's/^\# expect: //p' $(GATING_FAULT_DIR)/$(1)/$(2).sed)
 
@@ -53,3 +56,28 @@ gating-proof: $(GATING_DIR)/gated/pass
 # each proof fault must be found
 gating-proof-faults: $(GATING_DIR)/release_2.0/gates/$(TOP).gates.v \
   $(foreach fault,$(GATING_PROOF_FAULTS),$(GATING_DIR)/faults/$(fault)/gates/$(TOP).gates.v)
+
+# record_field against release 2.0's wherever it is read, in the bench runs at both mclk grades
+# lost_count is left out, because the checker takes its run from 40 s to over two minutes.
+record-field-check: $(addprefix record-field-check-,$(SIM_GRADES))
+
+record-field-check-%: FORCE
+	$(MAKE) -k sim sim-long BENCH_PERIOD=$* SIM_DIR=$(GATING_DIR)/record_field-$* SIM_CHECKERS=$(RECORD_FIELD_CHECK) \
+	  LONG_RUNS=+test=timestamp
+
+# every record_field fault must fail the bench runs with the checker's message
+record-field-faults: $(foreach fault,$(RECORD_FIELD_FAULTS),$(GATING_DIR)/faults/$(fault)/rtl/files.f)
+	status=0; \
+	for fault in $(RECORD_FIELD_FAULTS); do \
+	  folder=$(GATING_DIR)/faults/$$fault; \
+	  expect=$(call fault_expect,record_field,$$fault); \
+	  if $(MAKE) -k sim RTL_LIST=$$folder/rtl/files.f SIM_DIR=$$folder/sim SIM_CHECKERS=$(RECORD_FIELD_CHECK) \
+	      > $$folder/sim.txt 2>&1; then \
+	    echo "fault $$fault: NOT CAUGHT, the runs passed"; status=1; \
+	  elif grep -q -F "$$expect" $$folder/sim/run*.log; then \
+	    echo "fault $$fault: caught ($$expect)"; \
+	  else \
+	    echo "fault $$fault: NOT CAUGHT, the runs failed without the checker's message, see $$folder/sim.txt"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
