@@ -186,14 +186,33 @@ It runs the sign-off command on the lock, design, bench, coverage and mutants
 of the 1200 MHz configuration and on the lock, design and bench of the
 1066 MHz one, the bench and long runs at mclk 0.938 and 0.833 ns
 (`make sim-grades`), the compressor's queue bench and its run on a faulty
-compressor, which must fail (`make sim-queue`, `make sim-queue-fault`), then synthesis at 1200 MHz, the equivalence check of the
-netlist against the RTL, the floorplan and placement, the floorplan and scan
-check with the placed utilization (and its check on a die 2.16 um too wide,
-which must fail), `signoff --early` on the placed design and the equivalence
-check of the placed, scan-stitched netlist. It took 10.1 minutes (604 s) on
-15 cores with the machine otherwise idle, on a clean clone of commit
+compressor, which must fail (`make sim-queue`, `make sim-queue-fault`), the
+clock-gating checks below, then synthesis at 1200 MHz, the equivalence check of
+the netlist against the RTL, the floorplan and placement, the floorplan and
+scan check with the placed utilization (and its check on a die 2.16 um too
+wide, which must fail), `signoff --early` on the placed design and the
+equivalence check of the placed, scan-stitched netlist. It took 10.1 minutes
+(604 s) on 15 cores with the machine otherwise idle, on a clean clone of commit
 `2d45a10` with an empty `HOME` (11.3 minutes on `86a3680` beside three DRC
 draws of four threads each).
+
+Release 2.1 gates the clocks of register groups behind the existing clock
+gate. Each gate's enable covers every cycle in which its registers change in
+release 2.0, except that the port monitors' `record_field` now loads only on a
+handshake. `make gating-proof` proves the RTL, with `RECORD_FIELD_EVERY_CYCLE`
+defined so that `record_field` loads every cycle again, equal to release 2.0's
+register by register, each gate taken as a load enable. Release 2.0's RTL is
+made in `build/gating` from `rtl/` and the committed reverse patch
+`gating/release_2.0.patch`, and checked against `gating/release_2.0.sha256`.
+`make gating-patch` writes both again after a change of `rtl/`.
+`make record-field-check` runs the bench runs and the timestamp run at both
+grades with `tb/record_field_check.sv` bound into every port monitor. It
+asserts that `record_field` equals release 2.0's whenever `record_valid` is
+high, the only cycle in which the compressor reads it. The lost_count run is
+left out, because the checker makes it three times as long.
+`make gating-proof-faults` and `make record-field-faults` apply the sed
+scripts of `gating/faults/` to copies of the RTL, and each fault must be
+found. The four targets took 73 to 89 s with four threads.
 
     make signoff SIGNOFF_FLAGS=--record
 
