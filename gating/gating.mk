@@ -66,18 +66,23 @@ record-field-check-%: FORCE
 	  LONG_RUNS=+test=timestamp
 
 # every record_field fault must fail the bench runs with the checker's message
+# The runs stand on a line of their own that never fails, since make -n runs every line that calls make.
 record-field-faults: $(foreach fault,$(RECORD_FIELD_FAULTS),$(GATING_DIR)/faults/$(fault)/rtl/files.f)
+	for fault in $(RECORD_FIELD_FAULTS); do \
+	  folder=$(GATING_DIR)/faults/$$fault; \
+	  $(MAKE) -k sim RTL_LIST=$$folder/rtl/files.f SIM_DIR=$$folder/sim SIM_CHECKERS=$(RECORD_FIELD_CHECK) \
+	    > $$folder/sim.txt 2>&1 || true; \
+	done
 	status=0; \
 	for fault in $(RECORD_FIELD_FAULTS); do \
 	  folder=$(GATING_DIR)/faults/$$fault; \
 	  expect=$(call fault_expect,record_field,$$fault); \
-	  if $(MAKE) -k sim RTL_LIST=$$folder/rtl/files.f SIM_DIR=$$folder/sim SIM_CHECKERS=$(RECORD_FIELD_CHECK) \
-	      > $$folder/sim.txt 2>&1; then \
+	  if [ -e $$folder/sim/pass ]; then \
 	    echo "fault $$fault: NOT CAUGHT, the runs passed"; status=1; \
 	  elif grep -q -F "$$expect" $$folder/sim/run*.log; then \
 	    echo "fault $$fault: caught ($$expect)"; \
 	  else \
-	    echo "fault $$fault: NOT CAUGHT, the runs failed without the checker's message, see $$folder/sim.txt"; status=1; \
+	    echo "fault $$fault: NOT CAUGHT, no run gave the checker's message, see $$folder/sim.txt"; status=1; \
 	  fi; \
 	done; \
 	exit $$status
