@@ -212,7 +212,7 @@ high, the only cycle in which the compressor reads it. The lost_count run is
 left out, because the checker makes it three times as long.
 `make gating-proof-faults` and `make record-field-faults` apply the sed
 scripts of `gating/faults/` to copies of the RTL, and each fault must be
-found. The four targets took 73 to 89 s with four threads.
+found. The four targets took 73 to 99 s with four threads over four runs.
 
     make signoff SIGNOFF_FLAGS=--record
 
