@@ -125,6 +125,7 @@ $(GATING_DIR)/%/pass: $(GATING_DIR)/release_2.0/gates/$(TOP).gates.v $(GATING_DI
 
 # each fault must end as not equivalent (exit 1) with its expected line
 gating-proof-faults:
+	@test -n "$(GATING_PROOF_FAULTS)" || { echo "no fault in $(GATING_FAULT_DIR)/proof"; exit 1; }
 	status=0; \
 	for fault in $(GATING_PROOF_FAULTS); do \
 	  $(call gating_job,faults/$$fault); \
