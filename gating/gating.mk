@@ -68,6 +68,7 @@ record-field-check-%: FORCE
 # every record_field fault must fail the bench runs with the checker's message
 # The runs stand on a line of their own that never fails, since make -n runs every line that calls make.
 record-field-faults: $(foreach fault,$(RECORD_FIELD_FAULTS),$(GATING_DIR)/faults/$(fault)/rtl/files.f)
+	@test -n "$(RECORD_FIELD_FAULTS)" || { echo "no fault in $(GATING_FAULT_DIR)/record_field"; exit 1; }
 	for fault in $(RECORD_FIELD_FAULTS); do \
 	  folder=$(GATING_DIR)/faults/$$fault; \
 	  $(MAKE) -k sim RTL_LIST=$$folder/rtl/files.f SIM_DIR=$$folder/sim SIM_CHECKERS=$(RECORD_FIELD_CHECK) \
