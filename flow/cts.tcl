@@ -173,13 +173,87 @@ proc new_branch_buffer {block name input output} {
   return $buffer
 }
 
+# held stages sized
+# The taps load the root net unevenly, so each held stage is sized to bring the registers behind it
+# back in line with the latest group at both corners, judged on a sample of them. It runs before the
+# sram branches are chosen, since a resized stage moves their launch registers, and again after.
+proc registers_behind {net count} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0 && [llength $found] < $count} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        lappend found $iterm
+      } elseif {[[$iterm getInst] findITerm Y] ne "NULL"} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return [lrange $found 0 [expr {$count - 1}]]
+}
+
+proc mean_arrival {iterms corner} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [lindex [mid_arrival $iterm $corner] 1]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+set held_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+proc size_held_stages {} {
+  global held_stages held_sizes clock_ports
+  foreach port $clock_ports {
+    set samples {}
+    set marks {slow {} fast {}}
+    foreach stage [dict get $held_stages $port] {
+      dict set samples $stage [registers_behind [[$stage findITerm Y] getNet] 24]
+      $stage swapMaster [[ord::get_db] findMaster [lindex $held_sizes end]]
+    }
+    foreach stage [dict get $held_stages $port] {
+      foreach corner {slow fast} {
+        set arrival [mean_arrival [dict get $samples $stage] $corner]
+        dict set marks $corner [expr {[dict get $marks $corner] eq "" ? $arrival : max([dict get $marks $corner], $arrival)}]
+      }
+    }
+    set spread {}
+    foreach stage [dict get $held_stages $port] {
+      set best {}
+      foreach cell $held_sizes {
+        $stage swapMaster [[ord::get_db] findMaster $cell]
+        set slow [mean_arrival [dict get $samples $stage] slow]
+        set fast [mean_arrival [dict get $samples $stage] fast]
+        set cost [expr {abs($slow - [dict get $marks slow]) + abs($fast - [dict get $marks fast])}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $cell $slow]
+        }
+      }
+      $stage swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+      lappend spread [lindex $best 2]
+    }
+    puts [format "cts: %s held stages sized, their registers start within %.1f ps at the slow corner" $port \
+      [expr {[tcl::mathfunc::max {*}$spread] - [tcl::mathfunc::min {*}$spread]}]]
+  }
+}
+
 estimate_parasitics -placement
+size_held_stages
+
 set branch_places 3
 set branch_slew_limit 50.0
-# the skew at the slow corner holds the lead and the spread of the registers
-set most_slow_lead 60.0
+# The skew at the slow corner holds the lead and the spread of the registers. Behind the clock gates
+# of release 2.1 the mclk registers spread over about 30 ps at the slow corner, and extraction added
+# up to 11 ps to the estimated lead there.
+set most_slow_lead 50.0
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set branch_index 0
+set branches {}
 foreach sram_clock $sram_clocks {
   lassign $sram_clock iterm clock_net registers
   set clock [$clock_net getName]
@@ -211,12 +285,22 @@ foreach sram_clock $sram_clocks {
 
   set root_net [dict get $root_nets $clock]
   set best {}
+  set leading {}
   set longest {}
+  # Each branch starts from the root net, or one or two buffers later, between the held stage and its
+  # delay buffer or behind the held stage. A later start leaves more of the branch's delay in cells,
+  # which slow down at the slow corner as the register tree does, where long wires do not.
+  set starts {}
   foreach place $places {
     set stage [lindex $place 1]
+    lappend starts [list $stage $root_net] [list $stage [[$stage findITerm A] getNet]] \
+      [list $stage [[$stage findITerm Y] getNet]]
+  }
+  foreach start $starts {
+    lassign $start stage feed_net
     $first setLocation {*}[$stage getLocation]
     [$first findITerm A] disconnect
-    [$first findITerm A] connect $root_net
+    [$first findITerm A] connect $feed_net
     # one buffer, or a second beside the pin or halfway there, which halves the long wire
     lassign [$stage getLocation] stage_x stage_y
     set halfway [list [expr {($stage_x + $near_x) / 2}] [expr {($stage_y + $near_y) / 2 - ($stage_y + $near_y) / 2 % $row_height}]]
@@ -251,10 +335,13 @@ foreach sram_clock $sram_clocks {
             continue
           }
           set slow_lead [expr {$slow_launch - [lindex [mid_arrival $iterm slow] 1]}]
-          set choice [list $slow_lead $fast_lead $stage $first_cell $second_cell $slew $second_place]
+          set choice [list $slow_lead $fast_lead $stage $first_cell $second_cell $slew $second_place $feed_net]
           if {$fast_lead >= $sram_clock_lead && $slow_lead <= $most_slow_lead
               && ($best eq "" || $slow_lead < [lindex $best 0])} {
             set best $choice
+          }
+          if {$fast_lead >= $sram_clock_lead && ($leading eq "" || $slow_lead < [lindex $leading 0])} {
+            set leading $choice
           }
           if {$longest eq "" || $fast_lead > [lindex $longest 1]} {
             set longest $choice
@@ -263,6 +350,10 @@ foreach sram_clock $sram_clocks {
       }
     }
   }
+  if {$best eq "" && $leading ne ""} {
+    puts "cts: no branch leads [$iterm getName] by $sram_clock_lead ps within $most_slow_lead ps at the slow corner, so the one with the least slow lead is kept"
+    set best $leading
+  }
   if {$best eq ""} {
     if {$longest eq ""} {
       error "cts: no branch to [$iterm getName] keeps the slew under $branch_slew_limit ps"
@@ -270,10 +361,10 @@ foreach sram_clock $sram_clocks {
     puts "cts: no branch gives [$iterm getName] a lead of $sram_clock_lead ps at the fast corner within the skew, so hold repair makes up the rest"
     set best $longest
   }
-  lassign $best slow_lead fast_lead stage first_cell second_cell slew second_place
+  lassign $best slow_lead fast_lead stage first_cell second_cell slew second_place feed_net
   $first setLocation {*}[$stage getLocation]
   [$first findITerm A] disconnect
-  [$first findITerm A] connect $root_net
+  [$first findITerm A] connect $feed_net
   $first swapMaster [[ord::get_db] findMaster $first_cell]
   $iterm disconnect
   [$second findITerm A] disconnect
@@ -288,75 +379,67 @@ foreach sram_clock $sram_clocks {
     $second swapMaster [[ord::get_db] findMaster $second_cell]
     $iterm connect $pin_net
   }
-  puts [format "cts: %-46s %s %s from beside %s lead %d launch registers by %.1f ps fast, %.1f ps slow, slew %.1f ps" \
-    [$iterm getName] $first_cell $second_cell [$stage getName] [llength $registers] $fast_lead $slow_lead $slew]
+  lappend branches [list $iterm $first [expr {$second_cell eq "" ? "" : $second}] $registers]
+  puts [format "cts: %-46s %s %s from %s beside %s lead %d launch registers by %.1f ps fast, %.1f ps slow, slew %.1f ps" \
+    [$iterm getName] $first_cell $second_cell [$feed_net getName] [$stage getName] [llength $registers] $fast_lead $slow_lead $slew]
   incr branch_index
 }
 detailed_placement
 estimate_parasitics -placement
 
-# held stages sized again
-# The taps load the root net unevenly, so each held stage is sized to bring the registers behind it
-# back in line with the latest group at both corners, judged on a sample of them.
-proc registers_behind {net count} {
-  set found {}
-  set nets [list $net]
-  while {[llength $nets] > 0 && [llength $found] < $count} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
+# held stages sized again, with the branches' taps on the root nets
+size_held_stages
+
+# branches sized again
+# The second sizing moves the launch registers by a few ps, so each branch keeps its place and
+# takes the sizes that lead them again as the first choice did.
+estimate_parasitics -placement
+foreach branch $branches {
+  lassign $branch iterm first second registers
+  set fast_launch [earliest_arrival $registers fast]
+  set slow_launch [earliest_arrival $registers slow]
+  set best {}
+  set leading {}
+  set longest {}
+  foreach first_cell $sram_branch_cells {
+    $first swapMaster [[ord::get_db] findMaster $first_cell]
+    foreach second_cell [expr {$second eq "" ? {{}} : $sram_pin_cells}] {
+      if {$second_cell ne ""} {
+        $second swapMaster [[ord::get_db] findMaster $second_cell]
+      }
+      set fast_lead [expr {$fast_launch - [lindex [mid_arrival $iterm fast] 1]}]
+      set slow_lead [expr {$slow_launch - [lindex [mid_arrival $iterm slow] 1]}]
+      set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
+      set middle_slew [get_property [sta::find_pin [[$first findITerm Y] getName]] slew_max]
+      if {max($slew, $middle_slew) > $branch_slew_limit} {
         continue
       }
-      set master [[$iterm getInst] getMaster]
-      if {[$master isSequential] || [$master isBlock]} {
-        lappend found $iterm
-      } elseif {[[$iterm getInst] findITerm Y] ne "NULL"} {
-        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      set choice [list $slow_lead $fast_lead $first_cell $second_cell]
+      if {$fast_lead >= $sram_clock_lead && $slow_lead <= $most_slow_lead
+          && ($best eq "" || $slow_lead < [lindex $best 0])} {
+        set best $choice
+      }
+      if {$fast_lead >= $sram_clock_lead && ($leading eq "" || $slow_lead < [lindex $leading 0])} {
+        set leading $choice
+      }
+      if {$longest eq "" || $fast_lead > [lindex $longest 1]} {
+        set longest $choice
       }
     }
   }
-  return [lrange $found 0 [expr {$count - 1}]]
-}
-
-proc mean_arrival {iterms corner} {
-  set total 0.0
-  foreach iterm $iterms {
-    set total [expr {$total + [lindex [mid_arrival $iterm $corner] 1]}]
+  if {$best eq ""} {
+    set best [expr {$leading ne "" ? $leading : $longest}]
   }
-  return [expr {$total / [llength $iterms]}]
-}
-
-set held_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-foreach port $clock_ports {
-  set samples {}
-  set marks {slow {} fast {}}
-  foreach stage [dict get $held_stages $port] {
-    dict set samples $stage [registers_behind [[$stage findITerm Y] getNet] 24]
-    $stage swapMaster [[ord::get_db] findMaster [lindex $held_sizes end]]
+  if {$best eq ""} {
+    error "cts: no sizes of the branch to [$iterm getName] keep the slew under $branch_slew_limit ps"
   }
-  foreach stage [dict get $held_stages $port] {
-    foreach corner {slow fast} {
-      set arrival [mean_arrival [dict get $samples $stage] $corner]
-      dict set marks $corner [expr {[dict get $marks $corner] eq "" ? $arrival : max([dict get $marks $corner], $arrival)}]
-    }
+  lassign $best slow_lead fast_lead first_cell second_cell
+  $first swapMaster [[ord::get_db] findMaster $first_cell]
+  if {$second_cell ne ""} {
+    $second swapMaster [[ord::get_db] findMaster $second_cell]
   }
-  set spread {}
-  foreach stage [dict get $held_stages $port] {
-    set best {}
-    foreach cell $held_sizes {
-      $stage swapMaster [[ord::get_db] findMaster $cell]
-      set slow [mean_arrival [dict get $samples $stage] slow]
-      set fast [mean_arrival [dict get $samples $stage] fast]
-      set cost [expr {abs($slow - [dict get $marks slow]) + abs($fast - [dict get $marks fast])}]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $cell $slow]
-      }
-    }
-    $stage swapMaster [[ord::get_db] findMaster [lindex $best 1]]
-    lappend spread [lindex $best 2]
-  }
-  puts [format "cts: %s held stages sized, their registers start within %.1f ps at the slow corner" $port \
-    [expr {[tcl::mathfunc::max {*}$spread] - [tcl::mathfunc::min {*}$spread]}]]
+  puts [format "cts: %-46s sized again %s %s, lead %.1f ps fast, %.1f ps slow" [$iterm getName] $first_cell \
+    $second_cell $fast_lead $slow_lead]
 }
 
 # trees in line
