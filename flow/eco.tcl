@@ -30,9 +30,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 # ports that still meet logic
 # The reset inputs reach their synchronizers' set pins, HRESP leaves from a gate and a scan output
-# can leave from its chain's last flop, so each gets a buffer at its pin. An input that meets only
-# buffers, inverters or a flop's data pin keeps none, and so does an output driven by a buffer or
-# an inverter.
+# can leave from its chain's last flop, so each gets a buffer at its pin. Placement leaves an input
+# that meets only a tap flop to hold repair, and one that hold repair passes by also gets a buffer
+# here, since sign-off takes a flop's data pin for logic. An input that meets only buffers or
+# inverters keeps none, and so does an output driven by a buffer or an inverter.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set unbuffered {}
@@ -47,19 +48,109 @@ foreach bterm [$block getBTerms] {
       continue
     }
     set master [[$iterm getInst] getMaster]
-    set buffer [expr {[regexp {^(BUF|INV|HB)} [$master getName]]}]
-    set flop_end [expr {!$output && [$master isSequential] && [[$iterm getMTerm] getName] in {D SI}}]
-    if {!$buffer && !$flop_end} {
+    if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
       lappend unbuffered $bterm
       break
     }
   }
 }
 
-set eco_changes [llength $unbuffered]
+# sram branches sized again on extracted wires
+# The tree stage sizes each branch on estimated wires, and a long branch from the root net came out up
+# to 11 ps earlier once routed, which at the slow corner broke the 80 ps skew of mclk. Each branch keeps
+# its cells' places and takes the sizes that lead the macro's launch registers by the set amount at
+# the fast corner with the least lead at the slow one.
+proc mid_rise {pin corner} {
+  lassign [rise_arrival $pin $corner] clock early late
+  return [list $clock [expr {($early + $late) / 2.0}]]
+}
+
+# the reroute after the resize took up to 1.3 ps of lead at the fast corner
+set routed_lead [expr {$sram_clock_lead + 2}]
+set branch_sizes {}
+foreach tap [$block getInsts] {
+  if {![regexp {^(sram_clock_[0-9]+)_tap$} [$tap getName] -> name]} {
+    continue
+  }
+  set second [$block findInst ${name}_pin]
+  set pin_net [$block findNet [expr {$second eq "NULL" ? "${name}_middle" : $name}]]
+  set macro_pin {}
+  foreach iterm [$pin_net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set macro_pin $iterm
+    }
+  }
+  if {$macro_pin eq ""} {
+    error "eco: no macro clock pin on [$pin_net getName]"
+  }
+  set pin [sta::find_pin [$macro_pin getName]]
+  set clock [lindex [mid_rise $pin fast] 0]
+  set registers {}
+  foreach iterm [[$macro_pin getInst] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [$iterm getNet] eq $pin_net} {
+      continue
+    }
+    foreach register [launch_registers $iterm] {
+      set clock_pin [sta::find_pin [[$register findITerm CLK] getName]]
+      if {[lindex [mid_rise $clock_pin fast] 0] eq $clock} {
+        dict set registers [$register getName] $clock_pin
+      }
+    }
+  }
+  set launch {}
+  foreach corner {fast slow} {
+    set earliest {}
+    foreach clock_pin [dict values $registers] {
+      set arrival [lindex [mid_rise $clock_pin $corner] 1]
+      set earliest [expr {$earliest eq "" ? $arrival : min($earliest, $arrival)}]
+    }
+    dict set launch $corner $earliest
+  }
+  set first_cell [[$tap getMaster] getName]
+  set second_cell [expr {$second eq "NULL" ? "" : [[$second getMaster] getName]}]
+  set best {}
+  set leading {}
+  foreach first_size $sram_branch_cells {
+    $tap swapMaster [[ord::get_db] findMaster $first_size]
+    foreach second_size [expr {$second eq "NULL" ? {{}} : $sram_pin_cells}] {
+      if {$second_size ne ""} {
+        $second swapMaster [[ord::get_db] findMaster $second_size]
+      }
+      set fast_lead [expr {[dict get $launch fast] - [lindex [mid_rise $pin fast] 1]}]
+      set slow_lead [expr {[dict get $launch slow] - [lindex [mid_rise $pin slow] 1]}]
+      if {[get_property $pin slew_max] > 50.0} {
+        continue
+      }
+      set choice [list $slow_lead $fast_lead $first_size $second_size]
+      if {$fast_lead >= $routed_lead && ($leading eq "" || $slow_lead < [lindex $leading 0])} {
+        set leading $choice
+      }
+    }
+  }
+  $tap swapMaster [[ord::get_db] findMaster $first_cell]
+  if {$second_cell ne ""} {
+    $second swapMaster [[ord::get_db] findMaster $second_cell]
+  }
+  if {$leading eq "" || ([lindex $leading 2] eq $first_cell && [lindex $leading 3] eq $second_cell)} {
+    continue
+  }
+  lassign $leading slow_lead fast_lead first_size second_size
+  lappend branch_sizes [list $tap $first_size $second $second_size]
+  puts [format "eco: %-46s %s %s, lead %.1f ps fast, %.1f ps slow" [$macro_pin getName] $first_size $second_size \
+    $fast_lead $slow_lead]
+}
+
+set eco_changes [expr {[llength $unbuffered] + [llength $branch_sizes]}]
 set slew_violations [sta::max_slew_violation_count]
 if {$setup < 0 || $hold < 0 || $eco_changes > 0 || $slew_violations > 0} {
   global_route -start_incremental
+  foreach change $branch_sizes {
+    lassign $change tap first_size second second_size
+    $tap swapMaster [[ord::get_db] findMaster $first_size]
+    if {$second_size ne ""} {
+      $second swapMaster [[ord::get_db] findMaster $second_size]
+    }
+  }
   foreach bterm $unbuffered {
     lassign [$bterm getFirstPinLocation] found x y
     insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer_cell -buffer_name eco_port_buffer \
