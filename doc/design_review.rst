@@ -373,3 +373,70 @@ the first run at the new period. Its cases are G1 to G3.
      - The flow repairs setup to 15 ps (flow settings), and the hand-off
        check reports setup per clock at each grade from the views.
      - ``make handoff`` at both grades (run 14)
+
+The plan of release 2.1, which lowers the standard cells' workload power with
+clock gates in the RTL and keeps release 2.0's layout signed off at both mclk
+grades (specification, Release 2.1: power recovery), was reviewed from the
+requirements and the whole plan before the first run. Its cases are P1 to P4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P1
+     - The compressors' queues and pending registers and the sequencer's
+       counts load on conditions that hold the queue count or the trigger
+       decision. A gate's clock leads its flops by the gate and a leaf
+       buffer, so an enable on that condition takes period from the path
+       that was the worst mclk path before release 2.0's fixes.
+     - high
+     - Such groups take a coarse enable from flops, true whenever the exact
+       condition is, and keep the load condition behind the gate: each queue
+       entry's gate opens on its port's record valid and its tail (the full
+       flag is left out), the sequencer's on reset, arm, or armed and not
+       fired. The pending registers load in most workload cycles and are not
+       gated. No enable comes from a pin, a compare or a queue count.
+     - ``make gating-proof`` in CI (every register paired, each gate read as a
+       load enable); ``make sim-queue`` in CI, which fails on the queue entry
+       that loads whenever its gate opens (the sign-off's surviving mutant
+       108); the worst gate-enable path of each clock at both grades (run 15)
+   * - P2
+     - A cluster reset alone with record FIFO 0 at write 37 and read 30: a
+       read-pointer gate enabled by a read or the mclk reset stays closed, the
+       reader sees 98 entries of 64 and copies stale rows.
+     - medium
+     - Every gate's enable holds each reset and clear of its registers, the
+       far domain's synchronized reset included, and registers with other
+       resets take other gates. The record FIFOs' pointers move in most
+       workload cycles and are not gated.
+     - the locked testbench's reset runs of each domain alone (``reset_m``,
+       ``reset_c``, ``reset_f``) at both periods; ``make gating-proof-faults``
+       in CI, where the count gate without its reset term and the
+       sequencer's gate without arm both fail the proof
+   * - P3
+     - Removing repair buffers that serve no failing path removes the buffers
+       of ``scan_en`` and of the reset trees, which serve slew, capacitance and
+       fanout, and a clock-buffer change can move a memory tap flop 35 ps from
+       the mean arrival, outside the 30 ps port window.
+     - medium
+     - No buffer is removed by hand. The flow's repairs keep every net within
+       slew, capacitance and fanout at both corners and in both modes, and the
+       sram branches are sized again on extracted wires with the lead and the
+       skew measured again.
+     - the sign-off's ``electrical`` and ``clocks`` checks at both grades; the
+       layout measures of skew, insertion and SRAM lead at both grades (run 15)
+   * - P4
+     - 0.9 x 65.29 = 58.76 mW, but the plan said 58.8 mW, so 9.96% less would
+       pass.
+     - low
+     - Targets rounded down. The report's ``macro_power_mw`` also holds the
+       macros' own view power (44.97 mW at 1200 MHz), so the standard cells
+       drew 20.32 and 19.28 mW, and the targets are 18.28 and 17.35 mW
+       (specification, Power target).
+     - the goals on ``power_mw - macro_power_mw`` and on ``power_mw`` in each
+       grade's configuration (run 15)
