@@ -12,9 +12,11 @@ structure is described in the Hawea-DBG specification.
 Releases
 --------
 
-This document describes releases 1.1, 1.2 and 2.0, which have the same
+This document describes releases 1.1, 1.2, 2.0 and 2.1, which have the same
 function and interface. Release 2.0 adds the 1200 MHz grade of ``mclk``: its
-one layout runs at 1066 or 1200 MHz. Release 1.0 differs from them only in each
+one layout runs at 1066 or 1200 MHz. Release 2.1 is release 2.0 with clock
+gates inside the block, which change no value that a port or a register
+read shows. Release 1.0 differs from them only in each
 port's handshake count. The table lists every difference, and the text marks
 each one "(since release 1.1)" where it stands.
 
@@ -24,7 +26,7 @@ each one "(since release 1.1)" where it stands.
 
    * - item
      - release 1.0
-     - releases 1.1, 1.2 and 2.0
+     - releases 1.1 to 2.1
    * - ``COUNT`` access
      - read-only; a write is ignored and gets OKAY
      - read/write; a write loads the written value
