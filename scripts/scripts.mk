@@ -244,3 +244,18 @@ power-breakdown:
 	  python3 -B scripts/power_breakdown.py $$run --liberty $(SLOW_LIB_FILES) --macros $(MACRO_LIB_FILES) \
 	    --out $$run/power_breakdown.txt || exit 1; \
 	done
+
+# worst setup path into the clock gates' enables of each clock, at SS on the hand-off views of each grade
+GATE_PATHS_DIR := $(SCRIPTS_DIR)/gate_enable_paths
+
+.PHONY: gate-enable-paths
+
+gate-enable-paths: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef
+	mkdir -p $(GATE_PATHS_DIR)
+	for grade in $(MCLK_GRADES); do \
+	  CHECK_NETLIST=$(HANDOFF_DIR)/$(TOP).v CHECK_SPEF=$(HANDOFF_DIR)/$(TOP).spef \
+	    CHECK_SDC=$(call grade_handoff,$$grade)/func_SS.sdc CHECK_OUTPUT=$(GATE_PATHS_DIR)/mclk_$$grade.txt \
+	    $(PNR_RUN) scripts/gate_enable_paths.tcl > $(GATE_PATHS_DIR)/mclk_$$grade.log 2>&1 \
+	    || { tail -n 20 $(GATE_PATHS_DIR)/mclk_$$grade.log; exit 1; }; \
+	  echo "mclk grade $$grade"; cat $(GATE_PATHS_DIR)/mclk_$$grade.txt; \
+	done
