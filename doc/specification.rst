@@ -1562,3 +1562,30 @@ Savings are taken as the idle flops' power and their share of the tree
      - 6.5 (to 12.8)
 
 Both grades' totals are well under the targets of 18.28 and 17.35 mW.
+
+Results
+~~~~~~~
+
+Release 2.1 is signed off at both grades on one layout (run 15). Its standard
+cells draw 14.70 mW at 1200 MHz and 13.93 mW at 1066 MHz on the workload,
+27.6% and 27.8% below release 2.0's, against targets of 18.28 and
+17.35 mW. The flops saved 4.97 mW and the clock network 0.61 mW at 1200 MHz,
+against the budget's 7.0 mW in all: the gated groups load as the budget
+assumed (queue entries in 6.2% of the cycles, record field and handshake
+counts in 25.0%), but the tree above the gates still drives them, and the
+share of the tree that the gated flops free came out at about a third of the
+budget's 0.45 uW a flop. Of the 11,928 flops, 7,901 (66.2%) sit behind the
+128 clock gates, which draw 0.34 mW.
+
+Every enable keeps more than 238 ps at SS on the hand-off views (mclk, from
+the memory bridge's address register into port 12's count gate), and the
+worst mclk register path, +51.4 ps at sign-off, is the data path of the
+merge's gated reset-lost count. Skew at SS is at most 62.9 ps (fclk; mclk
+61.3 ps) and insertion at most 253.9 ps, with the gated sinks counted, the
+mclk port registers lie within 14.0 ps of their mean arrival, and the SRAM
+clock lead at FF is 27.5 ps. To hold these the clock tree stage sizes the
+held stages before and after it chooses the SRAM branches, and the routed
+repair sizes each branch again on extracted wires. Recovery in the layout by
+``repair_timing -recover_power`` after the tree stage cost 0.13 mW and was not
+taken. The pipeline keeps its segment counts, and the bench's worst stop
+latency is 8.87 ns at 0.833 ns (0.73 of the bound) and 8.73 ns at 0.938 ns (0.70).
