@@ -263,7 +263,7 @@ move by up to about 1.5 ps.
 The hand-off parasitics come from the layout tool's extraction, and the
 sign-off extracts the same layout again with its own extractor from the same
 rules. The two differ, and setup slack read from the hand-off SPEF is lower.
-On release 2.0 (run 14, commit ``c37967d``) the flow's timer on the hand-off
+On release 2.1 (run 15, commit ``34dba5b``) the flow's timer on the hand-off
 netlist, SPEF and constraints reads the worst setup at SS per clock as
 follows, beside the sign-off on the same layout:
 
@@ -277,22 +277,26 @@ follows, beside the sign-off on the same layout:
      - hand-off views, 1066 MHz grade (ps)
    * - ``cclk``
      - +84.4
-     - +72.7
+     - +74.8
      - +84.4
-     - +72.7
+     - +74.8
    * - ``fclk``
-     - +133.0
-     - +124.3
-     - +133.0
-     - +124.3
+     - +179.4
+     - +157.3
+     - +179.4
+     - +157.3
    * - ``mclk``
-     - +60.3
-     - +56.7
-     - +124.0
-     - +124.1
+     - +51.4
+     - +44.3
+     - +105.4
+     - +104.7
 
-The hand-off views read cclk 11.7 ps and fclk 8.7 ps below the sign-off at
-both grades. For mclk at 1200 MHz the difference is 3.6 ps: the same worst
+On release 2.1 the hand-off views read cclk 9.6 ps, fclk 22.1 ps and mclk
+7.1 ps (1200 MHz) below the sign-off. The fclk difference is larger than the
+flow's setup margin of 15 ps, but fclk keeps +157.3 ps on the views; it was
+not split into its causes. On release 2.0 (run 14) the views read cclk
+11.7 ps and fclk 8.7 ps below the sign-off at both grades. For mclk at
+1200 MHz the difference there was 3.6 ps: the same worst
 path (record FIFO 1's ``write_pointer_sync.q[6]`` to ``read_dropped[6]``)
 reads +57.9 ps on the hand-off views when the inputs of each gate are timed
 one by one, as the sign-off's timer takes them (``make mclk-classes``), so
@@ -304,8 +308,8 @@ sign-off; about 5.5 ps of the mclk difference came from the extractions and
 about 7.9 ps from the flow's timing of two inputs of one gate that share a
 driver as switching together. The layout of release 2.0 was repaired to a
 setup margin of 15 ps in the flow, above release 1.2's largest difference,
-and no hand-off view reads a setup or hold violation at either grade; the
-worst hold on the views is +3.2 ps (fclk, FF). Chip integration should
+and no hand-off view of release 2.0 or 2.1 reads a setup or hold violation at
+either grade; the worst hold on release 2.1's views is +3.5 ps (mclk, FF). Chip integration should
 expect the hand-off figures, and not the sign-off's, which rest on an
 extraction that is not handed off.
 
@@ -344,7 +348,7 @@ reloaded inverted; a chain with an even number is reloaded as unloaded.
      - flops per chain, release 1.0
      - flops per chain, release 1.1
      - flops per chain, release 1.2
-     - flops per chain, release 2.0
+     - flops per chain, releases 2.0 and 2.1
    * - ``cclk``
      - 10
      - 0 to 9
@@ -371,8 +375,9 @@ reloaded inverted; a chain with an even number is reloaded as unloaded.
 Release 1.1 added one count-saturated flag to chains 0 to 3, 5 to 8, 10, 11,
 15, 17, 18 and 20, and two to chain 13. Release 1.2 stitches its chains anew
 from its own placement, so its chains hold other flops in another order, and
-so does release 2.0 from its placement at 1200 MHz; its chains are the same at
-both mclk grades, since they are one layout. The
+so do releases 2.0 and 2.1 from their placements at 1200 MHz, with the same
+lengths; the chains are the same at both mclk grades, since each release is
+one layout. The
 chains that invert therefore differ between the releases. A scan controller
 takes the lengths, and with them the inversions, from the ``chains.txt`` of
 the release that it drives.
@@ -388,8 +393,8 @@ first, that cover its shortfall). Every hold cell (an instance named
 ``hold<N>``) is charged to the class of the worst hold path through it. The
 budget is 8% of the standard-cell area.
 
-The figures below come from ``make handoff`` on the layout of release 2.0's
-release run (run 14, commit ``c37967d``, built from a clean checkout), in
+The figures below come from ``make handoff`` on the layout of release 2.1's
+release run (run 15, commit ``34dba5b``, built from a clean checkout), in
 ``build/handoff/mclk_1200/hold_summary.txt`` and
 ``build/handoff/mclk_1066/hold_summary.txt``. The two summaries are the same
 line for line but for the grade that they name: hold does not depend on the
@@ -406,45 +411,47 @@ mclk's period, its setup uncertainty and the budgets that follow from them.
      - cells needed
      - hold cells (um2)
    * - within a domain
-     - 51.7, 27.1, 9.6
-     - 51.7, 27.1, 9.6
+     - 45.6, 25.1, 12.4
+     - 45.6, 25.1, 12.4
      - 0, 0, 0
      - 0, 0, 0
      - 0 (0.00)
    * - macro pins (estimate)
-     - 86.5, 45.1, 22.0
-     - 86.5, 45.1, 22.0
+     - 81.6, 40.1, 16.0
+     - 81.6, 40.1, 16.0
      - 0, 0, 0
      - 0, 0, 0
      - 0 (0.00)
    * - scan shift
-     - 12.1, 7.8, 4.6
-     - -3.2, -9.4, -14.8
-     - 1, 1, 6
-     - 1, 1, 6
-     - 10 (0.67)
+     - 19.4, 11.2, 3.5
+     - -18.1, -19.8, -22.0
+     - 5, 8, 59
+     - 5, 8, 59
+     - 87 (5.19)
    * - I/O
-     - 6.7, 9.5, 3.2
-     - -56.0, -40.9, -35.0
-     - 1047, 1014, 941
-     - 1047, 1014, 1094
-     - 1266 (105.24)
+     - 5.1, 7.3, 4.7
+     - -58.9, -44.5, -36.7
+     - 1022, 979, 945
+     - 1021, 1034, 1188
+     - 1358 (111.54)
 
-The 1,276 hold cells take 105.91 um2, 1.14% of the 9,277.1 um2 of standard
-cells, against the budget of 8%, at both grades. The I/O class holds 1.16
+The 1,445 hold cells take 116.73 um2, 1.24% of the 9,404.4 um2 of standard
+cells, against the budget of 8%, at both grades. The I/O class holds 1.14
 times the cells that it needs at FF, its worst corner. These slacks come from
 the flow's timer with the hand-off constraints. The sign-off's own timer
-reads the worst hold of ``func`` as +3.0 ps at FF (``cluster5_header[27]``),
-0.2 ps below the summary's I/O figure, at both grades. A timer that resolves
+reads the worst hold of ``func`` as +3.2 ps at FF, on a scan link from port
+5's ``ready_tap`` that ``func`` times too, at both grades. A timer that resolves
 the block's constraints itself can choose another reference register, as
 said under Constraints, and the difference was not traced further.
 
-The scan-shift class holds 10 cells where 6 are needed at FF. In release 1.2
+The scan-shift class holds 87 cells where 59 are needed at FF, against 10
+where 6 were needed in release 2.0: the chains of release 2.1 link gated and
+ungated flops, whose clocks arrive apart. In release 1.2
 it held 19 where 13 were needed: its shift stage repaired shift hold to 3 ps
 at FF, the margin of the functional stages, and put in 4 of them, and the
 clock tree stage put in 14 and the route stage 1, on chain links whose scan
 input the functional timing checks too. In releases 1.0 and 1.1 the shift
 stage repaired to 10 ps and the class held 73 cells where 6 were needed.
 ``make trace-shift-hold`` and ``make trace-shift-hold-removed`` give each
-cell of the class with its stage and path for a built layout; they were not
-run on release 2.0.
+cell of the class with its stage and path for a built layout; run 15 gives
+their output for release 2.1.
