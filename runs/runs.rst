@@ -16,6 +16,7 @@ run  stage reached              commit              WNS ps      TNS ps  hold ps 
 12   release 1.1 ECO, clean     ``1c760d5``         +34.1       0       +2.7          0         0    9,263     12-release-1.1.rst
 13   release 1.2, clean         ``dbd3faf``         +80.9       0       +2.7          0         0    9,173     13-release-1.2.rst
 14   release 2.0, clean         ``c37967d``         +60.3       0       +3.0          0         0    9,209     14-release-2.0.rst
+15   release 2.1, clean         ``34dba5b``         +51.4       0       +3.2          0         0    9,337     15-release-2.1.rst
 ===  =========================  ==================  ==========  ======  ============  ========  ===  ========  ======================
 
 RTL freeze
@@ -37,7 +38,12 @@ Run 14 builds release 2.0 on the same RTL with mclk at 1200 MHz, and signs
 the one layout off at 1200 and 1066 MHz; its WNS is the 1200 MHz figure (at
 1066 MHz: +84.4 ps, cclk).
 
-``signoff.csv`` holds the figures of run 14, written by ``--record``: under
+Run 15 builds release 2.1, whose RTL adds clock gates to release 2.0's (commit
+``35d6bbf``, proved equal to release 2.0's register by register), and signs
+the one layout off at both grades; its WNS is the 1200 MHz figure (at
+1066 MHz: +84.4 ps, cclk).
+
+``signoff.csv`` holds the figures of run 15, written by ``--record``: under
 ``hawea_dbg_1200`` for the 1200 MHz sign-off and under ``hawea_dbg`` for the
 1066 MHz one. The figures of earlier releases stand in the file at their own
 commits.

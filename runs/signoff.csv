@@ -5,35 +5,37 @@ hawea_dbg,bench_stop_latency_ns,8.734
 hawea_dbg,bench_stop_latency_of_bound,0.698
 hawea_dbg,bench_workload_end_ns,3784.63
 hawea_dbg,bench_workload_start_ns,2284.63
-hawea_dbg,cell_area_um2,9209.31
+hawea_dbg,cell_area_um2,9336.61
 hawea_dbg,core_area_um2,29262.6
 hawea_dbg,die_area_um2,31390.2
 hawea_dbg,excepted_endpoints,3124
 hawea_dbg,exceptions,22
-hawea_dbg,hold_slack_ns,0.002954
+hawea_dbg,hold_slack_ns,0.003209
 hawea_dbg,max_delays_ns,11.938
 hawea_dbg,period_ns,0.938
-hawea_dbg,power_mw,79.8522
-hawea_dbg,setup_slack_ns,0.084355
-hawea_dbg,synth_cells,53834
-hawea_dbg,timed_endpoints,49516
-hawea_dbg,wire_length_um,503476
+hawea_dbg,power_mw,74.4961
+hawea_dbg,setup_slack_ns,0.084395
+hawea_dbg,standard_cell_power_mw,13.9276
+hawea_dbg,synth_cells,54507
+hawea_dbg,timed_endpoints,49740
+hawea_dbg,wire_length_um,514932
 hawea_dbg_1200,bench_bank_records_per_mclk,3.332
 hawea_dbg_1200,bench_records_per_cycle,4
 hawea_dbg_1200,bench_stop_latency_ns,8.869
 hawea_dbg_1200,bench_stop_latency_of_bound,0.729
 hawea_dbg_1200,bench_workload_end_ns,3743.38
 hawea_dbg_1200,bench_workload_start_ns,2243.38
-hawea_dbg_1200,cell_area_um2,9209.31
+hawea_dbg_1200,cell_area_um2,9336.61
 hawea_dbg_1200,core_area_um2,29262.6
 hawea_dbg_1200,die_area_um2,31390.2
 hawea_dbg_1200,excepted_endpoints,3124
 hawea_dbg_1200,exceptions,22
-hawea_dbg_1200,hold_slack_ns,0.002954
+hawea_dbg_1200,hold_slack_ns,0.003209
 hawea_dbg_1200,max_delays_ns,11.833
 hawea_dbg_1200,period_ns,0.833
-hawea_dbg_1200,power_mw,84.8948
-hawea_dbg_1200,setup_slack_ns,0.060299
-hawea_dbg_1200,synth_cells,53834
-hawea_dbg_1200,timed_endpoints,49516
-hawea_dbg_1200,wire_length_um,503476
+hawea_dbg_1200,power_mw,79.2733
+hawea_dbg_1200,setup_slack_ns,0.051355
+hawea_dbg_1200,standard_cell_power_mw,14.704
+hawea_dbg_1200,synth_cells,54507
+hawea_dbg_1200,timed_endpoints,49740
+hawea_dbg_1200,wire_length_um,514932
