@@ -11,7 +11,7 @@ AHB-Lite. After a stop it releases single handshakes in a programmed order
 for guided replay. The block is one flat level, `hawea_dbg`, in ASAP7, with
 eleven SRAM macros (three record FIFOs and eight trace banks).
 
-There are four releases. Release 1.1 made each port's handshake count
+There are five releases. Release 1.1 made each port's handshake count
 writable and saturating, with a count-saturated flag in `STATUS` bit 2
 (Hawea-DBG interface, section Releases), as an ECO on release 1.0's layout.
 Release 1.2 has release 1.1's function, now in the sources, and is rebuilt
@@ -20,7 +20,11 @@ Release 2.0 has release 1.2's function and RTL, and closes the same die and
 pins with mclk at 1200 MHz, the DFI clock of LPDDR5X-9600 controllers: its
 one layout is signed off at both mclk grades, 1200 MHz and 1066 MHz, each
 against its own limits and constraints (Hawea-DBG specification, section
-Release 2.0). The main line describes and builds release 2.0.
+Release 2.0). Release 2.1 has release 2.0's function, die, pins and one
+layout at both grades, and puts the registers that hold their value behind
+clock gates, which lower the standard cells' power at the workload by 27.6%
+at 1200 MHz and 27.8% at 1066 MHz (section Release 2.1: power recovery).
+The main line describes and builds release 2.1.
 
 ![floorplan by clock domain](doc/floorplan.png)
 
@@ -32,44 +36,45 @@ clock pin reaches through the clock buffers and gates; every other cell takes
 the clock of the nearest registers along its nets. Cells that reach no
 register, such as the ties on the FIFO write masks, are grey. The routed
 layout is in [doc/layout.png](doc/layout.png) (`make picture`). Both pictures
-were drawn from release 2.0's layout (run 14, final DEF sha256 `362778d9...`).
+were drawn from release 2.1's layout (run 15, final DEF sha256 `a5868535...`).
 
 ## Targets
 
-Targets of the specification against release 2.0's release run from a clean
-checkout: run 14, commit `c37967d` (`runs/14-release-2.0.rst`, which also gives
-release 1.2's figures from run 13 beside them). The one layout was signed off
-twice, with the 1200 MHz configuration (`signoff/hawea_dbg_1200.toml`) and
-with the 1066 MHz one (`signoff/hawea_dbg.toml`); where the two columns are
+Targets of the specification against release 2.1's release run from a clean
+checkout: run 15, commit `34dba5b` (`runs/15-release-2.1.rst`, which also
+gives release 2.0's figures from run 14 beside them). The one layout was
+signed off twice, with the 1200 MHz configuration (`signoff/hawea_dbg_1200.toml`)
+and with the 1066 MHz one (`signoff/hawea_dbg.toml`); where the two columns are
 the same, the figure does not depend on mclk's period. Sign-off figures are
 the sign-off command's; the hold cells, skew, insertion, SRAM lead and SLVT
 share come from the project's layout measures on the same layout, and the
 hold summary from the hand-off. Figures that rest on the typical-only SRAM
 views are estimates.
 
-| target | limit | 2.0 at mclk 1200 MHz (run 14) | 2.0 at mclk 1066 MHz (run 14) |
+| target | limit | 2.1 at mclk 1200 MHz (run 15) | 2.1 at mclk 1066 MHz (run 15) |
 |---|---|---|---|
-| size | about 50,000 cells | 53,834 cells synthesized (`COMPARATORS` = 3), 59,061 placed | the same layout |
-| setup, SS with 5% OCV, func and shift | slack >= 0 | +60.3 ps (mclk, record FIFO 1's `write_pointer_sync.q[6]` to `read_dropped[6]`); cclk +84.4 ps, fclk +133.0 ps | +84.4 ps (cclk, port 6's `cmp_select[6]` to `record_valid`); mclk +124.0 ps (`mem2_ready` to port 14's stall register), fclk +133.0 ps |
-| hold, SS, TT and FF, func and shift | slack >= 0 | +3.0 ps (func, FF, `cluster5_header[27]`); shift +4.7 ps (FF) | the same |
+| standard cells' power at the workload, TT | at most 90% of release 2.0's: 18.28 mW at 1200 MHz, 17.35 mW at 1066 MHz | 14.70 mW, 27.6% below release 2.0's 20.32 mW | 13.93 mW, 27.8% below release 2.0's 19.28 mW |
+| size | about 50,000 cells | 54,507 cells synthesized (`COMPARATORS` = 3), 60,213 placed, 128 clock gates over 7,901 of 11,928 flops | the same layout |
+| setup, SS with 5% OCV, func and shift | slack >= 0 | +51.4 ps (mclk, record FIFO 1's `read_dropped[0]` to the merge's `reset_lost[63]`); cclk +84.4 ps, fclk +179.4 ps | +84.4 ps (cclk, compressor 0's `queue_count[1]` to `pending_gap[29]`); mclk +105.4 ps (`mem0_ready` to port 12's stall register), fclk +179.4 ps |
+| hold, SS, TT and FF, func and shift | slack >= 0 | +3.2 ps (func, FF, port 5's `ready_tap` to `record_select[2]`); shift +3.2 ps (FF) | the same |
 | uncertainty | setup 3% of each period, hold 8 ps | as limited (mclk setup 25 ps) | as limited (mclk setup 28.2 ps) |
-| hold cells | under 8% of standard-cell area | 1,276 cells, 1.14% | the same cells |
-| skew per domain | 80 ps | 68.5 ps (fclk, SS) | the same |
-| insertion per domain | 350 ps | 230.6 ps (fclk, SS) | the same |
-| skew at the port registers | 5% of the period (sign-off) | 7.2 ps in func (mclk, SS, of 41.7 ps); 16.1 ps for the scan clock in shift | 7.2 ps (mclk, SS, of 46.9 ps); 16.1 ps in shift |
-| SRAM clock lead at FF | at least 25 ps | 30.8 ps (estimate) | the same |
-| SLVT cells | at most 28% | 3.46% | the same |
-| utilization, shape | 54%, 2:1, long edges north and south | 53.30%; die 250.56 x 125.28 um (31,390 um2, at most 31,400), the die, pins and pin order of releases 1.0 to 1.2 | the same |
+| hold cells | under 8% of standard-cell area | 1,445 cells, 1.24% | the same cells |
+| skew per domain | 80 ps | 62.9 ps (fclk, SS); mclk 61.3 ps | the same |
+| insertion per domain | 350 ps | 253.9 ps (cclk, SS) | the same |
+| skew at the port registers | 5% of the period (sign-off) | 14.0 ps in func (mclk, SS, of 41.7 ps); 29.6 ps for the scan clock in shift | 14.0 ps (mclk, SS, of 46.9 ps); 29.6 ps in shift |
+| SRAM clock lead at FF | at least 25 ps | 27.5 ps (estimate) | the same |
+| SLVT cells | at most 28% | 3.20% | the same |
+| utilization, shape | 54%, 2:1, long edges north and south | 53.74%; die 250.56 x 125.28 um (31,390 um2, at most 31,400), the die, pins and pin order of releases 1.0 to 2.0 | the same |
 | signal layers | M1 to M7 | no net above M7 | the same |
-| static IR drop per rail | 3% | VDD 2.64%, VSS 2.24% (estimate) | VDD 2.51%, VSS 2.12% (estimate) |
+| static IR drop per rail | 3% | VDD 2.59%, VSS 2.22% (estimate) | VDD 2.46%, VSS 2.10% (estimate) |
 | stop latency | 3 source + 5 mclk + 4 destination cycles | 8.87 ns, 0.73 of the bound (bench at mclk 0.833 ns) | 8.73 ns, 0.70 of the bound (bench at 0.938 ns) |
 | trace throughput | 4 records per cycle | 4.000, no record lost; 3.33 records per mclk cycle into the banks (bench) | 4.000; 3.63 per mclk cycle (bench) |
-| DRC, LVS | no class of error beyond a stock block's | pass (DRC on 68 of 338 windows in the sign-off, 216 of 338 distinct windows over 12 draws; SRAMs as black boxes) | pass |
-| electrical | Liberty and SDC limits, a buffer at every port | pass (worst slew 265 ps of 320) | pass |
-| power at the workload | reported | 84.89 mW at TT (SRAMs estimated) | 79.85 mW at TT |
-| routed wire length | reported | 503,476 um | the same |
-| bench, coverage, mutants | the sign-off's bars | lines 98.7%, branches 98.6%; mutants 28 of 30, control 19 of 20 | lines 98.7%, branches 98.6%; mutants 29 of 30, control 19 of 20 (each configuration draws its own) |
-| hand-off views, setup at SS | no violation | no violation: cclk +72.7, fclk +124.3, mclk +56.7 ps (3.6 to 11.7 ps under the sign-off); hold +3.2 ps (fclk, FF) | no violation: cclk +72.7, fclk +124.3, mclk +124.1 ps; hold +3.2 ps |
+| DRC, LVS | no class of error beyond a stock block's | pass (DRC on 68 of 338 windows in the sign-off, 228 of 338 distinct windows over 12 further draws; SRAMs as black boxes) | pass |
+| electrical | Liberty and SDC limits, a buffer at every port | pass (worst slew 281 ps of 320) | pass |
+| power at the workload | reported | 79.27 mW at TT, of which 64.57 mW is the macros' (estimates) | 74.50 mW at TT |
+| routed wire length | reported | 514,932 um | the same |
+| bench, coverage, mutants | the sign-off's bars | lines 98.7%, branches 97.3%; mutants 28 of 30, control 18 of 20 | lines 98.7%, branches 97.3%; mutants 28 of 30, control 18 of 20 (each configuration draws its own) |
+| hand-off views, setup at SS | no violation | no violation: cclk +74.8, fclk +157.3, mclk +44.3 ps (7.1 to 22.1 ps under the sign-off); hold +3.5 ps (FF) | no violation: cclk +74.8, fclk +157.3, mclk +104.7 ps; hold +3.5 ps |
 
 ## Releases
 
@@ -83,6 +88,7 @@ commands in the last column run at its own commit.
 | 1.1 | `1c760d5` | run 12: record run SIGNOFF PASS (30 passed, none failed), own checks pass; `--release` SIGNOFF PASS (31 passed, nothing open); `make eco-handoff` passes every check | `make release-1.1` |
 | 1.2 | `dbd3faf` | run 13: record run SIGNOFF PASS (29 passed, none failed), own checks pass; `--release` SIGNOFF PASS (30 passed, nothing open); `make handoff` passes every check, hold summary 1.24% of cell area | `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/hawea_dbg.toml --release`, `make handoff` |
 | 2.0 | `c37967d` | run 14, one layout at both mclk grades: record run SIGNOFF PASS at 1200 MHz and at 1066 MHz (29 passed, none failed, each), own checks pass; `--release` SIGNOFF PASS at 1200 MHz and at 1066 MHz (30 passed, nothing open, each); `make handoff` passes every check at both grades, hold summary 1.14% of cell area | `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/hawea_dbg_1200.toml --release`, `signoff run signoff/hawea_dbg.toml --release`, `make handoff` |
+| 2.1 | `34dba5b` | run 15, one layout at both mclk grades: record run SIGNOFF PASS at 1200 MHz and at 1066 MHz (29 passed, none failed, each, with the power goals), own checks pass; `--release` SIGNOFF PASS at 1200 MHz and at 1066 MHz (30 passed, nothing open, each); `make handoff` passes every check at both grades, hold summary 1.24% of cell area | `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/hawea_dbg_1200.toml --release`, `signoff run signoff/hawea_dbg.toml --release`, `make handoff` |
 
 Release 1.2 holds release 1.1's function in the main line's sources (RTL,
 testbench, reference model, its self-test and directed cases). Its synthesis
@@ -103,67 +109,88 @@ pins, and signed off twice: with `signoff/hawea_dbg_1200.toml` against the
 the 1066 MHz ones. Each grade's own figures stand once, in
 `constraints/mclk_1200.sdc` and `constraints/mclk_1066.sdc`. The ECO stage stays
 (`make eco-layout`, tools/README.rst) for a later change to a released
-layout.
+layout. The hand-off models of release 2.0, built at `c37967d`, carry the same
+library names at both grades (`hawea_dbg_SS` and so on), so a timing session
+must load one grade's set only; release 2.1's are named by grade and corner.
+
+Release 2.1 changes release 2.0's RTL only by clock gates (commit `35d6bbf`),
+proved equal to it register by register with each gate read as a load enable,
+and adds the power target to both configurations as goals. Its flow sizes the
+clock tree's SRAM branches again on extracted wires and buffers every input
+port that still meets a flop. Release 2.0 is rebuilt at its own commit
+`c37967d`.
 
 ## Status
 
-Release 2.0 is **signed off** at both mclk grades, by a whole sign-off run
+Release 2.1 is **signed off** at both mclk grades, by a whole sign-off run
 from a clean checkout that ended SIGNOFF PASS with each configuration, and
 `--release` runs that ended SIGNOFF PASS with each, with `signoff/pending`
-empty (run 14, commit `c37967d`). Releases 1.0, 1.1 and 1.2 were signed off
-the same way at their own commits (runs 11, 12 and 13) and were not rerun.
+empty (run 15, commit `34dba5b`). Its standard cells draw 27.6% less power at
+the workload at 1200 MHz and 27.8% less at 1066 MHz than release 2.0's,
+against a target of 10%. Releases 1.0 to 2.0 were signed off the same way at
+their own commits (runs 11 to 14) and were not rerun.
 
 Closed: the RTL at full size (frozen at commit `39382a8`, with release 1.1's
-count change rolled in at `1b5e8c9`, and unchanged for release 2.0), the
-specification and review table (with the rows of release 2.0: area on the
-fixed die, stop-latency room per segment, the hand-off views' setup gap), the
-Murphi models of the stop and step protocol, the reference model with its
-directed cases, the twelve bench runs and the two long runs of
-`make sim-long`, which take every clock period from the run and pass at mclk
-0.938 and 0.833 ns (`make sim-grades`), constraints for `func` and `shift` at
-both grades from one source, the flow from synthesis to the GDS on the fixed
-die and pins at 1200 MHz, the hand-off views of both grades with their checks
-and the hold summary by path class, and releases 1.0 to 2.0.
+count change rolled in at `1b5e8c9` and release 2.1's clock gates at
+`35d6bbf`), the specification and review table (with the rows of release 2.1:
+late load conditions, resets in the enables, buffer removal, target
+rounding), the Murphi models of the stop and step protocol, the reference
+model with its directed cases, the twelve bench runs and the two long runs of
+`make sim-long` at mclk 0.938 and 0.833 ns (`make sim-grades`), the clock
+gates' proof against release 2.0's RTL and the record field's checker, the
+compressor queue bench, constraints for `func` and `shift` at both grades
+from one source, the flow from synthesis to the GDS on the fixed die and pins
+at 1200 MHz, the hand-off views of both grades, with each grade's models in
+libraries of their own names, and releases 1.0 to 2.1.
 
-No check passed at one grade and failed at the other on release 2.0's layout.
+No check passed at one grade and failed at the other on release 2.1's layout.
 
 Open, and noticed on the way:
 
-- Hold is met by a few ps at FF on the port inputs (+3.0 ps at
-  `cluster5_header[27]` in release 2.0; 1.8, 2.7 and 2.7 ps in releases 1.0
-  to 1.2; +3.2 ps on the hand-off views). Each port tap flop needs about
-  23 ps of added delay at FF, because its minimum input delay of 0 ps counts
-  from the mean clock arrival with the whole derate on the capture clock.
-  A chip's flat timing can read a block's hold some ps worse than the block
-  alone, so these margins are thin; no chip-level timing was run here.
-- The hand-off views read setup lower than the sign-off, since the two
-  extractions differ and the flow's timer takes two inputs of one gate that
-  share a driver as switching together. On release 2.0 they read cclk
-  11.7 ps, fclk 8.7 ps and mclk (1200 MHz) 3.6 ps under the sign-off, inside
-  the flow's setup margin of 15 ps (integration notes, Constraints). Which
-  extraction is nearer silicon was not studied.
+- The power target is on the sign-off's `power_mw` less `macro_power_mw`.
+  That figure of the report holds the macros' own view power as well as the
+  fixed 19.6 mW, so release 2.0's standard cells drew 20.32 and 19.28 mW, not
+  the 65.29 and 60.25 mW that the plan took, and the targets are 18.28 and
+  17.35 mW (specification, Power target). The SRAMs' views charge their clock
+  pins on every edge whether the macro is enabled or not (44.97 mW at
+  1200 MHz); gating a bank's clock was left out.
+- Hold is met by a few ps at FF (+3.2 ps in release 2.1, on a scan link
+  from port 5's `ready_tap`, and +3.0 ps on a port input in release 2.0;
+  +3.5 ps on the hand-off views). Each port tap flop needs about 23 ps of
+  added delay at FF. A chip's flat timing can read a block's hold some ps
+  worse than the block alone; no chip-level timing was run here.
+- The hand-off views read setup lower than the sign-off: on release 2.1
+  cclk 9.6 ps, fclk 22.1 ps and mclk (1200 MHz) 7.1 ps under it. The fclk
+  gap is above the flow's setup margin of 15 ps, but fclk keeps +157.3 ps on
+  the views. Which extraction is nearer silicon was not studied.
+- `make trace-mclk-setup` fails on release 2.1 (`the reports time different
+  paths`): the hand-off SPEF and the sign-off's extraction no longer agree on
+  the worst mclk path (port 13's `cmp_select[0]` to `record_valid` at +44.3 ps
+  on the views, the merge's `reset_lost[63]` at +51.2 ps at sign-off). Its
+  reports show 8.0 ps between the extractions on port 13's path and 0.4 ps
+  from joint inputs. The comparison was left as written.
+- The scan-shift hold cells rose from 10 to 87 with the gates; 83 of them
+  come from the functional stages' repair of chain links
+  (`make trace-shift-hold`).
 - The DRC deck runs on a sample of the die's windows (68 of 338 a run).
-  Twelve draws on release 2.0's GDS checked 216 distinct windows
-  (`make drc-draws`); 122 were checked in none, most of them in the east part
-  of the die where the macros lie.
+  Twelve further draws on release 2.1's GDS checked 228 distinct windows;
+  the others were checked in none.
 - The SRAM macros have a typical timing view only and no layout, so their pin
   timing, the SRAM clock lead, macro-pin hold, power and IR drop are
   estimates, and DRC and LVS take them as black boxes.
-- Mutants survive the sign-off's draws on release 2.0: bit 26 of the cclk
-  bridge's read data (reached only by the long `lost_count` run) and the
-  record-FIFO full flag in both configurations' draws, and the isolation
-  term of a command synchronizer's clear in the 1200 MHz draw, as in earlier
-  releases (Hawea-DBG specification, section Verification). The testbench is
-  locked, so no better test was added.
-- Static IR drop at 1200 MHz is 2.64% on VDD, 0.36 points under the 3%
-  limit; the straps over the mclk region were not widened.
-- The hand-off models built at release 2.0's commit `c37967d` carry the same
-  library names at both grades (`hawea_dbg_SS` and so on), so a timing
-  session must load one grade's set only. Later commits name each library by
-  grade and corner (integration notes, Hand-off views).
+- Mutants survive the sign-off's draws on release 2.1: bit 26 of the cclk
+  bridge's read data (reached only by the long `lost_count` run), the
+  record-FIFO full flag and the isolation term of a command synchronizer's
+  clear, as in earlier releases, and a queue entry's load condition behind
+  its new gate (mutant 108), which the compressor queue bench catches but the
+  sign-off's mutants check does not run. The testbench is locked, so no
+  better test of the top was added.
+- The clock tree stage chooses each SRAM branch on estimated wires, and long
+  branches came out up to 11 ps earlier once routed, so the routed repair
+  sizes the branches again on extracted wires. The SRAM lead at FF is 27.5 ps
+  against 25.
 - Software cannot tell the releases apart, since `ID` and `CONFIG` are the
-  same in all four (review case T6); release 2.0 differs from 1.2 only in the
-  mclk period that it is signed off for. A `COUNT` write and a count clear
+  same in all five (review case T6). A `COUNT` write and a count clear
   cannot meet at the ports, so their order within the port is covered by the
   reference model's self-test only.
 - An mclk reset loses up to 65 records per record FIFO without counting
@@ -171,8 +198,6 @@ Open, and noticed on the way:
 - The routing check of the abstract's pins places the block on the
   surrounding level's track grid with straight ports facing its pins. It
   shows that every pin can be reached, not that a chip's routing will close.
-  The supply pins on M9 lie under obstructions of the same shape, and no
-  grid of a surrounding level was joined to them.
 - `ahb_htrans[0]` is unread by design. The top level and the testbench hold
   repeated blocks of wiring that a clean-up could fold.
 
@@ -191,10 +216,10 @@ clock-gating checks below, then synthesis at 1200 MHz, the equivalence check of
 the netlist against the RTL, the floorplan and placement, the floorplan and
 scan check with the placed utilization (and its check on a die 2.16 um too
 wide, which must fail), `signoff --early` on the placed design and the
-equivalence check of the placed, scan-stitched netlist. It took 10.1 minutes
-(604 s) on 15 cores with the machine otherwise idle, on a clean clone of commit
-`2d45a10` with an empty `HOME` (11.3 minutes on `86a3680` beside three DRC
-draws of four threads each).
+equivalence check of the placed, scan-stitched netlist. It took 14.7 minutes
+(882 s) on 15 cores on a clean clone of commit `34dba5b` with an empty `HOME`,
+beside release 2.1's record run; on an idle machine release 2.0's took
+10.1 minutes.
 
 Release 2.1 gates the clocks of register groups behind the existing clock
 gate. Each gate's enable covers every cycle in which its registers change in
@@ -216,7 +241,7 @@ found. The four targets took 73 to 99 s with four threads over four runs.
 
     make signoff SIGNOFF_FLAGS=--record
 
-builds release 2.0 from a clean checkout to the GDS at mclk 1200 MHz, runs
+builds release 2.1 from a clean checkout to the GDS at mclk 1200 MHz, runs
 the long bench runs at both grades, the whole sign-off with both
 configurations and the project's own checks on the final layout (scan shift
 through every chain, X after reset, layout measures at both grades).
@@ -229,7 +254,11 @@ session of its own corner, in a library named by grade and corner), the plain
 SDC of `func` and `shift` for each corner and the hold summary by path class.
 `make drc-draws` runs further draws of the DRC deck on the final GDS (seeds 0
 to 11 by default) and counts the distinct windows that they checked.
-`make slvt-stages` counts the SLVT cells of each stage of a build,
+`make power-breakdown` gives the standard cells' power of a sign-off run by
+clock domain, unit and register group, with the share of cycles in which each
+group's clock pins toggle, and `make gate-enable-paths` the worst setup path
+into the clock gates' enables of each clock on the hand-off views of each
+grade. `make slvt-stages` counts the SLVT cells of each stage of a build,
 `make mclk-classes` the worst setup path of
 each class that mclk bounds, and `make worst-paths` gives the worst paths of
 each mode and clock from the last whole sign-off. `make model` runs the
@@ -251,7 +280,7 @@ versions and which step each one runs are described in
 
 | document | contents |
 |---|---|
-| [doc/specification.rst](doc/specification.rst) | the design: clocks, resets, units, stop latency, throughput, memories, floorplan, power grid, clock trees, scan, verification, and how releases 1.1, 1.2 and 2.0 were made |
+| [doc/specification.rst](doc/specification.rst) | the design: clocks, resets, units, stop latency, throughput, memories, floorplan, power grid, clock trees, scan, verification, and how releases 1.1 to 2.1 were made, with the power target and budget of 2.1 |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, record format, trigger sequencer, stop and step protocol, trace, resets, concurrent requests, and what differs between the releases |
 | [doc/integration.rst](doc/integration.rst) | what the surrounding chip must do, and the hand-off views: the stall gate, resets, clocks, scan, constraints, hold summary |
 | [doc/design_review.rst](doc/design_review.rst) | the review findings and the test or run that covers each |
