@@ -216,10 +216,10 @@ clock-gating checks below, then synthesis at 1200 MHz, the equivalence check of
 the netlist against the RTL, the floorplan and placement, the floorplan and
 scan check with the placed utilization (and its check on a die 2.16 um too
 wide, which must fail), `signoff --early` on the placed design and the
-equivalence check of the placed, scan-stitched netlist. It took 14.7 minutes
-(882 s) on 15 cores on a clean clone of commit `34dba5b` with an empty `HOME`,
-beside release 2.1's record run; on an idle machine release 2.0's took
-10.1 minutes.
+equivalence check of the placed, scan-stitched netlist. It took 13.2 minutes
+(790 s) on 15 cores on a clean clone of commit `ede980e` with an empty `HOME`
+and the machine otherwise idle, and 14.7 minutes (882 s) on `34dba5b` beside
+release 2.1's record run.
 
 Release 2.1 gates the clocks of register groups behind the existing clock
 gate. Each gate's enable covers every cycle in which its registers change in
