@@ -5,6 +5,7 @@
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/revision_bit.sv",
     "rtl/crossing_guard.sv",
     "rtl/field_comparator.sv",
     "rtl/port_monitor.sv",

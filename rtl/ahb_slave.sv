@@ -117,6 +117,19 @@ module ahb_slave #(
     endcase
   end
 
+  // release number
+  localparam logic [15:0] RELEASE = {hawea_dbg_pkg::RELEASE_MAJOR, hawea_dbg_pkg::RELEASE_MINOR};
+
+  logic [15:0] release_bits;
+
+  for (genvar index = 0; index < 16; index++) begin : g_release
+    revision_bit #(
+      .VALUE(RELEASE[index])
+    ) u_bit (
+      .value(release_bits[index])
+    );
+  end
+
   // global registers
   logic        global_hit;
   logic [31:0] global_data;
@@ -129,6 +142,7 @@ module ahb_slave #(
       12'h004: begin
         global_data[2:0] = 3'(COMPARATORS);
         global_data[15:8] = 8'(hawea_dbg_pkg::SCAN_CHAINS);
+        global_data[31:16] = release_bits;
       end
       12'h008: global_data[1:0] = {cluster_isolated, memory_isolated};
       default: global_hit = 1'b0;

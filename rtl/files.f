@@ -2,6 +2,7 @@ rtl/hawea_dbg_pkg.sv
 rtl/sync_2ff.sv
 rtl/reset_sync.sv
 rtl/clock_gate.sv
+rtl/revision_bit.sv
 rtl/crossing_guard.sv
 rtl/field_comparator.sv
 rtl/port_monitor.sv

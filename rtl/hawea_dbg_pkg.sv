@@ -14,4 +14,8 @@ package hawea_dbg_pkg;
   // identification register
   localparam logic [31:0] HUB_ID = 32'h4844_4247;
 
+  // CONFIG[31:16], set by the revision cells
+  localparam logic [7:0] RELEASE_MAJOR = 8'h02;
+  localparam logic [7:0] RELEASE_MINOR = 8'h02;
+
 endpackage
