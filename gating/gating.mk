@@ -26,6 +26,11 @@ $(GATING_DIR)/inputs.sha256: $(GATING_PATCH) $(GATING_HASHES) $(RTL_INPUTS) $(wi
 copy_rtl = rm -rf $(1) && mkdir -p $(dir $(1)) && cp -r rtl $(1)
 point_list = sed -i -e 's:^rtl/:$(1)/:' $(1)/files.f
 
+# The release field reads 0 before release 2.2. The gated side's copy takes those values in its
+# package, so its revision cells are all the tie-low ones and the proof sees no other difference.
+hold_release = sed -i -e "s/\(localparam logic \[7:0\] RELEASE_M[A-Z]*OR = \)8'h[0-9A-Fa-f]*;/\18'h00;/" $(1)/hawea_dbg_pkg.sv && \
+  test "$$(grep -c "RELEASE_M[A-Z]*OR = 8'h00;" $(1)/hawea_dbg_pkg.sv)" = 2
+
 $(GATING_DIR)/release_2.0/rtl/files.f: $(GATING_DIR)/inputs.sha256
 	$(call copy_rtl,$(@D))
 	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(GATING_DIR)/release_2.0 < $(GATING_PATCH)
@@ -34,12 +39,14 @@ $(GATING_DIR)/release_2.0/rtl/files.f: $(GATING_DIR)/inputs.sha256
 
 $(GATING_DIR)/gated/rtl/files.f: $(GATING_DIR)/inputs.sha256
 	$(call copy_rtl,$(@D))
+	$(call hold_release,$(@D))
 	$(call point_list,$(@D))
 
 # a fault is a sed script applied to the RTL file named before its first dot
 define GATING_FAULT_RULE
 $(GATING_DIR)/faults/$(2)/rtl/files.f: $(GATING_FAULT_DIR)/$(1)/$(2).sed $(GATING_DIR)/inputs.sha256
 	$$(call copy_rtl,$$(@D))
+	$$(call hold_release,$$(@D))
 	sed -f $$< rtl/$(firstword $(subst ., ,$(2))).sv > $$(@D)/$(firstword $(subst ., ,$(2))).sv
 	@if cmp -s rtl/$(firstword $(subst ., ,$(2))).sv $$(@D)/$(firstword $(subst ., ,$(2))).sv; then \
 	  echo "fault $(2) changes nothing"; exit 1; fi
