@@ -12,13 +12,15 @@ structure is described in the Hawea-DBG specification.
 Releases
 --------
 
-This document describes releases 1.1, 1.2, 2.0 and 2.1, which have the same
-function and interface. Release 2.0 adds the 1200 MHz grade of ``mclk``: its
-one layout runs at 1066 or 1200 MHz. Release 2.1 is release 2.0 with clock
-gates inside the block, which change no value that a port or a register
-read shows. Release 1.0 differs from them only in each
-port's handshake count. The table lists every difference, and the text marks
-each one "(since release 1.1)" where it stands.
+This document describes releases 1.1 to 2.2, which have the same function and
+interface but for the release field. Release 2.0 adds the 1200 MHz grade of
+``mclk``: its one layout runs at 1066 or 1200 MHz. Release 2.1 is release 2.0
+with clock gates inside the block, which change no value that a port or a
+register read shows. Release 2.2 adds the release field in ``CONFIG`` and
+spare cells for changes in the metal layers alone. Release 1.0 differs from
+them in each port's handshake count. The table lists every difference, and
+the text marks each one "(since release 1.1)" or "(since release 2.2)" where
+it stands.
 
 .. list-table::
    :header-rows: 1
@@ -42,10 +44,23 @@ each one "(since release 1.1)" where it stands.
        (``RECORD_SELECT`` 5)
      - the wrapping count
      - the saturating count, 0xFFFF_FFFF at saturation
+   * - ``CONFIG`` [31:16]
+     - reads 0
+     - reads 0 up to release 2.1, then the release number (0x0202 in
+       release 2.2)
 
 Everything else, the register timing and the wait states included, is the same
-in all releases. ``ID`` and ``CONFIG`` read the same in every release, so
-software cannot tell the releases apart.
+in all releases. ``ID`` reads the same in every release.
+
+Software tells the releases apart by ``CONFIG`` [31:16]. A value other than 0
+is the release number, major in [31:24] and minor in [23:16], and every
+release from 2.2 on reads its own. A value of 0 means release 2.1 or earlier.
+These releases can be told apart only where it matters to software, by the
+count's behaviour: a write to ``COUNT`` that reads back unchanged marks
+release 1.0, and releases 1.1 to 2.1 behave alike at every port and register.
+A release that changes only the metal layers sets the field by moving the
+connection of each bit between its two tie cells, so it reads its own number
+too.
 
 Ports
 -----
@@ -327,7 +342,9 @@ Global registers
    * - 0x004
      - ``CONFIG``
      - RO
-     - [2:0] COMPARATORS, [15:8] SCAN_CHAINS
+     - [2:0] COMPARATORS, [15:8] SCAN_CHAINS, [23:16] RELEASE_MINOR and
+       [31:24] RELEASE_MAJOR (0x02 and 0x02 in release 2.2, since release
+       2.2)
    * - 0x008
      - ``DOMAIN_STATUS``
      - RO

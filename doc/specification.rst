@@ -1589,3 +1589,41 @@ repair sizes each branch again on extracted wires. Recovery in the layout by
 ``repair_timing -recover_power`` after the tree stage cost 0.13 mW and was not
 taken. The pipeline keeps its segment counts, and the bench's worst stop
 latency is 8.87 ns at 0.833 ns (0.73 of the bound) and 8.73 ns at 0.938 ns (0.70).
+
+Release 2.2: revision field and spare cells
+-------------------------------------------
+
+Release 2.2 prepares the block for fixes in the metal and via layers alone. It
+adds a release field that software reads and that a metal change can set, and
+groups of spare cells over the standard-cell area. Every other port and
+register, the pipeline, the die, pins, pin order and layers are those of
+release 2.1, and its one layout is built at mclk 1200 MHz and signed off at
+both grades with release 2.1's power goals.
+
+Revision field
+~~~~~~~~~~~~~~
+
+``CONFIG`` [31:24] is ``RELEASE_MAJOR`` and [23:16] ``RELEASE_MINOR``, 0x02 and
+0x02 in release 2.2 (package values ``RELEASE_MAJOR`` and ``RELEASE_MINOR``).
+These bits read 0 in releases 1.0 to 2.1, so software tells release 2.2 and
+every later release from the earlier ones by a non-zero field, as the
+interface document describes under Releases.
+
+Each of the 16 bits comes from its own ``revision_bit`` wrapper, which holds a
+TIEHIx1 and a TIELOx1 cell and connects the bit to the one that its parameter
+names. The other cell keeps its output open. Both cells stay in the netlist
+because their output nets carry ``keep``, and the tie cells of one bit are
+placed side by side and fixed, with their cells and nets kept from repair.
+A metal-only release moves one connection per bit, from one cell's output to
+its neighbour's, so the cells and their places stay. The bits are constants
+to timing, reach the read multiplexer as any other ``CONFIG`` bit, and leave
+the read timing and the wait states as they were.
+
+The testbench reads ``CONFIG`` after every reset and checks every field. The
+check of release 2.1's bench compared the whole register with the
+comparator and chain counts, and it now takes the release field into that
+value, because the register carries it. The clock-gating proof against
+release 2.0 holds the release field at release 2.0's 0: the gated side's copy
+of the RTL takes 0x00 for both package values, so its bits come from the
+tie-low cells, and a fault that leaves the field at 0x0203 is caught on
+``ahb_hrdata`` bits 16, 17 and 25.
