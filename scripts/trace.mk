@@ -39,9 +39,9 @@ trace-shift-stage:
 # can pick different worst paths, so the comparison times named paths on all four runs: the worst path on
 # the sign-off's extraction timed apart, as sign-off times it, and the worst on the hand-off SPEF timed
 # joined, as the hand-off check times it. TRACE_FROM and TRACE_TO (with TRACE_THROUGH, cell inputs in
-# path order) name one path instead. Each run times its worst path between the named pins, and the
-# comparison refuses runs that take different branches; TRACE_EXACT=1 holds every run to the named path's
-# own cell inputs.
+# path order, each $ in a name written $$) name one path instead. Each run times its worst path between
+# the named pins, and the comparison refuses runs that take different branches; TRACE_EXACT=1 holds every
+# run to the named path's own cell inputs.
 SIGNOFF_SPEF ?= $(RELEASE)/signoff/$(TOP)/parasitics/SS.spef
 SETUP_RUNS := handoff_joint handoff_apart signoff_joint signoff_apart
 TRACE_CLOCKS := mclk cclk fclk
@@ -65,7 +65,7 @@ $(addprefix trace-setup-,$(TRACE_CLOCKS)): trace-setup-%:
 	mkdir -p $(ANALYSIS_OUT)
 	rm -f $(ANALYSIS_OUT)/$*_*
 	for run in $(SETUP_RUNS); do $(call setup_session,$*); done
-	if [ -n "$(TRACE_FROM)$(TRACE_TO)" ]; then echo "given $(TRACE_FROM) $(TRACE_TO) $(TRACE_THROUGH)"; \
+	if [ -n "$(TRACE_FROM)$(TRACE_TO)" ]; then echo 'given $(TRACE_FROM) $(TRACE_TO) $(TRACE_THROUGH)'; \
 	else echo "signoff $$(cat $(ANALYSIS_OUT)/$*_signoff_apart.worst)"; \
 	  fields=1-2; [ "$(TRACE_EXACT)" = 1 ] && fields=1-; \
 	  [ "$$(cut -d' ' -f$$fields $(ANALYSIS_OUT)/$*_signoff_apart.worst)" = "$$(cut -d' ' -f$$fields $(ANALYSIS_OUT)/$*_handoff_joint.worst)" ] \
