@@ -237,7 +237,15 @@ level's edge faces each signal pin, and every one of the 1,217 nets must
 route with no violation.
 Each timing model is written in a session that has only its own
 corner's libraries loaded, from the constraints of ``func`` at that corner
-without the driving cells.
+without the driving cells. The models' arcs hold the block's delays without
+its timing derate, which the chip's session applies to the model as to any
+cell, and take the inputs of a gate that carry one signal as switching
+together, as the flow's timer does (such output pins carry
+``behind_joint_inputs``). On release 2.1 the SS model at 1200 MHz gives
+471.1 ps from ``fclk`` to a rising ``ahb_hresp`` with 0.77 fF on the port,
+and the hand-off netlist and SPEF give 494.3 ps under the 5% late derate
+(471.1 ps times 1.05 is 494.7 ps), or 488.1 ps with the inputs apart. The
+clock port's driving cell would have added 22.5 ps to that arc.
 
 Constraints
 ~~~~~~~~~~~
@@ -293,8 +301,46 @@ follows, beside the sign-off on the same layout:
 
 On release 2.1 the hand-off views read cclk 9.6 ps, fclk 22.1 ps and mclk
 7.1 ps (1200 MHz) below the sign-off. The fclk difference is larger than the
-flow's setup margin of 15 ps, but fclk keeps +157.3 ps on the views; it was
-not split into its causes. On release 2.0 (run 14) the views read cclk
+flow's setup margin of 15 ps, but fclk keeps +157.3 ps on the views. Both
+fclk figures end at port 11's ``record_valid`` and start at its
+``cmp_select[6]``, but they run through two branches of the same logic:
+the sign-off's through ``_071110_`` to ``_071114_``, and the views' through
+``_071104_`` to the OA331 gate ``_071108_``, whose inputs A2 and A3 share
+one net. ``make trace-setup-fclk TRACE_EXACT=1`` times both branches in the
+four runs (slack in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - sign-off's branch
+     - views' branch
+   * - hand-off SPEF, inputs joint (the views)
+     - +162.8
+     - +157.3
+   * - hand-off SPEF, inputs apart
+     - +163.6
+     - +164.9
+   * - sign-off's extraction, inputs joint
+     - +178.6
+     - +175.7
+   * - sign-off's extraction, inputs apart (the sign-off)
+     - +179.4
+     - +183.1
+
+The extractions account for 15.8 ps on the sign-off's branch. The hand-off
+SPEF holds 8.7% more capacitance over the block and 9.0% more on the path's
+data nets (4 to 29% net by net), which makes the path's 16 cells 16.1 ps
+slower, 7.9 ps of it in the four stages that drive 15 to 34 loads each. The
+wires and the setup time give 0.3 ps back, and the launch and capture clocks
+arrive 2.4 and 2.2 ps earlier, which cancels. The inputs taken together
+account for the other 6.2 ps: they slow ``_071108_`` by 7.4 ps, and so make
+the views' branch the worst on the hand-off SPEF. The constraints add
+nothing, since the path runs between two registers with the same uncertainty
+in both, and no timing model holds it, since the models keep only the arcs
+to and from ports. The sign-off's own report of the path (+179.4 ps) is
+matched by the run on its extraction with the inputs apart (+179.37 ps) to
+within 0.1 ps at the endpoint. On release 2.0 (run 14) the views read cclk
 11.7 ps and fclk 8.7 ps below the sign-off at both grades. For mclk at
 1200 MHz the difference there was 3.6 ps: the same worst
 path (record FIFO 1's ``write_pointer_sync.q[6]`` to ``read_dropped[6]``)
@@ -323,8 +369,18 @@ This accounted for 9.0 ps. The other 3.6 ps came from the last gate of the
 path, whose two inputs share one driver: the flow's timer takes inputs that
 switch together as slower, and the sign-off's timer does not. On release 1.2
 the trace stops at its stage-by-stage comparison, since the worst path timed
-with separate inputs enters one of its gates through another branch. Which
-extraction is nearer to silicon was not studied.
+with separate inputs enters one of its gates through another branch. On
+release 2.1 the two extractions picked different worst paths, so the trace
+now times named paths (``make trace-setup-CLOCK``, with ``trace-mclk-setup``
+for mclk): the worst path on the sign-off's extraction and the worst on the
+hand-off SPEF, each on all four runs. For mclk at 1200 MHz, the sign-off's
+worst path (record FIFO 1's ``read_dropped[0]`` to the merge's
+``reset_lost[63]``) reads +46.9 ps on the hand-off SPEF and +51.3 ps on the
+sign-off's extraction with the inputs apart, 4.4 ps from the extractions and
+0.05 ps from joint inputs; the views' worst path (port 13's
+``cmp_select[0]`` to ``record_valid``) reads +44.7 and +52.7 ps, 8.0 ps from
+the extractions and 0.4 ps from joint inputs. Which extraction is nearer to
+silicon was not studied.
 
 Scan
 ~~~~

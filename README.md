@@ -162,13 +162,22 @@ Open, and noticed on the way:
 - The hand-off views read setup lower than the sign-off: on release 2.1
   cclk 9.6 ps, fclk 22.1 ps and mclk (1200 MHz) 7.1 ps under it. The fclk
   gap is above the flow's setup margin of 15 ps, but fclk keeps +157.3 ps on
-  the views. Which extraction is nearer silicon was not studied.
-- `make trace-mclk-setup` fails on release 2.1 (`the reports time different
-  paths`): the hand-off SPEF and the sign-off's extraction no longer agree on
-  the worst mclk path (port 13's `cmp_select[0]` to `record_valid` at +44.3 ps
-  on the views, the merge's `reset_lost[63]` at +51.2 ps at sign-off). Its
-  reports show 8.0 ps between the extractions on port 13's path and 0.4 ps
-  from joint inputs. The comparison was left as written.
+  the views. Of the 22.1 ps, 15.8 ps come from the hand-off SPEF's higher
+  capacitance and 6.2 ps from the flow's timer taking two inputs of one gate
+  on one net as switching together, which makes another branch of the same
+  register-to-register path the worst (integration notes, section
+  Constraints). The timing models are written as the flow intends, one corner a
+  session and without the driving cells. Which extraction is nearer silicon
+  was not studied.
+- `make trace-setup-CLOCK` (`make trace-mclk-setup` for mclk) times named
+  paths on the hand-off SPEF and the sign-off's extraction, with a gate's
+  inputs joint and apart: the worst path of each extraction, since the two
+  no longer agree on it. On release 2.1 it passes for mclk (the sign-off's
+  worst path 4.4 ps apart between the extractions, port 13's 8.0 ps). For
+  fclk the runs take different branches between the named pins and the
+  comparison refuses, so `TRACE_EXACT=1` holds every run to each named
+  path's own cell inputs. `make trace-setup-fault` must see the refusal when
+  one run's report is of the other named path.
 - The scan-shift hold cells rose from 10 to 87 with the gates; 83 of them
   come from the functional stages' repair of chain links
   (`make trace-shift-hold`).
