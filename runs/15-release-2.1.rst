@@ -545,6 +545,35 @@ So on port 13's path the extractions differ by 8.0 ps and the joint inputs
 by 0.4 ps. The trace failed as written and stays so; the split above is read
 from its four reports.
 
+The trace was then rewritten to time named paths (``make trace-setup-CLOCK``,
+commit ``1580426``) and run again on this run's build with the sign-off's
+SS extraction. For mclk it passes and gives the figures above stage by stage
+(sign-off's worst path +46.9 ps on the hand-off SPEF against +51.3 ps, port
+13's +44.7 against +52.7 ps, inputs apart). ``make trace-setup-fault``, which
+puts port 13's report in place of one run's report of the sign-off's path,
+stops with ``the reports time different paths (handoff_apart against
+handoff_joint)``. For fclk the runs take different branches from port 11's
+``cmp_select[6]`` to its ``record_valid``, so the comparison refuses, and
+with ``TRACE_EXACT=1`` it times each branch alone:
+
+::
+
+    path signoff: ...cmp_select[6]$_SDFFE_PP0P_/QN to ...record_valid$_SDFF_PP0_/D
+    part                           handoff_jo handoff_ap signoff_jo signoff_ap
+    launch clock                       268.91     268.91     271.27     271.27
+    data cell                          984.11     983.31     968.04     967.24
+    data wire                           10.46      10.46      10.67      10.67
+    capture clock                      223.04     223.04     225.26     225.26
+    slack                              162.76     163.57     178.55     179.37
+    path handoff: the same pins, through _071104_ to _071108_
+    slack                              157.35     164.93     175.68     183.12
+
+The views' +157.3 ps and the sign-off's +179.4 ps are the two corners of
+this table. The extractions give 15.8 ps on the sign-off's branch, nearly
+all of it in the data cells (16.1 ps), and the flow's timer gives 6.2 ps by
+taking inputs A2 and A3 of ``_071108_``, which share one net, as switching
+together (7.4 ps at that gate), which makes the other branch the worst.
+
 Not done
 --------
 
@@ -558,6 +587,7 @@ Not done
 - Recovery in the layout beyond the gates was tried once and cost power. No
   downsizing or buffer removal of its own was made.
 - ``make trace-mclk-setup`` failed its comparison, since the two extractions
-  pick different worst mclk paths (Traces). Its reports were read by hand.
+  pick different worst mclk paths (Traces). Its reports were read by hand,
+  and the trace was rewritten afterwards.
 - The hand-off views read fclk 22.1 ps under the sign-off, above the flow's
-  setup margin, and this was not traced.
+  setup margin. It was traced afterwards (Traces).
