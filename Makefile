@@ -128,6 +128,7 @@ floorplan place check early equivalence-placed signoff:
 	@echo "flow/layout.mk is missing, so there is no layout to build or check"; exit 1
 else
 include flow/layout.mk
+include flow/trial.mk
 include scripts/scripts.mk
 include eco/eco.mk
 
