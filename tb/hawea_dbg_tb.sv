@@ -6,6 +6,10 @@ module hawea_dbg_tb;
   localparam int SCAN_CHAINS = hawea_dbg_pkg::SCAN_CHAINS;
   localparam int PORTS = 16;
 
+  // CONFIG[31:16], taken from the specification rather than the package so that a wrong package value shows
+  localparam int RELEASE_MAJOR = 'h02;
+  localparam int RELEASE_MINOR = 'h02;
+
   localparam int DOMAIN_C = 0;
   localparam int DOMAIN_F = 1;
   localparam int DOMAIN_M = 2;
@@ -486,6 +490,7 @@ module hawea_dbg_tb;
   real window_start [3][RESET_WINDOWS];
   real window_end [3][RESET_WINDOWS];
   int windows [3];
+  int resets_before_config = 0;
 
   // stall edges
   real stall_rise [PORTS];
@@ -739,6 +744,7 @@ module hawea_dbg_tb;
   endtask
 
   task automatic raise_reset(int d);
+    resets_before_config++;
     step_off_edges();
     if (d == DOMAIN_C)
       crst_n = 1'b1;
@@ -1123,6 +1129,24 @@ module hawea_dbg_tb;
     return ports;
   endfunction
 
+  // CONFIG after every reset
+  // raise_reset counts the resets, and the run fails at its end if one of them was not followed by this read.
+  task automatic check_config(string what);
+    logic [31:0] v;
+    string label;
+    label = {"CONFIG after ", what};
+    for (int d = 0; d < 3; d++)
+      if (in_reset[d])
+        fail($sformatf("%s: read while %s is still in reset", label, domain_name(d)));
+    reg_read(GLOBAL_CONFIG, v, label);
+    expect_value({label, ": RELEASE_MAJOR"}, v[31:24], RELEASE_MAJOR);
+    expect_value({label, ": RELEASE_MINOR"}, v[23:16], RELEASE_MINOR);
+    expect_value({label, ": SCAN_CHAINS"}, v[15:8], SCAN_CHAINS);
+    expect_value({label, ": bits 7 to 3"}, v[7:3], 0);
+    expect_value({label, ": COMPARATORS"}, v[2:0], COMPARATORS);
+    resets_before_config = 0;
+  endtask
+
   // full reset
   task automatic reset_all();
     int order [3];
@@ -1144,6 +1168,7 @@ module hawea_dbg_tb;
     wait_release_edge(DOMAIN_F);
     repeat (2) @(fclk_tick);
     poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 160, "crossings open after reset", v);
+    check_config("the full reset");
     #(1.6 * slowest_period);
   endtask
 
@@ -2121,6 +2146,7 @@ module hawea_dbg_tb;
     mclk_pulse(8.0 * slowest_period + random_ns(0.8 * slowest_period));
     wait_release_edge(DOMAIN_M);
     poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 160, "crossings open after two mclk resets", v);
+    check_config("two mclk resets");
     #(16.0 * slowest_period);
     if (stall !== 16'h0)
       fail($sformatf("stall outputs 0x%04h after two mclk resets", stall));
@@ -2155,6 +2181,7 @@ module hawea_dbg_tb;
     raise_reset(DOMAIN_C);
     wait_release_edge(DOMAIN_C);
     poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 160, "crossings open after mclk and cclk resets", v);
+    check_config("mclk and cclk resets");
     setup_ports('1, CONTROL_MONITOR | CONTROL_TRACE, '1);
     reg_write(EVENT_CTRL, EVENT_STOP);
     wait_stalls('1, 1'b1, 48, "stop after mclk and cclk resets");
@@ -2165,6 +2192,7 @@ module hawea_dbg_tb;
     mclk_pulse(8.0 * slowest_period + random_ns(1.6 * slowest_period));
     wait_release_edge(DOMAIN_M);
     poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 160, "crossings open after the mclk reset during a step", v);
+    check_config("the mclk reset during a step");
     #(16.0 * slowest_period);
     if (stall !== 16'h0)
       fail($sformatf("stall outputs 0x%04h after the mclk reset during a step", stall));
@@ -2314,6 +2342,7 @@ module hawea_dbg_tb;
         fail($sformatf("DOMAIN_STATUS 0x%08h 16 fclk cycles after the %s release edge", v, domain_name(d)));
     end
     poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 80, "crossings open after the reset", v);
+    check_config({"the reset of ", domain_name(d)});
 
     // lighter traffic from here, so that the trace holds everything up to the read-back
     start_pattern(4, traffic_ports, $realtime + 1.0, 1.0e9);
@@ -2408,6 +2437,7 @@ module hawea_dbg_tb;
       raise_reset(d);
       wait_release_edge(d);
       poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 80, "crossings open after the second cclk reset", v);
+      check_config("the second cclk reset");
       setup_ports(reset_ports, CONTROL_MONITOR | CONTROL_TRACE, '1);
     end else begin
       setup_ports(reset_ports, CONTROL_MONITOR | CONTROL_TRACE, '1);
@@ -2458,6 +2488,7 @@ module hawea_dbg_tb;
     raise_reset(d);
     wait_release_edge(d);
     poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 80, "crossings open after the second reset", v);
+    check_config({"the reset of ", domain_name(d), " during a step"});
     if (d == DOMAIN_M) begin
       for (int p = 0; p < PORTS; p++)
         at_fall[p] = handshakes[p];
@@ -2806,7 +2837,7 @@ module hawea_dbg_tb;
     ports = '{2, 9, 14};
 
     reg_expect(GLOBAL_ID, 32'h4844_4247, "ID");
-    reg_expect(GLOBAL_CONFIG, (SCAN_CHAINS << 8) | COMPARATORS, "CONFIG");
+    reg_expect(GLOBAL_CONFIG, (RELEASE_MAJOR << 24) | (RELEASE_MINOR << 16) | (SCAN_CHAINS << 8) | COMPARATORS, "CONFIG");
     reg_expect(DOMAIN_STATUS, 32'h0, "DOMAIN_STATUS");
     reg_write(GLOBAL_ID, 32'h0);
     reg_expect(GLOBAL_ID, 32'h4844_4247, "ID after a write");
@@ -2942,7 +2973,7 @@ module hawea_dbg_tb;
     xfer_expected[4] = 32'h0000_BEEF;
     xfer_expected[6] = 32'h1357_2468;
     xfer_expected[7] = 32'hA5A5_0F0F;
-    xfer_expected[9] = (SCAN_CHAINS << 8) | COMPARATORS;
+    xfer_expected[9] = (RELEASE_MAJOR << 24) | (RELEASE_MINOR << 16) | (SCAN_CHAINS << 8) | COMPARATORS;
     xfer_expected[12] = 32'h2;
     ahb_execute(13, 1'b0);
 
@@ -3408,6 +3439,7 @@ module hawea_dbg_tb;
     raise_reset(DOMAIN_C);
     wait_release_edge(DOMAIN_C);
     poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 80, "crossings open after the cclk reset", v);
+    check_config("the cclk reset behind a skipped step");
     poll_register(STEP_STATUS, 32'h100, 32'h0, 80, "skipped step with crst_n behind it", v);
     expect_value("skipped step with crst_n behind it: STEP_STATUS", v[10:0], {1'b1, 1'b1, 1'b0, 3'b0, 5'd1});
     reg_write(EVENT_CTRL, EVENT_RESUME);
@@ -3459,6 +3491,7 @@ module hawea_dbg_tb;
     raise_reset(DOMAIN_M);
     wait_release_edge(DOMAIN_M);
     poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 160, "crossings open after the flood", v);
+    check_config("the mclk reset of the flood");
     reg_expect(compressor_register(1, 0), total[31:0], "LOST of compressor 1 after the mclk reset");
     reg_write(compressor_register(1, 0), 32'h0);
     reg_expect(compressor_register(1, 0), 32'h0, "LOST of compressor 1 after a clear");
@@ -3805,6 +3838,7 @@ module hawea_dbg_tb;
         fail($sformatf("%s: COUNT write in the first fclk cycle after the reset: status %0d, expected ERROR", label, status));
     end
     poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 80, {label, ": crossings open"}, v);
+    check_config({"the reset of ", domain_name(d), " with every count saturated"});
 
     // afterwards, with the ports of the reset domain stopped to read them exactly
     for (int p = 0; p < PORTS; p++)
@@ -4002,6 +4036,8 @@ module hawea_dbg_tb;
       end
 
     #(16.0 * slowest_period);
+    if (resets_before_config > 0)
+      fail($sformatf("%0d resets at the end of the run without a CONFIG read after them", resets_before_config));
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
