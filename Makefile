@@ -58,7 +58,7 @@ stamp = mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $
 
 include tools/tools.mk
 
-.PHONY: FORCE synth equivalence equivalence-placed sim sim-long sim-grades sim-queue sim-queue-fault model floorplan place check check-fault early ci signoff clean
+.PHONY: FORCE synth equivalence equivalence-placed sim sim-long sim-grades sim-queue sim-queue-fault model model-test floorplan place check check-fault early ci signoff clean
 
 # func constraints of each grade: the grade's figures ahead of the shared file
 $(BUILD)/constraints/func_%.sdc: constraints/mclk_%.sdc constraints/func.sdc
@@ -113,6 +113,10 @@ $(QUEUE_DIR)/faults/%/trace_compressor.sv: tests/faults/%.sed rtl/trace_compress
 
 # clock gating against release 2.0
 include gating/gating.mk
+
+# the reference model's self-test, the directed cases' files among it
+model-test:
+	python3 tests/test_model.py
 
 # model checks
 ifeq ($(wildcard model/murphi/model.mk),)
@@ -179,6 +183,7 @@ ci:
 	$(MAKE) sim-grades
 	$(MAKE) sim-queue
 	$(MAKE) sim-queue-fault
+	$(MAKE) model-test
 	$(MAKE) gating-proof
 	$(MAKE) gating-proof-faults
 	$(MAKE) record-field-check

@@ -41,16 +41,40 @@ COMPRESSOR_BASE = 0x2000
 EVENT_BASE = 0x3000
 TRACE_BASE = 0x4000
 
+# global registers
+HUB_ID = 0x48444247
+SCAN_CHAINS = 24
+RELEASE_MAJOR = 0x02
+RELEASE_MINOR = 0x02
+
 PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "hawea_dbg_pkg.sv"
 
 
-def package_comparators(path=PACKAGE, default=2):
+def verilog_number(text):
+    text = text.replace("_", "").strip()
+    sized = re.fullmatch(r"(\d*)'([bdh])([0-9a-fA-F]+)", text)
+    if sized:
+        return int(sized.group(3), {"b": 2, "d": 10, "h": 16}[sized.group(2)])
+    return int(text)
+
+
+def package_value(name, path=PACKAGE):
+    """Value of a localparam of the package, None if the file or the name is missing."""
     try:
         text = Path(path).read_text()
     except OSError:
-        return default
-    found = re.search(r"localparam\s+int\s+COMPARATORS\s*=\s*(\d+)\s*;", text)
-    return int(found.group(1)) if found else default
+        return None
+    found = re.search(rf"localparam\b[^;=]*\b{name}\s*=\s*([^;]+);", text)
+    return verilog_number(found.group(1)) if found else None
+
+
+def package_comparators(path=PACKAGE, default=2):
+    value = package_value("COMPARATORS", path)
+    return default if value is None else value
+
+
+def config_word(comparators):
+    return RELEASE_MAJOR << 24 | RELEASE_MINOR << 16 | SCAN_CHAINS << 8 | comparators
 
 
 def port_domain(port):
@@ -160,6 +184,22 @@ class Configuration:
         else:
             raise RegisterError(f"unmapped {address:#x}")
         self.writes.append((address, data))
+
+    # Only the global registers are read here. The model has no domain in reset, so
+    # DOMAIN_STATUS shows both crossings open.
+    def read(self, address):
+        if address & 3 or not 0 <= address <= 0xFFFF:
+            raise RegisterError(f"unaligned or outside the window: {address:#x}")
+        if address & 0xF000 != GLOBAL_BASE:
+            raise NotImplementedError(f"reads outside the global registers are not modelled: {address:#x}")
+        offset = address & 0xFFF
+        if offset == 0x000:
+            return HUB_ID
+        if offset == 0x004:
+            return config_word(self.comparators)
+        if offset == 0x008:
+            return 0
+        raise RegisterError(f"unmapped {address:#x}")
 
     def write_port(self, port, offset, data):
         config = self.ports[port]

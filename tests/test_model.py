@@ -62,6 +62,46 @@ class FieldComparators(unittest.TestCase):
             configuration.write(0x5000, 0)
 
 
+class GlobalRegisters(unittest.TestCase):
+    def test_id(self):
+        configuration = hm.Configuration(3)
+        self.assertEqual(configuration.read(0x000), 0x48444247)
+        configuration.write(0x000, 0)
+        self.assertEqual(configuration.read(0x000), 0x48444247)
+
+    def test_config_fields(self):
+        for comparators in range(1, hm.MAX_COMPARATORS + 1):
+            word = hm.Configuration(comparators).read(0x004)
+            fields = (word >> 24, word >> 16 & 0xFF, word >> 8 & 0xFF, word >> 3 & 0x1F, word & 7)
+            self.assertEqual(fields, (0x02, 0x02, 24, 0, comparators), f"CONFIG {word:#010x}")
+
+    def test_config_ignores_writes(self):
+        configuration = hm.Configuration(2)
+        configuration.write(0x004, hm.WORD)
+        self.assertEqual(configuration.read(0x004), 0x02021802)
+
+    def test_domain_status_open(self):
+        self.assertEqual(hm.Configuration(3).read(0x008), 0)
+
+    def test_unmapped_and_unaligned(self):
+        configuration = hm.Configuration(3)
+        for address in (0x00C, 0x0FFC, 0x002, 0x10000):
+            with self.assertRaises(hm.RegisterError, msg=f"{address:#x}"):
+                configuration.read(address)
+        with self.assertRaises(NotImplementedError):
+            configuration.read(0x1004)
+
+    def test_package_values(self):
+        names = {"HUB_ID": 0x48444247, "SCAN_CHAINS": 24, "RELEASE_MAJOR": 0x02, "RELEASE_MINOR": 0x02}
+        self.assertEqual({name: hm.package_value(name) for name in names}, names)
+        self.assertEqual(hm.package_comparators(), hm.package_value("COMPARATORS"))
+
+    def test_verilog_numbers(self):
+        self.assertEqual([hm.verilog_number(text) for text in ("3", "8'h02", "32'h4844_4247", "4'b1010", "12'd77")],
+                         [3, 2, 0x48444247, 10, 77])
+        self.assertIsNone(hm.package_value("NO_SUCH_NAME"))
+
+
 class Count(unittest.TestCase):
     SATURATED = 0xFFFFFFFF
 
