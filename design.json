@@ -82,7 +82,8 @@
       "+test=post_count",
       "+test=order",
       "+test=ahb_errors,count",
-      "+test=stop_step"
+      "+test=stop_step",
+      "+test=memory_queue"
     ],
     "timescale": "1ns/1ps"
   },

@@ -280,22 +280,34 @@ QUEUE_START = 10
 QUEUE_TRIGGER = (0, 0xFFFFFFFF, 0x7F1A6E00)
 
 
-def queue_full_case(comparators):
-    case = Case("queue_full", comparators)
-    for port in range(4):
-        case.port(port, ALL_ON, 5, [(0, 0, 0), (5, 0x1, 0x0), (5, 0x3, 0x3), (0, 0x1, 0x1)])
-    for port in range(4, hm.PORTS):
-        case.port(port, ALL_ON, 0, [QUEUE_TRIGGER, QUEUE_TRIGGER, QUEUE_TRIGGER, QUEUE_TRIGGER])
-    case.state(0, [(12, 0)], 1, hm.STOP)
+# every port of one compressor matches in every cycle, and a port of another group stops the hub later
+def queue_case(name, comparators, compressor, trigger_port):
+    case = Case(name, comparators)
+    flooded = range(4 * compressor, 4 * compressor + 4)
+    for port in range(hm.PORTS):
+        if port in flooded:
+            case.port(port, ALL_ON, 5, [(0, 0, 0), (5, 0x1, 0x0), (5, 0x3, 0x3), (0, 0x1, 0x1)])
+        else:
+            case.port(port, ALL_ON, 0, [QUEUE_TRIGGER, QUEUE_TRIGGER, QUEUE_TRIGGER, QUEUE_TRIGGER])
+    case.state(0, [(trigger_port, 0)], 1, hm.STOP)
     case.trace(8)
     case.arm()
 
     generator = random.Random(48)
-    for port in range(4):
+    for port in flooded:
         for cycle in range(QUEUE_START, QUEUE_START + QUEUE_CYCLES):
             case.handshake(port, cycle, generator.getrandbits(64))
-    case.handshake(12, 200, force(generator.getrandbits(64), QUEUE_TRIGGER))
+    case.handshake(trigger_port, 200, force(generator.getrandbits(64), QUEUE_TRIGGER))
     return case
+
+
+def queue_full_case(comparators):
+    return queue_case("queue_full", comparators, 0, 12)
+
+
+# the memory compressor has no record FIFO behind it
+def memory_queue_case(comparators):
+    return queue_case("memory_queue", comparators, 3, 0)
 
 
 # timestamp
@@ -354,6 +366,7 @@ CASES = {
     "sequence": sequence_case,
     "wrap": wrap_case,
     "queue_full": queue_full_case,
+    "memory_queue": memory_queue_case,
     "timestamp": timestamp_case,
 }
 

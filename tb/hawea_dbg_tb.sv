@@ -3445,6 +3445,11 @@ module hawea_dbg_tb;
     reg_write(EVENT_CTRL, EVENT_RESUME);
   endtask
 
+  // full queues of the memory compressor, which feeds the merge without a record FIFO
+  task automatic test_memory_queue();
+    run_case("memory_queue");
+  endtask
+
   // timestamp records
   task automatic test_timestamp();
     run_case("timestamp");
@@ -3870,9 +3875,9 @@ module hawea_dbg_tb;
   bit step_done = 1'b0;
 
   function automatic bit test_known(string name);
-    string names [15];
+    string names [16];
     names = '{"workload", "latency", "sequence", "replay", "reset_m", "reset_c", "reset_f", "wrap_freeze",
-              "post_count", "order", "ahb_errors", "stop_step", "timestamp", "lost_count", "count"};
+              "post_count", "order", "ahb_errors", "stop_step", "timestamp", "lost_count", "count", "memory_queue"};
     foreach (names[i])
       if (name == names[i])
         return 1'b1;
@@ -3965,6 +3970,14 @@ module hawea_dbg_tb;
     @(step_start);
     if (test_step == "stop_step") begin
       test_stop_step();
+      step_done = 1'b1;
+    end
+  end
+
+  initial forever begin
+    @(step_start);
+    if (test_step == "memory_queue") begin
+      test_memory_queue();
       step_done = 1'b1;
     end
   end

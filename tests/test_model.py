@@ -380,6 +380,10 @@ class Cases(unittest.TestCase):
         outcome = hm.simulate(*self.built("queue_full"))
         self.assertEqual(outcome.lost, [130, 0, 0, 0])
 
+    def test_memory_queue_loses(self):
+        outcome = hm.simulate(*self.built("memory_queue"))
+        self.assertEqual(outcome.lost, [0, 0, 0, 130])
+
     def test_wrap_exceeds_trace(self):
         outcome = hm.simulate(*self.built("wrap"))
         self.assertGreater(sum(outcome.written), hm.TRACE_DEPTH)
