@@ -45,6 +45,12 @@ QUEUE_DIR := $(BUILD)/sim-queue
 QUEUE_FAULTS := $(basename $(notdir $(wildcard tests/faults/trace_compressor.*.sed)))
 QUEUE_FAULT_RTL := $(foreach fault,$(QUEUE_FAULTS),$(QUEUE_DIR)/faults/$(fault)/trace_compressor.sv)
 
+# mutants of the sign-off that top-level runs must catch, each a sed script on the RTL file named
+# before its first dot, with the runs that catch it ("# run:") and a line of their message ("# expect:")
+MUTANT_FAULT_DIR := tests/faults/top
+MUTANT_FAULTS := $(basename $(notdir $(wildcard $(MUTANT_FAULT_DIR)/*.sed)))
+MUTANT_DIR := $(BUILD)/sim-mutants
+
 export SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SIM_DIR := $(BUILD)/sim
@@ -58,7 +64,7 @@ stamp = mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $
 
 include tools/tools.mk
 
-.PHONY: FORCE synth equivalence equivalence-placed sim sim-long sim-grades sim-queue sim-queue-fault model model-test floorplan place check check-fault early ci signoff clean
+.PHONY: FORCE synth equivalence equivalence-placed sim sim-long sim-grades sim-queue sim-queue-fault sim-mutants model model-test floorplan place check check-fault early ci signoff clean
 
 # func constraints of each grade: the grade's figures ahead of the shared file
 $(BUILD)/constraints/func_%.sdc: constraints/mclk_%.sdc constraints/func.sdc
@@ -110,6 +116,45 @@ $(QUEUE_DIR)/faults/%/trace_compressor.sv: tests/faults/%.sed rtl/trace_compress
 	mkdir -p $(@D)
 	sed -f $< rtl/trace_compressor.sv > $@
 	@if cmp -s $@ rtl/trace_compressor.sv; then echo "fault $* changes nothing"; rm -f $@; exit 1; fi
+
+# a file list in which one RTL file is replaced by its faulty copy
+fault_module = $(firstword $(subst ., ,$(1)))
+
+$(MUTANT_DIR)/%/files.f: $(MUTANT_FAULT_DIR)/%.sed $(RTL_INPUTS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	sed -f $< rtl/$(call fault_module,$*).sv > $(@D)/$(call fault_module,$*).sv
+	@if cmp -s $(@D)/$(call fault_module,$*).sv rtl/$(call fault_module,$*).sv; then echo "fault $* changes nothing"; exit 1; fi
+	sed -e 's:^rtl/$(call fault_module,$*)\.sv$$:$(@D)/$(call fault_module,$*).sv:' $(RTL_LIST) > $@.new
+	@grep -q -x '$(@D)/$(call fault_module,$*).sv' $@.new || { echo "fault $*: rtl/$(call fault_module,$*).sv is not in $(RTL_LIST)"; exit 1; }
+	mv $@.new $@
+
+# each mutant must fail every run that its script names, with its expected message
+# The runs stand on a line of their own that never fails, since make -n runs every line that calls make.
+sim-mutants: $(foreach fault,$(MUTANT_FAULTS),$(MUTANT_DIR)/$(fault)/files.f)
+	@test -n "$(MUTANT_FAULTS)" || { echo "no fault in $(MUTANT_FAULT_DIR)"; exit 1; }
+	for fault in $(MUTANT_FAULTS); do \
+	  folder=$(MUTANT_DIR)/$$fault; \
+	  $(MAKE) -k sim-long RTL_LIST=$$folder/files.f SIM_DIR=$$folder/sim \
+	    LONG_RUNS="$$(sed -n 's/^# run: //p' $(MUTANT_FAULT_DIR)/$$fault.sed)" > $$folder/sim.txt 2>&1 || true; \
+	done
+	@status=0; \
+	for fault in $(MUTANT_FAULTS); do \
+	  folder=$(MUTANT_DIR)/$$fault; \
+	  runs=$$(sed -n 's/^# run: //p' $(MUTANT_FAULT_DIR)/$$fault.sed); \
+	  expect=$$(sed -n 's/^# expect: //p' $(MUTANT_FAULT_DIR)/$$fault.sed); \
+	  if [ -z "$$runs" ] || [ -z "$$expect" ]; then \
+	    echo "fault $$fault: no run or no expected message in its script"; status=1; continue; fi; \
+	  for arguments in $$runs; do \
+	    log=$$folder/sim/long/$${arguments#+test=}.log; \
+	    if [ -f $$log ] && ! grep -q -x "BENCH PASS" $$log && grep -q -F "$$expect" $$log; then \
+	      echo "fault $$fault: caught by $$arguments ($$(grep -m 1 -F "$$expect" $$log))"; \
+	    else \
+	      echo "fault $$fault: NOT CAUGHT by $$arguments, see $$log"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
 
 # clock gating against release 2.0
 include gating/gating.mk
@@ -183,6 +228,7 @@ ci:
 	$(MAKE) sim-grades
 	$(MAKE) sim-queue
 	$(MAKE) sim-queue-fault
+	$(MAKE) sim-mutants
 	$(MAKE) model-test
 	$(MAKE) gating-proof
 	$(MAKE) gating-proof-faults
