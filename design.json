@@ -79,11 +79,10 @@
       "+test=reset_c",
       "+test=reset_f",
       "+test=wrap_freeze",
-      "+test=post_count",
+      "+test=post_count,memory_queue",
       "+test=order",
       "+test=ahb_errors,count",
-      "+test=stop_step",
-      "+test=memory_queue"
+      "+test=stop_step"
     ],
     "timescale": "1ns/1ps"
   },
