@@ -178,13 +178,17 @@ Open, and noticed on the way:
 - The SRAM macros have a typical timing view only and no layout, so their pin
   timing, the SRAM clock lead, macro-pin hold, power and IR drop are
   estimates, and DRC and LVS take them as black boxes.
-- Mutants survive the sign-off's draws on release 2.1: bit 26 of the cclk
-  bridge's read data (reached only by the long `lost_count` run), the
-  record-FIFO full flag and the isolation term of a command synchronizer's
-  clear, as in earlier releases, and a queue entry's load condition behind
-  its new gate (mutant 108), which the compressor queue bench catches but the
-  sign-off's mutants check does not run. The testbench is locked, so no
-  better test of the top was added.
+- Three mutants survive the sign-off's draw with the revision field. Bit 26
+  of compressor 1's read data in the cclk decoder is set only by a `LOST` of
+  2^26 or more, which only the long `lost_count` run reaches (about 400 s in
+  the sign-off's simulator, where all runs together get 40 s), and `make
+  sim-mutants` must see that run fail on it. The isolation term of the
+  cluster command synchronizer's clear and the full flag of record FIFO 1
+  change nothing that the ports can show (specification, section
+  Verification), and copies without them passed every run, the long ones
+  included. The queue entry's load behind its gate (mutant 108) is now
+  caught by the `memory_queue` test, the `queue_full` case repeated on
+  compressor 3, which runs behind `post_count`.
 - The clock tree stage chooses each SRAM branch on estimated wires, and long
   branches came out up to 11 ps earlier once routed, so the routed repair
   sizes the branches again on extracted wires. The SRAM lead at FF is 27.5 ps
@@ -212,8 +216,11 @@ of the 1200 MHz configuration and on the lock, design and bench of the
 1066 MHz one, the bench and long runs at mclk 0.938 and 0.833 ns
 (`make sim-grades`), the compressor's queue bench and its run on a faulty
 compressor, which must fail (`make sim-queue`, `make sim-queue-fault`), the
-clock-gating checks below, then synthesis at 1200 MHz, the equivalence check of
-the netlist against the RTL, the floorplan and placement, the floorplan and
+top-level runs on copies of the RTL with the surviving mutants that a run
+reaches, each of which must fail (`make sim-mutants`, about 40 s), the
+reference model's self-test (`make model-test`), the clock-gating checks
+below, then synthesis at 1200 MHz, the equivalence check of the netlist
+against the RTL, the floorplan and placement, the floorplan and
 scan check with the placed utilization (and its check on a die 2.16 um too
 wide, which must fail), `signoff --early` on the placed design and the
 equivalence check of the placed, scan-stitched netlist. It took 13.2 minutes
