@@ -714,7 +714,11 @@ the netlists.
      - the ``wrap`` case, read-back after the trace wraps, early freeze
    * - ``post_count``
      - the ``fields`` and ``queue_full`` cases, post counts of 0 and 1,024, cuts
-       inside a cycle with all four sources delivering
+       inside a cycle with all four sources delivering, then ``memory_queue``
+       in the same run: the ``queue_full`` case on compressor 3, whose four
+       memory ports match in every mclk cycle for 48 cycles, compared record
+       by record with the reference model, ``LOST`` included (since release
+       2.2)
    * - ``order``
      - event order within a domain and across every pair of domains
    * - ``ahb_errors``
@@ -830,8 +834,12 @@ the isolation ends, so a mutant without that term changes no outcome.
 Since release 2.1 each compressor queue entry keeps its load condition behind
 a gate whose enable leaves out the full flag (see Release 2.1). A mutant that
 loads the entry whenever the gate opens lets a match dropped at a full queue
-overwrite the oldest queued match, and the top-level bench does not catch it.
-A testbench of compressor 3 alone (``tb/trace_compressor_tb.sv``, ``make
+overwrite the oldest queued match. Up to release 2.1 the only full-queue case
+of the top-level bench ran on compressor 0, and the mutant drawn on compressor
+3 survived. Since release 2.2 the ``memory_queue`` case fills compressor 3's
+queues, and ``make sim-mutants`` runs the top-level bench on a copy with that
+load and must see it fail. It also runs the copy with bit 26 stuck at 0, which
+only ``lost_count`` catches. A testbench of compressor 3 alone (``tb/trace_compressor_tb.sv``, ``make
 sim-queue``) does. It offers a match on all four ports in every cycle for 24
 cycles, then random matches for 400 cycles with the output refused in 16 of
 every 80. The records of each port must be its offers in order, with their
@@ -1619,10 +1627,13 @@ its neighbour's, so the cells and their places stay. The bits are constants
 to timing, reach the read multiplexer as any other ``CONFIG`` bit, and leave
 the read timing and the wait states as they were.
 
-The testbench reads ``CONFIG`` after every reset and checks every field. The
-check of release 2.1's bench compared the whole register with the
-comparator and chain counts, and it now takes the release field into that
-value, because the register carries it. The clock-gating proof against
+The testbench reads ``CONFIG`` after every reset that it applies, once the
+crossings are open, and checks every field against the values above, written
+in the bench. A run fails if a reset is not followed by that read. The two
+reads of ``CONFIG`` in the ``ahb_errors`` run, alone and back to back, expected
+0x0000_1803 up to release 2.1 and now expect 0x0202_1803, because the register
+carries the release field. The reference model reads ``ID``, ``CONFIG`` and
+``DOMAIN_STATUS``, and its self-test (``make model-test``) checks each field. The clock-gating proof against
 release 2.0 holds the release field at release 2.0's 0: the gated side's copy
 of the RTL takes 0x00 for both package values, so its bits come from the
 tie-low cells, and a fault that leaves the field at 0x0203 is caught on
