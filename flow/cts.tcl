@@ -545,6 +545,7 @@ while {[llength $nets] > 0} {
   set widest [expr {max($widest, $loads)}]
 }
 puts "cts: scan_en reaches its loads through $buffers buffers and inverters, at most $widest loads on a net"
+check_spares
 
 save_stage 4_cts
 estimate_parasitics -placement

@@ -1,13 +1,14 @@
 source flow/settings.tcl
 stage_hook detail_place
 load_views
-read_db $result_dir/2_place.odb
+read_db $result_dir/2_spares.odb
 load_timing
 
 detailed_placement
 # three rows at most, under the clearance that scan links keep from the macros
 improve_placement -max_displacement 3
 check_placement -verbose
+check_spares
 
 save_stage 3_detail_place
 write_verilog -remove_cells [list $tap_master] $result_dir/3_detail_place.v

@@ -174,6 +174,7 @@ if {$setup < 0 || $hold < 0 || $eco_changes > 0 || $slew_violations > 0} {
 }
 check_antennas -report_file $reports/6_eco_antennas.rpt
 global_connect
+check_spares
 
 save_stage 6_eco
 clock_report $reports/6_eco_clocks.rpt

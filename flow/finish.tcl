@@ -16,6 +16,7 @@ foreach lib [[ord::get_db] getLibs] {
 filler_placement $fillers
 global_connect
 check_placement -verbose
+check_spares
 
 save_stage final
 write_verilog -remove_cells [concat $tap_master $fillers] $result_dir/final.v

@@ -5,6 +5,7 @@ FLOORPLAN_DEF := $(PNR_DIR)/1_floorplan.def
 PLACED_DEF := $(PNR_DIR)/3_detail_place.def
 PLACED_NETLIST := $(PNR_DIR)/3_detail_place.v
 SCAN_CHAIN_LIST := $(PNR_DIR)/chains.txt
+SPARE_LIST := $(PNR_DIR)/spares.txt
 SIGNOFF_INPUTS += $(PLACED_DEF)
 
 stage_hook = $(if $(PNR_HOOK_DIR),$(wildcard $(PNR_HOOK_DIR)/$(1).tcl))
@@ -12,6 +13,7 @@ stage_hook = $(if $(PNR_HOOK_DIR),$(wildcard $(PNR_HOOK_DIR)/$(1).tcl))
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
                      flow/short_row_taps.tcl flow/pdn.tcl flow/scan_swap.tcl $(call stage_hook,floorplan)
 PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_chains.py $(call stage_hook,place)
+SPARES_SCRIPTS := flow/settings.tcl flow/spares.tcl flow/spare_sites.py $(call stage_hook,spares)
 DETAIL_PLACE_SCRIPTS := flow/settings.tcl flow/detail_place.tcl $(call stage_hook,detail_place)
 
 # floorplan, pins, taps, power grid and scan flops
@@ -28,8 +30,15 @@ $(PNR_DIR)/place.sha256: $(FLOORPLAN_DEF) $(SDC_FILE) $(PLACE_SCRIPTS) FORCE
 $(PNR_DIR)/2_place.odb $(SCAN_CHAIN_LIST) &: $(PNR_DIR)/place.sha256
 	$(PNR_RUN) -log $(PNR_DIR)/2_place.log flow/place.tcl
 
+# spare groups and the revision cells, off the chains since they come after the stitching
+$(PNR_DIR)/spares.sha256: $(PNR_DIR)/2_place.odb $(SPARES_SCRIPTS) FORCE
+	@$(call stamp,$(TOOL_VERSIONS))
+
+$(PNR_DIR)/2_spares.odb $(SPARE_LIST) &: $(PNR_DIR)/spares.sha256
+	$(PNR_RUN) -log $(PNR_DIR)/2_spares.log flow/spares.tcl
+
 # detailed placement, timing report and the flow's own gates
-$(PNR_DIR)/detail_place.sha256: $(PNR_DIR)/2_place.odb $(SDC_FILE) $(DETAIL_PLACE_SCRIPTS) FORCE
+$(PNR_DIR)/detail_place.sha256: $(PNR_DIR)/2_spares.odb $(SDC_FILE) $(DETAIL_PLACE_SCRIPTS) FORCE
 	@$(call stamp,$(TOOL_VERSIONS))
 
 $(PLACED_DEF) $(PLACED_NETLIST) &: $(PNR_DIR)/detail_place.sha256

@@ -29,5 +29,6 @@ save_stage 5_global_route 0
 # detailed route
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
 check_antennas -report_file $reports/5_route_antennas.rpt
+check_spares
 
 save_stage 5_route

@@ -62,6 +62,19 @@ set place_density 0.62
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# spares
+# Groups stand on a grid of tiles of this pitch at most, and along the channels between the banks.
+# The spare flops are the chains' own scan flop, so that a fix can take one onto a chain.
+set spare_pitch 30.0
+set spare_cell_suffix _ASAP7_75t_R
+set spare_tie_cell TIELOx1
+set spare_rows {
+  {SDFHx1 flop0 INVx1 inv0 NAND2xp5 nand0 TIELOx1 tie NOR2xp33 nor0 AOI22xp5 aoi0}
+  {SDFHx1 flop1 INVx1 inv1 NAND2xp5 nand1 NOR2xp33 nor1 OAI22xp5 oai0 AO22x1 ao0}
+}
+set spare_area_limit 50.0
+set revision_pattern {^u_ahb_slave\.g_release\\?\[([0-9]+)\\?\]\.u_bit\.tie_(high|low)$}
+
 # clock tree, times in ps
 set clock_root_cell BUFx16f_ASAP7_75t_L
 set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -122,4 +135,94 @@ proc save_stage {name {with_def 1}} {
   if {$with_def} {
     write_def $::result_dir/$name.def
   }
+}
+
+# every spare and revision cell as the spares stage left them: the gates and ties fixed and kept,
+# spare inputs on their group's tie alone, spare outputs open, each revision pair side by side
+proc check_spares {{list_file ""}} {
+  if {$list_file eq ""} {
+    set list_file $::result_dir/spares.txt
+  }
+  set block [ord::get_db_block]
+  set faults {}
+  set counts {}
+  set pairs {}
+  set in [open $list_file r]
+  while {[gets $in line] >= 0} {
+    set words [split $line]
+    set kind [lindex $words 0]
+    dict incr counts $kind
+    if {$kind eq "group"} {
+      continue
+    }
+    set group {}
+    if {$kind eq "revision"} {
+      lassign $words - bit name master role
+    } else {
+      lassign $words - name master group
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "$name is gone"
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend faults "$name is [[$inst getMaster] getName], not $master"
+    }
+    set kept [expr {$kind ne "flop"}]
+    if {[$inst isDoNotTouch] != $kept || ($kept && ![$inst isFixed])} {
+      lappend faults "$name is [$inst getPlacementStatus] with dont_touch [$inst isDoNotTouch]"
+    }
+    set tie_net [$block findNet spare_${group}_low]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && ($net eq "NULL" || $net ne $tie_net)} {
+        lappend faults "[$iterm getName] is off its group's tie"
+      }
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set loads 0
+      if {$net ne "NULL"} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            incr loads
+            if {$kind eq "tie" && ![string match spare_${group}_* [[$load getInst] getName]]} {
+              lappend faults "[$load getName] is on the tie of spare group $group"
+            }
+          }
+        }
+        if {[llength [$net getBTerms]] > 0} {
+          incr loads
+        }
+      }
+      if {$kind in {gate flop} && $loads > 0} {
+        lappend faults "[$iterm getName] drives $loads loads"
+      }
+      if {$kind eq "tie" && $net ne $tie_net} {
+        lappend faults "[$iterm getName] drives another net than spare_${group}_low"
+      }
+      if {$kind in {tie revision} && ($net eq "NULL" || ![$net isDoNotTouch])} {
+        lappend faults "the net of [$iterm getName] is not kept"
+      }
+      if {$kind eq "revision" && ($role eq "drives") != ($loads > 0)} {
+        lappend faults "[$iterm getName] has $loads loads, where it $role"
+      }
+    }
+    if {$kind eq "revision"} {
+      dict lappend pairs $bit [$inst getBBox]
+    }
+  }
+  close $in
+  dict for {bit boxes} $pairs {
+    lassign [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $boxes] left right
+    if {[llength $boxes] != 2 || [$left yMin] != [$right yMin] || [$left xMax] != [$right xMin]} {
+      lappend faults "the two cells of revision bit $bit are not side by side"
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "spares: [llength $faults] faults, such as [join [lrange $faults 0 9] {; }]"
+  }
+  puts "spares: [dict get $counts group] groups of [expr {[dict get $counts gate] + [dict get $counts flop]}] cells\
+    and [dict size $pairs] revision pairs as placed, inputs tied and outputs open"
 }

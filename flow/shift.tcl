@@ -68,6 +68,7 @@ puts [format "shift: hold repair added %d cells, %.2f um2" [expr {[llength [$blo
 detailed_placement
 check_placement -verbose
 global_connect
+check_spares
 
 save_stage 4_shift
 estimate_parasitics -placement
