@@ -58,7 +58,7 @@ stamp = mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $
 
 include tools/tools.mk
 
-.PHONY: FORCE synth equivalence equivalence-placed sim sim-long sim-grades sim-queue sim-queue-fault model floorplan place check check-fault early ci signoff clean
+.PHONY: FORCE synth equivalence equivalence-placed sim sim-long sim-grades sim-queue sim-queue-fault model floorplan place check check-fault check-spares-fault early ci signoff clean
 
 # func constraints of each grade: the grade's figures ahead of the shared file
 $(BUILD)/constraints/func_%.sdc: constraints/mclk_%.sdc constraints/func.sdc
@@ -124,7 +124,7 @@ endif
 
 # layout
 ifeq ($(wildcard flow/layout.mk),)
-floorplan place check early equivalence-placed signoff:
+floorplan place check check-spares-fault early equivalence-placed signoff:
 	@echo "flow/layout.mk is missing, so there is no layout to build or check"; exit 1
 else
 include flow/layout.mk
@@ -146,6 +146,22 @@ check-fault: $(PLACED_DEF)
 	if python3 scripts/check_floorplan.py $(BUILD)/check_fault/wide.def > $(BUILD)/check_fault/wide.txt; then \
 	  echo "check-fault: the check passed a die of another size"; exit 1; fi
 	grep '^FAIL fixed outline' $(BUILD)/check_fault/wide.txt
+
+# the same check on a copy without spare group 0 must fail on the groups, and on a copy with a spare
+# input moved onto scan_en on the ties
+check-spares-fault: $(PLACED_DEF)
+	mkdir -p $(BUILD)/check_fault
+	sed -e '/^ *- spare_0_low /,/;$$/d' -e '/^ *- spare_0_[a-z0-9]* /d' $(PLACED_DEF) > $(BUILD)/check_fault/no_group.def
+	! grep -q 'spare_0_' $(BUILD)/check_fault/no_group.def
+	if python3 scripts/check_floorplan.py $(BUILD)/check_fault/no_group.def > $(BUILD)/check_fault/no_group.txt; then \
+	  echo "check-spares-fault: the check passed a design without spare group 0"; exit 1; fi
+	grep '^FAIL spare groups' $(BUILD)/check_fault/no_group.txt
+	sed -e 's/ ( spare_0_inv0 A )//' -e 's/^\( *- scan_en ( PIN scan_en )\)/\1 ( spare_0_inv0 A )/' $(PLACED_DEF) \
+	  > $(BUILD)/check_fault/live_input.def
+	grep -q '^ *- scan_en ( PIN scan_en ) ( spare_0_inv0 A )' $(BUILD)/check_fault/live_input.def
+	if python3 scripts/check_floorplan.py $(BUILD)/check_fault/live_input.def > $(BUILD)/check_fault/live_input.txt; then \
+	  echo "check-spares-fault: the check passed a spare input on scan_en"; exit 1; fi
+	grep '^FAIL spare ties' $(BUILD)/check_fault/live_input.txt
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
@@ -188,6 +204,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) check
 	$(MAKE) check-fault
+	$(MAKE) check-spares-fault
 	$(MAKE) early
 	$(MAKE) equivalence-placed
 

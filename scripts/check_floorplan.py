@@ -1,3 +1,4 @@
+import math
 import os
 import re
 import sys
@@ -33,11 +34,20 @@ def report(rule, holds, detail):
 
 def flow_settings():
     values = {}
+    name = None
     with open(os.path.join(ROOT, "flow", "settings.tcl")) as handle:
         for line in handle:
+            if name is not None:
+                # a braced value over several lines
+                values[name] += "\n" + line.rstrip()
+                if values[name].count("{") == values[name].count("}"):
+                    name = None
+                continue
             match = re.match(r"^set (\w+) (.+?)\s*$", line)
             if match:
                 values[match.group(1)] = match.group(2)
+                if match.group(2).count("{") > match.group(2).count("}"):
+                    name = match.group(1)
     return values
 
 
@@ -308,7 +318,9 @@ def read_chain_list(path):
 
 def check_scan(block, settings, chain_path):
     macros = [box_um(block, inst.getBBox()) for inst in block.getInsts() if inst.getMaster().isBlock()]
-    flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().findMTerm("SI") is not None}
+    # the spare flops stay off the chains, their scan inputs tied
+    flops = {inst.getName(): inst for inst in block.getInsts()
+             if inst.getMaster().findMTerm("SI") is not None and not re.match(r"spare_\d+_", inst.getName())}
     domains = {}
     for inst in block.getInsts():
         if inst.getMaster().isSequential() and inst.findITerm("CLK") is not None:
@@ -375,6 +387,181 @@ def check_scan(block, settings, chain_path):
                                                 for domain, lengths in sorted(by_domain.items())))
 
 
+def braced_lists(value):
+    return [group.split() for group in re.findall(r"\{([^{}]*)\}", value.strip()[1:-1])]
+
+
+def fixed(inst):
+    return inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER")
+
+
+def centre(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def check_spares(block, settings):
+    pitch = float(settings["spare_pitch"])
+    suffix = settings["spare_cell_suffix"]
+    tie_cell = settings["spare_tie_cell"]
+    roles = {}
+    for cells in braced_lists(settings["spare_rows"]):
+        for cell, role in zip(cells[0::2], cells[1::2]):
+            roles[role] = cell + suffix
+    core = box_um(block, block.getCoreArea())
+
+    # the floorplan's places for groups: tiles of the pitch at most west of the banks, one group in
+    # each vertical channel between banks and a line of tiles along the channel between the bank rows
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    halo = float(settings["macro_halo"])
+    keep_out = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in (box_um(block, m.getBBox()) for m in macros)]
+    banks = [box_um(block, m.getBBox()) for m in macros if m.getMaster().getName() == settings["bank_master"]]
+    banks_west = min((box[0] for box in banks), default=core[2]) - halo
+    rows = defaultdict(list)
+    for box in banks:
+        rows[(box[1], box[3])].append(box)
+    places = []
+    for (y1, y2), row in sorted(rows.items()):
+        row.sort()
+        for left, right in zip(row, row[1:]):
+            if right[0] - left[2] > 2 * halo:
+                places.append(("vertical", (left[2], y1, right[0], y2)))
+    if len(rows) == 2:
+        low, high = sorted(rows)
+        length = core[2] - banks_west
+        count = int(math.ceil(length / pitch - 1e-9))
+        for index in range(count):
+            places.append(("horizontal", (banks_west + index * length / count, low[1],
+                                          banks_west + (index + 1) * length / count, high[0])))
+    columns = int(math.ceil((banks_west - core[0]) / pitch - 1e-9))
+    lines = int(math.ceil((core[3] - core[1]) / pitch - 1e-9))
+    width, height = (banks_west - core[0]) / columns, (core[3] - core[1]) / lines
+    for column in range(columns):
+        for line in range(lines):
+            tile = (core[0] + column * width, core[1] + line * height, core[0] + (column + 1) * width, core[1] + (line + 1) * height)
+            free = any(not any(k[0] <= x < k[2] and k[1] <= y < k[3] for k in keep_out)
+                       for x in range(int(tile[0]) + 1, int(tile[2]) + 1) for y in range(int(tile[1]) + 1, int(tile[3]) + 1)
+                       if x < tile[2] and y < tile[3])
+            if free:
+                places.append(("grid", tile))
+
+    # the groups found, each at the middle of its fixed cells
+    groups = defaultdict(dict)
+    for inst in block.getInsts():
+        match = re.match(r"^spare_(\d+)_(\w+)$", inst.getName())
+        if match:
+            groups[int(match.group(1))][match.group(2)] = inst
+    middles = {}
+    for group, cells in groups.items():
+        boxes = [box_um(block, inst.getBBox()) for inst in cells.values() if not inst.getMaster().isSequential()]
+        boxes = boxes or [box_um(block, inst.getBBox()) for inst in cells.values()]
+        middles[group] = centre((min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes)))
+    found = defaultdict(int)
+    kinds = defaultdict(int)
+    unplaced = []
+    for group, (x, y) in middles.items():
+        holders = [index for index, (kind, box) in enumerate(places) if box[0] <= x < box[2] and box[1] <= y < box[3]]
+        if holders:
+            found[holders[0]] += 1
+            kinds[places[holders[0]][0]] += 1
+        else:
+            unplaced.append(group)
+    expected = defaultdict(int)
+    for kind, _ in places:
+        expected[kind] += 1
+    one_each = all(found[index] == 1 for index in range(len(places))) and not unplaced
+    report("spare groups", one_each,
+           "%d groups: %s, for %s that the floorplan gives%s"
+           % (len(groups), ", ".join("%d %s" % (kinds[kind], kind) for kind in ("grid", "vertical", "horizontal")),
+              ", ".join("%d %s" % (expected[kind], kind) for kind in ("grid", "vertical", "horizontal")),
+              "; outside every place: %s" % unplaced if unplaced else ""))
+
+    # what each group holds, fixed but for the flops
+    area = 0.0
+    wrong = []
+    for group, cells in sorted(groups.items()):
+        masters = {role: inst.getMaster().getName() for role, inst in cells.items()}
+        if masters != roles:
+            wrong.append("group %d holds %s" % (group, ", ".join(sorted(set(masters) ^ set(roles))) or "other cells"))
+        for role, inst in cells.items():
+            master = inst.getMaster()
+            area += microns(block, master.getWidth()) * microns(block, master.getHeight())
+            if not master.isSequential() and not fixed(inst):
+                wrong.append("%s is %s" % (inst.getName(), inst.getPlacementStatus()))
+    limit = float(settings["spare_area_limit"])
+    report("spare cells", not wrong and area <= limit,
+           "%d cells a group, gates and tie fixed, %.2f um2 in all, at most %.0f um2%s"
+           % (len(roles), area, limit, "; " + "; ".join(wrong[:5]) if wrong else ""))
+
+    # inputs on the group's own tie, outputs open
+    faults = []
+    for group, cells in sorted(groups.items()):
+        tie = cells.get("tie")
+        tie_net = None
+        if tie is not None:
+            outputs = [iterm for iterm in tie.getITerms() if iterm.isOutputSignal()]
+            tie_net = outputs[0].getNet() if outputs else None
+        if tie_net is None or tie.getMaster().getName() != tie_cell + suffix:
+            faults.append("group %d has no tie" % group)
+            continue
+        for iterm in tie_net.getITerms():
+            if iterm.isInputSignal() and iterm.getInst().getName() not in [inst.getName() for inst in cells.values()]:
+                faults.append("%s/%s on the tie of group %d" % (iterm.getInst().getName(), iterm.getMTerm().getName(), group))
+        if tie_net.getBTerms():
+            faults.append("a port on the tie of group %d" % group)
+        for role, inst in cells.items():
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                name = "%s/%s" % (inst.getName(), iterm.getMTerm().getName())
+                if iterm.isInputSignal() and (net is None or net.getName() != tie_net.getName()):
+                    faults.append("%s on %s" % (name, net.getName() if net else "no net"))
+                if iterm.isOutputSignal() and role != "tie" and net is not None and (
+                        net.getBTerms() or any(load.isInputSignal() for load in net.getITerms())):
+                    faults.append("%s drives %s" % (name, net.getName()))
+    report("spare ties", not faults, "every spare input on its group's tie, every output open%s"
+           % ("; " + "; ".join(faults[:5]) if faults else ""))
+
+    # every standard cell near a group
+    farthest, where = 0.0, ""
+    if middles:
+        points = list(middles.values())
+        for inst in block.getInsts():
+            if inst.getMaster().isBlock() or inst.getMaster().isFiller():
+                continue
+            x, y = centre(box_um(block, inst.getBBox()))
+            distance = min(abs(x - px) + abs(y - py) for px, py in points)
+            if distance > farthest:
+                farthest, where = distance, "%s at %.2f %.2f um" % (inst.getName(), x, y)
+    report("spare reach", middles and farthest <= pitch,
+           "every standard cell within %.0f um of a group, the farthest %.2f um (%s)" % (pitch, farthest, where))
+
+    # each revision bit's two ties side by side in one row, fixed, one of them read
+    pattern = settings["revision_pattern"].strip("{}")
+    bits = defaultdict(dict)
+    for inst in block.getInsts():
+        match = re.match(pattern, inst.getName())
+        if match:
+            bits[int(match.group(1))][match.group(2)] = inst
+    faults = []
+    for bit, pair in sorted(bits.items()):
+        if set(pair) != {"high", "low"}:
+            faults.append("bit %d lacks its %s cell" % (bit, "high" if "high" not in pair else "low"))
+            continue
+        left, right = sorted(pair.values(), key=lambda inst: inst.getBBox().xMin())
+        if left.getBBox().yMin() != right.getBBox().yMin() or left.getBBox().xMax() != right.getBBox().xMin() \
+                or left.getOrient() != right.getOrient():
+            faults.append("bit %d's cells are apart" % bit)
+        if not (fixed(left) and fixed(right)):
+            faults.append("bit %d's cells are not fixed" % bit)
+        read = 0
+        for inst in pair.values():
+            net = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()][0].getNet()
+            read += net is not None and any(load.isInputSignal() for load in net.getITerms())
+        if read != 1:
+            faults.append("bit %d is read from %d of its cells" % (bit, read))
+    report("revision cells", bits and not faults, "%d bits, each a tie-high and a tie-low side by side in one row, fixed, "
+           "one of them read%s" % (len(bits), "; " + "; ".join(faults[:5]) if faults else ""))
+
+
 def check_layers(block, settings):
     top = max(int(settings[key].split("-")[1].lstrip("M")) for key in ("signal_layers", "clock_layers"))
     pin_layers = {box.getTechLayer().getRoutingLevel() for bterm in block.getBTerms()
@@ -397,6 +584,7 @@ def main():
     check_pins(block)
     check_scan(block, settings, chain_path)
     check_layers(block, settings)
+    check_spares(block, settings)
     if failures:
         print("floorplan check: %d rules missed (%s)" % (len(failures), ", ".join(failures)))
         sys.exit(1)

@@ -213,10 +213,12 @@ of the 1200 MHz configuration and on the lock, design and bench of the
 (`make sim-grades`), the compressor's queue bench and its run on a faulty
 compressor, which must fail (`make sim-queue`, `make sim-queue-fault`), the
 clock-gating checks below, then synthesis at 1200 MHz, the equivalence check of
-the netlist against the RTL, the floorplan and placement, the floorplan and
-scan check with the placed utilization (and its check on a die 2.16 um too
-wide, which must fail), `signoff --early` on the placed design and the
-equivalence check of the placed, scan-stitched netlist. It took 13.2 minutes
+the netlist against the RTL, the floorplan and placement with the spare
+cells, the floorplan, scan and spare check with the placed utilization (and
+its runs on a die 2.16 um too wide, on a copy without spare group 0 and on one
+with a spare input moved onto `scan_en`, each of which must fail),
+`signoff --early` on the placed design and the equivalence check of the
+placed, scan-stitched netlist. It took 13.2 minutes
 (790 s) on 15 cores on a clean clone of commit `ede980e` with an empty `HOME`
 and the machine otherwise idle, and 14.7 minutes (882 s) on `34dba5b` beside
 release 2.1's record run.
