@@ -17,6 +17,7 @@ run  stage reached              commit              WNS ps      TNS ps  hold ps 
 13   release 1.2, clean         ``dbd3faf``         +80.9       0       +2.7          0         0    9,173     13-release-1.2.rst
 14   release 2.0, clean         ``c37967d``         +60.3       0       +3.0          0         0    9,209     14-release-2.0.rst
 15   release 2.1, clean         ``34dba5b``         +51.4       0       +3.2          0         0    9,337     15-release-2.1.rst
+16   spares, logic and timing   ``6a89eb2``         +12.9       0       +2.7          0         0    9,393     16-spares.rst
 ===  =========================  ==================  ==========  ======  ============  ========  ===  ========  ======================
 
 RTL freeze
