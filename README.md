@@ -229,10 +229,12 @@ top-level runs on copies of the RTL with the surviving mutants that a run
 reaches, each of which must fail (`make sim-mutants`, about 40 s), the
 reference model's self-test (`make model-test`), the clock-gating checks
 below, then synthesis at 1200 MHz, the equivalence check of the netlist
-against the RTL, the floorplan and placement, the floorplan and
-scan check with the placed utilization (and its check on a die 2.16 um too
-wide, which must fail), `signoff --early` on the placed design and the
-equivalence check of the placed, scan-stitched netlist. It took 13.2 minutes
+against the RTL, the floorplan and placement with the spare cells, the
+floorplan, scan and spare check with the placed utilization (and its runs on
+a die 2.16 um too wide, on a copy without spare group 0 and on one with a
+spare input moved onto `scan_en`, each of which must fail), `signoff --early`
+on the placed design and the equivalence check of the placed, scan-stitched
+netlist. It took 13.2 minutes
 (790 s) on 15 cores on a clean clone of commit `ede980e` with an empty `HOME`
 and the machine otherwise idle, and 14.7 minutes (882 s) on `34dba5b` beside
 release 2.1's record run.
