@@ -1638,3 +1638,64 @@ release 2.0 holds the release field at release 2.0's 0: the gated side's copy
 of the RTL takes 0x00 for both package values, so its bits come from the
 tie-low cells, and a fault that leaves the field at 0x0203 is caught on
 ``ahb_hrdata`` bits 16, 17 and 25.
+
+Spare cells
+~~~~~~~~~~~
+
+A stage after global placement and the scan stitch (``flow/spares.tcl``)
+places groups of spare cells, found from the floorplan's macros, halos,
+channel-mouth blockages, rows and pin rows. Thirty-three groups stand in the
+core: 25 on a grid of 5 by 5 tiles of 29.99 x 24.19 um west of the banks, one
+in each of the four vertical channels between the banks, clear of the channel
+mouths, and four along the merge channel between the bank rows at 22.72 um.
+Three groups at a 30 um pitch would leave the merge channel's far corners
+about 33 um from a group, so that channel takes four.
+
+Each group holds two INVx1, two NAND2xp5, two NOR2xp33, one AOI22xp5, one
+OAI22xp5, one AO22x1 and two SDFHx1, all of regular Vt, with every input tied
+to the group's own TIELOx1 and every output open. A group holds 1.40 um2 of
+cells, and all 33 hold 46.19 um2. No standard cell is farther than 28.70 um
+(Manhattan) from the middle of a group. The spare flops are the chains' own
+scan flop, so that a later fix can join a new register to a nearby chain in
+metal, and they are on no chain. The gates and ties are fixed and carry
+dont_touch with their tie nets. The flops are kept by name and carry no
+dont_touch, because the clock tree builder stops on a dont_touch flop. Each
+later stage checks before it saves that every spare and revision cell is still
+in place with its inputs tied and its outputs open.
+
+The sign-off accepts spare flops whose clock, data, scan input and scan enable
+are tied low, with no entry in its configuration: no register is reported as
+clocked in no mode, no clock pin as lacking a clock and no endpoint as
+unconstrained, and the 11,928 registers of the design are compared and timed
+as before. The tied clock was therefore kept, and the spare flops are neither
+sinks of a tree nor part of the clock power. The equivalence check of the
+placed netlist leaves registers free, and counts the 66 spare flops as stores
+that no compared output reaches.
+
+The floorplan check (``make check``, in CI) holds the spares and revision
+cells on the placed design: the number of groups in the grid and in each
+channel, every standard cell within 30 um of a group, every spare input tied
+and every output open, and each revision bit's two tie cells present and side
+by side. ``make check-spares-fault`` runs it on a copy without group 0 and on
+one with a spare input moved onto ``scan_en``, and must see both fail.
+
+A chain that ends on a register that launches into another domain makes its
+scan output a second reader of that crossing, which the sign-off's crossing
+check refuses. The stitch therefore starts and ends no chain on such a
+register, as it already did for the synchronizers' first stages.
+
+Metal-only trial
+~~~~~~~~~~~~~~~~
+
+``make metal-trial`` changes a copy of the routed layout as a fix in metal and
+vias would, with no cell added, moved or removed. It moves bit 16 of
+``CONFIG`` from its tie-low cell to its tie-high neighbour, so the field reads
+0x0203, joins a spare flop's clock pin to the leaf net of the nearest flop, and
+feeds that flop's output through a spare inverter into the spare flop's data.
+The spare flop's output stays open, so the function does not change but for
+the release number. Only the touched nets lose their wires and are routed
+again. The trial is judged by the sign-off's frozen check against the routed
+layout (base layers, ports, pins, pin order, outline) and by its routing,
+slack, clocks and electrical checks (``signoff/hawea_dbg_trial.toml``), and by
+the layout measures of the port registers' spread and the SRAM clock lead,
+each with an output folder of its own. It is never released.

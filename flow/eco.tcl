@@ -142,7 +142,7 @@ foreach tap [$block getInsts] {
 
 set eco_changes [expr {[llength $unbuffered] + [llength $branch_sizes]}]
 set slew_violations [sta::max_slew_violation_count]
-if {$setup < 0 || $hold < 0 || $eco_changes > 0 || $slew_violations > 0} {
+if {$setup < $setup_margin || $hold < 0 || $eco_changes > 0 || $slew_violations > 0} {
   global_route -start_incremental
   foreach change $branch_sizes {
     lassign $change tap first_size second second_size
@@ -164,7 +164,9 @@ if {$setup < 0 || $hold < 0 || $eco_changes > 0 || $slew_violations > 0} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 5 -case_ports
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin 0
+  # The routed repair keeps the flow's setup margin too. At 0, a port buffer that it adds could leave a
+  # path at +12.9 ps at sign-off, under the margin that covers the hand-off views.
+  repair_timing -setup -setup_margin $setup_margin
   repair_hold $hold_margin
   detailed_placement
   global_route -end_incremental

@@ -99,6 +99,22 @@ foreach inst [$block getInsts] {
       [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
   }
 }
+# registers that launch into another domain
+# A chain that ends on one makes its scan output a second reader of the crossing, which the sign-off's
+# crossing check refuses, so these may neither start nor end a chain, like the first stages.
+set crossing_sources {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set data [$inst findITerm D]
+  if {![dict exists $domains $name] || $data eq "NULL"} {
+    continue
+  }
+  set source [launching_register $data]
+  if {$source ne "" && [dict exists $domains [$source getName]] && [dict get $domains [$source getName]] ne [dict get $domains $name]} {
+    dict set crossing_sources [$source getName] 1
+  }
+}
+
 set unclocked 0
 foreach inst $scan_flops {
   set name [$inst getName]
@@ -111,6 +127,9 @@ foreach inst $scan_flops {
   set first_stage [string match $sync_first_stage_names $name]
   set source [launching_register [$inst findITerm D]]
   if {$source ne "" && [dict exists $domains [$source getName]] && [dict get $domains [$source getName]] ne $domain} {
+    set first_stage 1
+  }
+  if {[dict exists $crossing_sources $name]} {
     set first_stage 1
   }
   set box [$inst getBBox]
