@@ -262,9 +262,12 @@ sources, and ``make equivalence`` covers the same proof.
      - Software cannot tell release 1.0 from 1.1: ``ID`` and ``CONFIG`` are
        unchanged.
      - medium
-     - Open: a release field would be one more change to the read path of
-       every release; the README lists it.
-     - none
+     - Closed in release 2.2: ``CONFIG`` [31:16] carries the release number
+       (0x0202), 0 in releases 1.0 to 2.1, each bit from its own pair of tie
+       cells that a metal change can swap (specification, Revision field).
+     - the bench's ``CONFIG`` read after every reset in every run; the model's
+       self-test (``make model-test``); the metal-only trial's move of bit 16
+       (run 16)
    * - T7
      - Once saturated, a compare on the count no longer repeats: a masked
        compare fires never or on every handshake, and count records all carry
@@ -440,3 +443,73 @@ requirements and the whole plan before the first run. Its cases are P1 to P4.
        (specification, Power target).
      - the goals on ``power_mw - macro_power_mw`` and on ``power_mw`` in each
        grade's configuration (run 15)
+   * - P5
+     - The plan took ``macro_power_mw`` for the fixed 19.6 mW alone, while the
+       report adds the macros' view power (44.97 mW at 1200 MHz), so the
+       plan's goals of 58.76 and 54.22 mW would have passed release 2.0
+       unchanged.
+     - high
+     - Found in the work on release 2.1 and fixed there: the goals are on
+       ``power_mw - macro_power_mw`` at 18.28 and 17.35 mW, and on
+       ``power_mw`` (specification, Power target).
+     - the goals in each grade's configuration (runs 15 and 16)
+
+The plan of release 2.2, which adds the release field and spare cells for
+fixes in metal alone (specification, Release 2.2: revision field and spare
+cells), was reviewed from the requirements and the whole plan before the
+first run. Its cases are numbered S1 to S4 apart from the architecture
+review's S1 to S6 above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - The grid drops the points on the banks and their halos, so a merge site
+       at the outer end of a vertical bank channel is about 50 um from the
+       nearest group, and the east end of the horizontal channel 113 um, and
+       a fix there needs long mclk wires on paths closed with little margin.
+     - medium
+     - One group in each vertical bank channel clear of its mouth, and groups
+       along the merge channel (four, since three at 30 um left its corners
+       33 um away). The distance from every standard cell to its nearest group
+       is measured on the placed design: 28.70 um at most.
+     - the floorplan check in CI (distance of every cell, at most 30 um) and
+       ``make check-spares-fault``, which must fail on a copy without group 0;
+       the release run's floorplan check (run 16)
+   * - S2
+     - A later fix that adds a state bit from a DFFHQNx1 spare leaves a live
+       register on no chain, which captures its functional input on every
+       shift cycle and can be neither set nor read by scan.
+     - medium
+     - The spare flops are SDFHx1, the chains' own scan flop, with clock,
+       data, scan input and scan enable tied (1.40 um2 a group).
+     - the floorplan check of tied inputs and open outputs in CI, and its
+       fault with a spare input on ``scan_en``; the scan shift simulation of
+       the later metal-only release
+   * - S3
+     - A trial that only moves a revision bit passes the frozen and routing
+       checks while the router moves neighbours and clock trunks and nobody
+       measures the port window, hold or the tree, and it leaves out the hard
+       connections: a spare gate on a live net and a spare flop on a clock
+       leaf.
+     - medium
+     - The trial also joins a spare flop's clock to a leaf net and a spare
+       inverter from a live net to its data (output open), and is judged by
+       the frozen, routing, slack, clocks and electrical checks and by the
+       port-window and SRAM-lead measures, each in its own folder.
+     - ``make metal-trial`` on the release candidate (run 16), with the nets
+       rerouted and the timing that moved
+   * - S4
+     - A 30 um grid with the edge rows clear has at most 32 points on the core
+       and 6 fall on banks, so about 26 grid groups, not 34.
+     - low
+     - Counts from the floorplan: 25 grid and 8 channel groups, 46.19 um2,
+       against a budget of 50 um2.
+     - the specification's count and area from the placed design; the
+       utilization in the sign-off (run 16)
