@@ -36,6 +36,9 @@ INK = "#202020"
 EDGE = "#606060"
 
 
+TIED = object()
+
+
 class PictureError(Exception):
     pass
 
@@ -103,6 +106,8 @@ def trace_clock(iterm, gates, limit=200):
             break
         else:
             inputs = [term for term in signal_iterms(inst) if term.isInputSignal()]
+        if not inputs and not master.getName() in gates:
+            return TIED, nets, cells
         if len(inputs) != 1:
             break
         cells.append(inst)
@@ -124,6 +129,9 @@ def assign_domains(block, gates):
     for inst in block.getInsts():
         for iterm in clock_inputs(inst):
             port, nets, cells = trace_clock(iterm, gates)
+            # spare flops, whose clock pin is tied
+            if port is TIED:
+                continue
             if port is None:
                 untraced.append("%s/%s" % (inst.getName(), iterm.getMTerm().getName()))
                 continue

@@ -76,8 +76,11 @@ FLOORPLAN_PICTURE := doc/floorplan.png
 
 floorplan-picture: $(FLOORPLAN_PICTURE)
 
+# the spare groups and the revision cells in red
+FLOORPLAN_HIGHLIGHT ?= ^spare_|u_bit\.tie_
+
 $(FLOORPLAN_PICTURE): $(FINAL_DEF) scripts/floorplan_picture.py scripts/netlist.py
-	QT_QPA_PLATFORM=offscreen PYTHONDONTWRITEBYTECODE=1 python3 scripts/floorplan_picture.py $(FINAL_DEF) $@
+	QT_QPA_PLATFORM=offscreen PYTHONDONTWRITEBYTECODE=1 python3 scripts/floorplan_picture.py $(FINAL_DEF) $@ '$(FLOORPLAN_HIGHLIGHT)'
 
 # the hand-off constraints of each grade time the hand-off netlist and parasitics as the flow's own
 # constraints of that grade do, each mode and corner in a session of its own, and each func clock has
