@@ -224,6 +224,15 @@ The ``shift`` constraints do not depend on the grade, since shift runs every
 clock port at the scan clock, and are written in each grade's folder so that
 each folder holds a whole set.
 
+Since release 2.2 the netlist and layout hold 33 spare groups (cells named
+``spare_G_*``) and the 32 tie cells of the release field
+(``u_ahb_slave.g_release[N].u_bit.tie_high`` and ``tie_low``). Every spare input
+is tied to its group's tie-low cell and every spare output is open. The clock
+pins of the 66 spare flops are tied too, so a chip's timing session sees them
+as registers with no clock and no path, and they are on no scan chain. A later
+release that changes the metal layers alone keeps these cells in their places
+and changes only their connections.
+
 The abstract has every signal pin on the edge and layer where it is placed, the
 supply pins ``VDD`` and ``VSS`` on the M9 straps of the power grid, and
 obstructions on every routing layer from M1 to M7 and over the M8 and M9

@@ -11,7 +11,7 @@ AHB-Lite. After a stop it releases single handshakes in a programmed order
 for guided replay. The block is one flat level, `hawea_dbg`, in ASAP7, with
 eleven SRAM macros (three record FIFOs and eight trace banks).
 
-There are five releases. Release 1.1 made each port's handshake count
+There are six releases. Release 1.1 made each port's handshake count
 writable and saturating, with a count-saturated flag in `STATUS` bit 2
 (Hawea-DBG interface, section Releases), as an ECO on release 1.0's layout.
 Release 1.2 has release 1.1's function, now in the sources, and is rebuilt
@@ -24,7 +24,13 @@ Release 2.0). Release 2.1 has release 2.0's function, die, pins and one
 layout at both grades, and puts the registers that hold their value behind
 clock gates, which lower the standard cells' power at the workload by 27.6%
 at 1200 MHz and 27.8% at 1066 MHz (section Release 2.1: power recovery).
-The main line describes and builds release 2.1.
+Release 2.2 has release 2.1's function, die, pins and one layout at both
+grades, and prepares the block for fixes in the metal layers alone: `CONFIG`
+[31:16] reads the release number (0x0202), each bit from a pair of tie cells
+that a metal change can swap, and 33 groups of spare cells (46.19 um2) stand
+over the standard-cell area, every cell within 30 um of one (section Release
+2.2: revision field and spare cells). The main line describes and builds
+release 2.2.
 
 ![floorplan by clock domain](doc/floorplan.png)
 
