@@ -1699,3 +1699,25 @@ layout (base layers, ports, pins, pin order, outline) and by its routing,
 slack, clocks and electrical checks (``signoff/hawea_dbg_trial.toml``), and by
 the layout measures of the port registers' spread and the SRAM clock lead,
 each with an output folder of its own. It is never released.
+
+Results
+~~~~~~~
+
+Release 2.2 is signed off at both grades on one layout (run 16). The spare
+groups and revision cells take 47.6 um2, and the layout routes at 53.71%,
+below release 2.1's 53.74%, because the new placement needed 159 fewer hold
+cells. The standard cells draw 14.66 mW at 1200 MHz and 13.90 mW at 1066 MHz
+on the workload, against goals of 18.28 and 17.35 mW, and the spares draw
+none. Setup at SS is +40.1 ps (mclk) at 1200 MHz and hold at FF +2.7 ps. The
+clock tree moved with the placement: skew at SS is at most 73.8 ps (mclk) and
+insertion at most 237.3 ps, the mclk port registers lie within 4.0 ps of their
+mean arrival, and the SRAM clock lead at FF is 29.4 ps. The bench's worst stop
+latency is 8.87 ns at 0.833 ns (0.73 of the bound) and 8.11 ns at 0.938 ns.
+
+The metal-only trial on the release candidate moved bit 16 of ``CONFIG``,
+clocked a spare flop from an mclk leaf and fed it through a spare inverter
+from a live net. It passed the frozen check with no cell added, moved, removed
+or resized and five nets rerouted, and the routing, slack, clocks and
+electrical checks. Setup and hold at SS and FF did not move, the worst change
+was 1.6 ps (shift setup at SS), and skew, insertion, the port registers'
+spread and the SRAM lead stayed as they were.

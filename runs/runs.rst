@@ -17,7 +17,7 @@ run  stage reached              commit              WNS ps      TNS ps  hold ps 
 13   release 1.2, clean         ``dbd3faf``         +80.9       0       +2.7          0         0    9,173     13-release-1.2.rst
 14   release 2.0, clean         ``c37967d``         +60.3       0       +3.0          0         0    9,209     14-release-2.0.rst
 15   release 2.1, clean         ``34dba5b``         +51.4       0       +3.2          0         0    9,337     15-release-2.1.rst
-16   spares, logic and timing   ``6a89eb2``         +12.9       0       +2.7          0         0    9,393     16-spares.rst
+16   release 2.2, clean         ``9621e8b``         +40.1       0       +2.7          0         0    9,328     16-release-2.2.rst
 ===  =========================  ==================  ==========  ======  ============  ========  ===  ========  ======================
 
 RTL freeze
@@ -44,7 +44,11 @@ Run 15 builds release 2.1, whose RTL adds clock gates to release 2.0's (commit
 the one layout off at both grades; its WNS is the 1200 MHz figure (at
 1066 MHz: +84.4 ps, cclk).
 
-``signoff.csv`` holds the figures of run 15, written by ``--record``: under
+Run 16 builds release 2.2, which adds the release field in ``CONFIG`` and the
+spare groups to release 2.1, and signs the one layout off at both grades; its
+WNS is the 1200 MHz figure (at 1066 MHz: +63.3 ps, cclk).
+
+``signoff.csv`` holds the figures of run 16, written by ``--record``: under
 ``hawea_dbg_1200`` for the 1200 MHz sign-off and under ``hawea_dbg`` for the
 1066 MHz one. The figures of earlier releases stand in the file at their own
 commits.

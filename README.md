@@ -34,21 +34,22 @@ release 2.2.
 
 ![floorplan by clock domain](doc/floorplan.png)
 
-The picture colours every standard cell by its clock domain and names the
-macros and pin groups, so that the way from the port strips to the FIFOs and
-banks can be followed. `make floorplan-picture` draws it from the final DEF
+The picture colours every standard cell by its clock domain, draws the 33
+spare groups and the revision tie cells in red, and names the macros and pin
+groups, so that the way from the port strips to the FIFOs and banks can be
+followed. `make floorplan-picture` draws it from the final DEF
 (`scripts/floorplan_picture.py`). A register takes the clock port that its
 clock pin reaches through the clock buffers and gates; every other cell takes
 the clock of the nearest registers along its nets. Cells that reach no
 register, such as the ties on the FIFO write masks, are grey. The routed
 layout is in [doc/layout.png](doc/layout.png) (`make picture`). Both pictures
-were drawn from release 2.1's layout (run 15, final DEF sha256 `a5868535...`).
+were drawn from release 2.2's layout (run 16, final DEF sha256 `b35f40f3...`).
 
 ## Targets
 
-Targets of the specification against release 2.1's release run from a clean
-checkout: run 15, commit `34dba5b` (`runs/15-release-2.1.rst`, which also
-gives release 2.0's figures from run 14 beside them). The one layout was
+Targets of the specification against release 2.2's release run from a clean
+checkout: run 16, commit `9621e8b` (`runs/16-release-2.2.rst`, which also
+gives release 2.1's figures from run 15 beside them). The one layout was
 signed off twice, with the 1200 MHz configuration (`signoff/hawea_dbg_1200.toml`)
 and with the 1066 MHz one (`signoff/hawea_dbg.toml`); where the two columns are
 the same, the figure does not depend on mclk's period. Sign-off figures are
@@ -57,30 +58,30 @@ share come from the project's layout measures on the same layout, and the
 hold summary from the hand-off. Figures that rest on the typical-only SRAM
 views are estimates.
 
-| target | limit | 2.1 at mclk 1200 MHz (run 15) | 2.1 at mclk 1066 MHz (run 15) |
+| target | limit | 2.2 at mclk 1200 MHz (run 16) | 2.2 at mclk 1066 MHz (run 16) |
 |---|---|---|---|
-| standard cells' power at the workload, TT | at most 90% of release 2.0's: 18.28 mW at 1200 MHz, 17.35 mW at 1066 MHz | 14.70 mW, 27.6% below release 2.0's 20.32 mW | 13.93 mW, 27.8% below release 2.0's 19.28 mW |
-| size | about 50,000 cells | 54,507 cells synthesized (`COMPARATORS` = 3), 60,213 placed, 128 clock gates over 7,901 of 11,928 flops | the same layout |
-| setup, SS with 5% OCV, func and shift | slack >= 0 | +51.4 ps (mclk, record FIFO 1's `read_dropped[0]` to the merge's `reset_lost[63]`); cclk +84.4 ps, fclk +179.4 ps | +84.4 ps (cclk, compressor 0's `queue_count[1]` to `pending_gap[29]`); mclk +105.4 ps (`mem0_ready` to port 12's stall register), fclk +179.4 ps |
-| hold, SS, TT and FF, func and shift | slack >= 0 | +3.2 ps (func, FF, port 5's `ready_tap` to `record_select[2]`); shift +3.2 ps (FF) | the same |
+| standard cells' power at the workload, TT | at most 90% of release 2.0's: 18.28 mW at 1200 MHz, 17.35 mW at 1066 MHz | 14.66 mW (release 2.1: 14.70 mW) | 13.90 mW (release 2.1: 13.93 mW) |
+| size | about 50,000 cells | 54,307 cells synthesized (`COMPARATORS` = 3), 60,134 placed, of which 429 spare cells in 33 groups and 32 revision tie cells; 128 clock gates over 7,901 of 11,928 flops | the same layout |
+| setup, SS with 5% OCV, func and shift | slack >= 0 | +40.1 ps (mclk, compressor 3's `queue_count[4]` to `pending_gap[11]`); cclk +63.3 ps, fclk +195.0 ps | +63.3 ps (cclk, compressor 0's `queue_count[10]` to `pending_gap[31]`); mclk +100.3 ps (`mem0_ready` to port 12's stall register), fclk +195.0 ps |
+| hold, SS, TT and FF, func and shift | slack >= 0 | +2.7 ps (func, FF, `ahb_hwdata[22]` to `write_data[22]`); shift +2.7 ps (FF) | the same |
 | uncertainty | setup 3% of each period, hold 8 ps | as limited (mclk setup 25 ps) | as limited (mclk setup 28.2 ps) |
-| hold cells | under 8% of standard-cell area | 1,445 cells, 1.24% | the same cells |
-| skew per domain | 80 ps | 62.9 ps (fclk, SS); mclk 61.3 ps | the same |
-| insertion per domain | 350 ps | 253.9 ps (cclk, SS) | the same |
-| skew at the port registers | 5% of the period (sign-off) | 14.0 ps in func (mclk, SS, of 41.7 ps); 29.6 ps for the scan clock in shift | 14.0 ps (mclk, SS, of 46.9 ps); 29.6 ps in shift |
-| SRAM clock lead at FF | at least 25 ps | 27.5 ps (estimate) | the same |
-| SLVT cells | at most 28% | 3.20% | the same |
-| utilization, shape | 54%, 2:1, long edges north and south | 53.74%; die 250.56 x 125.28 um (31,390 um2, at most 31,400), the die, pins and pin order of releases 1.0 to 2.0 | the same |
+| hold cells | under 8% of standard-cell area | 1,286 cells, 1.14% | the same cells |
+| skew per domain | 80 ps | 73.8 ps (mclk, SS) | the same |
+| insertion per domain | 350 ps | 237.3 ps (fclk, SS) | the same |
+| skew at the port registers | 5% of the period (sign-off) | 4.0 ps in func (mclk, SS, of 41.7 ps), cclk 8.0 ps; 16.5 ps for the scan clock in shift | 4.0 ps (mclk, SS, of 46.9 ps); 16.5 ps in shift |
+| SRAM clock lead at FF | at least 25 ps | 29.4 ps (estimate) | the same |
+| SLVT cells | at most 28% | 3.99% | the same |
+| utilization, shape | 54%, 2:1, long edges north and south | 53.71% with the spares (0.16 points); die 250.56 x 125.28 um (31,390 um2, at most 31,400), the die, pins and pin order of releases 1.0 to 2.1 | the same |
 | signal layers | M1 to M7 | no net above M7 | the same |
-| static IR drop per rail | 3% | VDD 2.59%, VSS 2.22% (estimate) | VDD 2.46%, VSS 2.10% (estimate) |
-| stop latency | 3 source + 5 mclk + 4 destination cycles | 8.87 ns, 0.73 of the bound (bench at mclk 0.833 ns) | 8.73 ns, 0.70 of the bound (bench at 0.938 ns) |
+| static IR drop per rail | 3% | VDD 2.60%, VSS 2.21% (estimate) | VDD 2.47%, VSS 2.10% (estimate) |
+| stop latency | 3 source + 5 mclk + 4 destination cycles | 8.87 ns, 0.73 of the bound (bench at mclk 0.833 ns) | 8.11 ns, 0.71 of the bound (bench at 0.938 ns) |
 | trace throughput | 4 records per cycle | 4.000, no record lost; 3.33 records per mclk cycle into the banks (bench) | 4.000; 3.63 per mclk cycle (bench) |
-| DRC, LVS | no class of error beyond a stock block's | pass (DRC on 68 of 338 windows in the sign-off, 228 of 338 distinct windows over 12 further draws; SRAMs as black boxes) | pass |
-| electrical | Liberty and SDC limits, a buffer at every port | pass (worst slew 281 ps of 320) | pass |
-| power at the workload | reported | 79.27 mW at TT, of which 64.57 mW is the macros' (estimates) | 74.50 mW at TT |
-| routed wire length | reported | 514,932 um | the same |
-| bench, coverage, mutants | the sign-off's bars | lines 98.7%, branches 97.3%; mutants 28 of 30, control 18 of 20 | lines 98.7%, branches 97.3%; mutants 28 of 30, control 18 of 20 (each configuration draws its own) |
-| hand-off views, setup at SS | no violation | no violation: cclk +74.8, fclk +157.3, mclk +44.3 ps (7.1 to 22.1 ps under the sign-off); hold +3.5 ps (FF) | no violation: cclk +74.8, fclk +157.3, mclk +104.7 ps; hold +3.5 ps |
+| DRC, LVS | no class of error beyond a stock block's | pass (DRC on 68 of 338 windows in the sign-off, @DRCWIN@ of 338 distinct windows over 12 further draws; SRAMs as black boxes) | pass |
+| electrical | Liberty and SDC limits, a buffer at every port | pass (worst slew 295 ps of 320) | pass |
+| power at the workload | reported | 79.22 mW at TT, of which 64.56 mW is the macros' (estimates) | 74.46 mW at TT |
+| routed wire length | reported | 511,357 um | the same |
+| bench, coverage, mutants | the sign-off's bars | lines 98.8%, branches 97.3%; mutants 28 of 30, control 19 of 20 | lines 98.8%, branches 97.3%; mutants 29 of 30, control 19 of 20 (each configuration draws its own) |
+| hand-off views, setup at SS | no violation | no violation: cclk +42.9, fclk +182.0, mclk +25.1 ps (13.0 to 20.4 ps under the sign-off); hold +2.3 ps (FF) | no violation: cclk +42.9, fclk +182.0, mclk +101.2 ps; hold +2.3 ps |
 
 ## Releases
 
@@ -95,6 +96,7 @@ commands in the last column run at its own commit.
 | 1.2 | `dbd3faf` | run 13: record run SIGNOFF PASS (29 passed, none failed), own checks pass; `--release` SIGNOFF PASS (30 passed, nothing open); `make handoff` passes every check, hold summary 1.24% of cell area | `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/hawea_dbg.toml --release`, `make handoff` |
 | 2.0 | `c37967d` | run 14, one layout at both mclk grades: record run SIGNOFF PASS at 1200 MHz and at 1066 MHz (29 passed, none failed, each), own checks pass; `--release` SIGNOFF PASS at 1200 MHz and at 1066 MHz (30 passed, nothing open, each); `make handoff` passes every check at both grades, hold summary 1.14% of cell area | `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/hawea_dbg_1200.toml --release`, `signoff run signoff/hawea_dbg.toml --release`, `make handoff` |
 | 2.1 | `34dba5b` | run 15, one layout at both mclk grades: record run SIGNOFF PASS at 1200 MHz and at 1066 MHz (29 passed, none failed, each, with the power goals), own checks pass; `--release` SIGNOFF PASS at 1200 MHz and at 1066 MHz (30 passed, nothing open, each); `make handoff` passes every check at both grades, hold summary 1.24% of cell area | `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/hawea_dbg_1200.toml --release`, `signoff run signoff/hawea_dbg.toml --release`, `make handoff` |
+| 2.2 | `9621e8b` | run 16, one layout at both mclk grades: record run SIGNOFF PASS at 1200 MHz and at 1066 MHz (29 passed, none failed, each, with the power goals), own checks pass; `--release` @REL22@; `make handoff` passes every check at both grades, hold summary 1.14% of cell area | `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/hawea_dbg_1200.toml --release`, `signoff run signoff/hawea_dbg.toml --release`, `make handoff` |
 
 Release 1.2 holds release 1.1's function in the main line's sources (RTL,
 testbench, reference model, its self-test and directed cases). Its synthesis
@@ -126,92 +128,109 @@ clock tree's SRAM branches again on extracted wires and buffers every input
 port that still meets a flop. Release 2.0 is rebuilt at its own commit
 `c37967d`.
 
+Release 2.2 changes release 2.1's RTL only by the release field (commit
+`556918b`). The clock-gating proof against release 2.0 holds the field at 0
+on the gated side. The testbench, which the limits no longer lock for this
+release, keeps every earlier check and adds the `CONFIG` read after every
+reset and the `memory_queue` case. The flow adds the spares stage after
+global placement, which places 33 groups of spare cells (two each of INVx1,
+NAND2xp5, NOR2xp33 and SDFHx1, and one each of AOI22xp5, OAI22xp5 and AO22x1,
+on their own tie-low cell): 25 on a grid west of the banks, four in the
+vertical bank channels and four along the merge channel. They are there for
+a later fix in the metal and via layers alone, which connects them, and
+`make metal-trial` shows such connections on a copy of the routed layout
+(run 16). Release 2.1 is rebuilt at its own commit `34dba5b`.
+
 ## Status
 
-Release 2.1 is **signed off** at both mclk grades, by a whole sign-off run
-from a clean checkout that ended SIGNOFF PASS with each configuration, and
-`--release` runs that ended SIGNOFF PASS with each, with `signoff/pending`
-empty (run 15, commit `34dba5b`). Its standard cells draw 27.6% less power at
-the workload at 1200 MHz and 27.8% less at 1066 MHz than release 2.0's,
-against a target of 10%. Releases 1.0 to 2.0 were signed off the same way at
-their own commits (runs 11 to 14) and were not rerun.
+Release 2.2 is **@STATUS22@** at both mclk grades, by a whole sign-off run
+from a clean checkout that ended SIGNOFF PASS with each configuration, with
+the power goals of release 2.1, @RELSTATUS@, with `signoff/pending` empty
+(run 16, commit `9621e8b`). Its release field reads 0x0202, its 33 spare
+groups are placed and held by the CI floorplan check, and a metal-only trial
+on a copy of its routed layout passed the sign-off's frozen, routing, slack,
+clocks and electrical checks. Releases 1.0 to 2.1 were signed off the same
+way at their own commits (runs 11 to 15) and were not rerun.
 
 Closed: the RTL at full size (frozen at commit `39382a8`, with release 1.1's
-count change rolled in at `1b5e8c9` and release 2.1's clock gates at
-`35d6bbf`), the specification and review table (with the rows of release 2.1:
-late load conditions, resets in the enables, buffer removal, target
-rounding), the Murphi models of the stop and step protocol, the reference
-model with its directed cases, the twelve bench runs and the two long runs of
+count change rolled in at `1b5e8c9`, release 2.1's clock gates at `35d6bbf`
+and release 2.2's release field at `556918b`), the specification and review
+table (with the rows of release 2.2: spare reach in the bank channels, scan
+spares, the metal-only trial, the group count, and T6 closed), the Murphi
+models of the stop and step protocol, the reference model with its directed
+cases and its self-test, the twelve bench runs and the two long runs of
 `make sim-long` at mclk 0.938 and 0.833 ns (`make sim-grades`), the clock
 gates' proof against release 2.0's RTL and the record field's checker, the
-compressor queue bench, constraints for `func` and `shift` at both grades
-from one source, the flow from synthesis to the GDS on the fixed die and pins
-at 1200 MHz, the hand-off views of both grades, with each grade's models in
-libraries of their own names, and releases 1.0 to 2.1.
+compressor queue bench, the top-level faults of `make sim-mutants`,
+constraints for `func` and `shift` at both grades from one source, the flow
+from synthesis to the GDS on the fixed die and pins at 1200 MHz with the
+spares stage, the metal-only trial, the hand-off views of both grades, and
+releases 1.0 to 2.2.
 
-No check passed at one grade and failed at the other on release 2.1's layout.
+No check passed at one grade and failed at the other on release 2.2's layout.
 
 Open, and noticed on the way:
 
 - The power target is on the sign-off's `power_mw` less `macro_power_mw`.
   That figure of the report holds the macros' own view power as well as the
-  fixed 19.6 mW, so release 2.0's standard cells drew 20.32 and 19.28 mW, not
-  the 65.29 and 60.25 mW that the plan took, and the targets are 18.28 and
-  17.35 mW (specification, Power target). The SRAMs' views charge their clock
-  pins on every edge whether the macro is enabled or not (44.97 mW at
-  1200 MHz); gating a bank's clock was left out.
-- Hold is met by a few ps at FF (+3.2 ps in release 2.1, on a scan link
-  from port 5's `ready_tap`, and +3.0 ps on a port input in release 2.0;
-  +3.5 ps on the hand-off views). Each port tap flop needs about 23 ps of
-  added delay at FF. A chip's flat timing can read a block's hold some ps
-  worse than the block alone; no chip-level timing was run here.
-- The hand-off views read setup lower than the sign-off: on release 2.1
-  cclk 9.6 ps, fclk 22.1 ps and mclk (1200 MHz) 7.1 ps under it. The fclk
-  gap is above the flow's setup margin of 15 ps, but fclk keeps +157.3 ps on
-  the views. Of the 22.1 ps, 15.8 ps come from the hand-off SPEF's higher
+  fixed 19.6 mW, so release 2.0's standard cells drew 20.32 and 19.28 mW, and
+  the targets are 18.28 and 17.35 mW (specification, Power target). The
+  SRAMs' views charge their clock pins on every edge whether the macro is
+  enabled or not (44.97 mW at 1200 MHz); gating a bank's clock was left out.
+- Hold is met by a few ps at FF (+2.7 ps in release 2.2, on a port input and
+  on a scan link; +2.3 ps on the hand-off views). Each port tap flop needs
+  about 23 ps of added delay at FF. A chip's flat timing can read a block's
+  hold some ps worse than the block alone; no chip-level timing was run here.
+- The hand-off views read setup lower than the sign-off: on release 2.2
+  cclk 20.4 ps, fclk 13.0 ps and mclk (1200 MHz) 15.0 ps under it, so cclk's
+  gap is above the flow's setup margin of 15 ps, as fclk's 22.1 ps was on
+  release 2.1. Every clock keeps at least +25.1 ps on the views. On release
+  2.1 the fclk gap split into 15.8 ps from the hand-off SPEF's higher
   capacitance and 6.2 ps from the flow's timer taking two inputs of one gate
-  on one net as switching together, which makes another branch of the same
-  register-to-register path the worst (integration notes, section
-  Constraints). The timing models are written as the flow intends, one corner a
+  on one net as switching together (integration notes, section Constraints);
+  @TRACE22@ The timing models are written as the flow intends, one corner a
   session and without the driving cells. Which extraction is nearer silicon
   was not studied.
 - `make trace-setup-CLOCK` (`make trace-mclk-setup` for mclk) times named
   paths on the hand-off SPEF and the sign-off's extraction, with a gate's
   inputs joint and apart: the worst path of each extraction, since the two
-  no longer agree on it. On release 2.1 it passes for mclk (the sign-off's
-  worst path 4.4 ps apart between the extractions, port 13's 8.0 ps). For
-  fclk the runs take different branches between the named pins and the
-  comparison refuses, so `TRACE_EXACT=1` holds every run to each named
-  path's own cell inputs. `make trace-setup-fault` must see the refusal when
-  one run's report is of the other named path.
-- The scan-shift hold cells rose from 10 to 87 with the gates; 83 of them
-  come from the functional stages' repair of chain links
-  (`make trace-shift-hold`).
+  need not agree on it. For fclk on release 2.1 the runs took different
+  branches between the named pins, so `TRACE_EXACT=1` holds every run to
+  each named path's own cell inputs. `make trace-setup-fault` must see the
+  refusal when one run's report is of the other named path.
+- Release 2.2's placement moved the clock tree: mclk skew at SS is 73.8 ps
+  against the limit of 80 (61.3 ps in release 2.1), and setup at SS fell to
+  +40.1 ps (mclk) and +63.3 ps (cclk). No logic but the release field's read
+  changed, and this was not traced further.
+- The scan-shift hold cells are 129 (87 in release 2.1, 10 in 2.0); the
+  chains link gated and ungated flops (`make trace-shift-hold`).
 - The DRC deck runs on a sample of the die's windows (68 of 338 a run).
-  Twelve further draws on release 2.1's GDS checked 228 distinct windows;
-  the others were checked in none.
+  Twelve further draws on release 2.2's GDS checked @DRCWIN@ distinct
+  windows; the others were checked in none.
 - The SRAM macros have a typical timing view only and no layout, so their pin
   timing, the SRAM clock lead, macro-pin hold, power and IR drop are
   estimates, and DRC and LVS take them as black boxes.
-- Three mutants survive the sign-off's draw with the revision field. Bit 26
-  of compressor 1's read data in the cclk decoder is set only by a `LOST` of
-  2^26 or more, which only the long `lost_count` run reaches (about 400 s in
-  the sign-off's simulator, where all runs together get 40 s), and `make
-  sim-mutants` must see that run fail on it. The isolation term of the
-  cluster command synchronizer's clear and the full flag of record FIFO 1
-  change nothing that the ports can show (specification, section
-  Verification), and copies without them passed every run, the long ones
-  included. The queue entry's load behind its gate (mutant 108) is now
-  caught by the `memory_queue` test, the `queue_full` case repeated on
-  compressor 3, which runs behind `post_count`.
-- The clock tree stage chooses each SRAM branch on estimated wires, and long
-  branches came out up to 11 ps earlier once routed, so the routed repair
-  sizes the branches again on extracted wires. The SRAM lead at FF is 27.5 ps
-  against 25.
-- Software cannot tell the releases apart, since `ID` and `CONFIG` are the
-  same in all five (review case T6). A `COUNT` write and a count clear
-  cannot meet at the ports, so their order within the port is covered by the
-  reference model's self-test only.
+- Mutants survive the sign-off's draws on release 2.2: 13, 14 and 104 at
+  1200 MHz, 13 and 104 at 1066 MHz. Bit 26 of compressor 1's read data in the
+  cclk decoder (13) is set only by a `LOST` of 2^26 or more, which only the
+  long `lost_count` run reaches (about 400 s in the sign-off's simulator,
+  where all runs together get 40 s), and `make sim-mutants` must see that run
+  fail on it. The isolation term of the cluster command synchronizer's clear
+  (14) and the full flag of record FIFO 1 (104) change nothing that the ports
+  can show (specification, section Verification), and copies without them
+  passed every run, the long ones included. Release 2.1's survivor 108 is
+  caught by the `memory_queue` case.
+- The spare flops' clock pins are tied, which the sign-off accepts. A later
+  fix that joins one to a clock leaf adds a sink to that leaf, which the
+  metal-only trial did on an mclk leaf with no change to skew or insertion.
+  The trial routed only the touched nets but is one fix; a larger one may
+  move more wiring. The spare groups stand west of the banks and in the bank
+  and merge channels; the farthest standard cell is 28.70 um from a group.
+- The bench writes the release number 0x0202 itself, as the model does, so
+  both change with each release. It reads `CONFIG` only once the crossings
+  are open, never while a domain is held in reset.
+- A `COUNT` write and a count clear cannot meet at the ports, so their order
+  within the port is covered by the reference model's self-test only.
 - An mclk reset loses up to 65 records per record FIFO without counting
   them, as the specification states.
 - The routing check of the abstract's pins places the block on the
