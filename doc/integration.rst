@@ -280,7 +280,7 @@ move by up to about 1.5 ps.
 The hand-off parasitics come from the layout tool's extraction, and the
 sign-off extracts the same layout again with its own extractor from the same
 rules. The two differ, and setup slack read from the hand-off SPEF is lower.
-On release 2.1 (run 15, commit ``34dba5b``) the flow's timer on the hand-off
+On release 2.2 (run 16, commit ``9621e8b``) the flow's timer on the hand-off
 netlist, SPEF and constraints reads the worst setup at SS per clock as
 follows, beside the sign-off on the same layout:
 
@@ -293,20 +293,55 @@ follows, beside the sign-off on the same layout:
      - sign-off, 1066 MHz grade (ps)
      - hand-off views, 1066 MHz grade (ps)
    * - ``cclk``
-     - +84.4
-     - +74.8
-     - +84.4
-     - +74.8
+     - +63.3
+     - +42.9
+     - +63.3
+     - +42.9
    * - ``fclk``
-     - +179.4
-     - +157.3
-     - +179.4
-     - +157.3
+     - +195.0
+     - +182.0
+     - +195.0
+     - +182.0
    * - ``mclk``
-     - +51.4
-     - +44.3
-     - +105.4
-     - +104.7
+     - +40.1
+     - +25.1
+     - +100.3
+     - +101.2
+
+On release 2.2 the views read cclk 20.4 ps below the sign-off, more than the
+flow's setup margin of 15 ps, though cclk keeps +42.9 ps on the views. Both
+figures run from compressor 0's ``queue_count[10]`` to its
+``pending_gap[31]``, through two branches of the same logic. The views'
+branch passes the OA332 gates ``_067942_`` and ``_092786_``, whose inputs A1,
+B1 and C1 share one net, and the AO221 gate ``_067943_``, whose A1 and B1
+do. ``make trace-setup-cclk TRACE_EXACT=1`` times both branches in the four
+runs (slack in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - sign-off's branch
+     - views' branch
+   * - hand-off SPEF, inputs joint (the views)
+     - +52.3
+     - +42.9
+   * - hand-off SPEF, inputs apart
+     - +56.2
+     - +66.1
+   * - sign-off's extraction, inputs joint
+     - +59.3
+     - +48.6
+   * - sign-off's extraction, inputs apart (the sign-off)
+     - +63.2
+     - +71.8
+
+The extractions account for 5.7 ps on the views' branch and 7.0 ps on the
+sign-off's. The inputs taken together account for the other 14.6 ps: they
+slow the three gates by 9.4, 4.1 and 8.8 ps, and so make the views' branch
+the worst. The flow's repair sees the joint figure and keeps its margin on
+it, so the difference costs no violation. The views read fclk 13.0 ps and
+mclk 15.0 ps below the sign-off at 1200 MHz.
 
 On release 2.1 the hand-off views read cclk 9.6 ps, fclk 22.1 ps and mclk
 7.1 ps (1200 MHz) below the sign-off. The fclk difference is larger than the
@@ -363,8 +398,8 @@ sign-off; about 5.5 ps of the mclk difference came from the extractions and
 about 7.9 ps from the flow's timing of two inputs of one gate that share a
 driver as switching together. The layout of release 2.0 was repaired to a
 setup margin of 15 ps in the flow, above release 1.2's largest difference,
-and no hand-off view of release 2.0 or 2.1 reads a setup or hold violation at
-either grade; the worst hold on release 2.1's views is +3.5 ps (mclk, FF). Chip integration should
+and no hand-off view of releases 2.0 to 2.2 reads a setup or hold violation
+at either grade; the worst hold on release 2.2's views is +2.3 ps (cclk, FF). Chip integration should
 expect the hand-off figures, and not the sign-off's, which rest on an
 extraction that is not handed off.
 
@@ -402,7 +437,7 @@ its output inverted, so a chain with an odd number of flops inverts from
 ``scan_in`` to ``scan_out``, and the bits unloaded from such a chain must be
 reloaded inverted; a chain with an even number is reloaded as unloaded.
 ``chains.txt`` lists each chain with its domain and length, and its flops from
-``scan_in`` to ``scan_out``. The chains of the four releases are:
+``scan_in`` to ``scan_out``. The chains of the releases are:
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +448,7 @@ reloaded inverted; a chain with an even number is reloaded as unloaded.
      - flops per chain, release 1.0
      - flops per chain, release 1.1
      - flops per chain, release 1.2
-     - flops per chain, releases 2.0 and 2.1
+     - flops per chain, releases 2.0 to 2.2
    * - ``cclk``
      - 10
      - 0 to 9
@@ -440,7 +475,7 @@ reloaded inverted; a chain with an even number is reloaded as unloaded.
 Release 1.1 added one count-saturated flag to chains 0 to 3, 5 to 8, 10, 11,
 15, 17, 18 and 20, and two to chain 13. Release 1.2 stitches its chains anew
 from its own placement, so its chains hold other flops in another order, and
-so do releases 2.0 and 2.1 from their placements at 1200 MHz, with the same
+so do releases 2.0 to 2.2 from their placements at 1200 MHz, with the same
 lengths; the chains are the same at both mclk grades, since each release is
 one layout. The
 chains that invert therefore differ between the releases. A scan controller
@@ -458,8 +493,8 @@ first, that cover its shortfall). Every hold cell (an instance named
 ``hold<N>``) is charged to the class of the worst hold path through it. The
 budget is 8% of the standard-cell area.
 
-The figures below come from ``make handoff`` on the layout of release 2.1's
-release run (run 15, commit ``34dba5b``, built from a clean checkout), in
+The figures below come from ``make handoff`` on the layout of release 2.2's
+release run (run 16, commit ``9621e8b``, built from a clean checkout), in
 ``build/handoff/mclk_1200/hold_summary.txt`` and
 ``build/handoff/mclk_1066/hold_summary.txt``. The two summaries are the same
 line for line but for the grade that they name: hold does not depend on the
@@ -476,47 +511,50 @@ mclk's period, its setup uncertainty and the budgets that follow from them.
      - cells needed
      - hold cells (um2)
    * - within a domain
-     - 45.6, 25.1, 12.4
-     - 45.6, 25.1, 12.4
+     - 34.9, 16.6, 9.5
+     - 34.9, 16.6, 9.5
      - 0, 0, 0
      - 0, 0, 0
      - 0 (0.00)
    * - macro pins (estimate)
-     - 81.6, 40.1, 16.0
-     - 81.6, 40.1, 16.0
+     - 84.2, 42.4, 17.7
+     - 84.2, 42.4, 17.7
      - 0, 0, 0
      - 0, 0, 0
      - 0 (0.00)
    * - scan shift
-     - 19.4, 11.2, 3.5
-     - -18.1, -19.8, -22.0
-     - 5, 8, 59
-     - 5, 8, 59
-     - 87 (5.19)
+     - 16.2, 9.4, 3.2
+     - -14.6, -15.7, -28.9
+     - 7, 9, 94
+     - 7, 9, 94
+     - 129 (7.65)
    * - I/O
-     - 5.1, 7.3, 4.7
-     - -58.9, -44.5, -36.7
-     - 1022, 979, 945
-     - 1021, 1034, 1188
-     - 1358 (111.54)
+     - 7.0, 7.4, 2.3
+     - -53.7, -40.6, -36.0
+     - 1029, 1000, 930
+     - 1029, 1000, 1028
+     - 1157 (99.54)
 
-The 1,445 hold cells take 116.73 um2, 1.24% of the 9,404.4 um2 of standard
-cells, against the budget of 8%, at both grades. The I/O class holds 1.14
+The 1,286 hold cells take 107.20 um2, 1.14% of the 9,395.4 um2 of standard
+cells, against the budget of 8%, at both grades. The I/O class holds 1.13
 times the cells that it needs at FF, its worst corner. These slacks come from
 the flow's timer with the hand-off constraints. The sign-off's own timer
-reads the worst hold of ``func`` as +3.2 ps at FF, on a scan link from port
-5's ``ready_tap`` that ``func`` times too, at both grades. A timer that resolves
+reads the worst hold of ``func`` as +2.7 ps at FF, on the port input
+``ahb_hwdata[22]`` and on a scan link in compressor 3 that ``func`` times too,
+at both grades. In release 2.1 the class figures were 87 scan-shift cells
+(59 needed at FF) and 1,358 I/O cells, 1,445 in all (1.24%). A timer that resolves
 the block's constraints itself can choose another reference register, as
 said under Constraints, and the difference was not traced further.
 
-The scan-shift class holds 87 cells where 59 are needed at FF, against 10
-where 6 were needed in release 2.0: the chains of release 2.1 link gated and
-ungated flops, whose clocks arrive apart. In release 1.2
+The scan-shift class holds 129 cells where 94 are needed at FF, against 87
+where 59 were needed in release 2.1 and 10 where 6 were needed in release
+2.0: the chains since release 2.1 link gated and ungated flops, whose clocks
+arrive apart. In release 1.2
 it held 19 where 13 were needed: its shift stage repaired shift hold to 3 ps
 at FF, the margin of the functional stages, and put in 4 of them, and the
 clock tree stage put in 14 and the route stage 1, on chain links whose scan
 input the functional timing checks too. In releases 1.0 and 1.1 the shift
 stage repaired to 10 ps and the class held 73 cells where 6 were needed.
 ``make trace-shift-hold`` and ``make trace-shift-hold-removed`` give each
-cell of the class with its stage and path for a built layout; run 15 gives
-their output for release 2.1.
+cell of the class with its stage and path for a built layout; run 16 gives
+their output for release 2.2.
