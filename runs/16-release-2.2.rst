@@ -11,7 +11,7 @@ empty build folder, on a machine with 15 cores, the flow's thread count
 pinned at 4. It ran ``make signoff SIGNOFF_FLAGS=--record`` (3,505 s), then
 ``signoff run signoff/hawea_dbg_1200.toml --release`` and
 ``signoff run signoff/hawea_dbg.toml --release`` one after the other, each
-with ``-j 8`` and an output folder of its own (@RELEASE_TIMES@). Beside the
+with ``-j 8`` and an output folder of its own (1,552 s and 1,572 s). Beside the
 two ``--release`` runs it ran ``make handoff`` (209 s) and then twelve further
 DRC draws. @STEPS_EXIT@ CI (``.ci/run`` with an empty ``HOME``) passed on a
 clean clone of the same commit in 1,000 s beside the record run.
@@ -153,7 +153,19 @@ branches 97.3%.
 Release runs
 ------------
 
-@RELEASE_RUNS@
+``signoff run signoff/hawea_dbg_1200.toml --release -j 8`` and
+``signoff run signoff/hawea_dbg.toml --release -j 8``, each with its own output
+folder, passed every check and the record comparison with ``runs/signoff.csv``
+as the record run wrote it:
+
+::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS hawea_dbg_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS hawea_dbg: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Nothing was open, and ``signoff/pending`` is empty.
 
 Hand-off
 --------

@@ -96,7 +96,7 @@ commands in the last column run at its own commit.
 | 1.2 | `dbd3faf` | run 13: record run SIGNOFF PASS (29 passed, none failed), own checks pass; `--release` SIGNOFF PASS (30 passed, nothing open); `make handoff` passes every check, hold summary 1.24% of cell area | `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/hawea_dbg.toml --release`, `make handoff` |
 | 2.0 | `c37967d` | run 14, one layout at both mclk grades: record run SIGNOFF PASS at 1200 MHz and at 1066 MHz (29 passed, none failed, each), own checks pass; `--release` SIGNOFF PASS at 1200 MHz and at 1066 MHz (30 passed, nothing open, each); `make handoff` passes every check at both grades, hold summary 1.14% of cell area | `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/hawea_dbg_1200.toml --release`, `signoff run signoff/hawea_dbg.toml --release`, `make handoff` |
 | 2.1 | `34dba5b` | run 15, one layout at both mclk grades: record run SIGNOFF PASS at 1200 MHz and at 1066 MHz (29 passed, none failed, each, with the power goals), own checks pass; `--release` SIGNOFF PASS at 1200 MHz and at 1066 MHz (30 passed, nothing open, each); `make handoff` passes every check at both grades, hold summary 1.24% of cell area | `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/hawea_dbg_1200.toml --release`, `signoff run signoff/hawea_dbg.toml --release`, `make handoff` |
-| 2.2 | `9621e8b` | run 16, one layout at both mclk grades: record run SIGNOFF PASS at 1200 MHz and at 1066 MHz (29 passed, none failed, each, with the power goals), own checks pass; `--release` @REL22@; `make handoff` passes every check at both grades, hold summary 1.14% of cell area | `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/hawea_dbg_1200.toml --release`, `signoff run signoff/hawea_dbg.toml --release`, `make handoff` |
+| 2.2 | `9621e8b` | run 16, one layout at both mclk grades: record run SIGNOFF PASS at 1200 MHz and at 1066 MHz (29 passed, none failed, each, with the power goals), own checks pass; `--release` SIGNOFF PASS at 1200 MHz and at 1066 MHz (30 passed, nothing open, each); `make handoff` passes every check at both grades, hold summary 1.14% of cell area | `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/hawea_dbg_1200.toml --release`, `signoff run signoff/hawea_dbg.toml --release`, `make handoff` |
 
 Release 1.2 holds release 1.1's function in the main line's sources (RTL,
 testbench, reference model, its self-test and directed cases). Its synthesis
@@ -143,9 +143,10 @@ a later fix in the metal and via layers alone, which connects them, and
 
 ## Status
 
-Release 2.2 is **@STATUS22@** at both mclk grades, by a whole sign-off run
+Release 2.2 is **signed off** at both mclk grades, by a whole sign-off run
 from a clean checkout that ended SIGNOFF PASS with each configuration, with
-the power goals of release 2.1, @RELSTATUS@, with `signoff/pending` empty
+the power goals of release 2.1, and `--release` runs that ended SIGNOFF PASS
+with each, with `signoff/pending` empty
 (run 16, commit `9621e8b`). Its release field reads 0x0202, its 33 spare
 groups are placed and held by the CI floorplan check, and a metal-only trial
 on a copy of its routed layout passed the sign-off's frozen, routing, slack,
@@ -187,8 +188,9 @@ Open, and noticed on the way:
   release 2.1. Every clock keeps at least +25.1 ps on the views. On release
   2.1 the fclk gap split into 15.8 ps from the hand-off SPEF's higher
   capacitance and 6.2 ps from the flow's timer taking two inputs of one gate
-  on one net as switching together (integration notes, section Constraints);
-  @TRACE22@ The timing models are written as the flow intends, one corner a
+  on one net as switching together, and on release 2.2 cclk's 20.4 ps split
+  into 5.7 ps from the extractions and 14.6 ps from three gates whose inputs
+  share a net (integration notes, section Constraints). The timing models are written as the flow intends, one corner a
   session and without the driving cells. Which extraction is nearer silicon
   was not studied.
 - `make trace-setup-CLOCK` (`make trace-mclk-setup` for mclk) times named
@@ -259,10 +261,9 @@ floorplan, scan and spare check with the placed utilization (and its runs on
 a die 2.16 um too wide, on a copy without spare group 0 and on one with a
 spare input moved onto `scan_en`, each of which must fail), `signoff --early`
 on the placed design and the equivalence check of the placed, scan-stitched
-netlist. It took 13.2 minutes
-(790 s) on 15 cores on a clean clone of commit `ede980e` with an empty `HOME`
-and the machine otherwise idle, and 14.7 minutes (882 s) on `34dba5b` beside
-release 2.1's record run.
+netlist. It took 17.5 minutes (1,048 s) on 15 cores on a clean clone of
+commit `e4e5a6c` with an empty `HOME`, beside release 2.2's release runs,
+and 16.7 minutes (1,000 s) on `9621e8b` beside its record run.
 
 Release 2.1 gates the clocks of register groups behind the existing clock
 gate. Each gate's enable covers every cycle in which its registers change in
@@ -284,7 +285,7 @@ found. The four targets took 73 to 99 s with four threads over four runs.
 
     make signoff SIGNOFF_FLAGS=--record
 
-builds release 2.1 from a clean checkout to the GDS at mclk 1200 MHz, runs
+builds release 2.2 from a clean checkout to the GDS at mclk 1200 MHz, runs
 the long bench runs at both grades, the whole sign-off with both
 configurations and the project's own checks on the final layout (scan shift
 through every chain, X after reset, layout measures at both grades).
@@ -295,6 +296,12 @@ the hand-off views: GDS, LEF, the scan-inserted netlist, SPEF and the chain
 list once, and for each grade Liberty at SS, TT and FF (each written in a
 session of its own corner, in a library named by grade and corner), the plain
 SDC of `func` and `shift` for each corner and the hold summary by path class.
+`make metal-trial` makes the connections of a metal-only fix on a copy of the
+routed layout (a revision bit moved, a spare flop on a clock leaf, a spare
+inverter from a live net into its data) and judges the copy with the
+sign-off's frozen, routing, slack, clocks and electrical checks
+(`signoff/hawea_dbg_trial.toml`) and the layout measures, each in a folder
+of its own under `build/trial`.
 `make drc-draws` runs further draws of the DRC deck on the final GDS (seeds 0
 to 11 by default) and counts the distinct windows that they checked.
 `make power-breakdown` gives the standard cells' power of a sign-off run by
