@@ -13,7 +13,7 @@ pinned at 4. It ran ``make signoff SIGNOFF_FLAGS=--record`` (3,505 s), then
 ``signoff run signoff/hawea_dbg.toml --release`` one after the other, each
 with ``-j 8`` and an output folder of its own (1,552 s and 1,572 s). Beside the
 two ``--release`` runs it ran ``make handoff`` (209 s) and then twelve further
-DRC draws. @STEPS_EXIT@ CI (``.ci/run`` with an empty ``HOME``) passed on a
+DRC draws (5,279 s) and the traces. Every step exited 0. CI (``.ci/run`` with an empty ``HOME``) passed on a
 clean clone of the same commit in 1,000 s beside the record run.
 
 Development layouts
@@ -231,19 +231,36 @@ cells_resized 0 and nets_rerouted 5 (the new data net is not counted). The
 layout measures (LAYOUT MEASURES PASS) read the same as the candidate's but
 for the one more mclk sink.
 
-==================================  ===============  ===============
-figure, 1200 MHz                    candidate        trial
-==================================  ===============  ===============
-setup, func, SS, TT, FF (ps)        +40.1, +126.4,   +40.1, +125.0,
-                                    +155.5           +155.5
-setup, shift, SS, FF (ps)           +5250.9, +5481.1 +5249.3, +5480.7
-hold, func, SS, TT, FF (ps)         +7.0, +7.1, +2.7 +8.3, +7.1, +2.7
-hold, shift, FF (ps)                +2.7             +2.7
-mclk skew, insertion at SS (ps)     73.8, 225.1      73.8, 225.1
-mclk port registers' spread (ps)    3.97             3.97
-SRAM clock lead at FF (ps)          29.4             29.4
-routed wire length (um), vias       511,357, 686,263 511,385, 686,283
-==================================  ===============  ===============
+.. list-table::
+   :header-rows: 1
+
+   * - figure, 1200 MHz
+     - candidate
+     - trial
+   * - setup, func, SS, TT, FF (ps)
+     - +40.1, +126.4, +155.5
+     - +40.1, +125.0, +155.5
+   * - setup, shift, SS, FF (ps)
+     - +5250.9, +5481.1
+     - +5249.3, +5480.7
+   * - hold, func, SS, TT, FF (ps)
+     - +7.0, +7.1, +2.7
+     - +8.3, +7.1, +2.7
+   * - hold, shift, FF (ps)
+     - +2.7
+     - +2.7
+   * - mclk skew, insertion at SS (ps)
+     - 73.8, 225.1
+     - 73.8, 225.1
+   * - mclk port registers' spread (ps)
+     - 3.97
+     - 3.97
+   * - SRAM clock lead at FF (ps)
+     - 29.4
+     - 29.4
+   * - routed wire length (um), vias
+     - 511,357, 686,263
+     - 511,385, 686,283
 
 Timing moved by at most 1.6 ps and the clock figures did not move. The
 structure serves the three kinds of connection that a metal-only fix needs.
@@ -272,7 +289,23 @@ At 1066 MHz the cclk and fclk rows are those of 1200 MHz.
 DRC draws
 ---------
 
-@DRC@
+``make drc-draws DRC_SEEDS="24 ... 35" DRC_DRAW_JOBS=2 THREADS=3`` drew twelve
+further samples of the DRC deck on release 2.2's GDS, with seeds that no
+earlier release used. All twelve passed with no judged marker:
+
+.. code-block:: text
+
+   seed       drc     seconds  windows  judged   stock by shapes  new windows
+   24         pass        924       68       0   36970         0  68
+   25         pass        920       68       0   35360         0  43
+   ...
+   34         pass        853       68       0   36380         0  1
+   35         pass        828       68       0   34902         0  6
+   distinct windows checked over 12 draws: 232 of 338
+
+Of the 232 windows, 58 were drawn once and 27 in seven draws or more. 106
+windows were checked in none of these draws, nor in the sign-off's own
+draw of the same GDS (68 windows, seed 0), which the count does not add.
 
 Before and after
 ----------------
@@ -407,9 +440,65 @@ field's read changed. They were not traced further.
 Traces
 ------
 
-@TRACES@
+``make trace-shift-hold`` charged 129 hold cells to scan shift: 68 from the
+clock tree stage, 3 from the shift stage, 37 from routing and 21 from the
+routed repair, all on chain links whose scan input the functional timing
+checks too. At FF 94 are needed at a margin of 0 ps and 124 at the
+functional stages' 3 ps.
+
+``make trace-mclk-setup`` (named paths, see the integration notes) passed on
+release 2.2. Slack in ps, hand-off SPEF joint and apart, then the sign-off's
+extraction joint and apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - hand-off, joint
+     - hand-off, apart
+     - sign-off, joint
+     - sign-off, apart
+   * - sign-off's worst: compressor 3 ``queue_count[4]`` to ``pending_gap[11]``
+     - +33.3
+     - +34.1
+     - +39.2
+     - +40.1
+   * - views' worst: compressor 3 ``queue_count[4]`` to ``pending_gap[24]``
+     - +25.1
+     - +39.3
+     - +30.6
+     - +44.8
+
+The views' 15.0 ps under the sign-off on mclk split into 5.5 ps from the
+extractions on the views' path and 9.5 ps from inputs taken together, which
+make that path the worst on the hand-off SPEF (14.2 ps on it). On fclk both
+extractions pick the same path (port 8's ``cmp_select[3]`` to
+``record_valid``, ``make trace-setup-fclk TRACE_EXACT=1``): +182.0, +182.8,
++194.2 and +195.0 ps, so 12.1 ps of its 13.0 ps come from the extractions and
+0.8 ps from joint inputs. The cclk gap of 20.4 ps, above the flow's margin, is
+5.7 ps from the extractions and 14.6 ps from three gates whose inputs share a
+net (``make trace-setup-cclk TRACE_EXACT=1``, integration notes, section
+Constraints). On release 2.1's build the reworked trace gave the fclk split
+of 15.8 and 6.2 ps that run 15 records.
 
 Not done
 --------
 
-@NOTDONE@
+- DRC is sampled: 232 of 338 windows over twelve draws; 106 were not checked
+  on release 2.2's GDS.
+- The SRAM views are typical-only, so the SRAM lead, macro-pin timing, power
+  and IR drop are estimates.
+- No chip-level flat timing was run; hold at FF is +2.7 ps at sign-off and
+  +2.3 ps on the views.
+- The cclk gap of the views (20.4 ps) is above the flow's 15 ps margin. It was
+  traced but not changed.
+- The moves of skew (mclk 73.8 ps) and setup that came with the new
+  placement were not traced.
+- The metal-only trial ran on D2's build, whose final DEF is the release
+  candidate's byte for byte, and not again in the release clone. It is one
+  small fix; no scan shift through a joined spare flop was simulated.
+- Mutants 13, 14 and 104 survive the sign-off's draws; 13 only the long run
+  catches.
+- The hand-off's hold summary names its commit "9621e8b with local changes",
+  because the record run had rewritten ``runs/signoff.csv`` in the release
+  clone before ``make handoff`` ran.

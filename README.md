@@ -76,7 +76,7 @@ views are estimates.
 | static IR drop per rail | 3% | VDD 2.60%, VSS 2.21% (estimate) | VDD 2.47%, VSS 2.10% (estimate) |
 | stop latency | 3 source + 5 mclk + 4 destination cycles | 8.87 ns, 0.73 of the bound (bench at mclk 0.833 ns) | 8.11 ns, 0.71 of the bound (bench at 0.938 ns) |
 | trace throughput | 4 records per cycle | 4.000, no record lost; 3.33 records per mclk cycle into the banks (bench) | 4.000; 3.63 per mclk cycle (bench) |
-| DRC, LVS | no class of error beyond a stock block's | pass (DRC on 68 of 338 windows in the sign-off, @DRCWIN@ of 338 distinct windows over 12 further draws; SRAMs as black boxes) | pass |
+| DRC, LVS | no class of error beyond a stock block's | pass (DRC on 68 of 338 windows in the sign-off, 232 of 338 distinct windows over 12 further draws; SRAMs as black boxes) | pass |
 | electrical | Liberty and SDC limits, a buffer at every port | pass (worst slew 295 ps of 320) | pass |
 | power at the workload | reported | 79.22 mW at TT, of which 64.56 mW is the macros' (estimates) | 74.46 mW at TT |
 | routed wire length | reported | 511,357 um | the same |
@@ -207,7 +207,7 @@ Open, and noticed on the way:
 - The scan-shift hold cells are 129 (87 in release 2.1, 10 in 2.0); the
   chains link gated and ungated flops (`make trace-shift-hold`).
 - The DRC deck runs on a sample of the die's windows (68 of 338 a run).
-  Twelve further draws on release 2.2's GDS checked @DRCWIN@ distinct
+  Twelve further draws on release 2.2's GDS checked 232 distinct
   windows; the others were checked in none.
 - The SRAM macros have a typical timing view only and no layout, so their pin
   timing, the SRAM clock lead, macro-pin hold, power and IR drop are
@@ -261,9 +261,10 @@ floorplan, scan and spare check with the placed utilization (and its runs on
 a die 2.16 um too wide, on a copy without spare group 0 and on one with a
 spare input moved onto `scan_en`, each of which must fail), `signoff --early`
 on the placed design and the equivalence check of the placed, scan-stitched
-netlist. It took 17.5 minutes (1,048 s) on 15 cores on a clean clone of
-commit `e4e5a6c` with an empty `HOME`, beside release 2.2's release runs,
-and 16.7 minutes (1,000 s) on `9621e8b` beside its record run.
+netlist. It took 15.2 minutes (913 s) on 15 cores on a clean clone of
+commit `f00bf59` with an empty `HOME`, beside two DRC draws, 17.5 minutes
+(1,048 s) on `e4e5a6c` beside release 2.2's release runs, and 16.7 minutes
+(1,000 s) on `9621e8b` beside its record run.
 
 Release 2.1 gates the clocks of register groups behind the existing clock
 gate. Each gate's enable covers every cycle in which its registers change in
