@@ -331,7 +331,7 @@ versions and which step each one runs are described in
 
 | document | contents |
 |---|---|
-| [doc/specification.rst](doc/specification.rst) | the design: clocks, resets, units, stop latency, throughput, memories, floorplan, power grid, clock trees, scan, verification, and how releases 1.1 to 2.1 were made, with the power target and budget of 2.1 |
+| [doc/specification.rst](doc/specification.rst) | the design: clocks, resets, units, stop latency, throughput, memories, floorplan, power grid, clock trees, scan, verification, and how releases 1.1 to 2.2 were made, with the power target and budget of 2.1 and the release field, spare cells and metal-only trial of 2.2 |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, record format, trigger sequencer, stop and step protocol, trace, resets, concurrent requests, and what differs between the releases |
 | [doc/integration.rst](doc/integration.rst) | what the surrounding chip must do, and the hand-off views: the stall gate, resets, clocks, scan, constraints, hold summary |
 | [doc/design_review.rst](doc/design_review.rst) | the review findings and the test or run that covers each |
