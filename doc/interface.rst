@@ -12,15 +12,17 @@ structure is described in the Hawea-DBG specification.
 Releases
 --------
 
-This document describes releases 1.1 to 2.2, which have the same function and
-interface but for the release field. Release 2.0 adds the 1200 MHz grade of
-``mclk``: its one layout runs at 1066 or 1200 MHz. Release 2.1 is release 2.0
-with clock gates inside the block, which change no value that a port or a
-register read shows. Release 2.2 adds the release field in ``CONFIG`` and
-spare cells for changes in the metal layers alone. Release 1.0 differs from
-them in each port's handshake count. The table lists every difference, and
-the text marks each one "(since release 1.1)" or "(since release 2.2)" where
-it stands.
+This document describes releases 1.1 to 2.3, which have the same function and
+interface but for the release field and the freeze at wrap. Release 2.0 adds
+the 1200 MHz grade of ``mclk``: its one layout runs at 1066 or 1200 MHz.
+Release 2.1 is release 2.0 with clock gates inside the block, which change no
+value that a port or a register read shows. Release 2.2 adds the release field
+in ``CONFIG`` and spare cells for changes in the metal layers alone. Release
+2.3 adds the freeze at wrap in ``TRACE_CTRL`` bit 2, made in the metal layers
+of release 2.2's layout. Release 1.0 differs from them in each port's
+handshake count. The table lists every difference, and the text marks each one
+"(since release 1.1)", "(since release 2.2)" or "(since release 2.3)" where it
+stands.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +49,11 @@ it stands.
    * - ``CONFIG`` [31:16]
      - reads 0
      - reads 0 up to release 2.1, then the release number (0x0202 in
-       release 2.2)
+       release 2.2, 0x0203 in release 2.3)
+   * - ``TRACE_CTRL`` bit 2
+     - reads 0, a write is ignored
+     - reads 0 and ignores writes up to release 2.2; freeze at wrap in
+       release 2.3
 
 Everything else, the register timing and the wait states included, is the same
 in all releases. ``ID`` reads the same in every release.
@@ -343,8 +349,8 @@ Global registers
      - ``CONFIG``
      - RO
      - [2:0] COMPARATORS, [15:8] SCAN_CHAINS, [23:16] RELEASE_MINOR and
-       [31:24] RELEASE_MAJOR (0x02 and 0x02 in release 2.2, since release
-       2.2)
+       [31:24] RELEASE_MAJOR (0x02 and 0x02 in release 2.2, 0x02 and 0x03
+       in release 2.3, since release 2.2)
    * - 0x008
      - ``DOMAIN_STATUS``
      - RO
@@ -498,7 +504,8 @@ Trace registers
    * - 0x000
      - ``TRACE_CTRL``
      - RW
-     - bit 0 enable, bit 1 restart (write 1, reads 0)
+     - bit 0 enable, bit 1 restart (write 1, reads 0), bit 2 freeze at wrap
+       (since release 2.3)
    * - 0x004
      - ``POST_COUNT``
      - RW
@@ -863,6 +870,18 @@ state.
      - ``POST_RECORDS`` counts records written in cycles after the trigger cycle.
        The trace freezes when it reaches ``POST_COUNT``.
 
+While freeze at wrap is set (since release 2.3), the trace also freezes at
+the end of every cycle that begins with the wrapped bit set, unless a restart
+takes effect in that cycle. The bit follows the registered wrapped bit, so the
+records of the cycle that passes address 2047 and of the cycle after it are
+still written. Up to seven of the oldest records of the pass are overwritten,
+and the oldest record is at ``WRITE_ADDR``. Only a restart or an mclk reset
+clears wrapped. An enable without a restart on a trace that wrapped before
+therefore takes the records of one cycle and freezes, and the bit set on a
+disabled, wrapped trace freezes it while it is disabled. A freeze at wrap
+during the post-stop count ends the count where it is. The bit is written with
+enable and restart in the same write, and an mclk reset clears it.
+
 Records in a cycle beyond the one that brings ``POST_RECORDS`` to ``POST_COUNT``
 are discarded (the later sources of that cycle). With ``POST_COUNT`` = 0 the
 trace freezes at the end of the cycle in which the last stop marker is written.
@@ -881,7 +900,10 @@ Writing restart clears frozen, the stop and marker bits, ``WRITE_ADDR``,
 ``POST_RECORDS``, ``WRITTEN`` and ``RESET_LOST``. The records merged in the
 cycle in which the restart takes effect are the first of the new trace, written
 from address 0. A restart during a stop does not start a new freeze, because
-the stop seen bit is set only by a new rising stop.
+the stop seen bit is set only by a new rising stop. A restart clears frozen
+and wrapped also for the freeze at wrap, so a write of enable, restart and
+freeze at wrap together starts a new capture, which freezes at its own first
+wrap.
 
 Trace read-back
 ---------------
@@ -890,7 +912,8 @@ The trace can be read only while it is frozen. A read of ``TRACE_READ_LO``
 returns bits [31:0] of the record at ``TRACE_READ_ADDR`` and latches bits
 [63:32]. A read of ``TRACE_READ_HI`` returns the latched bits and then
 increments ``TRACE_READ_ADDR``, which wraps from 2047 to 0. The oldest record
-is at ``WRITE_ADDR`` if the wrapped bit is set, and at 0 otherwise. A read of
+is at ``WRITE_ADDR`` if the wrapped bit is set, and at 0 otherwise, and this
+holds for a trace frozen at its wrap too. A read of
 either register while the trace is not frozen gets ERROR and leaves
 ``TRACE_READ_ADDR`` as it is.
 
@@ -1021,6 +1044,20 @@ Concurrent requests
    * - ``POST_RECORDS`` reaching ``POST_COUNT`` and the fourth drained marker in
        one cycle
      - frozen, early freeze clear
+   * - restart and the freeze at wrap in one cycle (since release 2.3)
+     - the restart wins: not frozen, wrapped clear, the records of that cycle
+       written from address 0
+   * - stop or trace stop rising in the cycle of the freeze at wrap (since
+       release 2.3)
+     - frozen, stop seen set; the markers that follow are discarded
+   * - stop or trace stop rising after the freeze at wrap (since release 2.3)
+     - stop seen stays clear
+   * - ``POST_RECORDS`` reaching ``POST_COUNT`` in the cycle of the freeze at
+       wrap (since release 2.3)
+     - frozen, ``POST_RECORDS`` equal to ``POST_COUNT``
+   * - fourth drained marker in the cycle of the freeze at wrap (since release
+       2.3)
+     - frozen, early freeze set, as without the freeze at wrap
    * - configuration write and a handshake
      - the handshake uses the old or the new value, order free within the
        crossing time of the write

@@ -1721,3 +1721,136 @@ or resized and five nets rerouted, and the routing, slack, clocks and
 electrical checks. Setup and hold at SS and FF did not move, the worst change
 was 1.6 ps (shift setup at SS), and skew, insertion, the port registers'
 spread and the SRAM lead stayed as they were.
+
+Release 2.3: freeze at wrap
+---------------------------
+
+Release 2.3 adds one function, the freeze at wrap, to release 2.2's layout by
+a change in the metal layers that uses its spare cells. The main line's
+sources stay those of release 2.2. The change to the RTL, the reference model,
+the testbench and the directed cases is the patch ``eco/freeze_at_wrap.patch``,
+made the same way as release 1.1's (Release 1.1). It applies with
+``patch -p1`` to a copy of ``rtl/``, ``tb/``, ``model/``, ``tests/`` and the
+two design files.
+
+Function
+~~~~~~~~
+
+``TRACE_CTRL`` bit 2 is the freeze at wrap, read and write, and 0 after an
+mclk reset. Up to release 2.2 it reads 0 and ignores writes. While it is set,
+the trace freezes at the end of every mclk cycle in which the wrapped bit
+(``WRITE_ADDR`` bit 16) is already set and no restart takes effect. Every
+other port, register and record is that of release 2.2, but for ``CONFIG``
+[31:16], which reads 0x0203.
+
+In ``trace_merge`` the bit is a register ``freeze_at_wrap`` beside ``enable``,
+reset to 0 and loaded from ``reg_wdata[2]`` by the same control write that
+loads ``enable`` from ``reg_wdata[0]``. It enters the freeze alone:
+
+.. code-block:: systemverilog
+
+   frozen <= base_frozen | (freeze_at_wrap & base_wrapped) | count_reached | all_drained;
+
+``base_wrapped`` is the registered wrapped bit with the restart applied, so a
+restart masks the term in its own cycle. No other logic reads the term:
+``count_reached``, ``all_drained``, ``early_freeze``, the acceptance and the
+stop edges are those of release 2.2. The control read value is
+``{29'd0, freeze_at_wrap, 1'b0, enable}``, and ``RELEASE_MINOR`` is 0x03.
+
+Because the term follows the registered wrapped bit, the records of the cycle
+that passes address 2047 and of the cycle after it are written. That cycle
+writes at most three records past address 2047 and the next one at most four,
+so up to seven of the oldest records of the pass are overwritten, and the
+oldest record is at ``WRITE_ADDR``. Only a restart or an mclk reset clears
+wrapped. An enable without a restart on a trace that wrapped before therefore
+takes the records of one cycle and freezes at its end, and the bit set on a
+disabled, wrapped trace freezes it while disabled.
+
+When requests meet the freeze at wrap in one cycle, they resolve in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - request in the cycle of the freeze at wrap
+     - outcome
+   * - restart
+     - the restart clears frozen and wrapped first, so the trace does not
+       freeze, and a write of enable, restart and freeze at wrap together
+       starts a new capture
+   * - stop or trace stop rising
+     - the edge is taken, because the trace is not yet frozen in that cycle:
+       stop seen is set and the trace freezes. A stop or trace stop that rises
+       while the trace is frozen sets no stop seen bit, as before.
+   * - ``POST_RECORDS`` reaching ``POST_COUNT``
+     - frozen, with ``POST_RECORDS`` at the count. A freeze at wrap earlier
+       in the count ends it where it is.
+   * - the fourth drained marker
+     - frozen with early freeze set, since early freeze is set by the drained
+       markers alone unless the count is reached
+
+Verification of the function
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch adds two bench runs, ``freeze_cases`` and ``freeze_at_wrap``, to
+both design files. Every earlier check stays. The release literal of the
+bench and the reference model is 0x03, so ``CONFIG`` is checked at 0x0203
+after every reset of every run and in the two reads of ``ahb_errors``. The
+round trip of ``TRACE_CTRL`` in ``ahb_errors`` writes all ones, and its read
+mask takes in bit 2, which now reads 1.
+
+The reference model takes the bit from ``TRACE_CTRL``, applies a control write
+in the cycle in which it takes effect, and freezes at the end of a cycle that
+began with wrapped set. Its self-test covers each rule above by cycle,
+including seven records overwritten and every meeting of the table. The
+generator places memory events one cycle later than before and a trace stop
+in the cycle after the trigger, which the RTL does. This changes none of the
+earlier case files, and the directed cases of the patch need it, because
+they meet the freeze in one exact cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - case or check
+     - what it shows
+   * - ``TRACE_CTRL`` bits (``freeze_cases``)
+     - every value of the three bits written and read back, restart reading 0
+   * - ``freeze_wrap``
+     - a capture from a restart through the first wrap with no stop, read back
+       whole and compared record by record with the model, with
+       ``TRACE_STATUS``, ``WRITE_ADDR``, ``POST_RECORDS`` and ``WRITTEN``
+   * - ``wrap_stop``, ``wrap_trace_stop``
+     - a stop and a trace stop that reach the merge in the freezing cycle:
+       stop seen set
+   * - ``wrap_stop_late``
+     - a stop one cycle after the freeze: stop seen clear
+   * - ``wrap_count``, ``wrap_count_cut``
+     - a post count of 40 reached in the freezing cycle, and one of 80 ended
+       at 40 by the freeze
+   * - ``wrap_early``
+     - the fourth drained marker in the freezing cycle: early freeze set
+   * - four sources at the wrap (``freeze_at_wrap``)
+     - every source delivering at the wrap: at most seven records
+       overwritten, ``WRITTEN`` adding up to 2048 plus ``WRITE_ADDR``, nothing
+       written once frozen, the whole trace read back from ``WRITE_ADDR`` in
+       order for every port
+   * - bit off
+     - two passes and more without a freeze
+   * - enable and bit set without a restart on a wrapped, disabled trace
+     - one cycle of records taken, one from the memory source, then frozen
+   * - restart on a frozen, wrapped trace
+     - not frozen, a new capture from address 0 that freezes at its own wrap
+   * - bit set on a running, wrapped trace, and on a disabled one
+     - frozen, with nothing written while disabled and the trace readable
+   * - each domain's reset alone in mid-traffic
+     - an mclk reset clears the bit and the trace then wraps without a
+       freeze, a cclk or fclk reset keeps it and the trace freezes at its
+       wrap; a ``TRACE_CTRL`` access in the first fclk cycle after each reset
+       ends (ERROR after an mclk or fclk reset, the bit read after a cclk one)
+
+The directed cases from the memory ports alone are exact to the cycle, since
+no crossing lies between a memory handshake and the merge. The other domains'
+traffic of each case ends long before the wrap. ``make sim-mutants`` on the
+patched copy runs the faults of the patch in ``tests/faults/top``, each of
+which must fail its named run.
