@@ -1789,6 +1789,107 @@ When requests meet the freeze at wrap in one cycle, they resolve in this order:
      - frozen with early freeze set, since early freeze is set by the drained
        markers alone unless the count is reached
 
+Plan of the change in metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is wired into a copy of release 2.2's routed database from one
+spare group and two tie cells, with no cell added, removed, moved or resized.
+Every figure below was read on release 2.2's database with the sign-off's
+parasitics of run 16, setup at SS with the 1200 MHz constraints and hold at
+FF.
+
+How the registers are clocked decides where the terms enter. The frozen
+register (``u_trace_merge.frozen``) is clocked from ``clknet_leaf_53_mclk``,
+which is buffered from the mclk port with no clock gate, so no gate's enable
+needs the freeze term. Read bit 2 (``u_trace_merge.reg_rdata[2]``) sits behind
+``u_rdata_gate``, whose enable holds for every register read, so the read term
+needs none either.
+
+Synthesis merged frozen's own value into the count and drain terms of its next
+state. It reaches the D pin only through the gate that forms frozen and not
+restart, whose output also feeds the acceptance, the stop edges and the read
+logic, so no pin carries frozen's own value alone. The freeze term therefore
+enters the last gate of the next state (``OA21``, next state = not reset and
+(A1 or A2)) on its input with the most slack, A2, which carries the drain term
+(+174.5 ps against +146.3 ps on A1, whose count paths stay untouched). The read
+term enters input B1 of read bit 2's next-state gate (``OAI22``), which carries
+the inverted read value of every register and has +235.4 ps.
+
+The spare group nearest the frozen register is group 5 in the merge channel
+(its flop 7.9 um away). It gives all nine cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - spare cell
+     - connections
+   * - ``spare_5_flop0``
+     - the freeze at wrap register. D from ``spare_5_nor0``, QN the inverted
+       bit (net ``eco_freeze_at_wrap_n``), CLK on ``clknet_leaf_55_mclk``
+       (ungated), SE on that leaf's scan enable net, SI and QN in chain 22
+       between ``u_trace_merge.enable`` and
+       ``g_record_fifo[2].u_fifo.read_valid``, which are on the same leaf
+   * - ``spare_5_ao0``
+     - the load selection: control write and inverted write data bit 2, or
+       inverted control write and the inverted bit
+   * - ``spare_5_nor0``
+     - the synchronous reset: NOR of the reset and the load selection, so the
+       flop stores the bit and QN gives its inverse
+   * - ``spare_5_nand0``
+     - an idle control read: NAND of the control select and the cycle with no
+       bank read done and no write
+   * - ``spare_5_oai0``, ``spare_5_inv0``
+     - the read term: the inverted read value of bit 2 is kept low when the
+       bit is set in a control read, into B1 of read bit 2's next state
+   * - ``spare_5_nor1``
+     - the freeze term: NOR of the inverted bit and "restart or not wrapped",
+       the net that the wrapped register's own next state uses
+   * - ``spare_5_aoi0``, ``spare_5_inv1``
+     - the drain input of frozen's next state ORed with the freeze term, into
+       A2 of the ``OA21``
+
+Revision bit 16 moves from its tie-low to its tie-high cell, so ``CONFIG``
+reads 0x0203. The control write, its inverse, the control select, the idle
+cycle, the reset, the inverted write data bit 2, and "restart or not wrapped"
+are taken from nets of release 2.2 that the change finds from the enable,
+bank-read-done, wrapped and restart registers. A net that only gains a pin
+keeps its wiring and gets a branch from one of its nearest pins. A net that
+loses a pin (the enable register's QN, the drain and read-value nets, the
+group's tie and the two revision nets) and every new net is routed again
+whole. Both kinds are routed on M1 to M4 with every other net's wiring held as
+obstructions, and spliced into the layout.
+
+The estimates for the new and touched paths, from the slack of the pins that
+they replace, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 25 25
+
+   * - path
+     - wire (um)
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - control write, data, reset into ``spare_5_flop0`` D
+     - 12, 9, 3
+     - about +290 (enable's D: +318.9)
+     - about +60 (enable's D: +62.4)
+   * - drain term into frozen's D through A2
+     - 7 and 6
+     - about +140 (A2: +174.5)
+     - about +80 (A2: +67.1)
+   * - read value into read bit 2's D through B1
+     - 11 and 13
+     - about +195 (B1: +235.4)
+     - about +60 (B1: +48.6)
+   * - scan hops around the flop, in ``shift`` at FF
+     - 2 and 2
+     - (no setup concern)
+     - about +20 each (the hop today: +21.5)
+
+The change is routed on M1 to M4 and V1 to V3. Every layer from V4 up is held.
+
 Verification of the function
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
