@@ -17,7 +17,8 @@ RTL_INPUTS := $(RTL_LIST) $(RTL_FILES) $(wildcard rtl/*.svh)
 BENCH := tb/hawea_dbg_tb.sv
 # the design file of each mclk grade; the bench's default periods come from the layout's grade
 MCLK_GRADES := 1200 1066
-grade_design = $(if $(filter 1066,$(1)),design.json,design_$(1).json)
+DESIGN_DIR :=
+grade_design = $(DESIGN_DIR)$(if $(filter 1066,$(1)),design.json,design_$(1).json)
 grade_config = $(if $(filter 1066,$(1)),signoff/$(TOP).toml,signoff/$(TOP)_$(1).toml)
 grade_sdc = $(BUILD)/constraints/func_$(1).sdc
 DESIGN_JSON := $(call grade_design,$(MCLK_GRADE))
@@ -48,6 +49,7 @@ QUEUE_FAULT_RTL := $(foreach fault,$(QUEUE_FAULTS),$(QUEUE_DIR)/faults/$(fault)/
 # mutants of the sign-off that top-level runs must catch, each a sed script on the RTL file named
 # before its first dot, with the runs that catch it ("# run:") and a line of their message ("# expect:")
 MUTANT_FAULT_DIR := tests/faults/top
+RTL_DIR := rtl
 MUTANT_FAULTS := $(basename $(notdir $(wildcard $(MUTANT_FAULT_DIR)/*.sed)))
 MUTANT_DIR := $(BUILD)/sim-mutants
 
@@ -123,10 +125,10 @@ fault_module = $(firstword $(subst ., ,$(1)))
 $(MUTANT_DIR)/%/files.f: $(MUTANT_FAULT_DIR)/%.sed $(RTL_INPUTS)
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	sed -f $< rtl/$(call fault_module,$*).sv > $(@D)/$(call fault_module,$*).sv
-	@if cmp -s $(@D)/$(call fault_module,$*).sv rtl/$(call fault_module,$*).sv; then echo "fault $* changes nothing"; exit 1; fi
-	sed -e 's:^rtl/$(call fault_module,$*)\.sv$$:$(@D)/$(call fault_module,$*).sv:' $(RTL_LIST) > $@.new
-	@grep -q -x '$(@D)/$(call fault_module,$*).sv' $@.new || { echo "fault $*: rtl/$(call fault_module,$*).sv is not in $(RTL_LIST)"; exit 1; }
+	sed -f $< $(RTL_DIR)/$(call fault_module,$*).sv > $(@D)/$(call fault_module,$*).sv
+	@if cmp -s $(@D)/$(call fault_module,$*).sv $(RTL_DIR)/$(call fault_module,$*).sv; then echo "fault $* changes nothing"; exit 1; fi
+	sed -e 's:^$(RTL_DIR)/$(call fault_module,$*)\.sv$$:$(@D)/$(call fault_module,$*).sv:' $(RTL_LIST) > $@.new
+	@grep -q -x '$(@D)/$(call fault_module,$*).sv' $@.new || { echo "fault $*: $(RTL_DIR)/$(call fault_module,$*).sv is not in $(RTL_LIST)"; exit 1; }
 	mv $@.new $@
 
 # each mutant must fail every run that its script names, with its expected message
@@ -160,8 +162,10 @@ sim-mutants: $(foreach fault,$(MUTANT_FAULTS),$(MUTANT_DIR)/$(fault)/files.f)
 include gating/gating.mk
 
 # the reference model's self-test, the directed cases' files among it
+MODEL_TEST := tests/test_model.py
+
 model-test:
-	python3 tests/test_model.py
+	python3 $(MODEL_TEST)
 
 # model checks
 ifeq ($(wildcard model/murphi/model.mk),)
@@ -180,6 +184,7 @@ include flow/layout.mk
 include flow/trial.mk
 include scripts/scripts.mk
 include eco/eco.mk
+include eco/metal.mk
 
 floorplan: $(FLOORPLAN_DEF)
 
@@ -259,6 +264,7 @@ ci:
 	$(MAKE) check-spares-fault
 	$(MAKE) early
 	$(MAKE) equivalence-placed
+	$(MAKE) metal-ci
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/sim $(BUILD)/sim-* $(GATING_DIR)

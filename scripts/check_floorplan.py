@@ -320,7 +320,8 @@ def check_scan(block, settings, chain_path):
     macros = [box_um(block, inst.getBBox()) for inst in block.getInsts() if inst.getMaster().isBlock()]
     # the spare flops stay off the chains, their scan inputs tied
     flops = {inst.getName(): inst for inst in block.getInsts()
-             if inst.getMaster().findMTerm("SI") is not None and not re.match(r"spare_\d+_", inst.getName())}
+             if inst.getMaster().findMTerm("SI") is not None
+             and (not re.match(r"spare_\d+_", inst.getName()) or inst.getName() in taken)}
     domains = {}
     for inst in block.getInsts():
         if inst.getMaster().isSequential() and inst.findITerm("CLK") is not None:
@@ -509,6 +510,8 @@ def check_spares(block, settings):
         if tie_net.getBTerms():
             faults.append("a port on the tie of group %d" % group)
         for role, inst in cells.items():
+            if inst.getName() in taken:
+                continue
             for iterm in inst.getITerms():
                 net = iterm.getNet()
                 name = "%s/%s" % (inst.getName(), iterm.getMTerm().getName())
@@ -517,8 +520,12 @@ def check_spares(block, settings):
                 if iterm.isOutputSignal() and role != "tie" and net is not None and (
                         net.getBTerms() or any(load.isInputSignal() for load in net.getITerms())):
                     faults.append("%s drives %s" % (name, net.getName()))
-    report("spare ties", not faults, "every spare input on its group's tie, every output open%s"
-           % ("; " + "; ".join(faults[:5]) if faults else ""))
+    missing = sorted(name for name in taken if not any(inst.getName() == name for cells in groups.values()
+                                                       for inst in cells.values()))
+    faults += ["%s, taken by a change, is not a spare" % name for name in missing]
+    report("spare ties", not faults, "every spare input on its group's tie, every output open%s%s"
+           % (", but for the %d cells that a change took" % len(taken) if taken else "",
+              "; " + "; ".join(faults[:5]) if faults else ""))
 
     # every standard cell near a group
     farthest, where = 0.0, ""
@@ -562,6 +569,10 @@ def check_spares(block, settings):
            "one of them read%s" % (len(bits), "; " + "; ".join(faults[:5]) if faults else ""))
 
 
+# spares that a change in metal has taken, which hold live logic now
+taken = set()
+
+
 def check_layers(block, settings):
     top = max(int(settings[key].split("-")[1].lstrip("M")) for key in ("signal_layers", "clock_layers"))
     pin_layers = {box.getTechLayer().getRoutingLevel() for bterm in block.getBTerms()
@@ -572,10 +583,17 @@ def check_layers(block, settings):
 
 
 def main():
-    if len(sys.argv) < 2:
-        sys.exit("usage: check_floorplan.py PLACED.def [chains.txt]")
-    def_path = sys.argv[1]
-    chain_path = sys.argv[2] if len(sys.argv) > 2 else os.path.join(os.path.dirname(def_path), "chains.txt")
+    global taken
+    arguments = sys.argv[1:]
+    if "--taken" in arguments:
+        position = arguments.index("--taken")
+        with open(arguments[position + 1]) as handle:
+            taken = {line.split()[0] for line in handle if line.strip()}
+        del arguments[position:position + 2]
+    if not arguments:
+        sys.exit("usage: check_floorplan.py PLACED.def [chains.txt] [--taken SPARES]")
+    def_path = arguments[0]
+    chain_path = arguments[1] if len(arguments) > 1 else os.path.join(os.path.dirname(def_path), "chains.txt")
     settings = flow_settings()
     tech, design = load(def_path)
     block = design.getBlock()
