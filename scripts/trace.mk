@@ -100,3 +100,32 @@ trace-setup-fault: trace-setup-mclk
 	  echo "trace-setup-fault: the comparison passed a report of another path"; exit 1; fi
 	cat $(SETUP_FAULT_DIR)/refusal.txt
 	grep -q '^path_compare: the reports time different paths' $(SETUP_FAULT_DIR)/refusal.txt
+
+# mclk's skew on two layouts, each a DEF or database, at every corner: both ends of the skew with their
+# stages from the root, the tree by stage, its leaves, gate branches and macro clock pins, and then the
+# second layout against the first. A layout is extracted as the layout measures extract it unless its
+# SPEF is given. Each session reads the libraries of every corner, so it runs as the layout measures do.
+SKEW_BASE_LAYOUT ?=
+SKEW_NEW_LAYOUT ?= $(FINAL_DEF)
+SKEW_BASE_SPEF ?= extract
+SKEW_NEW_SPEF ?= extract
+SKEW_BASE_LABEL ?= $(SKEW_BASE_LAYOUT)
+SKEW_NEW_LABEL ?= $(SKEW_NEW_LAYOUT)
+SKEW_OUT ?= $(SCRIPTS_DIR)/skew_trace
+
+skew_session = SKEW_LAYOUT=$(SKEW_$(1)_LAYOUT) SKEW_SPEF=$(SKEW_$(1)_SPEF) SKEW_LABEL='$(SKEW_$(1)_LABEL)' \
+  SKEW_SDC=$(SDC_FILE) SKEW_CLOCK=mclk SKEW_REPORT=$(SKEW_OUT)/$(2).txt SKEW_TABLE=$(SKEW_OUT)/$(2).tsv $(3) \
+  $(PNR) -threads $(THREADS) -no_splash -exit scripts/trace_skew.tcl > $(SKEW_OUT)/$(2).log 2>&1 \
+  || { tail -n 20 $(SKEW_OUT)/$(2).log; exit 1; }
+
+.PHONY: trace-mclk-skew
+
+trace-mclk-skew: $(SDC_FILE)
+	test -s "$(SKEW_BASE_LAYOUT)" || { echo "trace-mclk-skew: no layout '$(SKEW_BASE_LAYOUT)' in SKEW_BASE_LAYOUT"; exit 1; }
+	test -s "$(SKEW_NEW_LAYOUT)" || { echo "trace-mclk-skew: no layout '$(SKEW_NEW_LAYOUT)' in SKEW_NEW_LAYOUT"; exit 1; }
+	rm -rf $(SKEW_OUT)
+	mkdir -p $(SKEW_OUT)
+	$(call skew_session,BASE,base,SKEW_BASE_TABLE=none)
+	$(call skew_session,NEW,new,SKEW_BASE_TABLE=$(SKEW_OUT)/base.tsv SKEW_BASE_LABEL='$(SKEW_BASE_LABEL)')
+	cat $(SKEW_OUT)/base.txt <(echo) $(SKEW_OUT)/new.txt > $(SKEW_OUT)/report.txt
+	sed -n '/^against/,/^macro clock pins at/p' $(SKEW_OUT)/new.txt | sed '$$d'
