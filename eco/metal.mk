@@ -24,7 +24,7 @@ METAL_MAKE = $(MAKE) BUILD=$(METAL_DIR) RTL_LIST=$(METAL_SOURCE)/rtl/files.f RTL
   $(foreach file,$(METAL_LAYOUT),-o $(file))
 
 .PHONY: metal-source metal-synth metal-sim metal-start metal-layout metal-ci metal-floorplan-check \
-  metal-floorplan-check-fault metal-signoff metal-handoff release-2.3
+  metal-floorplan-check-fault metal-masks metal-masks-fault metal-signoff metal-handoff release-2.3
 
 metal-source: $(METAL_SOURCE)/design.json
 
@@ -100,6 +100,7 @@ metal-signoff: metal-synth metal-sim $(METAL_LAYOUT) $(METAL_GDS)
 	  signoff run $$config $(SIGNOFF_FLAGS) || echo "the sign-off of $$config failed" >> $(METAL_FAILURES); \
 	done
 	$(MAKE) metal-floorplan-check metal-floorplan-check-fault || echo "the floorplan check of the changed layout failed" >> $(METAL_FAILURES)
+	$(MAKE) metal-masks metal-masks-fault || echo "the mask comparison failed" >> $(METAL_FAILURES)
 	$(METAL_MAKE) -k own-checks SCAN_NETLIST=$(METAL_PNR_DIR)/final.v \
 	  RESET_NETLIST=$(METAL_PNR_DIR)/final.v MEASURED_LAYOUT=$(METAL_PNR_DIR)/final.def \
 	  SCAN_CHAIN_LIST=$(METAL_PNR_DIR)/chains.txt || echo "an own check failed" >> $(METAL_FAILURES)
@@ -118,6 +119,23 @@ metal-floorplan-check-fault: $(METAL_LAYOUT)
 	    --taken $(METAL_DIR)/check_fault/used_spares.txt > $(METAL_DIR)/check_fault/floorplan.txt; then \
 	  echo "metal-floorplan-check-fault: the check passed a taken spare that the list leaves out"; exit 1; fi
 	grep '^FAIL spare ties' $(METAL_DIR)/check_fault/floorplan.txt
+
+# the masks that the change alters, net by net against release 2.2, with the held layers unchanged; on a
+# copy with one M5 segment of the changed layout moved it must fail
+METAL_HELD_LAYERS := V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad
+
+metal-masks: $(METAL_LAYOUT)
+	HELD_LAYERS="$(METAL_HELD_LAYERS)" python3 -B scripts/changed_masks.py $(FINAL_DEF) $(METAL_PNR_DIR)/final.def \
+	  | tee $(METAL_DIR)/masks.txt
+
+metal-masks-fault: $(METAL_LAYOUT)
+	mkdir -p $(METAL_DIR)/check_fault
+	awk '/^NETS /{nets=1} nets && /NEW M5 \(/ && !done {sub(/NEW M5 \( /, "NEW M5 ( 1"); done=1} {print}' \
+	  $(METAL_PNR_DIR)/final.def > $(METAL_DIR)/check_fault/m5_moved.def
+	if HELD_LAYERS="$(METAL_HELD_LAYERS)" python3 -B scripts/changed_masks.py $(FINAL_DEF) \
+	    $(METAL_DIR)/check_fault/m5_moved.def > $(METAL_DIR)/check_fault/masks.txt 2>&1; then \
+	  echo "metal-masks-fault: the comparison passed a moved M5 segment"; exit 1; fi
+	grep 'held layers changed: M5' $(METAL_DIR)/check_fault/masks.txt
 
 # hand-off views of the changed layout, made by the flow's own rules in the change's build folder
 metal-handoff: $(METAL_LAYOUT) $(METAL_GDS)
