@@ -32,10 +32,14 @@ def figure(value):
 def commit():
     try:
         head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
-        dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True).stdout.strip()
+        dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True).stdout
     except (OSError, subprocess.CalledProcessError):
         return "an unknown commit"
-    return "commit %s%s" % (head, " with local changes" if dirty else "")
+    changed = [line[3:] for line in dirty.splitlines() if line.strip()]
+    if not changed:
+        return "commit %s" % head
+    return "commit %s, with %s changed since" % (head, ", ".join(changed[:5]) + (" and %d more" % (len(changed) - 5)
+                                                                              if len(changed) > 5 else ""))
 
 
 def main():
