@@ -24,7 +24,7 @@ METAL_MAKE = $(MAKE) BUILD=$(METAL_DIR) RTL_LIST=$(METAL_SOURCE)/rtl/files.f RTL
   $(foreach file,$(METAL_LAYOUT),-o $(file))
 
 .PHONY: metal-source metal-synth metal-sim metal-start metal-layout metal-ci metal-floorplan-check \
-  metal-floorplan-check-fault metal-masks metal-masks-fault metal-signoff metal-handoff release-2.3
+  metal-floorplan-check-fault metal-masks metal-masks-fault metal-drc-draws metal-paths metal-signoff metal-handoff release-2.3
 
 metal-source: $(METAL_SOURCE)/design.json
 
@@ -143,5 +143,61 @@ metal-handoff: $(METAL_LAYOUT) $(METAL_GDS)
 
 release-2.3:
 	$(MAKE) metal-signoff SIGNOFF_FLAGS=--record
-	for config in $(METAL_CONFIGS); do signoff run $$config --release -j 8 || exit 1; done
+	for config in $(METAL_CONFIGS); do \
+	  signoff run $$config --release -j 8 --out $(BUILD)/signoff/release_$$(basename $$config .toml) || exit 1; done
 	$(MAKE) metal-handoff
+
+# DRC draws of the sign-off on the changed layout's GDS, each with a seed and a folder of its own
+metal-drc-draws: $(METAL_LAYOUT) $(METAL_GDS)
+	$(METAL_MAKE) drc-draws DRC_CONFIG=$(firstword $(METAL_CONFIGS)) -o $(METAL_GDS)
+
+# setup at SS of each grade and hold at FF in both modes through the pins that the change touched, on
+# release 2.2's layout and on the changed one, each with the sign-off's parasitics of its own layout
+METAL_PATHS_DIR := $(METAL_DIR)/paths
+METAL_BEFORE_SPEF ?= $(BUILD)/signoff/$(TOP)_1200/parasitics/SS.spef
+METAL_AFTER_SPEF ?= $(BUILD)/signoff/$(TOP)_metal_1200/parasitics/SS.spef
+METAL_PATH_REGISTERS := u_trace_merge.frozen$$_SDFF_PP0_/D u_trace_merge.reg_rdata[2]$$_DFFE_PP_/D \
+  spare_5_flop0/D spare_5_flop0/SI u_trace_merge.enable$$_SDFFE_PP0P_/D
+
+metal-paths: $(METAL_LAYOUT) $(foreach grade,$(MCLK_GRADES),$(call grade_sdc,$(grade)))
+	mkdir -p $(METAL_PATHS_DIR)
+	pins="$(METAL_PATH_REGISTERS) $$(awk '$$1 == "connect" && $$2 !~ /^spare_/ {gsub(/\\\\/, "", $$2); print $$2 "/" $$3}' \
+	  $(METAL_PNR_DIR)/changes.txt)"; \
+	for side in before after; do \
+	  if [ $$side = before ]; then layout=$(PNR_DIR)/final.odb; spef=$(METAL_BEFORE_SPEF); \
+	  else layout=$(METAL_PNR_DIR)/final.odb; spef=$(METAL_AFTER_SPEF); fi; \
+	  for run in SS:func_1200 SS:func_1066 FF:func_1200 FF:shift; do \
+	    corner=$${run%%:*}; mode=$${run#*:}; \
+	    sdc=$(BUILD)/constraints/$$mode.sdc; [ $$mode = shift ] && sdc=$(SHIFT_SDC_FILE); \
+	    PATHS_LAYOUT=$$layout PATHS_SPEF=$$spef PATHS_SDC=$$sdc PATHS_CORNER=$$corner PATHS_PINS="$$pins" \
+	      PATHS_LABEL=$$side PATHS_OUT=$(METAL_PATHS_DIR)/$${side}_$${corner}_$$mode.txt \
+	      $(PNR) -threads $(THREADS) -no_splash -exit scripts/change_paths.tcl \
+	      > $(METAL_PATHS_DIR)/$${side}_$${corner}_$$mode.log 2>&1 || { tail -n 5 $(METAL_PATHS_DIR)/$${side}_$${corner}_$$mode.log; exit 1; }; \
+	  done; \
+	done
+	cd $(METAL_PATHS_DIR) && for run in SS_func_1200 SS_func_1066 FF_func_1200 FF_shift; do \
+	  echo "== $$run: before, after"; paste -d'|' <(cut -c1-72 before_$$run.txt) <(cut -c61-72 after_$$run.txt); done \
+	  | tee $(METAL_PATHS_DIR)/table.txt
+
+# pictures of the change: its new wiring against release 2.2, and the floorplan with the cells it took
+METAL_PICTURE := doc/layout-2.3.png
+METAL_FLOORPLAN_PICTURE := doc/floorplan-2.3.png
+METAL_PICTURE_TITLE := $(TOP) release 2.3, a change in metal on release 2.2's layout
+# the used spares and the cells of revision bit 16
+METAL_FLOORPLAN_HIGHLIGHT := ^spare_5_(flop0|ao0|nor0|nor1|nand0|oai0|aoi0|inv0|inv1)$$|g_release\\?\[0\\?\]
+
+.PHONY: metal-picture metal-floorplan-picture
+
+metal-picture: $(METAL_PICTURE)
+
+$(METAL_PICTURE): $(METAL_PNR_DIR)/final.def $(FINAL_DEF) $(METAL_PNR_DIR)/reroute.txt \
+    $(METAL_PNR_DIR)/branches_joined.txt $(METAL_PNR_DIR)/used_spares.txt scripts/change_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/change_picture.py $(METAL_PNR_DIR)/final.def $(FINAL_DEF) \
+	  $(METAL_PNR_DIR)/reroute.txt $(METAL_PNR_DIR)/branches_joined.txt $(METAL_PNR_DIR)/used_spares.txt $@ \
+	  --title "$(METAL_PICTURE_TITLE)"
+
+metal-floorplan-picture: $(METAL_FLOORPLAN_PICTURE)
+
+$(METAL_FLOORPLAN_PICTURE): $(METAL_PNR_DIR)/final.def scripts/floorplan_picture.py scripts/netlist.py
+	QT_QPA_PLATFORM=offscreen PYTHONDONTWRITEBYTECODE=1 python3 scripts/floorplan_picture.py \
+	  $(METAL_PNR_DIR)/final.def $@ '$(METAL_FLOORPLAN_HIGHLIGHT)'

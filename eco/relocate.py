@@ -1,6 +1,7 @@
 import argparse
 import json
 import pathlib
+import re
 
 # The patched copy keeps the project's layout under its own folder, so every path that names a
 # patched tree moves there, and the rest (specification, flow, constraints) stays where it is.
@@ -32,3 +33,10 @@ for line in file_list.read_text().splitlines():
     words = line.split()
     lines.append(" ".join(moved(word) if not word.startswith(("+", "-", "//", "#")) else word for word in words))
 file_list.write_text("\n".join(lines) + "\n")
+
+# the bench opens its directed cases by a path from the project's root
+for bench in sorted((root / "tb").glob("*.sv")):
+    text = bench.read_text()
+    moved_text = re.sub(r'"(%s)/' % "|".join(map(re.escape, arguments.trees)), lambda match: f'"{arguments.root}/{match.group(1)}/', text)
+    if moved_text != text:
+        bench.write_text(moved_text)

@@ -199,13 +199,14 @@ include scripts/trace.mk
 DRC_SEEDS ?= 0 1 2 3 4 5 6 7 8 9 10 11
 DRC_DRAW_JOBS ?= 2
 DRC_DRAWS_DIR := $(BUILD)/drc_draws
+DRC_CONFIG ?= $(call grade_config,$(MCLK_GRADE))
 
 .PHONY: drc-draws
 
 drc-draws: $(FINAL_GDS)
 	mkdir -p $(DRC_DRAWS_DIR)
 	printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_DRAW_JOBS) -I{} sh -c \
-	  'signoff run $(call grade_config,$(MCLK_GRADE)) --only drc --seed {} -j $(THREADS) --out $(DRC_DRAWS_DIR)/seed{} \
+	  'signoff run $(DRC_CONFIG) --only drc --seed {} -j $(THREADS) --out $(DRC_DRAWS_DIR)/seed{} \
 	     > $(DRC_DRAWS_DIR)/seed{}.log 2>&1; echo "seed {} exit $$?"'
 	$(PYTHON_EXE) -B scripts/drc_windows.py --jobs $(THREADS) $(addprefix $(DRC_DRAWS_DIR)/seed,$(DRC_SEEDS)) \
 	  | tee $(DRC_DRAWS_DIR)/windows.txt
