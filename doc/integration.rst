@@ -233,6 +233,15 @@ as registers with no clock and no path, and they are on no scan chain. A later
 release that changes the metal layers alone keeps these cells in their places
 and changes only their connections.
 
+Release 2.3 is such a release. It takes nine cells of spare group 5 in the
+merge channel for the freeze at wrap (``spare_5_flop0`` and eight gates) and
+moves the reader of ``CONFIG`` bit 16 to its tie-high cell. ``spare_5_flop0``
+is then a live register on ``clknet_leaf_55_mclk`` and a link of chain 22,
+between ``u_trace_merge.enable`` and ``g_record_fifo[2].u_fifo.read_valid``.
+The other 32 groups, and flop1, nand1 and the tie of group 5, stay tied as
+before. Every cell keeps its place, so the LEF and the pins are release
+2.2's, and the netlist, SPEF, chain list and timing models change.
+
 The abstract has every signal pin on the edge and layer where it is placed, the
 supply pins ``VDD`` and ``VSS`` on the M9 straps of the power grid, and
 obstructions on every routing layer from M1 to M7 and over the M8 and M9
@@ -449,6 +458,7 @@ reloaded inverted; a chain with an even number is reloaded as unloaded.
      - flops per chain, release 1.1
      - flops per chain, release 1.2
      - flops per chain, releases 2.0 to 2.2
+     - flops per chain, release 2.3
    * - ``cclk``
      - 10
      - 0 to 9
@@ -456,11 +466,13 @@ reloaded inverted; a chain with an even number is reloaded as unloaded.
      - 510 (chain 9: 509)
      - 510 (chain 5: 509)
      - 510 (chain 5: 509)
+     - 510 (chain 5: 509)
    * - ``fclk``
      - 5
      - 10 to 14
      - 525 (chains 11 and 13: 524)
      - 526 (chains 10 and 13), 525 (chains 11, 12 and 14)
+     - 525 (chains 11 and 13: 526)
      - 525 (chains 11 and 13: 526)
      - 525 (chains 11 and 13: 526)
    * - ``mclk``
@@ -471,13 +483,16 @@ reloaded inverted; a chain with an even number is reloaded as unloaded.
        465 (chain 21)
      - 466 (chains 17 and 21: 467, chain 19: 464, chain 20: 468)
      - 466 (chains 17 and 21: 467)
+     - 466 (chains 17, 21 and 22: 467)
 
 Release 1.1 added one count-saturated flag to chains 0 to 3, 5 to 8, 10, 11,
 15, 17, 18 and 20, and two to chain 13. Release 1.2 stitches its chains anew
 from its own placement, so its chains hold other flops in another order, and
 so do releases 2.0 to 2.2 from their placements at 1200 MHz, with the same
 lengths; the chains are the same at both mclk grades, since each release is
-one layout. The
+one layout. Release 2.3 keeps release 2.2's chains and adds ``spare_5_flop0``
+to chain 22, which then has an odd length and inverts from ``scan_in[22]`` to
+``scan_out[22]``. The
 chains that invert therefore differ between the releases. A scan controller
 takes the lengths, and with them the inversions, from the ``chains.txt`` of
 the release that it drives.

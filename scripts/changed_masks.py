@@ -1,3 +1,4 @@
+import math
 import os
 import re
 import sys
@@ -86,6 +87,33 @@ for layer in order + sorted(set(masks) - set(order)):
 changed = [layer for layer in order if masks.get(layer)]
 print("changed masks: " + (" ".join(changed) if changed else "none"))
 print("held masks: " + " ".join(layer for layer in order if not masks.get(layer)))
+# the DRC deck's windows that hold changed wiring, on its grid of about 10 um squares over the die
+die = re.search(r"\nDIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", changed_text)
+units = int(re.search(r"\nUNITS DISTANCE MICRONS (\d+)", changed_text).group(1))
+if not die:
+    fail("no DIEAREA")
+left, bottom, right, top = (int(value) / units for value in die.groups())
+columns, rows = math.ceil((right - left) / 10.0), math.ceil((top - bottom) / 10.0)
+width, height = (right - left) / columns, (top - bottom) / rows
+windows = set()
+for name in set().union(*masks.values()) if masks else set():
+    old, new = statements(start_nets.get(name, ""), start_vias), statements(changed_nets.get(name, ""), changed_vias)
+    for layer in set(old) | set(new):
+        for text in old.get(layer, set()) ^ new.get(layer, set()):
+            points = []
+            x = y = None
+            for point_x, point_y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)", re.sub(r"RECT \([^)]*\)", "", text)):
+                x = int(point_x) / units if point_x != "*" else x
+                y = int(point_y) / units if point_y != "*" else y
+                points.append((x, y))
+            for (x0, y0), (x1, y1) in zip(points, points[1:] or points):
+                cells = [(min(int((x - left) / width), columns - 1), min(int((y - bottom) / height), rows - 1))
+                         for x, y in ((x0, y0), (x1, y1))]
+                for column in range(min(c for c, _ in cells), max(c for c, _ in cells) + 1):
+                    for row in range(min(r for _, r in cells), max(r for _, r in cells) + 1):
+                        windows.add("c%dr%d" % (column, row))
+print("windows with changed wiring (%d): %s" % (len(windows), " ".join(sorted(windows, key=lambda w: [int(n) for n in re.findall(r"\d+", w)]))))
+
 held = os.environ.get("HELD_LAYERS", "").split()
 broken = [layer for layer in held if masks.get(layer)]
 if broken:
