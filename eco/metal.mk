@@ -156,8 +156,8 @@ metal-drc-draws: $(METAL_LAYOUT) $(METAL_GDS)
 METAL_PATHS_DIR := $(METAL_DIR)/paths
 METAL_BEFORE_SPEF ?= $(BUILD)/signoff/$(TOP)_1200/parasitics/SS.spef
 METAL_AFTER_SPEF ?= $(BUILD)/signoff/$(TOP)_metal_1200/parasitics/SS.spef
-METAL_PATH_REGISTERS := u_trace_merge.frozen$$_SDFF_PP0_/D u_trace_merge.reg_rdata[2]$$_DFFE_PP_/D \
-  spare_5_flop0/D spare_5_flop0/SI u_trace_merge.enable$$_SDFFE_PP0P_/D
+METAL_PATH_REGISTERS := u_trace_merge.frozen\$$_SDFF_PP0_/D u_trace_merge.reg_rdata[2]\$$_DFFE_PP_/D \
+  spare_5_flop0/D spare_5_flop0/SI u_trace_merge.enable\$$_SDFFE_PP0P_/D
 
 metal-paths: $(METAL_LAYOUT) $(foreach grade,$(MCLK_GRADES),$(call grade_sdc,$(grade)))
 	mkdir -p $(METAL_PATHS_DIR)
@@ -177,7 +177,7 @@ metal-paths: $(METAL_LAYOUT) $(foreach grade,$(MCLK_GRADES),$(call grade_sdc,$(g
 	done
 	cd $(METAL_PATHS_DIR) && for run in SS_func_1200 SS_func_1066 FF_func_1200 FF_shift; do \
 	  echo "== $$run: before, after"; paste -d'|' <(cut -c1-72 before_$$run.txt) <(cut -c61-72 after_$$run.txt); done \
-	  | tee $(METAL_PATHS_DIR)/table.txt
+	  | tee table.txt
 
 # pictures of the change: its new wiring against release 2.2, and the floorplan with the cells it took
 METAL_PICTURE := doc/layout-2.3.png
