@@ -24,7 +24,7 @@ METAL_MAKE = $(MAKE) BUILD=$(METAL_DIR) RTL_LIST=$(METAL_SOURCE)/rtl/files.f RTL
   $(foreach file,$(METAL_LAYOUT),-o $(file))
 
 .PHONY: metal-source metal-synth metal-sim metal-start metal-layout metal-ci metal-floorplan-check \
-  metal-floorplan-check-fault metal-masks metal-masks-fault metal-drc-draws metal-paths metal-signoff metal-handoff release-2.3
+  metal-floorplan-check-fault metal-masks metal-masks-fault metal-drc-draws metal-paths metal-net-lengths metal-signoff metal-handoff release-2.3
 
 metal-source: $(METAL_SOURCE)/design.json
 
@@ -201,3 +201,17 @@ metal-floorplan-picture: $(METAL_FLOORPLAN_PICTURE)
 $(METAL_FLOORPLAN_PICTURE): $(METAL_PNR_DIR)/final.def scripts/floorplan_picture.py scripts/netlist.py
 	QT_QPA_PLATFORM=offscreen PYTHONDONTWRITEBYTECODE=1 python3 scripts/floorplan_picture.py \
 	  $(METAL_PNR_DIR)/final.def $@ '$(METAL_FLOORPLAN_HIGHLIGHT)'
+
+# routed wire length of release 2.2 and the changed layout, net by net, and of each net that the change routed
+metal-net-lengths: $(METAL_LAYOUT)
+	mkdir -p $(METAL_DIR)/net_lengths
+	NET_LENGTHS_DB=$(PNR_DIR)/final.odb NET_LENGTHS_REPORT=$(METAL_DIR)/net_lengths/before.txt \
+	  $(PNR_RUN) scripts/net_lengths.tcl > $(METAL_DIR)/net_lengths/before.log 2>&1
+	NET_LENGTHS_DB=$(METAL_PNR_DIR)/final.odb NET_LENGTHS_REPORT=$(METAL_DIR)/net_lengths/after.txt \
+	  $(PNR_RUN) scripts/net_lengths.tcl > $(METAL_DIR)/net_lengths/after.log 2>&1
+	python3 -B scripts/compare_net_lengths.py $(METAL_DIR)/net_lengths/before.txt $(METAL_DIR)/net_lengths/after.txt
+	@echo "net, length before and after (um), pins before and after"
+	@awk 'FNR == 1 {file++} file == 1 {changed[$$1] = 1} file == 2 {length_before[$$1] = $$2; pins_before[$$1] = $$3} \
+	  file == 3 && ($$1 in changed) {printf "%-44s %8.1f %8.1f %4d %4d\n", $$1, length_before[$$1] / 1000, $$2 / 1000, \
+	  pins_before[$$1], $$3}' <(cat $(METAL_PNR_DIR)/reroute.txt; cut -d' ' -f1 $(METAL_PNR_DIR)/branches_joined.txt) \
+	  $(METAL_DIR)/net_lengths/before.txt $(METAL_DIR)/net_lengths/after.txt | tee $(METAL_DIR)/net_lengths/changed.txt
