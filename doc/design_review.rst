@@ -513,3 +513,67 @@ review's S1 to S6 above.
        against a budget of 50 um2.
      - the specification's count and area from the placed design; the
        utilization in the sign-off (run 16)
+
+The plan of release 2.3, the freeze at wrap made in metal from the spares of
+release 2.2 (specification, Release 2.3: freeze at wrap), was reviewed from the
+requirements and the whole plan before the change was made. Its cases are
+E1 to E4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - If the frozen register sat behind a clock gate that opens only for
+       reset, restart and the stop state, a capture with no stop would set
+       frozen's next state after the wrap while the gate stays closed, and
+       the trace would be overwritten one ring later. A patched RTL that
+       works would then not be equivalent to the metal.
+     - high
+     - How frozen is clocked was read first: it is on ``clknet_leaf_53_mclk``,
+       buffered from the mclk port with no gate, and the change stops if it
+       finds a gate. Read bit 2 is behind ``u_rdata_gate``, which is open for
+       every register read.
+     - the directed capture through the first wrap (``freeze_wrap``) on the
+       patched RTL and in the gate-level simulation of the changed netlist at
+       both periods; the sign-off's equivalence of the changed netlist with the
+       patched synthesis (run 17)
+   * - E2
+     - A spare flop clocked from another leaf than the chain links around it
+       loses the arrival difference of the two leaves on one of its two scan
+       hops, which fails shift hold at FF with no hold cell allowed.
+     - medium
+     - The flop is clocked from ``clknet_leaf_55_mclk``, the leaf of both
+       links (``u_trace_merge.enable`` and
+       ``g_record_fifo[2].u_fifo.read_valid``), and takes its load selection
+       and reset from spare gates.
+     - the sign-off's slack check in ``shift`` at FF on the changed layout; the
+       scan shift simulation through the lengthened chain 22; the hop slacks
+       before and after in run 17
+   * - E3
+     - ORing the freeze term at the output of frozen's next state adds a gate
+       to the count and drain paths, the merge's paths with least margin, and
+       the same holds for read bit 2.
+     - medium
+     - Release 2.2's netlist has no pin with frozen's own value alone, so the
+       term enters the next-state gate's drain input, which has the most slack
+       (+174.5 ps against +146.3 ps on the count input), and the read term the
+       read value input of read bit 2's gate (+235.4 ps).
+     - the sign-off's slack check at SS at both grades, the hand-off views'
+       setup against the 15 ps margin, and the touched endpoints before and
+       after (run 17)
+   * - E4
+     - "A capture runs from an enable": after a wrapped capture with the bit
+       clear, an enable without a restart and with the bit set freezes the
+       trace at the end of the next cycle, and a bit set while the trace is
+       disabled and wrapped freezes it while disabled.
+     - low
+     - The specification says that a one-pass capture starts with a restart or
+       the first enable after an mclk reset, and states both cases.
+     - the directed cases of ``freeze_at_wrap``: enable without restart on a
+       wrapped trace, and the bit set on a disabled, wrapped trace
