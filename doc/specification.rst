@@ -1955,3 +1955,27 @@ no crossing lies between a memory handshake and the merge. The other domains'
 traffic of each case ends long before the wrap. ``make sim-mutants`` on the
 patched copy runs the faults of the patch in ``tests/faults/top``, each of
 which must fail its named run.
+
+Results of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.3 is signed off at both grades on release 2.2's layout with the
+change (run 17). The sign-off's frozen check finds no cell added, removed,
+moved or resized, the base layers, ports, pins, pin order and outline
+unchanged, and no change on V4 to Pad, with 25 nets routed again. The change
+altered the masks M1, V1, M2, V2, M3, V3 and M4. The changed netlist proves
+equal to the patched synthesis, 11,929 registers with the spare flop under
+its own name.
+
+Against the plan, the touched endpoints lost more slack than estimated but
+keep it with margin. Setup at SS (1200 MHz) through frozen's drain input fell
+from +174.5 to +98.9 ps and through read bit 2's value input from +235.4 to
++149.0 ps, and the new flop's D has +264.7 ps. Hold at FF is +56.5 ps at the
+flop's D and +21.7 and +27.2 ps on its two scan hops, with no hold cell. The
+branch of the inverted write data bit 2 is 54 um long, above the plan's
+30 um, because the held wiring leaves no access at its nearest pin. Every
+other new wire is 12.7 um or shorter. The block's worst slacks, skew,
+insertion, port window, SRAM lead, hold cells, SLVT share, utilization and
+power are those of release 2.2: setup +40.1 ps and hold +2.7 ps at
+1200 MHz, mclk skew 73.8 ps with the new sink on leaf 55, and standard cells
+14.66 mW at 1200 MHz and 13.90 mW at 1066 MHz on the workload.
