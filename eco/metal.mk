@@ -199,7 +199,8 @@ $(METAL_PICTURE): $(METAL_PNR_DIR)/final.def $(FINAL_DEF) $(METAL_PNR_DIR)/rerou
 metal-floorplan-picture: $(METAL_FLOORPLAN_PICTURE)
 
 $(METAL_FLOORPLAN_PICTURE): $(METAL_PNR_DIR)/final.def scripts/floorplan_picture.py scripts/netlist.py
-	QT_QPA_PLATFORM=offscreen PYTHONDONTWRITEBYTECODE=1 python3 scripts/floorplan_picture.py \
+	QT_QPA_PLATFORM=offscreen PYTHONDONTWRITEBYTECODE=1 FLOORPLAN_TARGET=metal-floorplan-picture \
+	  FLOORPLAN_RED_LABEL="the change's cells" python3 scripts/floorplan_picture.py \
 	  $(METAL_PNR_DIR)/final.def $@ '$(METAL_FLOORPLAN_HIGHLIGHT)'
 
 # routed wire length of release 2.2 and the changed layout, net by net, and of each net that the change routed
