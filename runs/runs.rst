@@ -18,6 +18,7 @@ run  stage reached              commit              WNS ps      TNS ps  hold ps 
 14   release 2.0, clean         ``c37967d``         +60.3       0       +3.0          0         0    9,209     14-release-2.0.rst
 15   release 2.1, clean         ``34dba5b``         +51.4       0       +3.2          0         0    9,337     15-release-2.1.rst
 16   release 2.2, clean         ``9621e8b``         +40.1       0       +2.7          0         0    9,328     16-release-2.2.rst
+17   release 2.3 metal, clean   ``3009c26``         +40.1       0       +2.7          0         0    9,328     17-release-2.3.rst
 ===  =========================  ==================  ==========  ======  ============  ========  ===  ========  ======================
 
 RTL freeze
@@ -48,7 +49,13 @@ Run 16 builds release 2.2, which adds the release field in ``CONFIG`` and the
 spare groups to release 2.1, and signs the one layout off at both grades; its
 WNS is the 1200 MHz figure (at 1066 MHz: +63.3 ps, cclk).
 
-``signoff.csv`` holds the figures of run 16, written by ``--record``: under
-``hawea_dbg_1200`` for the 1200 MHz sign-off and under ``hawea_dbg`` for the
-1066 MHz one. The figures of earlier releases stand in the file at their own
-commits.
+Run 17 builds release 2.2's layout again and makes release 2.3 from it by a
+change in the metal and via layers alone (the freeze at wrap, from spare
+cells), signed off at both grades with its own configurations; its WNS is the
+1200 MHz figure (at 1066 MHz: +63.3 ps, cclk).
+
+``signoff.csv`` holds the figures of runs 16 and 17, written by ``--record``:
+under ``hawea_dbg_1200`` and ``hawea_dbg`` for release 2.2's sign-offs at
+1200 and 1066 MHz, and under ``hawea_dbg_metal_1200`` and ``hawea_dbg_metal``
+for release 2.3's. The figures of earlier releases stand in the file at their
+own commits.
