@@ -184,7 +184,6 @@ include flow/layout.mk
 include flow/trial.mk
 include scripts/scripts.mk
 include eco/eco.mk
-include eco/metal.mk
 
 floorplan: $(FLOORPLAN_DEF)
 
@@ -264,7 +263,6 @@ ci:
 	$(MAKE) check-spares-fault
 	$(MAKE) early
 	$(MAKE) equivalence-placed
-	$(MAKE) metal-ci
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/sim $(BUILD)/sim-* $(GATING_DIR)

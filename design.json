@@ -78,9 +78,9 @@
       "+test=reset_m",
       "+test=reset_c",
       "+test=reset_f",
-      "+test=wrap_freeze",
+      "+test=freeze_cases,wrap_freeze",
       "+test=post_count,memory_queue",
-      "+test=order",
+      "+test=order,freeze_at_wrap",
       "+test=ahb_errors,count",
       "+test=stop_step"
     ],

@@ -45,7 +45,7 @@ TRACE_BASE = 0x4000
 HUB_ID = 0x48444247
 SCAN_CHAINS = 24
 RELEASE_MAJOR = 0x02
-RELEASE_MINOR = 0x02
+RELEASE_MINOR = 0x03
 
 PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "hawea_dbg_pkg.sv"
 
@@ -156,6 +156,7 @@ class Configuration:
         self.states = [StateConfig() for _ in range(4)]
         self.armed = False
         self.trace_enable = False
+        self.freeze_at_wrap = False
         self.post_count = 0
         self.writes = []
 
@@ -253,6 +254,7 @@ class Configuration:
     def write_trace(self, offset, data):
         if offset == 0x000:
             self.trace_enable = bool(data & 1)
+            self.freeze_at_wrap = bool(data & 4)
         elif offset == 0x004:
             self.post_count = min(data & 0xFFF, TRACE_DEPTH)
         elif offset in (0x008, 0x00C, 0x010, 0x040, 0x044, 0x048) or 0x020 <= offset < 0x03C:
@@ -493,10 +495,14 @@ def bank_row(address):
 
 
 class TraceMerge:
-    def __init__(self, post_count, enable=True):
+    def __init__(self, post_count, enable=True, freeze_at_wrap=False):
         self.post_count = min(post_count, TRACE_DEPTH)
         self.enable = enable
+        self.freeze_at_wrap = freeze_at_wrap
         self.banks = [[None] * (TRACE_DEPTH // TRACE_BANKS) for _ in range(TRACE_BANKS)]
+        self.clear()
+
+    def clear(self):
         self.write_address = 0
         self.wrapped = False
         self.written = [0] * COMPRESSORS
@@ -509,6 +515,26 @@ class TraceMerge:
         self.drained_markers = 0
         self.counting_from = None
         self.post_records = 0
+        self.wrap_cycle = None
+        self.freeze_cycle = None
+
+    def control(self, data):
+        """TRACE_CTRL write, given before the cycle in which it takes effect."""
+        self.enable = bool(data & 1)
+        self.freeze_at_wrap = bool(data & 4)
+        if data & 2:
+            self.clear()
+
+    @property
+    def stop_seen(self):
+        return self.stop_kind is not None
+
+    def status(self):
+        return (int(self.frozen) | int(self.stop_seen) << 1 | self.stop_markers << 4 | self.drained_markers << 8
+                | int(self.early) << 12)
+
+    def address_word(self):
+        return int(self.wrapped) << 16 | self.write_address
 
     def stop(self, cycle, kind):
         if self.stop_kind is None and not self.frozen:
@@ -519,6 +545,7 @@ class TraceMerge:
 
     def cycle(self, cycle, records, isolated=()):
         """Write one mclk cycle's records, given as {source: record}."""
+        wrapped_before = self.wrapped
         if self.stop_kind == STOP:
             for source in isolated:
                 if source < 3:
@@ -555,6 +582,14 @@ class TraceMerge:
         if self.stop_kind == STOP and self.drained_markers == 0xF and not self.frozen:
             self.frozen = True
             self.early = True
+
+        # freeze at wrap follows the wrapped bit from the start of the cycle
+        if self.freeze_at_wrap and wrapped_before:
+            self.frozen = True
+        if self.frozen:
+            self.freeze_cycle = cycle
+        if self.wrapped and not wrapped_before:
+            self.wrap_cycle = cycle
 
     def read_back(self):
         start = self.write_address if self.wrapped else 0
@@ -651,7 +686,7 @@ def run_sequencer(configuration, entries, timing):
         for cycle in sorted(by_cycle):
             edge = cycle + EVENT_WRITE_DELAY
             if domain == "m":
-                visible = edge + SYNC_STAGES
+                visible = edge + SYNC_STAGES + 1
             else:
                 visible = timing.crossing(domain, edge, "m", timing.event_extra[domain])
             queue.append((visible, by_cycle[cycle]))
@@ -744,15 +779,17 @@ def simulate(configuration, handshakes, timing=None):
             queue.append((visible, item.record))
         queues.append(queue)
 
-    merge = TraceMerge(configuration.post_count, configuration.trace_enable)
+    merge = TraceMerge(configuration.post_count, configuration.trace_enable, configuration.freeze_at_wrap)
     last = max((queue[-1][0] for queue in queues if queue), default=0)
+    if merge.freeze_at_wrap:
+        last += 2
     fifos = [CrossingFifo(queue, RECORD_FIFO_DEPTH) for queue in queues]
     cycle = 0
     while cycle <= last:
         if trigger_cycle is not None:
             if sequencer.action == STOP and cycle == trigger_cycle + 1:
                 merge.stop(cycle, STOP)
-            elif sequencer.action == TRACE_STOP and cycle == trigger_cycle:
+            elif sequencer.action == TRACE_STOP and cycle == trigger_cycle + 1:
                 merge.stop(cycle, TRACE_STOP)
         records = {}
         for source, fifo in enumerate(fifos):
@@ -762,9 +799,9 @@ def simulate(configuration, handshakes, timing=None):
         merge.cycle(cycle, records)
         cycle += 1
 
-        # before the trigger, a cycle without records changes nothing
+        # before the trigger and the wrap, a cycle without records changes nothing
         arrivals = [a for a in (fifo.next_arrival() for fifo in fifos) if a is not None]
-        if merge.stop_kind is None and arrivals:
+        if merge.stop_kind is None and not (merge.freeze_at_wrap and merge.wrapped) and arrivals:
             wake = min(arrivals)
             if trigger_cycle is not None:
                 wake = min(wake, trigger_cycle)

@@ -29,6 +29,9 @@ class Case:
         self.configuration = hm.Configuration(comparators)
         self.handshakes = []
         self.timestamps = False
+        self.stops = True
+        self.read_back = 0
+        self.count_compared = True
 
     @property
     def comparators(self):
@@ -54,9 +57,9 @@ class Case:
         self.write(base + 0x8, target)
         self.write(base + 0xC, action)
 
-    def trace(self, post_count):
+    def trace(self, post_count, control=1):
         self.write(hm.TRACE_BASE + 0x004, post_count)
-        self.write(hm.TRACE_BASE + 0x000, 1)
+        self.write(hm.TRACE_BASE + 0x000, control)
 
     def arm(self):
         self.write(hm.EVENT_BASE + 0x000, 1)
@@ -361,6 +364,137 @@ def timestamp_case(comparators):
     return case
 
 
+# freeze at wrap
+
+TRACE_RESTART = 2
+FREEZE_AT_WRAP = 4
+WRAP_TRIGGER = (0, 0xFFFF0000, 0x7A7A0000)
+MEMORY_PORTS = range(12, 16)
+
+
+# The other domains' traffic ends long before the wrap, so the memory ports alone reach it and the cycle of
+# the freeze does not depend on the crossings.
+EARLY_CYCLES = 300
+
+
+def wrap_traffic(case, extra, trigger_cycle=None):
+    for group in range(3):
+        for cycle in range(WRAP_START, WRAP_START + EARLY_CYCLES):
+            port = 4 * group + cycle % 4
+            case.handshake(port, cycle, port << 56 | cycle << 32 | port << 24 | cycle)
+    for cycle in range(WRAP_START, WRAP_START + hm.TRACE_DEPTH + extra - 3 * EARLY_CYCLES):
+        port = 12 + cycle % 4
+        header = port << 56 | cycle << 32 | port << 24 | cycle
+        if cycle == trigger_cycle:
+            header = force(header, WRAP_TRIGGER)
+        case.handshake(port, cycle, header)
+
+
+# a capture from a restart through the first wrap, with no stop
+def freeze_wrap_case(comparators):
+    case = Case("freeze_wrap", comparators)
+    case.stops = False
+    for port in range(hm.PORTS):
+        case.port(port, MONITOR | TRACE, 0, [(0, 0, 0), (0, 0x1, 0x1), (1, 0x3, 0x2), (2, 0x7, 0x0)])
+    case.trace(0, 1 | TRACE_RESTART | FREEZE_AT_WRAP)
+    wrap_traffic(case, 12)
+    return case
+
+
+# A stop request that meets the freeze, from memory ports alone, so that every cycle is exact. The trigger is
+# the first, from the latest back, for which the model's merge meets the condition given.
+def wrap_meeting_case(name, comparators, action, meets, post_count=hm.TRACE_DEPTH):
+    def build(trigger_cycle):
+        case = Case(name, comparators)
+        case.stops = False
+        case.read_back = 64
+        for port in range(hm.PORTS):
+            case.port(port, ALL_ON, 0, [(0, 0, 0), WRAP_TRIGGER, WRAP_TRIGGER, WRAP_TRIGGER])
+        case.state(0, [(port, 1) for port in MEMORY_PORTS], 1, action)
+        case.trace(post_count, 1 | FREEZE_AT_WRAP)
+        case.arm()
+        wrap_traffic(case, 40, trigger_cycle)
+        return case
+
+    freeze = hm.simulate(*built(build(None))).merge.freeze_cycle
+    for trigger_cycle in range(freeze + 4, freeze - 80, -1):
+        case = build(trigger_cycle)
+        outcome = hm.simulate(*built(case))
+        merge = outcome.merge
+        reach = outcome.trigger_cycle + 1
+        if merge.frozen and merge.wrap_cycle is not None and meets(merge, reach):
+            return case
+    raise AssertionError(f"case {name}: no trigger meets the freeze as asked")
+
+
+def built(case):
+    return case.configuration, case.handshakes
+
+
+def wrap_stop_case(comparators):
+    return wrap_meeting_case("wrap_stop", comparators, hm.STOP,
+                             lambda merge, reach: merge.freeze_cycle == merge.wrap_cycle + 1 == reach)
+
+
+def wrap_stop_late_case(comparators):
+    return wrap_meeting_case("wrap_stop_late", comparators, hm.STOP,
+                             lambda merge, reach: merge.freeze_cycle == merge.wrap_cycle + 1 == reach - 1)
+
+
+def wrap_trace_stop_case(comparators):
+    return wrap_meeting_case("wrap_trace_stop", comparators, hm.TRACE_STOP,
+                             lambda merge, reach: merge.freeze_cycle == merge.wrap_cycle + 1 == reach)
+
+
+# the post count reached in the freezing cycle, and a longer one that the freeze ends
+WRAP_COUNT = 40
+
+
+def wrap_count_case(comparators):
+    return wrap_meeting_case("wrap_count", comparators, hm.TRACE_STOP,
+                             lambda merge, reach: merge.freeze_cycle == merge.wrap_cycle + 1
+                             and merge.post_records == WRAP_COUNT, post_count=WRAP_COUNT)
+
+
+def wrap_count_cut_case(comparators):
+    return wrap_meeting_case("wrap_count_cut", comparators, hm.TRACE_STOP,
+                             lambda merge, reach: merge.freeze_cycle == merge.wrap_cycle + 1
+                             and merge.post_records == WRAP_COUNT, post_count=2 * WRAP_COUNT)
+
+# The last drained marker, compressor 3's, written in the freezing cycle. Memory port 15 has stop enable
+# clear and matches in every cycle after the stop, which holds back that marker until its burst ends, and
+# the burst's end is placed with the model.
+def wrap_early_case(comparators):
+    def build(burst_end):
+        case = Case("wrap_early", comparators)
+        case.stops = False
+        case.read_back = 64
+
+        # the count starts after the last stop marker, whose cycle depends on the crossings
+        case.count_compared = False
+        for port in range(hm.PORTS):
+            control = MONITOR | TRACE if port == 15 else ALL_ON
+            case.port(port, control, 0, [(0, 0, 0), WRAP_TRIGGER, WRAP_TRIGGER, WRAP_TRIGGER])
+        case.state(0, [(12, 1)], 1, hm.STOP)
+        case.trace(hm.TRACE_DEPTH, 1 | FREEZE_AT_WRAP)
+        case.arm()
+        trigger = WRAP_START + hm.TRACE_DEPTH - 3 * EARLY_CYCLES - 160
+        wrap_traffic(case, -160 + 1)
+        case.handshakes = [h for h in case.handshakes if not (h.port >= 12 and h.cycle >= trigger)]
+        case.handshake(12, trigger, force(trigger, WRAP_TRIGGER))
+        for cycle in range(trigger + 1, burst_end):
+            case.handshake(15, cycle, 15 << 56 | cycle << 32 | 15 << 24 | cycle)
+        return case
+
+    for burst_end in range(WRAP_START + hm.TRACE_DEPTH - 3 * EARLY_CYCLES - 140,
+                           WRAP_START + hm.TRACE_DEPTH - 3 * EARLY_CYCLES + 60):
+        case = build(burst_end)
+        merge = hm.simulate(*built(case)).merge
+        if merge.frozen and merge.early and merge.wrap_cycle is not None and merge.freeze_cycle == merge.wrap_cycle + 1:
+            return case
+    raise AssertionError("case wrap_early: no burst brings the last drained marker into the freezing cycle")
+
+
 CASES = {
     "fields": fields_case,
     "sequence": sequence_case,
@@ -368,6 +502,13 @@ CASES = {
     "queue_full": queue_full_case,
     "memory_queue": memory_queue_case,
     "timestamp": timestamp_case,
+    "freeze_wrap": freeze_wrap_case,
+    "wrap_stop": wrap_stop_case,
+    "wrap_stop_late": wrap_stop_late_case,
+    "wrap_trace_stop": wrap_trace_stop_case,
+    "wrap_count": wrap_count_case,
+    "wrap_count_cut": wrap_count_cut_case,
+    "wrap_early": wrap_early_case,
 }
 
 
@@ -385,8 +526,17 @@ def timings():
         )
 
 
-def observable(outcome):
-    return hm.result_words(outcome), [hm.compared(records) for records in outcome.written_records], outcome.merge.early
+def observable(outcome, case):
+    words = hm.result_words(outcome)
+    if not case.stops:
+        words += merge_words(outcome.merge, case.count_compared) + [case.read_back]
+    return words, [hm.compared(records) for records in outcome.written_records], outcome.merge.early
+
+
+# TRACE_STATUS, WRITE_ADDR and POST_RECORDS (all ones where it is not compared), which the cases without a
+# stop add to their results ahead of the number of newest records to read back (0 for all)
+def merge_words(merge, count_compared):
+    return [merge.status(), merge.address_word(), merge.post_records if count_compared else hm.END]
 
 
 def matches_of(case, port):
@@ -400,17 +550,26 @@ def matches_of(case, port):
 def expectation(case):
     """Outcome at nominal timing, after checking that no crossing latency changes it."""
     nominal = hm.simulate(case.configuration, case.handshakes)
-    expected = observable(nominal)
+    expected = observable(nominal, case)
     design_mclk = hm.PERIOD["m"]
     try:
         for grade in MCLK_GRADES:
             hm.PERIOD["m"] = grade
             for timing in timings():
                 outcome = hm.simulate(case.configuration, case.handshakes, timing)
-                if observable(outcome) != expected:
+                if observable(outcome, case) != expected:
                     raise AssertionError(f"case {case.name} depends on crossing timing (mclk {float(grade)} ns, {timing})")
     finally:
         hm.PERIOD["m"] = design_mclk
+
+    if not case.stops:
+        if not (nominal.frozen and nominal.merge.wrapped and nominal.merge.freeze_at_wrap):
+            raise AssertionError(f"case {case.name} does not freeze at the wrap")
+        for number in range(hm.COMPRESSORS):
+            records = nominal.written_records[number]
+            if [item.record for item in nominal.emitted[number]][:len(records)] != records:
+                raise AssertionError(f"case {case.name}: records of compressor {number} were discarded before the freeze")
+        return nominal, expected
 
     for number in range(hm.COMPRESSORS):
         records = nominal.written_records[number]

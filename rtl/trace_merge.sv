@@ -24,6 +24,7 @@ module trace_merge (
 );
 
   logic                  enable;
+  logic                  freeze_at_wrap;
   logic                  restart;
   logic [11:0]           post_count;
   logic [10:0]           read_address;
@@ -177,7 +178,7 @@ module trace_merge (
     else begin
       write_address <= address_sum[10:0];
       wrapped <= base_wrapped | address_sum[11];
-      frozen <= base_frozen | count_reached | all_drained;
+      frozen <= base_frozen | (freeze_at_wrap & base_wrapped) | count_reached | all_drained;
       early_freeze <= base_early_freeze | (~base_frozen & ~count_reached & all_drained);
       stop_seen <= stop_active;
       trace_stop_seen <= trace_stop_active;
@@ -293,7 +294,7 @@ module trace_merge (
   always_comb begin
     register_value = '0;
     if (select_control)
-      register_value = {31'd0, enable};
+      register_value = {29'd0, freeze_at_wrap, 1'b0, enable};
     if (select_post_count)
       register_value = {20'd0, post_count};
     if (select_status)
@@ -320,6 +321,7 @@ module trace_merge (
   always_ff @(posedge clock) begin
     if (reset) begin
       enable <= 1'b0;
+      freeze_at_wrap <= 1'b0;
       restart <= 1'b0;
       read_advance <= 1'b0;
       post_count <= '0;
@@ -327,8 +329,10 @@ module trace_merge (
     end
     else begin
       restart <= reg_req & reg_write & select_control & reg_wdata[1];
-      if (reg_req & reg_write & select_control)
+      if (reg_req & reg_write & select_control) begin
         enable <= reg_wdata[0];
+        freeze_at_wrap <= reg_wdata[2];
+      end
       if (reg_req & reg_write & select_post_count)
         post_count <= reg_wdata[11:0];
       read_advance <= high_read_issue;

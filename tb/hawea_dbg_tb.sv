@@ -8,7 +8,7 @@ module hawea_dbg_tb;
 
   // CONFIG[31:16], taken from the specification rather than the package so that a wrong package value shows
   localparam int RELEASE_MAJOR = 'h02;
-  localparam int RELEASE_MINOR = 'h02;
+  localparam int RELEASE_MINOR = 'h03;
 
   localparam int DOMAIN_C = 0;
   localparam int DOMAIN_F = 1;
@@ -80,6 +80,7 @@ module hawea_dbg_tb;
   localparam int ACTION_TRACE_STOP = 2;
   localparam logic [31:0] TRACE_ENABLE = 32'h1;
   localparam logic [31:0] TRACE_RESTART = 32'h2;
+  localparam logic [31:0] TRACE_FREEZE_AT_WRAP = 32'h4;
 
   // record types
   localparam logic [1:0] RECORD_MATCH = 2'd0;
@@ -1617,8 +1618,14 @@ module hawea_dbg_tb;
         reg_read(compressor_register(c, 0), v);
         expect_value($sformatf("case %s: LOST of compressor %0d", name, c), v, case_result[9 + c]);
       end
+    if (case_result[13] !== 32'hFFFF_FFFF) begin
+      expect_value($sformatf("case %s: TRACE_STATUS", name), status, case_result[13]);
+      reg_expect(WRITE_ADDR, case_result[14], $sformatf("case %s: WRITE_ADDR", name));
+      if (case_result[15] !== 32'hFFFF_FFFF)
+        reg_expect(POST_RECORDS, case_result[15], $sformatf("case %s: POST_RECORDS", name));
+    end
     if (status[0]) begin
-      read_trace(0);
+      read_trace(case_result[16] === 32'hFFFF_FFFF ? 0 : case_result[16]);
       compare_case_trace(name);
     end
   endtask
@@ -2947,7 +2954,7 @@ module hawea_dbg_tb;
     reg_expect(STOPPED, 32'h0, "STOPPED");
     reg_write(EVENT_STATUS, 32'hFFFF_FFFF);
     reg_expect(EVENT_STATUS, 32'h0, "EVENT_STATUS after a write");
-    round_trip(TRACE_CTRL, 32'hFFFF_FFFF, TRACE_ENABLE, "TRACE_CTRL");
+    round_trip(TRACE_CTRL, 32'hFFFF_FFFF, TRACE_ENABLE | TRACE_FREEZE_AT_WRAP, "TRACE_CTRL");
     round_trip(POST_COUNT, next_random(), 32'hFFF, "POST_COUNT");
     round_trip(TRACE_READ_ADDR, next_random(), 32'h7FF, "TRACE_READ_ADDR");
     reg_write(WRITE_ADDR, 32'hFFFF_FFFF);
@@ -3869,15 +3876,252 @@ module hawea_dbg_tb;
     all_idle();
   endtask
 
+  // freeze at wrap (since release 2.3)
+  task automatic trace_sums(output logic [31:0] written [4], output logic [31:0] sum);
+    sum = 0;
+    for (int s = 0; s < 4; s++) begin
+      reg_read(WRITTEN + 16'(4 * s), written[s]);
+      sum += written[s];
+    end
+  endtask
+
+  // a trace frozen by its wrap: at most seven records of the pass overwritten, nothing written once frozen,
+  // and the oldest record at WRITE_ADDR
+  task automatic check_wrap_freeze(string label, logic [15:0] contiguous, int newest);
+    logic [31:0] v;
+    logic [31:0] address;
+    logic [31:0] written [4];
+    logic [31:0] sum;
+    logic [31:0] sum_later;
+    reg_read(TRACE_STATUS, v);
+    expect_value({label, ": TRACE_STATUS"}, v, 32'h1);
+    reg_read(WRITE_ADDR, address);
+    expect_value({label, ": wrapped"}, address[16], 1);
+    if (address[10:0] > 7)
+      fail($sformatf("%s: WRITE_ADDR 0x%08h, more than seven records overwritten", label, address));
+    trace_sums(written, sum);
+    expect_value({label, ": records written"}, sum, TRACE_DEPTH + address[10:0]);
+    #(32.0 * slowest_period);
+    reg_expect(WRITE_ADDR, address, {label, ": WRITE_ADDR held while frozen"});
+    trace_sums(written, sum_later);
+    expect_value({label, ": WRITTEN held while frozen"}, sum_later, sum);
+    note($sformatf("%s: %0d records overwritten", label, address[10:0]));
+    read_paused(newest);
+    if (trace_count != (newest > 0 ? newest : TRACE_DEPTH))
+      fail($sformatf("%s: %0d records read back", label, trace_count));
+    check_trace(label, contiguous, '0);
+  endtask
+
+  // the ports rest during a read-back, so that no port runs out of handshake numbers
+  task automatic read_paused(int newest);
+    int period;
+    period = pattern_period;
+    pattern_period = 0;
+    read_trace(newest);
+    pattern_period = period;
+  endtask
+
+  // TRACE_CTRL with all three bits
+  task automatic freeze_control_bits();
+    reg_expect(TRACE_CTRL, 32'h0, "TRACE_CTRL after reset");
+    for (int value = 0; value < 8; value++) begin
+      reg_write(TRACE_CTRL, value);
+      reg_expect(TRACE_CTRL, value & 5, $sformatf("TRACE_CTRL after writing 0x%0h", value));
+    end
+    reg_write(TRACE_CTRL, 32'hFFFF_FFFB);
+    reg_expect(TRACE_CTRL, TRACE_ENABLE, "TRACE_CTRL after writing 0xFFFFFFFB");
+    reg_write(TRACE_CTRL, 32'hFFFF_FFFE);
+    reg_expect(TRACE_CTRL, TRACE_FREEZE_AT_WRAP, "TRACE_CTRL after writing 0xFFFFFFFE");
+    reg_write(TRACE_CTRL, 32'h0);
+    reg_expect(TRACE_STATUS, 32'h0, "TRACE_STATUS after the TRACE_CTRL writes");
+    reg_expect(WRITE_ADDR, 32'h0, "WRITE_ADDR after the TRACE_CTRL writes");
+  endtask
+
+  // four sources at the wrap, the bit off and on, enable and restart on a wrapped trace
+  task automatic freeze_full_rate();
+    logic [31:0] v;
+    logic [31:0] address;
+    logic [31:0] earlier [4];
+    logic [31:0] later [4];
+    logic [31:0] sum;
+    logic [31:0] sum_after;
+
+    reset_all();
+    setup_ports('1, CONTROL_MONITOR | CONTROL_TRACE, '0);
+    clear_states();
+    start_pattern(1, '1, $realtime + 2.0, 1.0e9);
+    #(16.0 * slowest_period);
+    reg_write(TRACE_CTRL, TRACE_ENABLE | TRACE_RESTART | TRACE_FREEZE_AT_WRAP);
+    wait_frozen(800, "four sources: freeze at the wrap", v);
+    check_wrap_freeze("four sources at the wrap", '1, 0);
+    for (int c = 0; c < 4; c++)
+      reg_expect(compressor_register(c, 0), 32'h0, $sformatf("LOST of compressor %0d", c));
+
+    // the bit off, and a restart that meets the freeze
+    reg_write(TRACE_CTRL, TRACE_ENABLE | TRACE_RESTART);
+    reg_read(WRITE_ADDR, address);
+    if (address[16] || address[10:0] > 256)
+      fail($sformatf("WRITE_ADDR 0x%08h after a restart of the frozen trace", address));
+    #(900.0 * slowest_period);
+    reg_write(TRACE_CTRL, 32'h0);
+    reg_expect(TRACE_STATUS, 32'h0, "bit off: TRACE_STATUS after two wraps");
+    reg_read(WRITE_ADDR, address);
+    trace_sums(earlier, sum);
+    expect_value("bit off: wrapped", address[16], 1);
+    if (sum < 2 * TRACE_DEPTH)
+      fail($sformatf("bit off: %0d records written, expected two passes or more", sum));
+    expect_value("bit off: WRITE_ADDR against the records written", address[10:0], sum[10:0]);
+    #(16.0 * slowest_period);
+    reg_expect(WRITE_ADDR, address, "WRITE_ADDR held while disabled");
+
+    // enable and the bit without a restart: the trace takes one cycle of records and freezes
+    reg_write(TRACE_CTRL, TRACE_ENABLE | TRACE_FREEZE_AT_WRAP);
+    reg_expect(TRACE_STATUS, 32'h1, "enable on a wrapped trace: TRACE_STATUS");
+    trace_sums(later, sum_after);
+    for (int s = 0; s < 3; s++)
+      if (later[s] - earlier[s] > 1)
+        fail($sformatf("enable on a wrapped trace: WRITTEN[%0d] rose by %0d, more than one cycle's record", s,
+                       later[s] - earlier[s]));
+    expect_value("enable on a wrapped trace: WRITTEN[3] rise", later[3] - earlier[3], 1);
+    reg_expect(WRITE_ADDR, {15'd0, 1'b1, 5'd0, 11'(address[10:0] + sum_after - sum)},
+               "enable on a wrapped trace: WRITE_ADDR");
+
+    // a restart with the bit set starts a new capture, which freezes at its own wrap
+    reg_write(TRACE_CTRL, TRACE_ENABLE | TRACE_RESTART | TRACE_FREEZE_AT_WRAP);
+    reg_expect(TRACE_STATUS, 32'h0, "restart of a frozen, wrapped trace: TRACE_STATUS");
+    reg_read(WRITE_ADDR, address);
+    if (address[16] || address[10:0] > 256)
+      fail($sformatf("WRITE_ADDR 0x%08h after a restart with the bit set", address));
+    wait_frozen(800, "capture after a restart with the bit set", v);
+    check_wrap_freeze("capture after a restart with the bit set", '1, 64);
+
+    // the bit set on a running trace that has wrapped
+    reg_write(TRACE_CTRL, TRACE_ENABLE | TRACE_RESTART);
+    #(700.0 * slowest_period);
+    reg_read(WRITE_ADDR, address);
+    expect_value("bit set on a wrapped trace: wrapped before the write", address[16], 1);
+    reg_write(TRACE_CTRL, TRACE_ENABLE | TRACE_FREEZE_AT_WRAP);
+    check_wrap_freeze_late("bit set on a wrapped trace");
+
+    // the bit set on a disabled, wrapped trace
+    reg_write(TRACE_CTRL, TRACE_ENABLE | TRACE_RESTART);
+    #(700.0 * slowest_period);
+    reg_write(TRACE_CTRL, 32'h0);
+    reg_read(WRITE_ADDR, address);
+    trace_sums(earlier, sum);
+    expect_value("bit set while disabled: wrapped before the write", address[16], 1);
+    reg_write(TRACE_CTRL, TRACE_FREEZE_AT_WRAP);
+    reg_expect(TRACE_STATUS, 32'h1, "bit set while disabled: TRACE_STATUS");
+    reg_write(TRACE_READ_ADDR, address[10:0]);
+    reg_read(TRACE_READ_LO, v, "bit set while disabled: trace read");
+    reg_write(TRACE_CTRL, TRACE_ENABLE | TRACE_FREEZE_AT_WRAP);
+    #(16.0 * slowest_period);
+    reg_expect(TRACE_STATUS, 32'h1, "bit set while disabled, then enabled: TRACE_STATUS");
+    reg_expect(WRITE_ADDR, address, "bit set while disabled: WRITE_ADDR");
+    trace_sums(later, sum_after);
+    expect_value("bit set while disabled: records written", sum_after, sum);
+    reg_write(TRACE_CTRL, 32'h0);
+    pattern_period = 0;
+  endtask
+
+  // frozen at an unknown point of its pass: the address against the records written, and the read-back
+  task automatic check_wrap_freeze_late(string label);
+    logic [31:0] address;
+    logic [31:0] written [4];
+    logic [31:0] sum;
+    reg_expect(TRACE_STATUS, 32'h1, {label, ": TRACE_STATUS"});
+    reg_read(WRITE_ADDR, address);
+    expect_value({label, ": wrapped"}, address[16], 1);
+    trace_sums(written, sum);
+    expect_value({label, ": WRITE_ADDR against the records written"}, address[10:0], sum[10:0]);
+    read_paused(64);
+    check_trace(label, '1, '0);
+  endtask
+
+  // one domain's reset in mid-traffic: only an mclk reset clears the bit
+  task automatic freeze_bit_through_reset(int d);
+    logic [31:0] v;
+    logic [31:0] rdata;
+    int status;
+    string label;
+    label = {"freeze at wrap through the reset of ", domain_name(d)};
+
+    reset_all();
+    setup_ports('1, CONTROL_MONITOR | CONTROL_TRACE, '0);
+    clear_states();
+    start_pattern(2, '1, $realtime + 2.0, 1.0e9);
+    reg_write(TRACE_CTRL, TRACE_ENABLE | TRACE_RESTART | TRACE_FREEZE_AT_WRAP);
+    #(40.0 * slowest_period);
+    drop_reset(d);
+    #(9.6 * slowest_period + random_ns(4.8 * slowest_period));
+    raise_reset(d);
+    wait_release_edge(d);
+    @(fclk_tick);
+
+    // first cycle after the reset
+    if (d == DOMAIN_M) begin
+      ahb_access(TRACE_CTRL, 1'b1, 3'd2, TRACE_ENABLE | TRACE_FREEZE_AT_WRAP, rdata, status, 1'b1);
+      expect_value({label, ": write in the first cycle after, status"}, status, 1);
+    end else begin
+      ahb_access(TRACE_CTRL, 1'b0, 3'd2, 32'h0, rdata, status, 1'b1);
+      expect_value({label, ": read in the first cycle after, status"}, status, d == DOMAIN_C ? 0 : 1);
+      if (d == DOMAIN_C)
+        expect_value({label, ": read in the first cycle after"}, rdata, TRACE_ENABLE | TRACE_FREEZE_AT_WRAP);
+    end
+    poll_register(DOMAIN_STATUS, 32'h3, 32'h0, 80, {label, ": crossings open"}, v);
+    check_config({"the reset of ", domain_name(d), " with the bit set"});
+
+    if (d == DOMAIN_M) begin
+      reg_expect(TRACE_CTRL, 32'h0, {label, ": TRACE_CTRL"});
+      reg_expect(WRITE_ADDR, 32'h0, {label, ": WRITE_ADDR"});
+      reg_expect(TRACE_STATUS, 32'h0, {label, ": TRACE_STATUS"});
+
+      // enabled without the bit, the trace keeps wrapping
+      setup_ports(16'hF000, CONTROL_MONITOR | CONTROL_TRACE, '0);
+      reg_write(TRACE_CTRL, TRACE_ENABLE);
+      #(1300.0 * slowest_period);
+      reg_read(WRITE_ADDR, v);
+      expect_value({label, ": wrapped after the reset"}, v[16], 1);
+      reg_expect(TRACE_STATUS, 32'h0, {label, ": not frozen at the wrap after the reset"});
+    end else begin
+      reg_expect(TRACE_CTRL, TRACE_ENABLE | TRACE_FREEZE_AT_WRAP, {label, ": TRACE_CTRL"});
+      setup_ports(domain_ports(d), CONTROL_MONITOR | CONTROL_TRACE, '0);
+      wait_frozen(1600, {label, ": freeze at the wrap after the reset"}, v);
+      for (int p = 0; p < PORTS; p++)
+        seq_floor[p] = 0;
+      check_wrap_freeze(label, ~domain_ports(d), 64);
+    end
+    pattern_period = 0;
+  endtask
+
+  task automatic test_freeze_cases();
+    freeze_control_bits();
+    run_case("freeze_wrap");
+    run_case("wrap_stop");
+    run_case("wrap_stop_late");
+    run_case("wrap_trace_stop");
+    run_case("wrap_count");
+    run_case("wrap_count_cut");
+    run_case("wrap_early");
+  endtask
+
+  task automatic test_freeze_at_wrap();
+    freeze_full_rate();
+    freeze_bit_through_reset(DOMAIN_M);
+    freeze_bit_through_reset(DOMAIN_C);
+    freeze_bit_through_reset(DOMAIN_F);
+  endtask
+
   // one process per test; a run names one test or several, separated by commas, taken in turn
   string test_step = "";
   event step_start;
   bit step_done = 1'b0;
 
   function automatic bit test_known(string name);
-    string names [16];
+    string names [18];
     names = '{"workload", "latency", "sequence", "replay", "reset_m", "reset_c", "reset_f", "wrap_freeze",
-              "post_count", "order", "ahb_errors", "stop_step", "timestamp", "lost_count", "count", "memory_queue"};
+              "post_count", "order", "ahb_errors", "stop_step", "timestamp", "lost_count", "count", "memory_queue",
+              "freeze_cases", "freeze_at_wrap"};
     foreach (names[i])
       if (name == names[i])
         return 1'b1;
@@ -3970,6 +4214,22 @@ module hawea_dbg_tb;
     @(step_start);
     if (test_step == "stop_step") begin
       test_stop_step();
+      step_done = 1'b1;
+    end
+  end
+
+  initial forever begin
+    @(step_start);
+    if (test_step == "freeze_cases") begin
+      test_freeze_cases();
+      step_done = 1'b1;
+    end
+  end
+
+  initial forever begin
+    @(step_start);
+    if (test_step == "freeze_at_wrap") begin
+      test_freeze_at_wrap();
       step_done = 1'b1;
     end
   end

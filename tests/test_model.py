@@ -73,12 +73,12 @@ class GlobalRegisters(unittest.TestCase):
         for comparators in range(1, hm.MAX_COMPARATORS + 1):
             word = hm.Configuration(comparators).read(0x004)
             fields = (word >> 24, word >> 16 & 0xFF, word >> 8 & 0xFF, word >> 3 & 0x1F, word & 7)
-            self.assertEqual(fields, (0x02, 0x02, 24, 0, comparators), f"CONFIG {word:#010x}")
+            self.assertEqual(fields, (0x02, 0x03, 24, 0, comparators), f"CONFIG {word:#010x}")
 
     def test_config_ignores_writes(self):
         configuration = hm.Configuration(2)
         configuration.write(0x004, hm.WORD)
-        self.assertEqual(configuration.read(0x004), 0x02021802)
+        self.assertEqual(configuration.read(0x004), 0x02031802)
 
     def test_domain_status_open(self):
         self.assertEqual(hm.Configuration(3).read(0x008), 0)
@@ -92,7 +92,7 @@ class GlobalRegisters(unittest.TestCase):
             configuration.read(0x1004)
 
     def test_package_values(self):
-        names = {"HUB_ID": 0x48444247, "SCAN_CHAINS": 24, "RELEASE_MAJOR": 0x02, "RELEASE_MINOR": 0x02}
+        names = {"HUB_ID": 0x48444247, "SCAN_CHAINS": 24, "RELEASE_MAJOR": 0x02, "RELEASE_MINOR": 0x03}
         self.assertEqual({name: hm.package_value(name) for name in names}, names)
         self.assertEqual(hm.package_comparators(), hm.package_value("COMPARATORS"))
 
@@ -365,6 +365,121 @@ class Trace(unittest.TestCase):
         merge.cycle(2, {0: 4, 1: 5, 2: 6})
         self.assertEqual((merge.frozen, merge.order), (True, [1, 2, 3, 4, 5]))
 
+
+class FreezeAtWrap(unittest.TestCase):
+    def filled(self, count, freeze_at_wrap=True, post_count=0):
+        merge = hm.TraceMerge(post_count, freeze_at_wrap=freeze_at_wrap)
+        for value in range(count):
+            merge.cycle(value, {3: value})
+        return merge
+
+    def test_control_bits(self):
+        configuration = hm.Configuration(3)
+        configuration.write(hm.TRACE_BASE, 7)
+        self.assertEqual((configuration.trace_enable, configuration.freeze_at_wrap), (True, True))
+        configuration.write(hm.TRACE_BASE, 3)
+        self.assertEqual((configuration.trace_enable, configuration.freeze_at_wrap), (True, False))
+
+    def test_freeze_after_the_wrapping_cycle(self):
+        merge = self.filled(2045)
+        merge.cycle(2045, {0: "a", 1: "b", 2: "c", 3: "d"})
+        self.assertEqual((merge.wrapped, merge.frozen, merge.write_address), (True, False, 1))
+        merge.cycle(2046, {0: "e", 1: "f", 2: "g", 3: "h"})
+        self.assertEqual((merge.frozen, merge.write_address, merge.freeze_cycle), (True, 5, 2046))
+        merge.cycle(2047, {0: "i"})
+        self.assertEqual((merge.write_address, sum(merge.written)), (5, 2053))
+        survivors = merge.read_back()
+        self.assertEqual(survivors[0], 5)
+        self.assertEqual(survivors[-5:], ["d", "e", "f", "g", "h"])
+
+    def test_seven_overwritten_at_most(self):
+        merge = self.filled(2047)
+        merge.cycle(2047, {0: "a", 1: "b", 2: "c", 3: "d"})
+        merge.cycle(2048, {0: "e", 1: "f", 2: "g", 3: "h"})
+        self.assertEqual((merge.frozen, merge.write_address), (True, 7))
+        self.assertEqual(merge.read_back()[0], 7)
+
+    def test_freeze_in_a_cycle_without_records(self):
+        merge = self.filled(2048)
+        self.assertFalse(merge.frozen)
+        merge.cycle(2048, {})
+        self.assertEqual((merge.frozen, merge.write_address), (True, 0))
+        self.assertEqual(merge.read_back(), list(range(2048)))
+
+    def test_bit_off_keeps_wrapping(self):
+        merge = self.filled(2 * hm.TRACE_DEPTH + 10, freeze_at_wrap=False)
+        self.assertEqual((merge.wrapped, merge.frozen, merge.write_address), (True, False, 10))
+
+    def test_bit_set_on_a_wrapped_trace(self):
+        merge = self.filled(2100, freeze_at_wrap=False)
+        merge.control(5)
+        merge.cycle(2100, {0: "a", 3: "b"})
+        self.assertEqual((merge.frozen, merge.write_address), (True, 54))
+
+    def test_enable_without_restart_on_a_wrapped_trace(self):
+        merge = self.filled(2100, freeze_at_wrap=False)
+        merge.control(0)
+        merge.cycle(2100, {3: "lost"})
+        self.assertFalse(merge.frozen)
+        merge.control(5)
+        merge.cycle(2101, {1: "a", 2: "b"})
+        self.assertEqual((merge.frozen, merge.write_address), (True, 54))
+        merge.cycle(2102, {1: "c"})
+        self.assertEqual(merge.write_address, 54)
+
+    def test_bit_set_while_disabled(self):
+        merge = self.filled(2100, freeze_at_wrap=False)
+        merge.control(4)
+        merge.cycle(2100, {3: "lost"})
+        self.assertEqual((merge.frozen, merge.write_address, merge.written[3]), (True, 52, 2100))
+
+    def test_restart_starts_a_new_capture(self):
+        merge = self.filled(2049)
+        merge.cycle(2049, {})
+        self.assertTrue(merge.frozen)
+        merge.control(7)
+        merge.cycle(2050, {0: "a", 1: "b"})
+        self.assertEqual((merge.frozen, merge.wrapped, merge.write_address, merge.written), (False, False, 2, [1, 1, 0, 0]))
+        merge.cycle(2051, {2: "c"})
+        self.assertFalse(merge.frozen)
+
+    def test_stop_in_the_freezing_cycle(self):
+        for kind in (hm.STOP, hm.TRACE_STOP):
+            merge = self.filled(2048, post_count=100)
+            merge.stop(2048, kind)
+            merge.cycle(2048, {3: 77})
+            self.assertEqual((merge.frozen, merge.stop_seen, merge.status() & 3), (True, True, 3))
+
+    def test_stop_after_the_freeze(self):
+        for kind in (hm.STOP, hm.TRACE_STOP):
+            merge = self.filled(2048, post_count=100)
+            merge.cycle(2048, {})
+            merge.stop(2049, kind)
+            merge.cycle(2049, {3: 77})
+            self.assertEqual((merge.frozen, merge.stop_seen, merge.status()), (True, False, 1))
+
+    def test_wrap_ends_the_post_count(self):
+        merge = self.filled(2040, post_count=20)
+        merge.stop(2040, hm.TRACE_STOP)
+        for cycle in range(2040, 2050):
+            merge.cycle(cycle, {3: cycle})
+        self.assertEqual((merge.frozen, merge.post_records, merge.freeze_cycle), (True, 8, 2048))
+
+    def test_count_reached_in_the_freezing_cycle(self):
+        merge = self.filled(2040, post_count=8)
+        merge.stop(2040, hm.TRACE_STOP)
+        for cycle in range(2040, 2049):
+            merge.cycle(cycle, {3: cycle})
+        self.assertEqual((merge.frozen, merge.post_records, merge.early, merge.freeze_cycle), (True, 8, False, 2048))
+
+    def test_early_freeze_in_the_freezing_cycle(self):
+        merge = self.filled(2041, post_count=100)
+        merge.stop(2041, hm.STOP)
+        merge.cycle(2041, {source: hm.encode_record(hm.STOP_MARKER, source, 0, 0, 0, 0) for source in range(4)})
+        merge.cycle(2042, {source: hm.encode_record(hm.DRAINED_MARKER, source, 0, 0, 0, 0) for source in range(3)})
+        self.assertEqual((merge.wrapped, merge.frozen), (True, False))
+        merge.cycle(2043, marker_cycle(3, hm.DRAINED_MARKER))
+        self.assertEqual((merge.frozen, merge.early, merge.status(), merge.write_address), (True, True, 0x1FF3, 1))
 
 class Cases(unittest.TestCase):
     def test_files_current(self):
