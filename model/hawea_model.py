@@ -45,7 +45,7 @@ TRACE_BASE = 0x4000
 HUB_ID = 0x48444247
 SCAN_CHAINS = 24
 RELEASE_MAJOR = 0x02
-RELEASE_MINOR = 0x03
+RELEASE_MINOR = 0x04
 
 PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "hawea_dbg_pkg.sv"
 

@@ -16,6 +16,6 @@ package hawea_dbg_pkg;
 
   // CONFIG[31:16], set by the revision cells
   localparam logic [7:0] RELEASE_MAJOR = 8'h02;
-  localparam logic [7:0] RELEASE_MINOR = 8'h03;
+  localparam logic [7:0] RELEASE_MINOR = 8'h04;
 
 endpackage

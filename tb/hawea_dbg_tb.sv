@@ -8,7 +8,7 @@ module hawea_dbg_tb;
 
   // CONFIG[31:16], taken from the specification rather than the package so that a wrong package value shows
   localparam int RELEASE_MAJOR = 'h02;
-  localparam int RELEASE_MINOR = 'h03;
+  localparam int RELEASE_MINOR = 'h04;
 
   localparam int DOMAIN_C = 0;
   localparam int DOMAIN_F = 1;

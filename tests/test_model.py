@@ -73,12 +73,12 @@ class GlobalRegisters(unittest.TestCase):
         for comparators in range(1, hm.MAX_COMPARATORS + 1):
             word = hm.Configuration(comparators).read(0x004)
             fields = (word >> 24, word >> 16 & 0xFF, word >> 8 & 0xFF, word >> 3 & 0x1F, word & 7)
-            self.assertEqual(fields, (0x02, 0x03, 24, 0, comparators), f"CONFIG {word:#010x}")
+            self.assertEqual(fields, (0x02, 0x04, 24, 0, comparators), f"CONFIG {word:#010x}")
 
     def test_config_ignores_writes(self):
         configuration = hm.Configuration(2)
         configuration.write(0x004, hm.WORD)
-        self.assertEqual(configuration.read(0x004), 0x02031802)
+        self.assertEqual(configuration.read(0x004), 0x02041802)
 
     def test_domain_status_open(self):
         self.assertEqual(hm.Configuration(3).read(0x008), 0)
@@ -92,7 +92,7 @@ class GlobalRegisters(unittest.TestCase):
             configuration.read(0x1004)
 
     def test_package_values(self):
-        names = {"HUB_ID": 0x48444247, "SCAN_CHAINS": 24, "RELEASE_MAJOR": 0x02, "RELEASE_MINOR": 0x03}
+        names = {"HUB_ID": 0x48444247, "SCAN_CHAINS": 24, "RELEASE_MAJOR": 0x02, "RELEASE_MINOR": 0x04}
         self.assertEqual({name: hm.package_value(name) for name in names}, names)
         self.assertEqual(hm.package_comparators(), hm.package_value("COMPARATORS"))
 

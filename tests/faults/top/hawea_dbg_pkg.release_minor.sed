@@ -1,4 +1,4 @@
-# the release field left at release 2.2's number
+# the release field left at release 2.3's number
 # run: +test=freeze_cases
 # expect: CONFIG after the full reset: RELEASE_MINOR
-s/^  localparam logic \[7:0\] RELEASE_MINOR = 8'h03;$/  localparam logic [7:0] RELEASE_MINOR = 8'h02;/
+s/^  localparam logic \[7:0\] RELEASE_MINOR = 8'h04;$/  localparam logic [7:0] RELEASE_MINOR = 8'h03;/
