@@ -64,6 +64,7 @@ module trace_compressor #(
   logic                             load_pending;
 
   logic [STOPPED_DELAY-1:0][3:0]    stopped_history;
+  logic                             stopped_steady;
   logic                             stop_request;
   logic                             markers_enabled;
   logic                             stop_sent;
@@ -239,7 +240,10 @@ module trace_compressor #(
   end
 
   assign stop_due = stop_request & markers_enabled & ~stop_sent & ~timestamp_sent;
-  assign drained_due = stop & stop_sent & ~drained_sent & (&stopped_history[STOPPED_DELAY-1]) & ~(|queue_busy) & ~pending_valid & ~(|record_valid);
+  // Every stage of the history must hold the report, not only the oldest. After a short drop of the
+  // stop the oldest stage still holds the old stop while the records of the drop are on their way.
+  assign stopped_steady = &{stopped, stopped_history};
+  assign drained_due = stop & stop_sent & ~drained_sent & stopped_steady & ~(|queue_busy) & ~pending_valid & ~(|record_valid);
   assign marker_due = stop_due | drained_due;
 
   always_ff @(posedge clock) begin

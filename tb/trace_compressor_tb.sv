@@ -25,6 +25,8 @@ module trace_compressor_tb;
   logic                        record_out_valid;
   logic [63:0]                 record_out;
   logic                        record_out_ready = 1'b1;
+  logic [3:0]                  stopped = '0;
+  logic                        stop = 1'b0;
   logic                        reg_req = 1'b0;
   logic                        reg_write = 1'b0;
   logic [15:0]                 reg_addr = '0;
@@ -43,8 +45,8 @@ module trace_compressor_tb;
     .record_valid     (record_valid),
     .record_match     (record_match),
     .record_field     (record_field),
-    .stopped          (4'd0),
-    .stop             (1'b0),
+    .stopped          (stopped),
+    .stop             (stop),
     .trace_stop       (1'b0),
     .record_out_valid (record_out_valid),
     .record_out       (record_out),
@@ -91,6 +93,9 @@ module trace_compressor_tb;
 
   longint last_record_time = 0;
   int records_seen = 0;
+  int stop_markers = 0;
+  int drained_markers = 0;
+  logic [1:0] last_record_type = hawea_dbg_pkg::RECORD_MATCH;
   int records_refused = 0;
   int quiet = 0;
 
@@ -142,35 +147,48 @@ module trace_compressor_tb;
         record_time = last_record_time + longint'($signed(delta));
         last_record_time = record_time;
         records_seen++;
+        last_record_type = record_type;
         if (record_out_ready !== 1'b1)
           records_refused++;
         quiet = 0;
 
-        if (record_type != hawea_dbg_pkg::RECORD_MATCH)
-          fail($sformatf("record 0x%016h has type %0d, not a match", record_out, record_type));
+        if (record_type == hawea_dbg_pkg::RECORD_TIMESTAMP)
+          fail($sformatf("record 0x%016h has type %0d, not a match or marker", record_out, record_type));
         if (group != COMPRESSOR[1:0])
           fail($sformatf("record 0x%016h carries compressor %0d", record_out, group));
         if ((vector >> COMPARATORS) != 0)
           fail($sformatf("record 0x%016h sets match bits past comparator %0d", record_out, COMPARATORS - 1));
 
-        found = -1;
-        for (int index = next_offer[port]; index < offer_count[port] && found < 0; index++)
-          if (offer_field[port][index] == field)
-            found = index;
-
-        if (found < 0) begin
-          fail($sformatf("port %0d record with field 0x%08h is out of queue order or was never offered (next offer %0d of %0d)",
-                         port, field, next_offer[port], offer_count[port]));
+        if (record_type == hawea_dbg_pkg::RECORD_STOP || record_type == hawea_dbg_pkg::RECORD_DRAINED) begin
+          if (port != 2'd0 || vector != 4'd0 || field != 32'd0)
+            fail($sformatf("marker 0x%016h has a port, match vector or field", record_out));
+          if (record_type == hawea_dbg_pkg::RECORD_STOP)
+            stop_markers++;
+          else
+            drained_markers++;
+          if (drained_markers > stop_markers)
+            fail($sformatf("drained marker %0d after %0d stop markers", drained_markers, stop_markers));
         end
         else begin
-          if (vector[COMPARATORS-1:0] != offer_match[port][found])
-            fail($sformatf("port %0d offer %0d: match vector 0x%0h, offered 0x%0h",
-                           port, found, vector, offer_match[port][found]));
-          if (record_time != offer_time[port][found])
-            fail($sformatf("port %0d offer %0d: time %0d from the deltas, offered at %0d",
-                           port, found, record_time, offer_time[port][found]));
-          offer_out_time[port][found] = cycle;
-          next_offer[port] = found + 1;
+          found = -1;
+          for (int index = next_offer[port]; index < offer_count[port] && found < 0; index++)
+            if (offer_field[port][index] == field)
+              found = index;
+
+          if (found < 0) begin
+            fail($sformatf("port %0d record with field 0x%08h is out of queue order or was never offered (next offer %0d of %0d)",
+                           port, field, next_offer[port], offer_count[port]));
+          end
+          else begin
+            if (vector[COMPARATORS-1:0] != offer_match[port][found])
+              fail($sformatf("port %0d offer %0d: match vector 0x%0h, offered 0x%0h",
+                             port, found, vector, offer_match[port][found]));
+            if (record_time != offer_time[port][found])
+              fail($sformatf("port %0d offer %0d: time %0d from the deltas, offered at %0d",
+                             port, found, record_time, offer_time[port][found]));
+            offer_out_time[port][found] = cycle;
+            next_offer[port] = found + 1;
+          end
         end
       end
       else begin
@@ -296,6 +314,42 @@ module trace_compressor_tb;
     end
     wait_quiet();
     check_lost(refused_before);
+
+    // A stop, then a drop of the stop for one cycle with a handshake on every port during the
+    // drop. The ports report stopped as a stall controller does, from the second cycle of a stop.
+    phase = "stop";
+    for (int port = 0; port < 4; port++)
+      first_offer[port] = offer_count[port];
+    @(negedge clock);
+    stop = 1'b1;
+    repeat (2) @(negedge clock);
+    stopped = 4'hF;
+    wait_quiet();
+    if (stop_markers != 1 || drained_markers != 1)
+      fail($sformatf("%0d stop and %0d drained markers after the stop, expected one each", stop_markers, drained_markers));
+
+    phase = "drop";
+    @(negedge clock);
+    stop = 1'b0;
+    @(negedge clock);
+    stop = 1'b1;
+    stopped = 4'h0;
+    @(negedge clock);
+    offer_cycle(4'b1111);
+    stopped = 4'hF;
+    wait_quiet();
+    if (stop_markers != 2 || drained_markers != 2)
+      fail($sformatf("%0d stop and %0d drained markers after the drop, expected two each", stop_markers, drained_markers));
+    if (last_record_type != hawea_dbg_pkg::RECORD_DRAINED)
+      fail("records of the handshakes during the drop follow the drained marker");
+    $display("[%s] stop markers %0d, drained markers %0d, last record type %0d", phase, stop_markers,
+             drained_markers, last_record_type);
+    for (int port = 0; port < 4; port++)
+      for (int index = first_offer[port]; index < offer_count[port]; index++)
+        if (offer_out_time[port][index] < 0)
+          fail($sformatf("port %0d offer %0d of the drop has no record", port, index));
+    stop = 1'b0;
+    stopped = 4'h0;
 
     $display("records %0d, refused %0d", records_seen, records_refused);
     if (error_count == 0) begin
