@@ -38,6 +38,7 @@ module event_core #(
   localparam logic [1:0] STEP_WAIT_STOPPED = 2'd0;
   localparam logic [1:0] STEP_REQUEST = 2'd1;
   localparam logic [1:0] STEP_RETURN = 2'd2;
+  localparam int COMMAND_LOW_CYCLES = 4;
 
   logic [11:0]           offset;
   logic                  write;
@@ -60,6 +61,13 @@ module event_core #(
   logic [15:0]           count;
   logic                  stop_request;
   logic                  trace_stop_request;
+  logic                  stop_state;
+  logic                  trace_stop_state;
+  logic                  stop_next;
+  logic                  trace_stop_next;
+  logic                  command_drop;
+  logic                  command_free;
+  logic [1:0]            command_hold;
   logic [15:0]           stopped;
   logic                  all_stopped;
   logic [4*C-1:0]        memory_entry;
@@ -171,13 +179,32 @@ module event_core #(
   );
 
   // stop commands
+  assign stop_next = (stop_state & !resume) | software_stop | stop_request;
+  assign trace_stop_next = (trace_stop_state & !resume & !arm) | trace_stop_request;
+
+  // A dropped command stays low for COMMAND_LOW_CYCLES, so that the two-flop synchronizers of
+  // cclk and fclk see every drop that the trace merge sees. A stop or trace stop that comes in
+  // that time is kept in its state flop and raises the command when the hold ends.
+  assign command_drop = ((stop_cmd | trace_stop_cmd) & resume) | (trace_stop_cmd & arm);
+  assign command_free = !command_drop & (command_hold == 2'd0);
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      stop_state <= 1'b0;
+      trace_stop_state <= 1'b0;
       stop_cmd <= 1'b0;
       trace_stop_cmd <= 1'b0;
+      command_hold <= 2'd0;
     end else begin
-      stop_cmd <= (stop_cmd & !resume) | software_stop | stop_request;
-      trace_stop_cmd <= (trace_stop_cmd & !resume & !arm) | trace_stop_request;
+      stop_state <= stop_next;
+      trace_stop_state <= trace_stop_next;
+      stop_cmd <= stop_next & (stop_cmd | command_free);
+      trace_stop_cmd <= trace_stop_next & (trace_stop_cmd | command_free);
+      if (command_drop) begin
+        command_hold <= 2'(COMMAND_LOW_CYCLES - 1);
+      end else if (command_hold != 2'd0) begin
+        command_hold <= command_hold - 2'd1;
+      end
     end
   end
 
