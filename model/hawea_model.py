@@ -34,6 +34,7 @@ STAMP_DELAY = 2
 QUEUE_DELAY = 3
 EVENT_WRITE_DELAY = 3
 SYNC_STAGES = 2
+STOPPED_CYCLES = 2
 
 GLOBAL_BASE = 0x0000
 PORT_BASE = 0x1000
@@ -430,8 +431,10 @@ class Compressor:
         drained_due = stop_cycle is not None and stop_kind == STOP
         marker_cycle = None
         ready_cycle = None
+        # the group's stopped report rises one cycle after the stall, and the drained marker needs it
+        # in its own cycle and in the STOPPED_CYCLES before
         if stop_cycle is not None:
-            ready_cycle = stop_cycle + (2 if any(self.stop_enables) else 1)
+            ready_cycle = stop_cycle + (2 if any(self.stop_enables) else 1) + STOPPED_CYCLES
         cycle = min([m.arrival for m in matches] + ([stop_cycle] if stop_cycle is not None else []), default=0)
 
         while pending or self.held or any(self.queues) or (marker_due and marker_cycle is None) or drained_due:

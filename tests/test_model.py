@@ -247,6 +247,14 @@ class Records(unittest.TestCase):
         self.assertEqual([r[0] for r in fields(e.record for e in emitted)], [0, 2, 0, 3])
         self.assertEqual(emitted[-1].cycle, 25)
 
+    def test_drained_after_two_cycles_of_stopped_reports(self):
+        # the reports rise two cycles after the stop with stop enable set, one cycle without
+        for enables, drained_cycle in (([True] * 4, 14), ([False] * 4, 13)):
+            compressor = hm.Compressor(3, enables)
+            emitted = compressor.run([], stop_cycle=10)
+            self.assertEqual([(e.cycle, e.record >> 62) for e in emitted],
+                             [(10, hm.STOP_MARKER), (drained_cycle, hm.DRAINED_MARKER)])
+
     def test_no_drained_after_trace_stop(self):
         compressor = hm.Compressor(2, [True] * 4)
         emitted = compressor.run(matches(0, [10]), stop_cycle=20, stop_kind=hm.TRACE_STOP)
