@@ -90,6 +90,18 @@ set_false_path -hold -from [get_clocks cclk] -to [get_clocks fclk]
 set_max_delay $cclk_fclk_bound -ignore_clock_latency -from [get_clocks fclk] -to [get_clocks cclk]
 set_false_path -hold -from [get_clocks fclk] -to [get_clocks cclk]
 
+# event FIFO pointers, both ways
+# A writer frees an entry only when the read pointer has come back through its synchronizer. The
+# depth of each event FIFO covers that round trip while mclk runs only if both pointer paths stay
+# within this bound, so they take it in place of the crossing bound above.
+set event_pointer_bound 300
+foreach fifo {u_cluster_events u_fabric_events} {
+  set_max_delay $event_pointer_bound -ignore_clock_latency \
+    -from [get_cells $fifo.write_pointer*] -to [get_cells $fifo.pointer_sync.first_stage*]
+  set_max_delay $event_pointer_bound -ignore_clock_latency \
+    -from [get_cells $fifo.read_pointer*] -to [get_cells $fifo.read_pointer_sync.first_stage*]
+}
+
 # scan ports
 # scan_in and scan_out carry nothing while scan_en is low. A nominal mclk budget times the chain
 # ends, and a bound that holds for chains of every domain replaces it, with no hold check.

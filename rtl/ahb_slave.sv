@@ -200,8 +200,11 @@ module ahb_slave #(
   always_ff @(posedge clock)
     error_second <= error_first;
 
+  // The bridges read the write data in other clocks, so it loads in the request
+  // cycle, whose flops already carry the reset. HWDATA is still valid then,
+  // because the response waits for the block.
   always_ff @(posedge clock)
-    if (start)
+    if (fabric_req | cluster_req | memory_req)
       write_data <= ahb_hwdata;
 
   always_ff @(posedge clock)

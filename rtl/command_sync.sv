@@ -11,7 +11,6 @@ module command_sync #(
   output logic                 step_skipped,
   output logic [PORTS-1:0]     stopped,
   input  logic                 clk,
-  input  logic                 reset,
   input  logic                 isolated,
   output logic                 stop,
   output logic                 trace_stop,
@@ -41,8 +40,10 @@ module command_sync #(
     end
   end
 
+  // the levels cross, so they follow the guard's isolation, which is registered
+  // and includes this domain's reset
   always_ff @(posedge clk) begin
-    if (reset || isolated) begin
+    if (isolated) begin
       request_active <= 1'b0;
       done_level <= 1'b0;
       skipped_level <= 1'b0;

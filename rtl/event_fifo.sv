@@ -1,73 +1,91 @@
 module event_fifo #(
-  parameter int WIDTH = 16
+  parameter int WIDTH = 16,
+  parameter int DEPTH = 6
 ) (
   input  logic             write_clk,
-  input  logic             write_reset,
   input  logic             write_isolated,
   input  logic             write_clear,
   input  logic [WIDTH-1:0] write_match,
   input  logic             read_clk,
-  input  logic             read_reset,
   input  logic             read_isolated,
+  input  logic             read_clear,
   output logic [WIDTH-1:0] read_match
 );
 
-  logic [WIDTH-1:0] entries [4];
-  logic [2:0]       write_gray;
-  logic [2:0]       write_index;
-  logic [2:0]       write_next;
+  // The pointers are Johnson counters of DEPTH bits. Their 2 x DEPTH states
+  // differ in one bit from step to step, so they cross like Gray pointers, the
+  // bit that the next step changes is the one-hot slot, and a pointer DEPTH
+  // steps ahead of another is its inverse.
+  logic [WIDTH-1:0] entries [DEPTH];
+  logic [DEPTH-1:0] write_pointer;
+  logic [DEPTH-1:0] write_next;
+  logic [DEPTH-1:0] read_pointer_synced;
+  logic             full;
   logic             write;
-  logic [2:0]       write_gray_sync;
-  logic [2:0]       read_index;
-  logic [2:0]       read_gray;
-  logic             available;
+  logic [DEPTH-1:0] read_pointer;
+  logic [DEPTH-1:0] read_next;
+  logic [DEPTH-1:0] write_pointer_synced;
   logic             take;
+  logic [WIDTH-1:0] read_entry;
 
   // write side
-  assign write_index = {write_gray[2], write_gray[2] ^ write_gray[1], write_gray[2] ^ write_gray[1] ^ write_gray[0]};
-  assign write_next = write_index + 3'd1;
-  assign write = !write_reset & !write_isolated & (|write_match);
+  // Every term of the write decision comes from a flop of the write clock, so
+  // the pointer and the entry always take the same decision. A vector that
+  // finds the FIFO full is dropped, which happens only while mclk is stopped.
+  sync_2ff #(.WIDTH(DEPTH)) read_pointer_sync (
+    .clk(write_clk),
+    .d(read_pointer),
+    .q(read_pointer_synced)
+  );
+
+  assign write_next = {write_pointer[DEPTH-2:0], ~write_pointer[DEPTH-1]};
+  assign full = write_pointer == ~read_pointer_synced;
+  assign write = !write_isolated & !full & (|write_match);
 
   always_ff @(posedge write_clk) begin
-    if (write) begin
-      entries[write_index[1:0]] <= write_match;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (write & (write_pointer[slot] ^ write_next[slot])) begin
+        entries[slot] <= write_match;
+      end
     end
   end
 
-  // The pointer is cleared only once the reader is isolated, because a pointer
-  // that jumps back while the reader still looks would replay old entries.
+  // both pointers follow the guard's clear, so neither side sees the other jump back
   always_ff @(posedge write_clk) begin
     if (write_clear) begin
-      write_gray <= 3'd0;
+      write_pointer <= '0;
     end else if (write) begin
-      write_gray <= write_next ^ (write_next >> 1);
+      write_pointer <= write_next;
     end
   end
 
   // read side
-  sync_2ff #(.WIDTH(3)) pointer_sync (
+  sync_2ff #(.WIDTH(DEPTH)) pointer_sync (
     .clk(read_clk),
-    .d(write_gray),
-    .q(write_gray_sync)
+    .d(write_pointer),
+    .q(write_pointer_synced)
   );
 
-  // The reader takes one entry per cycle and mclk is faster than both write
-  // clocks, so an entry is read before the writer comes round to it again and
-  // the writer needs no full flag.
-  assign read_gray = read_index ^ (read_index >> 1);
-  assign available = write_gray_sync != read_gray;
-  assign take = !read_reset & !read_isolated & available;
+  assign read_next = {read_pointer[DEPTH-2:0], ~read_pointer[DEPTH-1]};
+  assign take = !read_isolated & (write_pointer_synced != read_pointer);
 
   always_ff @(posedge read_clk) begin
-    if (read_reset || read_isolated) begin
-      read_index <= 3'd0;
-    end else begin
-      read_index <= read_index + {2'd0, available};
+    if (read_clear) begin
+      read_pointer <= '0;
+    end else if (take) begin
+      read_pointer <= read_next;
+    end
+  end
+
+  always_comb begin
+    read_entry = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      read_entry |= entries[slot] & {WIDTH{read_pointer[slot] ^ read_next[slot]}};
     end
   end
 
   always_ff @(posedge read_clk) begin
-    read_match <= take ? entries[read_index[1:0]] : '0;
+    read_match <= take ? read_entry : '0;
   end
 
 endmodule

@@ -130,6 +130,17 @@ module hawea_dbg #(
     .reset   (fabric_reset)
   );
 
+  // registered copies, for state that another domain reads
+  // The synchronizers set their outputs asynchronously, so where a reset enters
+  // such state it is taken from these flops, and every bit sees one decision.
+  logic memory_reset_registered;
+  logic cluster_reset_registered;
+  logic fabric_reset_registered;
+
+  always_ff @(posedge mclk) memory_reset_registered <= memory_reset;
+  always_ff @(posedge cclk) cluster_reset_registered <= cluster_reset;
+  always_ff @(posedge fclk) fabric_reset_registered <= fabric_reset;
+
   // crossing guards
   logic cluster_memory_isolated;
   logic cluster_memory_clear;
@@ -329,7 +340,7 @@ module hawea_dbg #(
 
   register_bridge u_cluster_bridge (
     .near_clock    (fclk),
-    .near_reset    (fabric_reset),
+    .near_reset    (fabric_reset_registered),
     .near_isolated (fabric_cluster_isolated),
     .request       (cluster_bridge_req),
     .write         (fabric_reg_write),
@@ -339,7 +350,7 @@ module hawea_dbg #(
     .read_data     (cluster_bridge_rdata),
     .error         (cluster_bridge_error),
     .far_clock     (cclk),
-    .far_reset     (cluster_reset),
+    .far_reset     (cluster_reset_registered),
     .far_isolated  (cluster_fabric_isolated),
     .reg_req       (cluster_reg_req),
     .reg_write     (cluster_reg_write),
@@ -352,7 +363,7 @@ module hawea_dbg #(
 
   register_bridge u_memory_bridge (
     .near_clock    (fclk),
-    .near_reset    (fabric_reset),
+    .near_reset    (fabric_reset_registered),
     .near_isolated (fabric_memory_isolated),
     .request       (memory_bridge_req),
     .write         (fabric_reg_write),
@@ -362,7 +373,7 @@ module hawea_dbg #(
     .read_data     (memory_bridge_rdata),
     .error         (memory_bridge_error),
     .far_clock     (mclk),
-    .far_reset     (memory_reset),
+    .far_reset     (memory_reset_registered),
     .far_isolated  (memory_fabric_isolated),
     .reg_req       (memory_reg_req),
     .reg_write     (memory_reg_write),
@@ -491,6 +502,7 @@ module hawea_dbg #(
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic        clock;
     logic        reset;
+    logic        reset_registered;
     logic        reg_write;
     logic [7:0]  reg_addr;
     logic [31:0] reg_wdata;
@@ -498,6 +510,7 @@ module hawea_dbg #(
     if (p < 8) begin : g_cluster
       assign clock = cclk;
       assign reset = cluster_reset;
+      assign reset_registered = cluster_reset_registered;
       assign reg_write = cluster_reg_write;
       assign reg_addr = cluster_reg_addr[7:0];
       assign reg_wdata = cluster_reg_wdata;
@@ -509,6 +522,7 @@ module hawea_dbg #(
     end else if (p < 12) begin : g_fabric
       assign clock = fclk;
       assign reset = fabric_reset;
+      assign reset_registered = fabric_reset_registered;
       assign reg_write = fabric_reg_write;
       assign reg_addr = fabric_reg_addr[7:0];
       assign reg_wdata = fabric_reg_wdata;
@@ -520,6 +534,7 @@ module hawea_dbg #(
     end else begin : g_memory
       assign clock = mclk;
       assign reset = memory_reset;
+      assign reset_registered = memory_reset_registered;
       assign reg_write = memory_reg_write;
       assign reg_addr = memory_reg_addr[7:0];
       assign reg_wdata = memory_reg_wdata;
@@ -600,18 +615,19 @@ module hawea_dbg #(
     );
 
     stall_controller u_stall (
-      .clk          (clock),
-      .reset        (reset),
-      .stop         (port_stop[p]),
-      .stop_enable  (stop_enable),
-      .step_request (port_step_request[p]),
-      .pin_valid    (port_valid[p]),
-      .pin_ready    (port_ready[p]),
-      .handshake    (handshake),
-      .stall        (port_stall[p]),
-      .stopped      (port_stopped[p]),
-      .step_done    (port_step_done[p]),
-      .step_skipped (port_step_skipped[p])
+      .clk              (clock),
+      .reset            (reset),
+      .reset_registered (reset_registered),
+      .stop             (port_stop[p]),
+      .stop_enable      (stop_enable),
+      .step_request     (port_step_request[p]),
+      .pin_valid        (port_valid[p]),
+      .pin_ready        (port_ready[p]),
+      .handshake        (handshake),
+      .stall            (port_stall[p]),
+      .stopped          (port_stopped[p]),
+      .step_done        (port_step_done[p]),
+      .step_skipped     (port_step_skipped[p])
     );
   end
 
@@ -627,7 +643,6 @@ module hawea_dbg #(
     .step_skipped      (cluster_step_skipped),
     .stopped           (cluster_stopped),
     .clk               (cclk),
-    .reset             (cluster_reset),
     .isolated          (cluster_memory_isolated),
     .stop              (cluster_stop),
     .trace_stop        (cluster_trace_stop),
@@ -649,7 +664,6 @@ module hawea_dbg #(
     .step_skipped      (fabric_step_skipped),
     .stopped           (fabric_stopped),
     .clk               (fclk),
-    .reset             (fabric_reset),
     .isolated          (fabric_memory_isolated),
     .stop              (fabric_stop),
     .trace_stop        (fabric_trace_stop),
@@ -664,30 +678,30 @@ module hawea_dbg #(
   logic [4*C-1:0] fabric_match;
 
   event_fifo #(
-    .WIDTH (8 * C)
+    .WIDTH (8 * C),
+    .DEPTH (7)
   ) u_cluster_events (
     .write_clk      (cclk),
-    .write_reset    (cluster_reset),
     .write_isolated (cluster_memory_isolated),
     .write_clear    (cluster_memory_clear),
     .write_match    (port_event_match[7:0]),
     .read_clk       (mclk),
-    .read_reset     (memory_reset),
     .read_isolated  (memory_cluster_isolated),
+    .read_clear     (memory_cluster_clear),
     .read_match     (cluster_match)
   );
 
   event_fifo #(
-    .WIDTH (4 * C)
+    .WIDTH (4 * C),
+    .DEPTH (6)
   ) u_fabric_events (
     .write_clk      (fclk),
-    .write_reset    (fabric_reset),
     .write_isolated (fabric_memory_isolated),
     .write_clear    (fabric_memory_clear),
     .write_match    (port_event_match[11:8]),
     .read_clk       (mclk),
-    .read_reset     (memory_reset),
     .read_isolated  (memory_fabric_isolated),
+    .read_clear     (memory_fabric_clear),
     .read_match     (fabric_match)
   );
 
@@ -695,7 +709,7 @@ module hawea_dbg #(
     .COMPARATORS (C)
   ) u_event_core (
     .clk                  (mclk),
-    .reset                (memory_reset),
+    .reset                (memory_reset_registered),
     .scan_en              (scan_en),
     .reg_req              (memory_block_req[5]),
     .reg_write            (memory_reg_write),

@@ -108,12 +108,16 @@ module port_monitor #(
   end
 
   // event stage
+  // The event vector is written whole into the event FIFO, so its bits take the
+  // reset only through blocked_tap, and all of them see one decision.
+  always_ff @(posedge clk) begin
+    event_match <= match;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      event_match <= '0;
       record_valid <= 1'b0;
     end else begin
-      event_match <= match;
       record_valid <= trace_enable & (|match);
     end
   end

@@ -1,6 +1,7 @@
 module stall_controller (
   input  logic clk,
   input  logic reset,
+  input  logic reset_registered,
   input  logic stop,
   input  logic stop_enable,
   input  logic step_request,
@@ -44,14 +45,17 @@ module stall_controller (
       release_first <= 1'b0;
       step_done <= 1'b0;
       step_skipped <= 1'b0;
-      stopped <= 1'b0;
     end else begin
       releasing <= step_request & (release_start | (releasing & (release_first | !handshake)));
       release_first <= release_start;
       step_done <= step_request & (step_done | (releasing & !release_first & handshake));
       step_skipped <= step_request & (step_skipped | release_skip);
-      stopped <= stop & (stall | !stop_enable);
     end
+  end
+
+  // the report crosses into mclk, so it takes the reset through a flop
+  always_ff @(posedge clk) begin
+    stopped <= !reset_registered & stop & (stall | !stop_enable);
   end
 
 endmodule

@@ -49,7 +49,7 @@ reason = "AHB-Lite HTRANS bit 0 only tells SEQ from NONSEQ and BUSY from IDLE; a
 # crossings between mclk, cclk and fclk, and the reset inputs
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_port[*].u_stall.stopped", "g_record_fifo[*].u_fifo.read_gray", "g_record_fifo[*].u_fifo.write_gray", "u_cluster_bridge.far_acknowledge", "u_cluster_bridge.near_request", "u_cluster_command.done_level", "u_cluster_command.skipped_level", "u_cluster_events.write_gray", "u_cluster_memory_guard.a_acknowledge", "u_cluster_memory_guard.a_request", "u_cluster_memory_guard.b_acknowledge", "u_cluster_memory_guard.b_request", "u_event_core.cluster_step_request", "u_event_core.fabric_step_request", "u_event_core.stop_cmd", "u_event_core.trace_stop_cmd", "u_fabric_cluster_guard.a_acknowledge", "u_fabric_cluster_guard.a_request", "u_fabric_cluster_guard.b_acknowledge", "u_fabric_cluster_guard.b_request", "u_fabric_command.done_level", "u_fabric_command.skipped_level", "u_fabric_events.write_gray", "u_fabric_memory_guard.a_acknowledge", "u_fabric_memory_guard.a_request", "u_fabric_memory_guard.b_acknowledge", "u_fabric_memory_guard.b_request", "u_memory_bridge.far_acknowledge", "u_memory_bridge.near_request"]
+from = ["g_port[*].u_stall.stopped", "g_record_fifo[*].u_fifo.read_gray", "g_record_fifo[*].u_fifo.write_gray", "u_cluster_bridge.far_acknowledge", "u_cluster_bridge.near_request", "u_cluster_command.done_level", "u_cluster_command.skipped_level", "u_cluster_events.read_pointer", "u_cluster_events.write_pointer", "u_cluster_memory_guard.a_acknowledge", "u_cluster_memory_guard.a_request", "u_cluster_memory_guard.b_acknowledge", "u_cluster_memory_guard.b_request", "u_event_core.cluster_step_request", "u_event_core.fabric_step_request", "u_event_core.stop_cmd", "u_event_core.trace_stop_cmd", "u_fabric_cluster_guard.a_acknowledge", "u_fabric_cluster_guard.a_request", "u_fabric_cluster_guard.b_acknowledge", "u_fabric_cluster_guard.b_request", "u_fabric_command.done_level", "u_fabric_command.skipped_level", "u_fabric_events.read_pointer", "u_fabric_events.write_pointer", "u_fabric_memory_guard.a_acknowledge", "u_fabric_memory_guard.a_request", "u_fabric_memory_guard.b_acknowledge", "u_fabric_memory_guard.b_request", "u_memory_bridge.far_acknowledge", "u_memory_bridge.near_request"]
 reason = "two-flop synchronizers: Gray FIFO pointers, the guards' request and acknowledge levels, the bridges' four-phase request and acknowledge, the command levels and the per-port stopped reports"
 
 [[crossing]]
