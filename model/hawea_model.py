@@ -8,7 +8,7 @@ GROUP_PORTS = 4
 COMPRESSORS = 4
 MAX_COMPARATORS = 4
 QUEUE_DEPTH = 4
-EVENT_FIFO_DEPTH = 4
+EVENT_FIFO_DEPTH = {"c": 7, "f": 6}
 RECORD_FIFO_DEPTH = 64
 TRACE_DEPTH = 2048
 TRACE_BANKS = 8
@@ -664,6 +664,7 @@ class CrossingFifo:
         self.depth = depth
         self.next = 0
         self.visible = 0
+        self.read_cycles = []
 
     def next_arrival(self):
         """Cycle from which the next unread entry is visible, or None."""
@@ -676,7 +677,17 @@ class CrossingFifo:
         if self.next == self.visible:
             return None
         self.next += 1
+        self.read_cycles.append(cycle)
         return self.entries[self.next - 1][1]
+
+
+def check_writer_view(domain, write_edges, read_cycles, timing, depth):
+    """The writer sees an entry until the read pointer, loaded at the end of the read cycle, has
+    passed its two flops; a write that would find all depth entries counted is a false full."""
+    freed = [timing.crossing("m", cycle + 1, domain) + 1 for cycle in read_cycles]
+    for index, edge in enumerate(write_edges):
+        counted = sum(1 for earlier in range(index) if earlier >= len(freed) or freed[earlier] > edge)
+        assert counted < depth, f"event FIFO of domain {domain} full at write edge {edge} while mclk runs"
 
 
 def run_sequencer(configuration, entries, timing):
@@ -694,10 +705,10 @@ def run_sequencer(configuration, entries, timing):
 
     sequencer = Sequencer(configuration.states, configuration.comparators, configuration.armed)
     last = max((queue[-1][0] for queue in arrivals.values() if queue), default=0)
-    fifos = {domain: CrossingFifo(queue, EVENT_FIFO_DEPTH) for domain, queue in arrivals.items()}
+    fifos = {domain: CrossingFifo(queue, EVENT_FIFO_DEPTH.get(domain, 4)) for domain, queue in arrivals.items()}
     cycle = 0
     trigger_cycle = None
-    while cycle <= last + 4 * EVENT_FIFO_DEPTH and trigger_cycle is None:
+    while cycle <= last + 4 * max(EVENT_FIFO_DEPTH.values()) and trigger_cycle is None:
         vectors = {}
         for fifo in fifos.values():
             entry = fifo.read(cycle)
@@ -712,6 +723,11 @@ def run_sequencer(configuration, entries, timing):
         arrivals = [a for a in (fifo.next_arrival() for fifo in fifos.values()) if a is not None]
         if arrivals and trigger_cycle is None:
             cycle = max(cycle, min(arrivals))
+
+    for domain in EVENT_FIFO_DEPTH:
+        edges = [cycle + EVENT_WRITE_DELAY for cycle in sorted(entries.get(domain, {}))]
+        check_writer_view(domain, edges[:len(fifos[domain].read_cycles) + 1], fifos[domain].read_cycles,
+                          timing, EVENT_FIFO_DEPTH[domain])
     return sequencer, trigger_cycle
 
 
