@@ -66,7 +66,7 @@ stamp = mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $
 
 include tools/tools.mk
 
-.PHONY: FORCE synth equivalence equivalence-placed sim sim-long sim-grades sim-queue sim-queue-fault sim-mutants model model-test floorplan place check check-fault check-spares-fault early ci signoff clean
+.PHONY: FORCE reset-crossings reset-crossings-fault synth equivalence equivalence-placed sim sim-long sim-grades sim-queue sim-queue-fault sim-mutants model model-test floorplan place check check-fault check-spares-fault early ci signoff clean
 
 # func constraints of each grade: the grade's figures ahead of the shared file
 $(BUILD)/constraints/func_%.sdc: constraints/mclk_%.sdc constraints/func.sdc
@@ -166,6 +166,43 @@ MODEL_TEST := tests/test_model.py
 
 model-test:
 	python3 $(MODEL_TEST)
+
+# asynchronously asserted resets into crossing state, on a netlist of generic cells that Yosys
+# writes from the RTL, and the same check on a copy with a known fault, which it must fail
+RESET_CROSSING_DIR := $(BUILD)/reset_crossings
+RESET_CROSSING_CELLS := rtl/macros/fakeram_256x64.v rtl/macros/fakeregfile_64x64.v \
+  tests/models/ICGx1_ASAP7_75t_R.v tests/models/TIEHIx1_ASAP7_75t_R.v tests/models/TIELOx1_ASAP7_75t_R.v
+RESET_CROSSING_FAULT := tests/faults/event_fifo.write_reset.sed
+reset_crossing_netlist = yosys -q -l $(2:.json=.log) -p "read_verilog -lib $(RESET_CROSSING_CELLS); \
+  read_slang -f $(1) --top $(TOP); hierarchy -top $(TOP); proc; flatten; memory; techmap; opt -fast; \
+  opt_clean; write_json $(2)"
+
+$(RESET_CROSSING_DIR)/rtl/$(TOP).json: $(RTL_INPUTS) $(RESET_CROSSING_CELLS)
+	mkdir -p $(@D)
+	$(call reset_crossing_netlist,$(RTL_LIST),$@)
+
+$(RESET_CROSSING_DIR)/fault/files.f: $(RESET_CROSSING_FAULT) $(RTL_INPUTS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for name in event_fifo $(TOP); do \
+	  sed -f $< rtl/$$name.sv > $(@D)/$$name.sv; \
+	  if cmp -s $(@D)/$$name.sv rtl/$$name.sv; then echo "fault changes nothing in rtl/$$name.sv"; exit 1; fi; \
+	done
+	sed -e 's:^rtl/\(event_fifo\|$(TOP)\)\.sv$$:$(@D)/\1.sv:' $(RTL_LIST) > $@
+	test $$(grep -c '^$(@D)/' $@) -eq 2
+
+$(RESET_CROSSING_DIR)/fault/$(TOP).json: $(RESET_CROSSING_DIR)/fault/files.f $(RESET_CROSSING_CELLS)
+	$(call reset_crossing_netlist,$<,$@)
+
+reset-crossings: $(RESET_CROSSING_DIR)/rtl/$(TOP).json
+	python3 scripts/reset_crossing_check.py $< | tee $(RESET_CROSSING_DIR)/rtl/report.txt
+
+reset-crossings-fault: $(RESET_CROSSING_DIR)/fault/$(TOP).json
+	if python3 scripts/reset_crossing_check.py $< > $(RESET_CROSSING_DIR)/fault/report.txt; then \
+	  echo "reset-crossings-fault: the check passed the event FIFO with the reset in its write enable"; exit 1; fi
+	grep '^FAIL u_cluster_events\.' $(RESET_CROSSING_DIR)/fault/report.txt
+	grep '^FAIL u_fabric_events\.' $(RESET_CROSSING_DIR)/fault/report.txt
+	tail -n 1 $(RESET_CROSSING_DIR)/fault/report.txt
 
 # model checks
 ifeq ($(wildcard model/murphi/model.mk),)
