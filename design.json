@@ -72,7 +72,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,record_fifo",
       "+test=sequence",
       "+test=replay",
       "+test=reset_m",

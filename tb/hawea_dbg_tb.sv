@@ -20,6 +20,7 @@ module hawea_dbg_tb;
   localparam int MODE_SCHEDULE = 3;
   localparam int MODE_FREE = 4;
   localparam int MODE_FLOOD = 5;
+  localparam int MODE_SPACED = 6;
 
   localparam int LOG_DEPTH = 4096;
   localparam int TRACE_DEPTH = 2048;
@@ -257,6 +258,10 @@ module hawea_dbg_tb;
   real slowest_period;
 
   // clocks
+  // mclk can be held low from the end of a cycle, as the integration allows. It restarts with a rising edge at
+  // the time of its release, and phase_m moves there so that next_edge stays true.
+  bit mclk_held = 1'b0;
+  bit mclk_stopped = 1'b0;
   real phase_m;
   real phase_c;
   real phase_f;
@@ -307,6 +312,11 @@ module hawea_dbg_tb;
         high = high_time(mclk_period);
         #(phase_m);
         forever begin
+          if (mclk_held) begin
+            mclk_stopped = 1'b1;
+            wait (!mclk_held);
+            mclk_stopped = 1'b0;
+          end
           mclk = 1'b1;
           #(high);
           mclk = 1'b0;
@@ -458,6 +468,9 @@ module hawea_dbg_tb;
   int unsigned last_mark_seq [PORTS];
   int unsigned seq_floor [PORTS];
   longint unsigned flood_handshakes [PORTS];
+  int spaced_left [PORTS];
+  int spaced_gap [PORTS];
+  int spaced_wait [PORTS];
 
   // pattern traffic
   int pattern_period = 0;
@@ -516,6 +529,7 @@ module hawea_dbg_tb;
       stall_fall[p] = -1.0;
       seq_floor[p] = 0;
       flood_handshakes[p] = 0;
+      spaced_left[p] = 0;
     end
     for (int d = 0; d < 3; d++) begin
       edge_count[d] = 0;
@@ -588,6 +602,15 @@ module hawea_dbg_tb;
     header = traffic_header(p, s);
     if (port_mode[p] == MODE_PATTERN)
       drive = pattern_slot_valid[d] && pattern_ports[p] && pattern_slot[d] == p % 4;
+    if (port_mode[p] == MODE_SPACED && spaced_left[p] > 0) begin
+      if (spaced_wait[p] == 0) begin
+        drive = 1'b1;
+        spaced_left[p]--;
+        spaced_wait[p] = spaced_gap[p] - 1;
+      end else begin
+        spaced_wait[p]--;
+      end
+    end
     if (port_mode[p] == MODE_SCHEDULE && schedule_origin_set[d]) begin
       longint unsigned cycle;
       cycle = edge_count[d] - schedule_origin[d];
@@ -753,6 +776,18 @@ module hawea_dbg_tb;
       frst_n = 1'b1;
     if (d == DOMAIN_M)
       mrst_n = 1'b1;
+  endtask
+
+  // mclk stop and restart
+  task automatic stop_mclk();
+    mclk_held = 1'b1;
+    wait (mclk_stopped == 1'b1);
+  endtask
+
+  task automatic start_mclk();
+    phase_m = $realtime;
+    mclk_held = 1'b0;
+    wait (mclk_stopped == 1'b0);
   endtask
 
   task automatic wait_release_edge(int d);
@@ -1092,6 +1127,14 @@ module hawea_dbg_tb;
     for (int p = 0; p < PORTS; p++)
       if (ports[p])
         port_mode[p] = MODE_PATTERN;
+  endtask
+
+  // handshakes a fixed number of port cycles apart, the first at the next edge
+  task automatic send_spaced(int p, int count, int gap);
+    spaced_gap[p] = gap;
+    spaced_wait[p] = 0;
+    spaced_left[p] = count;
+    port_mode[p] = MODE_SPACED;
   endtask
 
   task automatic send_marks(int p, int count, real after_ns);
@@ -3509,6 +3552,91 @@ module hawea_dbg_tb;
     reg_expect(compressor_register(1, 0), 32'h0, "LOST of compressor 1 after a clear");
   endtask
 
+  // record FIFOs filled with mclk stopped
+  // Ports 1, 6 and 9 fill FIFOs 0, 1 and 2 at once. Their handshakes are eight cycles apart, so no queue drops,
+  // and each FIFO must take its first 64 records and count the rest in LOST.
+  localparam int FIFO_DEPTH = 64;
+
+  task automatic record_fifo_fill(int count);
+    int ports [3];
+    int unsigned first [3];
+    int taken [3];
+    int kept;
+    logic [31:0] written;
+    logic [31:0] lost;
+    logic [31:0] v;
+    string label;
+    ports = '{1, 6, 9};
+    label = $sformatf("%0d records with mclk stopped", count);
+    kept = count < FIFO_DEPTH ? count : FIFO_DEPTH;
+    reg_write(TRACE_CTRL, TRACE_ENABLE | TRACE_RESTART);
+    for (int c = 0; c < 3; c++)
+      reg_write(compressor_register(c, 0), 32'h0);
+    foreach (ports[i]) begin
+      first[i] = handshakes[ports[i]];
+      seq_floor[ports[i]] = first[i];
+    end
+    #(4.0 * slowest_period);
+
+    // fill
+    stop_mclk();
+    foreach (ports[i])
+      send_spaced(ports[i], count, 8);
+    foreach (ports[i])
+      wait (spaced_left[ports[i]] == 0);
+    #(12.0 * slowest_period + random_ns(mclk_period));
+    start_mclk();
+    #(96.0 * slowest_period);
+
+    // counts, before the stop markers add to WRITTEN
+    foreach (ports[i]) begin
+      int made;
+      made = handshakes[ports[i]] - first[i];
+      if (made != count)
+        fail($sformatf("%s: port %0d made %0d handshakes", label, ports[i], made));
+      reg_read(WRITTEN + 16'(4 * i), written);
+      reg_read(compressor_register(i, 0), lost);
+      expect_value($sformatf("%s: WRITTEN + LOST of compressor %0d", label, i), written + lost, made);
+      expect_value($sformatf("%s: LOST of compressor %0d", label, i), lost, made > FIFO_DEPTH ? made - FIFO_DEPTH : 0);
+    end
+
+    // read-back: the first records of each port, in order
+    reg_write(EVENT_CTRL, EVENT_STOP);
+    wait_frozen(160, {label, ": freeze"}, v);
+    read_trace(0);
+    check_trace(label, 16'h0242, 16'h0);
+    foreach (ports[i])
+      taken[i] = 0;
+    for (int r = 0; r < trace_count; r++) begin
+      if (trace_record[r][63:62] != RECORD_MATCH)
+        continue;
+      foreach (ports[i])
+        if (4 * trace_record[r][61:60] + trace_record[r][59:58] == ports[i]) begin
+          if (trace_record[r][31:0] != header_field(ports[i], first[i] + taken[i]))
+            fail($sformatf("%s: record %0d of port %0d is no header of handshake %0d", label, r, ports[i],
+                           first[i] + taken[i]));
+          taken[i]++;
+        end
+    end
+    foreach (ports[i])
+      if (taken[i] != kept)
+        fail($sformatf("%s: %0d records of port %0d in the trace, expected %0d", label, taken[i], ports[i], kept));
+    reg_write(EVENT_CTRL, EVENT_RESUME);
+  endtask
+
+  task automatic test_record_fifo();
+    int counts [6];
+    counts = '{10, 63, 64, 65, 66, 80};
+    reset_all();
+    setup_ports(16'h0242, CONTROL_MONITOR | CONTROL_TRACE, 16'h0);
+    clear_states();
+    foreach (counts[i])
+      record_fifo_fill(counts[i]);
+    all_idle();
+    for (int p = 0; p < PORTS; p++)
+      seq_floor[p] = 0;
+  endtask
+
   // saturating count
   localparam logic [31:0] COUNT_FULL = 32'hFFFF_FFFF;
   localparam logic [31:0] STATUS_SATURATED = 32'h4;
@@ -4118,10 +4246,10 @@ module hawea_dbg_tb;
   bit step_done = 1'b0;
 
   function automatic bit test_known(string name);
-    string names [18];
+    string names [19];
     names = '{"workload", "latency", "sequence", "replay", "reset_m", "reset_c", "reset_f", "wrap_freeze",
               "post_count", "order", "ahb_errors", "stop_step", "timestamp", "lost_count", "count", "memory_queue",
-              "freeze_cases", "freeze_at_wrap"};
+              "freeze_cases", "freeze_at_wrap", "record_fifo"};
     foreach (names[i])
       if (name == names[i])
         return 1'b1;
@@ -4230,6 +4358,14 @@ module hawea_dbg_tb;
     @(step_start);
     if (test_step == "freeze_at_wrap") begin
       test_freeze_at_wrap();
+      step_done = 1'b1;
+    end
+  end
+
+  initial forever begin
+    @(step_start);
+    if (test_step == "record_fifo") begin
+      test_record_fifo();
       step_done = 1'b1;
     end
   end
