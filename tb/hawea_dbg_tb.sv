@@ -3552,6 +3552,123 @@ module hawea_dbg_tb;
     reg_expect(compressor_register(1, 0), 32'h0, "LOST of compressor 1 after a clear");
   endtask
 
+  // stop that drops for a few mclk cycles
+  // RESUME and ARM in one write take the stop command down, and port 12, which matches in every mclk cycle, fires
+  // the stop action again in the next cycle. Whether a port domain sees so short a fall depends on the phase of
+  // mclk, and a write from fclk always lands at nearly the same fclk phase. Each round therefore holds mclk while
+  // the write waits at its crossing and restarts it at another point of the cclk and fclk pattern.
+  localparam int DIP_ROUNDS = 16;
+  localparam logic [15:0] DIP_TRACED = 16'hEFFF;
+
+  task automatic stop_dip_round(int round);
+    int unsigned first [PORTS];
+    int drained_at [4];
+    int stop_at [4];
+    logic [31:0] v;
+    string label;
+    label = $sformatf("stop dip %0d", round);
+
+    // stop off in every domain
+    for (int p = 0; p < PORTS; p++)
+      if (DIP_TRACED[p])
+        port_mode[p] = MODE_IDLE;
+    reg_write(EVENT_CTRL, EVENT_RESUME | EVENT_DISARM);
+    wait_stalls('1, 1'b0, 32, {label, ": RESUME"});
+    #(16.0 * slowest_period);
+
+    // first stop, with the ports idle
+    reg_write(TRACE_CTRL, TRACE_ENABLE | TRACE_RESTART);
+    reg_write(EVENT_CTRL, EVENT_ARM);
+    wait_frozen(160, {label, ": first stop"}, v);
+    expect_value({label, ": TRACE_STATUS after the first stop"}, v, 32'h1FF3);
+
+    // traffic held by the stalls, then the dip
+    for (int p = 0; p < PORTS; p++)
+      if (DIP_TRACED[p])
+        port_mode[p] = MODE_FREE;
+    #(4.0 * slowest_period);
+    reg_write(TRACE_CTRL, TRACE_ENABLE | TRACE_RESTART);
+    for (int p = 0; p < PORTS; p++) begin
+      first[p] = handshakes[p];
+      seq_floor[p] = handshakes[p];
+    end
+    stop_mclk();
+    fork
+      reg_write(EVENT_CTRL, EVENT_RESUME | EVENT_ARM);
+    join_none
+    repeat (6) @(fclk_tick);
+    #((round * 0.6180339 - $floor(round * 0.6180339)) * 4.0 * fclk_period);
+    start_mclk();
+    wait (ahb_pending == 1'b0);
+
+    // new markers from every source, and the early freeze
+    #(48.0 * slowest_period);
+    reg_read(TRACE_STATUS, v);
+    expect_value({label, ": TRACE_STATUS after the stop came back"}, v, 32'h1FF3);
+    for (int c = 0; c < 4; c++)
+      reg_expect(compressor_register(c, 4), 32'h3, $sformatf("%s: STATUS of compressor %0d", label, c));
+    expect_event_status(0, 1'b1, 1'b1, 1'b1, 0, label);
+    if (v[0] !== 1'b1)
+      return;
+
+    // every transfer of the dip ahead of its drained marker
+    read_trace(0);
+    check_trace(label, DIP_TRACED, 16'h0);
+    for (int c = 0; c < 4; c++) begin
+      drained_at[c] = -1;
+      stop_at[c] = -1;
+    end
+    for (int i = 0; i < trace_count; i++) begin
+      if (trace_record[i][63:62] == RECORD_DRAINED && drained_at[trace_record[i][61:60]] < 0)
+        drained_at[trace_record[i][61:60]] = i;
+      if (trace_record[i][63:62] == RECORD_STOP && stop_at[trace_record[i][61:60]] < 0)
+        stop_at[trace_record[i][61:60]] = i;
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (stop_markers[c] != 1 || drained_markers[c] != 1)
+        fail($sformatf("%s: %0d stop and %0d drained markers of compressor %0d, expected one each", label,
+                       stop_markers[c], drained_markers[c], c));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      int c;
+      c = p / 4;
+      if (!DIP_TRACED[p])
+        continue;
+      for (int unsigned s = first[p]; s < handshakes[p]; s++) begin
+        int found;
+        found = -1;
+        for (int i = 0; i < trace_count; i++)
+          if (trace_record[i][63:62] == RECORD_MATCH && 4 * trace_record[i][61:60] + trace_record[i][59:58] == p
+              && trace_record[i][31:0] == header_field(p, s))
+            found = i;
+        if (found < 0)
+          fail($sformatf("%s: port %0d handshake %0d, made at %0.3f ns while the stop was low, is not in the trace",
+                         label, p, s, log_time[p][s]));
+        else if (drained_at[c] >= 0 && found > drained_at[c])
+          fail($sformatf("%s: port %0d handshake %0d is record %0d, after the drained marker of compressor %0d (record %0d)",
+                         label, p, s, found, c, drained_at[c]));
+      end
+    end
+  endtask
+
+  task automatic test_stop_dip();
+    reset_all();
+    setup_ports(DIP_TRACED, CONTROL_MONITOR | CONTROL_TRACE, DIP_TRACED);
+    setup_ports(16'h1000, CONTROL_MONITOR, 16'h0);
+    clear_states();
+    set_state(0, mask_bit(12, 0), 1, ACTION_STOP);
+    setup_trace(2048);
+    port_mode[12] = MODE_FLOOD;
+    reg_write(EVENT_CTRL, EVENT_STOP);
+    for (int round = 0; round < DIP_ROUNDS; round++)
+      stop_dip_round(round);
+    all_idle();
+    reg_write(EVENT_CTRL, EVENT_RESUME | EVENT_DISARM);
+    wait_stalls('1, 1'b0, 32, "stop dip: last RESUME");
+    for (int p = 0; p < PORTS; p++)
+      seq_floor[p] = 0;
+  endtask
+
   // record FIFOs filled with mclk stopped
   // Ports 1, 6 and 9 fill FIFOs 0, 1 and 2 at once. Their handshakes are eight cycles apart, so no queue drops,
   // and each FIFO must take its first 64 records and count the rest in LOST.
@@ -4246,10 +4363,10 @@ module hawea_dbg_tb;
   bit step_done = 1'b0;
 
   function automatic bit test_known(string name);
-    string names [19];
+    string names [20];
     names = '{"workload", "latency", "sequence", "replay", "reset_m", "reset_c", "reset_f", "wrap_freeze",
               "post_count", "order", "ahb_errors", "stop_step", "timestamp", "lost_count", "count", "memory_queue",
-              "freeze_cases", "freeze_at_wrap", "record_fifo"};
+              "freeze_cases", "freeze_at_wrap", "stop_dip", "record_fifo"};
     foreach (names[i])
       if (name == names[i])
         return 1'b1;
@@ -4358,6 +4475,14 @@ module hawea_dbg_tb;
     @(step_start);
     if (test_step == "freeze_at_wrap") begin
       test_freeze_at_wrap();
+      step_done = 1'b1;
+    end
+  end
+
+  initial forever begin
+    @(step_start);
+    if (test_step == "stop_dip") begin
+      test_stop_dip();
       step_done = 1'b1;
     end
   end
