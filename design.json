@@ -73,7 +73,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency,record_fifo",
-      "+test=sequence",
+      "+test=sequence,event_overrun",
       "+test=replay",
       "+test=reset_m",
       "+test=reset_c",

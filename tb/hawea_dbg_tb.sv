@@ -3669,6 +3669,75 @@ module hawea_dbg_tb;
       seq_floor[p] = 0;
   endtask
 
+  // event FIFOs with mclk stopped
+  // Events that cannot cross while mclk is stopped may be held or dropped, but never counted twice or out of
+  // order. The checks therefore bound the count by the handshakes of port 2 and then count the rest of the
+  // target with mclk running, which a stale or repeated entry would disturb.
+  localparam int OVERRUN_FIRST = 1;
+  localparam int OVERRUN_SECOND = 2;
+  localparam int OVERRUN_STOPPED = 13;
+
+  task automatic overrun_case(int first_count, int second_count, int target);
+    logic [31:0] v;
+    real start;
+    int seen;
+    string label;
+    label = $sformatf("%0d of port %0d then %0d of port %0d against %0d", first_count, OVERRUN_FIRST, second_count,
+                      OVERRUN_SECOND, target);
+    set_state(0, mask_bit(OVERRUN_SECOND, 0), target, ACTION_STOP);
+    reg_write(EVENT_CTRL, EVENT_RESUME);
+    reg_write(EVENT_CTRL, EVENT_ARM);
+    wait_stalls(16'h1 << OVERRUN_STOPPED, 1'b0, 32, {label, ": RESUME"});
+    #(8.0 * slowest_period);
+    start = $realtime;
+
+    // handshakes with mclk stopped
+    stop_mclk();
+    send_spaced(OVERRUN_FIRST, first_count, 3);
+    wait (spaced_left[OVERRUN_FIRST] == 0);
+    repeat (3) @(cclk_tick);
+    send_spaced(OVERRUN_SECOND, second_count, 3);
+    wait (spaced_left[OVERRUN_SECOND] == 0);
+    repeat (4) @(cclk_tick);
+    #(random_ns(mclk_period));
+    start_mclk();
+    #(24.0 * slowest_period);
+
+    reg_read(EVENT_STATUS, v);
+    seen = v[23:8];
+    if (v[1:0] != 2'd0 || v[2] !== 1'b1 || v[3] !== 1'b0 || v[4] !== 1'b0 || seen > second_count)
+      fail($sformatf("%s: EVENT_STATUS 0x%08h (state %0d armed %0d fired %0d stop %0d count %0d), expected state 0, armed, not fired, no stop and at most %0d occurrences",
+                     label, v, v[1:0], v[2], v[3], v[4], seen, second_count));
+    if (stall_rise[OVERRUN_STOPPED] >= start)
+      fail($sformatf("%s: stall of port %0d rose at %0.3f ns", label, OVERRUN_STOPPED, stall_rise[OVERRUN_STOPPED]));
+    if (v[3] === 1'b1 || seen > second_count)
+      return;
+
+    // the rest of the target with mclk running
+    send_spaced(OVERRUN_SECOND, target - seen - 1, 6);
+    wait (spaced_left[OVERRUN_SECOND] == 0);
+    #(24.0 * slowest_period);
+    expect_event_status(0, 1'b1, 1'b0, 1'b0, target - 1, {label, ", one short of the target with mclk running"});
+    send_spaced(OVERRUN_SECOND, 1, 1);
+    wait (spaced_left[OVERRUN_SECOND] == 0);
+    wait_stalls(16'h1 << OVERRUN_STOPPED, 1'b1, 32, {label, ": stop at the target"});
+    expect_event_status(0, 1'b1, 1'b1, 1'b1, 0, {label, ", at the target"});
+  endtask
+
+  task automatic test_event_overrun();
+    reset_all();
+    setup_ports((16'h1 << OVERRUN_FIRST) | (16'h1 << OVERRUN_SECOND), CONTROL_MONITOR, 16'h0);
+    setup_ports(16'h1 << OVERRUN_STOPPED, 32'h0, 16'h1 << OVERRUN_STOPPED);
+    clear_states();
+    overrun_case(4, 2, 3);
+    overrun_case(5, 2, 3);
+    overrun_case(2, 3, 4);
+    overrun_case(12, 2, 3);
+    overrun_case(6, 2, 3);
+    all_idle();
+    reg_write(EVENT_CTRL, EVENT_RESUME | EVENT_DISARM);
+  endtask
+
   // record FIFOs filled with mclk stopped
   // Ports 1, 6 and 9 fill FIFOs 0, 1 and 2 at once. Their handshakes are eight cycles apart, so no queue drops,
   // and each FIFO must take its first 64 records and count the rest in LOST.
@@ -4363,10 +4432,10 @@ module hawea_dbg_tb;
   bit step_done = 1'b0;
 
   function automatic bit test_known(string name);
-    string names [20];
+    string names [21];
     names = '{"workload", "latency", "sequence", "replay", "reset_m", "reset_c", "reset_f", "wrap_freeze",
               "post_count", "order", "ahb_errors", "stop_step", "timestamp", "lost_count", "count", "memory_queue",
-              "freeze_cases", "freeze_at_wrap", "stop_dip", "record_fifo"};
+              "freeze_cases", "freeze_at_wrap", "stop_dip", "event_overrun", "record_fifo"};
     foreach (names[i])
       if (name == names[i])
         return 1'b1;
@@ -4483,6 +4552,14 @@ module hawea_dbg_tb;
     @(step_start);
     if (test_step == "stop_dip") begin
       test_stop_dip();
+      step_done = 1'b1;
+    end
+  end
+
+  initial forever begin
+    @(step_start);
+    if (test_step == "event_overrun") begin
+      test_event_overrun();
       step_done = 1'b1;
     end
   end
