@@ -72,8 +72,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=sequence",
+      "+test=latency,record_fifo",
+      "+test=sequence,event_overrun",
       "+test=replay",
       "+test=reset_m",
       "+test=reset_c",
@@ -82,7 +82,7 @@
       "+test=post_count,memory_queue",
       "+test=order,freeze_at_wrap",
       "+test=ahb_errors,count",
-      "+test=stop_step"
+      "+test=stop_step,stop_dip"
     ],
     "timescale": "1ns/1ps"
   },

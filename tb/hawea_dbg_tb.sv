@@ -20,6 +20,7 @@ module hawea_dbg_tb;
   localparam int MODE_SCHEDULE = 3;
   localparam int MODE_FREE = 4;
   localparam int MODE_FLOOD = 5;
+  localparam int MODE_SPACED = 6;
 
   localparam int LOG_DEPTH = 4096;
   localparam int TRACE_DEPTH = 2048;
@@ -257,6 +258,10 @@ module hawea_dbg_tb;
   real slowest_period;
 
   // clocks
+  // mclk can be held low from the end of a cycle, as the integration allows. It restarts with a rising edge at
+  // the time of its release, and phase_m moves there so that next_edge stays true.
+  bit mclk_held = 1'b0;
+  bit mclk_stopped = 1'b0;
   real phase_m;
   real phase_c;
   real phase_f;
@@ -307,6 +312,11 @@ module hawea_dbg_tb;
         high = high_time(mclk_period);
         #(phase_m);
         forever begin
+          if (mclk_held) begin
+            mclk_stopped = 1'b1;
+            wait (!mclk_held);
+            mclk_stopped = 1'b0;
+          end
           mclk = 1'b1;
           #(high);
           mclk = 1'b0;
@@ -458,6 +468,9 @@ module hawea_dbg_tb;
   int unsigned last_mark_seq [PORTS];
   int unsigned seq_floor [PORTS];
   longint unsigned flood_handshakes [PORTS];
+  int spaced_left [PORTS];
+  int spaced_gap [PORTS];
+  int spaced_wait [PORTS];
 
   // pattern traffic
   int pattern_period = 0;
@@ -516,6 +529,7 @@ module hawea_dbg_tb;
       stall_fall[p] = -1.0;
       seq_floor[p] = 0;
       flood_handshakes[p] = 0;
+      spaced_left[p] = 0;
     end
     for (int d = 0; d < 3; d++) begin
       edge_count[d] = 0;
@@ -588,6 +602,15 @@ module hawea_dbg_tb;
     header = traffic_header(p, s);
     if (port_mode[p] == MODE_PATTERN)
       drive = pattern_slot_valid[d] && pattern_ports[p] && pattern_slot[d] == p % 4;
+    if (port_mode[p] == MODE_SPACED && spaced_left[p] > 0) begin
+      if (spaced_wait[p] == 0) begin
+        drive = 1'b1;
+        spaced_left[p]--;
+        spaced_wait[p] = spaced_gap[p] - 1;
+      end else begin
+        spaced_wait[p]--;
+      end
+    end
     if (port_mode[p] == MODE_SCHEDULE && schedule_origin_set[d]) begin
       longint unsigned cycle;
       cycle = edge_count[d] - schedule_origin[d];
@@ -753,6 +776,18 @@ module hawea_dbg_tb;
       frst_n = 1'b1;
     if (d == DOMAIN_M)
       mrst_n = 1'b1;
+  endtask
+
+  // mclk stop and restart
+  task automatic stop_mclk();
+    mclk_held = 1'b1;
+    wait (mclk_stopped == 1'b1);
+  endtask
+
+  task automatic start_mclk();
+    phase_m = $realtime;
+    mclk_held = 1'b0;
+    wait (mclk_stopped == 1'b0);
   endtask
 
   task automatic wait_release_edge(int d);
@@ -1092,6 +1127,14 @@ module hawea_dbg_tb;
     for (int p = 0; p < PORTS; p++)
       if (ports[p])
         port_mode[p] = MODE_PATTERN;
+  endtask
+
+  // handshakes a fixed number of port cycles apart, the first at the next edge
+  task automatic send_spaced(int p, int count, int gap);
+    spaced_gap[p] = gap;
+    spaced_wait[p] = 0;
+    spaced_left[p] = count;
+    port_mode[p] = MODE_SPACED;
   endtask
 
   task automatic send_marks(int p, int count, real after_ns);
@@ -3509,6 +3552,277 @@ module hawea_dbg_tb;
     reg_expect(compressor_register(1, 0), 32'h0, "LOST of compressor 1 after a clear");
   endtask
 
+  // stop that drops for a few mclk cycles
+  // RESUME and ARM in one write take the stop command down, and port 12, which matches in every mclk cycle, fires
+  // the stop action again in the next cycle. Whether a port domain sees so short a fall depends on the phase of
+  // mclk, and a write from fclk always lands at nearly the same fclk phase. Each round therefore holds mclk while
+  // the write waits at its crossing and restarts it at another point of the cclk and fclk pattern.
+  localparam int DIP_ROUNDS = 16;
+  localparam logic [15:0] DIP_TRACED = 16'hEFFF;
+
+  task automatic stop_dip_round(int round);
+    int unsigned first [PORTS];
+    int drained_at [4];
+    int stop_at [4];
+    logic [31:0] v;
+    string label;
+    label = $sformatf("stop dip %0d", round);
+
+    // stop off in every domain
+    for (int p = 0; p < PORTS; p++)
+      if (DIP_TRACED[p])
+        port_mode[p] = MODE_IDLE;
+    reg_write(EVENT_CTRL, EVENT_RESUME | EVENT_DISARM);
+    wait_stalls('1, 1'b0, 32, {label, ": RESUME"});
+    #(16.0 * slowest_period);
+
+    // first stop, with the ports idle
+    reg_write(TRACE_CTRL, TRACE_ENABLE | TRACE_RESTART);
+    reg_write(EVENT_CTRL, EVENT_ARM);
+    wait_frozen(160, {label, ": first stop"}, v);
+    expect_value({label, ": TRACE_STATUS after the first stop"}, v, 32'h1FF3);
+
+    // traffic held by the stalls, then the dip
+    for (int p = 0; p < PORTS; p++)
+      if (DIP_TRACED[p])
+        port_mode[p] = MODE_FREE;
+    #(4.0 * slowest_period);
+    reg_write(TRACE_CTRL, TRACE_ENABLE | TRACE_RESTART);
+    for (int p = 0; p < PORTS; p++) begin
+      first[p] = handshakes[p];
+      seq_floor[p] = handshakes[p];
+    end
+    stop_mclk();
+    fork
+      reg_write(EVENT_CTRL, EVENT_RESUME | EVENT_ARM);
+    join_none
+    repeat (6) @(fclk_tick);
+    #((round * 0.6180339 - $floor(round * 0.6180339)) * 4.0 * fclk_period);
+    start_mclk();
+    wait (ahb_pending == 1'b0);
+
+    // new markers from every source, and the early freeze
+    #(48.0 * slowest_period);
+    reg_read(TRACE_STATUS, v);
+    expect_value({label, ": TRACE_STATUS after the stop came back"}, v, 32'h1FF3);
+    for (int c = 0; c < 4; c++)
+      reg_expect(compressor_register(c, 4), 32'h3, $sformatf("%s: STATUS of compressor %0d", label, c));
+    expect_event_status(0, 1'b1, 1'b1, 1'b1, 0, label);
+    if (v[0] !== 1'b1)
+      return;
+
+    // every transfer of the dip ahead of its drained marker
+    read_trace(0);
+    check_trace(label, DIP_TRACED, 16'h0);
+    for (int c = 0; c < 4; c++) begin
+      drained_at[c] = -1;
+      stop_at[c] = -1;
+    end
+    for (int i = 0; i < trace_count; i++) begin
+      if (trace_record[i][63:62] == RECORD_DRAINED && drained_at[trace_record[i][61:60]] < 0)
+        drained_at[trace_record[i][61:60]] = i;
+      if (trace_record[i][63:62] == RECORD_STOP && stop_at[trace_record[i][61:60]] < 0)
+        stop_at[trace_record[i][61:60]] = i;
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (stop_markers[c] != 1 || drained_markers[c] != 1)
+        fail($sformatf("%s: %0d stop and %0d drained markers of compressor %0d, expected one each", label,
+                       stop_markers[c], drained_markers[c], c));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      int c;
+      c = p / 4;
+      if (!DIP_TRACED[p])
+        continue;
+      for (int unsigned s = first[p]; s < handshakes[p]; s++) begin
+        int found;
+        found = -1;
+        for (int i = 0; i < trace_count; i++)
+          if (trace_record[i][63:62] == RECORD_MATCH && 4 * trace_record[i][61:60] + trace_record[i][59:58] == p
+              && trace_record[i][31:0] == header_field(p, s))
+            found = i;
+        if (found < 0)
+          fail($sformatf("%s: port %0d handshake %0d, made at %0.3f ns while the stop was low, is not in the trace",
+                         label, p, s, log_time[p][s]));
+        else if (drained_at[c] >= 0 && found > drained_at[c])
+          fail($sformatf("%s: port %0d handshake %0d is record %0d, after the drained marker of compressor %0d (record %0d)",
+                         label, p, s, found, c, drained_at[c]));
+      end
+    end
+  endtask
+
+  task automatic test_stop_dip();
+    reset_all();
+    setup_ports(DIP_TRACED, CONTROL_MONITOR | CONTROL_TRACE, DIP_TRACED);
+    setup_ports(16'h1000, CONTROL_MONITOR, 16'h0);
+    clear_states();
+    set_state(0, mask_bit(12, 0), 1, ACTION_STOP);
+    setup_trace(2048);
+    port_mode[12] = MODE_FLOOD;
+    reg_write(EVENT_CTRL, EVENT_STOP);
+    for (int round = 0; round < DIP_ROUNDS; round++)
+      stop_dip_round(round);
+    all_idle();
+    reg_write(EVENT_CTRL, EVENT_RESUME | EVENT_DISARM);
+    wait_stalls('1, 1'b0, 32, "stop dip: last RESUME");
+    for (int p = 0; p < PORTS; p++)
+      seq_floor[p] = 0;
+  endtask
+
+  // event FIFOs with mclk stopped
+  // Events that cannot cross while mclk is stopped may be held or dropped, but never counted twice or out of
+  // order. The checks therefore bound the count by the handshakes of port 2 and then count the rest of the
+  // target with mclk running, which a stale or repeated entry would disturb.
+  localparam int OVERRUN_FIRST = 1;
+  localparam int OVERRUN_SECOND = 2;
+  localparam int OVERRUN_STOPPED = 13;
+
+  task automatic overrun_case(int first_count, int second_count, int target);
+    logic [31:0] v;
+    real start;
+    int seen;
+    string label;
+    label = $sformatf("%0d of port %0d then %0d of port %0d against %0d", first_count, OVERRUN_FIRST, second_count,
+                      OVERRUN_SECOND, target);
+    set_state(0, mask_bit(OVERRUN_SECOND, 0), target, ACTION_STOP);
+    reg_write(EVENT_CTRL, EVENT_RESUME);
+    reg_write(EVENT_CTRL, EVENT_ARM);
+    wait_stalls(16'h1 << OVERRUN_STOPPED, 1'b0, 32, {label, ": RESUME"});
+    #(8.0 * slowest_period);
+    start = $realtime;
+
+    // handshakes with mclk stopped
+    stop_mclk();
+    send_spaced(OVERRUN_FIRST, first_count, 3);
+    wait (spaced_left[OVERRUN_FIRST] == 0);
+    repeat (3) @(cclk_tick);
+    send_spaced(OVERRUN_SECOND, second_count, 3);
+    wait (spaced_left[OVERRUN_SECOND] == 0);
+    repeat (4) @(cclk_tick);
+    #(random_ns(mclk_period));
+    start_mclk();
+    #(24.0 * slowest_period);
+
+    reg_read(EVENT_STATUS, v);
+    seen = v[23:8];
+    if (v[1:0] != 2'd0 || v[2] !== 1'b1 || v[3] !== 1'b0 || v[4] !== 1'b0 || seen > second_count)
+      fail($sformatf("%s: EVENT_STATUS 0x%08h (state %0d armed %0d fired %0d stop %0d count %0d), expected state 0, armed, not fired, no stop and at most %0d occurrences",
+                     label, v, v[1:0], v[2], v[3], v[4], seen, second_count));
+    if (stall_rise[OVERRUN_STOPPED] >= start)
+      fail($sformatf("%s: stall of port %0d rose at %0.3f ns", label, OVERRUN_STOPPED, stall_rise[OVERRUN_STOPPED]));
+    if (v[3] === 1'b1 || seen > second_count)
+      return;
+
+    // the rest of the target with mclk running
+    send_spaced(OVERRUN_SECOND, target - seen - 1, 6);
+    wait (spaced_left[OVERRUN_SECOND] == 0);
+    #(24.0 * slowest_period);
+    expect_event_status(0, 1'b1, 1'b0, 1'b0, target - 1, {label, ", one short of the target with mclk running"});
+    send_spaced(OVERRUN_SECOND, 1, 1);
+    wait (spaced_left[OVERRUN_SECOND] == 0);
+    wait_stalls(16'h1 << OVERRUN_STOPPED, 1'b1, 32, {label, ": stop at the target"});
+    expect_event_status(0, 1'b1, 1'b1, 1'b1, 0, {label, ", at the target"});
+  endtask
+
+  task automatic test_event_overrun();
+    reset_all();
+    setup_ports((16'h1 << OVERRUN_FIRST) | (16'h1 << OVERRUN_SECOND), CONTROL_MONITOR, 16'h0);
+    setup_ports(16'h1 << OVERRUN_STOPPED, 32'h0, 16'h1 << OVERRUN_STOPPED);
+    clear_states();
+    overrun_case(4, 2, 3);
+    overrun_case(5, 2, 3);
+    overrun_case(2, 3, 4);
+    overrun_case(12, 2, 3);
+    overrun_case(6, 2, 3);
+    all_idle();
+    reg_write(EVENT_CTRL, EVENT_RESUME | EVENT_DISARM);
+  endtask
+
+  // record FIFOs filled with mclk stopped
+  // Ports 1, 6 and 9 fill FIFOs 0, 1 and 2 at once. Their handshakes are eight cycles apart, so no queue drops,
+  // and each FIFO must take its first 64 records and count the rest in LOST.
+  localparam int FIFO_DEPTH = 64;
+
+  task automatic record_fifo_fill(int count);
+    int ports [3];
+    int unsigned first [3];
+    int taken [3];
+    int kept;
+    logic [31:0] written;
+    logic [31:0] lost;
+    logic [31:0] v;
+    string label;
+    ports = '{1, 6, 9};
+    label = $sformatf("%0d records with mclk stopped", count);
+    kept = count < FIFO_DEPTH ? count : FIFO_DEPTH;
+    reg_write(TRACE_CTRL, TRACE_ENABLE | TRACE_RESTART);
+    for (int c = 0; c < 3; c++)
+      reg_write(compressor_register(c, 0), 32'h0);
+    foreach (ports[i]) begin
+      first[i] = handshakes[ports[i]];
+      seq_floor[ports[i]] = first[i];
+    end
+    #(4.0 * slowest_period);
+
+    // fill
+    stop_mclk();
+    foreach (ports[i])
+      send_spaced(ports[i], count, 8);
+    foreach (ports[i])
+      wait (spaced_left[ports[i]] == 0);
+    #(12.0 * slowest_period + random_ns(mclk_period));
+    start_mclk();
+    #(96.0 * slowest_period);
+
+    // counts, before the stop markers add to WRITTEN
+    foreach (ports[i]) begin
+      int made;
+      made = handshakes[ports[i]] - first[i];
+      if (made != count)
+        fail($sformatf("%s: port %0d made %0d handshakes", label, ports[i], made));
+      reg_read(WRITTEN + 16'(4 * i), written);
+      reg_read(compressor_register(i, 0), lost);
+      expect_value($sformatf("%s: WRITTEN + LOST of compressor %0d", label, i), written + lost, made);
+      expect_value($sformatf("%s: LOST of compressor %0d", label, i), lost, made > FIFO_DEPTH ? made - FIFO_DEPTH : 0);
+    end
+
+    // read-back: the first records of each port, in order
+    reg_write(EVENT_CTRL, EVENT_STOP);
+    wait_frozen(160, {label, ": freeze"}, v);
+    read_trace(0);
+    check_trace(label, 16'h0242, 16'h0);
+    foreach (ports[i])
+      taken[i] = 0;
+    for (int r = 0; r < trace_count; r++) begin
+      if (trace_record[r][63:62] != RECORD_MATCH)
+        continue;
+      foreach (ports[i])
+        if (4 * trace_record[r][61:60] + trace_record[r][59:58] == ports[i]) begin
+          if (trace_record[r][31:0] != header_field(ports[i], first[i] + taken[i]))
+            fail($sformatf("%s: record %0d of port %0d is no header of handshake %0d", label, r, ports[i],
+                           first[i] + taken[i]));
+          taken[i]++;
+        end
+    end
+    foreach (ports[i])
+      if (taken[i] != kept)
+        fail($sformatf("%s: %0d records of port %0d in the trace, expected %0d", label, taken[i], ports[i], kept));
+    reg_write(EVENT_CTRL, EVENT_RESUME);
+  endtask
+
+  task automatic test_record_fifo();
+    int counts [6];
+    counts = '{10, 63, 64, 65, 66, 80};
+    reset_all();
+    setup_ports(16'h0242, CONTROL_MONITOR | CONTROL_TRACE, 16'h0);
+    clear_states();
+    foreach (counts[i])
+      record_fifo_fill(counts[i]);
+    all_idle();
+    for (int p = 0; p < PORTS; p++)
+      seq_floor[p] = 0;
+  endtask
+
   // saturating count
   localparam logic [31:0] COUNT_FULL = 32'hFFFF_FFFF;
   localparam logic [31:0] STATUS_SATURATED = 32'h4;
@@ -4118,10 +4432,10 @@ module hawea_dbg_tb;
   bit step_done = 1'b0;
 
   function automatic bit test_known(string name);
-    string names [18];
+    string names [21];
     names = '{"workload", "latency", "sequence", "replay", "reset_m", "reset_c", "reset_f", "wrap_freeze",
               "post_count", "order", "ahb_errors", "stop_step", "timestamp", "lost_count", "count", "memory_queue",
-              "freeze_cases", "freeze_at_wrap"};
+              "freeze_cases", "freeze_at_wrap", "stop_dip", "event_overrun", "record_fifo"};
     foreach (names[i])
       if (name == names[i])
         return 1'b1;
@@ -4230,6 +4544,30 @@ module hawea_dbg_tb;
     @(step_start);
     if (test_step == "freeze_at_wrap") begin
       test_freeze_at_wrap();
+      step_done = 1'b1;
+    end
+  end
+
+  initial forever begin
+    @(step_start);
+    if (test_step == "stop_dip") begin
+      test_stop_dip();
+      step_done = 1'b1;
+    end
+  end
+
+  initial forever begin
+    @(step_start);
+    if (test_step == "event_overrun") begin
+      test_event_overrun();
+      step_done = 1'b1;
+    end
+  end
+
+  initial forever begin
+    @(step_start);
+    if (test_step == "record_fifo") begin
+      test_record_fifo();
       step_done = 1'b1;
     end
   end
