@@ -312,23 +312,32 @@ Register map
    :header-rows: 1
 
    * - base
+     - size
      - block
      - domain
    * - 0x0000
+     - 0x1000
      - global
      - fclk
    * - 0x1000 + 0x100 * p
+     - 0x100
      - watched port p (0 to 15)
      - clock of port p
    * - 0x2000 + 0x100 * c
+     - 0x100
      - compressor c (0 to 3)
      - cclk (c = 0, 1), fclk (c = 2), mclk (c = 3)
    * - 0x3000
+     - 0x1000
      - event core
      - mclk
    * - 0x4000
+     - 0x1000
      - trace
      - mclk
+
+Every other address (0x2400 to 0x2FFF, and 0x5000 and up) is outside every
+block.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -481,7 +490,7 @@ Event core registers
      - ``STEP_STATUS``
      - RO
      - [4:0] index of the next entry, bit 8 busy, bit 9 last step skipped, bit 10
-       list done (the index has reached a non-zero ``STEP_LENGTH``)
+       list done (the index is at or above a non-zero ``STEP_LENGTH``)
    * - 0x064
      - ``STOPPED``
      - RO
@@ -640,11 +649,13 @@ registered a cycle ahead.
      - start the trace freeze without stopping ports, set fired
 
 Writing STOP to ``EVENT_CTRL`` asserts the stop command, like the stop action.
-Writing RESUME drops it and returns the step list index to 0. If one write
-sets several bits, DISARM overrides ARM and RESUME overrides STOP. An ARM write
-takes effect at the end of its cycle, and events of that cycle are not
-counted. ARM does not drop the stop command. The trace stop
-condition is cleared by ARM and by RESUME.
+Writing RESUME drops it, returns the step list index to 0 and clears last step
+skipped (``STEP_STATUS`` bit 9). A step whose request has already left the
+event core is the exception, and sets or clears that bit by its own outcome
+when it ends. If one write sets several bits, DISARM overrides ARM and RESUME
+overrides STOP. An ARM write takes effect at the end of its cycle, and events
+of that cycle are not counted. ARM does not drop the stop command. The trace
+stop condition is cleared by ARM and by RESUME.
 
 Events of one domain reach the sequencer in the order of their handshakes, and
 events of one port cycle of a domain are counted together. Events of different
@@ -745,7 +756,9 @@ the port's stop enable is clear or its domain is in reset.
        = 0), or while the stop command is low
      - ignored
    * - entry for a port whose stop enable is clear
-     - no release, the step is done at once with last step skipped set
+     - no release. Busy stays set until the port's domain has answered (5 mclk
+       cycles for ports 12 to 15, so that a following read finds the step
+       done), and the step is then done with last step skipped set
    * - entry for a port whose domain is in reset, or whose domain enters reset
        during the step
      - the step ends with last step skipped set, and the index advances, also
@@ -764,7 +777,10 @@ the port's stop enable is clear or its domain is in reset.
      - the release still closes on its one handshake, and the stall output rises
        at that edge because the stop command is high again
    * - reset of mclk during a step
-     - the step is abandoned and the released port's stall output stays low
+     - the step is abandoned. The released port's stall output stays low,
+       except that a handshake that closes the release before the dropped stop
+       command reaches the port's domain raises it until the drop arrives,
+       within the 8 port cycles given under Reset
 
 Trace records
 -------------
@@ -792,18 +808,20 @@ Every record is 64 bits.
      - selected field (match), full 32-bit time (timestamp), 0 (markers)
 
 Each compressor has a free-running 32-bit cycle counter, cleared by its
-domain's reset. A match takes the counter value of the cycle in which its
-handshake's event stage is loaded, that is two port cycles after the sampling
-edge. A marker takes the counter value of the cycle in which it is emitted, and
-the next record's delta is measured from it, so the first queued match after a
-stop marker usually has a negative delta. The first record after reset is
-measured from time 0. The delta is signed, because round robin over waiting
-queues and markers that go ahead of queued matches can emit a record stamped
-earlier than the one before it. When the difference lies outside the range
--2^21 to 2^21 - 1, the compressor first emits a timestamp record (port of the
-pending record, delta 0, full time) and then the record with delta 0. The record held behind a
-timestamp record takes the next output slot, ahead of a marker that has become
-due.
+domain's reset, which reads 0 in the first cycle after the release edge. A
+match takes the counter value of the cycle in which its handshake's event stage
+is loaded, that is two port cycles after the sampling edge, so a handshake
+sampled n edges after the release edge is stamped n + 1. A marker takes the
+counter value of the cycle in which it is emitted, and the next record's delta
+is measured from it, so the first queued match after a stop marker usually has
+a negative delta. The first record after reset is measured from time 0. The
+delta is signed, because round robin over waiting queues and markers that go
+ahead of queued matches can emit a record stamped earlier than the one before
+it. When the difference lies outside the range -2^21 to 2^21 - 1, the
+compressor first emits a timestamp record (port of the pending record, delta 0,
+full time) and then the record, a match with delta 0 or a marker with delta 1.
+The record held behind a timestamp record takes the next output slot, ahead of
+a marker that has become due.
 
 Each port has a queue of four matches. A match that finds four entries in its
 queue at the start of the cycle is dropped and counted in ``LOST``, even if an
@@ -815,10 +833,13 @@ several ports in one cycle are therefore emitted in round-robin order, all with
 the same time, so the second and later have delta 0.
 
 A stop marker is emitted once when the stop command or the trace stop reaches
-the compressor's domain. It takes the next output slot, ahead of queued
-matches. After a stop command (not a trace stop) and once the stop marker has
-been emitted, a drained marker is emitted once when all of these hold in one
-cycle of the compressor's clock:
+the compressor's domain. It leaves the compressor at the clock edge at which
+that command takes effect in the domain (for a stop command, the edge at which
+the stall outputs of stop-enabled ports rise), ahead of queued matches and of
+the match in the encode stage. It leaves one cycle later when a timestamp
+record, or the record held behind one, takes that slot. After a stop command
+(not a trace stop) and once the stop marker has been emitted, a drained marker
+is emitted once when all of these hold in one cycle of the compressor's clock:
 
 * every port of the group has reported stopped for at least two cycles (a
   port whose stop enable is clear reports stopped as soon as the stop arrives),
@@ -852,7 +873,8 @@ when its drained marker is written. A source whose domain is in reset at any
 time after the stop, as seen by the mclk side of its crossing, gets both bits
 set, and a later release of that reset does not clear them. The memory source
 (3) never gets them this way, because a reset of mclk clears the whole trace
-state.
+state. After a trace stop without a stop command, the stop and drained marker
+bits stay clear.
 
 .. list-table::
    :header-rows: 1
@@ -869,6 +891,10 @@ state.
    * - trace stop
      - ``POST_RECORDS`` counts records written in cycles after the trigger cycle.
        The trace freezes when it reaches ``POST_COUNT``.
+   * - trace stop and stop command in one capture
+     - ``POST_RECORDS`` counts once, from whichever condition starts the count
+       first. The early freeze on four drained markers still applies after the
+       stop command.
 
 While freeze at wrap is set (since release 2.3), the trace also freezes at
 the end of every cycle that begins with the wrapped bit set, unless a restart
