@@ -310,21 +310,28 @@ reads zero, and reads the ``WRITTEN`` counters to print
 divided by that source's clock cycles in the window. It must be 4.0, and the run also
 prints the rate per mclk cycle (3.63 or 3.33).
 
-A record FIFO never fills, and its full flag can refuse no record. The mclk
-side reads an entry in every cycle in which the synchronized write pointer
-shows one. Because mclk is faster than either write clock, each entry is read
-within three mclk cycles (2.8 ns at 1066 MHz, 2.5 ns at 1200 MHz) of its write,
-two for the synchronizer and one for the read. The write side sees the read
-pointer through two flops of its own clock, so it counts an entry for at most
-three mclk cycles and two of its own. That is five entries at cclk at both
-grades, and at fclk five at 1066 MHz and four at 1200 MHz. The reader stops
-while the writer runs only at the start of an mclk reset, for one mclk cycle
-and four write cycles until the guard isolates the writer, which adds at most
-five entries. The write side therefore never sees more than 10 of the 64
-entries, and the clear that follows the reset empties the FIFO. The flag reads
-high only for a few cycles inside that clear, while the writer is isolated. A
-copy of the FIFO that recorded its occupancy saw at most four entries on the
-write side in the twelve runs of the testbench.
+While mclk runs, a record FIFO never fills. The mclk side reads an entry in
+every cycle in which the synchronized write pointer shows one. Because mclk is
+faster than either write clock, each entry is read within three mclk cycles
+(2.8 ns at 1066 MHz, 2.5 ns at 1200 MHz) of its write, two for the
+synchronizer and one for the read. The write side sees the read pointer
+through two flops of its own clock, so it counts an entry for at most three
+mclk cycles and two of its own. That is five entries at cclk at both grades,
+and at fclk five at 1066 MHz and four at 1200 MHz. At the start of an mclk
+reset the reader stops for one mclk cycle and four write cycles until the
+guard isolates the writer, which adds at most five entries. The write side
+therefore sees at most 10 of the 64 entries, and the clear that follows the
+reset empties the FIFO. The flag reads high only for a few cycles inside that
+clear, while the writer is isolated. With mclk running, a copy of the FIFO
+that recorded its occupancy saw at most four entries on the write side in the
+twelve runs of the testbench.
+
+The integration notes allow mclk to stop while cclk and fclk run (Hawea-DBG
+integration notes, section Clocks). The reader then takes nothing, and a
+compressor that keeps emitting fills its FIFO's 64 entries. The full flag then
+holds the write side's ready low, so every further record is dropped and
+counted in the compressor's ``LOST``, as the interface requires. The 64
+records are read once mclk runs again.
 
 Memories
 --------
@@ -819,9 +826,7 @@ time limit. Bit 26 of the read data that the cclk register bridge takes from
 compressor 1 is set only by a ``LOST`` count of 2^26 or more. ``LOST`` gains at
 most five in a cclk cycle (four matches dropped at full queues and one record
 refused by the FIFO), so that count takes at least 2^26 / 5 cycles (13.4 ms),
-and only the ``lost_count`` run reaches it. A mutant that ignores the full flag
-of a record FIFO can show no difference, because the flag never rises while
-the writer is open (see Throughput).
+and only the ``lost_count`` run reaches it.
 
 The isolation term in the clear of a command synchronizer is redundant as
 well. An mclk reset drops the step request two port-clock cycles before the
@@ -849,6 +854,10 @@ only while four earlier offers of its port are still to come out, and
 sim-queue-fault`` runs the bench on a copy of the compressor with that load
 and must see it fail. The sign-off's mutants check does not run this bench,
 because it takes only benches of the top.
+
+The full flag of the record FIFOs is checked by a case that stops mclk while a
+cluster compressor and a fabric compressor fill their FIFOs. The case checks
+``WRITTEN`` + ``LOST`` against the handshakes, and the records read back.
 
 The request and acknowledge loop of each crossing guard has no reset (see
 Clocks, resets and modes). Four-state simulation cannot resolve that loop,
