@@ -105,7 +105,7 @@ $(BUILD)/equivalence/%/pass: $(BUILD)/equivalence/%/inputs.sha256
 	cd "$$(realpath $(@D))" && $(EQCHECK) --config job.yaml
 	touch $@
 
-# gating proof against release 2.0
+# gating proof against the ungated RTL
 # The checker reads word-level cells in the golden alone, and the reference names its registers by
 # number, so pairing by name fails. Both texts are therefore read to generic gates, whose
 # registers carry the names of the source.
@@ -117,7 +117,7 @@ $(GATING_DIR)/%/gates/$(TOP).gates.v: $(GATING_DIR)/%/rtl/files.f
 gating_job = sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBERTY@|$(EQCHECK_LIBERTY)|" -e "s|@THREADS@|$(THREADS)|" \
   -e "s|@CANDIDATE@|$(1)|g" tools/eqcheck/gating.yaml.in > $(GATING_DIR)/$(1)/job.yaml
 
-$(GATING_DIR)/%/pass: $(GATING_DIR)/release_2.0/gates/$(TOP).gates.v $(GATING_DIR)/%/gates/$(TOP).gates.v
+$(GATING_DIR)/%/pass: $(GATING_DIR)/ungated/gates/$(TOP).gates.v $(GATING_DIR)/%/gates/$(TOP).gates.v
 	rm -f $@
 	$(call gating_job,$*)
 	cd "$$(realpath $(GATING_DIR))" && $(EQCHECK) --config $*/job.yaml
