@@ -5,7 +5,7 @@ module record_field_check (
   input logic [31:0] record_field
 );
 
-  // release 2.0 loaded the field every cycle
+  // the ungated RTL loads the field every cycle
   logic [31:0] shadow;
 
   always_ff @(posedge clk) begin
@@ -14,7 +14,7 @@ module record_field_check (
 
   // the compressor reads the field only with record_valid
   field_matches: assert property (@(posedge clk) record_valid |-> record_field == shadow)
-    else $error("record_field %h in %m, release 2.0 holds %h", record_field, shadow);
+    else $error("record_field %h in %m, the ungated RTL holds %h", record_field, shadow);
 
 endmodule
 

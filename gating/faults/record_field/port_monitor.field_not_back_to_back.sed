@@ -1,2 +1,2 @@
-# expect: release 2.0 holds
+# expect: the ungated RTL holds
 s/^  assign field_enable = handshake;$/  assign field_enable = handshake \& !record_valid;/
