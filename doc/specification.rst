@@ -1480,7 +1480,7 @@ Clock gates
 
 Every gate is the ``clock_gate`` wrapper, an ICG with ``scan_en`` as its test
 enable, placed by the clock tree next to its group. A gate's enable is true in
-every cycle in which its registers can change in release 2.0, and holds each
+every cycle in which its registers can change without the gate, and holds each
 reset and clear that they take. Where the exact condition rests on a late
 signal, the enable is a coarser one from flops and the register keeps its
 load condition behind the gate.
@@ -1537,8 +1537,8 @@ load condition behind the gate.
 No enable comes from a pin, a compare or a queue count. The record field is
 read only with ``record_valid``, which follows a handshake by one cycle, so
 loading it on a handshake changes no value that is read. An assertion checker
-beside the testbench holds that, and the proof of the gated RTL against
-release 2.0 takes the record field with its gate open. The proof compares
+beside the testbench holds that, and the proof of the gated RTL against the
+same RTL without its clock gates takes the record field with its gate open. The proof compares
 every other register one to one, with each gate read as a load enable.
 
 Budget
@@ -1633,11 +1633,9 @@ in the bench. A run fails if a reset is not followed by that read. The two
 reads of ``CONFIG`` in the ``ahb_errors`` run, alone and back to back, expected
 0x0000_1803 up to release 2.1 and now expect 0x0202_1803, because the register
 carries the release field. The reference model reads ``ID``, ``CONFIG`` and
-``DOMAIN_STATUS``, and its self-test (``make model-test``) checks each field. The clock-gating proof against
-release 2.0 holds the release field at release 2.0's 0: the gated side's copy
-of the RTL takes 0x00 for both package values, so its bits come from the
-tie-low cells, and a fault that leaves the field at 0x0203 is caught on
-``ahb_hrdata`` bits 16, 17 and 25.
+``DOMAIN_STATUS``, and its self-test (``make model-test``) checks each field. Both
+sides of the clock-gating proof carry the release field, since the reference
+is the same RTL without its clock gates.
 
 Spare cells
 ~~~~~~~~~~~

@@ -148,8 +148,7 @@ port that still meets a flop. Release 2.0 is rebuilt at its own commit
 `c37967d`.
 
 Release 2.2 changes release 2.1's RTL only by the release field (commit
-`556918b`). The clock-gating proof against release 2.0 holds the field at 0
-on the gated side. The testbench, which the limits no longer lock for this
+`556918b`). The testbench, which the limits no longer lock for this
 release, keeps every earlier check and adds the `CONFIG` read after every
 reset and the `memory_queue` case. The flow adds the spares stage after
 global placement, which places 33 groups of spare cells (two each of INVx1,
@@ -351,22 +350,34 @@ run, 17.1 minutes (1,025 s) on `b3fa62a` beside its DRC draws, and 19.3
 minutes (1,155 s) on `d683c83` beside a development sign-off.
 
 Release 2.1 gates the clocks of register groups behind the existing clock
-gate. Each gate's enable covers every cycle in which its registers change in
-release 2.0, except that the port monitors' `record_field` now loads only on a
-handshake. `make gating-proof` proves the RTL, with `RECORD_FIELD_EVERY_CYCLE`
-defined so that `record_field` loads every cycle again, equal to release 2.0's
-register by register, each gate taken as a load enable. Release 2.0's RTL is
-made in `build/gating` from `rtl/` and the committed reverse patch
-`gating/release_2.0.patch`, and checked against `gating/release_2.0.sha256`.
-`make gating-patch` writes both again after a change of `rtl/`.
+gate. Each gate's enable covers every cycle in which its registers can change
+without the gate, except that the port monitors' `record_field` loads only on
+a handshake. `make gating-proof` proves the RTL, with
+`RECORD_FIELD_EVERY_CYCLE` defined so that `record_field` loads every cycle,
+equal to the same RTL without those clock gates, register by register and
+with each gate taken as a load enable. Both sides carry the same function,
+so a difference can only come from a gate. The ungated RTL is made in
+`build/gating` from `rtl/` and the committed patch `gating/ungated.patch`,
+applied without fuzz, and must hold exactly the clock gates listed in
+`gating/ungated_gates.txt` (release 2.0's `u_config_gate` of the port
+registers). When a change of `rtl/` no longer fits the patch, the proof stops
+and `make gating-patch` must be run. It reverses the gating commit `35d6bbf`
+against release 2.0 (`c37967d`) on a copy of `rtl/`, allowing fuzz, fails on
+any rejected hunk and writes both files again. Fuzz can move a hunk, so the
+new patch is read before it is committed. A change to a gate's own lines
+(its enable, for example) leaves a hunk rejected, and a clock gate added
+outside that commit is not removed and fails the gate list, so in both cases
+the reversal must be extended before the proof can pass.
 `make record-field-check` runs the bench runs and the timestamp run at both
 grades with `tb/record_field_check.sv` bound into every port monitor. It
-asserts that `record_field` equals release 2.0's whenever `record_valid` is
-high, the only cycle in which the compressor reads it. The lost_count run is
-left out, because the checker makes it three times as long.
+asserts that `record_field` equals the ungated RTL's, which loads the field
+every cycle, whenever `record_valid` is high, the only cycle in which the
+compressor reads it. The lost_count run is left out, because the checker
+makes it three times as long.
 `make gating-proof-faults` and `make record-field-faults` apply the sed
 scripts of `gating/faults/` to copies of the RTL, and each fault must be
-found. The four targets took 73 to 99 s with four threads over four runs.
+found. The four targets took 76 s with four threads from an empty
+`build/gating`, of which the proof took 8 s.
 
     make signoff SIGNOFF_FLAGS=--record
 
