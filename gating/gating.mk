@@ -16,7 +16,7 @@ RECORD_FIELD_CHECK := tb/record_field_check.sv
 list_gates = (cd $(1) && awk '$$1 == "clock_gate" { print FILENAME, $$2 }' *.sv | sort)
 
 # reverse patch from this tree's RTL to the same RTL without release 2.1's clock gates
-# The gating commit's diff is reversed onto a copy of rtl/ with patch's default fuzz, because the
+# The gating commit's diff is reversed onto a copy of rtl/ with a fuzz of 3 (every context line), because the
 # RTL has moved on since that commit, and every hunk must apply. The committed patch is the plain
 # diff of rtl/ and that copy, so the proof can apply it without fuzz.
 GATING_PATCH_DIR := $(GATING_DIR)/patch
@@ -28,7 +28,7 @@ gating-patch:
 	cp -r rtl $(GATING_PATCH_DIR)/ungated/rtl
 	git diff --no-ext-diff --no-color $(GATING_COMMIT) $(RELEASE_2_0) -- rtl > $(GATING_PATCH_DIR)/reverse.diff
 	test -s $(GATING_PATCH_DIR)/reverse.diff
-	patch -p1 --forward --no-backup-if-mismatch -d $(GATING_PATCH_DIR)/ungated < $(GATING_PATCH_DIR)/reverse.diff \
+	patch -p1 --fuzz=3 --forward --no-backup-if-mismatch -d $(GATING_PATCH_DIR)/ungated < $(GATING_PATCH_DIR)/reverse.diff \
 	  || { echo "the gating commit's reverse left hunks unapplied, see $(GATING_PATCH_DIR)/ungated/rtl/*.rej"; exit 1; }
 	@test -z "$$(find $(GATING_PATCH_DIR)/ungated -name '*.rej')" || { echo "rejected hunks in $(GATING_PATCH_DIR)/ungated"; exit 1; }
 
