@@ -3,7 +3,6 @@ stage_hook floorplan
 load_views
 read_verilog $netlist
 link_design $design
-load_timing
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -87,5 +86,8 @@ source flow/short_row_taps.tcl
 
 source flow/pdn.tcl
 source flow/scan_swap.tcl
+
+# constraints after the swap, since some name the flops that it replaces
+load_timing
 
 save_stage 1_floorplan
