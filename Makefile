@@ -292,6 +292,8 @@ ci:
 	$(MAKE) gating-proof-faults
 	$(MAKE) record-field-check
 	$(MAKE) record-field-faults
+	$(MAKE) reset-crossings
+	$(MAKE) reset-crossings-fault
 	$(MAKE) synth
 	$(MAKE) equivalence
 	$(MAKE) place
