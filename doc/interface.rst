@@ -12,17 +12,20 @@ structure is described in the Hawea-DBG specification.
 Releases
 --------
 
-This document describes releases 1.1 to 2.3, which have the same function and
-interface but for the release field and the freeze at wrap. Release 2.0 adds
+This document describes releases 1.1 to 2.4, which have the same function and
+interface but for the release field, the freeze at wrap and the repairs of
+release 2.4. Release 2.0 adds
 the 1200 MHz grade of ``mclk``: its one layout runs at 1066 or 1200 MHz.
 Release 2.1 is release 2.0 with clock gates inside the block, which change no
 value that a port or a register read shows. Release 2.2 adds the release field
 in ``CONFIG`` and spare cells for changes in the metal layers alone. Release
 2.3 adds the freeze at wrap in ``TRACE_CTRL`` bit 2, made in the metal layers
-of release 2.2's layout. Release 1.0 differs from them in each port's
-handshake count. The table lists every difference, and the text marks each one
-"(since release 1.1)", "(since release 2.2)" or "(since release 2.3)" where it
-stands.
+of release 2.2's layout. Release 2.4 has the freeze at wrap in a layout of its
+own and repairs the stop command's drop, the drained marker after a drop and
+the event FIFOs while mclk is stopped. Release 1.0 differs from them in each
+port's handshake count. The table lists every difference, and the text marks
+each one "(since release 1.1)", "(since release 2.2)", "(since release 2.3)"
+or "(since release 2.4)" where it stands.
 
 .. list-table::
    :header-rows: 1
@@ -49,11 +52,24 @@ stands.
    * - ``CONFIG`` [31:16]
      - reads 0
      - reads 0 up to release 2.1, then the release number (0x0202 in
-       release 2.2, 0x0203 in release 2.3)
+       release 2.2, 0x0203 in release 2.3, 0x0204 in release 2.4)
    * - ``TRACE_CTRL`` bit 2
      - reads 0, a write is ignored
-     - reads 0 and ignores writes up to release 2.2; freeze at wrap in
+     - reads 0 and ignores writes up to release 2.2; freeze at wrap from
        release 2.3
+   * - stop command or trace stop dropped by RESUME or ARM
+     - low for one mclk cycle or more
+     - as in release 1.0 up to release 2.3, so that a cclk or fclk domain can
+       miss the drop; low for at least four mclk cycles from release 2.4
+   * - drained marker
+     - once every port has reported stopped two cycles before
+     - as in release 1.0 up to release 2.3, so that after a drop of the stop
+       command it can pass the records of the drop's handshakes; from release
+       2.4 once every port reports stopped in that cycle and the two before
+   * - cluster and fabric events while mclk is stopped
+     - entries are overwritten, and can be counted twice or out of order
+     - as in release 1.0 up to release 2.3; from release 2.4 kept up to 7
+       (cluster) or 6 (fabric) cycles and dropped beyond
 
 Everything else, the register timing and the wait states included, is the same
 in all releases. ``ID`` reads the same in every release.
@@ -657,6 +673,18 @@ overrides STOP. An ARM write takes effect at the end of its cycle, and events
 of that cycle are not counted. ARM does not drop the stop command. The trace
 stop condition is cleared by ARM and by RESUME.
 
+A stop command or trace stop condition that is dropped stays low for at least
+four mclk cycles (since release 2.4), so that the cclk and fclk domains see
+every drop. A drop by RESUME (or by ARM, for the trace stop) starts this hold
+for both commands. A stop action or STOP write in the three mclk cycles after
+the drop is kept and asserts the stop command in the cycle after the hold ends,
+and a trace stop action is kept alike. A RESUME in that time cancels a kept
+stop, ARM cancels a kept trace stop, DISARM leaves both in force, and a reset
+of mclk clears them. While a stop is kept, ``EVENT_STATUS`` bit 4 reads 0
+(fired reads 1 once the action is taken) and ``STEP_CMD`` is ignored. A kept
+stop reaches the stall outputs up to three mclk cycles later than the stop
+latency given under Stop, which then counts from the end of the hold.
+
 Events of one domain reach the sequencer in the order of their handshakes, and
 events of one port cycle of a domain are counted together. Events of different
 domains keep the order of their handshakes when the second handshake is sampled
@@ -714,6 +742,17 @@ time or later.
 
 Events of a domain that is in reset, as seen by the mclk side of its crossing,
 are not counted.
+
+The events of the cluster ports and of the fabric ports cross into mclk in one
+event FIFO each, an entry holding the match vectors of one cycle of the domain.
+While mclk runs no entry is ever refused. Since release 2.4, while mclk is
+stopped (Hawea-DBG integration notes, section Clocks) the FIFO keeps the
+entries written before the stop that were not yet read and the next ones, up to
+7 cluster or 6 fabric cycles with a match in all, and drops the match vectors
+of later cycles. After mclk restarts the kept entries are counted in the order
+of their handshakes, each once, and entries are taken again once the first
+reads have freed room, within about three cycles of the domain's clock. Memory-
+port events are not sampled while mclk is stopped.
 
 Stop
 ----
@@ -841,8 +880,9 @@ record, or the record held behind one, takes that slot. After a stop command
 (not a trace stop) and once the stop marker has been emitted, a drained marker
 is emitted once when all of these hold in one cycle of the compressor's clock:
 
-* every port of the group has reported stopped for at least two cycles (a
-  port whose stop enable is clear reports stopped as soon as the stop arrives),
+* every port of the group reports stopped in that cycle and in each of the two
+  cycles before it (since release 2.4; a port whose stop enable is clear
+  reports stopped as soon as the stop arrives),
 * the compressor holds no match in its queues or its encode stage,
 * no match from the group's monitors arrives in that cycle.
 
