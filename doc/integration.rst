@@ -86,6 +86,15 @@ both its clocks run. If one clock stops, the crossings to it hold their state,
 its stall outputs hold, and an isolation handshake with that domain waits
 until it runs again.
 
+While mclk is stopped and cclk and fclk run, the hub keeps what it can carry
+and drops the rest, and counts nothing twice or out of order. The cluster and
+fabric event FIFOs keep up to 7 and 6 cycles of matches for the trigger
+sequencer, which counts them once mclk runs again, and drop later ones. Each
+record FIFO keeps 64 records, and its compressor drops and counts further
+records in ``LOST``. The trace, the sequencer and the memory ports do nothing
+until mclk runs again (Hawea-DBG interface, sections Trigger sequencer and
+Trace write and freeze).
+
 Resets
 ------
 

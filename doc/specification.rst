@@ -81,12 +81,23 @@ input must be held low for at least 8 fclk cycles (10 ns), so that each
 domain's synchronous reset sees several edges and each isolation request below
 is raised while the reset is still asserted.
 
+The synchronized reset is asserted asynchronously, so an edge that meets its
+fall can see it in some flops and not in others. No reset synchronizer output
+therefore reaches the data, enable, synchronous reset or clock-gate enable of
+crossing state through logic alone. Crossing state is any flop that another
+clock reads: a synchronizer source, a FIFO pointer or entry, a level or request
+that a guard or bridge carries, or a macro's write port. Such state takes the
+reset from a flop of its own clock, the guard's registered isolation or the
+domain's registered reset, and the flops that a crossing reads then see one
+decision at every edge. ``make reset-crossings`` checks the RTL for this.
+
 A domain can be reset alone while the others run. Each pair of domains that
 exchanges signals (cclk and mclk, fclk and mclk, fclk and cclk) has one
 ``crossing_guard``, which runs a four-phase isolation handshake:
 
-* Side s raises its request when its own reset is asserted and the far side's
-  acknowledge of the previous request has fallen. A reset that arrives while
+* Side s raises its request one edge after its own reset is asserted (the
+  reset passes a flop of its own, since the request crosses), once the far
+  side's acknowledge of the previous request has fallen. A reset that arrives while
   that acknowledge is still high is kept pending, and the request rises once
   the acknowledge falls. The request falls when the reset has ended and the far
   side's acknowledge has been seen.
@@ -160,7 +171,8 @@ Units and pipeline
      - ``event_fifo``
      - 2
      - write cclk or fclk, read mclk
-     - 4 entries, Gray pointers through 2 flops
+     - 7 (cclk) or 6 (fclk) entries, Johnson pointers through 2 flops each
+       way, full flag
    * - event core with trigger sequencer
      - ``event_core``, ``trigger_sequencer``
      - 1
@@ -205,11 +217,34 @@ field. The events of all ports of one clock domain share one event FIFO, whose
 entry holds the match vectors of every port of the domain for one source cycle,
 so events of one domain keep their order and the vector of one handshake
 arrives whole. Both cclk and fclk are slower than mclk and one entry is read per
-mclk cycle, so the FIFO never holds more than three entries. Memory-port events
+mclk cycle, so the FIFO holds at most three unread entries while mclk runs.
+Memory-port events
 pass four mclk registers in the event core, as many as an event FIFO entry
 passes (write register, two synchronizer flops and read register). The
 sequencer counts, in one mclk cycle, the matching ports among up to three
 entries (cclk, fclk, mclk).
+
+The writer learns that an entry is free only from the read pointer that comes
+back through two flops of its own clock, and drops a vector that finds the FIFO
+full, which keeps the order and counts nothing twice while mclk is stopped. The
+depth must therefore cover the round trip while mclk runs. An entry stays
+counted by the writer from its write edge until the write decision that sees
+the returned read pointer: up to 4 mclk cycles forward (phase, a late-resolving
+first flop, the second flop, the read) and 3 write-clock cycles back (phase,
+the second flop, the decision), plus the two pointer paths X. The depth D
+needs::
+
+    D >= 3 + floor((4 T(mclk) + X) / T(write))
+
+The constraints hold both pointer paths of each event FIFO to 300 ps, so X is
+at most about 0.65 ns with the flops' apertures. At 1066 MHz (4 T(mclk) =
+3.75 ns) this gives 7 entries for cclk and 6 for fclk, and 1200 MHz needs no
+more. The chosen depths, 7 and 6, hold for X up to 1.25 ns at 1066 MHz and
+1.67 ns at 1200 MHz. The pointers are Johnson counters of D bits: their 2D
+states change one bit a step, the changing bit selects the slot, and a full
+FIFO shows as the write pointer equal to the inverse of the returned read
+pointer. The reference model finds a false full in its directed cases with a
+fabric FIFO of 5 entries and none at 6.
 
 Each port monitor keeps its handshake count and the count-saturated flag
 (``saturated``). ``port_registers`` decodes a ``COUNT`` write in the cycle of
@@ -279,7 +314,13 @@ allow. Memory-port destinations take the stop register directly, so their
 stall rises one mclk cycle after the stop command. The last sequencer
 state decides from the FIFO entries of one cycle. The destination segment has
 no spare cycle, so no register may be added between the command synchronizer
-and the stall flop. For a fabric source and a cluster destination the bound is
+and the stall flop. A dropped stop command stays low for at least four mclk
+cycles, so that the two flops of a cclk or fclk synchronizer sample it low
+twice: the constraints bound the crossing by one mclk period and no minimum,
+which can shorten the low time at the first flop by up to one mclk period, and
+three periods (2.50 ns at 1200 MHz) then cover two fclk periods. A stop taken
+in the hold is kept and reaches the stall outputs up to three mclk cycles
+later than the bound, which counts from the end of the hold. For a fabric source and a cluster destination the bound is
 3.75 + 4.69 + 4.00 = 12.44 ns at 1066 MHz and 3.75 + 4.17 + 4.00 = 11.92 ns at
 1200 MHz.
 
