@@ -57,10 +57,10 @@ or "(since release 2.4)" where it stands.
      - reads 0, a write is ignored
      - reads 0 and ignores writes up to release 2.2; freeze at wrap from
        release 2.3
-   * - stop command or trace stop dropped by RESUME or ARM
-     - low for one mclk cycle or more
+   * - stop command or trace stop that rises or falls
+     - keeps its level for one mclk cycle or more
      - as in release 1.0 up to release 2.3, so that a cclk or fclk domain can
-       miss the drop; low for at least four mclk cycles from release 2.4
+       miss a short drop or pulse; at least four mclk cycles from release 2.4
    * - drained marker
      - once every port has reported stopped two cycles before
      - as in release 1.0 up to release 2.3, so that after a drop of the stop
@@ -673,17 +673,20 @@ overrides STOP. An ARM write takes effect at the end of its cycle, and events
 of that cycle are not counted. ARM does not drop the stop command. The trace
 stop condition is cleared by ARM and by RESUME.
 
-A stop command or trace stop condition that is dropped stays low for at least
-four mclk cycles (since release 2.4), so that the cclk and fclk domains see
-every drop. A drop by RESUME (or by ARM, for the trace stop) starts this hold
-for both commands. A stop action or STOP write in the three mclk cycles after
-the drop is kept and asserts the stop command in the cycle after the hold ends,
-and a trace stop action is kept alike. A RESUME in that time cancels a kept
-stop, ARM cancels a kept trace stop, DISARM leaves both in force, and a reset
-of mclk clears them. While a stop is kept, ``EVENT_STATUS`` bit 4 reads 0
-(fired reads 1 once the action is taken) and ``STEP_CMD`` is ignored. A kept
-stop reaches the stall outputs up to three mclk cycles later than the stop
-latency given under Stop, which then counts from the end of the hold.
+A stop command or trace stop command that rises or falls keeps its new level
+for at least four mclk cycles (since release 2.4), so that the cclk and fclk
+domains see every rise and every fall that the trace sees. A stop action or
+STOP write in the three mclk cycles after a fall is kept and asserts the stop
+command when the hold ends, and a RESUME in the three cycles after a rise is
+kept and drops it when the hold ends. Trace stop actions, and ARM or RESUME
+for the trace stop, are kept alike. Within the hold a later write or action
+replaces a kept one (a RESUME cancels a kept stop, a stop action cancels a
+kept RESUME, ARM cancels a kept trace stop), DISARM changes neither command,
+and a reset of mclk clears both. ``EVENT_STATUS`` bit 4 shows the stop command
+itself, so it reads 0 while a stop is kept and 1 while a RESUME is kept, and
+``STEP_CMD`` is ignored in both cases. A kept stop reaches the stall outputs
+up to three mclk cycles later than the stop latency given under Stop, which
+then counts from the end of the hold.
 
 Events of one domain reach the sequencer in the order of their handshakes, and
 events of one port cycle of a domain are counted together. Events of different

@@ -310,19 +310,19 @@ below in the cycles used.
 
 A memory-port source passes its event stage, the four-register delay and the
 stop register, 6 mclk cycles against the 8 that the source and mclk segments
-allow. Memory-port destinations take the stop register directly, so their
-stall rises one mclk cycle after the stop command. The last sequencer
-state decides from the FIFO entries of one cycle. The destination segment has
-no spare cycle, so no register may be added between the command synchronizer
-and the stall flop. A dropped stop command stays low for at least four mclk
-cycles, so that the two flops of a cclk or fclk synchronizer sample it low
-twice: the constraints bound the crossing by one mclk period and no minimum,
-which can shorten the low time at the first flop by up to one mclk period, and
-three periods (2.50 ns at 1200 MHz) then cover two fclk periods. A stop taken
-in the hold is kept and reaches the stall outputs up to three mclk cycles
-later than the bound, which counts from the end of the hold. For a fabric source and a cluster destination the bound is
-3.75 + 4.69 + 4.00 = 12.44 ns at 1066 MHz and 3.75 + 4.17 + 4.00 = 11.92 ns at
-1200 MHz.
+allow. Memory-port destinations take the stop register directly, so their stall
+rises one mclk cycle after the stop command. The last sequencer state decides
+from the FIFO entries of one cycle. The destination segment has no spare cycle,
+so no register may be added between the command synchronizer and the stall
+flop. A stop command that rises or falls keeps its new level for at least four
+mclk cycles, so that the two flops of a cclk or fclk synchronizer sample every
+level twice: the constraints bound the crossing by one mclk period and no
+minimum, which can shorten a level at the first flop by up to one mclk period,
+and three periods (2.50 ns at 1200 MHz) then cover two fclk periods. A stop
+taken in the hold is kept and reaches the stall outputs up to three mclk cycles
+later than the bound, which counts from the end of the hold. For a fabric
+source and a cluster destination the bound is 3.75 + 4.69 + 4.00 = 12.44 ns at
+1066 MHz and 3.75 + 4.17 + 4.00 = 11.92 ns at 1200 MHz.
 
 The same pipeline fixes the order in which events of different domains reach
 the sequencer. An event from cclk or fclk reaches it after 2 source cycles plus
