@@ -577,3 +577,75 @@ E1 to E4.
        the first enable after an mclk reset, and states both cases.
      - the directed cases of ``freeze_at_wrap``: enable without restart on a
        wrapped trace, and the bit set on a disabled, wrapped trace
+
+Release 2.3's function was found at fault after its release in the crossings
+of the stop command, the trace and the events, and in the test of a record
+FIFO's full flag. These cases, D1 to D6, were not found by a review of the
+plan. Release 2.4 repairs each in the RTL (specification, Release 2.4: stop
+and crossing repairs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - D1
+     - RESUME and ARM in one write while port 12's event fires the stop again
+       in the next mclk cycle: a cluster domain sees the stop low for one
+       cycle, its ports pass one transfer, and each compressor writes its
+       drained marker ahead of those records, because the drained test read
+       only the report of two cycles before. The early freeze then leaves the
+       transfers out of the trace.
+     - high
+     - The drained marker needs every port's stopped report in its own cycle
+       and in the two before.
+     - ``stop_dip``; the compressor's queue bench with a one-cycle drop and
+       its fault ``drained_oldest_stage``
+   * - D2
+     - The same input: the stop command is low for one mclk cycle, which a
+       cclk or fclk synchronizer misses in 7 to 10 of 16 rounds. That domain
+       writes no stop marker, while the merge sets stop seen, and the trace
+       never freezes.
+     - high
+     - A stop command or trace stop that falls stays low for at least four
+       mclk cycles, and a stop in that time is kept.
+     - ``stop_dip``; the fault ``event_core.command_low_one_cycle``
+   * - D3
+     - A stop action and a RESUME in the next mclk cycle (or a trace stop
+       action and ARM) make a one-cycle pulse that a cclk or fclk domain
+       misses, with the same result as D2.
+     - high
+     - Every rise, as every fall, keeps its level for at least four mclk
+       cycles, and a RESUME in that time is kept.
+     - ``stop_pulse``; the fault ``event_core.command_rise_one_cycle``
+   * - D4
+     - With mclk stopped, port a handshakes four times and port b twice: the
+       event FIFO's writer overruns its four entries, and after the restart
+       the sequencer counts three occurrences of b and stops the ports.
+     - high
+     - A full flag from the read pointer that returns through two flops of
+       the write clock, and depths of 7 (cclk) and 6 (fclk) that cover that
+       round trip while mclk runs. Later vectors are dropped.
+     - ``event_overrun``; the fault ``event_fifo.no_full_flag``; the
+       reference model's check that no FIFO fills while mclk runs
+   * - D5
+     - ``crst_n`` falls within the setup and hold window of a cclk edge at
+       which the event FIFO writes: the asynchronously asserted reset in the
+       write enable reaches the pointer and entry flops by different paths,
+       so the pointer can step over a stale or mixed entry.
+     - high
+     - No reset synchronizer output reaches crossing state through logic
+       alone: such state takes the guard's registered isolation or the
+       domain's registered reset.
+     - ``make reset-crossings`` and its fault (CI)
+   * - D6
+     - The full flag of record FIFO 1 was held to change nothing at the ports,
+       but with mclk stopped a writer fills the FIFO, and without the flag 66
+       records are counted as written from a 64-entry FIFO with ``LOST`` 0.
+     - medium
+     - No change to the RTL: the flag was right, its test was missing.
+     - ``record_fifo``; the fault ``record_fifo.full_flag``
