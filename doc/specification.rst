@@ -1774,12 +1774,14 @@ Release 2.3: freeze at wrap
 ---------------------------
 
 Release 2.3 adds one function, the freeze at wrap, to release 2.2's layout by
-a change in the metal layers that uses its spare cells. The main line's
-sources stay those of release 2.2. The change to the RTL, the reference model,
-the testbench and the directed cases is the patch ``eco/freeze_at_wrap.patch``,
-made the same way as release 1.1's (Release 1.1). It applies with
-``patch -p1`` to a copy of ``rtl/``, ``tb/``, ``model/``, ``tests/`` and the
-two design files.
+a change in the metal layers that uses its spare cells. It is made at commit
+``3009c26``, whose sources are release 2.2's. The change to the RTL, the
+reference model, the testbench and the directed cases is the patch
+``eco/freeze_at_wrap.patch``, made the same way as release 1.1's (Release
+1.1). It applies with ``patch -p1`` to a copy of ``rtl/``, ``tb/``, ``model/``,
+``tests/`` and the two design files. From release 2.4 on the function stands in
+the main line's sources, and the patch, ``eco/metal.mk`` and the scripts of the
+change in metal are kept for that commit only.
 
 Function
 ~~~~~~~~
@@ -2027,3 +2029,58 @@ insertion, port window, SRAM lead, hold cells, SLVT share, utilization and
 power are those of release 2.2: setup +40.1 ps and hold +2.7 ps at
 1200 MHz, mclk skew 73.8 ps with the new sink on leaf 55, and standard cells
 14.66 mW at 1200 MHz and 13.90 mW at 1066 MHz on the workload.
+
+Release 2.4: stop and crossing repairs
+--------------------------------------
+
+Release 2.4 has release 2.3's function, the freeze at wrap, in the main line's
+sources, and repairs faults of release 2.3 in the crossings of the stop
+command, the trace and the events (Hawea-DBG design review, cases D1 to D6).
+It is laid out anew by the flow on the die, pins and pin order of releases 1.0
+to 2.3, and ``CONFIG`` [31:16] reads 0x0204. The interface document gives each
+difference in its table of releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - unit
+     - fault in release 2.3
+     - repair
+   * - ``trace_compressor``
+     - the drained marker tested only the stopped report of two cycles
+       before, so after a short drop of the stop it passed the records of
+       the drop's handshakes
+     - the report must hold in the marker's cycle and in the two before
+   * - ``event_core``
+     - a stop command or trace stop could drop or rise for one mclk cycle,
+       shorter than a cclk or fclk synchronizer samples, so a domain could
+       miss it while the merge acted on it
+     - every rise and fall keeps its level for at least four mclk cycles (see
+       Stop latency), and a stop, trace stop or RESUME in that time is kept
+   * - ``event_fifo``
+     - no full flag, so a writer that ran while mclk was stopped overran the
+       four entries and the sequencer counted stale and repeated vectors
+     - a full flag from the returned read pointer, and 7 (cclk) or 6 (fclk)
+       entries (see Units and pipeline)
+   * - ``event_fifo``, ``crossing_guard``, ``command_sync``,
+       ``stall_controller``, ``register_bridge``, ``event_core``,
+       ``ahb_slave``, ``port_monitor``
+     - the asynchronously asserted reset entered state that another clock
+       reads through logic alone, so one edge could split its decision
+     - such state takes the guard's registered isolation or the domain's
+       registered reset (see Clocks, resets and modes)
+
+The testbench adds four cases, each in an existing run, since the sign-off
+takes twelve runs at most: ``stop_dip`` (the input of D1 and D2, sixteen
+rounds with the clocks' phases moved by holding mclk while a write waits at
+its crossing), ``stop_pulse`` (D3, twelve stop and six trace stop rounds),
+``event_overrun`` (D4, five counts of handshakes with mclk stopped) and
+``record_fifo`` (D6, 10 to 80 records with mclk stopped on FIFOs 0, 1 and 2).
+Each failed on release 2.3's RTL but ``record_fifo``, which passes on it and
+fails on a copy without the full flag. ``make reset-crossings`` (D5) reads a
+netlist of the RTL, finds the outputs of the reset synchronizers and fails
+where one reaches crossing state through logic alone. It failed on release
+2.3's RTL with 215 flops and fails on a copy whose event FIFO takes the reset
+in its write enable. ``make sim-mutants`` runs a fault of each repair.
+
