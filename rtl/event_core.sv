@@ -38,7 +38,7 @@ module event_core #(
   localparam logic [1:0] STEP_WAIT_STOPPED = 2'd0;
   localparam logic [1:0] STEP_REQUEST = 2'd1;
   localparam logic [1:0] STEP_RETURN = 2'd2;
-  localparam int COMMAND_LOW_CYCLES = 4;
+  localparam int COMMAND_HOLD_CYCLES = 4;
 
   logic [11:0]           offset;
   logic                  write;
@@ -65,7 +65,9 @@ module event_core #(
   logic                  trace_stop_state;
   logic                  stop_next;
   logic                  trace_stop_next;
-  logic                  command_drop;
+  logic                  stop_command_next;
+  logic                  trace_stop_command_next;
+  logic                  command_change;
   logic                  command_free;
   logic [1:0]            command_hold;
   logic [15:0]           stopped;
@@ -182,11 +184,14 @@ module event_core #(
   assign stop_next = (stop_state & !resume) | software_stop | stop_request;
   assign trace_stop_next = (trace_stop_state & !resume & !arm) | trace_stop_request;
 
-  // A dropped command stays low for COMMAND_LOW_CYCLES, so that the two-flop synchronizers of
-  // cclk and fclk see every drop that the trace merge sees. A stop or trace stop that comes in
-  // that time is kept in its state flop and raises the command when the hold ends.
-  assign command_drop = ((stop_cmd | trace_stop_cmd) & resume) | (trace_stop_cmd & arm);
-  assign command_free = !command_drop & (command_hold == 2'd0);
+  // A command that rises or falls keeps its new level for COMMAND_HOLD_CYCLES, so that the
+  // two-flop synchronizers of cclk and fclk see every change that the trace merge sees. A stop,
+  // trace stop or RESUME that comes in that time is kept in the state flops and moves the
+  // commands when the hold ends.
+  assign command_free = command_hold == 2'd0;
+  assign stop_command_next = command_free ? stop_next : stop_cmd;
+  assign trace_stop_command_next = command_free ? trace_stop_next : trace_stop_cmd;
+  assign command_change = (stop_command_next ^ stop_cmd) | (trace_stop_command_next ^ trace_stop_cmd);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -198,11 +203,11 @@ module event_core #(
     end else begin
       stop_state <= stop_next;
       trace_stop_state <= trace_stop_next;
-      stop_cmd <= stop_next & (stop_cmd | command_free);
-      trace_stop_cmd <= trace_stop_next & (trace_stop_cmd | command_free);
-      if (command_drop) begin
-        command_hold <= 2'(COMMAND_LOW_CYCLES - 1);
-      end else if (command_hold != 2'd0) begin
+      stop_cmd <= stop_command_next;
+      trace_stop_cmd <= trace_stop_command_next;
+      if (command_change) begin
+        command_hold <= 2'(COMMAND_HOLD_CYCLES - 1);
+      end else if (!command_free) begin
         command_hold <= command_hold - 2'd1;
       end
     end
@@ -253,7 +258,7 @@ module event_core #(
       if (resume) begin
         step_index <= 5'd0;
         step_skipped <= 1'b0;
-      end else if (step_command && stop_cmd && !list_done) begin
+      end else if (step_command && stop_cmd && stop_state && !list_done) begin
         step_busy <= 1'b1;
         step_phase <= STEP_WAIT_STOPPED;
         step_port <= next_port;
