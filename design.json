@@ -82,7 +82,7 @@
       "+test=post_count,memory_queue",
       "+test=order,freeze_at_wrap",
       "+test=ahb_errors,count",
-      "+test=stop_step,stop_dip"
+      "+test=stop_step,stop_dip,stop_pulse"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3669,6 +3669,154 @@ module hawea_dbg_tb;
       seq_floor[p] = 0;
   endtask
 
+  // stop that rises for one mclk cycle
+  // A stop action of port 12 raises the stop command (or the trace stop), and a RESUME (or ARM) reaches the event
+  // core in the next mclk cycle. The write is held at its crossing while mclk stops, so it lands a fixed number of
+  // mclk edges after the restart, and port 12's handshake is placed that far ahead of it less the action's own
+  // latency. Both latencies are first measured at the stall output of port 13. Each round restarts mclk at another
+  // point of the cclk and fclk pattern, and one round in four moves the write a further cycle or two.
+  localparam int PULSE_ROUNDS = 12;
+  localparam int PULSE_TRACE_ROUNDS = 6;
+  localparam logic [15:0] PULSE_TRACED = 16'hEFFF;
+  localparam int PULSE_WATCHED = 13;
+  localparam int PULSE_POST_COUNT = 128;
+
+  longint unsigned pulse_stall_edge;
+  int pulse_action_edges;
+  int pulse_write_edges;
+
+  always @(posedge stall[PULSE_WATCHED])
+    pulse_stall_edge = edge_count[DOMAIN_M];
+
+  task automatic pulse_latencies();
+    longint unsigned restart;
+
+    // handshake of port 12 to the stall
+    reg_write(EVENT_CTRL, EVENT_ARM);
+    send_spaced(12, 1, 1);
+    wait_stalls(16'h1 << PULSE_WATCHED, 1'b1, 64, "stop pulse: stop action of port 12");
+    pulse_action_edges = int'(pulse_stall_edge - log_edge[12][handshakes[12] - 1]);
+    reg_write(EVENT_CTRL, EVENT_RESUME);
+    wait_stalls('1, 1'b0, 32, "stop pulse: RESUME after the action");
+    port_mode[12] = MODE_IDLE;
+
+    // restart of mclk to the stall, under a STOP write held at the crossing
+    // The crossing must be at rest when mclk stops, or the restart first ends the last write's handshake.
+    #(8.0 * slowest_period);
+    stop_mclk();
+    restart = edge_count[DOMAIN_M] + 1;
+    fork
+      reg_write(EVENT_CTRL, EVENT_STOP);
+    join_none
+    repeat (6) @(fclk_tick);
+    start_mclk();
+    wait (ahb_pending == 1'b0);
+    wait_stalls(16'h1 << PULSE_WATCHED, 1'b1, 64, "stop pulse: STOP write");
+    pulse_write_edges = int'(pulse_stall_edge - restart);
+    reg_write(EVENT_CTRL, EVENT_RESUME);
+    wait_stalls('1, 1'b0, 32, "stop pulse: RESUME after the write");
+    note($sformatf("stop pulse: port %0d stalls %0d mclk edges after the handshake of port 12 and %0d after the restart under a STOP write",
+                   PULSE_WATCHED, pulse_action_edges, pulse_write_edges));
+  endtask
+
+  task automatic stop_pulse_round(int round, int action);
+    int offset;
+    int lead;
+    int ahead;
+    int delay;
+    logic [31:0] v;
+    logic [31:0] post;
+    int markers [4];
+    string label;
+    label = $sformatf("%s pulse %0d", action == ACTION_STOP ? "stop" : "trace stop", round);
+
+    // armed, with traffic on the traced ports that is counted but not logged
+    reg_write(TRACE_CTRL, TRACE_ENABLE | TRACE_RESTART);
+    reg_write(EVENT_CTRL, EVENT_ARM);
+    for (int p = 0; p < PORTS; p++)
+      if (PULSE_TRACED[p])
+        port_mode[p] = MODE_FLOOD;
+    #(8.0 * slowest_period);
+
+    // port 12's handshake lead edges after the restart edge, negative when it comes before the hold
+    offset = round % 4 != 3 ? 1 : (round % 8 == 3 ? 2 : 3);
+    lead = pulse_write_edges - pulse_action_edges - offset;
+    ahead = lead > 1 ? lead - 1 : 0;
+    delay = ahead - lead + 1;
+    @(mclk_tick);
+    spaced_gap[12] = 1;
+    spaced_wait[12] = ahead;
+    spaced_left[12] = 1;
+    port_mode[12] = MODE_SPACED;
+    repeat (delay) @(mclk_tick);
+    stop_mclk();
+    fork
+      reg_write(EVENT_CTRL, action == ACTION_STOP ? EVENT_RESUME : EVENT_ARM);
+    join_none
+    repeat (6) @(fclk_tick);
+    #((round * 0.6180339 - $floor(round * 0.6180339)) * 4.0 * fclk_period);
+    start_mclk();
+    wait (ahb_pending == 1'b0);
+
+    // freeze after POST_COUNT records, or early on four drained markers after a stop
+    wait_frozen(160, {label, ": freeze"}, v);
+    reg_read(POST_RECORDS, post);
+    if (v[1] !== 1'b1)
+      fail($sformatf("%s: TRACE_STATUS 0x%08h, stop seen clear after the rise", label, v));
+    if (action == ACTION_STOP && v[1] === 1'b1) begin
+      if (v[7:4] !== 4'hF)
+        fail($sformatf("%s: TRACE_STATUS 0x%08h, stop marker bits 0x%0h after the stop, expected 0xf", label, v, v[7:4]));
+      if (v[12] === 1'b1 && v[11:8] !== 4'hF)
+        fail($sformatf("%s: TRACE_STATUS 0x%08h, early freeze with drained marker bits 0x%0h", label, v, v[11:8]));
+      if (v[12] !== 1'b1 && v[0] === 1'b1)
+        expect_value({label, ": POST_RECORDS of a freeze that is not early"}, post, PULSE_POST_COUNT);
+    end
+    if (action == ACTION_TRACE_STOP) begin
+      if (v[12:4] !== 9'h0)
+        fail($sformatf("%s: TRACE_STATUS 0x%08h, marker or early freeze bits set after a trace stop", label, v));
+      expect_value({label, ": POST_RECORDS after the trace stop"}, post, PULSE_POST_COUNT);
+    end
+
+    // the stop command down again, and every stall with it
+    expect_event_status(0, 1'b1, action == ACTION_STOP, 1'b0, 0, label);
+    for (int p = 0; p < PORTS; p++)
+      port_mode[p] = MODE_IDLE;
+    wait_stalls('1, 1'b0, 32, {label, ": stall outputs after the pulse"});
+
+    // one stop marker from every compressor after the trigger
+    if (action == ACTION_TRACE_STOP && v[0] === 1'b1) begin
+      read_trace(PULSE_POST_COUNT);
+      for (int c = 0; c < 4; c++)
+        markers[c] = 0;
+      for (int i = 0; i < trace_count; i++)
+        if (trace_record[i][63:62] == RECORD_STOP)
+          markers[trace_record[i][61:60]]++;
+      for (int c = 0; c < 4; c++)
+        if (markers[c] != 1)
+          fail($sformatf("%s: %0d stop markers of compressor %0d in the %0d records after the trace stop, expected 1",
+                         label, markers[c], c, trace_count));
+    end
+    #(16.0 * slowest_period);
+  endtask
+
+  task automatic test_stop_pulse();
+    reset_all();
+    setup_ports(PULSE_TRACED, CONTROL_MONITOR | CONTROL_TRACE, PULSE_TRACED);
+    setup_ports(16'h1000, CONTROL_MONITOR, 16'h0);
+    clear_states();
+    set_state(0, mask_bit(12, 0), 1, ACTION_STOP);
+    setup_trace(PULSE_POST_COUNT);
+    pulse_latencies();
+    for (int round = 0; round < PULSE_ROUNDS; round++)
+      stop_pulse_round(round, ACTION_STOP);
+    set_state(0, mask_bit(12, 0), 1, ACTION_TRACE_STOP);
+    for (int round = 0; round < PULSE_TRACE_ROUNDS; round++)
+      stop_pulse_round(round, ACTION_TRACE_STOP);
+    all_idle();
+    reg_write(EVENT_CTRL, EVENT_RESUME | EVENT_DISARM);
+    wait_stalls('1, 1'b0, 32, "stop pulse: last RESUME");
+  endtask
+
   // event FIFOs with mclk stopped
   // Events that cannot cross while mclk is stopped may be held or dropped, but never counted twice or out of
   // order. The checks therefore bound the count by the handshakes of port 2 and then count the rest of the
@@ -4432,10 +4580,10 @@ module hawea_dbg_tb;
   bit step_done = 1'b0;
 
   function automatic bit test_known(string name);
-    string names [21];
+    string names [22];
     names = '{"workload", "latency", "sequence", "replay", "reset_m", "reset_c", "reset_f", "wrap_freeze",
               "post_count", "order", "ahb_errors", "stop_step", "timestamp", "lost_count", "count", "memory_queue",
-              "freeze_cases", "freeze_at_wrap", "stop_dip", "event_overrun", "record_fifo"};
+              "freeze_cases", "freeze_at_wrap", "stop_dip", "stop_pulse", "event_overrun", "record_fifo"};
     foreach (names[i])
       if (name == names[i])
         return 1'b1;
@@ -4552,6 +4700,14 @@ module hawea_dbg_tb;
     @(step_start);
     if (test_step == "stop_dip") begin
       test_stop_dip();
+      step_done = 1'b1;
+    end
+  end
+
+  initial forever begin
+    @(step_start);
+    if (test_step == "stop_pulse") begin
+      test_stop_pulse();
       step_done = 1'b1;
     end
   end
