@@ -775,7 +775,12 @@ the netlists.
    * - ``stop_step``
      - a stop during a step, a step for a port with stop enable clear, RESUME
        during a release, step commands that are ignored, a stop that reaches a
-       released port after its handshake while the step request is still high
+       released port after its handshake while the step request is still high,
+       then ``stop_dip`` and ``stop_pulse`` in the same run: a stop command
+       dropped by RESUME and ARM and raised again by a stop action, and a stop
+       command or trace stop raised by an action and dropped by a RESUME or ARM
+       that reaches the event core one mclk cycle later, each over rounds that
+       restart mclk at another point of the cclk and fclk pattern
 
 Two more runs take too long for the sign-off, which allows 40 seconds for all
 runs of the bench together. ``make sim-long`` runs them in the simulator, and
