@@ -3799,6 +3799,27 @@ module hawea_dbg_tb;
     #(16.0 * slowest_period);
   endtask
 
+  // a stop while the trace stop condition holds brings no new stop marker, since markers come again only after
+  // both commands have fallen
+  task automatic held_trace_stop();
+    logic [31:0] v;
+    reg_write(TRACE_CTRL, TRACE_ENABLE | TRACE_RESTART);
+    reg_write(EVENT_CTRL, EVENT_ARM);
+    send_spaced(12, 1, 1);
+    #(32.0 * slowest_period);
+    reg_write(EVENT_CTRL, EVENT_STOP);
+    wait_stalls(PULSE_TRACED, 1'b1, 64, "held trace stop: STOP");
+    #(32.0 * slowest_period);
+    reg_read(TRACE_STATUS, v);
+    if (v[1] !== 1'b1)
+      fail($sformatf("held trace stop: TRACE_STATUS 0x%08h, stop seen clear after the STOP", v));
+    if (v[7:4] !== 4'h0)
+      fail($sformatf("held trace stop: TRACE_STATUS 0x%08h, stop marker bits 0x%0h after a STOP while the trace stop holds, expected 0",
+                     v, v[7:4]));
+    reg_write(EVENT_CTRL, EVENT_RESUME);
+    wait_stalls('1, 1'b0, 32, "held trace stop: RESUME");
+  endtask
+
   task automatic test_stop_pulse();
     reset_all();
     setup_ports(PULSE_TRACED, CONTROL_MONITOR | CONTROL_TRACE, PULSE_TRACED);
@@ -3812,6 +3833,7 @@ module hawea_dbg_tb;
     set_state(0, mask_bit(12, 0), 1, ACTION_TRACE_STOP);
     for (int round = 0; round < PULSE_TRACE_ROUNDS; round++)
       stop_pulse_round(round, ACTION_TRACE_STOP);
+    held_trace_stop();
     all_idle();
     reg_write(EVENT_CTRL, EVENT_RESUME | EVENT_DISARM);
     wait_stalls('1, 1'b0, 32, "stop pulse: last RESUME");
