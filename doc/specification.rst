@@ -867,20 +867,12 @@ refuses a case whose outcome differs between mclk at 1000/1066 ns and at
 stopped the fabric traffic early at 0.833 ns (in ``wrap``, mclk cycle 918 at
 764.7 ns against fclk cycle 649 at 811.2 ns), which the generator now rejects.
 
-Some mutants of the sign-off's mutants check survive every run within its
-time limit. Bit 26 of the read data that the cclk register bridge takes from
-compressor 1 is set only by a ``LOST`` count of 2^26 or more. ``LOST`` gains at
-most five in a cclk cycle (four matches dropped at full queues and one record
-refused by the FIFO), so that count takes at least 2^26 / 5 cycles (13.4 ms),
-and only the ``lost_count`` run reaches it.
-
-The isolation term in the clear of a command synchronizer is redundant as
-well. An mclk reset drops the step request two port-clock cycles before the
-guard isolates the port side. After a reset of the port's own domain the mclk
-side opens one or two cycles before the port side, and a step request that
-meets the isolation in that gap finds the port with stop enable clear from its
-reset. The step is then skipped whether the request is taken at once or when
-the isolation ends, so a mutant without that term changes no outcome.
+One mutant of the sign-off's mutants check survives every run within its time
+limit at both grades. Bit 26 of the read data that the cclk register bridge
+takes from compressor 1 is set only by a ``LOST`` count of 2^26 or more.
+``LOST`` gains at most five in a cclk cycle (four matches dropped at full
+queues and one record refused by the FIFO), so that count takes at least 2^26 /
+5 cycles (13.4 ms), and only the ``lost_count`` run reaches it.
 
 Since release 2.1 each compressor queue entry keeps its load condition behind
 a gate whose enable leaves out the full flag (see Release 2.1). A mutant that
@@ -904,6 +896,13 @@ because it takes only benches of the top.
 The full flag of the record FIFOs is checked by a case that stops mclk while a
 cluster compressor and a fabric compressor fill their FIFOs. The case checks
 ``WRITTEN`` + ``LOST`` against the handshakes, and the records read back.
+
+The event core holds each level of the stop commands for four mclk cycles, so
+a trace stop condition that is not kept after its action still reaches every
+domain, and a mutant that drops it survived every other case. The
+``stop_pulse`` case therefore writes STOP while a trace stop holds, and the
+stop marker bits must stay clear, since markers come again only after both
+commands have fallen.
 
 The request and acknowledge loop of each crossing guard has no reset (see
 Clocks, resets and modes). Four-state simulation cannot resolve that loop,
