@@ -416,8 +416,10 @@ sign-off; about 5.5 ps of the mclk difference came from the extractions and
 about 7.9 ps from the flow's timing of two inputs of one gate that share a
 driver as switching together. The layout of release 2.0 was repaired to a
 setup margin of 15 ps in the flow, above release 1.2's largest difference,
-and no hand-off view of releases 2.0 to 2.2 reads a setup or hold violation
-at either grade; the worst hold on release 2.2's views is +2.3 ps (cclk, FF). Chip integration should
+and no hand-off view of releases 2.0 to 2.4 reads a setup or hold violation
+at either grade. On release 2.4 the views read setup at SS of cclk +65.8,
+fclk +128.0 and mclk +43.8 ps at 1200 MHz (9.8, 17.9 and 5.4 ps below the
+sign-off), and the worst hold on its views is +2.6 ps (cclk, FF). Chip integration should
 expect the hand-off figures, and not the sign-off's, which rest on an
 extraction that is not handed off.
 
@@ -468,6 +470,7 @@ reloaded inverted; a chain with an even number is reloaded as unloaded.
      - flops per chain, release 1.2
      - flops per chain, releases 2.0 to 2.2
      - flops per chain, release 2.3
+     - flops per chain, release 2.4
    * - ``cclk``
      - 10
      - 0 to 9
@@ -476,6 +479,7 @@ reloaded inverted; a chain with an even number is reloaded as unloaded.
      - 510 (chain 5: 509)
      - 510 (chain 5: 509)
      - 510 (chain 5: 509)
+     - 519 (chains 2 and 7: 520)
    * - ``fclk``
      - 5
      - 10 to 14
@@ -484,6 +488,7 @@ reloaded inverted; a chain with an even number is reloaded as unloaded.
      - 525 (chains 11 and 13: 526)
      - 525 (chains 11 and 13: 526)
      - 525 (chains 11 and 13: 526)
+     - 534 (chain 12: 533)
    * - ``mclk``
      - 9
      - 15 to 23
@@ -493,6 +498,7 @@ reloaded inverted; a chain with an even number is reloaded as unloaded.
      - 466 (chains 17 and 21: 467, chain 19: 464, chain 20: 468)
      - 466 (chains 17 and 21: 467)
      - 466 (chains 17, 21 and 22: 467)
+     - 469 (chains 16, 18, 20 and 22: 470)
 
 Release 1.1 added one count-saturated flag to chains 0 to 3, 5 to 8, 10, 11,
 15, 17, 18 and 20, and two to chain 13. Release 1.2 stitches its chains anew
@@ -501,8 +507,9 @@ so do releases 2.0 to 2.2 from their placements at 1200 MHz, with the same
 lengths; the chains are the same at both mclk grades, since each release is
 one layout. Release 2.3 keeps release 2.2's chains and adds ``spare_5_flop0``
 to chain 22, which then has an odd length and inverts from ``scan_in[22]`` to
-``scan_out[22]``. The
-chains that invert therefore differ between the releases. A scan controller
+``scan_out[22]``. Release 2.4 stitches its chains anew from its own
+placement, over the 163 registers that its repairs add. The chains that invert
+therefore differ between the releases. A scan controller
 takes the lengths, and with them the inversions, from the ``chains.txt`` of
 the release that it drives.
 
@@ -517,8 +524,8 @@ first, that cover its shortfall). Every hold cell (an instance named
 ``hold<N>``) is charged to the class of the worst hold path through it. The
 budget is 8% of the standard-cell area.
 
-The figures below come from ``make handoff`` on the layout of release 2.2's
-release run (run 16, commit ``9621e8b``, built from a clean checkout), in
+The figures below come from ``make handoff`` on the layout of release 2.4's
+release run (run 18, commit ``6fada94``, built from a clean checkout), in
 ``build/handoff/mclk_1200/hold_summary.txt`` and
 ``build/handoff/mclk_1066/hold_summary.txt``. The two summaries are the same
 line for line but for the grade that they name: hold does not depend on the
@@ -535,43 +542,42 @@ mclk's period, its setup uncertainty and the budgets that follow from them.
      - cells needed
      - hold cells (um2)
    * - within a domain
-     - 34.9, 16.6, 9.5
-     - 34.9, 16.6, 9.5
+     - 38.1, 21.6, 12.6
+     - 38.1, 21.6, 12.6
      - 0, 0, 0
      - 0, 0, 0
      - 0 (0.00)
    * - macro pins (estimate)
-     - 84.2, 42.4, 17.7
-     - 84.2, 42.4, 17.7
+     - 73.6, 36.9, 15.3
+     - 73.6, 36.9, 15.3
      - 0, 0, 0
      - 0, 0, 0
      - 0 (0.00)
    * - scan shift
-     - 16.2, 9.4, 3.2
-     - -14.6, -15.7, -28.9
-     - 7, 9, 94
-     - 7, 9, 94
-     - 129 (7.65)
+     - 14.3, 8.2, 3.4
+     - -4.6, -7.9, -11.1
+     - 2, 10, 118
+     - 2, 10, 118
+     - 149 (9.23)
    * - I/O
-     - 7.0, 7.4, 2.3
-     - -53.7, -40.6, -36.0
-     - 1029, 1000, 930
-     - 1029, 1000, 1028
-     - 1157 (99.54)
+     - 11.0, 9.4, 2.6
+     - -58.7, -42.3, -35.8
+     - 1031, 1042, 895
+     - 1031, 1042, 935
+     - 1123 (98.48)
 
-The 1,286 hold cells take 107.20 um2, 1.14% of the 9,395.4 um2 of standard
-cells, against the budget of 8%, at both grades. The I/O class holds 1.13
-times the cells that it needs at FF, its worst corner. These slacks come from
-the flow's timer with the hand-off constraints. The sign-off's own timer
-reads the worst hold of ``func`` as +2.7 ps at FF, on the port input
-``ahb_hwdata[22]`` and on a scan link in compressor 3 that ``func`` times too,
-at both grades. In release 2.1 the class figures were 87 scan-shift cells
-(59 needed at FF) and 1,358 I/O cells, 1,445 in all (1.24%). A timer that resolves
-the block's constraints itself can choose another reference register, as
-said under Constraints, and the difference was not traced further.
+The 1,272 hold cells take 107.71 um2, 1.13% of the 9,531.9 um2 of standard
+cells, against the budget of 8%, at both grades. These slacks come from the
+flow's timer with the hand-off constraints. The sign-off's own timer reads the
+worst hold of ``func`` as +3.0 ps at FF, on a link in compressor 3 that is
+also a scan hop, at both grades. In release 2.2 the class figures were 129
+scan-shift cells and 1,157 I/O cells, 1,286 in all (1.14%), and in release 2.1
+87 and 1,358, 1,445 in all (1.24%). A timer that resolves the block's
+constraints itself can choose another reference register, as said under
+Constraints, and the difference was not traced further.
 
-The scan-shift class holds 129 cells where 94 are needed at FF, against 87
-where 59 were needed in release 2.1 and 10 where 6 were needed in release
+The scan-shift class holds 149 cells where 118 are needed at FF, against 129
+where 94 were needed in release 2.2, 87 where 59 were needed in release 2.1 and 10 where 6 were needed in release
 2.0: the chains since release 2.1 link gated and ungated flops, whose clocks
 arrive apart. In release 1.2
 it held 19 where 13 were needed: its shift stage repaired shift hold to 3 ps

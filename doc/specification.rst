@@ -2088,3 +2088,14 @@ where one reaches crossing state through logic alone. It failed on release
 2.3's RTL with 215 flops and fails on a copy whose event FIFO takes the reset
 in its write enable. ``make sim-mutants`` runs a fault of each repair.
 
+
+Results
+~~~~~~~
+
+Release 2.4 is signed off at both grades (run 18). The repairs add 163
+registers (12,092 in all) and 0.62 mW of standard-cell power at 1200 MHz
+(15.28 mW, against the goal of 18.28 mW; 14.51 mW at 1066 MHz). Setup at SS
+is +49.2 ps at 1200 MHz and +75.6 ps at 1066 MHz, hold at FF +3.0 ps, and the
+event FIFO pointers keep +111.2 ps against their 300 ps bound. Utilization is
+54.17% of the core on the die of every release, mclk skew at SS 76.2 ps and
+the hold cells 1.13% of the standard-cell area.

@@ -19,6 +19,7 @@ run  stage reached              commit              WNS ps      TNS ps  hold ps 
 15   release 2.1, clean         ``34dba5b``         +51.4       0       +3.2          0         0    9,337     15-release-2.1.rst
 16   release 2.2, clean         ``9621e8b``         +40.1       0       +2.7          0         0    9,328     16-release-2.2.rst
 17   release 2.3 metal, clean   ``3009c26``         +40.1       0       +2.7          0         0    9,328     17-release-2.3.rst
+18   release 2.4, clean         ``6fada94``         +49.2       0       +3.0          0         0    9,464     18-release-2.4.rst
 ===  =========================  ==================  ==========  ======  ============  ========  ===  ========  ======================
 
 RTL freeze
@@ -54,8 +55,13 @@ change in the metal and via layers alone (the freeze at wrap, from spare
 cells), signed off at both grades with its own configurations; its WNS is the
 1200 MHz figure (at 1066 MHz: +63.3 ps, cclk).
 
-``signoff.csv`` holds the figures of runs 16 and 17, written by ``--record``:
-under ``hawea_dbg_1200`` and ``hawea_dbg`` for release 2.2's sign-offs at
+Run 18 builds release 2.4, which has release 2.3's function in the sources
+and repairs the crossings of the stop command, the trace and the events, and
+signs the one layout off at both grades; its WNS is the 1200 MHz figure (at
+1066 MHz: +75.6 ps, cclk).
+
+``signoff.csv`` holds the figures of runs 17 and 18, written by ``--record``:
+under ``hawea_dbg_1200`` and ``hawea_dbg`` for release 2.4's sign-offs at
 1200 and 1066 MHz, and under ``hawea_dbg_metal_1200`` and ``hawea_dbg_metal``
 for release 2.3's. The figures of earlier releases stand in the file at their
 own commits.
