@@ -150,6 +150,23 @@ at 1066 MHz), and hold at FF of +2.6 ps.
    all                     1272      107.71       1.13
    Budget: 8% of 9531.9 um2 of standard cells; held.
 
+DRC draws
+---------
+
+After the release runs, ``make drc-draws DRC_SEEDS="0 48 49 50 51 52 53"
+DRC_DRAW_JOBS=3`` (2,198 s) ran the deck's sampled windows on the final GDS
+with seven seeds, each in its own folder:
+
+.. code-block:: text
+
+   seed       drc     seconds  windows  judged   stock by shapes  new windows
+   0          pass        755       68       0   35932         0  68
+   48         pass        760       68       0   37969         0  44
+   53         pass        750       68       0   36602         0  6
+   distinct windows checked over 7 draws: 190 of 338
+
+Every draw passed with no judged marker; 148 windows were checked in none.
+
 Before and after
 ----------------
 
@@ -197,6 +214,5 @@ Open
 - fclk's view gap is 17.9 ps, above the flow's 15 ps margin; the project's
   own extraction reads an I/O hold path at -0.9 ps at FF, where the sign-off
   reads +3.0 ps.
-- No further DRC draws were run; the sign-off's draw checked 68 of 338
-  windows.
+- The DRC draws checked 190 of 338 windows; 148 were checked in none.
 - ``make metal-trial`` was not run on this layout.

@@ -93,7 +93,7 @@ estimates.
 | static IR drop per rail | 3% | VDD 2.60%, VSS 2.22% (estimate) | VDD 2.47%, VSS 2.11% (estimate) |
 | stop latency | 3 source + 5 mclk + 4 destination cycles | 8.87 ns, 0.73 of the bound (bench at mclk 0.833 ns); a stop kept in the four-cycle hold after a drop comes up to three mclk cycles later | 8.11 ns, 0.71 of the bound (bench at 0.938 ns) |
 | trace throughput | 4 records per cycle | 4.000, no record lost; 3.33 records per mclk cycle into the banks (bench) | 4.000; 3.63 per mclk cycle (bench) |
-| DRC, LVS | no class of error beyond a stock block's | pass (DRC on 68 of 338 windows; SRAMs as black boxes) | pass |
+| DRC, LVS | no class of error beyond a stock block's | pass (DRC on 68 of 338 windows in the sign-off, 190 of 338 distinct windows over 7 draws, seeds 0 and 48 to 53, all pass; SRAMs as black boxes) | pass |
 | electrical | Liberty and SDC limits, a buffer at every port | pass (worst slew 288 ps of 320) | pass |
 | power at the workload | reported | 79.83 mW at TT, of which 64.55 mW is the macros' (estimates) | 75.06 mW at TT |
 | routed wire length | reported | 523,892 um (release 2.3: 511,503 um) | the same |
@@ -266,8 +266,10 @@ Open, and noticed on the way:
   timing with it. Each case was seen failing on release 2.3's RTL when it was
   written, and its fault in `make sim-mutants` keeps it from passing a
   repair that is taken out.
-- The DRC deck samples windows: the sign-off's draw checked 68 of 338, and no
-  further draws were run on release 2.4's GDS.
+- The DRC deck samples windows: the sign-off's draw and six further draws
+  (seeds 48 to 53, `make drc-draws`) checked 190 of 338 distinct windows of
+  release 2.4's GDS and found no judged marker; 148 windows were checked in
+  none.
 
 Release 2.3 (commit `3009c26`) keeps its own open items, which run 17 lists:
 its freeze term's entry on the drain input, the 54 um branch of `net4218`,
