@@ -364,7 +364,8 @@ on one with a spare input moved onto `scan_en`, each of which must fail),
 `signoff --early` on the placed design and the equivalence check of the
 placed, scan-stitched netlist. It took 19.2 minutes (1,154 s) on 15 cores on
 a clean clone of commit `6fada94` with an empty `HOME`, beside release 2.4's
-record run.
+record run, and 19.2 minutes (1,152 s) on `9f3dd3f`, after which only the
+documents changed.
 
 `make reset-crossings` reads the RTL into a generic netlist, finds the
 outputs of the reset synchronizers and fails where one reaches, through
